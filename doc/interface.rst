@@ -1,0 +1,212 @@
+Chimborazo-EDC interface
+========================
+
+This page gives what you see at the ports and registers of ``edc_top``. The
+function behind them is in :doc:`plan`.
+
+Ports
+-----
+
+=================  =====  ======  ===========  =========================================
+Port               Dir    Width   Clock        Use
+=================  =====  ======  ===========  =========================================
+``clk``            in     1       \-           core clock, 105 MHz
+``rst_n``          in     1       async        core reset, active low
+``reg_clk``        in     1       \-           register port clock, 25 MHz
+``reg_rst_n``      in     1       async        register port reset, active low
+``pix_tdata``      in     64      ``clk``      eight pixels, pixel ``i`` in bits ``8i+7:8i``
+``pix_tvalid``     in     1       ``clk``      beat valid
+``pix_tlast``      in     1       ``clk``      last beat of a line
+``pix_tuser``      in     1       ``clk``      first beat of the first line of a scan
+``pix_tready``     out    1       ``clk``      beat accepted when high with ``pix_tvalid``
+``rec_tdata``      out    64      ``clk``      record beat
+``rec_tvalid``     out    1       ``clk``      beat valid
+``rec_tlast``      out    1       ``clk``      second beat of a record
+``rec_tready``     in     1       ``clk``      host accepts the beat
+``reg_req``        in     1       ``reg_clk``  register request
+``reg_we``         in     1       ``reg_clk``  1 for a write
+``reg_addr``       in     8       ``reg_clk``  register word address
+``reg_wdata``      in     32      ``reg_clk``  write data
+``reg_ack``        out    1       ``reg_clk``  one-cycle acknowledge
+``reg_rdata``      out    32      ``reg_clk``  read data, valid with ``reg_ack``
+``scan_en``        in     1       \-           scan shift enable, 0 in normal use
+``test_mode``      in     1       \-           test mode, 0 in normal use
+``scan_in``        in     16      \-           scan chain inputs
+``scan_out``       out    16      \-           scan chain outputs, 0 in the RTL
+=================  =====  ======  ===========  =========================================
+
+Every input meets a flip-flop at its edge, and every output comes from a
+flip-flop. The only logic between a pin and its flip-flop is the load enable of an
+AXI4-Stream edge stage: ``pix_tvalid`` enables the input stage and ``rec_tready``
+enables the output stage.
+
+Pixel input
+-----------
+
+A beat is accepted in a cycle in which ``pix_tvalid`` and ``pix_tready`` are both 1.
+Pixel ``i`` of a beat is in ``pix_tdata[8i+7:8i]``, in increasing radial index, so
+a line is 256 beats and ``pix_tlast`` marks its last one. ``pix_tuser`` is read on
+the first beat of a line only. At four lanes the block takes one beat every second
+cycle on average. ``pix_tready`` falls only for this width conversion, after a line
+of the wrong length (until its 512-cycle slot is over), and during ``rst_n``. A
+source that offers a beat whenever ``pix_tready`` is high sends back-to-back lines,
+and a line then takes 512 cycles.
+
+Record output
+-------------
+
+A record is two beats, and ``rec_tlast`` is set on the second. A beat moves in a
+cycle in which ``rec_tvalid`` and ``rec_tready`` are both 1. ``rec_tvalid`` and
+``rec_tdata`` come straight from flip-flops, and once ``rec_tvalid`` is high the
+beat is held until it moves. ``rst_n`` drops ``rec_tvalid`` at once, and a record
+whose first beat had moved is never completed, so drop a packet that is not two
+beats long.
+
+Records
+^^^^^^^
+
+Bits 63:60 of the first beat give the type. Bits 59:48 give the scan number and
+bits 47:28 a line of that scan, except in a lost record. Fields not listed are 0.
+
+=====  ==================  =========  ==============================================
+Type   Name                Beat.bits  Field
+=====  ==================  =========  ==============================================
+1      chip                0.47:28    first line of the region
+\                          0.27:22    line count (1 to 32)
+\                          0.21:8     pixel count
+\                          0.0        a push was skipped (stack overflow)
+\                          1.63:53    smallest radial index
+\                          1.52:42    largest radial index
+\                          1.41:28    depth, quarter pixels inside the forecast
+2      crack               0.47:28    line of the tip
+\                          0.27:17    radial index of the tip
+\                          0.16:14    largest strength on the walk
+\                          1.63:44    line of the end
+\                          1.43:33    radial index of the end
+\                          1.32:20    length in pixels, tip included
+3      notch               0.47:28    first gated line of the run
+\                          0.27:18    run length in lines
+\                          0.17:4     depth, largest ``|r|`` in quarter pixels
+\                          1.63:51    forecast for the first line, quarter pixels
+4      saturated strip     0.47:28    first line of the strip
+\                          0.27:22    rows in the strip
+\                          0.21       phase reached: 0 grower, 1 crack follower
+\                          0.20:16    strip line that the raster scan had reached
+5      lost records        0.59:48    scan number of the scan in progress
+\                          0.27:12    records dropped (saturates at 65535)
+6      line error          0.47:28    index the line would have had in its scan
+\                          0.27:19    beats received (saturates at 511)
+\                          0.18       1 for a long line, 0 for a short one
+7      scan end            0.47:28    lines in the scan
+\                          0.27:26    reason: 0 length, 1 idle, 2 next scan, 3 wrong length
+=====  ==================  =========  ==============================================
+
+Line numbers are counted within the scan from 0, and radial indices from 0 at the
+first pixel of a line. A line error or lost record with no scan in progress
+carries the number that the next scan will get.
+
+Order of records
+^^^^^^^^^^^^^^^^
+
+Each source keeps its own order: the line sequencer (scan end, line error), the
+notch detector, and the strip processor (chip, crack, saturated strip, strip
+after strip). Records of different sources can leave in any order, and so can a
+lost record with respect to the records that were kept. Within one strip the
+processor sends every chip record before any crack record.
+
+When the queue of 64 records is full, new records are dropped and counted. As soon
+as there is room, a lost record with the count is written before any other record,
+and the count starts again from 0. Records never overtake each other in the queue.
+
+Register port
+-------------
+
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds
+them until it sees ``reg_ack``, which is high for exactly one cycle. For a read,
+``reg_rdata`` is valid in that cycle. The host must drop ``reg_req`` for at least one
+cycle before the next request. A request is acknowledged in its third cycle or
+later. Every address is acknowledged. Reads of an unused address return 0, and
+writes to it or to a read-only register are ignored. While ``reg_rst_n`` is low no
+request is acknowledged.
+
+Registers
+^^^^^^^^^
+
+Settings are read back as written. They act in the core only after a commit
+(see the section on registers in :doc:`plan`).
+
+=======  ==================  ======  =====================================  =========
+Address  Name                Access  Fields                                 Reset
+=======  ==================  ======  =====================================  =========
+0x00     ID                  RO      32'h4544_4301                          \-
+0x01     CONTROL             RW      0 COMMIT (write 1 to commit, reads 0)  0
+\                                    1 SNAPSHOT (write 1, reads 0)
+\                                    15:8 TAG, committed with the settings
+0x02     STATUS              RO      0 COMMIT_PENDING                       0
+\                                    1 REFUSED (set by a refused commit,
+\                                    cleared by the next accepted one)
+\                                    2 SNAPSHOT_PENDING
+\                                    3 CORE_RESET (core reset is asserted)
+\                                    15:8 ACTIVE_TAG (snapshot)
+\                                    16 SCAN_ACTIVE (snapshot)
+\                                    17 STRIP_BUSY (snapshot)
+0x10     SCAN_LENGTH         RW      19:0 lines in a scan (below 4 acts     1024
+                                     as 4)
+0x11     IDLE_CYCLES         RW      19:0 cycles without a beat, between    65535
+                                     lines, that end a scan (below 16
+                                     acts as 16)
+0x12     SEARCH              RW      10:0 SEARCH_LO, 26:16 SEARCH_HI        0x07FD_0002
+0x13     EDGE_THRESHOLD      RW      7:0                                    32
+0x14     PREDICT             RW      2:0 PREDICT_K (0 acts as 1, 7 as 6)    0x0018_0003
+                                     27:16 GATE_WIDTH, quarter pixels
+0x15     NOTCH_LENGTH        RW      9:0 NOTCH_MIN_LENGTH                   0x00C8_0008
+                                     25:16 NOTCH_MAX_LENGTH
+0x16     NOTCH_DEPTH         RW      13:0 NOTCH_MIN_DEPTH                   0x0FA0_0028
+                                     29:16 NOTCH_MAX_DEPTH, quarter pixels
+0x17     CLASS               RW      9:0 CLASS_MARGIN, quarter pixels       0x05A2_8008
+                                     19:12 STRONG_LEVEL
+                                     27:20 WEAK_LEVEL
+                                     30:28 RIDGE_WEAK (0 turns it off)
+0x18     RIDGE               RW      4:0 RIDGE_SHIFT                        0x0006_030C
+                                     10:8 CRACK_MIN (0 acts as 1)
+                                     23:16 CRACK_MIN_LENGTH
+0x19     CHIP                RW      7:0 CHIP_MIN_PIXELS (0 acts as 1)      4
+0x20     LINES               RO      good lines since core reset            0
+0x21     SCANS               RO      scans started since core reset         0
+0x22     RECORDS             RO      records written to the queue, lost     0
+                                     records included
+0x23     LOST                RO      records dropped                        0
+0x24     LINE_ERRORS         RO      lines of the wrong length              0
+0x25     SATURATED           RO      strips cut by the deadline             0
+=======  ==================  ======  =====================================  =========
+
+Registers 0x20 to 0x25 and the snapshot fields of STATUS show the last snapshot.
+They are 0 until the first snapshot completes, and keep their values through
+``rst_n``.
+
+Where requests meet
+^^^^^^^^^^^^^^^^^^^
+
+=======================================  ============================================
+Case                                     Outcome
+=======================================  ============================================
+Commit while a commit is pending         Refused: nothing is staged, REFUSED is set
+Commit during a core reset               Pending until the core's reset ends, then
+                                         taken at once
+Core's reload after ``rst_n`` while a    The pending commit serves as the reload
+commit is pending
+Snapshot while a snapshot is pending     Ignored
+Status read during a core reset          Last snapshot, CORE_RESET set
+Settings written between commits         Only the value at the commit counts
+Commit during a scan                     Taken at the first beat of the next line that
+                                         starts a scan
+Record queue full                        Record dropped and counted, lost record later
+Strip handed over while the processor    Strip cut: saturated record, then the new
+works on the other                       strip
+Scan ends while the processor works on   Processor finishes the strip, and the strip
+its last strip                           port clocks stay on until it does
+``reg_rst_n`` during a commit            Request dropped, the core keeps what it had
+                                         or completes the copy it started
+``rst_n`` during a commit                Shadow settings back to reset values, then
+                                         the committed settings are reloaded
+=======================================  ============================================

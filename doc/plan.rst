@@ -1,0 +1,491 @@
+Chimborazo-EDC specification
+============================
+
+Chimborazo-EDC finds chips, cracks and the orientation notch along the edge of a
+wafer. It takes radial lines of 2048 pixels from an edge camera, keeps the last six
+lines in SRAM, filters a 7x7 neighbourhood of every pixel, classifies a window of
+256 pixels around the predicted edge into strips of 32 lines, and then grows regions
+and follows cracks in each finished strip while the next one fills. Results leave
+as records of two 64-bit beats on an AXI4-Stream.
+
+The block is one flat level, ``edc``, with the top module ``edc_top``, built in
+sky130hd with the kit's dual-port SRAM macros. Ports, records and registers are
+given in :doc:`interface`. This page gives the function exactly enough to build a
+bit-exact model from it, then the clocking, the floorplan and the budgets.
+
+Size and rate
+-------------
+
+The sizing parameter ``LANES`` is the number of pixels processed per cycle. It is 4
+in this design. A line of 2048 pixels then takes exactly 512 cycles, which at
+105 MHz gives 205 kHz, above the camera's 180 kHz. ``LANES`` = 2 is also accepted
+(1024 cycles a line, for a derivative at half the line rate). ``LANES`` = 3 is
+rejected at elaboration, because it would need a 4-to-3 gearbox on both sides of
+the line buffers and at 683 cycles a line it misses 180 kHz anyway.
+
+Inside the block pixels move as words of four (a word ``w`` of a line holds pixels
+``4w`` to ``4w+3``, pixel ``4w+j`` in bits ``8j+7:8j``). Every datapath stage carries
+a valid bit with its word. At four lanes a word moves every cycle. At two lanes the
+input paces words to one every second cycle, and the rest of the datapath is the
+same, so the two-lane build saves no filter area.
+
+Lines and slots
+---------------
+
+A line arrives as 256 beats of eight pixels. The input stage splits each beat into
+two words, so the line store sees one word a cycle at full rate.
+
+The line store holds the last six good lines in the buffers ``LB0`` to ``LB5``.
+Good lines are counted from reset, and good line ``n`` is written into
+``LB[n mod 6]``, at word address ``w`` for word ``w``. A line of the wrong length
+is also written as it arrives, into the buffer that the next good line will use,
+and does not advance the count.
+
+Time is divided into slots of 512 word-cycles. Every line opens a slot, and a slot
+can also run without input to finish the closing rows of a scan. In each
+word-cycle ``w`` of a slot all six buffers are read at word ``w`` on port 1. The
+incoming word is written into its buffer on port 0 one cycle later, at address
+``w`` while the reads move on to ``w+1``, so a buffer is always read before it is
+overwritten and no address is read and written in the same cycle.
+
+The rules for slots are these:
+
+* An input slot advances one word each cycle in which the input has a word. It
+  always runs all 512 words. After a short line, the slot finishes without input,
+  and ``pix_tready`` stays low until it ends. A long line ends its slot at its
+  256th beat; its further beats are accepted and dropped up to and including the
+  one with ``pix_tlast``.
+* A flush slot starts when a row of an ended scan is waiting, no slot runs, and
+  the input holds no word. It advances every cycle. If a word of a new line
+  arrives during a flush slot, the flush slot is abandoned and the new line's
+  input slot starts at once. No buffer is written in a flush slot, so the
+  abandoned row is simply computed again in the next slot.
+
+Rows
+----
+
+A row is one line of filter output. Row ``m`` is the filter result centred on
+good line ``m``. Its window uses seven rows of the image, offsets ``d`` = -3 to +3,
+and offset ``d`` takes line ``clamp(m+d, lo, hi)``:
+
+* ``lo`` is the first line of the scan that contains line ``m``. For the closing
+  rows of a scan that was ended by a line of the wrong length, ``lo`` is at least
+  the scan's last line minus 4, because the wrong-length line overwrote the buffer
+  of the last line minus 5.
+* ``hi`` is ``m+3`` while the scan runs, and the scan's last line once it has
+  ended, whichever is smaller.
+
+Rows are produced in order, one for each slot at most. A slot produces the oldest
+row that is not yet done, provided every line in its window is either in the
+buffers or is the slot's own incoming line. A row is done when its slot completes
+and, if the row used the slot's own line, that line was good. In steady state the
+slot of line ``n`` therefore produces row ``n-3``, from lines ``n-6`` to ``n``.
+When a scan ends, its last three rows (the closing rows) are produced beside the
+next scan's first three lines, or in flush slots if the input is idle. When a scan
+ends at a wrong-length line, the row that was being produced beside that line is
+not done, and becomes the first closing row.
+
+Scans
+-----
+
+A scan is one revolution of the wafer. The line sequencer follows the rules below
+at the first and the last beat of each line.
+
+* A line whose first beat has ``pix_tuser`` set starts a new scan. A scan that
+  is in progress ends at the line before it (end reason "next scan").
+* A line without ``pix_tuser`` while no scan is in progress also starts a scan.
+  This covers the first line after reset and the line after an error.
+* A good line that brings the scan's line count to ``SCAN_LENGTH`` ends the scan
+  (reason "length").
+* A line of the wrong length is reported by a line error record. It ends the scan
+  in progress at the line before it (reason "wrong length"). It never starts a
+  scan, so the next good line starts one.
+* When a scan is in progress and no beat has been accepted for ``IDLE_CYCLES``
+  cycles, the scan ends (reason "idle").
+
+A line is good when ``pix_tlast`` is set on its 256th beat and on no earlier beat.
+Lines are numbered within their scan from 0. Scans are numbered from 0 after
+``rst_n`` (12 bits, wrapping). Every scan end sends a scan end record with the
+scan's line count and end reason.
+
+Edge locator
+------------
+
+The edge locator works on the incoming pixels of each line. With ``p[i]`` the
+pixel at radial index ``i``, the falling gradient is
+
+.. code-block:: text
+
+   d[i] = p[i-1] - p[i+1]         for i = 1 .. 2046 (signed, -255 .. 255)
+
+The search window is ``[SEARCH_LO, SEARCH_HI]`` clamped to ``[2, 2045]``. If the
+window is empty, the line has no edge. Otherwise ``peak`` is the smallest ``i`` in
+the window with the largest ``d[i]``. If ``d[peak] < EDGE_THRESHOLD`` the line has
+no edge. Otherwise, with ``a = d[peak-1]``, ``b = d[peak]`` and ``c = d[peak+1]``:
+
+.. code-block:: text
+
+   num = c - a
+   den = 2 * (2*b - a - c)
+   q   = 0                                   if den <= 0
+   q   = sign(num) * (number of k in {1, 2} with 8*|num| >= (2k-1)*den)   otherwise
+   edge = 4*peak + q                         (quarter pixels, 0 .. 8190)
+
+This is the vertex of the parabola through the three gradient values, rounded to
+a quarter pixel and limited to half a pixel each way. The result of a wrong-length
+line is discarded.
+
+Contour predictor
+-----------------
+
+The contour predictor turns the measured edges of a scan into a forecast of the
+next line's edge. It is a cascade of three first-order sections, each
+``s += (x - s) >> k``, which is the recursive form of exponentially weighted
+smoothing with the weight ``alpha = 2^-k`` (``k`` = ``PREDICT_K``, 1 to 6). Level,
+slope and curvature of the exponentially weighted quadratic fit follow from the
+three section outputs (triple exponential smoothing), and the one-step forecast is
+a fixed combination of them.
+
+Fixed point
+^^^^^^^^^^^
+
+Each section keeps 8 guard bits below the quarter-pixel step. Without them the
+rounding in ``>> k`` leaves a dead band of up to ``2^k`` steps in which the output
+stops following the input (Angelov, "Digital Signal Processing", slides "IIR -
+rounding problems"). With 8 guard bits the dead band is below one quarter pixel
+for every ``k`` up to 6. The sections are signed 24-bit numbers, in units of
+1/256 of a quarter pixel.
+
+Update for one line, where ``x`` is the section input in quarter pixels and ``>>>``
+is an arithmetic shift (rounding towards minus infinity):
+
+.. code-block:: text
+
+   s1 = s1 + (((x << 8) - s1) >>> k)
+   s2 = s2 + ((s1 - s2) >>> k)              (using the new s1)
+   s3 = s3 + ((s2 - s3) >>> k)              (using the new s2)
+   acc = C1[k]*s1 + C2[k]*s2 + C3[k]*s3     (signed, at least 42 bits)
+   forecast = clamp((acc + 2^19) >>> 20, 0, 8191)
+
+The coefficients are the one-step forecast ``a + b + c/2`` of triple exponential
+smoothing, written in terms of ``s1``, ``s2`` and ``s3`` and scaled by 4096. ``C2``
+is rounded so that the three add up to exactly 4096, so that a constant edge
+forecasts itself.
+
+===  ========  =========  ========
+k    C1        C2         C3
+===  ========  =========  ========
+1    28672     -40960     16384
+2    16839     -20025     7282
+3    14127     -15381     5350
+4    13125     -13689     4660
+5    12689     -12958     4365
+6    12484     -12615     4227
+===  ========  =========  ========
+
+Acquisition and gating
+^^^^^^^^^^^^^^^^^^^^^^
+
+The predictor is in one of three phases, and each scan starts in ``empty``. For
+each good line of the scan, with ``E`` its edge (if any) and ``F`` the forecast
+made for it, the residual is ``r = E - F``:
+
+``empty``
+   With an edge, all three sections are loaded with ``E << 8`` (so slope and
+   curvature start at zero), the in-gate count is cleared and the phase becomes
+   ``acquiring``. Without an edge nothing changes.
+``acquiring``
+   With an edge, ``x = E``, and the in-gate count goes up by one if
+   ``|r| <= GATE_WIDTH`` and is cleared otherwise. Without an edge, ``x = F`` and the
+   count is cleared. When the count reaches ``4 << k``, the phase becomes
+   ``tracking``.
+``tracking``
+   With an edge and ``|r| <= GATE_WIDTH`` the line is in the gate and ``x = E``.
+   Otherwise the line is gated and ``x = F``, so that a chip cannot pull the fit.
+   Gated lines form runs, which the notch detector watches. A run longer than
+   ``NOTCH_MAX_LENGTH`` lines sends the predictor back to ``empty``, so the fit
+   never extrapolates its own forecast for long.
+
+The sections are updated with ``x`` on every line in ``acquiring`` and
+``tracking``, and loaded in ``empty``. The forecast computed after line ``m-1`` is
+the forecast for line ``m``. It is marked tracked if the phase after line ``m-1``
+is ``tracking``. Line 0 of a scan has no forecast, and every row whose forecast is
+not tracked is classified as class none.
+
+Notch detector
+^^^^^^^^^^^^^^
+
+While tracking, the detector counts the length of the current run of gated lines
+and its depth, the largest ``|r|`` among the run's lines that have an edge. When a
+line in the gate ends a run, the run is reported by a notch record if its length
+lies in ``[NOTCH_MIN_LENGTH, NOTCH_MAX_LENGTH]`` and its depth lies in
+``[NOTCH_MIN_DEPTH, NOTCH_MAX_DEPTH]``. The record carries the run's first line,
+its length, its depth and the forecast made for its first line. A run cut short by
+the end of the scan or by a return to ``empty`` is not reported.
+
+Ridge filter bank
+-----------------
+
+The filter convolves the image with three separable 7x7 kernels built from the
+binomial smoothing ``G``, its first derivative ``G1`` and its second derivative
+``G2``:
+
+.. code-block:: text
+
+   G  = [ 1,  6, 15, 20, 15,  6,  1]
+   G1 = [ 1,  4,  5,  0, -5, -4, -1]
+   G2 = [ 1,  2, -1, -4, -1,  2,  1]
+
+Here ``x`` is the radial index (along a line) and ``y`` the line. Tap ``t`` (0 to 6)
+applies to offset ``t-3``. For the row ``m`` and pixel ``x``:
+
+.. code-block:: text
+
+   V0[x] = sum_t G[t]  * P(m+t-3, x)        vertical pass, for every column
+   V1[x] = sum_t G1[t] * P(m+t-3, x)
+   V2[x] = sum_t G2[t] * P(m+t-3, x)
+   Rxx = sum_t G2[t] * V0[x+t-3]             horizontal pass
+   Rxy = sum_t G1[t] * V1[x+t-3]
+   Ryy = sum_t G[t]  * V2[x+t-3]
+
+``P(r, x)`` is the pixel of window row ``r`` (chosen as in the section on rows) at
+``x``, and ``x`` outside 0 to 2047 takes the nearest pixel of the line. All sums
+are exact (``Rxx``, ``Rxy`` and ``Ryy`` fit in 18 bits signed).
+
+``ridge_steer`` turns the three responses into the second derivative in eight
+directions ``theta_i = i * 22.5`` degrees:
+
+.. code-block:: text
+
+   R_i = (A[i]*Rxx + B[i]*Rxy + C[i]*Ryy)    (signed, 28 bits)
+
+===  ====  =====  ====
+i    A     B      C
+===  ====  =====  ====
+0    256   0      0
+1    219   181    37
+2    128   256    128
+3    37    181    219
+4    0     0      256
+5    37    -181   219
+6    128   -256   128
+7    219   -181   37
+===  ====  =====  ====
+
+These are ``cos^2``, ``2 sin cos`` and ``sin^2`` scaled by 256 and rounded. The
+ridge response is the largest ``R_i``, and the orientation is the smallest ``i`` that
+gives it. A dark crack on the bright wafer gives a large positive response across
+the crack. The 3-bit strength is ``clamp(Rmax >>> RIDGE_SHIFT, 0, 7)``.
+
+Classifier
+----------
+
+The classifier takes row ``m`` with the forecast ``F`` made for line ``m``. Its
+window of 256 pixels starts at
+
+.. code-block:: text
+
+   base = clamp(((F >> 2) - 128) rounded down to a multiple of 4, 0, 1792)
+
+and each pixel ``x = base + c`` (``c`` = 0 to 255) is classified from its signed
+radial deviation ``dev = 4*x - F`` (quarter pixels), its intensity ``p``, which is
+the centre row's pixel ``P(m, x)``, and the ridge response:
+
+* If the forecast is not tracked, or ``dev >= -CLASS_MARGIN`` (the pixel is not
+  inside the predicted wafer edge), the strip byte is 0.
+* Otherwise the class is strong (2) if ``p < STRONG_LEVEL``, else weak (1) if
+  ``p < WEAK_LEVEL`` or (``RIDGE_WEAK`` is not 0 and strength >= ``RIDGE_WEAK``),
+  else none (0). The byte carries the orientation and strength whatever the class.
+
+A strip byte is ``{class[1:0], orientation[2:0], strength[2:0]}``. Class 3 means
+visited and is written only by the strip processor.
+
+Strips
+------
+
+Rows are gathered in strips of 32 lines. A strip starts at a scan's first row and
+at every 32nd row after it, and the scan's last row closes a partial strip. The two
+strips ``A`` and ``B`` are used in turn, across scans too. Strip line ``l`` is in
+bank ``l mod 4`` at word ``(l div 4) * 64 + c div 4``, and each row writes all 64
+words of its window, so a strip needs no clearing. The window base and the
+forecast of each strip line are kept in flip-flops beside the strip processor.
+
+A strip is handed to the strip processor when its last row has been written. When
+a strip is handed over while the processor still works on the other one, the
+processor stops at once, reports that strip as saturated with how far it got, and
+starts on the new one, because the classifier's next row goes into the strip
+that was cut.
+
+Strip processor
+---------------
+
+The processor works in strip coordinates: line ``l`` from 0 to ``rows-1`` and
+column ``c`` from 0 to 255. The neighbours of a pixel, in this order, are
+
+.. code-block:: text
+
+   N0 (l-1, c-1)   N1 (l-1, c)   N2 (l-1, c+1)   N3 (l, c-1)
+   N4 (l, c+1)     N5 (l+1, c-1) N6 (l+1, c)   N7 (l+1, c+1)
+
+and only those inside the strip count.
+
+Region grower
+^^^^^^^^^^^^^
+
+The grower scans the strip in raster order (line, then column) for strong pixels.
+Each seed found is grown by hysteresis into the 8-connected set of weak and strong
+pixels that contains it, and every pixel of the region is marked visited (class
+3, other bits kept). Pixels are marked when they are discovered:
+
+.. code-block:: text
+
+   mark seed; visit(seed)
+   loop:
+     if stack is empty:
+       if no push was skipped for this region: done
+       find any pixel of class 1 or 2 with a visited neighbour; if none: done
+       mark it; visit(it)
+     else:
+       n = lowest neighbour in the top entry's mask; clear it in the mask
+       if the mask is now empty: pop
+       visit(n)
+   visit(p):
+     mask = neighbours of p of class 1 or 2; mark each of them
+     if mask is not empty: push (p, mask), or skip the push and flag the region
+                           if the stack holds 64 entries
+
+The stack holds a pixel and the mask of its neighbours still to visit. A visit is
+one neighbourhood step of four cycles, so a region of ``N`` pixels takes about ``N``
+steps, and a skipped push only costs a search for pixels next to the region. The
+region is therefore always grown whole, and only the strip deadline can cut it
+short. A region of at least ``CHIP_MIN_PIXELS`` pixels is reported by a chip record
+with its first line, its line count, its pixel count, the smallest and largest
+radial index (``base + c``) of its pixels, its depth (the largest ``F - 4*(base +
+c)`` over its pixels, with the line's own base and forecast), and the overflow
+flag.
+
+The neighbourhood step takes four cycles:
+
+1. Take the next pixel and read the words of lines ``l-1``, ``l`` and ``l+1`` on port
+   1 of their banks, and the neighbouring word on port 0 when the three columns
+   cross a word boundary.
+2. The macros read.
+3. Test the eight neighbours and write the visited marks into the centre words on
+   port 0 with the byte mask.
+4. Write the marks of the neighbouring words, and push.
+
+The next step's reads come after both writes.
+
+Crack follower
+^^^^^^^^^^^^^^
+
+After the grower, the follower scans the strip again in raster order for ridge
+pixels, which are pixels that are not visited and have a strength of at least
+``CRACK_MIN``. The first one found is the tip of its ridge. The follower marks the
+tip visited and then walks: among the neighbours that are ridge pixels it takes the
+strongest, the first in neighbour order on a tie, marks it and moves to it, until
+no neighbour is a ridge pixel. A walk of at least ``CRACK_MIN_LENGTH`` pixels,
+counting the tip, is reported by a crack record with its start, its end, its
+length and the largest strength on it. Each walk step is one neighbourhood step.
+
+Timing
+^^^^^^
+
+A full strip fills in 32 slots, 16,384 cycles at four lanes, and that is the
+processor's deadline. A region of the 32 x 40 pixels that the design review
+names takes 1,280 steps (5,120 cycles), and the two raster scans take about 4,100
+cycles. The progress reported in a saturated record (phase and strip line reached)
+and which records of that strip were sent before the cut depend on cycle timing
+and are not part of the bit-exact behaviour.
+
+Records
+-------
+
+Five units send records: the line sequencer (scan end and line error), the notch
+detector (notch), the strip processor (chip, crack and saturated strip) and the
+record builder itself (lost records). Each unit's records leave in the order that
+the unit made them. The order between units is free. The record builder writes
+each record into the queue, a 256x32 macro that holds 64 records of four words.
+When the queue is full, the record is dropped and counted, and as soon as there is
+room again a lost record with the count is written ahead of any other. Units wait
+for the record builder, which never waits for the queue.
+
+``record_out`` reads the queue on port 1 and drives the output through a
+two-entry register stage at the east edge. A record whose first beat has left
+when ``rst_n`` is asserted is never completed, so the host must drop a packet that
+is not two beats long.
+
+Registers and clock-domain crossings
+------------------------------------
+
+The register file is in the ``reg_clk`` domain. Settings are written there and
+take effect in the core only when committed. A write of 1 to ``CONTROL.COMMIT``
+copies every setting, and ``CONTROL.TAG``, into a staging register and raises a
+level request. A second commit while one is pending is refused and sets
+``STATUS.REFUSED``. ``cfg_sync`` synchronizes the request into the core, which on
+the request's rising edge copies the staging register into its shadow registers,
+at once if the core is idle (no scan in progress, no row waiting, strip processor
+and record builder idle) or else at the first beat of the next line that starts a
+scan, and then raises an acknowledge. The request falls when the acknowledge is
+seen, and the acknowledge falls after it. When ``rst_n`` ends, the core raises a
+reload request through a third synchronized level, and the register side answers
+it with a commit of the staging register, which still holds the last committed
+settings (or the reset values, if ``reg_rst_n`` has acted since).
+
+Status counters cross the other way. A write of 1 to ``CONTROL.SNAPSHOT`` raises a
+snapshot request, the core copies its counters into a holding register and raises
+an acknowledge, and the register side copies the held words into its status
+registers when it sees the acknowledge. Each crossing has a two-flip-flop
+synchronizer behind ``sync_2ff`` on the level, and the data words are qualified by
+it and held stable until the acknowledge.
+
+Resets
+^^^^^^
+
+Each clock has its own active-low reset, asserted asynchronously and released
+through a ``reset_sync`` in its own domain. Either reset can be asserted alone,
+at any time, and the other domain keeps working.
+
+While ``rst_n`` is low (and for the two ``clk`` cycles of its release),
+``pix_tready`` and ``rec_tvalid`` are low, the core's counters, scans, strips and
+queue are cleared, the shadow settings return to their reset values, and status
+reads return the last snapshot with ``STATUS.CORE_RESET`` set. A commit or
+snapshot that is pending when ``rst_n`` falls completes after the core's reset
+ends. After ``rst_n`` the core reloads the committed settings through the reload
+request.
+
+While ``reg_rst_n`` is low, ``reg_ack`` is low, every register returns to its
+reset value, pending requests are dropped, and the core runs on its last committed
+settings. Both levels of each handshake are low after either reset, so a reset of
+one side never reads as a request or an acknowledge.
+
+Each reset must be held low for at least 320 ns (8 cycles of ``reg_clk``, 34 cycles
+of ``clk``). That covers the two synchronizer stages and one clock of margin in
+the slower domain on each crossing, so that the other side sees the level fall,
+and the two stages of the reset synchronizer itself.
+
+Clocks and modes
+----------------
+
+============  ==========  ==================  ======================================
+Clock         Port        Period              Domain
+============  ==========  ==================  ======================================
+``clk``       ``clk``     9.52 ns (105 MHz)   everything but the register file
+``reg_clk``   ``reg_clk`` 40 ns (25 MHz)      register file and its half of each
+                                              crossing
+============  ==========  ==================  ======================================
+
+There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1, both clocks run at 25 MHz, every clock gate is open, the reset
+synchronizers are bypassed so that ``rst_n`` and ``reg_rst_n`` drive the flip-flops
+directly, and the SRAM wrappers hold both chip selects inactive. Chains never mix
+the two clock domains, so they need no lock-up latches, and no chain ends on the
+first stage of a synchronizer. Chain 15 is the ``reg_clk`` domain's and chains 0 to
+14 are the core's.
+
+Every unit has its own clock gate (``sky130_fd_sc_hd__sdlclkp`` behind
+``clock_gate``, test enable from ``scan_en``), and every macro clock pin hangs behind
+a gate. Port 0 of each strip has two users, the classifier while the strip fills
+and the strip processor while it works on it, so each strip's port 0 has a gate of
+its own, enabled when either user asks. Only the input stage, the crossings and
+the reset synchronizers run ungated.
