@@ -167,7 +167,7 @@ Address  Name                Access  Fields                                 Rese
                                      19:12 STRONG_LEVEL
                                      27:20 WEAK_LEVEL
                                      30:28 RIDGE_WEAK (0 turns it off)
-0x18     RIDGE               RW      4:0 RIDGE_SHIFT                        0x0006_030C
+0x18     RIDGE               RW      4:0 RIDGE_SHIFT                        0x0006_0314
                                      10:8 CRACK_MIN (0 acts as 1)
                                      23:16 CRACK_MIN_LENGTH
 0x19     CHIP                RW      7:0 CHIP_MIN_PIXELS (0 acts as 1)      4
@@ -201,8 +201,9 @@ Settings written between commits         Only the value at the commit counts
 Commit during a scan                     Taken at the first beat of the next line that
                                          starts a scan
 Record queue full                        Record dropped and counted, lost record later
-Strip handed over while the processor    Strip cut: saturated record, then the new
-works on the other                       strip
+Strip handed over while the processor    Strip waits. The strip being worked on is
+works on the other                       cut (saturated record) when the classifier
+                                         starts a new strip in its buffer
 Scan ends while the processor works on   Processor finishes the strip, and the strip
 its last strip                           port clocks stay on until it does
 ``reg_rst_n`` during a commit            Request dropped, the core keeps what it had

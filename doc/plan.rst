@@ -310,11 +310,11 @@ bank ``l mod 4`` at word ``(l div 4) * 64 + c div 4``, and each row writes all 6
 words of its window, so a strip needs no clearing. The window base and the
 forecast of each strip line are kept in flip-flops beside the strip processor.
 
-A strip is handed to the strip processor when its last row has been written. When
-a strip is handed over while the processor still works on the other one, the
-processor stops at once, reports that strip as saturated with how far it got, and
-starts on the new one, because the classifier's next row goes into the strip
-that was cut.
+A strip is handed to the strip processor when its last row has been written. A
+strip that is handed over while the processor still works on the other one
+waits. The processor stops a strip only when the classifier starts the first row
+of a new strip in the buffer that it works on. It then reports the strip as
+saturated with how far it got, and starts on the waiting one.
 
 Strip processor
 ---------------
@@ -391,10 +391,13 @@ length and the largest strength on it. Each walk step is one neighbourhood step.
 Timing
 ^^^^^^
 
-A full strip fills in 32 slots, 16,384 cycles at four lanes, and that is the
-processor's deadline. A region of the 32 x 40 pixels that the design review
-names takes 1,280 steps (5,120 cycles), and the two raster scans take about 4,100
-cycles. The progress reported in a saturated record (phase and strip line reached)
+A strip's deadline is the start of the strip after the next one in its buffer.
+While lines arrive back to back that is at least the 32 slots of the next strip,
+16,384 cycles at four lanes, less any time that the strip waited for the
+processor. The closing strip of a scan that is followed by an idle input has no
+deadline. A solid region of 32 x 40 pixels takes about 830 steps and two or
+three searches after stack overflows, and the two raster scans take 4,096 cycles,
+so it finishes in about 11,400 cycles. The progress reported in a saturated record (phase and strip line reached)
 and which records of that strip were sent before the cut depend on cycle timing
 and are not part of the bit-exact behaviour.
 

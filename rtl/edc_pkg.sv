@@ -42,7 +42,7 @@ package edc_pkg;
     strong_level:     8'd40,
     weak_level:       8'd90,
     ridge_weak:       3'd0,
-    ridge_shift:      5'd12,
+    ridge_shift:      5'd20,
     crack_min:        3'd3,
     crack_min_length: 8'd6,
     chip_min_pixels:  8'd4,

@@ -1,0 +1,1118 @@
+#!/usr/bin/env python3
+"""Chimborazo-EDC reference model"""
+
+import argparse
+import heapq
+import os
+import sys
+
+import numpy as np
+
+LINE_PIXELS = 2048
+LINE_BEATS = 256
+LINE_WORDS = 512
+SLOT_CYCLES = 512
+STRIP_LINES = 32
+WINDOW_PIXELS = 256
+WINDOW_WORDS = 64
+STACK_ENTRIES = 64
+STEP_CYCLES = 4
+STRIP_DEADLINE = 16384
+STRIP_WARNING = 12000
+
+# an idle gap this close below IDLE_CYCLES may or may not end the scan
+IDLE_UNSURE = 1100
+
+EMPTY = 0
+ACQUIRING = 1
+TRACKING = 2
+
+REC_CHIP = 1
+REC_CRACK = 2
+REC_NOTCH = 3
+REC_SATURATED = 4
+REC_LINE_ERROR = 6
+REC_SCAN_END = 7
+
+END_LENGTH = 0
+END_IDLE = 1
+END_NEXT_SCAN = 2
+END_WRONG = 3
+
+SOURCE_OF_TYPE = {REC_CHIP: "strip", REC_CRACK: "strip", REC_SATURATED: "strip",
+                  REC_NOTCH: "notch", REC_LINE_ERROR: "sequencer",
+                  REC_SCAN_END: "sequencer"}
+
+# predictor coefficients C1, C2, C3 for k = 1 .. 6
+PREDICT_TABLE = {
+    1: (28672, -40960, 16384),
+    2: (16839, -20025, 7282),
+    3: (14127, -15381, 5350),
+    4: (13125, -13689, 4660),
+    5: (12689, -12958, 4365),
+    6: (12484, -12615, 4227),
+}
+
+# filter kernels, tap t at offset t-3
+KERNEL_G = np.array([1, 6, 15, 20, 15, 6, 1], dtype=np.int64)
+KERNEL_G1 = np.array([1, 4, 5, 0, -5, -4, -1], dtype=np.int64)
+KERNEL_G2 = np.array([1, 2, -1, -4, -1, 2, 1], dtype=np.int64)
+
+# steering weights A, B, C for theta = i * 22.5 degrees
+STEER_TABLE = np.array([
+    (256, 0, 0),
+    (219, 181, 37),
+    (128, 256, 128),
+    (37, 181, 219),
+    (0, 0, 256),
+    (37, -181, 219),
+    (128, -256, 128),
+    (219, -181, 37),
+], dtype=np.int64)
+
+# neighbours N0 .. N7 as (line, column) offsets
+NEIGHBOURS = ((-1, -1), (-1, 0), (-1, 1), (0, -1), (0, 1), (1, -1), (1, 0), (1, 1))
+
+REGISTER_RESET = {
+    0x10: 1024,
+    0x11: 65535,
+    0x12: 0x07FD0002,
+    0x13: 32,
+    0x14: 0x00180003,
+    0x15: 0x00C80008,
+    0x16: 0x0FA00028,
+    0x17: 0x05A28008,
+    0x18: 0x00060314,
+    0x19: 4,
+}
+REGISTER_CONTROL = 0x01
+
+
+class ModelError(Exception):
+    pass
+
+
+def report(text):
+    print("model: " + text, flush=True)
+
+
+# Settings
+
+class Settings:
+    def __init__(self, registers):
+        value = registers
+        self.scan_length = max(value[0x10] & 0xFFFFF, 4)
+        self.idle_cycles = max(value[0x11] & 0xFFFFF, 16)
+        self.search_lo = value[0x12] & 0x7FF
+        self.search_hi = (value[0x12] >> 16) & 0x7FF
+        self.edge_threshold = value[0x13] & 0xFF
+        self.predict_k = min(max(value[0x14] & 0x7, 1), 6)
+        self.gate_width = (value[0x14] >> 16) & 0xFFF
+        self.notch_min_length = value[0x15] & 0x3FF
+        self.notch_max_length = (value[0x15] >> 16) & 0x3FF
+        self.notch_min_depth = value[0x16] & 0x3FFF
+        self.notch_max_depth = (value[0x16] >> 16) & 0x3FFF
+        self.class_margin = value[0x17] & 0x3FF
+        self.strong_level = (value[0x17] >> 12) & 0xFF
+        self.weak_level = (value[0x17] >> 20) & 0xFF
+        self.ridge_weak = (value[0x17] >> 28) & 0x7
+        self.ridge_shift = value[0x18] & 0x1F
+        self.crack_min = max((value[0x18] >> 8) & 0x7, 1)
+        self.crack_min_length = (value[0x18] >> 16) & 0xFF
+        self.chip_min_pixels = max(value[0x19] & 0xFF, 1)
+
+    def lines(self):
+        return ["%s %d" % (name, getattr(self, name)) for name in sorted(vars(self))]
+
+
+def read_config(path):
+    registers = dict(REGISTER_RESET)
+    staged = None
+    ended = False
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            text = text.strip()
+            if not text:
+                continue
+            if len(text) != 10:
+                raise ModelError("%s:%d: expected 10 hex digits" % (path, number))
+            word = int(text, 16)
+            if word == 0xFFFFFFFFFF:
+                ended = True
+                break
+            address = word >> 32
+            data = word & 0xFFFFFFFF
+            if address == REGISTER_CONTROL:
+                if data & 1:
+                    staged = dict(registers)
+            elif address in registers:
+                registers[address] = data
+    if not ended:
+        raise ModelError("%s: no end line" % path)
+    if staged is None:
+        raise ModelError("%s: no commit" % path)
+    return Settings(staged)
+
+
+# Case input
+
+def read_beats(path):
+    items = []
+    ended = False
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            text = text.strip()
+            if not text:
+                continue
+            if len(text) != 18:
+                raise ModelError("%s:%d: expected 18 hex digits" % (path, number))
+            word = int(text, 16)
+            if word >> 71:
+                ended = True
+                break
+            if (word >> 70) & 1:
+                items.append(("idle", word & 0xFFFFFFFF))
+            else:
+                items.append(("beat", word & ((1 << 64) - 1), (word >> 64) & 1, (word >> 65) & 1))
+    if not ended:
+        raise ModelError("%s: no end-of-case item" % path)
+    return items
+
+
+# Records
+
+class Record:
+    def __init__(self, kind, scan, time, fields, beat0, beat1=0):
+        self.kind = kind
+        self.scan = scan
+        self.time = time
+        self.fields = fields
+        self.beat0 = (kind << 60) | ((scan & 0xFFF) << 48) | beat0
+        self.beat1 = beat1
+        self.source = SOURCE_OF_TYPE[kind]
+
+    def hex(self):
+        return "%016x%016x" % (self.beat1, self.beat0)
+
+    def text(self):
+        names = {1: "chip", 2: "crack", 3: "notch", 4: "saturated", 6: "line_error", 7: "scan_end"}
+        parts = ["%s=%d" % (key, value) for key, value in self.fields]
+        return "%s %s scan=%d %s" % (self.hex(), names[self.kind], self.scan, " ".join(parts))
+
+
+def scan_end_record(scan, lines, reason, time):
+    return Record(REC_SCAN_END, scan, time, [("lines", lines), ("reason", reason)],
+                  ((lines & 0xFFFFF) << 28) | (reason << 26))
+
+
+def line_error_record(scan, index, beats, long_line, time):
+    beats = min(beats, 511)
+    return Record(REC_LINE_ERROR, scan, time,
+                  [("line", index), ("beats", beats), ("long", int(long_line))],
+                  ((index & 0xFFFFF) << 28) | (beats << 19) | (int(long_line) << 18))
+
+
+def notch_record(scan, first, length, depth, forecast, time):
+    return Record(REC_NOTCH, scan, time,
+                  [("line", first), ("length", length), ("depth", depth), ("forecast", forecast)],
+                  ((first & 0xFFFFF) << 28) | ((length & 0x3FF) << 18) | ((depth & 0x3FFF) << 4),
+                  (forecast & 0x1FFF) << 51)
+
+
+def chip_record(scan, first, count, pixels, overflow, smallest, largest, depth, time):
+    return Record(REC_CHIP, scan, time,
+                  [("line", first), ("lines", count), ("pixels", pixels), ("overflow", overflow),
+                   ("smallest", smallest), ("largest", largest), ("depth", depth)],
+                  ((first & 0xFFFFF) << 28) | (count << 22) | ((pixels & 0x3FFF) << 8) | overflow,
+                  (smallest << 53) | (largest << 42) | ((depth & 0x3FFF) << 28))
+
+
+def crack_record(scan, tip_line, tip_index, strength, end_line, end_index, length, time):
+    return Record(REC_CRACK, scan, time,
+                  [("line", tip_line), ("index", tip_index), ("strength", strength),
+                   ("end_line", end_line), ("end_index", end_index), ("length", length)],
+                  ((tip_line & 0xFFFFF) << 28) | (tip_index << 17) | (strength << 14),
+                  ((end_line & 0xFFFFF) << 44) | (end_index << 33) | ((length & 0x1FFF) << 20))
+
+
+def saturated_record(scan, first, rows, time):
+    # phase and strip line reached depend on cycle timing and stay 0 here
+    return Record(REC_SATURATED, scan, time, [("line", first), ("rows", rows)],
+                  ((first & 0xFFFFF) << 28) | (rows << 22))
+
+
+# Line sequencer
+
+class Line:
+    def __init__(self, beats, tuser, start):
+        self.beats = beats
+        self.tuser = tuser
+        self.start = start
+        self.good = len(beats) == LINE_BEATS
+        self.global_number = None
+        self.scan = None
+        self.index = None
+        self.pixels = None
+        self.end = None
+        self.edge = None
+        self.forecast = 0
+        self.tracked = False
+        self.phase_after = None
+        self.gated = False
+        self.residual = None
+        self.error_scan = None
+
+
+class Scan:
+    def __init__(self, number, first_global):
+        self.number = number
+        self.first_global = first_global
+        self.lines = []
+        self.end_reason = None
+        self.end_time = None
+
+
+def sequence_lines(items, settings, warnings):
+    """Split items into lines and scans and make the sequencer records."""
+    lines = []
+    scans = []
+    records = []
+    time = 0
+    scan = None
+    next_scan = 0
+    good_count = 0
+    beats = []
+    tuser = 0
+    line_start = 0
+    gap = 0
+    last_beat_time = 0
+    slot_free = 0
+
+    def end_scan(reason, when):
+        nonlocal scan
+        scan.end_reason = reason
+        scan.end_time = when
+        records.append(scan_end_record(scan.number, len(scan.lines), reason, when))
+        scan = None
+
+    for item in items:
+        if item[0] == "idle":
+            time += item[1]
+            if beats:
+                if item[1] >= settings.idle_cycles - IDLE_UNSURE:
+                    warnings.append("idle item of %d cycles inside a line" % item[1])
+            else:
+                gap += item[1]
+            continue
+
+        _, data, tlast, user = item
+
+        # start a line
+        if not beats:
+            time = max(time, slot_free)
+            if scan is not None and gap >= settings.idle_cycles:
+                end_scan(END_IDLE, last_beat_time + settings.idle_cycles)
+            elif scan is not None and gap >= settings.idle_cycles - IDLE_UNSURE:
+                raise ModelError("idle gap of %d cycles is too close to IDLE_CYCLES %d"
+                                 % (gap, settings.idle_cycles))
+            gap = 0
+            line_start = time
+            tuser = user
+            if tuser and scan is not None:
+                end_scan(END_NEXT_SCAN, time)
+
+        beats.append(data)
+        time += 2
+        last_beat_time = time
+        if not tlast:
+            continue
+
+        # finish a line
+        line = Line(beats, tuser, line_start)
+        beats = []
+        line.end = max(time, line_start + SLOT_CYCLES)
+        slot_free = line_start + SLOT_CYCLES
+        if line.good:
+            if scan is None:
+                scan = Scan(next_scan, good_count)
+                next_scan = (next_scan + 1) & 0xFFF
+                scans.append(scan)
+            line.global_number = good_count
+            good_count += 1
+            line.scan = scan
+            line.index = len(scan.lines)
+            words = np.frombuffer(b"".join(int(b).to_bytes(8, "little") for b in line.beats),
+                                  dtype=np.uint8)
+            line.pixels = words.astype(np.int64)
+            scan.lines.append(line)
+            if len(scan.lines) == settings.scan_length:
+                end_scan(END_LENGTH, line.end)
+        else:
+            long_line = len(line.beats) > LINE_BEATS
+            if scan is not None:
+                number = scan.number
+                line.scan = scan
+                line.index = len(scan.lines)
+                end_scan(END_WRONG, time)
+            else:
+                number = next_scan
+                line.index = 0
+            line.error_scan = number
+            records.append(line_error_record(number, line.index, len(line.beats), long_line, time))
+        lines.append(line)
+
+    if beats:
+        raise ModelError("case ends inside a line")
+    if scan is not None and gap >= settings.idle_cycles:
+        end_scan(END_IDLE, last_beat_time + settings.idle_cycles)
+    elif scan is not None and gap >= settings.idle_cycles - IDLE_UNSURE:
+        raise ModelError("final idle gap of %d cycles is too close to IDLE_CYCLES" % gap)
+    if scan is not None:
+        warnings.append("scan %d is still in progress at the end of the case, "
+                        "so its closing rows and last strip are never made" % scan.number)
+    return lines, scans, records, time
+
+
+# Edge locator
+
+def locate_edge(pixels, settings):
+    lo = max(settings.search_lo, 2)
+    hi = min(settings.search_hi, 2045)
+    if lo > hi:
+        return None
+    gradient = np.zeros(LINE_PIXELS, dtype=np.int64)
+    gradient[1:LINE_PIXELS - 1] = pixels[0:LINE_PIXELS - 2] - pixels[2:LINE_PIXELS]
+    peak = lo + int(np.argmax(gradient[lo:hi + 1]))
+    if gradient[peak] < settings.edge_threshold:
+        return None
+    a = int(gradient[peak - 1])
+    b = int(gradient[peak])
+    c = int(gradient[peak + 1])
+    num = c - a
+    den = 2 * (2 * b - a - c)
+    q = 0
+    if den > 0:
+        q = sum(1 for k in (1, 2) if 8 * abs(num) >= (2 * k - 1) * den)
+        if num < 0:
+            q = -q
+    return 4 * peak + q
+
+
+# Contour predictor and notch detector
+
+class Predictor:
+    def __init__(self, settings):
+        self.settings = settings
+        self.k = settings.predict_k
+        self.sections = [0, 0, 0]
+        self.forecast = 0
+        self.phase = EMPTY
+        self.count = 0
+        self.run_length = 0
+        self.run_depth = 0
+        self.run_first = 0
+        self.run_forecast = 0
+
+    def start_scan(self):
+        self.phase = EMPTY
+        self.run_length = 0
+
+    def update(self, x):
+        k = self.k
+        s1, s2, s3 = self.sections
+        s1 = s1 + (((x << 8) - s1) >> k)
+        s2 = s2 + ((s1 - s2) >> k)
+        s3 = s3 + ((s2 - s3) >> k)
+        for value in (s1, s2, s3):
+            if not -(1 << 23) <= value < (1 << 23):
+                raise ModelError("predictor section out of 24 bits")
+        self.sections = [s1, s2, s3]
+
+    def make_forecast(self):
+        c1, c2, c3 = PREDICT_TABLE[self.k]
+        s1, s2, s3 = self.sections
+        acc = c1 * s1 + c2 * s2 + c3 * s3
+        self.forecast = min(max((acc + (1 << 19)) >> 20, 0), 8191)
+
+    def line(self, line, notches):
+        settings = self.settings
+        edge = line.edge
+        forecast = self.forecast
+        if line.index == 0:
+            self.start_scan()
+        line.forecast = forecast
+        line.tracked = self.phase == TRACKING
+        residual = None if edge is None else edge - forecast
+        if self.phase != EMPTY and residual is not None:
+            line.residual = abs(residual)
+
+        if self.phase == EMPTY:
+            if edge is not None:
+                self.sections = [edge << 8] * 3
+                self.count = 0
+                self.phase = ACQUIRING
+        elif self.phase == ACQUIRING:
+            if edge is not None:
+                x = edge
+                if abs(residual) <= settings.gate_width:
+                    self.count += 1
+                else:
+                    self.count = 0
+            else:
+                x = forecast
+                self.count = 0
+            self.update(x)
+            if self.count >= (4 << self.k):
+                self.phase = TRACKING
+                self.run_length = 0
+        else:
+            if edge is not None and abs(residual) <= settings.gate_width:
+                x = edge
+                if self.run_length > 0:
+                    self.close_run(line, notches)
+                self.run_length = 0
+            else:
+                x = forecast
+                line.gated = True
+                if self.run_length == 0:
+                    self.run_first = line.index
+                    self.run_forecast = forecast
+                    self.run_depth = 0
+                self.run_length += 1
+                if residual is not None:
+                    self.run_depth = max(self.run_depth, abs(residual))
+            self.update(x)
+            if self.run_length > settings.notch_max_length:
+                self.phase = EMPTY
+                self.run_length = 0
+        line.phase_after = self.phase
+        self.make_forecast()
+
+    def close_run(self, line, notches):
+        settings = self.settings
+        if (settings.notch_min_length <= self.run_length <= settings.notch_max_length
+                and settings.notch_min_depth <= self.run_depth <= settings.notch_max_depth):
+            notches.append(notch_record(line.scan.number, self.run_first, self.run_length,
+                                        self.run_depth, self.run_forecast, line.end + 300))
+
+
+# Rows and slots
+
+class Row:
+    def __init__(self, scan, index):
+        self.scan = scan
+        self.index = index
+        self.line = scan.lines[index]
+        self.window = None
+        self.done = None
+        self.slot_kind = None
+
+
+def make_rows(scans):
+    """Give every row that is made its seven window lines as global good-line numbers."""
+    rows = []
+    for scan in scans:
+        count = len(scan.lines)
+        ended = scan.end_reason is not None
+        last = count - 1
+        made = count if ended else max(count - 3, 0)
+        for index in range(made):
+            row = Row(scan, index)
+            lo = 0
+            if ended and scan.end_reason == END_WRONG and index >= last - 2:
+                lo = max(0, last - 4)
+            hi = min(index + 3, last) if ended else index + 3
+            row.window = [scan.first_global + min(max(index + d, lo), hi) for d in range(-3, 4)]
+            rows.append(row)
+    return rows
+
+
+def time_rows(rows, lines):
+    """Estimate the cycle at which each row is done, from the slot rules."""
+    pending = list(rows)
+    position = 0
+    previous_end = 0
+
+    def ready(row, own_line, slot_start):
+        scan = row.scan
+        if scan.end_time is not None and scan.end_time <= slot_start:
+            return "done"
+        if own_line is None or own_line.scan is not scan:
+            return "wait"
+        need = row.index + 3
+        if need < own_line.index:
+            return "done"
+        if need == own_line.index:
+            return "done" if own_line.good else "wait"
+        return "wait"
+
+    def flush(until):
+        nonlocal position, previous_end
+        while position < len(pending):
+            row = pending[position]
+            scan = row.scan
+            if scan.end_time is None or scan.end_time > until:
+                return
+            start = max(previous_end, scan.end_time)
+            if start + SLOT_CYCLES > until:
+                return
+            row.done = start + SLOT_CYCLES
+            row.slot_kind = "flush"
+            previous_end = row.done
+            position += 1
+
+    for line in lines:
+        flush(line.start)
+        end = line.start + SLOT_CYCLES
+        if position < len(pending):
+            row = pending[position]
+            if ready(row, line, line.start) == "done":
+                row.done = end
+                row.slot_kind = "input"
+                position += 1
+        previous_end = max(previous_end, end)
+    flush(float("inf"))
+
+
+# Ridge filter bank and steering
+
+def ridge_rows(rows, lines_by_number, settings):
+    count = len(rows)
+    strength = np.zeros((count, LINE_PIXELS), dtype=np.int64)
+    orientation = np.zeros((count, LINE_PIXELS), dtype=np.int64)
+    centre = np.zeros((count, LINE_PIXELS), dtype=np.int64)
+    responses = np.zeros((count, 3, LINE_PIXELS), dtype=np.int64)
+    chunk = 128
+    for first in range(0, count, chunk):
+        part = rows[first:first + chunk]
+        image = np.stack([np.stack([lines_by_number[g].pixels for g in row.window]) for row in part])
+        vertical0 = np.tensordot(image, KERNEL_G, axes=([1], [0]))
+        vertical1 = np.tensordot(image, KERNEL_G1, axes=([1], [0]))
+        vertical2 = np.tensordot(image, KERNEL_G2, axes=([1], [0]))
+        rxx = horizontal(vertical0, KERNEL_G2)
+        rxy = horizontal(vertical1, KERNEL_G1)
+        ryy = horizontal(vertical2, KERNEL_G)
+        steered = (STEER_TABLE[:, 0, None, None] * rxx[None]
+                   + STEER_TABLE[:, 1, None, None] * rxy[None]
+                   + STEER_TABLE[:, 2, None, None] * ryy[None])
+        best = np.argmax(steered, axis=0)
+        largest = np.max(steered, axis=0)
+        strength[first:first + len(part)] = np.clip(largest >> settings.ridge_shift, 0, 7)
+        orientation[first:first + len(part)] = best
+        centre[first:first + len(part)] = image[:, 3, :]
+        responses[first:first + len(part), 0] = rxx
+        responses[first:first + len(part), 1] = rxy
+        responses[first:first + len(part), 2] = ryy
+    if count and (np.abs(responses) >= (1 << 17)).any():
+        raise ModelError("filter response outside 18 bits")
+    return strength, orientation, centre, responses
+
+
+def horizontal(vertical, kernel):
+    padded = np.pad(vertical, ((0, 0), (3, 3)), mode="edge")
+    total = np.zeros_like(vertical)
+    for tap in range(7):
+        total += kernel[tap] * padded[:, tap:tap + LINE_PIXELS]
+    return total
+
+
+# Classifier
+
+def window_base(forecast):
+    value = ((forecast >> 2) - 128) & ~3
+    return min(max(value, 0), 1792)
+
+
+def classify_row(row, strength, orientation, centre, settings):
+    forecast = row.line.forecast
+    base = window_base(forecast)
+    columns = base + np.arange(WINDOW_PIXELS)
+    if not row.line.tracked:
+        return base, np.zeros(WINDOW_PIXELS, dtype=np.int64)
+    deviation = 4 * columns - forecast
+    pixel = centre[columns]
+    rank = strength[columns]
+    klass = np.where(pixel < settings.strong_level, 2,
+                     np.where((pixel < settings.weak_level)
+                              | ((settings.ridge_weak != 0) & (rank >= settings.ridge_weak)), 1, 0))
+    klass = np.where(deviation >= -settings.class_margin, 0, klass)
+    data = (klass << 6) | (orientation[columns] << 3) | rank
+    data = np.where(deviation >= -settings.class_margin, 0, data)
+    return base, data
+
+
+# Strips
+
+class Strip:
+    def __init__(self, number, scan, first, identity):
+        self.number = number
+        self.scan = scan
+        self.first = first
+        self.identity = identity
+        self.rows = []
+        self.bytes = None
+        self.after = None
+        self.bases = []
+        self.forecasts = []
+        self.tracked = []
+        self.handover = None
+        self.cycles = 0
+        self.cut = False
+        self.regions = []
+        self.walks = []
+        self.records = []
+        self.row_numbers = []
+        self.next_handover = None
+
+
+# Strip processor
+
+class StripProcessor:
+    def __init__(self, strip, data, settings):
+        self.strip = strip
+        self.settings = settings
+        self.count = len(data)
+        self.grid = [list(map(int, line)) for line in data]
+        self.cycles = 0
+
+    def neighbours(self, line, column):
+        for offset_line, offset_column in NEIGHBOURS:
+            other_line = line + offset_line
+            other_column = column + offset_column
+            if 0 <= other_line < self.count and 0 <= other_column < WINDOW_PIXELS:
+                yield other_line, other_column
+            else:
+                yield None
+
+    def mark(self, line, column):
+        self.grid[line][column] |= 0xC0
+
+    def klass(self, line, column):
+        return self.grid[line][column] >> 6
+
+    def grow_all(self):
+        records = []
+        for line in range(self.count):
+            self.cycles += WINDOW_WORDS
+            for column in range(WINDOW_PIXELS):
+                if self.klass(line, column) == 2:
+                    region = self.grow(line, column)
+                    self.strip.regions.append(region)
+                    if region["pixels"] >= self.settings.chip_min_pixels:
+                        records.append(self.chip(region))
+        return records
+
+    def grow(self, seed_line, seed_column):
+        stack = []
+        state = {"flagged": 0, "members": [(seed_line, seed_column)], "visits": 0,
+                 "searches": 0, "deepest": 0}
+
+        def visit(line, column):
+            state["visits"] += 1
+            self.cycles += STEP_CYCLES
+            mask = []
+            for neighbour in self.neighbours(line, column):
+                if neighbour is not None and self.klass(*neighbour) in (1, 2):
+                    self.mark(*neighbour)
+                    state["members"].append(neighbour)
+                    mask.append(neighbour)
+                else:
+                    mask.append(None)
+            if any(entry is not None for entry in mask):
+                if len(stack) == STACK_ENTRIES:
+                    state["flagged"] = 1
+                else:
+                    stack.append([(line, column), mask])
+                    state["deepest"] = max(state["deepest"], len(stack))
+
+        self.mark(seed_line, seed_column)
+        visit(seed_line, seed_column)
+        while True:
+            if not stack:
+                if not state["flagged"]:
+                    break
+                found = self.search(state)
+                if found is None:
+                    break
+                self.mark(*found)
+                state["members"].append(found)
+                visit(*found)
+            else:
+                top = stack[-1]
+                mask = top[1]
+                position = next(i for i, entry in enumerate(mask) if entry is not None)
+                chosen = mask[position]
+                mask[position] = None
+                if all(entry is None for entry in mask):
+                    stack.pop()
+                visit(*chosen)
+
+        members = state["members"]
+        lines = [m[0] for m in members]
+        state["seed"] = (seed_line, seed_column)
+        state["pixels"] = len(members)
+        state["first"] = min(lines)
+        state["last"] = max(lines)
+        return state
+
+    def search(self, state):
+        """First pixel in raster order of class 1 or 2 next to a visited pixel."""
+        lines = [m[0] for m in state["members"]]
+        low = max(min(lines) - 1, 0)
+        high = min(max(lines) + 1, self.count - 1)
+        state["searches"] += 1
+        for line in range(low, high + 1):
+            for column in range(WINDOW_PIXELS):
+                if self.klass(line, column) in (1, 2):
+                    for neighbour in self.neighbours(line, column):
+                        if neighbour is not None and self.klass(*neighbour) == 3:
+                            self.cycles += (line - low) * WINDOW_WORDS + column // 4 + 1
+                            return (line, column)
+        self.cycles += (high - low + 1) * WINDOW_WORDS
+        return None
+
+    def chip(self, region):
+        strip = self.strip
+        indices = [strip.bases[line] + column for line, column in region["members"]]
+        depth = max(strip.forecasts[line] - 4 * (strip.bases[line] + column)
+                    for line, column in region["members"])
+        region["smallest"] = min(indices)
+        region["largest"] = max(indices)
+        region["depth"] = depth
+        if depth < 0 or depth >= (1 << 14):
+            raise ModelError("chip depth %d outside 14 bits" % depth)
+        return chip_record(strip.scan.number, strip.first + region["first"],
+                           region["last"] - region["first"] + 1, region["pixels"],
+                           region["flagged"], region["smallest"], region["largest"], depth,
+                           strip.handover + self.cycles)
+
+    def ridge(self, line, column):
+        value = self.grid[line][column]
+        return (value >> 6) != 3 and (value & 7) >= self.settings.crack_min
+
+    def follow_all(self):
+        records = []
+        for line in range(self.count):
+            self.cycles += WINDOW_WORDS
+            for column in range(WINDOW_PIXELS):
+                if self.ridge(line, column):
+                    walk = self.follow(line, column)
+                    self.strip.walks.append(walk)
+                    if walk["length"] >= self.settings.crack_min_length:
+                        records.append(self.crack(walk))
+        return records
+
+    def follow(self, line, column):
+        self.mark(line, column)
+        strongest = self.grid[line][column] & 7
+        length = 1
+        here = (line, column)
+        while True:
+            self.cycles += STEP_CYCLES
+            best = None
+            best_strength = -1
+            for neighbour in self.neighbours(*here):
+                if neighbour is not None and self.ridge(*neighbour):
+                    value = self.grid[neighbour[0]][neighbour[1]] & 7
+                    if value > best_strength:
+                        best = neighbour
+                        best_strength = value
+            if best is None:
+                break
+            self.mark(*best)
+            strongest = max(strongest, best_strength)
+            length += 1
+            here = best
+        return {"tip": (line, column), "end": here, "length": length, "strength": strongest}
+
+    def crack(self, walk):
+        strip = self.strip
+        tip_line, tip_column = walk["tip"]
+        end_line, end_column = walk["end"]
+        return crack_record(strip.scan.number, strip.first + tip_line,
+                            strip.bases[tip_line] + tip_column, walk["strength"],
+                            strip.first + end_line, strip.bases[end_line] + end_column,
+                            walk["length"], strip.handover + self.cycles)
+
+    def run(self):
+        records = self.grow_all()
+        records += self.follow_all()
+        return records
+
+
+# Dumps
+
+def write_dumps(folder, settings, lines, rows, row_bytes, strength, orientation, centre,
+                responses, strips, sources, warnings, with_responses):
+    os.makedirs(folder, exist_ok=True)
+
+    with open(os.path.join(folder, "settings.txt"), "w") as handle:
+        handle.write("# settings in force after the commit, with the 'acts as' rules applied\n")
+        handle.write("\n".join(settings.lines()) + "\n")
+
+    with open(os.path.join(folder, "lines.txt"), "w") as handle:
+        handle.write(
+            "# one line per input line, in arrival order\n"
+            "# item good global scan index edge forecast tracked phase gated residual beats\n"
+            "#   item     input line number in the case, from 0\n"
+            "#   good     1 for a good line, 0 for a wrong-length line\n"
+            "#   global   good-line number since reset (- for a wrong-length line)\n"
+            "#   scan     scan number; index = line index within the scan (for a wrong-length\n"
+            "#            line, the index and scan that its line error record carries)\n"
+            "#   edge     edge position in quarter pixels, - if the line has no edge\n"
+            "#   forecast forecast made for the line (decimal, quarter pixels) and tracked flag;\n"
+            "#            the value is only meaningful when tracked is 1\n"
+            "#   phase    predictor phase after the line: 0 empty, 1 acquiring, 2 tracking\n"
+            "#   gated    1 if the line was gated in tracking\n"
+            "#   residual |r| = |edge - forecast| in acquiring or tracking lines with an edge, else -\n")
+        for number, line in enumerate(lines):
+            if line.good:
+                handle.write("%d 1 %d %d %d %s %d %d %d %d %s %d\n" % (
+                    number, line.global_number, line.scan.number, line.index,
+                    "-" if line.edge is None else line.edge, line.forecast, int(line.tracked),
+                    line.phase_after, int(line.gated),
+                    "-" if line.residual is None else line.residual, len(line.beats)))
+            else:
+                handle.write("%d 0 - %d %d - - - - - - %d\n" % (
+                    number, line.error_scan, line.index, len(line.beats)))
+
+    with open(os.path.join(folder, "rows.txt"), "w") as handle:
+        handle.write(
+            "# one line per row, in the order that rows are done\n"
+            "# row scan index global w0 w1 w2 w3 w4 w5 w6 forecast tracked base done kind\n"
+            "#   row      row number in the files rows_pixels.hex and rows_ridge.hex\n"
+            "#   w0..w6   window lines for offsets -3..+3 as global good-line numbers\n"
+            "#   done     estimated cycle at which the row is done, kind = input or flush slot\n")
+        for number, row in enumerate(rows):
+            handle.write("%d %d %d %d %s %d %d %d %s %s\n" % (
+                number, row.scan.number, row.index, row.line.global_number,
+                " ".join(str(g) for g in row.window), row.line.forecast, int(row.line.tracked),
+                row_bytes[number][0], row.done, row.slot_kind))
+
+    with open(os.path.join(folder, "rows_pixels.hex"), "w") as handle:
+        handle.write("// centre pixels P(m, x) of each row, 512 words a row in row order, "
+                     "pixel 4w+j in bits 8j+7:8j\n")
+        for number in range(len(rows)):
+            handle.write("// row %d\n" % number)
+            words = centre[number].reshape(LINE_WORDS, 4)
+            packed = words[:, 0] | (words[:, 1] << 8) | (words[:, 2] << 16) | (words[:, 3] << 24)
+            handle.write("\n".join("%08x" % int(w) for w in packed) + "\n")
+
+    with open(os.path.join(folder, "rows_ridge.hex"), "w") as handle:
+        handle.write("// ridge output of each row, 512 words a row in row order, 24 bits a word:\n"
+                     "// bits 23:12 orientation, bits 11:0 strength, pixel j of the word in "
+                     "bits 3j+2:3j of each half\n")
+        for number in range(len(rows)):
+            handle.write("// row %d\n" % number)
+            rank = strength[number].reshape(LINE_WORDS, 4)
+            angle = orientation[number].reshape(LINE_WORDS, 4)
+            packed_rank = rank[:, 0] | (rank[:, 1] << 3) | (rank[:, 2] << 6) | (rank[:, 3] << 9)
+            packed_angle = angle[:, 0] | (angle[:, 1] << 3) | (angle[:, 2] << 6) | (angle[:, 3] << 9)
+            packed = (packed_angle << 12) | packed_rank
+            handle.write("\n".join("%06x" % int(w) for w in packed) + "\n")
+
+    if with_responses:
+        with open(os.path.join(folder, "rows_responses.txt"), "w") as handle:
+            handle.write("# Rxx Rxy Ryy of every pixel, one line per row, 3 x 2048 signed decimals\n")
+            for number in range(len(rows)):
+                handle.write(" ".join(str(int(v)) for v in responses[number].T.reshape(-1)) + "\n")
+
+    with open(os.path.join(folder, "strips.txt"), "w") as handle:
+        handle.write(
+            "# one block per strip handed to the strip processor, in order\n"
+            "# strip N id A|B scan S first F rows R handover T cycles C next_handover H cut 0|1\n"
+            "#   line l base forecast tracked           for each strip line\n"
+            "#   region seed_line seed_column pixels first last visits searches deepest overflow\n"
+            "#   walk tip_line tip_column end_line end_column length strength\n"
+            "# strip_bytes.hex and strip_after.hex hold 64 words per strip line, strip after\n"
+            "# strip: word w of line l has column 4w+j in bits 8j+7:8j, before and after\n"
+            "# processing (marks set)\n")
+        for strip in strips:
+            handle.write("strip %d id %s scan %d first %d rows %d handover %s cycles %d "
+                         "next_handover %s cut %d\n" % (
+                             strip.number, "AB"[strip.identity], strip.scan.number, strip.first,
+                             len(strip.rows), strip.handover, strip.cycles, strip.next_handover,
+                             int(strip.cut)))
+            for line in range(len(strip.rows)):
+                handle.write("  line %d %d %d %d\n" % (line, strip.bases[line], strip.forecasts[line],
+                                                       int(strip.tracked[line])))
+            for region in strip.regions:
+                handle.write("  region %d %d %d %d %d %d %d %d %d\n" % (
+                    region["seed"][0], region["seed"][1], region["pixels"], region["first"],
+                    region["last"], region["visits"], region["searches"], region["deepest"],
+                    region["flagged"]))
+            for walk in strip.walks:
+                handle.write("  walk %d %d %d %d %d %d\n" % (
+                    walk["tip"][0], walk["tip"][1], walk["end"][0], walk["end"][1],
+                    walk["length"], walk["strength"]))
+
+    for name, attribute in (("strip_bytes.hex", "bytes"), ("strip_after.hex", "after")):
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write("// strip bytes {class, orientation, strength}, 64 words per strip line\n")
+            for strip in strips:
+                data = getattr(strip, attribute)
+                handle.write("// strip %d scan %d first %d rows %d\n" % (
+                    strip.number, strip.scan.number, strip.first, len(strip.rows)))
+                for line in range(len(strip.rows)):
+                    words = np.asarray(data[line], dtype=np.int64).reshape(WINDOW_WORDS, 4)
+                    packed = words[:, 0] | (words[:, 1] << 8) | (words[:, 2] << 16) | (words[:, 3] << 24)
+                    handle.write("\n".join("%08x" % int(w) for w in packed) + "\n")
+
+    for source, records in sources.items():
+        with open(os.path.join(folder, "records_%s.txt" % source), "w") as handle:
+            handle.write("# records of the %s in order: hex as in expect.hex, then the fields\n" % source)
+            for record in records:
+                handle.write(record.text() + "\n")
+
+    with open(os.path.join(folder, "warnings.txt"), "w") as handle:
+        handle.write("\n".join(warnings) + ("\n" if warnings else ""))
+
+
+# Top level
+
+def run(case, dump=None, with_responses=False, quiet=False):
+    warnings = []
+    settings = read_config(os.path.join(case, "config.hex"))
+    items = read_beats(os.path.join(case, "beats.hex"))
+    if not quiet:
+        report("case %s: %d items" % (case, len(items)))
+
+    lines, scans, sequencer, end_time = sequence_lines(items, settings, warnings)
+    good_lines = [line for line in lines if line.good]
+    if not quiet:
+        report("%d lines, %d good, %d scans" % (len(lines), len(good_lines), len(scans)))
+
+    # locate edges and forecast
+    predictor = Predictor(settings)
+    notches = []
+    for line in good_lines:
+        line.edge = locate_edge(line.pixels, settings)
+        predictor.line(line, notches)
+
+    # form rows and filter them
+    rows = make_rows(scans)
+    time_rows(rows, lines)
+    lines_by_number = {line.global_number: line for line in good_lines}
+    strength, orientation, centre, responses = ridge_rows(rows, lines_by_number, settings)
+    if not quiet:
+        report("%d rows filtered" % len(rows))
+
+    # classify
+    row_bytes = [classify_row(row, strength[n], orientation[n], centre[n], settings)
+                 for n, row in enumerate(rows)]
+
+    # gather strips
+    strips = []
+    current = None
+    for number, row in enumerate(rows):
+        if current is None or current.scan is not row.scan or len(current.rows) == STRIP_LINES:
+            current = Strip(len(strips), row.scan, row.index, len(strips) % 2)
+            strips.append(current)
+        current.rows.append(row)
+        current.bases.append(row_bytes[number][0])
+        current.forecasts.append(row.line.forecast)
+        current.tracked.append(row.line.tracked)
+        current.row_numbers.append(number)
+    handed = []
+    for strip in strips:
+        last_row = strip.rows[-1]
+        closes = (last_row.scan.end_reason is not None
+                  and last_row.index == len(last_row.scan.lines) - 1)
+        if len(strip.rows) == STRIP_LINES or closes:
+            if last_row.done is None:
+                raise ModelError("row %d of scan %d has no slot" % (last_row.index, last_row.scan.number))
+            strip.handover = last_row.done
+            strip.bytes = np.array([row_bytes[n][1] for n in strip.row_numbers], dtype=np.int64)
+            handed.append(strip)
+    if len(handed) != len(strips):
+        warnings.append("%d strip(s) never handed over" % (len(strips) - len(handed)))
+
+    # process strips
+    # One strip waits while the processor works on the other. A strip is cut only
+    # when the classifier starts the strip after the next one in its buffer.
+    strip_records = []
+    free = 0
+    for position, strip in enumerate(handed):
+        processor = StripProcessor(strip, strip.bytes, settings)
+        records = processor.run()
+        strip.cycles = processor.cycles
+        strip.after = np.array(processor.grid, dtype=np.int64)
+        start = max(strip.handover, free)
+        for record in records:
+            record.time += start - strip.handover
+        reuse = strip.number + 2
+        deadline = None
+        if reuse < len(strips):
+            deadline = rows[strips[reuse].row_numbers[0]].done - SLOT_CYCLES
+        strip.next_handover = deadline
+        available = STRIP_DEADLINE if deadline is None else deadline - start
+        if deadline is not None and start + strip.cycles > deadline:
+            strip.cut = True
+            for record in records:
+                record.time = min(record.time, deadline)
+            records.append(saturated_record(strip.scan.number, strip.first, len(strip.rows),
+                                            deadline))
+            free = deadline
+            warnings.append("strip %d (scan %d, first line %d) needs about %d cycles but its buffer "
+                            "is needed again after %d: expected to be cut" % (
+                                strip.number, strip.scan.number, strip.first, strip.cycles, available))
+        else:
+            free = start + strip.cycles
+            if strip.cycles > STRIP_WARNING or strip.cycles > 0.75 * available:
+                warnings.append("strip %d (scan %d, first line %d) needs about %d cycles, %d available"
+                                % (strip.number, strip.scan.number, strip.first, strip.cycles, available))
+        strip.records = records
+        strip_records += records
+
+    sources = {"sequencer": sequencer, "notch": notches, "strip": strip_records}
+    merged = list(heapq.merge(sequencer, notches, strip_records, key=lambda record: record.time))
+
+    with open(os.path.join(case, "expect.hex"), "w") as handle:
+        for record in merged:
+            handle.write(record.hex() + "\n")
+        handle.write("f" * 32 + "\n")
+
+    if dump:
+        write_dumps(dump, settings, lines, rows, row_bytes, strength, orientation, centre,
+                    responses, handed, sources, warnings, with_responses)
+
+    counts = {}
+    for record in merged:
+        counts[record.kind] = counts.get(record.kind, 0) + 1
+    if not quiet:
+        names = {1: "chip", 2: "crack", 3: "notch", 4: "saturated", 6: "line error", 7: "scan end"}
+        report("records: " + ", ".join("%s %d" % (names[k], counts[k]) for k in sorted(counts)))
+        for warning in warnings:
+            report("warning: " + warning)
+    return {"lines": len(lines), "good": len(good_lines), "scans": len(scans), "rows": len(rows),
+            "strips": handed, "counts": counts, "warnings": warnings, "records": merged,
+            "end_time": end_time, "line_list": lines, "row_list": rows}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Chimborazo-EDC reference model")
+    parser.add_argument("case", help="case folder with beats.hex and config.hex")
+    parser.add_argument("--dump", help="folder for intermediate dumps "
+                        "(default build/model/NAME beside the model's repository)")
+    parser.add_argument("--no-dump", action="store_true", help="write no dumps")
+    parser.add_argument("--responses", action="store_true", help="also dump Rxx, Rxy and Ryy")
+    arguments = parser.parse_args()
+
+    dump = None
+    if not arguments.no_dump:
+        dump = arguments.dump
+        if dump is None:
+            root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+            dump = os.path.join(root, "build", "model", os.path.basename(os.path.normpath(arguments.case)))
+    try:
+        run(arguments.case, dump, arguments.responses)
+    except ModelError as error:
+        print("model: error: %s" % error, file=sys.stderr)
+        return 1
+    if dump:
+        report("dumps in %s" % dump)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

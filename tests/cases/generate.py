@@ -1,0 +1,472 @@
+#!/usr/bin/env python3
+"""Chimborazo-EDC test case generator"""
+
+import argparse
+import math
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import edc_model  # noqa: E402
+
+LINE_PIXELS = 2048
+LINE_BEATS = 256
+WAFER_LEVEL = 200
+BACKGROUND_LEVEL = 20
+STAIN_BLUR = 1.2
+COLUMNS = np.arange(LINE_PIXELS, dtype=np.float64)
+
+# register addresses
+CONTROL = 0x01
+SCAN_LENGTH = 0x10
+IDLE_CYCLES = 0x11
+SEARCH = 0x12
+EDGE_THRESHOLD = 0x13
+PREDICT = 0x14
+NOTCH_LENGTH = 0x15
+NOTCH_DEPTH = 0x16
+CLASS = 0x17
+RIDGE = 0x18
+CHIP = 0x19
+
+
+def report(text):
+    print("generate: " + text, flush=True)
+
+
+# Scene of one scan
+
+class Scene:
+    """Wafer edge and defects of one scan, in pixels, lines counted within the scan."""
+
+    def __init__(self, lines, edge, seed, noise=2.0, blur=0.8):
+        self.lines = lines
+        self.edge = edge
+        self.random = np.random.default_rng(seed)
+        self.noise = noise
+        self.blur = blur
+        self.displacement = np.zeros(lines)
+        self.contrast = np.ones(lines)
+        self.stains = []
+        self.cracks = []
+        self.paths = []
+
+    def edge_chip(self, first, count, depth, squareness=6.0):
+        """Missing material at the edge, the edge moves inwards by up to depth pixels."""
+        for line in range(first, min(first + count, self.lines)):
+            position = (line - first + 0.5) / count * 2.0 - 1.0
+            shape = max(0.0, 1.0 - abs(position) ** squareness) ** (1.0 / squareness)
+            self.displacement[line] = max(self.displacement[line], depth * shape)
+
+    def notch(self, first, count, depth, rim=8.0):
+        """V-shaped orientation notch whose sides start rim pixels deep."""
+        for line in range(first, min(first + count, self.lines)):
+            position = (line - first + 0.5) / count * 2.0 - 1.0
+            shape = rim + (depth - rim) * (1.0 - abs(position))
+            self.displacement[line] = max(self.displacement[line], shape)
+
+    def faint(self, first, count, factor):
+        """Lines whose background brightens, so that the edge step is too small to be found."""
+        self.contrast[first:first + count] = factor
+
+    def stain(self, first, count, inset, width, level=10, wander=None):
+        """Dark area inside the wafer, inset pixels inside the edge, for count lines."""
+        self.stains.append((first, count, inset, width, level, wander))
+
+    def path(self, points, width, level=10):
+        """Dark band of the given width along a polyline of (line, inset) points."""
+        self.paths.append((points, width, level))
+
+    def crack(self, start, end, contrast=60.0, sigma=0.9):
+        """Dark line from (line, inset) to (line, inset), insets inside the edge."""
+        self.cracks.append((start, end, contrast, sigma))
+
+    def render(self, line):
+        edge = self.edge(line) - self.displacement[line]
+        low = WAFER_LEVEL - (WAFER_LEVEL - BACKGROUND_LEVEL) * self.contrast[line]
+        argument = np.clip((COLUMNS - edge) / self.blur, -60, 60)
+        image = low + (WAFER_LEVEL - low) / (1.0 + np.exp(argument))
+        nominal = self.edge(line)
+
+        # draw stains
+        for first, count, inset, width, level, wander in self.stains:
+            if first <= line < first + count:
+                offset = wander(line - first) if wander else 0.0
+                left = nominal - inset - width + offset
+                right = nominal - inset + offset
+                margin = np.minimum(COLUMNS - left, right - COLUMNS)
+                inside = 1.0 / (1.0 + np.exp(np.clip(-margin / STAIN_BLUR, -60, 60)))
+                image = image - (image - level) * inside
+
+        # draw paths
+        for points, width, level in self.paths:
+            lines = [point[0] for point in points]
+            if min(lines) - width <= line <= max(lines) + width:
+                distance = np.full(LINE_PIXELS, np.inf)
+                for start, end in zip(points[:-1], points[1:]):
+                    distance = np.minimum(distance, segment_distance(line, nominal, start, end))
+                margin = width / 2.0 - distance
+                inside = 1.0 / (1.0 + np.exp(np.clip(-margin / STAIN_BLUR, -60, 60)))
+                image = image - (image - level) * inside
+
+        # draw cracks
+        for start, end, contrast, sigma in self.cracks:
+            (line0, inset0), (line1, inset1) = start, end
+            if min(line0, line1) - 4 <= line <= max(line0, line1) + 4:
+                distance = segment_distance(line, nominal, start, end)
+                image = image - contrast * np.exp(-distance ** 2 / (2 * sigma ** 2)) * (image > 120)
+
+        image = image + self.random.normal(0.0, self.noise, LINE_PIXELS)
+        return np.clip(np.round(image), 0, 255).astype(np.uint8)
+
+
+def segment_distance(line, nominal, start, end):
+    """Distance of every pixel of a line to a segment between (line, inset) points."""
+    point0 = np.array([start[0], nominal - start[1]], dtype=np.float64)
+    point1 = np.array([end[0], nominal - end[1]], dtype=np.float64)
+    direction = point1 - point0
+    along = ((line - point0[0]) * direction[0]
+             + (COLUMNS - point0[1]) * direction[1]) / float(direction @ direction)
+    along = np.clip(along, 0, 1)
+    nearest_line = point0[0] + along * direction[0]
+    nearest_column = point0[1] + along * direction[1]
+    return np.hypot(line - nearest_line, COLUMNS - nearest_column)
+
+
+# Case writer
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.items = []
+        self.writes = []
+        self.line_count = 0
+
+    def write_register(self, address, data):
+        self.writes.append((address, data))
+
+    def settings(self, **values):
+        """Write every setting register, from the reset values and the given changes."""
+        fields = {
+            "scan_length": 1024, "idle_cycles": 65535, "search_lo": 2, "search_hi": 2045,
+            "edge_threshold": 32, "predict_k": 3, "gate_width": 24, "notch_min_length": 8,
+            "notch_max_length": 200, "notch_min_depth": 40, "notch_max_depth": 4000,
+            "class_margin": 8, "strong_level": 40, "weak_level": 90, "ridge_weak": 0,
+            "ridge_shift": 20, "crack_min": 3, "crack_min_length": 6, "chip_min_pixels": 4,
+            "tag": 0,
+        }
+        for key, value in values.items():
+            if key not in fields:
+                raise KeyError(key)
+            fields[key] = value
+        f = fields
+        self.write_register(SCAN_LENGTH, f["scan_length"])
+        self.write_register(IDLE_CYCLES, f["idle_cycles"])
+        self.write_register(SEARCH, f["search_lo"] | (f["search_hi"] << 16))
+        self.write_register(EDGE_THRESHOLD, f["edge_threshold"])
+        self.write_register(PREDICT, f["predict_k"] | (f["gate_width"] << 16))
+        self.write_register(NOTCH_LENGTH, f["notch_min_length"] | (f["notch_max_length"] << 16))
+        self.write_register(NOTCH_DEPTH, f["notch_min_depth"] | (f["notch_max_depth"] << 16))
+        self.write_register(CLASS, f["class_margin"] | (f["strong_level"] << 12)
+                            | (f["weak_level"] << 20) | (f["ridge_weak"] << 28))
+        self.write_register(RIDGE, f["ridge_shift"] | (f["crack_min"] << 8)
+                            | (f["crack_min_length"] << 16))
+        self.write_register(CHIP, f["chip_min_pixels"])
+        self.write_register(CONTROL, 1 | (f["tag"] << 8))
+
+    def line(self, pixels, tuser=False, beats=LINE_BEATS):
+        """Send a line of the given number of beats, with tlast on the last."""
+        data = np.zeros(max(beats, LINE_BEATS) * 8, dtype=np.uint8)
+        data[:LINE_PIXELS] = pixels
+        if beats > LINE_BEATS:
+            data[LINE_PIXELS:] = pixels[-1]
+        words = data[:beats * 8].view("<u8")
+        for number, word in enumerate(words):
+            tlast = int(number == beats - 1)
+            user = int(tuser and number == 0)
+            self.items.append((user << 65) | (tlast << 64) | int(word))
+        self.line_count += 1
+
+    def scan(self, scene, tuser=True, first=0, count=None, short=None, long=None):
+        """Send lines of a scene; short and long map line numbers to beat counts."""
+        count = scene.lines - first if count is None else count
+        for line in range(first, first + count):
+            pixels = scene.render(line)
+            beats = LINE_BEATS
+            if short and line in short:
+                beats = short[line]
+            if long and line in long:
+                beats = long[line]
+            self.line(pixels, tuser=tuser and line == first, beats=beats)
+
+    def idle(self, cycles):
+        self.items.append((1 << 70) | cycles)
+
+    def save(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "beats.hex"), "w") as handle:
+            for item in self.items:
+                handle.write("%018x\n" % item)
+            handle.write("%018x\n" % (1 << 71))
+        with open(os.path.join(folder, "config.hex"), "w") as handle:
+            for address, data in self.writes:
+                handle.write("%02x%08x\n" % (address, data))
+            handle.write("ffffffffff\n")
+
+
+def eccentric(centre, amplitude, period, phase=0.0, slope=0.0):
+    return lambda line: centre + amplitude * math.sin(2 * math.pi * line / period + phase) + slope * line
+
+
+# Cases
+
+def case_workload():
+    case = Case("workload")
+    case.settings(scan_length=160, predict_k=3, notch_max_length=40, notch_min_depth=200)
+    scene = Scene(160, eccentric(1000.0, 4.0, 160.0, 0.6), seed=101)
+
+    # chip of 32 lines by 40 pixels in strip 2, shaped to need three searches after overflow
+    scene.edge_chip(64, 32, 40.0, squareness=8.0)
+
+    # small chips
+    scene.edge_chip(44, 5, 12.0, squareness=8.0)
+    scene.edge_chip(104, 7, 16.0, squareness=8.0)
+    scene.edge_chip(154, 4, 10.0, squareness=8.0)
+
+    # serpentine stain in strip 3
+    points = []
+    for stroke in range(4):
+        top, bottom = (99.0, 123.0) if stroke % 2 == 0 else (123.0, 99.0)
+        points += [(top, 30.0 + 14.0 * stroke), (bottom, 30.0 + 14.0 * stroke)]
+    scene.path(points, 6.0, level=0)
+
+    # cracks in strips 1, 3 and 4
+    scene.crack((48, 90.0), (58, 50.0))
+    scene.crack((112, 110.0), (124, 108.0), contrast=70.0)
+    scene.crack((128, 30.0), (140, 95.0))
+
+    # orientation notch in strip 4
+    scene.notch(136, 14, 60.0)
+
+    case.scan(scene, tuser=True)
+    case.idle(4000)
+    return case
+
+
+def case_idle():
+    case = Case("idle")
+    case.settings(scan_length=1024, idle_cycles=2048, predict_k=2, class_margin=16, ridge_weak=3)
+    scene = Scene(48, eccentric(1010.0, 2.0, 300.0, 1.0), seed=202)
+    scene.edge_chip(24, 6, 9.0)
+    scene.crack((34, 40.0), (44, 70.0))
+    case.scan(scene, tuser=True)
+    case.idle(40000)
+    return case
+
+
+def case_scans():
+    case = Case("scans")
+    case.settings(scan_length=57, idle_cycles=3000, predict_k=0, notch_max_length=24,
+                  notch_min_depth=60)
+
+    # scan 0: tuser, sloping edge, notch, ends by length
+    scene = Scene(57, eccentric(1000.0, 2.0, 57.0, 0.0, slope=0.25), seed=301)
+    scene.notch(30, 12, 30.0)
+    scene.edge_chip(14, 6, 10.0)
+    scene.crack((44, 40.0), (54, 60.0))
+    case.scan(scene, tuser=True)
+
+    # scan 1: no tuser, step to another wafer, gated run beyond the notch window
+    scene = Scene(57, eccentric(900.0, 3.0, 80.0, 2.0), seed=302)
+    scene.faint(20, 28, 0.08)
+    scene.edge_chip(10, 5, 12.0, squareness=8.0)
+    case.scan(scene, tuser=False)
+
+    # scan 2: tuser, ended by a short line
+    scene = Scene(21, eccentric(950.0, 1.0, 40.0), seed=303)
+    scene.edge_chip(12, 5, 10.0, squareness=8.0)
+    case.scan(scene, tuser=True, short={20: 100})
+
+    # scan 3: ended by a long line
+    scene = Scene(26, eccentric(1100.0, 1.0, 40.0), seed=304)
+    scene.stain(14, 6, 30.0, 5.0)
+    case.scan(scene, tuser=False, long={25: 300})
+
+    # scan 4: ended by a tuser line that starts scan 5
+    scene = Scene(30, eccentric(980.0, 1.5, 50.0, slope=-0.2), seed=305)
+    scene.edge_chip(18, 4, 10.0, squareness=8.0)
+    case.scan(scene, tuser=False)
+
+    # scan 5: ended by a tuser line of the wrong length, then a second short line
+    scene = Scene(14, eccentric(1020.0, 1.0, 30.0), seed=306)
+    case.scan(scene, tuser=True, count=12)
+    case.line(scene.render(12), tuser=True, beats=64)
+    case.line(scene.render(13), tuser=False, beats=255)
+    case.idle(500)
+
+    # scan 6: ended by the idle timer, a new line arrives during the closing rows
+    scene = Scene(30, eccentric(960.0, 1.0, 60.0), seed=307)
+    scene.edge_chip(12, 4, 10.0, squareness=8.0)
+    case.scan(scene, tuser=False)
+    case.idle(3000 + 700)
+
+    # scan 7: tuser, ends by length
+    scene = Scene(57, eccentric(1040.0, 3.0, 57.0, 4.0), seed=308)
+    scene.edge_chip(20, 8, 14.0)
+    scene.crack((30, 60.0), (40, 20.0))
+    case.scan(scene, tuser=True)
+    case.idle(4000)
+    return case
+
+
+def case_predict():
+    case = Case("predict")
+    case.settings(scan_length=384, predict_k=7, notch_max_length=40, notch_min_depth=60,
+                  search_lo=300, search_hi=1700)
+    scene = Scene(384, lambda line: 1000.0 + 0.06 * line + 2.0 * math.sin(line / 60.0), seed=401)
+
+    # no edge in the first lines, then the load at the first edge
+    scene.faint(0, 3, 0.05)
+
+    # one line far off during acquisition clears the count
+    scene.edge_chip(12, 1, 20.0)
+
+    # chip and crack while tracking
+    scene.edge_chip(290, 6, 10.0, squareness=8.0)
+    scene.crack((292, 50.0), (302, 80.0))
+
+    # notch, then a gated run beyond the notch window
+    scene.notch(310, 16, 25.0)
+    scene.faint(335, 45, 0.05)
+    case.scan(scene, tuser=True)
+    case.idle(4000)
+    return case
+
+
+def case_queue():
+    case = Case("queue")
+    case.settings(scan_length=64, predict_k=1, chip_min_pixels=0)
+    scene = Scene(64, eccentric(1000.0, 1.0, 64.0), seed=501)
+
+    # many small stains, each a chip record
+    random = np.random.default_rng(502)
+    for line in range(10, 62, 4):
+        for band in range(6):
+            if line % 32 >= 30:
+                continue
+            inset = 10.0 + band * 19.0 + random.uniform(0, 4)
+            scene.stain(line, 2, inset, 4.0, level=0)
+    case.scan(scene, tuser=True)
+    case.idle(4000)
+    return case
+
+
+def case_saturate():
+    case = Case("saturate")
+    case.settings(scan_length=76, predict_k=1, idle_cycles=2048)
+    scene = Scene(76, eccentric(1000.0, 1.0, 96.0), seed=601)
+    scene.edge_chip(16, 6, 10.0, squareness=8.0)
+
+    # strip 1 holds one region over the whole window; the partial strip 2
+    # closes 12 slots after it, and the next scan's first strip needs strip 1's
+    # buffer 16 slots after it, far sooner than the region can be grown
+    scene.stain(32, 32, 3.0, 130.0)
+    scene.edge_chip(68, 6, 10.0, squareness=8.0)
+    case.scan(scene, tuser=True)
+    following = Scene(12, eccentric(1004.0, 1.0, 96.0), seed=602)
+    case.scan(following, tuser=True)
+    case.idle(4000)
+    return case
+
+
+def case_short():
+    case = Case("short")
+    case.settings(scan_length=2, idle_cycles=3000, predict_k=1)
+    scene = Scene(4, eccentric(1000.0, 1.0, 40.0), seed=701)
+
+    # scans of the minimum length of 4, back to back
+    case.scan(scene, tuser=True)
+    case.scan(scene, tuser=False)
+
+    # scan of 2 lines ended by a short line, scan of 1 line ended by a long line
+    case.scan(scene, tuser=True, count=3, short={2: 200})
+    case.scan(scene, tuser=False, count=2, long={1: 257})
+
+    # scan of 3 lines ended by tuser, then two lines of the wrong length in a row
+    case.scan(scene, tuser=True, count=3)
+    case.scan(scene, tuser=True, count=1, short={0: 1})
+    case.scan(scene, tuser=False, count=1, long={0: 600})
+
+    # scan of 1 line ended by the idle timer, then one of 4 lines
+    case.scan(scene, tuser=False, count=1)
+    case.idle(3200)
+    case.scan(scene, tuser=True)
+    case.idle(4000)
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "idle": case_idle,
+    "scans": case_scans,
+    "predict": case_predict,
+    "queue": case_queue,
+    "saturate": case_saturate,
+    "short": case_short,
+}
+
+
+# strips that each case is meant to lose to the deadline
+EXPECTED_CUTS = {"saturate": 1}
+
+TYPE_NAMES = {1: "chip", 2: "crack", 3: "notch", 4: "saturated", 6: "line error", 7: "scan end"}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Chimborazo-EDC test case generator")
+    parser.add_argument("names", nargs="*", help="cases to make (default all)")
+    parser.add_argument("--out", default=HERE, help="folder that receives the case folders")
+    arguments = parser.parse_args()
+
+    names = arguments.names or list(CASES)
+    failures = []
+    summary = []
+    for name in names:
+        report("making %s" % name)
+        case = CASES[name]()
+        folder = os.path.join(arguments.out, name)
+        case.save(folder)
+        dump = os.path.join(ROOT, "build", "model", name)
+        result = edc_model.run(folder, dump)
+
+        # check that the case stays clear of the deadline unless it is meant not to
+        cuts = sum(1 for strip in result["strips"] if strip.cut)
+        if cuts != EXPECTED_CUTS.get(name, 0):
+            failures.append("%s: %d strip(s) cut, %d expected" % (name, cuts, EXPECTED_CUTS.get(name, 0)))
+        if EXPECTED_CUTS.get(name, 0) == 0 and result["warnings"]:
+            failures.append("%s: model warnings: %s" % (name, "; ".join(result["warnings"])))
+        summary.append((name, result))
+
+    # print the case table
+    report("%-10s %6s %6s %6s %6s  %s" % ("case", "lines", "good", "scans", "strips", "records"))
+    total = 0
+    for name, result in summary:
+        counts = ", ".join("%s %d" % (TYPE_NAMES[kind], result["counts"][kind])
+                           for kind in sorted(result["counts"]))
+        report("%-10s %6d %6d %6d %6d  %s" % (name, result["lines"], result["good"], result["scans"],
+                                             len(result["strips"]), counts))
+        total += result["lines"]
+    report("%d lines in all" % total)
+
+    for failure in failures:
+        report("error: " + failure)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
