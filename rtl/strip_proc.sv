@@ -1,0 +1,1083 @@
+// Strip processor
+
+module strip_proc
+  import edc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  cfg_t         cfg,
+  input  logic         cls_we,
+  input  logic         cls_strip,
+  input  logic         row_done,
+  input  logic         row_strip,
+  input  logic [4:0]   row_line,
+  input  logic [10:0]  row_base,
+  input  logic [12:0]  row_forecast,
+  input  logic         strip_ready,
+  input  logic         ready_strip,
+  input  logic [5:0]   ready_rows,
+  input  logic [11:0]  ready_scan,
+  input  logic [19:0]  ready_line,
+  output logic         proc_active,
+  output logic         proc_strip,
+  output logic [3:0]   proc_en0,
+  output logic [3:0]   proc_we0,
+  output logic [15:0]  proc_wmask0,
+  output logic [35:0]  proc_addr0,
+  output logic [127:0] proc_wdata0,
+  input  logic [255:0] store_rdata0,
+  output logic [3:0]   proc_en1,
+  output logic [35:0]  proc_addr1,
+  input  logic [255:0] store_rdata1,
+  output logic         strip_rec_valid,
+  input  logic         strip_rec_ready,
+  output record_t      strip_rec_data,
+  output logic         strip_busy,
+  output logic         saturated
+);
+
+  typedef enum logic [3:0] {
+    ST_IDLE,
+    ST_SEED_SCAN,
+    ST_GROW,
+    ST_RESCAN_WAIT,
+    ST_RESCAN,
+    ST_CHIP_WAIT,
+    ST_CHIP_SEND,
+    ST_RIDGE_SCAN,
+    ST_WALK,
+    ST_CRACK_SEND,
+    ST_CUT
+  } state_t;
+
+  localparam logic [31:0] VISITED = 32'hC0C0_C0C0;
+
+  state_t       state;
+  logic         gclk;
+  logic         table_clk;
+
+  // pending and current strip
+  logic         pending;
+  logic         pending_strip;
+  logic [5:0]   pending_rows;
+  logic [11:0]  pending_scan;
+  logic [19:0]  pending_line;
+  logic [4:0]   last_line;
+  logic [5:0]   strip_rows;
+  logic [11:0]  strip_scan;
+  logic [19:0]  strip_line;
+  logic [7:0]   chip_min;
+  logic [2:0]   crack_min;
+  logic [7:0]   crack_length;
+  logic         follower_phase;
+  logic         start_strip;
+  logic         cut;
+
+  // line table
+  logic [18:0]  line_table [64];
+  logic [12:0]  row_offset;
+  logic         row_write;
+  logic [5:0]   row_entry;
+  logic [18:0]  row_value;
+  logic [4:0]   table_line;
+  logic [18:0]  table_entry;
+  logic [18:0]  table_word;
+  logic [8:0]   table_base;
+  logic [9:0]   table_offset;
+  logic [8:0]   tip_base;
+  logic [8:0]   end_base;
+
+  // raster and candidate streams
+  logic         candidate_mode;
+  logic         stream_candidate;
+  logic         stream_on;
+  logic         stream_begin;
+  logic         restart;
+  logic         rescan_begin;
+  logic [4:0]   pos_line;
+  logic [5:0]   pos_word;
+  logic         pos_flush;
+  logic         pos_first;
+  logic         pos_test;
+  logic         pos_last;
+  logic         line_end;
+  logic         read_valid;
+  logic [4:0]   read_line;
+  logic [5:0]   read_word;
+  logic         read_first;
+  logic         read_flush;
+  logic         read_test;
+  logic         read_last;
+  logic         data_valid;
+  logic [4:0]   data_line;
+  logic [5:0]   data_word;
+  logic         data_first;
+  logic         data_flush;
+  logic         data_test;
+  logic         data_last;
+  logic [4:0]   raster_line;
+  logic [5:0]   raster_word;
+  logic [4:0]   rescan_line;
+  logic         rescan_resume;
+  logic [4:0]   window_line_first;
+  logic [4:0]   window_line_last;
+  logic [4:0]   window_line_end;
+  logic [5:0]   window_test_first;
+  logic [5:0]   window_test_last;
+  logic [5:0]   window_word_first;
+  logic [5:0]   window_word_last;
+  logic [4:0]   box_line_first;
+  logic [4:0]   box_line_last;
+  logic [7:0]   box_col_first;
+  logic [7:0]   box_col_last;
+  logic [4:0]   box_start;
+  logic [31:0]  cur_up;
+  logic [31:0]  cur_mid;
+  logic [31:0]  cur_down;
+  logic [7:0]   left_up;
+  logic [7:0]   left_mid;
+  logic [7:0]   left_down;
+  logic [4:0]   cur_line;
+  logic [5:0]   cur_word;
+  logic [31:0]  new_up;
+  logic [31:0]  new_mid;
+  logic [31:0]  new_down;
+  logic [3:0]   raster_match;
+  logic [3:0]   candidate_match;
+  logic [3:0]   match;
+  logic [1:0]   match_byte;
+  logic         match_found;
+  logic [4:0]   match_line;
+  logic [7:0]   match_col;
+  logic         hit;
+  logic [4:0]   hit_line;
+  logic [7:0]   hit_col;
+  logic [2:0]   hit_value;
+  logic         scan_done;
+
+  // neighbourhood step
+  logic         stepping;
+  logic [1:0]   step_stage;
+  logic [4:0]   step_line;
+  logic [7:0]   step_col;
+  logic         step_fresh;
+  logic         step_read;
+  logic         step_mark;
+  logic         step_side;
+  logic         step_last;
+  logic         grow_mode;
+  logic [1:0]   step_byte;
+  logic [3:0]   byte_select;
+  logic [5:0]   step_word;
+  logic         has_up;
+  logic         has_down;
+  logic         has_left;
+  logic         has_right;
+  logic         left_word;
+  logic         right_word;
+  logic [5:0]   side_word;
+  logic [3:0]   window;
+  logic [3:0]   centre;
+  logic [4:0]   addr_line;
+  logic [5:0]   addr_word;
+  logic [3:0]   bank_mid;
+  logic [3:0]   bank_up;
+  logic [3:0]   bank_down;
+  logic [3:0]   bank_valid;
+  logic [11:0]  bank_high;
+  logic [3:0]   side_mark;
+  logic [15:0]  mark;
+  logic [7:0]   select_up;
+  logic [7:0]   select_mid;
+  logic [7:0]   select_down;
+  logic [127:0] bank_word;
+  logic [127:0] bank_side;
+  logic [31:0]  word_up;
+  logic [31:0]  word_mid;
+  logic [31:0]  word_down;
+  logic [31:0]  side_up;
+  logic [31:0]  side_mid;
+  logic [31:0]  side_down;
+  logic [23:0]  row_up;
+  logic [23:0]  row_mid;
+  logic [23:0]  row_down;
+  logic [63:0]  nbr_byte;
+  logic [7:0]   nbr_inside;
+  logic         next_valid;
+  logic [4:0]   next_line;
+  logic [7:0]   next_col;
+
+  // region grower
+  logic         seed_hit;
+  logic         region_start;
+  logic         grow_capture;
+  logic         grow_advance;
+  logic         grow_next_valid;
+  logic [4:0]   grow_next_line;
+  logic [7:0]   grow_next_col;
+  logic         grow_overflow;
+  logic         grow_busy;
+  logic [4:0]   grow_table_line;
+  logic [4:0]   grow_line_first;
+  logic [4:0]   grow_line_last;
+  logic [7:0]   grow_col_first;
+  logic [7:0]   grow_col_last;
+  logic [13:0]  grow_pixels;
+  logic [10:0]  grow_radial_min;
+  logic [10:0]  grow_radial_max;
+  logic [10:0]  grow_depth;
+
+  // crack follower
+  logic         tip_hit;
+  logic         walk_start;
+  logic         walk_capture;
+  logic         walk_advance;
+  logic         walk_next_valid;
+  logic [4:0]   walk_next_line;
+  logic [7:0]   walk_next_col;
+  logic [4:0]   walk_tip_line;
+  logic [7:0]   walk_tip_col;
+  logic [4:0]   walk_end_line;
+  logic [7:0]   walk_end_col;
+  logic [13:0]  walk_length;
+  logic         chip_done;
+  logic         chip_wanted;
+  logic         walk_done;
+  logic         crack_wanted;
+  logic [2:0]   walk_strength;
+
+  // records
+  logic         record_valid;
+  record_t      record_data;
+  record_t      chip_record;
+  record_t      crack_record;
+  record_t      saturated_record;
+  logic         load_chip;
+  logic         load_crack;
+  logic         load_saturated;
+
+  function automatic logic weak_or_strong(input logic [7:0] value);
+    return value[7] ^ value[6];
+  endfunction
+
+  function automatic logic visited(input logic [7:0] value);
+    return value[7] & value[6];
+  endfunction
+
+  // Pick the bytes of columns c-1, c and c+1 from a word and its side word
+  function automatic logic [23:0] columns(input logic [31:0] word, input logic [31:0] side,
+                                          input logic [3:0] position);
+    logic [47:0] row;
+    logic [23:0] picked;
+    row    = {side[7:0], word, side[31:24]};
+    picked = '0;
+    for (int j = 0; j < 4; j++) begin
+      picked = picked | (row[8*j +: 24] & {24{position[j]}});
+    end
+    return picked;
+  endfunction
+
+  // Clock the control while a strip is pending or worked on
+  assign strip_busy = (state != ST_IDLE) | pending | record_valid;
+
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (strip_busy | strip_ready | saturated),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // Clock the line table only when a row completes
+  clock_gate u_table_gate (
+    .clk     (clk),
+    .enable  (row_done | row_write),
+    .scan_en (scan_en),
+    .gclk    (table_clk)
+  );
+
+  // Store base / 4 and forecast - 4 * base of each strip line, one cycle late
+  assign row_offset = row_forecast - {row_base, 2'b00};
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_write <= 1'b0;
+    end else begin
+      row_write <= row_done;
+    end
+  end
+
+  always_ff @(posedge table_clk) begin
+    if (row_done) begin
+      row_entry <= {row_strip, row_line};
+      row_value <= {row_base[10:2], row_offset[9:0]};
+    end
+  end
+
+  always_ff @(posedge table_clk) begin
+    if (row_write) begin
+      line_table[row_entry] <= row_value;
+    end
+  end
+
+  assign table_line = follower_phase ? step_line : grow_table_line;
+
+  // Read the line table one cycle after the address
+  assign table_entry = line_table[{proc_strip, table_line}];
+
+  always_ff @(posedge gclk) begin
+    table_word <= table_entry;
+  end
+
+  assign table_base   = table_word[18:10];
+  assign table_offset = table_word[9:0];
+
+  // Hold a handed-over strip until the processor takes it, and cut the strip
+  // being worked on once the classifier writes a new strip into its buffer
+  assign start_strip = (state == ST_IDLE) & pending;
+  assign cut         = cls_we & (cls_strip == proc_strip) & (state != ST_IDLE) & (state != ST_CUT);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (strip_ready) begin
+      pending <= 1'b1;
+    end else if (start_strip) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (strip_ready) begin
+      pending_strip <= ready_strip;
+      pending_rows  <= ready_rows;
+      pending_scan  <= ready_scan;
+      pending_line  <= ready_line;
+    end
+  end
+
+  // Take the strip and its settings
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      proc_strip <= 1'b0;
+    end else if (start_strip) begin
+      proc_strip <= pending_strip;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (start_strip) begin
+      strip_rows   <= pending_rows;
+      last_line    <= 5'(pending_rows - 6'd1);
+      strip_scan   <= pending_scan;
+      strip_line   <= pending_line;
+      chip_min     <= (cfg.chip_min_pixels == 8'd0) ? 8'd1 : cfg.chip_min_pixels;
+      crack_min    <= (cfg.crack_min == 3'd0) ? 3'd1 : cfg.crack_min;
+      crack_length <= cfg.crack_min_length;
+    end
+  end
+
+  // Sequence the grower, the follower and the cut
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= ST_IDLE;
+    end else if (cut) begin
+      state <= ST_CUT;
+    end else begin
+      case (state)
+        ST_IDLE: begin
+          if (pending) begin
+            state <= ST_SEED_SCAN;
+          end
+        end
+        ST_SEED_SCAN: begin
+          if (hit) begin
+            state <= ST_GROW;
+          end else if (scan_done) begin
+            state <= ST_RIDGE_SCAN;
+          end
+        end
+        ST_GROW: begin
+          if (step_last && !grow_next_valid) begin
+            state <= grow_overflow ? ST_RESCAN_WAIT : ST_CHIP_WAIT;
+          end
+        end
+        ST_RESCAN_WAIT: begin
+          if (!grow_busy) begin
+            state <= ST_RESCAN;
+          end
+        end
+        ST_RESCAN: begin
+          if (hit) begin
+            state <= ST_GROW;
+          end else if (scan_done) begin
+            state <= ST_CHIP_WAIT;
+          end
+        end
+        ST_CHIP_WAIT: begin
+          if (chip_done) begin
+            state <= (chip_wanted && record_valid) ? ST_CHIP_SEND : ST_SEED_SCAN;
+          end
+        end
+        ST_CHIP_SEND: begin
+          if (!record_valid) begin
+            state <= ST_SEED_SCAN;
+          end
+        end
+        ST_RIDGE_SCAN: begin
+          if (hit) begin
+            state <= ST_WALK;
+          end else if (scan_done) begin
+            state <= ST_IDLE;
+          end
+        end
+        ST_WALK: begin
+          if (walk_done) begin
+            state <= (crack_wanted && record_valid) ? ST_CRACK_SEND : ST_RIDGE_SCAN;
+          end
+        end
+        ST_CRACK_SEND: begin
+          if (!record_valid) begin
+            state <= ST_RIDGE_SCAN;
+          end
+        end
+        default: begin
+          if (!record_valid) begin
+            state <= ST_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      follower_phase <= 1'b0;
+    end else if (start_strip) begin
+      follower_phase <= 1'b0;
+    end else if (state == ST_SEED_SCAN && scan_done && !cut) begin
+      follower_phase <= 1'b1;
+    end
+  end
+
+  assign proc_active = (state != ST_IDLE) & (state != ST_CUT);
+
+  // Report a region or a walk at once when the record register is free
+  assign chip_done    = (state == ST_CHIP_WAIT) & ~grow_busy;
+  assign chip_wanted  = grow_pixels >= 14'(chip_min);
+  assign walk_done    = (state == ST_WALK) & step_last & ~walk_next_valid;
+  assign crack_wanted = walk_length >= 14'(crack_length);
+
+  // Start or resume a stream on entry to a scan state
+  always_comb begin
+    case (state)
+      ST_IDLE:       stream_begin = pending;
+      ST_SEED_SCAN:  stream_begin = data_valid && data_last;
+      ST_CHIP_WAIT:  stream_begin = chip_done && !(chip_wanted && record_valid);
+      ST_CHIP_SEND:  stream_begin = !record_valid;
+      ST_WALK:       stream_begin = walk_done && !(crack_wanted && record_valid);
+      ST_CRACK_SEND: stream_begin = !record_valid;
+      default:       stream_begin = 1'b0;
+    endcase
+  end
+
+  assign restart        = (state == ST_IDLE) | (state == ST_SEED_SCAN);
+  assign candidate_mode = (state == ST_RESCAN);
+
+  // Keep the raster position, which is where a scan resumes
+  always_ff @(posedge gclk) begin
+    if (start_strip) begin
+      raster_line <= 5'd0;
+      raster_word <= 6'd0;
+    end else if (!stream_candidate && data_valid && !hit) begin
+      raster_line <= data_line;
+      raster_word <= data_word;
+    end
+  end
+
+  // Bound the candidate search by the region plus one pixel
+  assign box_line_first = (grow_line_first == 5'd0) ? 5'd0 : grow_line_first - 5'd1;
+  assign box_line_last  = (grow_line_last == last_line) ? last_line : grow_line_last + 5'd1;
+  assign box_col_first  = (grow_col_first == 8'd0) ? 8'd0 : grow_col_first - 8'd1;
+  assign box_col_last   = (grow_col_last == 8'd255) ? 8'd255 : grow_col_last + 8'd1;
+  assign box_start      = rescan_resume ? rescan_line : box_line_first;
+
+  always_ff @(posedge gclk) begin
+    if (state == ST_RESCAN_WAIT) begin
+      window_line_first <= box_line_first;
+      window_line_last  <= box_line_last;
+      window_line_end   <= (box_start == box_line_first) ? box_line_last : box_start - 5'd1;
+      window_test_first <= box_col_first[7:2];
+      window_test_last  <= box_col_last[7:2];
+      window_word_first <= (box_col_first[7:2] == 6'd0) ? 6'd0 : box_col_first[7:2] - 6'd1;
+      window_word_last  <= (box_col_last[7:2] == 6'd63) ? 6'd63 : box_col_last[7:2] + 6'd1;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rescan_begin <= 1'b0;
+    end else begin
+      rescan_begin <= (state == ST_RESCAN_WAIT) & !grow_busy & !cut;
+    end
+  end
+
+  // Resume a later candidate search at the line of the last candidate
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rescan_resume <= 1'b0;
+    end else if (seed_hit) begin
+      rescan_resume <= 1'b0;
+    end else if (candidate_mode && hit) begin
+      rescan_resume <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (candidate_mode && hit) begin
+      rescan_line <= hit_line;
+    end
+  end
+
+  // Remember which kind of stream runs, to keep the state decode off the stream paths
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_candidate <= 1'b0;
+    end else if (stream_begin) begin
+      stream_candidate <= 1'b0;
+    end else if (rescan_begin) begin
+      stream_candidate <= 1'b1;
+    end
+  end
+
+  // Issue one word position a cycle
+  assign pos_first = (pos_word == window_word_first) & ~pos_flush;
+  assign pos_test  = pos_flush | (pos_word > window_test_first);
+  assign line_end  = (window_test_last == 6'd63) ? pos_flush : (pos_word == window_word_last);
+
+  always_comb begin
+    if (stream_candidate) begin
+      pos_last = line_end & (pos_line == window_line_end);
+    end else begin
+      pos_last = (pos_line == last_line) & (pos_word == 6'd63);
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_on <= 1'b0;
+    end else if (cut || hit) begin
+      stream_on <= 1'b0;
+    end else if (stream_begin || rescan_begin) begin
+      stream_on <= 1'b1;
+    end else if (pos_last) begin
+      stream_on <= 1'b0;
+    end
+  end
+
+  // Load the step pixel here too, so that the port addresses need no choice of source
+  always_ff @(posedge gclk) begin
+    if (hit) begin
+      pos_line <= hit_line;
+      pos_word <= hit_col[7:2];
+    end else if (step_last && next_valid) begin
+      pos_line <= next_line;
+      pos_word <= next_col[7:2];
+    end else if (stream_begin) begin
+      pos_line  <= restart ? 5'd0 : raster_line;
+      pos_word  <= restart ? 6'd0 : raster_word;
+      pos_flush <= 1'b0;
+    end else if (rescan_begin) begin
+      pos_line  <= rescan_resume ? rescan_line : window_line_first;
+      pos_word  <= window_word_first;
+      pos_flush <= 1'b0;
+    end else if (stream_on) begin
+      if (stream_candidate) begin
+        if (line_end) begin
+          pos_line  <= (pos_line == window_line_last) ? window_line_first : pos_line + 5'd1;
+          pos_word  <= window_word_first;
+          pos_flush <= 1'b0;
+        end else if (pos_word == 6'd63) begin
+          pos_flush <= 1'b1;
+        end else begin
+          pos_word <= pos_word + 6'd1;
+        end
+      end else if (pos_word == 6'd63) begin
+        pos_line <= pos_line + 5'd1;
+        pos_word <= 6'd0;
+      end else begin
+        pos_word <= pos_word + 6'd1;
+      end
+    end
+  end
+
+  // Carry each position to its read data
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else if (cut || hit) begin
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      read_valid <= stream_on;
+      data_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    read_line  <= pos_line;
+    read_word  <= pos_word;
+    read_first <= pos_first;
+    read_flush <= pos_flush;
+    read_test  <= pos_test;
+    read_last  <= pos_last;
+    data_line  <= read_line;
+    data_word  <= read_word;
+    data_first <= read_first;
+    data_flush <= read_flush;
+    data_test  <= read_test;
+    data_last  <= read_last;
+  end
+
+  // Decode the strip and banks of the arriving words one cycle ahead
+  always_ff @(posedge gclk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (stepping) begin
+        select_mid[b]  <= (proc_strip == b[2]) && (step_line[1:0] == 2'(b));
+        select_up[b]   <= (proc_strip == b[2]) && (step_line[1:0] == 2'(b + 1));
+        select_down[b] <= (proc_strip == b[2]) && (step_line[1:0] == 2'(b + 3));
+      end else begin
+        select_mid[b]  <= (proc_strip == b[2]) && (read_line[1:0] == 2'(b));
+        select_up[b]   <= (proc_strip == b[2]) && (read_line[1:0] == 2'(b + 1));
+        select_down[b] <= (proc_strip == b[2]) && (read_line[1:0] == 2'(b + 3));
+      end
+    end
+  end
+
+  // Sort the read words by line
+  always_comb begin
+    word_up   = '0;
+    word_mid  = '0;
+    word_down = '0;
+    side_up   = '0;
+    side_mid  = '0;
+    side_down = '0;
+    for (int b = 0; b < 8; b++) begin
+      word_up   = word_up | (store_rdata1[32*b +: 32] & {32{select_up[b]}});
+      word_mid  = word_mid | (store_rdata1[32*b +: 32] & {32{select_mid[b]}});
+      word_down = word_down | (store_rdata1[32*b +: 32] & {32{select_down[b]}});
+      side_up   = side_up | (store_rdata0[32*b +: 32] & {32{select_up[b]}});
+      side_mid  = side_mid | (store_rdata0[32*b +: 32] & {32{select_mid[b]}});
+      side_down = side_down | (store_rdata0[32*b +: 32] & {32{select_down[b]}});
+    end
+  end
+
+  // Keep the banks of the processor's strip for the marks
+  assign bank_word = proc_strip ? store_rdata1[255:128] : store_rdata1[127:0];
+  assign bank_side = proc_strip ? store_rdata0[255:128] : store_rdata0[127:0];
+
+  // Test the arriving word in raster order
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (!follower_phase) begin
+        raster_match[k] = word_mid[8*k+6 +: 2] == 2'b10;
+      end else begin
+        raster_match[k] = !visited(word_mid[8*k +: 8]) && (word_mid[8*k +: 3] >= crack_min);
+      end
+    end
+  end
+
+  // Test the previous word for candidates beside the region
+  assign new_up   = (data_flush || data_line == 5'd0) ? 32'd0 : word_up;
+  assign new_mid  = data_flush ? 32'd0 : word_mid;
+  assign new_down = (data_flush || data_line == last_line) ? 32'd0 : word_down;
+
+  always_comb begin
+    logic [47:0] up_row;
+    logic [47:0] mid_row;
+    logic [47:0] down_row;
+    logic        touch;
+    up_row   = {new_up[7:0], cur_up, left_up};
+    mid_row  = {new_mid[7:0], cur_mid, left_mid};
+    down_row = {new_down[7:0], cur_down, left_down};
+    for (int k = 0; k < 4; k++) begin
+      touch = visited(mid_row[8*k +: 8]) || visited(mid_row[8*k+16 +: 8]);
+      for (int d = 0; d < 3; d++) begin
+        touch = touch || visited(up_row[8*(k+d) +: 8]) || visited(down_row[8*(k+d) +: 8]);
+      end
+      candidate_match[k] = weak_or_strong(cur_mid[8*k +: 8]) && touch;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (stream_candidate && data_valid) begin
+      left_up   <= data_first ? 8'd0 : cur_up[31:24];
+      left_mid  <= data_first ? 8'd0 : cur_mid[31:24];
+      left_down <= data_first ? 8'd0 : cur_down[31:24];
+      cur_up    <= new_up;
+      cur_mid   <= new_mid;
+      cur_down  <= new_down;
+      cur_line  <= data_line;
+      cur_word  <= data_word;
+    end
+  end
+
+  // Report the first match of the word
+  assign match = stream_candidate ? (candidate_match & {4{data_test}}) : raster_match;
+
+  always_comb begin
+    match_byte = 2'd3;
+    for (int k = 3; k >= 0; k--) begin
+      if (match[k]) begin
+        match_byte = 2'(k);
+      end
+    end
+  end
+
+  assign match_found = data_valid & ~hit & (|match);
+  assign match_line  = stream_candidate ? cur_line : data_line;
+  assign match_col   = {(stream_candidate ? cur_word : data_word), match_byte};
+  assign scan_done   = data_valid & data_last & ~hit & ~match_found;
+
+  // Act on a match one cycle later and drop the word that arrives meanwhile
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit <= 1'b0;
+    end else begin
+      hit <= match_found & ~cut;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (match_found) begin
+      hit_line  <= match_line;
+      hit_col   <= match_col;
+      hit_value <= word_mid[8*match_byte +: 3];
+    end
+  end
+
+  // Step through four cycles per pixel
+  assign grow_mode  = (state == ST_GROW);
+  assign step_read  = stepping & (step_stage == 2'd0);
+  assign step_mark  = stepping & (step_stage == 2'd2);
+  assign step_side  = stepping & (step_stage == 2'd3) & grow_mode;
+  assign step_last  = stepping & (step_stage == 2'd3);
+  assign next_valid = grow_mode ? grow_next_valid : walk_next_valid;
+  assign next_line  = grow_mode ? grow_next_line : walk_next_line;
+  assign next_col   = grow_mode ? grow_next_col : walk_next_col;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stepping   <= 1'b0;
+      step_stage <= 2'd0;
+    end else if (cut) begin
+      stepping <= 1'b0;
+    end else if (hit) begin
+      stepping   <= 1'b1;
+      step_stage <= 2'd0;
+    end else if (stepping) begin
+      step_stage <= step_stage + 2'd1;
+      if (step_last && !next_valid) begin
+        stepping <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (hit) begin
+      step_line  <= hit_line;
+      step_col   <= hit_col;
+      step_fresh <= 1'b1;
+    end else if (step_last && next_valid) begin
+      step_line  <= next_line;
+      step_col   <= next_col;
+      step_fresh <= 1'b0;
+    end
+  end
+
+  assign step_byte  = step_col[1:0];
+  assign step_word  = step_col[7:2];
+  assign has_up     = step_line != 5'd0;
+  assign has_down   = step_line != last_line;
+  assign has_left   = step_col != 8'd0;
+  assign has_right  = step_col != 8'd255;
+  assign left_word  = (step_byte == 2'd0) & has_left;
+  assign right_word = (step_byte == 2'd3) & has_right;
+  assign side_word  = left_word ? step_word - 6'd1 : step_word + 6'd1;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      window[k] = (k + 1 >= int'(step_byte)) && (k <= int'(step_byte) + 1);
+      centre[k] = k == int'(step_byte);
+    end
+  end
+
+  // Map lines l-1, l and l+1 to their banks
+  assign addr_line = pos_line;
+  assign addr_word = pos_word;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_mid[b]  = addr_line[1:0] == 2'(b);
+      bank_up[b]   = addr_line[1:0] == 2'(b + 1);
+      bank_down[b] = addr_line[1:0] == 2'(b + 3);
+      bank_valid[b] = bank_mid[b] || (bank_up[b] && addr_line != 5'd0)
+                      || (bank_down[b] && addr_line != last_line);
+      if (b == 3 && bank_up[b]) begin
+        bank_high[3*b +: 3] = addr_line[4:2] - 3'd1;
+      end else if (b == 0 && bank_down[b]) begin
+        bank_high[3*b +: 3] = addr_line[4:2] + 3'd1;
+      end else begin
+        bank_high[3*b +: 3] = addr_line[4:2];
+      end
+    end
+  end
+
+  // Mark the centre words in the third cycle
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (grow_mode) begin
+          mark[4*b+k] = bank_valid[b] && window[k]
+                        && (weak_or_strong(bank_word[32*b+8*k +: 8]) || (bank_mid[b] && centre[k]));
+        end else begin
+          mark[4*b+k] = bank_mid[b] && centre[k];
+        end
+      end
+    end
+  end
+
+  // Hold the side word marks for the fourth cycle
+  always_ff @(posedge gclk) begin
+    if (step_mark) begin
+      for (int b = 0; b < 4; b++) begin
+        if (left_word) begin
+          side_mark[b] <= bank_valid[b] && weak_or_strong(bank_side[32*b+24 +: 8]);
+        end else begin
+          side_mark[b] <= bank_valid[b] && right_word && weak_or_strong(bank_side[32*b +: 8]);
+        end
+      end
+    end
+  end
+
+  // Drive both ports of the four banks
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      proc_en1[b]          = (step_read && bank_valid[b])
+                             || (stream_on && !pos_flush && (stream_candidate ? bank_valid[b] : bank_mid[b]));
+      proc_addr1[9*b +: 9] = {bank_high[3*b +: 3], addr_word};
+      proc_en0[b]          = 1'b0;
+      proc_we0[b]          = 1'b0;
+      proc_wmask0[4*b +: 4] = mark[4*b +: 4];
+      proc_addr0[9*b +: 9] = {bank_high[3*b +: 3], side_word};
+      proc_wdata0[32*b +: 32] = bank_word[32*b +: 32] | VISITED;
+      if (step_read) begin
+        proc_en0[b] = bank_valid[b] && (left_word || right_word);
+      end else if (step_mark) begin
+        proc_en0[b]          = |mark[4*b +: 4];
+        proc_we0[b]          = 1'b1;
+        proc_addr0[9*b +: 9] = {bank_high[3*b +: 3], step_word};
+      end else if (step_side) begin
+        proc_en0[b]           = side_mark[b];
+        proc_we0[b]           = 1'b1;
+        proc_wmask0[4*b +: 4] = left_word ? 4'b1000 : 4'b0001;
+        proc_wdata0[32*b +: 32] = bank_side[32*b +: 32] | VISITED;
+      end
+    end
+  end
+
+  // Decode the column within the word one cycle ahead
+  always_ff @(posedge gclk) begin
+    for (int j = 0; j < 4; j++) begin
+      byte_select[j] <= step_byte == 2'(j);
+    end
+  end
+
+  // Gather the eight neighbours in neighbour order
+  assign row_up   = columns(word_up, side_up, byte_select);
+  assign row_mid  = columns(word_mid, side_mid, byte_select);
+  assign row_down = columns(word_down, side_down, byte_select);
+  assign nbr_byte = {row_down, row_mid[23:16], row_mid[7:0], row_up};
+
+  assign nbr_inside[0] = has_up & has_left;
+  assign nbr_inside[1] = has_up;
+  assign nbr_inside[2] = has_up & has_right;
+  assign nbr_inside[3] = has_left;
+  assign nbr_inside[4] = has_right;
+  assign nbr_inside[5] = has_down & has_left;
+  assign nbr_inside[6] = has_down;
+  assign nbr_inside[7] = has_down & has_right;
+
+  // Start a region or a walk in the cycle after its hit
+  assign seed_hit = (state == ST_SEED_SCAN) & hit;
+  assign tip_hit  = (state == ST_RIDGE_SCAN) & hit;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_start <= 1'b0;
+      walk_start   <= 1'b0;
+    end else begin
+      region_start <= seed_hit & ~cut;
+      walk_start   <= tip_hit & ~cut;
+    end
+  end
+
+  // Region grower
+  assign grow_capture = grow_mode & step_mark;
+  assign grow_advance = grow_mode & step_last;
+
+  region_grower u_region_grower (
+    .clk          (gclk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .region_start (region_start),
+    .capture      (grow_capture),
+    .advance      (grow_advance),
+    .centre_new   (step_fresh),
+    .step_line    (step_line),
+    .step_col     (step_col),
+    .nbr_byte     (nbr_byte),
+    .nbr_inside   (nbr_inside),
+    .next_valid   (grow_next_valid),
+    .next_line    (grow_next_line),
+    .next_col     (grow_next_col),
+    .overflow     (grow_overflow),
+    .busy         (grow_busy),
+    .table_line   (grow_table_line),
+    .table_base   (table_base),
+    .table_offset (table_offset),
+    .line_first   (grow_line_first),
+    .line_last    (grow_line_last),
+    .col_first    (grow_col_first),
+    .col_last     (grow_col_last),
+    .pixels       (grow_pixels),
+    .radial_min   (grow_radial_min),
+    .radial_max   (grow_radial_max),
+    .depth        (grow_depth)
+  );
+
+  // Crack follower
+  assign walk_capture = (state == ST_WALK) & step_mark;
+  assign walk_advance = (state == ST_WALK) & step_last;
+
+  crack_follower u_crack_follower (
+    .clk            (gclk),
+    .walk_start     (walk_start),
+    .start_line     (step_line),
+    .start_col      (step_col),
+    .start_strength (hit_value),
+    .crack_min      (crack_min),
+    .capture        (walk_capture),
+    .advance        (walk_advance),
+    .step_line      (step_line),
+    .step_col       (step_col),
+    .nbr_byte       (nbr_byte),
+    .nbr_inside     (nbr_inside),
+    .next_valid     (walk_next_valid),
+    .next_line      (walk_next_line),
+    .next_col       (walk_next_col),
+    .tip_line       (walk_tip_line),
+    .tip_col        (walk_tip_col),
+    .end_line       (walk_end_line),
+    .end_col        (walk_end_col),
+    .length         (walk_length),
+    .strength       (walk_strength)
+  );
+
+  // Look up the base of every walk pixel, the first one being the tip
+  always_ff @(posedge gclk) begin
+    if (state == ST_WALK && stepping && step_stage == 2'd2) begin
+      end_base <= table_base;
+      if (step_fresh) begin
+        tip_base <= table_base;
+      end
+    end
+  end
+
+  // Format the three records
+  always_comb begin
+    chip_record          = '0;
+    chip_record[63:60]   = REC_CHIP;
+    chip_record[59:48]   = strip_scan;
+    chip_record[47:28]   = {strip_line[19:5], grow_line_first};
+    chip_record[27:22]   = 6'(grow_line_last - grow_line_first) + 6'd1;
+    chip_record[21:8]    = grow_pixels;
+    chip_record[0]       = grow_overflow;
+    chip_record[127:117] = grow_radial_min;
+    chip_record[116:106] = grow_radial_max;
+    chip_record[105:92]  = 14'(signed'(grow_depth));
+  end
+
+  always_comb begin
+    crack_record          = '0;
+    crack_record[63:60]   = REC_CRACK;
+    crack_record[59:48]   = strip_scan;
+    crack_record[47:28]   = {strip_line[19:5], walk_tip_line};
+    crack_record[27:17]   = {tip_base, 2'b00} + 11'(walk_tip_col);
+    crack_record[16:14]   = walk_strength;
+    crack_record[127:108] = {strip_line[19:5], walk_end_line};
+    crack_record[107:97]  = {end_base, 2'b00} + 11'(walk_end_col);
+    crack_record[96:84]   = walk_length[12:0];
+  end
+
+  always_comb begin
+    saturated_record        = '0;
+    saturated_record[63:60] = REC_SATURATED;
+    saturated_record[59:48] = strip_scan;
+    saturated_record[47:28] = strip_line;
+    saturated_record[27:22] = strip_rows;
+    saturated_record[21]    = follower_phase;
+    saturated_record[20:16] = raster_line;
+  end
+
+  // Hold one record until the builder takes it
+  assign load_chip      = ((state == ST_CHIP_SEND) | (chip_done & chip_wanted)) & ~record_valid & ~cut;
+  assign load_crack     = ((state == ST_CRACK_SEND) | (walk_done & crack_wanted)) & ~record_valid & ~cut;
+  assign load_saturated = (state == ST_CUT) & ~record_valid;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else if (load_chip || load_crack || load_saturated) begin
+      record_valid <= 1'b1;
+    end else if (strip_rec_ready) begin
+      record_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (load_chip) begin
+      record_data <= chip_record;
+    end else if (load_crack) begin
+      record_data <= crack_record;
+    end else if (load_saturated) begin
+      record_data <= saturated_record;
+    end
+  end
+
+  assign strip_rec_valid = record_valid;
+  assign strip_rec_data  = record_data;
+
+  // Count a cut strip
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= cut;
+    end
+  end
+
+  // Rows arrive as the classifier computes them
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(row_done && (row_base[1:0] != 2'd0 || row_offset >= 13'd1024)));
+
+  // Strips start at every 32nd line of a scan, so line numbers need no adder
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(strip_ready && ready_line[4:0] != 5'd0));
+
+  // At most one strip waits
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(strip_ready && pending && !start_strip));
+
+endmodule
