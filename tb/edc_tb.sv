@@ -1,0 +1,1465 @@
+// Chimborazo-EDC testbench
+
+module edc_tb;
+
+  import bench_pkg::*;
+
+  // register map
+  localparam logic [7:0] ADDR_ID          = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL     = 8'h01;
+  localparam logic [7:0] ADDR_STATUS      = 8'h02;
+  localparam logic [7:0] ADDR_SCAN_LENGTH = 8'h10;
+  localparam logic [7:0] ADDR_IDLE_CYCLES = 8'h11;
+  localparam logic [7:0] ADDR_LINES       = 8'h20;
+  localparam logic [7:0] ADDR_SATURATED   = 8'h25;
+  localparam logic [31:0] ID_VALUE        = 32'h4544_4301;
+
+  // status bits
+  localparam int COMMIT_PENDING   = 0;
+  localparam int REFUSED          = 1;
+  localparam int SNAPSHOT_PENDING = 2;
+  localparam int CORE_RESET       = 3;
+  localparam int SCAN_ACTIVE      = 16;
+  localparam int STRIP_BUSY       = 17;
+
+  // counter snapshot order, from address 0x20
+  localparam int LINES       = 0;
+  localparam int SCANS       = 1;
+  localparam int RECORDS     = 2;
+  localparam int LOST        = 3;
+  localparam int LINE_ERRORS = 4;
+  localparam int SATURATED   = 5;
+
+  // case limits
+  localparam int MAX_ITEMS   = 1 << 19;
+  localparam int MAX_CONFIG  = 256;
+  localparam int MAX_RECORDS = 1 << 14;
+  localparam int MAX_ERRORS  = 8;
+
+  // reset length of the specification
+  localparam real RESET_NS = 320.0;
+
+  // sink modes
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_HOLD   = 2;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        reg_clk = 1'b0;
+  logic        reg_rst_n = 1'b1;
+  logic [63:0] pix_tdata = '0;
+  logic        pix_tvalid = 1'b0;
+  logic        pix_tlast = 1'b0;
+  logic        pix_tuser = 1'b0;
+  logic        pix_tready;
+  logic [63:0] rec_tdata;
+  logic        rec_tvalid;
+  logic        rec_tlast;
+  logic        rec_tready = 1'b0;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [7:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  edc_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .pix_tdata  (pix_tdata),
+    .pix_tvalid (pix_tvalid),
+    .pix_tlast  (pix_tlast),
+    .pix_tuser  (pix_tuser),
+    .pix_tready (pix_tready),
+    .rec_tdata  (rec_tdata),
+    .rec_tvalid (rec_tvalid),
+    .rec_tlast  (rec_tlast),
+    .rec_tready (rec_tready),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Run control
+
+  string test_name = "workload";
+  string stress_case = "scans";
+  string reset_case = "short";
+  string case_root = "tests/cases";
+  int    seed = 1;
+  real   clk_period = 9.52;
+  real   reg_period = 40.0;
+  longint cycle = 0;
+  longint cycle_limit = 900_000;
+  record_checker records = new();
+
+  bit finished = 0;
+
+  // Report once and hold the caller, because $finish lets the current process run on.
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1;
+      $display("FIGURE cycles %0d", cycle);
+      if (bench_log::errors == 0) begin
+        $display("bench: %s done after %0d cycles", test_name, cycle);
+        $display("BENCH PASS");
+      end else begin
+        $display("bench: %s stopped with %0d errors at %0d cycles", test_name, bench_log::errors, cycle);
+        $display("BENCH FAIL %s", bench_log::first_error);
+      end
+      $finish;
+    end
+    forever
+      @(posedge clk);
+  endtask
+
+  // Stop at once when errors pile up, because later checks only repeat them.
+  always @(posedge clk) begin
+    if (bench_log::errors >= MAX_ERRORS)
+      finish_run();
+    if (cycle > cycle_limit) begin
+      bench_log::error($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // Clocks
+
+  real clk_drive;
+  real clk_reset;
+  real clk_sample;
+  real reg_drive;
+  real reg_sample;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk_drive = 0.1 * clk_period;
+    clk_reset = 0.2 * clk_period;
+    clk_sample = 0.5 * clk_period;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    reg_drive = 0.1 * reg_period;
+    reg_sample = 0.5 * reg_period;
+    #(3.3);
+    forever begin
+      #(reg_period / 2.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // Case files
+
+  logic [71:0]  case_beats [0:MAX_ITEMS-1];
+  logic [39:0]  case_config [0:MAX_CONFIG-1];
+  logic [127:0] case_expect [0:MAX_RECORDS-1];
+  int           beat_count;
+  int           config_count;
+  int           expect_count;
+  string        case_name;
+
+  // per-case facts derived from the beats
+  int case_lines;
+  int case_good_lines;
+  int case_wrong_lines;
+  int case_last_idle;
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic load_case(string name);
+    string folder;
+    int beats_in_line;
+    bit    tlast_seen;
+    folder = {case_root, "/", name};
+    case_name = name;
+    foreach (case_beats[i])
+      case_beats[i] = '0;
+    foreach (case_config[i])
+      case_config[i] = '0;
+    foreach (case_expect[i])
+      case_expect[i] = '0;
+    if (!file_exists({folder, "/beats.hex"}) || !file_exists({folder, "/config.hex"})
+        || !file_exists({folder, "/expect.hex"})) begin
+      bench_log::error($sformatf("case %s: missing beats.hex, config.hex or expect.hex in %s", name, folder));
+      finish_run();
+    end
+    $readmemh({folder, "/beats.hex"}, case_beats);
+    $readmemh({folder, "/config.hex"}, case_config);
+    $readmemh({folder, "/expect.hex"}, case_expect);
+
+    // find the end markers
+    beat_count = -1;
+    for (int i = 0; i < MAX_ITEMS; i++)
+      if (case_beats[i][71]) begin
+        beat_count = i;
+        break;
+      end
+    config_count = -1;
+    for (int i = 0; i < MAX_CONFIG; i++)
+      if (case_config[i] == '1) begin
+        config_count = i;
+        break;
+      end
+    expect_count = -1;
+    for (int i = 0; i < MAX_RECORDS; i++)
+      if (case_expect[i] == '1) begin
+        expect_count = i;
+        break;
+      end
+    if (beat_count <= 0 || config_count <= 0 || expect_count < 0) begin
+      bench_log::error($sformatf("case %s: end marker missing (beats %0d, config %0d, expect %0d)",
+                      name, beat_count, config_count, expect_count));
+      finish_run();
+    end
+    if (case_config[config_count-1][39:32] != ADDR_CONTROL || !case_config[config_count-1][0]) begin
+      bench_log::error($sformatf("case %s: config.hex does not end with a commit", name));
+      finish_run();
+    end
+
+    // count lines by tlast
+    case_lines = 0;
+    case_good_lines = 0;
+    case_wrong_lines = 0;
+    case_last_idle = -1;
+    beats_in_line = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      if (case_beats[i][70]) begin
+        case_last_idle = i;
+      end else begin
+        beats_in_line++;
+        tlast_seen = case_beats[i][64];
+        if (tlast_seen) begin
+          case_lines++;
+          if (beats_in_line == 256)
+            case_good_lines++;
+          else
+            case_wrong_lines++;
+          beats_in_line = 0;
+        end
+      end
+    end
+    if (beats_in_line != 0) begin
+      bench_log::error($sformatf("case %s: the last line has no tlast", name));
+      finish_run();
+    end
+    $display("bench: case %s loaded: %0d items, %0d lines (%0d good), %0d config writes, %0d records",
+             name, beat_count, case_lines, case_good_lines, config_count, expect_count);
+  endtask
+
+  task automatic expect_case();
+    for (int i = 0; i < expect_count; i++)
+      records.expect_record(case_expect[i]);
+  endtask
+
+  // Pixel source
+
+  logic [71:0] source_queue [$];
+  logic [71:0] source_item = '0;
+  bit          source_valid = 0;
+  int          source_idle = 0;
+  int          source_gap = 0;
+  bit          source_gaps = 0;
+  int          source_gap_percent = 0;
+  bit          source_ready = 0;
+  bit          source_flush = 0;
+  longint      beats_accepted = 0;
+  longint      lines_accepted = 0;
+  bit          line_open = 0;
+  longint      first_line_cycle = -1;
+  longint      last_line_cycle = -1;
+  longint      last_beat_cycle = 0;
+  longint      stalled_cycles = 0;
+  int          source_index = 0;
+
+  task automatic queue_case();
+    source_index = 0;
+    for (int i = 0; i < beat_count; i++)
+      source_queue.push_back(case_beats[i]);
+  endtask
+
+  // queue a line of constant pixels
+  task automatic queue_line(int beats, bit tuser, logic [7:0] pixel);
+    logic [71:0] item;
+    for (int i = 0; i < beats; i++) begin
+      item = '0;
+      item[63:0] = {8{pixel}};
+      item[64] = (i == beats - 1);
+      item[65] = tuser && (i == 0);
+      source_queue.push_back(item);
+    end
+  endtask
+
+  task automatic queue_idle(int cycles);
+    logic [71:0] item;
+    item = '0;
+    item[70] = 1'b1;
+    item[31:0] = cycles;
+    source_queue.push_back(item);
+  endtask
+
+  function automatic bit source_done();
+    return source_queue.size() == 0 && !source_valid && source_idle == 0 && source_gap == 0;
+  endfunction
+
+  task automatic source_drive();
+    logic [71:0] item;
+
+    // retire the beat taken at this edge
+    if (source_valid && source_ready) begin
+      source_valid = 0;
+      beats_accepted++;
+      last_beat_cycle = cycle;
+      if (!line_open) begin
+        line_open = 1;
+        if (first_line_cycle < 0)
+          first_line_cycle = cycle - 1;
+        last_line_cycle = cycle - 1;
+      end
+      if (source_item[64]) begin
+        line_open = 0;
+        lines_accepted++;
+        if (lines_accepted % 64 == 0)
+          $display("bench: %0d lines accepted at cycle %0d", lines_accepted, cycle);
+      end
+      if (source_gaps && source_queue.size() > 0 && !source_queue[0][70]
+          && $urandom_range(99) < source_gap_percent)
+        source_gap = $urandom_range(6, 1);
+    end
+
+    // drop everything on a core reset
+    if (source_flush) begin
+      source_queue.delete();
+      source_valid = 0;
+      source_idle = 0;
+      source_gap = 0;
+      line_open = 0;
+      source_flush = 0;
+    end
+
+    // take the next item
+    while (!source_valid && source_idle == 0 && source_gap == 0 && source_queue.size() > 0) begin
+      item = source_queue.pop_front();
+      source_index++;
+      if (item[70]) begin
+        source_idle = item[31:0];
+      end else begin
+        source_item = item;
+        source_valid = 1;
+      end
+    end
+    if (!source_valid) begin
+      if (source_idle > 0)
+        source_idle--;
+      else if (source_gap > 0)
+        source_gap--;
+    end
+
+    pix_tvalid = source_valid;
+    pix_tdata = source_item[63:0];
+    pix_tlast = source_item[64];
+    pix_tuser = source_item[65];
+  endtask
+
+  // Record sink and checker
+
+  int          sink_mode = READY_ALWAYS;
+  int          sink_ready_percent = 100;
+  bit          sink_cut_request = 0;
+  bit          sink_cut_armed = 0;
+  bit          sink_beat0_seen = 0;
+  logic [63:0] sink_beat0 = '0;
+  bit          sink_last_valid = 0;
+  bit          sink_last_ready = 0;
+  logic [64:0] sink_last_beat = '0;
+  int          packets_cut = 0;
+  longint      last_record_cycle = 0;
+
+  function automatic bit sink_ready_next();
+    case (sink_mode)
+      READY_ALWAYS: return 1;
+      READY_RANDOM: return $urandom_range(99) < sink_ready_percent;
+      default:      return 0;
+    endcase
+  endfunction
+
+  // Reset watch
+
+  bit      reset_acted = 0;
+  int      core_release_edges = 99;
+
+  always @(negedge rst_n) begin
+    if (sink_beat0_seen) begin
+      packets_cut++;
+      sink_beat0_seen = 0;
+      $display("bench: rst_n cut a record after its first beat");
+    end
+    sink_last_valid = 0;
+  end
+
+  always @(posedge rst_n)
+    core_release_edges = 0;
+
+  always @(posedge clk)
+    if (core_release_edges < 99)
+      core_release_edges++;
+
+  function automatic bit core_in_reset();
+    return !rst_n || core_release_edges <= 2;
+  endfunction
+
+  // Core clock cycle: drive, then sample
+
+  always begin
+    @(posedge clk);
+    #(clk_drive);
+    cycle++;
+    bench_log::cycle = cycle;
+    source_drive();
+    rec_tready = sink_ready_next() && !sink_cut_armed;
+    #(clk_sample - clk_drive);
+    sample_core();
+  end
+
+  task automatic sample_core();
+    bit beat_moves;
+    logic [127:0] record;
+
+    // the source learns at the edge whether its beat went
+    source_ready = pix_tready && rst_n;
+    if (source_valid && !pix_tready && rst_n)
+      stalled_cycles++;
+    else
+      stalled_cycles = 0;
+    if (stalled_cycles > 2000) begin
+      bench_log::error("pix_tready low for 2000 cycles with a beat offered");
+      stalled_cycles = 0;
+    end
+    if (!reset_acted)
+      return;
+
+    // outputs during a core reset
+    if (core_in_reset()) begin
+      if (pix_tready !== 1'b0)
+        bench_log::error("pix_tready not low during rst_n");
+      if (rec_tvalid !== 1'b0)
+        bench_log::error("rec_tvalid not low during rst_n");
+      sink_last_valid = 0;
+      return;
+    end
+
+    // a waiting beat must stay put
+    if (sink_last_valid && !sink_last_ready) begin
+      if (rec_tvalid !== 1'b1)
+        bench_log::error("rec_tvalid fell before its beat moved");
+      else if ({rec_tlast, rec_tdata} !== sink_last_beat)
+        bench_log::error($sformatf("rec_tdata changed from %h to %h before the beat moved", sink_last_beat,
+                        {rec_tlast, rec_tdata}));
+    end
+    sink_last_valid = rec_tvalid;
+    sink_last_ready = rec_tready;
+    sink_last_beat = {rec_tlast, rec_tdata};
+
+    // take a beat
+    beat_moves = rec_tvalid && rec_tready;
+    if (beat_moves) begin
+      if (!rec_tlast) begin
+        if (sink_beat0_seen)
+          bench_log::error($sformatf("packet of more than two beats: %h then %h", sink_beat0, rec_tdata));
+        sink_beat0 = rec_tdata;
+        sink_beat0_seen = 1;
+        if (sink_cut_request)
+          sink_cut_armed = 1;
+      end else begin
+        if (!sink_beat0_seen) begin
+          bench_log::error($sformatf("packet of one beat: %h", rec_tdata));
+        end else begin
+          record = {rec_tdata, sink_beat0};
+          sink_beat0_seen = 0;
+          last_record_cycle = cycle;
+          records.check(record);
+        end
+      end
+    end
+  endtask
+
+  // Register port
+
+  bit reg_busy = 0;
+
+  always begin
+    @(posedge reg_clk);
+    #(reg_sample);
+    if (reset_acted) begin
+      if (!reg_rst_n && reg_ack !== 1'b0)
+        bench_log::error("reg_ack during reg_rst_n");
+      if (reg_rst_n && !reg_busy && reg_ack !== 1'b0)
+        bench_log::error("reg_ack with no request");
+    end
+  end
+
+  event        agent_go;
+  event        agent_done;
+  bit          agent_write;
+  logic [7:0]  agent_address;
+  logic [31:0] agent_data;
+  logic [31:0] agent_read;
+
+  // One access: the request is held until reg_ack, then dropped for a cycle.
+  always begin
+    int request_cycle;
+    @(agent_go);
+    reg_busy = 1;
+    @(posedge reg_clk);
+    #(reg_drive);
+    reg_req = 1'b1;
+    reg_we = agent_write;
+    reg_addr = agent_address;
+    reg_wdata = agent_data;
+    request_cycle = 1;
+    forever begin
+      #(reg_sample - reg_drive);
+      if (reg_ack === 1'b1)
+        break;
+      @(posedge reg_clk);
+      #(reg_drive);
+      request_cycle++;
+      if (request_cycle > 200) begin
+        bench_log::error($sformatf("no reg_ack for %s of address %02h", agent_write ? "write" : "read",
+                                   agent_address));
+        finish_run();
+      end
+    end
+    agent_read = reg_rdata;
+    if (request_cycle < 3)
+      bench_log::error($sformatf("reg_ack in cycle %0d of a request to %02h", request_cycle, agent_address));
+    @(posedge reg_clk);
+    #(reg_drive);
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    #(reg_sample - reg_drive);
+    if (reg_ack !== 1'b0)
+      bench_log::error($sformatf("reg_ack longer than one cycle at address %02h", agent_address));
+    reg_busy = 0;
+    -> agent_done;
+  end
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    agent_write = write;
+    agent_address = address;
+    agent_data = data;
+    -> agent_go;
+    @(agent_done);
+    read_data = agent_read;
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value)
+      bench_log::error($sformatf("%s: register %02h reads %08h, expected %08h", what, address, data, value));
+  endtask
+
+  // Settings, commit and snapshot
+
+  // settings: address, field mask, reset value
+  localparam int SETTINGS = 10;
+  logic [7:0]  setting_address [SETTINGS] = '{8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17,
+                                               8'h18, 8'h19};
+  logic [31:0] setting_mask [SETTINGS] = '{32'h000F_FFFF, 32'h000F_FFFF, 32'h07FF_07FF, 32'h0000_00FF,
+                                           32'h0FFF_0007, 32'h03FF_03FF, 32'h3FFF_3FFF, 32'h7FFF_F3FF,
+                                           32'h00FF_071F, 32'h0000_00FF};
+  logic [31:0] setting_reset [SETTINGS] = '{32'd1024, 32'd65535, 32'h07FD_0002, 32'd32, 32'h0018_0003,
+                                            32'h00C8_0008, 32'h0FA0_0028, 32'h05A2_8008, 32'h0006_0314,
+                                            32'd4};
+
+  logic [7:0]  tag = '0;
+  logic [31:0] status = '0;
+  logic [31:0] counters [6];
+
+  task automatic read_status();
+    reg_read(ADDR_STATUS, status);
+  endtask
+
+  // wait for a status bit to clear
+  task automatic wait_status_clear(int bit_index, string what);
+    for (int i = 0; i < 400; i++) begin
+      read_status();
+      if (!status[bit_index])
+        return;
+    end
+    bench_log::error($sformatf("%s still pending after 400 status reads", what));
+    finish_run();
+  endtask
+
+  task automatic commit(logic [7:0] new_tag, bit expect_refused = 0);
+    tag = new_tag;
+    reg_write(ADDR_CONTROL, {16'h0, new_tag, 8'h01});
+    wait_status_clear(COMMIT_PENDING, "commit");
+    if (status[REFUSED] !== expect_refused)
+      bench_log::error($sformatf("STATUS.REFUSED is %0d after a commit", status[REFUSED]));
+  endtask
+
+  task automatic snapshot();
+    reg_write(ADDR_CONTROL, {16'h0, tag, 8'h02});
+    wait_status_clear(SNAPSHOT_PENDING, "snapshot");
+    for (int i = 0; i < 6; i++)
+      reg_read(ADDR_LINES + i, counters[i]);
+    read_status();
+  endtask
+
+  function automatic logic [31:0] config_value(logic [7:0] address);
+    logic [31:0] value;
+    value = '0;
+    for (int i = 0; i < SETTINGS; i++)
+      if (setting_address[i] == address)
+        value = setting_reset[i];
+    for (int i = 0; i < config_count - 1; i++)
+      if (case_config[i][39:32] == address)
+        value = case_config[i][31:0];
+    return value;
+  endfunction
+
+  task automatic write_case_config();
+    for (int i = 0; i < config_count - 1; i++)
+      reg_write(case_config[i][39:32], case_config[i][31:0]);
+  endtask
+
+  task automatic apply_case_config();
+    write_case_config();
+    commit(case_config[config_count-1][15:8]);
+    $display("bench: %0d settings of case %s committed with tag %0d", config_count, case_name, tag);
+  endtask
+
+  // after rst_n the register side serves the core's reload first
+  task automatic wait_reload();
+    repeat (12)
+      @(posedge reg_clk);
+    wait_status_clear(COMMIT_PENDING, "reload");
+  endtask
+
+  // Resets
+
+  task automatic reset_both();
+    @(posedge clk);
+    #(clk_reset);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_acted = 1;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    $display("bench: both resets released at %0.1f ns", $realtime);
+  endtask
+
+  task automatic pulse_core_reset();
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset();
+    reg_rst_n = 1'b0;
+    #(RESET_NS);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Case runs
+
+  // wait for the source to empty and every expected record to arrive
+  task automatic drain(int quiet_cycles = 2000);
+    longint start;
+    start = cycle;
+    while (!source_done())
+      @(posedge clk);
+    $display("bench: source done at cycle %0d, %0d beats", cycle, beats_accepted);
+    while (!records.complete()) begin
+      @(posedge clk);
+      if (cycle - last_beat_cycle > 60_000 && cycle - last_record_cycle > 60_000) begin
+        bench_log::error($sformatf("records missing: %0d of %0d accounted", records.accounted(), records.total()));
+        records.final_check();
+        finish_run();
+      end
+    end
+    repeat (quiet_cycles)
+      @(posedge clk);
+  endtask
+
+  // compare the counters with what the case sent and received
+  task automatic check_counters(int good_lines, int wrong_lines, int scan_ends, int written);
+    for (int i = 0; i < 100; i++) begin
+      snapshot();
+      if (!status[STRIP_BUSY])
+        break;
+      repeat (500)
+        @(posedge clk);
+    end
+    if (counters[LINES] != good_lines)
+      bench_log::error($sformatf("LINES %0d, expected %0d", counters[LINES], good_lines));
+    if (counters[LINE_ERRORS] != wrong_lines)
+      bench_log::error($sformatf("LINE_ERRORS %0d, expected %0d", counters[LINE_ERRORS], wrong_lines));
+    if (counters[SCANS] != scan_ends + status[SCAN_ACTIVE])
+      bench_log::error($sformatf("SCANS %0d, expected %0d scan ends plus SCAN_ACTIVE %0d", counters[SCANS], scan_ends,
+                      status[SCAN_ACTIVE]));
+    if (counters[RECORDS] != written)
+      bench_log::error($sformatf("RECORDS %0d, expected %0d", counters[RECORDS], written));
+    if (counters[LOST] != records.lost_total)
+      bench_log::error($sformatf("LOST %0d, lost records count %0d", counters[LOST], records.lost_total));
+    if (counters[SATURATED] != records.cuts)
+      bench_log::error($sformatf("SATURATED %0d, saturated records %0d", counters[SATURATED], records.cuts));
+    if (status[15:8] != tag)
+      bench_log::error($sformatf("STATUS.ACTIVE_TAG %0d, committed %0d", status[15:8], tag));
+    if (status[STRIP_BUSY])
+      bench_log::error("STATUS.STRIP_BUSY set after the last records");
+    $display("bench: counters lines %0d scans %0d records %0d lost %0d errors %0d saturated %0d",
+             counters[LINES], counters[SCANS], counters[RECORDS], counters[LOST], counters[LINE_ERRORS],
+             counters[SATURATED]);
+  endtask
+
+  function automatic int expected_scan_ends();
+    int count;
+    count = 0;
+    for (int i = 0; i < expect_count; i++)
+      if (case_expect[i][63:60] == 4'd7)
+        count++;
+    return count;
+  endfunction
+
+  task automatic run_case(string name);
+    load_case(name);
+    records.clear();
+    expect_case();
+    apply_case_config();
+    queue_case();
+    drain();
+    records.final_check();
+    check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    real line_cycles;
+    run_case("workload");
+    if (case_lines < 2) begin
+      bench_log::error("workload has fewer than two lines");
+      return;
+    end
+    line_cycles = real'(last_line_cycle - first_line_cycle) / real'(case_lines - 1);
+    $display("bench: %0d lines from cycle %0d to %0d", case_lines, first_line_cycle, last_line_cycle);
+    $display("FIGURE line_cycles %0.2f", line_cycles);
+  endtask
+
+  task automatic test_idle();
+    realtime idle_start;
+    realtime idle_item_end;
+    load_case("idle");
+    if (case_last_idle < 0) begin
+      bench_log::error("case idle has no idle item");
+      return;
+    end
+    records.clear();
+    expect_case();
+    apply_case_config();
+    queue_case();
+
+    // wait for the long idle item to start
+    while (source_index <= case_last_idle)
+      @(posedge clk);
+    idle_item_end = $realtime + (case_beats[case_last_idle][31:0] + 1) * clk_period;
+    while (!records.complete())
+      @(posedge clk);
+
+    // poll until the core reports no work
+    do begin
+      snapshot();
+    end while (status[SCAN_ACTIVE] || status[STRIP_BUSY]);
+    idle_start = $realtime + 100 * clk_period;
+    if (idle_item_end - idle_start < 10_000.0)
+      bench_log::error($sformatf("idle window of %0.0f ns is shorter than 10 us", idle_item_end - idle_start));
+    $display("FIGURE idle_start_ns %0.0f", idle_start);
+    $display("FIGURE idle_end_ns %0.0f", idle_item_end);
+    drain();
+    records.final_check();
+    check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
+  endtask
+
+  task automatic test_stress();
+    source_gaps = 1;
+    source_gap_percent = 20;
+    sink_mode = READY_RANDOM;
+    sink_ready_percent = $urandom_range(70, 30);
+    $display("bench: random gaps after %0d%% of beats, rec_tready high %0d%% of cycles", source_gap_percent,
+             sink_ready_percent);
+    run_case(stress_case);
+  endtask
+
+  task automatic test_queue();
+    load_case("queue");
+    records.clear();
+    expect_case();
+    records.allow_drops = 1;
+    apply_case_config();
+    sink_mode = READY_HOLD;
+    queue_case();
+
+    // hold rec_tready low until records are lost
+    do begin
+      repeat (2000)
+        @(posedge clk);
+      snapshot();
+      if (source_done() && !status[STRIP_BUSY] && counters[LOST] == 0) begin
+        bench_log::error($sformatf("the queue never filled: %0d records written, none lost", counters[RECORDS]));
+        finish_run();
+      end
+    end while (counters[LOST] == 0);
+    $display("bench: queue full, %0d records written and %0d lost at cycle %0d; rec_tready released",
+             counters[RECORDS], counters[LOST], cycle);
+    sink_mode = READY_ALWAYS;
+    drain();
+    records.final_check();
+    if (records.lost_records == 0)
+      bench_log::error("no lost record arrived");
+    else if (records.kept_before_lost > 66)
+      bench_log::error($sformatf("lost record arrived after %0d kept records", records.kept_before_lost));
+    check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
+  endtask
+
+  task automatic test_saturate();
+    load_case("saturate");
+    records.clear();
+    expect_case();
+    if (!records.allow_cuts)
+      bench_log::error("case saturate lists no saturated record");
+    apply_case_config();
+    queue_case();
+    drain();
+    records.final_check();
+    if (records.cuts == 0)
+      bench_log::error("no saturated record in the saturate case");
+    check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
+  endtask
+
+  task automatic test_scans();
+    string names [$];
+    int late;
+    names.push_back("scans");
+    names.push_back("predict");
+    names.push_back("short");
+    late = 0;
+    for (int i = 0; i < names.size(); i++) begin
+      if (i > 0) begin
+        reset_both();
+        wait_reload();
+      end
+      run_case(names[i]);
+      late += records.after_scan_end;
+    end
+
+    // the processor must have worked on a last strip after its scan ended
+    if (late == 0)
+      bench_log::error("no strip record left after the end of its scan");
+  endtask
+
+  // Register test
+
+  function automatic logic [127:0] scan_end_record(int scan, int lines, int reason);
+    logic [127:0] record;
+    record = '0;
+    record[63:60] = 4'd7;
+    record[59:48] = scan;
+    record[47:28] = lines;
+    record[27:26] = reason;
+    return record;
+  endfunction
+
+  function automatic logic [127:0] line_error_record(int scan, int line, int beats);
+    logic [127:0] record;
+    record = '0;
+    record[63:60] = 4'd6;
+    record[59:48] = scan;
+    record[47:28] = line;
+    record[27:19] = beats > 511 ? 511 : beats;
+    record[18] = beats > 256;
+    return record;
+  endfunction
+
+  function automatic bit is_setting(logic [7:0] address);
+    foreach (setting_address[i])
+      if (setting_address[i] == address)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic check_reset_values(string what);
+    reg_expect(ADDR_ID, ID_VALUE, what);
+    reg_expect(ADDR_CONTROL, 32'h0, what);
+    for (int i = 0; i < SETTINGS; i++)
+      reg_expect(setting_address[i], setting_reset[i], what);
+  endtask
+
+  task automatic wait_source();
+    while (!source_done())
+      @(posedge clk);
+    repeat (4)
+      @(posedge clk);
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [31:0] pattern [SETTINGS];
+    int lines_sent;
+    int scans_ended;
+    int records_made;
+
+    // reset values
+    wait_reload();
+    $display("bench: reset values");
+    check_reset_values("reset value");
+    reg_expect(ADDR_STATUS, 32'h0, "reset value");
+    for (int i = 0; i < 6; i++)
+      reg_expect(ADDR_LINES + i, 32'h0, "counter before the first snapshot");
+
+    // every address answers, unused ones with 0
+    $display("bench: reads of all 256 addresses");
+    for (int address = 0; address < 256; address++) begin
+      if (address <= 2 || is_setting(address) || (address >= 8'h20 && address <= 8'h25))
+        continue;
+      reg_expect(address, 32'h0, "unused address");
+    end
+
+    // settings hold every field bit, at separate addresses
+    $display("bench: settings written and read back");
+    for (int i = 0; i < SETTINGS; i++) begin
+      pattern[i] = $urandom() & setting_mask[i];
+      reg_write(setting_address[i], pattern[i]);
+    end
+    for (int i = 0; i < SETTINGS; i++)
+      reg_expect(setting_address[i], pattern[i], "read-back");
+    for (int i = 0; i < SETTINGS; i++)
+      reg_write(setting_address[i], ~pattern[i] & setting_mask[i]);
+    for (int i = 0; i < SETTINGS; i++)
+      reg_expect(setting_address[i], ~pattern[i] & setting_mask[i], "read-back of the inverse");
+    for (int i = 0; i < SETTINGS; i++) begin
+      reg_write(setting_address[i], 32'hFFFF_FFFF);
+      reg_read(setting_address[i], data);
+      if ((data & setting_mask[i]) != setting_mask[i])
+        bench_log::error($sformatf("register %02h reads %08h after all ones", setting_address[i], data));
+      if ((data & ~setting_mask[i]) != 0)
+        $display("bench: note: register %02h returns bits outside its fields: %08h", setting_address[i], data);
+    end
+    reg_write(ADDR_CONTROL, 32'h0000_5A00);
+    reg_expect(ADDR_CONTROL, 32'h0000_5A00, "CONTROL.TAG");
+
+    // read-only and unused addresses ignore writes
+    $display("bench: writes to read-only and unused addresses");
+    for (int i = 0; i < SETTINGS; i++)
+      reg_write(setting_address[i], pattern[i]);
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    for (int i = 0; i < 6; i++)
+      reg_write(ADDR_LINES + i, 32'hFFFF_FFFF);
+    for (int address = 3; address < 256; address++)
+      if (!is_setting(address) && !(address >= 8'h20 && address <= 8'h25))
+        reg_write(address, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after a write");
+    for (int i = 0; i < 6; i++)
+      reg_expect(ADDR_LINES + i, 32'h0, "counter after a write");
+    for (int i = 0; i < SETTINGS; i++)
+      reg_expect(setting_address[i], pattern[i], "setting after writes elsewhere");
+    for (int address = 3; address < 256; address++)
+      if (!is_setting(address) && !(address >= 8'h20 && address <= 8'h25))
+        reg_expect(address, 32'h0, "unused address after a write");
+
+    // defaults for traffic
+    for (int i = 0; i < SETTINGS; i++)
+      reg_write(setting_address[i], setting_reset[i]);
+    commit(8'h11);
+    records.clear();
+
+    // a commit during a scan waits for the next scan, a second one is refused
+    $display("bench: commit during a scan, and a refused commit");
+    lines_sent = 0;
+    scans_ended = 0;
+    queue_line(256, 1, 8'd120);
+    queue_line(256, 0, 8'd120);
+    lines_sent += 2;
+    wait_source();
+    reg_write(ADDR_SCAN_LENGTH, 32'd1);
+    reg_write(ADDR_CONTROL, 32'h0000_2201);
+    tag = 8'h22;
+    reg_write(ADDR_SCAN_LENGTH, 32'd2000);
+    repeat (40)
+      @(posedge reg_clk);
+    read_status();
+    if (!status[COMMIT_PENDING])
+      bench_log::error("commit during a scan is not pending");
+    reg_write(ADDR_CONTROL, 32'h0000_3301);
+    read_status();
+    if (!status[REFUSED] || !status[COMMIT_PENDING])
+      bench_log::error($sformatf("second commit not refused: STATUS %08h", status));
+    tag = 8'h22;
+    snapshot();
+    if (status[15:8] != 8'h11)
+      bench_log::error($sformatf("ACTIVE_TAG %0d during the scan, expected the old tag 17", status[15:8]));
+    if (counters[LINES] != 2 || counters[SCANS] != 1 || !status[SCAN_ACTIVE])
+      bench_log::error($sformatf("snapshot during the scan: lines %0d scans %0d STATUS %08h", counters[LINES],
+                      counters[SCANS], status));
+
+    // the next scan takes the commit: SCAN_LENGTH 1 acts as 4
+    records.expect_record(scan_end_record(0, 3, 2));
+    records.expect_record(scan_end_record(1, 4, 0));
+    queue_line(256, 0, 8'd120);
+    queue_line(256, 1, 8'd120);
+    queue_line(256, 0, 8'd120);
+    queue_line(256, 0, 8'd120);
+    queue_line(256, 0, 8'd120);
+    lines_sent += 5;
+    scans_ended += 2;
+    wait_source();
+    wait_status_clear(COMMIT_PENDING, "commit at the scan start");
+    if (!status[REFUSED])
+      bench_log::error("STATUS.REFUSED cleared before an accepted commit");
+    snapshot();
+    if (status[15:8] != 8'h22)
+      bench_log::error($sformatf("ACTIVE_TAG %0d after the next scan started, expected 34", status[15:8]));
+
+    // IDLE_CYCLES 1 acts as 16
+    $display("bench: IDLE_CYCLES below 16");
+    reg_write(ADDR_SCAN_LENGTH, 32'd1000);
+    reg_write(ADDR_IDLE_CYCLES, 32'd1);
+    commit(8'h44);
+    if (status[REFUSED])
+      bench_log::error("STATUS.REFUSED still set after an accepted commit");
+    queue_line(256, 0, 8'd90);
+    queue_idle(10);
+    queue_line(256, 0, 8'd90);
+    queue_idle(10);
+    queue_line(256, 0, 8'd90);
+    queue_idle(60);
+    lines_sent += 3;
+    scans_ended += 1;
+    records.expect_record(scan_end_record(2, 3, 1));
+
+    // a short line outside a scan starts none
+    queue_line(100, 0, 8'd90);
+    queue_line(256, 0, 8'd90);
+    queue_idle(60);
+    lines_sent += 1;
+    scans_ended += 1;
+    records.expect_record(line_error_record(3, 0, 100));
+    records.expect_record(scan_end_record(3, 1, 1));
+    wait_source();
+    repeat (2000)
+      @(posedge clk);
+    drain(500);
+    records.final_check();
+    check_counters(lines_sent, 1, scans_ended, records.received);
+  endtask
+
+  // Reset tests
+
+  logic [7:0] sweep_tag = 8'h80;
+
+  function automatic logic [7:0] next_tag();
+    sweep_tag = sweep_tag + 8'd1;
+    if (sweep_tag == 8'h00)
+      sweep_tag = 8'h81;
+    return sweep_tag;
+  endfunction
+
+  // measure a commit from its request to STATUS without COMMIT_PENDING
+  task automatic measure_commit(output int cycles);
+    longint start;
+    start = cycle;
+    commit(next_tag());
+    cycles = int'(cycle - start);
+    $display("bench: a commit takes %0d cycles from its request to STATUS", cycles);
+  endtask
+
+  // place rst_n at `offset` core cycles after the start of a register write
+  task automatic write_with_core_reset(logic [7:0] address, logic [31:0] data, int offset);
+    fork
+      begin
+        if (offset < 0) begin
+          repeat (-offset)
+            @(posedge clk);
+        end
+        reg_write(address, data);
+      end
+      begin
+        if (offset > 0) begin
+          repeat (offset)
+            @(posedge clk);
+        end
+        #(clk_reset);
+        pulse_core_reset();
+      end
+    join
+  endtask
+
+  task automatic write_with_reg_reset(logic [7:0] address, logic [31:0] data, int offset);
+    fork
+      begin
+        reg_busy = 1;
+        @(posedge reg_clk);
+        #(reg_drive);
+        reg_req = 1'b1;
+        reg_we = 1'b1;
+        reg_addr = address;
+        reg_wdata = data;
+        forever begin
+          #(reg_sample - reg_drive);
+          if (reg_ack === 1'b1 || !reg_rst_n)
+            break;
+          @(posedge reg_clk);
+          #(reg_drive);
+        end
+        @(posedge reg_clk);
+        #(reg_drive);
+        reg_req = 1'b0;
+        reg_we = 1'b0;
+        reg_busy = 0;
+      end
+      begin
+        repeat (offset)
+          @(posedge clk);
+        #(clk_reset);
+        pulse_reg_reset();
+      end
+    join
+  endtask
+
+  // rst_n in every cycle of a commit: the commit must end up in the core
+  task automatic sweep_commit_core_reset();
+    int length;
+    logic [7:0] new_tag;
+    measure_commit(length);
+    $display("bench: rst_n swept over %0d cycles of a commit", length + 60);
+    for (int offset = -20; offset < length + 40; offset++) begin
+      new_tag = next_tag();
+      tag = new_tag;
+      write_with_core_reset(ADDR_CONTROL, {16'h0, new_tag, 8'h01}, offset);
+      repeat (100)
+        @(posedge clk);
+      wait_status_clear(COMMIT_PENDING, "commit across rst_n");
+      if (status[REFUSED])
+        bench_log::error($sformatf("commit refused with rst_n at cycle %0d", offset));
+      snapshot();
+      if (status[15:8] != new_tag)
+        bench_log::error($sformatf("rst_n at cycle %0d of a commit: ACTIVE_TAG %0d, expected %0d", offset,
+                        status[15:8], new_tag));
+      if (status[CORE_RESET])
+        bench_log::error("STATUS.CORE_RESET set after rst_n ended");
+    end
+  endtask
+
+  // rst_n in every cycle of a snapshot: old or cleared counters, never a mix
+  task automatic sweep_snapshot_core_reset();
+    int length;
+    longint start;
+    bit old_values;
+    // keep the one-line scans open
+    reg_write(ADDR_SCAN_LENGTH, 32'h000F_FFFF);
+    reg_write(ADDR_IDLE_CYCLES, 32'h000F_FFFF);
+    commit(next_tag());
+    #(clk_reset);
+    pulse_core_reset();
+    wait_reload();
+    start = cycle;
+    reg_write(ADDR_CONTROL, {16'h0, tag, 8'h02});
+    wait_status_clear(SNAPSHOT_PENDING, "snapshot");
+    length = int'(cycle - start);
+    $display("bench: rst_n swept over %0d cycles of a snapshot", length + 60);
+    for (int offset = -20; offset < length + 40; offset++) begin
+      queue_line(256, 0, 8'd150);
+      wait_source();
+      repeat (50)
+        @(posedge clk);
+      write_with_core_reset(ADDR_CONTROL, {16'h0, tag, 8'h02}, offset);
+      wait_status_clear(SNAPSHOT_PENDING, "snapshot across rst_n");
+      for (int i = 0; i < 6; i++)
+        reg_read(ADDR_LINES + i, counters[i]);
+      old_values = counters[LINES] == 1;
+      if (old_values && !(counters[SCANS] == 1 && status[SCAN_ACTIVE]))
+        bench_log::error($sformatf("rst_n at cycle %0d of a snapshot: lines 1 but scans %0d, STATUS %08h", offset,
+                        counters[SCANS], status));
+      if (!old_values && !(counters[LINES] == 0 && counters[SCANS] == 0 && !status[SCAN_ACTIVE]))
+        bench_log::error($sformatf("rst_n at cycle %0d of a snapshot: lines %0d scans %0d STATUS %08h", offset,
+                        counters[LINES], counters[SCANS], status));
+      for (int i = RECORDS; i <= SATURATED; i++)
+        if (counters[i] != 0)
+          bench_log::error($sformatf("rst_n at cycle %0d of a snapshot: counter %0d is %0d", offset, i, counters[i]));
+      // A snapshot taken before the reload lands shows the reset tag.
+      if (status[15:8] != tag && !(status[15:8] == 8'h00 && !old_values))
+        bench_log::error($sformatf("rst_n at cycle %0d of a snapshot: ACTIVE_TAG %0d, expected %0d", offset,
+                                   status[15:8], tag));
+      wait_status_clear(COMMIT_PENDING, "reload");
+      snapshot();
+      if (status[15:8] != tag)
+        bench_log::error($sformatf("ACTIVE_TAG %0d after the reload, expected the committed %0d", status[15:8],
+                                   tag));
+      if (counters[LINES] != 0 || counters[SCANS] != 0)
+        bench_log::error($sformatf("counters not cleared by rst_n: lines %0d scans %0d", counters[LINES], counters[SCANS]));
+    end
+  endtask
+
+  task automatic test_core_reset();
+    longint reset_at;
+    logic [31:0] data;
+    logic [31:0] held [6];
+    int wrong_lines;
+
+    // traffic, then rst_n with a record between its beats
+    load_case(reset_case);
+    records.clear();
+    expect_case();
+    records.prefix_only = 1;
+    apply_case_config();
+    queue_case();
+    while (lines_accepted < case_lines / 3)
+      @(posedge clk);
+    snapshot();
+    held = counters;
+    sink_cut_request = 1;
+    reset_at = cycle;
+    while (!sink_cut_armed && cycle < reset_at + 40_000)
+      @(posedge clk);
+    if (!sink_cut_armed)
+      bench_log::error("no record left during the traffic, so rst_n could not cut one");
+    repeat (2)
+      @(posedge clk);
+    #(clk_reset);
+    $display("bench: rst_n asserted at cycle %0d, %0d lines in, %0d records received", cycle, lines_accepted,
+             records.received);
+    records.final_check();
+    source_flush = 1;
+    fork
+      pulse_core_reset();
+      begin
+        repeat (3)
+          @(posedge reg_clk);
+        reg_read(ADDR_STATUS, data);
+        if (!rst_n && !data[CORE_RESET])
+          bench_log::error($sformatf("STATUS %08h during rst_n without CORE_RESET", data));
+        for (int i = 0; i < 6; i++) begin
+          reg_read(ADDR_LINES + i, data);
+          if (data != held[i])
+            bench_log::error($sformatf("counter %0d reads %0d during rst_n, last snapshot %0d", i, data, held[i]));
+        end
+      end
+    join
+    sink_cut_request = 0;
+    sink_cut_armed = 0;
+    if (packets_cut != 1)
+      bench_log::error($sformatf("%0d records cut by rst_n, expected 1", packets_cut));
+
+    // a short line and a register read in the first cycle after the reset
+    records.clear();
+    records.prefix_only = 0;
+    records.expect_record(line_error_record(0, 0, 10));
+    expect_case();
+    queue_line(10, 0, 8'd200);
+    queue_case();
+    reg_expect(ADDR_SCAN_LENGTH, config_value(ADDR_SCAN_LENGTH), "first access after rst_n");
+    wait_status_clear(CORE_RESET, "core reset");
+    drain();
+    records.final_check();
+    check_counters(case_good_lines, case_wrong_lines + 1, expected_scan_ends(), records.received);
+
+    // rst_n in each cycle of a commit and of a snapshot
+    sweep_commit_core_reset();
+    sweep_snapshot_core_reset();
+  endtask
+
+  // a write in the first cycle after reg_rst_n
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    logic [31:0] traffic_counters [6];
+    logic [7:0] old_tag;
+    logic [7:0] new_tag;
+    int length;
+    longint start;
+
+    // reg_rst_n in mid-traffic leaves the traffic alone
+    load_case(reset_case);
+    records.clear();
+    expect_case();
+    apply_case_config();
+    old_tag = tag;
+    queue_case();
+    while (lines_accepted < case_lines / 3)
+      @(posedge clk);
+    @(posedge reg_clk);
+    #(0.05 * reg_period);
+    $display("bench: reg_rst_n asserted at cycle %0d", cycle);
+    pulse_reg_reset();
+    reg_read(ADDR_SCAN_LENGTH, data);
+    if (data != setting_reset[0])
+      bench_log::error($sformatf("SCAN_LENGTH %08h in the first access after reg_rst_n, reset value %08h", data,
+                      setting_reset[0]));
+    check_reset_values("after reg_rst_n");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after reg_rst_n");
+    for (int i = 0; i < 6; i++)
+      reg_expect(ADDR_LINES + i, 32'h0, "counter after reg_rst_n");
+    drain();
+    records.final_check();
+    tag = old_tag;
+    check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
+    traffic_counters = counters;
+
+    // reg_rst_n in each cycle of a commit
+    measure_commit(length);
+    $display("bench: reg_rst_n swept over %0d cycles of a commit", length + 20);
+    for (int offset = 0; offset < length + 20; offset++) begin
+      old_tag = tag;
+      new_tag = next_tag();
+      write_with_reg_reset(ADDR_CONTROL, {16'h0, new_tag, 8'h01}, offset);
+
+      // snapshot in the first cycle after the reset
+      tag = 8'h00;
+      snapshot();
+      if (status[15:8] != old_tag && status[15:8] != new_tag)
+        bench_log::error($sformatf("reg_rst_n at cycle %0d of a commit: ACTIVE_TAG %0d, expected %0d or %0d", offset,
+                        status[15:8], old_tag, new_tag));
+      if (status[COMMIT_PENDING] || status[REFUSED])
+        bench_log::error($sformatf("reg_rst_n at cycle %0d of a commit: STATUS %08h", offset, status));
+      for (int i = 0; i < 6; i++)
+        if (counters[i] != traffic_counters[i])
+          bench_log::error($sformatf("counter %0d is %0d after reg_rst_n, expected %0d", i, counters[i],
+                          traffic_counters[i]));
+
+      // the next commit must go through
+      commit(next_tag());
+      snapshot();
+      if (status[15:8] != tag)
+        bench_log::error($sformatf("commit after reg_rst_n: ACTIVE_TAG %0d, expected %0d", status[15:8], tag));
+    end
+
+    // reg_rst_n in each cycle of a snapshot
+    start = cycle;
+    reg_write(ADDR_CONTROL, {16'h0, tag, 8'h02});
+    wait_status_clear(SNAPSHOT_PENDING, "snapshot");
+    length = int'(cycle - start);
+    $display("bench: reg_rst_n swept over %0d cycles of a snapshot", length + 20);
+    for (int offset = 0; offset < length + 20; offset++) begin
+      write_with_reg_reset(ADDR_CONTROL, {16'h0, tag, 8'h02}, offset);
+      reg_read(ADDR_LINES, data);
+      if (data != 0)
+        bench_log::error($sformatf("reg_rst_n at cycle %0d of a snapshot: LINES %0d in the first access", offset, data));
+      repeat (20)
+        @(posedge reg_clk);
+      read_status();
+      if (status != 0)
+        bench_log::error($sformatf("reg_rst_n at cycle %0d of a snapshot: STATUS %08h later", offset, status));
+      for (int i = 0; i < 6; i++)
+        reg_expect(ADDR_LINES + i, 32'h0, "counter after reg_rst_n in a snapshot");
+      tag = 8'h00;
+      snapshot();
+      for (int i = 0; i < 6; i++)
+        if (counters[i] != traffic_counters[i])
+          bench_log::error($sformatf("snapshot after reg_rst_n: counter %0d is %0d, expected %0d", i, counters[i],
+                          traffic_counters[i]));
+    end
+  endtask
+
+  task automatic test_both_reset();
+    // run from the random start state, judging nothing
+    repeat (200)
+      @(posedge clk);
+    reset_both();
+    wait_reload();
+    check_reset_values("after both resets");
+    read_status();
+    if (status != 0)
+      bench_log::error($sformatf("STATUS %08h after both resets", status));
+    run_case("short");
+  endtask
+
+  // Main
+
+  initial begin
+    for (int i = 0; i < 6; i++)
+      counters[i] = '0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("stress_case=%s", stress_case));
+    void'($value$plusargs("reset_case=%s", reset_case));
+    void'($urandom(seed));
+    $display("bench: test %s, seed %0d, clk %0.2f ns, cases in %s", test_name, seed, clk_period, case_root);
+
+    // both resets from time 0, as at power-on
+    if (test_name != "both_reset") begin
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      repeat (2)
+        @(posedge clk);
+      reset_acted = 1;
+      #(RESET_NS - 2.0 * clk_period);
+      rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      $display("bench: power-on resets released at %0.1f ns", $realtime);
+      wait_reload();
+    end
+
+    // watchdog at about twice the length of a passing run
+    case (test_name)
+      "workload", "saturate", "queue", "idle": cycle_limit = 300_000;
+      "regs", "both_reset":                    cycle_limit = 150_000;
+      "stress", "reg_reset":                   cycle_limit = 600_000;
+      default:                                 cycle_limit = 900_000;
+    endcase
+
+    case (test_name)
+      "workload":   test_workload();
+      "idle":       test_idle();
+      "stress":     test_stress();
+      "queue":      test_queue();
+      "saturate":   test_saturate();
+      "scans":      test_scans();
+      "regs":       test_regs();
+      "core_reset": test_core_reset();
+      "reg_reset":  test_reg_reset();
+      "both_reset": test_both_reset();
+      default:      bench_log::error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
