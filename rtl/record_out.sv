@@ -107,7 +107,7 @@ module record_out (
       waiting <= incoming & ~take;
       if (head_load) begin
         rec_tvalid  <= spare_valid | incoming;
-        rec_tlast   <= spare_valid ? spare_last : low_last;
+        rec_tlast   <= spare_valid ? spare_last : incoming & low_last;
         spare_valid <= spare_valid & incoming;
       end else begin
         spare_valid <= spare_valid | incoming;
