@@ -1307,7 +1307,7 @@ module edc_tb;
     sweep_snapshot_core_reset();
   endtask
 
-  // a write in the first cycle after reg_rst_n
+  // reg_rst_n alone
   task automatic test_reg_reset();
     logic [31:0] data;
     logic [31:0] traffic_counters [6];
@@ -1400,9 +1400,12 @@ module edc_tb;
 
   task automatic test_both_reset();
     // run from the random start state, judging nothing
+    // The design's own assertions hold only once a reset has acted.
+    $assertoff(0, dut);
     repeat (200)
       @(posedge clk);
     reset_both();
+    $asserton(0, dut);
     wait_reload();
     check_reset_values("after both resets");
     read_status();
@@ -1431,7 +1434,7 @@ module edc_tb;
       repeat (2)
         @(posedge clk);
       reset_acted = 1;
-      #(RESET_NS - 2.0 * clk_period);
+      #(RESET_NS - $realtime);
       rst_n = 1'b1;
       reg_rst_n = 1'b1;
       $display("bench: power-on resets released at %0.1f ns", $realtime);
