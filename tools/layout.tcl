@@ -1,0 +1,46 @@
+# Layout stage runner for laypnr
+#
+# Run as: tclsh tools/layout.tcl STAGE SCRIPT LOG
+# Runs one stage script, keeps its log and run time, and fails on messages that show a
+# constraint matching nothing, an unconstrained endpoint or a dropped exception.
+
+lassign $argv stage script log
+set started [clock milliseconds]
+set status [catch {exec laypnr -exit $script >& $log} result]
+set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+
+# Record the run time
+set channel [open [file join [file dirname $log] times.tsv] a]
+puts $channel [format "%s\t%.1f s\t%s" $stage $seconds [expr {$status ? "failed" : "done"}]]
+close $channel
+
+# Scan the log for what the flow must not pass over
+set channel [open $log r]
+set text [read $channel]
+close $channel
+set faults {}
+foreach {code meaning} {
+    STA-0349 "an instance in the constraints matches nothing"
+    STA-0363 "a pin in the constraints matches nothing"
+    STA-0364 "a net in the constraints matches nothing"
+    STA-0366 "a port in the constraints matches nothing"
+    STA-0367 "a clock in the constraints matches nothing"
+    STA-0471 "an exception does nothing"
+} {
+    foreach line [regexp -all -inline -line "^.*$code.*$" $text] {
+        lappend faults "$meaning: $line"
+    }
+}
+foreach line [regexp -all -inline -line {^.*unconstrained endpoints.*$} $text] {
+    lappend faults "unconstrained endpoints: $line"
+}
+foreach line [regexp -all -inline -line {^Error: .*$} $text] {
+    lappend faults "script error: $line"
+}
+
+puts [format "layout: %s took %.1f s, log in %s" $stage $seconds $log]
+if {$status || [llength $faults]} {
+    foreach fault $faults { puts stderr "layout: $stage: $fault" }
+    if {$status && ![llength $faults]} { puts stderr "layout: $stage: laypnr failed, see $log" }
+    exit 1
+}

@@ -1,0 +1,28 @@
+# Tool commands for the Makefile
+
+# Synthesis: gatesyn with the project's script
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Layout: one laypnr session per stage script, with its log checked
+LAYOUT = tclsh tools/layout.tcl
+
+# Equivalence: reference and job for eqcheck
+REFERENCE = gatesyn ref --threads 8
+EQUIVALENCE = eqcheck --config
+
+# Write the reference of the RTL without the scan outputs, which the RTL ties low
+$(FLOW)/equiv/in/reference.v: $(FLOW)/synth/edc.v
+	@mkdir -p $(dir $@)
+	$(REFERENCE) --top $(TOP) --remove-port scan_out \
+	  --lib $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --lib $(KIT)/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	  --lib $(KIT)/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+	  --findings $(FLOW)/equiv/in/findings.txt -o $@ $(RTL_FILES)
+
+# Prove a netlist equal to the RTL, in the real folder, with the inputs one folder below
+equiv: $(FLOW)/equiv/in/reference.v $(EQUIV_NETLIST)
+	@mkdir -p $(FLOW)/equiv/in
+	tclsh tools/equiv_job.tcl $(EQUIV_NETLIST) $(FLOW)/equiv $(KIT) $(TOP) $(FLOW)/synth/stages
+	cd $(realpath $(FLOW)/equiv) && $(EQUIVALENCE) job.yaml
+
+.PHONY: equiv
