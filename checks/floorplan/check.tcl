@@ -1,0 +1,402 @@
+# Floorplan and scan checks
+#
+# Run as: openroad -no_init -exit checks/floorplan/check.tcl, with
+#   CHECK_DEF      the DEF to check (the scan-inserted floorplan or the placed design)
+#   CHECK_STAGE    floorplan or placed
+#   CHECK_CHAINS   the scan chain list of the flow (placed stage only)
+#   CHECK_SELFTEST 1 to damage the design in memory and expect every check to catch it
+
+source flow/settings.tcl
+set stage $::env(CHECK_STAGE)
+set selftest [expr {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST)}]
+read_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+foreach master $sram_masters {
+    read_lef $kit_dir/sram/$master.lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDefUnits])}]
+set failures 0
+
+proc figure {name value limit passed} {
+    puts [format "floorplan-check: %-34s %-14s limit %-22s %s" $name $value $limit [expr {$passed ? "pass" : "FAIL"}]]
+    if {!$passed} { incr ::failures }
+}
+
+proc microns {value} { expr {$value / $::dbu} }
+
+# Sort the instances into SRAMs, taps and other standard cells
+proc survey {} {
+    set ::macros {}
+    set ::cells {}
+    set ::taps {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            lappend ::macros $inst
+        } elseif {[$master getType] eq "CORE_WELLTAP"} {
+            lappend ::taps $inst
+        } elseif {[$master getType] ni {CORE_SPACER}} {
+            lappend ::cells $inst
+        }
+    }
+}
+
+proc area_of {insts} {
+    set total 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set total [expr {$total + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $total
+}
+
+# Check utilization over the rows, which are the core less the SRAMs and their halos
+proc check_utilization {} {
+    set rows 0.0
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        set rows [expr {$rows + [microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
+    }
+    set used [expr {100.0 * ([area_of $::cells] + [area_of $::taps]) / $rows}]
+    if {$::stage eq "floorplan"} {
+        set target [expr {100 * $::target_utilization}]
+        figure starting_utilization_pct [format %.1f $used] "[format %.0f $target] +- 2" [expr {abs($used - $target) <= 2.0}]
+    } else {
+        figure placed_utilization_pct [format %.1f $used] "<= 70" [expr {$used <= 70.0}]
+    }
+}
+
+# Check the die size and shape
+proc check_die {} {
+    set die [$::block getDieArea]
+    set width [microns [expr {[$die xMax] - [$die xMin]}]]
+    set height [microns [expr {[$die yMax] - [$die yMin]}]]
+    set area [expr {$width * $height / 1e6}]
+    figure die_area_mm2 [format %.3f $area] "<= 7.0" [expr {$area <= 7.0}]
+    set ratio [expr {$width / $height}]
+    figure die_aspect_ratio [format %.3f $ratio] "1.4 +- 0.1" [expr {abs($ratio - $::aspect_ratio) <= 0.1}]
+}
+
+# Check the SRAM grid: count, orientation, rows, columns, top edges and gaps
+proc check_macros {} {
+    figure macro_count [llength $::macros] "== 15" [expr {[llength $::macros] == 15}]
+    set core [$::block getCoreArea]
+    set bad_orient 0
+    set bad_status 0
+    set off_grid 0
+    set outside 0
+    set tops {}
+    set lefts {}
+    foreach inst $::macros {
+        if {[$inst getOrient] ni {R0 MY R180 MX}} { incr bad_orient }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { incr bad_status }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} { incr outside }
+        set top [microns [$box yMax]]
+        set offset [expr {fmod($top, $::macro_grid_pitch)}]
+        if {abs($offset - $::macro_top_offset) > 0.3} { incr off_grid }
+        lappend tops [format %.2f $top]
+        lappend lefts [microns [$box xMin]]
+    }
+    figure macro_orientation_not_N_FN_S_FS $bad_orient "== 0" [expr {$bad_orient == 0}]
+    figure macro_not_fixed $bad_status "== 0" [expr {$bad_status == 0}]
+    figure macro_outside_core $outside "== 0" [expr {$outside == 0}]
+    figure macro_top_edge_off_6.9um_grid $off_grid "== 0 (0.8 +- 0.3)" [expr {$off_grid == 0}]
+    set rows [llength [lsort -unique $tops]]
+    figure macro_rows $rows "== 4" [expr {$rows == 4}]
+
+    # Check the slots of the line buffers, strips and record queue by name
+    set expected {
+        u_line_store.u_buf0.u_macro 4 1  u_line_store.u_buf1.u_macro 4 2  u_line_store.u_buf2.u_macro 3 1
+        u_line_store.u_buf3.u_macro 2 1  u_line_store.u_buf4.u_macro 2 2  u_line_store.u_buf5.u_macro 1 1
+        u_strip_store.u_a2.u_macro 4 3   u_strip_store.u_a3.u_macro 4 4   u_strip_store.u_a0.u_macro 3 3
+        u_strip_store.u_a1.u_macro 3 4   u_strip_store.u_b0.u_macro 2 3   u_strip_store.u_b1.u_macro 2 4
+        u_strip_store.u_b2.u_macro 1 3   u_strip_store.u_b3.u_macro 1 4   u_record_queue.u_macro 1 2
+    }
+    set row_tops [lsort -real -unique $tops]
+    set die_width [microns [[$::block getDieArea] xMax]]
+    set misplaced 0
+    foreach {name row column} $expected {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} { incr misplaced; continue }
+        set box [$inst getBBox]
+        set found_row [expr {[lsearch $row_tops [format %.2f [microns [$box yMax]]]] + 1}]
+        set found_column [expr {int([microns [$box xMax]] / ($die_width / 4.0)) + 1}]
+        if {$found_row != $row || $found_column != $column} { incr misplaced }
+    }
+    figure macro_not_in_its_grid_slot $misplaced "== 0" [expr {$misplaced == 0}]
+
+    # Check the column gaps between macros side by side
+    set narrow 0
+    set least 1e9
+    foreach first $::macros {
+        foreach second $::macros {
+            set a [$first getBBox]
+            set b [$second getBBox]
+            if {[$a yMax] != [$b yMax] || [$b xMin] <= [$a xMax]} continue
+            set gap [microns [expr {[$b xMin] - [$a xMax]}]]
+            if {$gap < 150 && $gap < $least} { set least $gap }
+        }
+    }
+    figure macro_column_gap_um [format %.2f $least] ">= 55" [expr {$least >= 55.0}]
+}
+
+# Check that no standard cell lies within an SRAM's halo
+#
+# Cells are binned by column of 50 um first, so each halo is compared with nearby cells only.
+proc check_halos {} {
+    set halo [expr {round($::macro_halo * $::dbu)}]
+    set bin [expr {round(50 * $::dbu)}]
+    set bins {}
+    foreach inst [concat $::cells $::taps] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        dict lappend bins [expr {[$box xMin] / $bin}] $box
+    }
+    set intruders 0
+    foreach macro $::macros {
+        set box [$macro getBBox]
+        set x0 [expr {[$box xMin] - $halo}]
+        set y0 [expr {[$box yMin] - $halo}]
+        set x1 [expr {[$box xMax] + $halo}]
+        set y1 [expr {[$box yMax] + $halo}]
+        for {set column [expr {$x0 / $bin - 1}]} {$column <= $x1 / $bin} {incr column} {
+            if {![dict exists $bins $column]} continue
+            foreach cell [dict get $bins $column] {
+                if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} { incr intruders }
+            }
+        }
+    }
+    figure cells_inside_macro_halo $intruders "== 0" [expr {$intruders == 0}]
+}
+
+# Check that each interface's pins lie on its edge and on a signal layer
+proc check_pins {} {
+    set die [$::block getDieArea]
+
+    # Take the street as the widest horizontal space between macro rows
+    set edges {}
+    foreach inst $::macros {
+        set box [$inst getBBox]
+        lappend edges [list [$box yMin] [$box yMax]]
+    }
+    set edges [lsort -integer -index 0 [lsort -unique $edges]]
+    set widest 0
+    for {set i 1} {$i < [llength $edges]} {incr i} {
+        set below [lindex $edges [expr {$i - 1}] 1]
+        set above [lindex $edges $i 0]
+        if {$above - $below > $widest} { set widest [expr {$above - $below}]; set street_y0 $below; set street_y1 $above }
+    }
+
+    # Take columns 3 and 4, and the gap between columns 2 and 3, from the strips and line buffers
+    set strip_x0 [expr {min([[[$::block findInst u_strip_store.u_a0.u_macro] getBBox] xMin], [[[$::block findInst u_strip_store.u_b0.u_macro] getBBox] xMin])}]
+    set buffer_x1 [[[$::block findInst u_line_store.u_buf4.u_macro] getBBox] xMax]
+
+    set wrong_side 0
+    set wrong_layer 0
+    foreach bterm [$::block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] {
+                set layer [[$shape getTechLayer] getName]
+                if {$layer ni {met1 met2 met3 met4}} { incr wrong_layer }
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                set side [expr {$x <= [$die xMin] + 1000 ? "west" : $x >= [$die xMax] - 1000 ? "east" : $y <= [$die yMin] + 1000 ? "south" : $y >= [$die yMax] - 1000 ? "north" : "inside"}]
+                set ok 0
+                switch -glob -- $name {
+                    pix_* { set ok [expr {$side eq "west" && $y > $street_y0 && $y < $street_y1}] }
+                    rec_* { set ok [expr {$side eq "east" && $y > $street_y0 && $y < $street_y1}] }
+                    reg_* { set ok [expr {$side eq "north" && $x >= $strip_x0}] }
+                    clk { set ok [expr {$side eq "south" && $x >= $buffer_x1 && $x <= $strip_x0}] }
+                    default { set ok [expr {$side eq "south"}] }
+                }
+                if {!$ok} { incr wrong_side }
+            }
+        }
+    }
+    figure pins_off_their_edge $wrong_side "== 0" [expr {$wrong_side == 0}]
+    figure pins_off_met1_to_met4 $wrong_layer "== 0" [expr {$wrong_layer == 0}]
+}
+
+# Check that the flow routes signals on met1 to met4 only
+proc check_layers {} {
+    figure signal_layers $::signal_layers "met1-met4" [expr {$::signal_layers eq "met1-met4"}]
+    set high 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        foreach shape [$wire getShapes] {
+            if {[[$shape getTechLayer] getName] eq "met5"} { incr high; break }
+        }
+    }
+    figure signal_nets_on_met5 $high "== 0" [expr {$high == 0}]
+}
+
+# Trace a clock pin back through buffers and clock gates to its port
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clkbuf|buf|clkinv|inv|bufinv|clkdlybuf4s\d+)_} $master]} {
+            set iterm [$inst findITerm A]
+        } elseif {[regexp {__s?dlclkp_} $master]} {
+            set iterm [$inst findITerm CLK]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Trace an input pin back through buffers and inverters to the flop or port that drives it
+proc scan_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {__(buf|inv|bufbuf|bufinv|clkbuf|clkinv|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_} [[$inst getMaster] getName]]} { return [$inst getName] }
+        set iterm [$inst findITerm A]
+    }
+    return ""
+}
+
+# Check the scan chains: count, clock domain, order, ends and enable tree
+proc check_chains {} {
+    set channel [open $::env(CHECK_CHAINS) r]
+    gets $channel
+    set chains {}
+    while {[gets $channel line] >= 0} {
+        lassign [split $line \t] chain position name
+        dict lappend chains $chain $name
+    }
+    close $channel
+    figure scan_chain_count [dict size $chains] "== 16" [expr {[dict size $chains] == 16}]
+
+    set scan_flops 0
+    foreach inst $::cells { if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops } }
+    set listed 0
+    dict for {chain names} $chains { incr listed [llength $names] }
+    figure scan_flops_outside_chains [expr {$scan_flops - $listed}] "== 0" [expr {$scan_flops == $listed}]
+
+    set mixed 0
+    set broken 0
+    set first_stage_ends 0
+    dict for {chain names} $chains {
+        set wanted [expr {$chain == 15 ? "reg_clk" : "clk"}]
+        set previous "scan_in\[$chain\]"
+        foreach name $names {
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL"} { incr broken; continue }
+            if {[clock_source [$inst findITerm CLK]] ne $wanted} { incr mixed }
+            if {[scan_source [$inst findITerm SCD]] ne $previous} { incr broken }
+            set previous $name
+        }
+        set output [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+        set driver ""
+        foreach iterm [$output getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "" || ([$driver getInst] ne [$::block findInst $previous] && [scan_source [[$driver getInst] findITerm A]] ne $previous)} { incr broken }
+        if {[regexp {\.stage1(\\\[\d+\\\])?\$} [lindex $names end]]} { incr first_stage_ends }
+    }
+    figure scan_flops_off_their_clock $mixed "== 0" [expr {$mixed == 0}]
+    figure scan_links_not_as_listed $broken "== 0" [expr {$broken == 0}]
+    figure chains_ending_on_sync_stage1 $first_stage_ends "== 0" [expr {$first_stage_ends == 0}]
+
+    set enable_loads [llength [[[$::block findBTerm scan_en] getNet] getITerms]]
+    figure scan_en_port_fanout $enable_loads "<= 32 (buffered)" [expr {$enable_loads <= 32}]
+}
+
+proc check_all {} {
+    set ::failures 0
+    survey
+    check_utilization
+    check_die
+    check_macros
+    check_pins
+    check_layers
+    if {$::stage eq "placed"} {
+        check_halos
+        check_chains
+    }
+    return $::failures
+}
+
+if {!$selftest} {
+    if {[check_all]} {
+        puts "floorplan-check: $failures checks failed"
+        exit 1
+    }
+    puts "floorplan-check: all checks passed"
+    exit 0
+}
+
+# Damage the design in memory, one fault at a time, and expect a failure each time
+set caught 0
+set faults 0
+proc expect_failure {fault} {
+    incr ::faults
+    puts "floorplan-check: self-test, $fault"
+    if {[check_all]} { incr ::caught } else { puts "floorplan-check: self-test missed: $fault" }
+}
+
+set victim [$block findInst u_strip_store.u_b3.u_macro]
+set orient [$victim getOrient]
+set status [$victim getPlacementStatus]
+$victim setPlacementStatus PLACED
+$victim setOrient R90
+expect_failure "an SRAM turned by 90 degrees"
+$victim setOrient $orient
+
+lassign [$victim getLocation] x y
+$victim setLocation $x [expr {$y + 2000}]
+expect_failure "an SRAM moved 2 um off the 6.9 um grid"
+$victim setLocation $x $y
+$victim setPlacementStatus $status
+
+set pin [lindex [[$block findBTerm pix_tvalid] getBPins] 0]
+set shape [lindex [$pin getBoxes] 0]
+set layer [$shape getTechLayer]
+set die [$block getDieArea]
+set original [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+odb::dbBox_destroy $shape
+set shape [odb::dbBox_create $pin $layer [expr {[$die xMax] - 300}] 1000000 [$die xMax] 1000300]
+expect_failure "a pixel pin on the east edge"
+odb::dbBox_destroy $shape
+odb::dbBox_create $pin $layer {*}$original
+
+if {$stage eq "placed"} {
+    set cell [lindex $cells 0]
+    lassign [$cell getLocation] x y
+    set box [$victim getBBox]
+    $cell setLocation [expr {[$box xMin] - 2000}] [$box yMin]
+    expect_failure "a cell inside an SRAM halo"
+    $cell setLocation $x $y
+}
+
+if {$stage eq "placed"} {
+    set channel [open $::env(CHECK_CHAINS) r]
+    gets $channel
+    gets $channel line
+    gets $channel line
+    close $channel
+    set link [[$block findInst [lindex [split $line \t] 2]] findITerm SCD]
+    set net [$link getNet]
+    $link connect [[$block findBTerm scan_en] getNet]
+    expect_failure "a scan link taken from the scan enable"
+    $link connect $net
+}
+
+puts "floorplan-check: self-test caught $caught of $faults faults"
+exit [expr {$caught == $faults ? 0 : 1}]
