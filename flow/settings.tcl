@@ -17,7 +17,7 @@ set die_margin_x 20.0
 set die_margin_y 30.0
 set macro_grid_pitch 6.9
 set macro_top_offset 0.8
-set back_channel 59.56
+set back_channel 45.76
 set tap_distance 14
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
