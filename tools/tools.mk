@@ -26,3 +26,6 @@ equiv: $(FLOW)/equiv/in/reference.v $(EQUIV_NETLIST)
 	cd $(realpath $(FLOW)/equiv) && $(EQUIVALENCE) job.yaml
 
 .PHONY: equiv
+
+# Simulation in four states, for the reset check
+SIMULATE_FOUR_STATE = poppy sim --timescale 1ns/1ps --seed 1
