@@ -15,4 +15,9 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 2.0 $::env(PICTURE_PNG)
+# Take the resolution in um per pixel, 2 unless PICTURE_RESOLUTION gives another
+set resolution 2.0
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)
