@@ -9,6 +9,7 @@ EQUIV_NETLIST ?= $(FLOW)/synth/edc.v
 export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
+include checks/targets.mk
 
 .PHONY: all flow kit synth floorplan scan pdn place_global place picture check-floorplan check-floorplan-selftest clean-flow FORCE
 all: flow
