@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at the specification's
+9.52 ns. Slacks are at ss_100C_1v60 with OCV derates and uncertainty, from the
+flow's own checkpoint reports, before any sign-off run. A run that decided
+something has a record of its own, linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (mm2)
+     - Record
+   * - synth-1
+     - e5a9c4a
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 41,364
+     - 0.46
+     - :doc:`synth-1`
+   * - place-1
+     - 8a8a48e less the street rule
+     - floorplan (failed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`place-1`
+   * - place-2
+     - 8a8a48e
+     - placement
+     - +1.289
+     - 0.00
+     - +0.024
+     - \-
+     - \-
+     - 49,364
+     - 0.576
+     - :doc:`place-1`
+   * - place-3
+     - e9c9f8b
+     - placement
+     - +1.443
+     - 0.00
+     - +0.015
+     - \-
+     - \-
+     - 49,995
+     - 0.586
+     - :doc:`place-1`
