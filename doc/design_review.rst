@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each finding below gives the failing case, its
+severity, the fix or the reason for none, and the bench run, own check or flow run
+that covers it. Bench runs are named by their plusargs (``test=NAME``), and flow
+runs by their record in ``runs/``. Findings from later work on the specification
+follow the review's own (D1 onwards) and got the same treatment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A record beat is held on ``rec_tdata`` while the host keeps ``rec_tready``
+       high for two edges. With ``rec_tready`` registered before use, the beat is
+       sent twice, or lost when the host drops ``rec_tready``. The same holds for
+       ``pix_tvalid``.
+     - Serious
+     - The load enable of an AXI4-Stream edge stage is the one logic allowed
+       between a pin and its flip-flop: ``pix_tvalid`` enables the input stage,
+       ``rec_tready`` the two-entry output stage.
+     - ``test=stress`` (random ``pix_tvalid`` gaps and ``rec_tready``, every beat
+       counted once, records equal to the model's)
+   * - R2
+     - Toggle handshakes between the clock domains: ``reg_rst_n`` alone clears the
+       request toggle and the core copies reset values; ``rst_n`` alone leaves the
+       core on defaults while the register file shows a commit; a value written
+       before the core copies it crosses uncommitted or torn.
+     - Serious
+     - Staging register at commit, second commit refused while pending,
+       four-phase level request and acknowledge that are low on both sides after
+       either reset, copy on the rising request, reload requested by the core
+       when ``rst_n`` ends, status snapshots by the same handshake.
+     - ``test=core_reset``, ``test=reg_reset`` (each reset alone in each cycle
+       of a commit and of a snapshot, then the active tag and the counters
+       read back), ``test=regs`` (refused commit)
+   * - R3
+     - A scan had no end and no clean start: its last rows waited for the next
+       wafer, its last partial strip was never processed, its first rows were
+       filtered with the previous wafer's lines or with SRAM never written since
+       power-up, and a wrong-length line overwrote the oldest buffer before its
+       length was known.
+     - Serious
+     - Scan-length and idle settings end a scan; rows outside the scan repeat its
+       nearest line; three closing rows run beside the next scan's first lines or
+       in flush slots; the partial strip is closed and processed; a wrong-length
+       line ends the scan at the line before it, and the closing rows of such a
+       scan never use the overwritten buffer (see D1).
+     - ``test=scans`` (scan length not a multiple of 32, back-to-back scans with
+       different edges, short and long lines), ``test=idle``, the four-state
+       reset check ``reset_x_tb``
+   * - R4
+     - With ``k`` = 6, sections from zero and the edge at pixel 1000, the forecast
+       is 191 pixels off after the warm-up, every later line is gated and the fit
+       runs away, so no chip is classified for the rest of the scan.
+     - Serious
+     - All sections are loaded with the first edge, the gate stays open until the
+       residual has stayed inside it for ``4 << k`` lines, rows before that are
+       class none, and a gated run longer than the notch window re-acquires.
+     - Model cases at ``k`` = 1 and 6 with a step between wafers, a sloping edge
+       and a long gated run, run by ``test=scans``
+   * - R5
+     - A depth-first fill of a solid 32 x 40 region needs 640 stack entries, so
+       the grower overflowed above about 16 x 16 and reported a saturated strip.
+     - Serious
+     - One step per visited pixel with marks set on discovery, a 64-entry stack
+       whose overflow skips the push and flags the region, and a search for
+       pixels next to the region when the stack empties, so the region is grown
+       whole.
+     - ``test=workload`` (32 x 40 chip and a serpentine region, records equal to
+       the model's), ``test=saturate``
+   * - R6
+     - With a strip's port 0 clock behind the classifier's gate, the gate closes
+       at wafer exchange while the processor still marks the last strip; behind
+       the processor's gate, the classifier's writes to a light strip are lost.
+     - Serious
+     - Each strip's port 0 has its own clock gate, enabled when either user asks.
+     - ``test=scans`` (scan ends while the processor works on its last strip),
+       ``test=saturate``
+   * - R7
+     - The drawn outline of 3040 x 2200 um gave 40 to 43% starting utilization
+       against the 55% target.
+     - Serious
+     - The outline follows from the first synthesis: scan-inserted cell area
+       with taps over the core less macros and 5 um halos, at 55%.
+     - Runs place-1 to place-3 in ``runs/``, starting utilization 55.0% from
+       ``checks/floorplan``
+   * - R8
+     - The west half of the street could not hold the filter array (about
+       0.51 mm2 of cells against 0.47 mm2 of street).
+     - Serious
+     - The free slot moves into the line-buffer cluster, and the filter array
+       also fills the back channels and gaps beside the line buffers, each at no
+       more than 70% local density.
+     - Run place-3 (placement picture); the congestion map waits for global
+       routing
+   * - R9
+     - A record cut by ``rst_n`` between its beats leaves a one-beat packet.
+     - Minor
+     - Beat 0 carries the record type, a cut record is never completed, and
+       :doc:`interface` tells the host to drop packets that are not two beats
+       long.
+     - ``test=core_reset`` (``rst_n`` between the two beats of a record)
+   * - R10
+     - Scan shift clocks the SRAMs with random controls.
+     - Minor
+     - The wrappers hold both chip selects inactive while ``scan_en`` is 1.
+     - Not yet covered: the scan shift simulation of the routed netlist, which
+       is to show no macro access while ``scan_en`` is 1, is not written yet
+   * - R11
+     - ``LANES`` = 3 is rejected although the requirements accept 2 to 4.
+     - Minor
+     - None. Three lanes need a 4-to-3 gearbox on both sides of the line
+       buffers and, at 683 cycles a line, miss the 180 kHz rate. The block is
+       built at 4, and 2 stays legal.
+     - Elaboration of ``LANES`` = 3 stops on a missing module by design
+   * - R12
+     - Grid width and the cell estimate did not add up (3040.4 um against a
+       3040 um die; units summing to 82,000 against 85,000).
+     - Minor
+     - Fixed in the plan. The outline is derived from synthesis.
+     - Run place-3 in ``runs/``
+   * - N1
+     - Not taken: the 4.8 ns output budget timed from the clock pin, against a
+       4.5 ns insertion delay, with a short early branch for the east stage.
+     - \-
+     - Port budgets count from the mean clock arrival at the registers, and an
+       early branch would break sign-off's rule that port registers stay within
+       300 ps (500 ps with macros) of that mean.
+     - Sign-off ``clocks`` and ``slack`` checks, not run yet
+   * - D1
+     - A wrong-length line is written into the buffer of the scan's last line
+       minus 5 before its length is known. The first closing row of that scan
+       needs that line, and a short line that is cut early also leaves a
+       half-written buffer under a row that must be computed again.
+     - Serious
+     - Every input slot runs all 512 words, so a buffer is always read before it
+       is overwritten, and the closing rows of a scan ended by a wrong-length line
+       clamp to the scan's last five lines. After a short line ``pix_tready``
+       stays low until its slot ends.
+     - ``test=scans`` (short and long lines, records equal to the model's)
+   * - D2
+     - A closing row in a flush slot meets the first beat of the next scan, and
+       either the camera is stalled for up to 512 cycles or the row is lost.
+     - Serious
+     - No buffer is written in a flush slot, so the slot is abandoned when a line
+       arrives and the row is computed again beside that line.
+     - ``test=scans`` (scans ended by idle time, each followed by a new scan).
+       A line that abandons a flush slot was driven only by the input unit's
+       own random tests, which are not part of the repository
+   * - D3
+     - The kit's SRAM model drives unknown data after every rising edge of its
+       clock, read or not, so a wrapper that registers its output every cycle
+       carries unknowns into the datapath.
+     - Minor
+     - The wrapper's output flip-flop loads only in the cycle after a read.
+     - The bench's SRAM models drive unknown data in the same way; gate-level
+       runs from random starts have not run yet
+   * - D4
+     - At two lanes the datapath keeps its four-pixel width and runs every
+       second cycle, so the two-lane build saves no filter area.
+     - Minor
+     - None for now: the block is built and signed off at four lanes, and two
+       lanes serve only a slower derivative.
+     - Not covered: no run elaborates ``LANES`` = 2 yet
