@@ -70,6 +70,7 @@
    "+test=stress",
    "+test=queue",
    "+test=saturate",
+   "+test=rescan",
    "+test=scans",
    "+test=regs",
    "+test=core_reset",

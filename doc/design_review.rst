@@ -170,3 +170,11 @@ follow the review's own (D1 onwards) and got the same treatment.
      - None for now: the block is built and signed off at four lanes, and two
        lanes serve only a slower derivative.
      - Not covered: no run elaborates ``LANES`` = 2 yet
+   * - D5
+     - The ridge orientation is written into every strip byte, but no unit and
+       no record reads it, so the crack follower ignores the direction of a
+       crack and two mutants of the orientation path change no output.
+     - Minor
+     - None yet. Reporting the tip's orientation in the crack record, or
+       steering the walk by it, is a change of the specification.
+     - Run mutants-2 (survivors 9 and 12)

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the full design at the specification's
 9.52 ns. Slacks are at ss_100C_1v60 with OCV derates and uncertainty, from the
 flow's own checkpoint reports, before any sign-off run. A run that decided
-something has a record of its own, linked in the last column.
+something has a record of its own, linked in the last column. Mutant draws are
+recorded in :doc:`mutants-1`.
 
 .. list-table::
    :header-rows: 1

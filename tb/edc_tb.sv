@@ -180,6 +180,7 @@ module edc_tb;
   int case_lines;
   int case_good_lines;
   int case_wrong_lines;
+  int case_first_idle;
   int case_last_idle;
 
   function automatic bit file_exists(string path);
@@ -245,10 +246,13 @@ module edc_tb;
     case_lines = 0;
     case_good_lines = 0;
     case_wrong_lines = 0;
+    case_first_idle = -1;
     case_last_idle = -1;
     beats_in_line = 0;
     for (int i = 0; i < beat_count; i++) begin
       if (case_beats[i][70]) begin
+        if (case_first_idle < 0)
+          case_first_idle = i;
         case_last_idle = i;
       end else begin
         beats_in_line++;
@@ -782,6 +786,10 @@ module edc_tb;
     line_cycles = real'(last_line_cycle - first_line_cycle) / real'(case_lines - 1);
     $display("bench: %0d lines from cycle %0d to %0d", case_lines, first_line_cycle, last_line_cycle);
     $display("FIGURE line_cycles %0.2f", line_cycles);
+
+    // check that back-to-back lines take 512 cycles each
+    if (last_line_cycle - first_line_cycle != 512 * (case_lines - 1))
+      bench_log::error($sformatf("back-to-back lines took %0.2f cycles each, expected 512", line_cycles));
   endtask
 
   task automatic test_idle();
@@ -856,6 +864,51 @@ module edc_tb;
       bench_log::error("no lost record arrived");
     else if (records.kept_before_lost > 66)
       bench_log::error($sformatf("lost record arrived after %0d kept records", records.kept_before_lost));
+    check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
+  endtask
+
+  // A commit that arrives while the strip processor still works on the closing
+  // strip of an ended scan must wait, because the core is not idle.
+  task automatic test_rescan();
+    logic [7:0] old_tag;
+    load_case("rescan");
+    if (case_first_idle < 0) begin
+      bench_log::error("case rescan has no idle item");
+      return;
+    end
+    records.clear();
+    expect_case();
+    apply_case_config();
+    old_tag = tag;
+    queue_case();
+
+    // wait out the closing rows in flush slots
+    while (source_index <= case_first_idle)
+      @(posedge clk);
+    repeat (2500)
+      @(posedge clk);
+    snapshot();
+    if (status[SCAN_ACTIVE] || !status[STRIP_BUSY]) begin
+      bench_log::error($sformatf("no strip in work after the scan ended (STATUS %08h), so the commit cannot be placed",
+                                 status));
+      return;
+    end
+
+    // commit, then look again while the strip is still in work
+    $display("bench: commit while the strip processor works, at cycle %0d", cycle);
+    tag = old_tag + 8'd1;
+    reg_write(ADDR_CONTROL, {16'h0, tag, 8'h01});
+    snapshot();
+    if (!status[STRIP_BUSY])
+      bench_log::error("the strip processor finished before the snapshot, so the commit cannot be judged");
+    else if (status[15:8] != old_tag || !status[COMMIT_PENDING])
+      bench_log::error($sformatf("commit taken while the strip processor works: ACTIVE_TAG %0d, expected %0d, STATUS %08h",
+                                 status[15:8], old_tag, status));
+
+    // let the next scan take it at the latest
+    drain();
+    records.final_check();
+    wait_status_clear(COMMIT_PENDING, "commit after the strip");
     check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
   endtask
 
@@ -1444,7 +1497,7 @@ module edc_tb;
     // watchdog at about twice the length of a passing run
     case (test_name)
       "workload", "saturate", "queue", "idle": cycle_limit = 300_000;
-      "regs", "both_reset":                    cycle_limit = 150_000;
+      "regs", "both_reset", "rescan":          cycle_limit = 150_000;
       "stress", "reg_reset":                   cycle_limit = 600_000;
       default:                                 cycle_limit = 900_000;
     endcase
@@ -1455,6 +1508,7 @@ module edc_tb;
       "stress":     test_stress();
       "queue":      test_queue();
       "saturate":   test_saturate();
+      "rescan":     test_rescan();
       "scans":      test_scans();
       "regs":       test_regs();
       "core_reset": test_core_reset();

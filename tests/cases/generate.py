@@ -384,6 +384,29 @@ def case_saturate():
     return case
 
 
+def case_rescan():
+    case = Case("rescan")
+    case.settings(scan_length=64, idle_cycles=3000, predict_k=1, notch_max_length=40,
+                  notch_min_depth=0)
+    scene = Scene(64, eccentric(1000.0, 1.0, 400.0), seed=801)
+
+    # gated run of lines without an edge, reported with a depth of 0
+    scene.faint(14, 10, 0.05)
+
+    # U-shaped stain in strip 1 that overflows the grower's stack, and a
+    # separate stain inside its bounding box that the searches must not take
+    scene.path([(35.0, 100.0), (59.0, 100.0), (59.0, 30.0), (35.0, 30.0)], 6.0, level=0)
+    scene.stain(42, 6, 55.0, 16.0, level=0)
+    case.scan(scene, tuser=True)
+
+    # the closing strip is still processed early in this gap
+    case.idle(15000)
+    following = Scene(4, eccentric(1002.0, 1.0, 400.0), seed=802)
+    case.scan(following, tuser=True)
+    case.idle(4000)
+    return case
+
+
 def case_short():
     case = Case("short")
     case.settings(scan_length=2, idle_cycles=3000, predict_k=1)
@@ -418,6 +441,7 @@ CASES = {
     "queue": case_queue,
     "saturate": case_saturate,
     "short": case_short,
+    "rescan": case_rescan,
 }
 
 
