@@ -152,9 +152,10 @@ follow the review's own (D1 onwards) and got the same treatment.
      - Serious
      - No buffer is written in a flush slot, so the slot is abandoned when a line
        arrives and the row is computed again beside that line.
-     - ``test=scans`` (scans ended by idle time, each followed by a new scan).
-       A line that abandons a flush slot was driven only by the input unit's
-       own random tests, which are not part of the repository
+     - ``test=scans`` and ``test=both_reset`` with the case ``short``: a scan
+       ended by the idle timer is followed by a line about 200 cycles later,
+       which abandons the flush slot of its closing row; records equal to the
+       model's
    * - D3
      - The kit's SRAM model drives unknown data after every rising edge of its
        clock, read or not, so a wrapper that registers its output every cycle
@@ -178,3 +179,11 @@ follow the review's own (D1 onwards) and got the same treatment.
      - None yet. Reporting the tip's orientation in the crack record, or
        steering the walk by it, is a change of the specification.
      - Run mutants-2 (survivors 9 and 12)
+   * - D6
+     - ``rows_pending`` may fall before the last closing row has left the
+       filter, so a commit taken when the core looks idle could change the
+       classifier settings under that row (found by reading the RTL).
+     - Minor
+     - None yet. Hosts commit between scans with the input idle, and the
+       classifier takes its settings at each row's first word.
+     - Not covered: no run commits in that window
