@@ -184,6 +184,6 @@ follow the review's own (D1 onwards) and got the same treatment.
        filter, so a commit taken when the core looks idle could change the
        classifier settings under that row (found by reading the RTL).
      - Minor
-     - None yet. Hosts commit between scans with the input idle, and the
-       classifier takes its settings at each row's first word.
+     - None yet. Until it is fixed, commit between scans only after the last
+       records of the scan have left.
      - Not covered: no run commits in that window
