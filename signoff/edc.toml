@@ -39,3 +39,31 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 what = "unread_input"
 names = ["reg_wdata[31]"]
 reason = "no register field uses bit 31 of a write"
+
+# SRAM pins with a limit that no cell meets
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM Liberty gives address and mask pins a 0.04 ns transition limit that no cell can drive; the SDC holds them to 1.0 ns"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through the reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers, so the resets drive the flip-flops directly and are held during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.cfg_req", "u_reg_file.snap_req", "u_cfg_sync.cfg_ack", "u_cfg_sync.reload_req", "u_stat_sync.snap_ack", "u_stat_sync.core_in_reset"]
+reason = "four-phase request and acknowledge levels, each into a sync_2ff of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.cfg_staging*", "u_stat_sync.snap_counts*", "u_stat_sync.snap_status*"]
+reason = "settings and status words, held stable from before their request or acknowledge rises until the other side has seen it"
