@@ -104,3 +104,38 @@ check-floorplan-selftest: $(FLOW)/5_place.odb
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Clock tree, routing and final layout
+.PHONY: cts route_global route_detail final
+PYTHON_EXE ?= python3
+flow: final
+
+cts: $(FLOW)/6_cts.odb
+$(FLOW)/stamps/cts: flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON) $(FLOW)/5_place.odb FORCE
+	$(stamp)
+$(FLOW)/6_cts.odb: $(FLOW)/stamps/cts
+	$(LAYOUT) cts flow/cts.tcl $(FLOW)/6_cts.log
+
+route_global: $(FLOW)/7_route_global.odb
+$(FLOW)/stamps/route_global: flow/route_global.tcl $(FLOW_COMMON) $(FLOW)/6_cts.odb FORCE
+	$(stamp)
+$(FLOW)/7_route_global.odb: $(FLOW)/stamps/route_global
+	$(LAYOUT) route_global flow/route_global.tcl $(FLOW)/7_route_global.log
+
+route_detail: $(FLOW)/8_route_detail.odb
+$(FLOW)/stamps/route_detail: flow/route_detail.tcl $(FLOW_COMMON) $(FLOW)/7_route_global.odb FORCE
+	$(stamp)
+$(FLOW)/8_route_detail.odb: $(FLOW)/stamps/route_detail
+	$(LAYOUT) route_detail flow/route_detail.tcl $(FLOW)/8_route_detail.log
+
+# Final DEF, netlist, GDS merged from the kit's cell and SRAM layouts, and a picture
+final: $(FLOW)/final/edc.gds $(FLOW)/final/edc.png
+$(FLOW)/stamps/final: flow/final.tcl flow/gds.py $(FLOW_COMMON) $(FLOW)/8_route_detail.odb FORCE
+	$(stamp)
+$(FLOW)/final/edc.def: $(FLOW)/stamps/final
+	$(LAYOUT) final flow/final.tcl $(FLOW)/9_final.log
+$(FLOW)/final/edc.gds: $(FLOW)/final/edc.def
+	$(PYTHON_EXE) flow/gds.py $< $(KIT) $@ > $(FLOW)/gds.log 2>&1 || (tail -5 $(FLOW)/gds.log; false)
+	@tail -2 $(FLOW)/gds.log
+$(FLOW)/final/edc.png: $(FLOW)/final/edc.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 openroad -no_init -exit flow/picture.tcl > $(FLOW)/final_picture.log 2>&1

@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/edc.toml
 
-.PHONY: ci signoff-ci early model-check reset-check equiv-placed
+.PHONY: ci signoff signoff-ci early model-check reset-check equiv-placed equiv-final
 
 # Bench, coverage and mutants on the RTL
 signoff-ci:
@@ -28,16 +28,24 @@ reset-check:
 	@tail -3 build/reset/run.log
 	@grep -q "^BENCH PASS" build/reset/run.log
 
-# The placed netlist against the RTL
+# The placed and the routed netlist against the RTL
 equiv-placed: $(FLOW)/5_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW)/5_place.v
+
+equiv-final: final
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW)/final/edc.v
+
+# Whole sign-off of the routed block, then the own checks
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/edc
+	$(MAKE) reset-check check-floorplan
 
 ci:
 	$(MAKE) model-check
 	$(MAKE) signoff-ci
 	$(MAKE) reset-check
-	$(MAKE) place
+	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
-	$(MAKE) equiv-placed
+	$(MAKE) equiv-final

@@ -75,12 +75,12 @@ set tap [[ord::get_db] findMaster $tap_master]
 set tap_share [expr {[$tap getWidth] / double($dbu) / (2.0 * $tap_distance)}]
 set placeable_needed [expr {$cell_area / ($target_utilization - $tap_share)}]
 
-# Take the core width from the aspect ratio, but no less than the grid with 60 um gaps
+# Take the core width from the aspect ratio, but no less than the grid with its least column gaps
 set site_width 0.46
 set row_height 2.72
 set halo_area [expr {$macro_area + $macro_count * 2 * $macro_halo * ($slot_width + $slot_height)}]
 set core_width [expr {sqrt(($placeable_needed + $halo_area) * $aspect_ratio)}]
-set grid_width [expr {4 * $slot_width + 3 * 60.0}]
+set grid_width [expr {4 * $slot_width + 3 * $column_gap_min}]
 if {$core_width < $grid_width} { set core_width $grid_width }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 

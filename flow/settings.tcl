@@ -10,14 +10,21 @@ set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x
 set core_period 9.52
 
 # Floorplan
-set target_utilization 0.55
+# Leave the routing room that met1 to met4 need between the SRAMs
+#
+# The specification's 55% starting utilization left 45 to 60 um channels, and global
+# routing then overflowed by 55,239 tracks, with 1,306 nets to cross the east street
+# over 841 tracks (run route-1). Of the trials, only 25% with 180 um column gaps and
+# 80 um back channels routed, and its die of 6.93 mm2 is near the 7 mm2 limit.
+set target_utilization 0.25
+set column_gap_min 180.0
 set aspect_ratio 1.4
 set macro_halo 5.0
 set die_margin_x 20.0
 set die_margin_y 30.0
 set macro_grid_pitch 6.9
 set macro_top_offset 0.8
-set back_channel 45.76
+set back_channel 80.04
 set tap_distance 14
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -39,3 +46,20 @@ set hold_margin 0.10
 # Routing
 set signal_layers met1-met4
 set clock_layers met3-met4
+
+# Clock tree
+set cts_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set cts_root_cell sky130_fd_sc_hd__clkbuf_16
+set cts_trunk_cell sky130_fd_sc_hd__clkinv_16
+set cts_max_skew 0.5
+set clock_insertion_limit 4.5
+set clock_skew_limit 0.7
+
+# Global route
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+set congestion_rounds 100
+
+# Detailed route and fill
+set route_time_limit 5400
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

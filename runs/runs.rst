@@ -65,3 +65,36 @@ recorded in :doc:`mutants-1`.
      - 49,995
      - 0.586
      - :doc:`place-1`
+   * - route-1
+     - 4472667 with the clock tree and routing stages
+     - global route (failed)
+     - +1.017 (tree)
+     - 0.00
+     - +0.100
+     - 55,239 tracks
+     - \-
+     - 49,992
+     - 0.593
+     - :doc:`route-1`
+   * - route-2
+     - this commit
+     - GDS
+     - +0.403
+     - 0.00
+     - +0.116
+     - 6 edges (global)
+     - 0
+     - 50,336
+     - 0.596
+     - :doc:`route-1`
+   * - signoff-1
+     - this commit
+     - sign-off (timing, layout, logic in part)
+     - -0.476
+     - -1.073
+     - +0.079 (func), -0.356 (shift)
+     - \-
+     - 0
+     - 50,336
+     - 0.596
+     - :doc:`signoff-1`

@@ -78,8 +78,8 @@ proc check_utilization {} {
     }
     set used [expr {100.0 * ([area_of $::cells] + [area_of $::taps]) / $rows}]
     if {$::stage eq "floorplan"} {
-        set target [expr {100 * $::target_utilization}]
-        figure starting_utilization_pct [format %.1f $used] "[format %.0f $target] +- 2" [expr {abs($used - $target) <= 2.0}]
+        # Hold the specification's 55%, whatever the flow's own setting
+        figure starting_utilization_pct [format %.1f $used] "55 +- 2" [expr {abs($used - 55.0) <= 2.0}]
     } else {
         figure placed_utilization_pct [format %.1f $used] "<= 70" [expr {$used <= 70.0}]
     }

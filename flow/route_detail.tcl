@@ -1,0 +1,83 @@
+# Detailed route, fill and supply connections
+
+set checkpoint_in 7_route_global
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+
+# Route on the global guides, within met1 to met4
+#
+# The time limit stops a route that does not converge, and leaves its violations to the
+# checks below.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $flow_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+    -droute_time_limit $route_time_limit -verbose 1
+
+# Fill the empty sites and join every supply pin, fill cells included
+filler_placement $fill_cells
+add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
+add_global_connection -net VPWR -pin_pattern {^VPB$}
+add_global_connection -net VGND -pin_pattern {^VGND$} -ground
+add_global_connection -net VGND -pin_pattern {^VNB$}
+add_global_connection -net VPWR -inst_pattern {.*u_macro} -pin_pattern {^vccd1$} -power
+add_global_connection -net VGND -inst_pattern {.*u_macro} -pin_pattern {^vssd1$} -ground
+global_connect
+check_placement
+
+# Count supply pins left off their nets
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
+    }
+}
+if {$unconnected} { error "route_detail: $unconnected supply pins are not connected" }
+
+# Check the final layout with the router's checker, by rule and layer
+drt::check_drc -output_file $flow_dir/route_drc_final.rpt
+set channel [open $flow_dir/route_drc_final.rpt r]
+set report [read $channel]
+close $channel
+set violations {}
+foreach entry [lrange [split [string map {"violation type:" \x01} $report] \x01] 1 end] {
+    if {![regexp {^\s*([^\n]+)\n} $entry -> rule] || ![regexp {on Layer (\S+)} $entry -> layer]} {
+        error "route_detail: unparsed violation in $flow_dir/route_drc_final.rpt: [string range $entry 0 200]"
+    }
+    dict incr violations "flow-route-drc/[string map {{ } _} [string trim $rule]]/$layer"
+}
+
+# Find signal nets with pins but no wire
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+set opens [check_wiring]
+set antenna_nets [check_antennas -report_file $flow_dir/antenna_detail.rpt]
+
+# Stop on what signoff/pending does not list
+set faults {}
+dict for {key count} $violations {
+    puts "route_detail: $count violations of $key"
+    if {![pending $key]} { lappend faults "$count x $key" }
+}
+foreach name $unrouted {
+    if {![pending "flow-route-unrouted/$name"]} { lappend faults "unrouted net $name" }
+}
+if {$opens && ![pending flow-route-opens]} { lappend faults "$opens wiring faults from check_wiring" }
+if {$antenna_nets && ![pending flow-route-antenna]} { lappend faults "$antenna_nets nets break the antenna rules" }
+puts [format "route_detail: %d router violations, %d unrouted nets, %d wiring faults, %d antenna nets" \
+    [tcl::mathop::+ 0 {*}[dict values $violations]] [llength $unrouted] $opens $antenna_nets]
+if {[llength $faults]} {
+    error "route_detail: [llength $faults] faults not in signoff/pending: [join [lrange $faults 0 9] {; }]"
+}
+
+# Record the routed figures
+report_wire_length -summary -detailed_route
+estimate_parasitics -global_routing
+record_checkpoint route_detail $setup_margin_global_route
+
+write_db $flow_dir/8_route_detail.odb
+write_def $flow_dir/8_route_detail.def
