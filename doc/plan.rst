@@ -492,3 +492,59 @@ a gate. Port 0 of each strip has two users, the classifier while the strip fills
 and the strip processor while it works on it, so each strip's port 0 has a gate of
 its own, enabled when either user asks. Only the input stage, the crossings and
 the reset synchronizers run ungated.
+
+Floorplan
+---------
+
+The 15 SRAMs stand in a grid of four columns and four rows, less one slot. The
+six line buffers take columns 1 and 2 around the free slot in row R3, which
+holds the filter array, so every window bus is short. Strip A's four banks are
+a 2 x 2 cluster in the north-east (rows R3 and R4), strip B's in the south-east
+(R1 and R2), and the record queue takes the slot left in R1, column 2. A street
+runs from the west edge to the east edge between R2 and R3. The pixel pins
+enter on the west edge at the street, the record pins leave on the east edge at
+the street, the register port is on the north edge above columns 3 and 4, and
+the clock, resets and scan pins are on the south edge, with ``clk`` at the gap
+between columns 2 and 3. Macros are turned only to N, FN, S and FS, so that the
+data edge of each SRAM faces the street or a back channel, and their top edges
+sit 0.8 um above a multiple of 6.9 um.
+
+The SRAMs block met1 to met4 over their whole area, and signals route on met1 to
+met4 only, so every wire runs through the channels. The channels, and not the
+cell area, therefore set the die:
+
+* The street must hold the 68 pixel pins on met3, one a track at 0.68 um, with
+  5 um clear at each side, so it is at least 56 um high.
+* The strip processor reaches all eight strip banks, each with about 110 signal
+  pins, and the filter array reaches six line buffers. With 60 um column gaps
+  and 46 to 60 um back channels (55% starting utilization), 1,306 nets had to
+  cross into the strip A cluster over 841 tracks, and global routing
+  overflowed. Column gaps of 180 um and back channels of 80 um, with the rows'
+  area at 25% starting utilization, is the least tried that routed.
+
+The resulting die is 3313 x 2092 um (6.93 mm2) against the 7 mm2 limit, with
+4.17 mm2 of SRAMs and 0.60 mm2 of cells after routing. The specification's 55%
+starting utilization and 1.4:1 ratio were set for the 85,000 cells of the first
+estimate, and are not met.
+
+Budgets
+-------
+
+Setup is checked at ss, 1.60 V, 100 C with 5% OCV derates on cells and nets,
+10% on the SRAMs, whose views are typical only, and 0.3 ns of uncertainty. The
+flow holds each checkpoint to a margin of the 9.52 ns period: 0.952 ns (10%)
+after placement, 0.571 ns (6%) after the clock tree and 0.286 ns (3%) after
+global routing, so that extraction and the last repairs keep positive slack.
+
+The port budgets count from the mean clock arrival at the registers, so an
+insertion delay of up to 4.5 ns takes nothing from them. The pixel inputs have
+9.52 - 3.8 - 0.3 = 5.42 ns for the edge stage's load enable and setup, the
+record input ``rec_tready`` has 4.42 ns, and the register port has 40 - 18 - 0.3
+= 21.7 ns.
+
+The static IR limit of 3% is 54 mV on each 1.8 V rail. The SRAMs draw 10 mW
+each (6 mW for the record queue), 146 mW in all, and the cells about 65 mW at
+full load. The grid feeds them from met5 straps of 3.2 um at a 54.4 um pitch
+across the whole die, joined to each SRAM's met4 ring, with met4 straps of 1.6 um
+at a 55.2 um pitch over the logic, so no cell or SRAM is more than half a strap
+pitch from a met5 strap.

@@ -38,6 +38,10 @@ Setup WNS after placement      +1.289 ns   +1.443 ns   0.952 ns (10%)
 Hold WNS after placement       +0.024 ns   +0.015 ns   \-
 =============================  ==========  ==========  ==========
 
+.. image:: place.png
+   :width: 480
+   :alt: Placement of run place-3
+
 The worst path of place-3 runs from ``rec_tready``, with its 4.8 ns budget,
 through the output stage's in-flight count:
 

@@ -77,7 +77,7 @@ recorded in :doc:`mutants-1`.
      - 0.593
      - :doc:`route-1`
    * - route-2
-     - this commit
+     - 7c0177f
      - GDS
      - +0.403
      - 0.00
@@ -88,7 +88,7 @@ recorded in :doc:`mutants-1`.
      - 0.596
      - :doc:`route-1`
    * - signoff-1
-     - this commit
+     - 7c0177f
      - sign-off (timing, layout, logic in part)
      - -0.476
      - -1.073
