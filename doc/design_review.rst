@@ -90,8 +90,9 @@ follow the review's own (D1 onwards) and got the same treatment.
      - Serious
      - The outline follows from the first synthesis: scan-inserted cell area
        with taps over the core less macros and 5 um halos, at 55%.
-     - Runs place-1 to place-3 in ``runs/``, starting utilization 55.0% from
-       ``checks/floorplan``
+     - Runs place-1 to place-3 reached 55.0%, but route-1 then overflowed
+       global routing by 55,239 tracks. Route-2 routes at 24.8%, which stands
+       in ``signoff/pending`` as a miss (``checks/floorplan``)
    * - R8
      - The west half of the street could not hold the filter array (about
        0.51 mm2 of cells against 0.47 mm2 of street).
@@ -99,8 +100,9 @@ follow the review's own (D1 onwards) and got the same treatment.
      - The free slot moves into the line-buffer cluster, and the filter array
        also fills the back channels and gaps beside the line buffers, each at no
        more than 70% local density.
-     - Run place-3 (placement picture); the congestion map waits for global
-       routing
+     - Runs place-3 (placement picture) and route-1 (congestion map: the
+       overflow sat at the column-gap mouths and along the street beside the
+       strip banks, not in the filter array's slot)
    * - R9
      - A record cut by ``rst_n`` between its beats leaves a one-beat packet.
      - Minor
