@@ -102,7 +102,7 @@ follow the review's own (D1 onwards) and got the same treatment.
        more than 70% local density.
      - Runs place-3 (placement picture) and route-1 (congestion map: the
        overflow sat at the column-gap mouths and along the street beside the
-       strip banks, not in the filter array's slot)
+       strip banks)
    * - R9
      - A record cut by ``rst_n`` between its beats leaves a one-beat packet.
      - Minor
