@@ -48,7 +48,9 @@ Pixel ``i`` of a beat is in ``pix_tdata[8i+7:8i]``, in increasing radial index, 
 a line is 256 beats and ``pix_tlast`` marks its last one. ``pix_tuser`` is read on
 the first beat of a line only. At four lanes the block takes one beat every second
 cycle on average. ``pix_tready`` falls only for this width conversion, after a line
-of the wrong length (until its 512-cycle slot is over), and during ``rst_n``. A
+of the wrong length (until its 512-cycle slot is over), and from ``rst_n`` until
+the core has reloaded its settings (about 15 cycles after the reset ends, and
+for as long as ``reg_rst_n`` holds the register side in reset). A
 source that offers a beat whenever ``pix_tready`` is high sends back-to-back lines,
 and a line then takes 512 cycles.
 
@@ -59,8 +61,9 @@ A record is two beats, and ``rec_tlast`` is set on the second. A beat moves in a
 cycle in which ``rec_tvalid`` and ``rec_tready`` are both 1. ``rec_tvalid`` and
 ``rec_tdata`` come straight from flip-flops, and once ``rec_tvalid`` is high the
 beat is held until it moves. ``rst_n`` drops ``rec_tvalid`` at once, and a record
-whose first beat had moved is never completed, so drop a packet that is not two
-beats long.
+whose first beat had moved is never completed. Its beat then opens the packet
+of the next record, so keep the last two beats of every packet and discard any
+beats before them. The cut record is lost and is not counted.
 
 Records
 ^^^^^^^
@@ -74,10 +77,17 @@ Type   Name                Beat.bits  Field
 1      chip                0.47:28    first line of the region
 \                          0.27:22    line count (1 to 32)
 \                          0.21:8     pixel count
+\                          0.3        reaches the open last line of its strip
+\                          0.2        reaches the open first line of its strip
+\                          0.1        has a strong pixel
 \                          0.0        a push was skipped (stack overflow)
 \                          1.63:53    smallest radial index
 \                          1.52:42    largest radial index
-\                          1.41:28    depth, quarter pixels inside the forecast
+\                          1.41:32    depth, quarter pixels inside the forecast
+\                          1.31:24    smallest column on the first line
+\                          1.23:16    largest column on the first line
+\                          1.15:8     smallest column on the last line
+\                          1.7:0      largest column on the last line
 2      crack               0.47:28    line of the tip
 \                          0.27:17    radial index of the tip
 \                          0.16:14    largest strength on the walk
@@ -88,7 +98,7 @@ Type   Name                Beat.bits  Field
 \                          0.27:18    run length in lines
 \                          0.17:4     depth, largest ``|r|`` in quarter pixels
 \                          1.63:51    forecast for the first line, quarter pixels
-4      saturated strip     0.47:28    first line of the strip
+4      saturated strip     0.47:28    line of the strip's first row
 \                          0.27:22    rows in the strip
 \                          0.21       phase reached: 0 grower, 1 crack follower
 \                          0.20:16    strip line that the raster scan had reached
@@ -99,11 +109,31 @@ Type   Name                Beat.bits  Field
 \                          0.18       1 for a long line, 0 for a short one
 7      scan end            0.47:28    lines in the scan
 \                          0.27:26    reason: 0 length, 1 idle, 2 next scan, 3 wrong length
+\                          1.63:44    first line classified with a tracked forecast
+                                     (all ones if none)
 =====  ==================  =========  ==============================================
 
 Line numbers are counted within the scan from 0, and radial indices from 0 at the
-first pixel of a line. A line error or lost record with no scan in progress
-carries the number that the next scan will get.
+first pixel of a line. A column is a pixel's place in its line's classifier
+window (0 to 255). A line error or lost record with no scan in progress carries
+the number that the next scan will get. A saturated strip record carries the scan
+of the strip's first row, and its rows may continue into the next scan.
+
+Chips across strips
+^^^^^^^^^^^^^^^^^^^
+
+A chip that crosses the boundary between two strips of one scan arrives as two
+or more chip records, one from each strip. A part whose bit 0.3 is set ends on
+line ``L``, and it joins a part from a later strip whose bit 0.2 is set, whose
+first line is ``L + 1`` in the same scan, and whose column range on that line
+overlaps or touches the first part's range on line ``L``. Join the parts by adding
+their pixel counts and line spans, taking the smallest and largest radial index
+and the largest depth, and setting the strong and overflow flags if any part has
+them. Keep the joined chip if it has a strong pixel and at least
+``CHIP_MIN_PIXELS`` pixels. Parts are sent whatever their size, and a part
+without a strong pixel is sent only because it reaches an open line. Note that
+the range test joins two parts whose ranges overlap even where no pixel of one
+touches a pixel of the other.
 
 Order of records
 ^^^^^^^^^^^^^^^^
@@ -153,8 +183,8 @@ Address  Name                Access  Fields                                 Rese
 0x10     SCAN_LENGTH         RW      19:0 lines in a scan (below 4 acts     1024
                                      as 4)
 0x11     IDLE_CYCLES         RW      19:0 cycles without a beat, between    65535
-                                     lines, that end a scan (below 16
-                                     acts as 16)
+                                     lines, that end a scan and close
+                                     a strip early (below 16 acts as 16)
 0x12     SEARCH              RW      10:0 SEARCH_LO, 26:16 SEARCH_HI        0x07FD_0002
 0x13     EDGE_THRESHOLD      RW      7:0                                    32
 0x14     PREDICT             RW      2:0 PREDICT_K (0 acts as 1, 7 as 6)    0x0018_0003
@@ -171,6 +201,9 @@ Address  Name                Access  Fields                                 Rese
                                      10:8 CRACK_MIN (0 acts as 1)
                                      23:16 CRACK_MIN_LENGTH
 0x19     CHIP                RW      7:0 CHIP_MIN_PIXELS (0 acts as 1)      4
+0x1A     REACQUIRE           RW      11:0 REACQUIRE_LENGTH, lines (below    512
+                                     NOTCH_MAX_LENGTH + 1 acts as
+                                     NOTCH_MAX_LENGTH + 1)
 0x20     LINES               RO      good lines since core reset            0
 0x21     SCANS               RO      scans started since core reset         0
 0x22     RECORDS             RO      records written to the queue, lost     0
@@ -204,6 +237,9 @@ Record queue full                        Record dropped and counted, lost record
 Strip handed over while the processor    Strip waits. The strip being worked on is
 works on the other                       cut (saturated record) when the classifier
                                          starts a new strip in its buffer
+Scan ends inside a strip                 The next scan's rows fill the rest of the
+                                         strip, unless the input stays idle for
+                                         ``IDLE_CYCLES`` cycles, which closes it
 Scan ends while the processor works on   Processor finishes the strip, and the strip
 its last strip                           port clocks stay on until it does
 ``reg_rst_n`` during a commit            Request dropped, the core keeps what it had

@@ -103,6 +103,14 @@ at the first and the last beat of each line.
 * When a scan is in progress and no beat has been accepted for ``IDLE_CYCLES``
   cycles, the scan ends (reason "idle").
 
+A scan must cover one revolution and an overlap, because the predictor needs at
+least ``4 << k`` lines from the first edge before any row is classified (256 lines
+at ``k`` = 6, more if a chip lies there). Set ``SCAN_LENGTH``, or the camera's
+``pix_tuser`` marks, so that the overlap is at least that long plus
+``REACQUIRE_LENGTH``, and check in each scan end record that the first
+classified line lies inside the overlap. The lines in the overlap are seen twice,
+so a defect there can be reported by both passes.
+
 A line is good when ``pix_tlast`` is set on its 256th beat and on no earlier beat.
 Lines are numbered within their scan from 0. Scans are numbered from 0 after
 ``rst_n`` (12 bits, wrapping). Every scan end sends a scan end record with the
@@ -202,15 +210,23 @@ made for it, the residual is ``r = E - F``:
 ``tracking``
    With an edge and ``|r| <= GATE_WIDTH`` the line is in the gate and ``x = E``.
    Otherwise the line is gated and ``x = F``, so that a chip cannot pull the fit.
-   Gated lines form runs, which the notch detector watches. A run longer than
-   ``NOTCH_MAX_LENGTH`` lines sends the predictor back to ``empty``, so the fit
-   never extrapolates its own forecast for long.
+   Gated lines form runs, which the notch detector watches. For the first
+   ``NOTCH_MAX_LENGTH`` lines of a run the fit extrapolates its own forecast.
+   Later lines of the run leave the sections unchanged, so the forecast holds
+   its last value and a long chip is still classified against the fit from
+   before it. A run longer than ``REACQUIRE_LENGTH`` lines sends the predictor
+   back to ``empty``. ``REACQUIRE_LENGTH`` is set above the longest chip that
+   must be seen whole (values below ``NOTCH_MAX_LENGTH + 1`` act as
+   ``NOTCH_MAX_LENGTH + 1``).
 
-The sections are updated with ``x`` on every line in ``acquiring`` and
-``tracking``, and loaded in ``empty``. The forecast computed after line ``m-1`` is
+The sections are updated with ``x`` on every line in ``acquiring`` and on every
+line in ``tracking`` except the held lines of a long run, and loaded in
+``empty``. The forecast computed after line ``m-1`` is
 the forecast for line ``m``. It is marked tracked if the phase after line ``m-1``
 is ``tracking``. Line 0 of a scan has no forecast, and every row whose forecast is
-not tracked is classified as class none.
+not tracked is classified as class none. The first line of a scan whose forecast
+is tracked is reported in the scan end record, so the host can see which part of
+the revolution was inspected.
 
 Notch detector
 ^^^^^^^^^^^^^^
@@ -303,18 +319,38 @@ visited and is written only by the strip processor.
 Strips
 ------
 
-Rows are gathered in strips of 32 lines. A strip starts at a scan's first row and
-at every 32nd row after it, and the scan's last row closes a partial strip. The two
-strips ``A`` and ``B`` are used in turn, across scans too. Strip line ``l`` is in
-bank ``l mod 4`` at word ``(l div 4) * 64 + c div 4``, and each row writes all 64
-words of its window, so a strip needs no clearing. The window base and the
-forecast of each strip line are kept in flip-flops beside the strip processor.
+Rows are gathered in strips of 32 lines, and the two strips ``A`` and ``B`` are
+used in turn. A strip takes consecutive rows of the row stream whatever scan they
+belong to, so a scan that ends inside a strip is followed in the same strip by
+the first rows of the next scan. A strip line that holds a scan's first row is
+marked as a scan start, and the lines on either side of a scan start are never
+neighbours in the strip processor. Strip line ``l`` is in bank ``l mod 4`` at word
+``(l div 4) * 64 + c div 4``, and each row writes all 64 words of its window, so a
+strip needs no clearing. The window base, the forecast, and the scan start mark
+of each strip line are kept in flip-flops beside the strip processor, with the
+scan number and line of the strip's line 0.
 
-A strip is handed to the strip processor when its last row has been written. A
-strip that is handed over while the processor still works on the other one
+A strip is closed and handed to the strip processor when its 32nd line has been
+written. It is also closed early when the input goes idle: once no beat has been
+accepted for ``IDLE_CYCLES`` cycles (whether or not a scan is in progress), the
+strip that is filling is closed as soon as the last row of the ended scan has
+been written, and the next row starts a new strip. The idle count is the one
+that ends a scan, so whether a strip closes early depends only on the gaps in
+the input, and the strips of a run can be predicted from its input alone.
+
+A strip that is handed over while the processor still works on the other one
 waits. The processor stops a strip only when the classifier starts the first row
 of a new strip in the buffer that it works on. It then reports the strip as
-saturated with how far it got, and starts on the waiting one.
+saturated with how far it got, and starts on the waiting one. Because a strip
+always holds 32 rows unless the input went idle, a strip that is worked on while
+lines arrive back to back always has 32 slots, even where scans are short or end
+at any multiple of a line.
+
+A line of a strip is open when the scan that holds it goes on in the strip next
+to it: line 0 is open unless it is a scan start, and the last line is open unless
+the strip was closed early or the line holds the last row of its scan. A region
+that is cut by a strip boundary is reported in parts, one in each strip, and the
+parts are joined by the host (see the chip record in :doc:`interface`).
 
 Strip processor
 ---------------
@@ -327,13 +363,15 @@ column ``c`` from 0 to 255. The neighbours of a pixel, in this order, are
    N0 (l-1, c-1)   N1 (l-1, c)   N2 (l-1, c+1)   N3 (l, c-1)
    N4 (l, c+1)     N5 (l+1, c-1) N6 (l+1, c)   N7 (l+1, c+1)
 
-and only those inside the strip count.
+and only those inside the strip count. A line that is a scan start and the line
+above it are not neighbours, so no region or walk crosses from one scan into the
+next.
 
 Region grower
 ^^^^^^^^^^^^^
 
-The grower scans the strip in raster order (line, then column) for strong pixels.
-Each seed found is grown by hysteresis into the 8-connected set of weak and strong
+The grower scans the strip in raster order (line, then column) for seeds. A seed
+is a strong pixel, or a weak pixel on an open line. Each seed found is grown by hysteresis into the 8-connected set of weak and strong
 pixels that contains it, and every pixel of the region is marked visited (class
 3, other bits kept). Pixels are marked when they are discovered:
 
@@ -358,11 +396,14 @@ The stack holds a pixel and the mask of its neighbours still to visit. A visit i
 one neighbourhood step of four cycles, so a region of ``N`` pixels takes about ``N``
 steps, and a skipped push only costs a search for pixels next to the region. The
 region is therefore always grown whole, and only the strip deadline can cut it
-short. A region of at least ``CHIP_MIN_PIXELS`` pixels is reported by a chip record
-with its first line, its line count, its pixel count, the smallest and largest
-radial index (``base + c``) of its pixels, its depth (the largest ``F - 4*(base +
-c)`` over its pixels, with the line's own base and forecast), and the overflow
-flag.
+short. A region is reported by a chip record if it has a pixel on an open line,
+whatever its size and classes, or else if it has at least ``CHIP_MIN_PIXELS``
+pixels. The record gives its first line, its line count, its pixel count, the
+smallest and largest radial index (``base + c``) of its pixels, its depth (the
+largest ``F - 4*(base + c)`` over its pixels, with the line's own base and
+forecast), the smallest and largest column on its first and on its last line,
+whether it has a strong pixel, whether it reaches an open line at the top or
+bottom of the strip, and the overflow flag.
 
 The neighbourhood step takes four cycles:
 
@@ -415,8 +456,9 @@ for the record builder, which never waits for the queue.
 
 ``record_out`` reads the queue on port 1 and drives the output through a
 two-entry register stage at the east edge. A record whose first beat has left
-when ``rst_n`` is asserted is never completed, so the host must drop a packet that
-is not two beats long.
+when ``rst_n`` is asserted is never completed, and the next record's beats join
+that beat in one packet at the host. The host must therefore keep the last two
+beats of every packet and discard any beats before them.
 
 Registers and clock-domain crossings
 ------------------------------------
@@ -427,8 +469,8 @@ copies every setting, and ``CONTROL.TAG``, into a staging register and raises a
 level request. A second commit while one is pending is refused and sets
 ``STATUS.REFUSED``. ``cfg_sync`` synchronizes the request into the core, which on
 the request's rising edge copies the staging register into its shadow registers,
-at once if the core is idle (no scan in progress, no row waiting, strip processor
-and record builder idle) or else at the first beat of the next line that starts a
+at once if the core is idle (no scan in progress, no row waiting or still in the
+filter and classifier, strip processor and record builder idle) or else at the first beat of the next line that starts a
 scan, and then raises an acknowledge. The request falls when the acknowledge is
 seen, and the acknowledge falls after it. When ``rst_n`` ends, the core raises a
 reload request through a third synchronized level, and the register side answers
@@ -450,7 +492,10 @@ through a ``reset_sync`` in its own domain. Either reset can be asserted alone,
 at any time, and the other domain keeps working.
 
 While ``rst_n`` is low (and for the two ``clk`` cycles of its release),
-``pix_tready`` and ``rec_tvalid`` are low, the core's counters, scans, strips and
+``rec_tvalid`` is low, ``pix_tready`` is low until the reloaded settings have been
+copied into the shadow registers (about 15 ``clk`` cycles after the release, or
+longer while ``reg_rst_n`` holds the register side in reset), so that no line is
+taken on reset settings, the core's counters, scans, strips and
 queue are cleared, the shadow settings return to their reset values, and status
 reads return the last snapshot with ``STATUS.CORE_RESET`` set. A commit or
 snapshot that is pending when ``rst_n`` falls completes after the core's reset
