@@ -91,6 +91,7 @@ Type   Name                Beat.bits  Field
 2      crack               0.47:28    line of the tip
 \                          0.27:17    radial index of the tip
 \                          0.16:14    largest strength on the walk
+\                          0.13:11    ridge orientation at the tip
 \                          1.63:44    line of the end
 \                          1.43:33    radial index of the end
 \                          1.32:20    length in pixels, tip included

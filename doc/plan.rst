@@ -427,7 +427,7 @@ tip visited and then walks: among the neighbours that are ridge pixels it takes 
 strongest, the first in neighbour order on a tie, marks it and moves to it, until
 no neighbour is a ridge pixel. A walk of at least ``CRACK_MIN_LENGTH`` pixels,
 counting the tip, is reported by a crack record with its start, its end, its
-length and the largest strength on it. Each walk step is one neighbourhood step.
+length, the largest strength on it, and the orientation of its tip. Each walk step is one neighbourhood step.
 
 Timing
 ^^^^^^
