@@ -39,6 +39,9 @@ END_IDLE = 1
 END_NEXT_SCAN = 2
 END_WRONG = 3
 
+# first tracked line of a scan without one
+NO_LINE = 0xFFFFF
+
 SOURCE_OF_TYPE = {REC_CHIP: "strip", REC_CRACK: "strip", REC_SATURATED: "strip",
                   REC_NOTCH: "notch", REC_LINE_ERROR: "sequencer",
                   REC_SCAN_END: "sequencer"}
@@ -84,6 +87,7 @@ REGISTER_RESET = {
     0x17: 0x05A28008,
     0x18: 0x00060314,
     0x19: 4,
+    0x1A: 512,
 }
 REGISTER_CONTROL = 0x01
 
@@ -120,6 +124,7 @@ class Settings:
         self.crack_min = max((value[0x18] >> 8) & 0x7, 1)
         self.crack_min_length = (value[0x18] >> 16) & 0xFF
         self.chip_min_pixels = max(value[0x19] & 0xFF, 1)
+        self.reacquire_length = max(value[0x1A] & 0xFFF, self.notch_max_length + 1)
 
     def lines(self):
         return ["%s %d" % (name, getattr(self, name)) for name in sorted(vars(self))]
@@ -196,13 +201,19 @@ class Record:
 
     def text(self):
         names = {1: "chip", 2: "crack", 3: "notch", 4: "saturated", 6: "line_error", 7: "scan_end"}
-        parts = ["%s=%d" % (key, value) for key, value in self.fields]
+        parts = ["%s=%s" % (key, value) for key, value in self.fields]
         return "%s %s scan=%d %s" % (self.hex(), names[self.kind], self.scan, " ".join(parts))
 
 
 def scan_end_record(scan, lines, reason, time):
     return Record(REC_SCAN_END, scan, time, [("lines", lines), ("reason", reason)],
                   ((lines & 0xFFFFF) << 28) | (reason << 26))
+
+
+def set_first_tracked(record, first):
+    value = NO_LINE if first is None else first
+    record.fields = record.fields[:2] + [("first_tracked", value)]
+    record.beat1 = (value & 0xFFFFF) << 44
 
 
 def line_error_record(scan, index, beats, long_line, time):
@@ -219,19 +230,31 @@ def notch_record(scan, first, length, depth, forecast, time):
                   (forecast & 0x1FFF) << 51)
 
 
-def chip_record(scan, first, count, pixels, overflow, smallest, largest, depth, time):
-    return Record(REC_CHIP, scan, time,
-                  [("line", first), ("lines", count), ("pixels", pixels), ("overflow", overflow),
-                   ("smallest", smallest), ("largest", largest), ("depth", depth)],
-                  ((first & 0xFFFFF) << 28) | (count << 22) | ((pixels & 0x3FFF) << 8) | overflow,
-                  (smallest << 53) | (largest << 42) | ((depth & 0x3FFF) << 28))
+def chip_record(scan, first, region, time):
+    flags = ((region["open_last"] << 3) | (region["open_first"] << 2) | (region["strong"] << 1)
+             | region["flagged"])
+    fields = [("line", first), ("lines", region["count"]), ("pixels", region["pixels"]),
+              ("open_last", region["open_last"]), ("open_first", region["open_first"]),
+              ("strong", region["strong"]), ("overflow", region["flagged"]),
+              ("smallest", region["smallest"]), ("largest", region["largest"]),
+              ("depth", region["depth"]), ("first_columns", "%d-%d" % region["first_columns"]),
+              ("last_columns", "%d-%d" % region["last_columns"])]
+    return Record(REC_CHIP, scan, time, fields,
+                  ((first & 0xFFFFF) << 28) | (region["count"] << 22)
+                  | ((region["pixels"] & 0x3FFF) << 8) | flags,
+                  (region["smallest"] << 53) | (region["largest"] << 42) | (region["depth"] << 32)
+                  | (region["first_columns"][0] << 24) | (region["first_columns"][1] << 16)
+                  | (region["last_columns"][0] << 8) | region["last_columns"][1])
 
 
-def crack_record(scan, tip_line, tip_index, strength, end_line, end_index, length, time):
+def crack_record(scan, tip_line, tip_index, strength, orientation, end_line, end_index, length,
+                 time):
     return Record(REC_CRACK, scan, time,
                   [("line", tip_line), ("index", tip_index), ("strength", strength),
-                   ("end_line", end_line), ("end_index", end_index), ("length", length)],
-                  ((tip_line & 0xFFFFF) << 28) | (tip_index << 17) | (strength << 14),
+                   ("orientation", orientation), ("end_line", end_line),
+                   ("end_index", end_index), ("length", length)],
+                  ((tip_line & 0xFFFFF) << 28) | (tip_index << 17) | (strength << 14)
+                  | (orientation << 11),
                   ((end_line & 0xFFFFF) << 44) | (end_index << 33) | ((length & 0x1FFF) << 20))
 
 
@@ -259,6 +282,7 @@ class Line:
         self.tracked = False
         self.phase_after = None
         self.gated = False
+        self.held = False
         self.residual = None
         self.error_scan = None
 
@@ -270,13 +294,20 @@ class Scan:
         self.lines = []
         self.end_reason = None
         self.end_time = None
+        self.end_record = None
 
 
 def sequence_lines(items, settings, warnings):
-    """Split items into lines and scans and make the sequencer records."""
+    """Split items into lines and scans and make the sequencer records.
+
+    Also returns the idle closes: for every gap between lines of at least
+    IDLE_CYCLES, the number of scans started before it and the cycle at which
+    the idle count reaches IDLE_CYCLES.
+    """
     lines = []
     scans = []
     records = []
+    idle_closes = []
     time = 0
     scan = None
     next_scan = 0
@@ -292,8 +323,22 @@ def sequence_lines(items, settings, warnings):
         nonlocal scan
         scan.end_reason = reason
         scan.end_time = when
-        records.append(scan_end_record(scan.number, len(scan.lines), reason, when))
+        scan.end_record = scan_end_record(scan.number, len(scan.lines), reason, when)
+        records.append(scan.end_record)
         scan = None
+
+    # an idle gap ends the scan in progress and closes the filling strip
+    def check_gap(final):
+        if not lines:
+            return
+        if gap >= settings.idle_cycles:
+            when = last_beat_time + settings.idle_cycles
+            if scan is not None:
+                end_scan(END_IDLE, when)
+            idle_closes.append((len(scans), when))
+        elif gap >= settings.idle_cycles - IDLE_UNSURE:
+            raise ModelError("%sidle gap of %d cycles is too close to IDLE_CYCLES %d"
+                             % ("final " if final else "", gap, settings.idle_cycles))
 
     for item in items:
         if item[0] == "idle":
@@ -310,11 +355,7 @@ def sequence_lines(items, settings, warnings):
         # start a line
         if not beats:
             time = max(time, slot_free)
-            if scan is not None and gap >= settings.idle_cycles:
-                end_scan(END_IDLE, last_beat_time + settings.idle_cycles)
-            elif scan is not None and gap >= settings.idle_cycles - IDLE_UNSURE:
-                raise ModelError("idle gap of %d cycles is too close to IDLE_CYCLES %d"
-                                 % (gap, settings.idle_cycles))
+            check_gap(False)
             gap = 0
             line_start = time
             tuser = user
@@ -363,14 +404,11 @@ def sequence_lines(items, settings, warnings):
 
     if beats:
         raise ModelError("case ends inside a line")
-    if scan is not None and gap >= settings.idle_cycles:
-        end_scan(END_IDLE, last_beat_time + settings.idle_cycles)
-    elif scan is not None and gap >= settings.idle_cycles - IDLE_UNSURE:
-        raise ModelError("final idle gap of %d cycles is too close to IDLE_CYCLES" % gap)
+    check_gap(True)
     if scan is not None:
         warnings.append("scan %d is still in progress at the end of the case, "
                         "so its closing rows and last strip are never made" % scan.number)
-    return lines, scans, records, time
+    return lines, scans, records, idle_closes, time
 
 
 # Edge locator
@@ -481,8 +519,12 @@ class Predictor:
                 self.run_length += 1
                 if residual is not None:
                     self.run_depth = max(self.run_depth, abs(residual))
-            self.update(x)
-            if self.run_length > settings.notch_max_length:
+
+            # hold the forecast after NOTCH_MAX_LENGTH gated lines of a run
+            line.held = line.gated and self.run_length > settings.notch_max_length
+            if not line.held:
+                self.update(x)
+            if self.run_length > settings.reacquire_length:
                 self.phase = EMPTY
                 self.run_length = 0
         line.phase_after = self.phase
@@ -655,6 +697,11 @@ class Strip:
         self.bases = []
         self.forecasts = []
         self.tracked = []
+        self.starts = []
+        self.closed = False
+        self.early = False
+        self.open_first = False
+        self.open_last = False
         self.handover = None
         self.cycles = 0
         self.cut = False
@@ -664,6 +711,36 @@ class Strip:
         self.row_numbers = []
         self.next_handover = None
 
+    def add(self, row, number, base):
+        self.rows.append(row)
+        self.bases.append(base)
+        self.forecasts.append(row.line.forecast)
+        self.tracked.append(row.line.tracked)
+        self.starts.append(row.index == 0)
+        self.row_numbers.append(number)
+
+    def close(self, early, handover):
+        self.closed = True
+        self.early = early
+        self.handover = handover
+        last = self.rows[-1]
+        self.open_first = not self.starts[0]
+        self.open_last = not early and not (last.scan.end_reason is not None
+                                            and last.index == len(last.scan.lines) - 1)
+
+    def place(self, line):
+        """Scan number and line of a strip line, from the start marks."""
+        starts = [number for number in range(1, line + 1) if self.starts[number]]
+        if starts:
+            place = ((self.scan.number + len(starts)) & 0xFFF, line - starts[-1])
+        else:
+            place = (self.scan.number, self.first + line)
+        row = self.rows[line]
+        if place != (row.scan.number, row.index):
+            raise ModelError("strip %d line %d maps to scan %d line %d, not scan %d line %d"
+                             % (self.number, line, place[0], place[1], row.scan.number, row.index))
+        return place
+
 
 # Strip processor
 
@@ -672,17 +749,25 @@ class StripProcessor:
         self.strip = strip
         self.settings = settings
         self.count = len(data)
+        self.original = data
         self.grid = [list(map(int, line)) for line in data]
         self.cycles = 0
+        self.open = [False] * self.count
+        self.open[0] = strip.open_first
+        self.open[-1] = self.open[-1] or strip.open_last
 
     def neighbours(self, line, column):
+        starts = self.strip.starts
         for offset_line, offset_column in NEIGHBOURS:
             other_line = line + offset_line
             other_column = column + offset_column
-            if 0 <= other_line < self.count and 0 <= other_column < WINDOW_PIXELS:
-                yield other_line, other_column
-            else:
-                yield None
+            inside = 0 <= other_line < self.count and 0 <= other_column < WINDOW_PIXELS
+            # no neighbour across a scan start
+            if inside and offset_line < 0 and starts[line]:
+                inside = False
+            if inside and offset_line > 0 and starts[other_line]:
+                inside = False
+            yield (other_line, other_column) if inside else None
 
     def mark(self, line, column):
         self.grid[line][column] |= 0xC0
@@ -690,22 +775,28 @@ class StripProcessor:
     def klass(self, line, column):
         return self.grid[line][column] >> 6
 
+    def seed(self, line, column):
+        klass = self.klass(line, column)
+        return klass == 2 or (klass == 1 and self.open[line])
+
     def grow_all(self):
         records = []
         for line in range(self.count):
             self.cycles += WINDOW_WORDS
             for column in range(WINDOW_PIXELS):
-                if self.klass(line, column) == 2:
+                if self.seed(line, column):
                     region = self.grow(line, column)
                     self.strip.regions.append(region)
-                    if region["pixels"] >= self.settings.chip_min_pixels:
+                    if (region["open_first"] or region["open_last"]
+                            or region["pixels"] >= self.settings.chip_min_pixels):
+                        region["reported"] = True
                         records.append(self.chip(region))
         return records
 
     def grow(self, seed_line, seed_column):
         stack = []
         state = {"flagged": 0, "members": [(seed_line, seed_column)], "visits": 0,
-                 "searches": 0, "deepest": 0}
+                 "searches": 0, "deepest": 0, "resume": None}
 
         def visit(line, column):
             state["visits"] += 1
@@ -749,26 +840,53 @@ class StripProcessor:
 
         members = state["members"]
         lines = [m[0] for m in members]
+        first = min(lines)
+        last = max(lines)
         state["seed"] = (seed_line, seed_column)
         state["pixels"] = len(members)
-        state["first"] = min(lines)
-        state["last"] = max(lines)
+        state["first"] = first
+        state["last"] = last
+        state["count"] = last - first + 1
+        state["strong"] = int(any(self.original[l][c] >> 6 == 2 for l, c in members))
+        state["open_first"] = int(first == 0 and self.open[0])
+        state["open_last"] = int(last == self.count - 1 and self.open[-1])
+        for name, line in (("first_columns", first), ("last_columns", last)):
+            columns = [c for l, c in members if l == line]
+            state[name] = (min(columns), max(columns))
         return state
 
     def search(self, state):
-        """First pixel in raster order of class 1 or 2 next to a visited pixel."""
-        lines = [m[0] for m in state["members"]]
+        """Pixel of class 1 or 2 next to a visited pixel, inside the region's box.
+
+        The search runs over the region's bounding box grown by one pixel, one word
+        a cycle, and starts at the line of the previous hit, wrapping around once.
+        Any hit gives the same records, so only the cycle estimate depends on it.
+        """
+        members = state["members"]
+        lines = [m[0] for m in members]
+        columns = [m[1] for m in members]
         low = max(min(lines) - 1, 0)
         high = min(max(lines) + 1, self.count - 1)
+        left = max(min(columns) - 1, 0)
+        right = min(max(columns) + 1, WINDOW_PIXELS - 1)
+        first_word = max(left // 4 - 1, 0)
+        last_word = min(right // 4 + 1, WINDOW_WORDS - 1)
+        words = last_word - first_word + 1
+        start = low
+        if state["resume"] is not None and low <= state["resume"] <= high:
+            start = state["resume"]
+        order = list(range(start, high + 1)) + list(range(low, start))
         state["searches"] += 1
-        for line in range(low, high + 1):
-            for column in range(WINDOW_PIXELS):
+        self.cycles += STEP_CYCLES
+        for position, line in enumerate(order):
+            for column in range(left, right + 1):
                 if self.klass(line, column) in (1, 2):
                     for neighbour in self.neighbours(line, column):
                         if neighbour is not None and self.klass(*neighbour) == 3:
-                            self.cycles += (line - low) * WINDOW_WORDS + column // 4 + 1
+                            self.cycles += position * words + column // 4 - first_word + 1
+                            state["resume"] = line
                             return (line, column)
-        self.cycles += (high - low + 1) * WINDOW_WORDS
+        self.cycles += len(order) * words
         return None
 
     def chip(self, region):
@@ -779,12 +897,12 @@ class StripProcessor:
         region["smallest"] = min(indices)
         region["largest"] = max(indices)
         region["depth"] = depth
-        if depth < 0 or depth >= (1 << 14):
-            raise ModelError("chip depth %d outside 14 bits" % depth)
-        return chip_record(strip.scan.number, strip.first + region["first"],
-                           region["last"] - region["first"] + 1, region["pixels"],
-                           region["flagged"], region["smallest"], region["largest"], depth,
-                           strip.handover + self.cycles)
+        if depth < 0 or depth >= (1 << 10):
+            raise ModelError("chip depth %d outside 10 bits" % depth)
+        if region["pixels"] >= (1 << 14):
+            raise ModelError("chip of %d pixels outside 14 bits" % region["pixels"])
+        scan, first = strip.place(region["first"])
+        return chip_record(scan, first, region, strip.handover + self.cycles)
 
     def ridge(self, line, column):
         value = self.grid[line][column]
@@ -823,15 +941,19 @@ class StripProcessor:
             strongest = max(strongest, best_strength)
             length += 1
             here = best
-        return {"tip": (line, column), "end": here, "length": length, "strength": strongest}
+        return {"tip": (line, column), "end": here, "length": length, "strength": strongest,
+                "orientation": (self.grid[line][column] >> 3) & 7}
 
     def crack(self, walk):
         strip = self.strip
         tip_line, tip_column = walk["tip"]
         end_line, end_column = walk["end"]
-        return crack_record(strip.scan.number, strip.first + tip_line,
-                            strip.bases[tip_line] + tip_column, walk["strength"],
-                            strip.first + end_line, strip.bases[end_line] + end_column,
+        scan, tip = strip.place(tip_line)
+        end_scan, end = strip.place(end_line)
+        if end_scan != scan:
+            raise ModelError("walk crosses from scan %d into scan %d" % (scan, end_scan))
+        return crack_record(scan, tip, strip.bases[tip_line] + tip_column, walk["strength"],
+                            walk["orientation"], end, strip.bases[end_line] + end_column,
                             walk["length"], strip.handover + self.cycles)
 
     def run(self):
@@ -853,7 +975,7 @@ def write_dumps(folder, settings, lines, rows, row_bytes, strength, orientation,
     with open(os.path.join(folder, "lines.txt"), "w") as handle:
         handle.write(
             "# one line per input line, in arrival order\n"
-            "# item good global scan index edge forecast tracked phase gated residual beats\n"
+            "# item good global scan index edge forecast tracked phase gated residual beats held\n"
             "#   item     input line number in the case, from 0\n"
             "#   good     1 for a good line, 0 for a wrong-length line\n"
             "#   global   good-line number since reset (- for a wrong-length line)\n"
@@ -864,16 +986,18 @@ def write_dumps(folder, settings, lines, rows, row_bytes, strength, orientation,
             "#            the value is only meaningful when tracked is 1\n"
             "#   phase    predictor phase after the line: 0 empty, 1 acquiring, 2 tracking\n"
             "#   gated    1 if the line was gated in tracking\n"
-            "#   residual |r| = |edge - forecast| in acquiring or tracking lines with an edge, else -\n")
+            "#   residual |r| = |edge - forecast| in acquiring or tracking lines with an edge, else -\n"
+            "#   held     1 if the line left the sections unchanged (gated beyond NOTCH_MAX_LENGTH)\n")
         for number, line in enumerate(lines):
             if line.good:
-                handle.write("%d 1 %d %d %d %s %d %d %d %d %s %d\n" % (
+                handle.write("%d 1 %d %d %d %s %d %d %d %d %s %d %d\n" % (
                     number, line.global_number, line.scan.number, line.index,
                     "-" if line.edge is None else line.edge, line.forecast, int(line.tracked),
                     line.phase_after, int(line.gated),
-                    "-" if line.residual is None else line.residual, len(line.beats)))
+                    "-" if line.residual is None else line.residual, len(line.beats),
+                    int(line.held)))
             else:
-                handle.write("%d 0 - %d %d - - - - - - %d\n" % (
+                handle.write("%d 0 - %d %d - - - - - - %d -\n" % (
                     number, line.error_scan, line.index, len(line.beats)))
 
     with open(os.path.join(folder, "rows.txt"), "w") as handle:
@@ -921,30 +1045,40 @@ def write_dumps(folder, settings, lines, rows, row_bytes, strength, orientation,
         handle.write(
             "# one block per strip handed to the strip processor, in order\n"
             "# strip N id A|B scan S first F rows R handover T cycles C next_handover H cut 0|1\n"
-            "#   line l base forecast tracked           for each strip line\n"
+            "#       early 0|1 open_first 0|1 open_last 0|1\n"
+            "#   scan S and first F are the scan and line of strip line 0; early is 1 for a strip\n"
+            "#   closed by an idle gap; open_first and open_last tell whether lines 0 and rows-1\n"
+            "#   are open\n"
+            "#   line l base forecast tracked start scan index    for each strip line, start = 1\n"
+            "#       for a scan start, scan and index = where the line belongs\n"
             "#   region seed_line seed_column pixels first last visits searches deepest overflow\n"
-            "#   walk tip_line tip_column end_line end_column length strength\n"
+            "#       strong open_first open_last reported\n"
+            "#   walk tip_line tip_column end_line end_column length strength orientation\n"
             "# strip_bytes.hex and strip_after.hex hold 64 words per strip line, strip after\n"
             "# strip: word w of line l has column 4w+j in bits 8j+7:8j, before and after\n"
             "# processing (marks set)\n")
         for strip in strips:
             handle.write("strip %d id %s scan %d first %d rows %d handover %s cycles %d "
-                         "next_handover %s cut %d\n" % (
+                         "next_handover %s cut %d early %d open_first %d open_last %d\n" % (
                              strip.number, "AB"[strip.identity], strip.scan.number, strip.first,
                              len(strip.rows), strip.handover, strip.cycles, strip.next_handover,
-                             int(strip.cut)))
+                             int(strip.cut), int(strip.early), int(strip.open_first),
+                             int(strip.open_last)))
             for line in range(len(strip.rows)):
-                handle.write("  line %d %d %d %d\n" % (line, strip.bases[line], strip.forecasts[line],
-                                                       int(strip.tracked[line])))
+                scan, index = strip.place(line)
+                handle.write("  line %d %d %d %d %d %d %d\n" % (
+                    line, strip.bases[line], strip.forecasts[line], int(strip.tracked[line]),
+                    int(strip.starts[line]), scan, index))
             for region in strip.regions:
-                handle.write("  region %d %d %d %d %d %d %d %d %d\n" % (
+                handle.write("  region %d %d %d %d %d %d %d %d %d %d %d %d %d\n" % (
                     region["seed"][0], region["seed"][1], region["pixels"], region["first"],
                     region["last"], region["visits"], region["searches"], region["deepest"],
-                    region["flagged"]))
+                    region["flagged"], region["strong"], region["open_first"], region["open_last"],
+                    int(region.get("reported", False))))
             for walk in strip.walks:
-                handle.write("  walk %d %d %d %d %d %d\n" % (
+                handle.write("  walk %d %d %d %d %d %d %d\n" % (
                     walk["tip"][0], walk["tip"][1], walk["end"][0], walk["end"][1],
-                    walk["length"], walk["strength"]))
+                    walk["length"], walk["strength"], walk["orientation"]))
 
     for name, attribute in (("strip_bytes.hex", "bytes"), ("strip_after.hex", "after")):
         with open(os.path.join(folder, name), "w") as handle:
@@ -977,7 +1111,7 @@ def run(case, dump=None, with_responses=False, quiet=False):
     if not quiet:
         report("case %s: %d items" % (case, len(items)))
 
-    lines, scans, sequencer, end_time = sequence_lines(items, settings, warnings)
+    lines, scans, sequencer, idle_closes, end_time = sequence_lines(items, settings, warnings)
     good_lines = [line for line in lines if line.good]
     if not quiet:
         report("%d lines, %d good, %d scans" % (len(lines), len(good_lines), len(scans)))
@@ -988,6 +1122,10 @@ def run(case, dump=None, with_responses=False, quiet=False):
     for line in good_lines:
         line.edge = locate_edge(line.pixels, settings)
         predictor.line(line, notches)
+    for scan in scans:
+        if scan.end_record is not None:
+            tracked = [line.index for line in scan.lines if line.tracked]
+            set_first_tracked(scan.end_record, tracked[0] if tracked else None)
 
     # form rows and filter them
     rows = make_rows(scans)
@@ -1002,28 +1140,31 @@ def run(case, dump=None, with_responses=False, quiet=False):
                  for n, row in enumerate(rows)]
 
     # gather strips
+    # Strips take 32 consecutive rows across scans. An idle gap closes the filling
+    # strip after the last row of the scans that started before it.
+    early = {}
+    for started, when in idle_closes:
+        if started == 0:
+            continue
+        last = max(number for number, row in enumerate(rows) if row.scan is scans[started - 1])
+        early[last] = max(early.get(last, 0), when)
     strips = []
     current = None
     for number, row in enumerate(rows):
-        if current is None or current.scan is not row.scan or len(current.rows) == STRIP_LINES:
+        if current is None or current.closed:
             current = Strip(len(strips), row.scan, row.index, len(strips) % 2)
             strips.append(current)
-        current.rows.append(row)
-        current.bases.append(row_bytes[number][0])
-        current.forecasts.append(row.line.forecast)
-        current.tracked.append(row.line.tracked)
-        current.row_numbers.append(number)
-    handed = []
-    for strip in strips:
-        last_row = strip.rows[-1]
-        closes = (last_row.scan.end_reason is not None
-                  and last_row.index == len(last_row.scan.lines) - 1)
-        if len(strip.rows) == STRIP_LINES or closes:
-            if last_row.done is None:
-                raise ModelError("row %d of scan %d has no slot" % (last_row.index, last_row.scan.number))
-            strip.handover = last_row.done
-            strip.bytes = np.array([row_bytes[n][1] for n in strip.row_numbers], dtype=np.int64)
-            handed.append(strip)
+        current.add(row, number, row_bytes[number][0])
+        if len(current.rows) == STRIP_LINES or number in early:
+            if row.done is None:
+                raise ModelError("row %d of scan %d has no slot" % (row.index, row.scan.number))
+            full = len(current.rows) == STRIP_LINES
+            current.close(not full, row.done if full else max(row.done, early[number]))
+    handed = [strip for strip in strips if strip.closed]
+    for strip in handed:
+        strip.bytes = np.array([row_bytes[n][1] for n in strip.row_numbers], dtype=np.int64)
+        for line in range(len(strip.rows)):
+            strip.place(line)
     if len(handed) != len(strips):
         warnings.append("%d strip(s) never handed over" % (len(strips) - len(handed)))
 

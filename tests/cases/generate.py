@@ -33,6 +33,7 @@ NOTCH_DEPTH = 0x16
 CLASS = 0x17
 RIDGE = 0x18
 CHIP = 0x19
+REACQUIRE = 0x1A
 
 
 def report(text):
@@ -55,6 +56,7 @@ class Scene:
         self.stains = []
         self.cracks = []
         self.paths = []
+        self.reflections = []
 
     def edge_chip(self, first, count, depth, squareness=6.0):
         """Missing material at the edge, the edge moves inwards by up to depth pixels."""
@@ -81,6 +83,10 @@ class Scene:
     def path(self, points, width, level=10):
         """Dark band of the given width along a polyline of (line, inset) points."""
         self.paths.append((points, width, level))
+
+    def reflection(self, left, right, level=255.0):
+        """Bright band beyond the edge, in radial indices, on every line."""
+        self.reflections.append((left, right, level))
 
     def crack(self, start, end, contrast=60.0, sigma=0.9):
         """Dark line from (line, inset) to (line, inset), insets inside the edge."""
@@ -121,6 +127,12 @@ class Scene:
                 distance = segment_distance(line, nominal, start, end)
                 image = image - contrast * np.exp(-distance ** 2 / (2 * sigma ** 2)) * (image > 120)
 
+        # draw reflections
+        for left, right, level in self.reflections:
+            margin = np.minimum(COLUMNS - left, right - COLUMNS)
+            inside = 1.0 / (1.0 + np.exp(np.clip(-margin / self.blur, -60, 60)))
+            image = image + (level - image) * inside
+
         image = image + self.random.normal(0.0, self.noise, LINE_PIXELS)
         return np.clip(np.round(image), 0, 255).astype(np.uint8)
 
@@ -158,7 +170,7 @@ class Case:
             "notch_max_length": 200, "notch_min_depth": 40, "notch_max_depth": 4000,
             "class_margin": 8, "strong_level": 40, "weak_level": 90, "ridge_weak": 0,
             "ridge_shift": 20, "crack_min": 3, "crack_min_length": 6, "chip_min_pixels": 4,
-            "tag": 0,
+            "reacquire_length": 512, "tag": 0,
         }
         for key, value in values.items():
             if key not in fields:
@@ -177,6 +189,7 @@ class Case:
         self.write_register(RIDGE, f["ridge_shift"] | (f["crack_min"] << 8)
                             | (f["crack_min_length"] << 16))
         self.write_register(CHIP, f["chip_min_pixels"])
+        self.write_register(REACQUIRE, f["reacquire_length"])
         self.write_register(CONTROL, 1 | (f["tag"] << 8))
 
     def line(self, pixels, tuser=False, beats=LINE_BEATS):
@@ -230,7 +243,7 @@ def case_workload():
     case.settings(scan_length=160, predict_k=3, notch_max_length=40, notch_min_depth=200)
     scene = Scene(160, eccentric(1000.0, 4.0, 160.0, 0.6), seed=101)
 
-    # chip of 32 lines by 40 pixels in strip 2, shaped to need three searches after overflow
+    # chip of 32 lines by 40 pixels that fills strip 2 and reaches both its open lines
     scene.edge_chip(64, 32, 40.0, squareness=8.0)
 
     # small chips
@@ -272,7 +285,7 @@ def case_idle():
 def case_scans():
     case = Case("scans")
     case.settings(scan_length=57, idle_cycles=3000, predict_k=0, notch_max_length=24,
-                  notch_min_depth=60)
+                  notch_min_depth=60, reacquire_length=26)
 
     # scan 0: tuser, sloping edge, notch, ends by length
     scene = Scene(57, eccentric(1000.0, 2.0, 57.0, 0.0, slope=0.25), seed=301)
@@ -281,7 +294,7 @@ def case_scans():
     scene.crack((44, 40.0), (54, 60.0))
     case.scan(scene, tuser=True)
 
-    # scan 1: no tuser, step to another wafer, gated run beyond the notch window
+    # scan 1: no tuser, step to another wafer, gated run held and then past REACQUIRE_LENGTH
     scene = Scene(57, eccentric(900.0, 3.0, 80.0, 2.0), seed=302)
     scene.faint(20, 28, 0.08)
     scene.edge_chip(10, 5, 12.0, squareness=8.0)
@@ -327,7 +340,7 @@ def case_scans():
 def case_predict():
     case = Case("predict")
     case.settings(scan_length=384, predict_k=7, notch_max_length=40, notch_min_depth=60,
-                  search_lo=300, search_hi=1700)
+                  search_lo=300, search_hi=1700, reacquire_length=0)
     scene = Scene(384, lambda line: 1000.0 + 0.06 * line + 2.0 * math.sin(line / 60.0), seed=401)
 
     # no edge in the first lines, then the load at the first edge
@@ -340,7 +353,7 @@ def case_predict():
     scene.edge_chip(290, 6, 10.0, squareness=8.0)
     scene.crack((292, 50.0), (302, 80.0))
 
-    # notch, then a gated run beyond the notch window
+    # notch, then a gated run past REACQUIRE_LENGTH (0 acts as NOTCH_MAX_LENGTH + 1)
     scene.notch(310, 16, 25.0)
     scene.faint(335, 45, 0.05)
     case.scan(scene, tuser=True)
@@ -372,12 +385,13 @@ def case_saturate():
     scene = Scene(76, eccentric(1000.0, 1.0, 96.0), seed=601)
     scene.edge_chip(16, 6, 10.0, squareness=8.0)
 
-    # strip 1 holds one region over the whole window; the partial strip 2
-    # closes 12 slots after it, and the next scan's first strip needs strip 1's
-    # buffer 16 slots after it, far sooner than the region can be grown
+    # Strip 1 holds one region over the whole window. The idle gap after the
+    # scan closes strip 2 early, and the next scan's first strip needs strip 1's
+    # buffer about 17 slots after it, far sooner than the region can be grown.
     scene.stain(32, 32, 3.0, 130.0)
     scene.edge_chip(68, 6, 10.0, squareness=8.0)
     case.scan(scene, tuser=True)
+    case.idle(2600)
     following = Scene(12, eccentric(1004.0, 1.0, 96.0), seed=602)
     case.scan(following, tuser=True)
     case.idle(4000)
@@ -433,6 +447,68 @@ def case_short():
     return case
 
 
+def case_strips():
+    case = Case("strips")
+    case.settings(scan_length=70, idle_cycles=2048, predict_k=1, search_lo=600, search_hi=1400,
+                  notch_min_depth=200)
+
+    # A reflection beyond the edge outside the search window. With the reset
+    # window it would be taken as the edge, so every scan's records show
+    # whether the committed settings were in force.
+    def scene_of(lines, seed):
+        scene = Scene(lines, eccentric(1000.0, 2.0, 200.0, seed % 7), seed=seed)
+        scene.reflection(1500.0, 1560.0)
+        return scene
+
+    # scan 0 of 33 lines, a chip of about 200 pixels in its full strip
+    scene = scene_of(33, 901)
+    scene.edge_chip(14, 17, 16.0, squareness=8.0)
+    case.scan(scene, tuser=True)
+
+    # scan 1 of 65 lines: a chip in the 32 lines before its last one, and a
+    # stain whose strong part ends at a strip boundary where its weak part starts
+    scene = scene_of(65, 902)
+    scene.edge_chip(38, 20, 14.0, squareness=8.0)
+    scene.stain(25, 6, 50.0, 12.0, level=10)
+    scene.stain(31, 6, 50.0, 12.0, level=65)
+    case.scan(scene, tuser=True)
+
+    # scan 2 of 6 lines, never tracked, and an idle gap that closes its strip
+    case.scan(scene_of(6, 903), tuser=True)
+    case.idle(4500)
+
+    # scan 3 of 70 lines: weak part above a boundary and strong part below,
+    # and a band that runs through a whole strip into the last one
+    scene = scene_of(70, 904)
+    scene.stain(26, 6, 50.0, 12.0, level=65)
+    scene.stain(32, 6, 50.0, 12.0, level=10)
+    scene.stain(28, 42, 90.0, 5.0, level=10)
+    case.scan(scene, tuser=True)
+    case.idle(4000)
+    return case
+
+
+def case_hold():
+    case = Case("hold")
+    case.settings(scan_length=384, idle_cycles=2048, predict_k=4, notch_max_length=40,
+                  reacquire_length=110)
+    scene = Scene(384, eccentric(1000.0, 2.0, 400.0, 0.3, slope=0.04), seed=1001)
+
+    # chip of 100 lines, deeper than the gate, tracked from line 65. The edge
+    # slopes, so that a forecast that went on extrapolating would give other records.
+    scene.edge_chip(70, 100, 10.0, squareness=8.0)
+
+    # 116 lines without an edge: the run passes REACQUIRE_LENGTH, and the edge
+    # is acquired again from line 291
+    scene.faint(175, 116, 0.05)
+
+    # small chip once tracking again
+    scene.edge_chip(362, 6, 10.0, squareness=8.0)
+    case.scan(scene, tuser=True)
+    case.idle(4000)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -442,13 +518,32 @@ CASES = {
     "saturate": case_saturate,
     "short": case_short,
     "rescan": case_rescan,
+    "strips": case_strips,
+    "hold": case_hold,
 }
 
 
 # strips that each case is meant to lose to the deadline
 EXPECTED_CUTS = {"saturate": 1}
 
+# cases whose first scan must give other records on the reset settings
+RESET_CASES = ("strips",)
+
 TYPE_NAMES = {1: "chip", 2: "crack", 3: "notch", 4: "saturated", 6: "line error", 7: "scan end"}
+
+
+def reset_differs(folder, committed, scratch):
+    """Run the model on the case's traffic with the reset settings and compare scan 0."""
+    os.makedirs(scratch, exist_ok=True)
+    with open(os.path.join(folder, "beats.hex")) as source:
+        with open(os.path.join(scratch, "beats.hex"), "w") as target:
+            target.write(source.read())
+    with open(os.path.join(scratch, "config.hex"), "w") as handle:
+        handle.write("%02x%08x\nffffffffff\n" % (CONTROL, 1))
+    reset = edc_model.run(scratch, quiet=True)["records"]
+    first = [record.hex() for record in committed if record.scan == 0]
+    other = [record.hex() for record in reset if record.scan == 0]
+    return first != other
 
 
 def main():
@@ -475,6 +570,14 @@ def main():
         if EXPECTED_CUTS.get(name, 0) == 0 and result["warnings"]:
             failures.append("%s: model warnings: %s" % (name, "; ".join(result["warnings"])))
         summary.append((name, result))
+
+        # check that a scan taken on the reset settings would show in the records
+        if name in RESET_CASES:
+            scratch = os.path.join(ROOT, "build", "model", "reset_settings", name)
+            if reset_differs(folder, result["records"], scratch):
+                report("%s: scan 0 gives other records on the reset settings" % name)
+            else:
+                failures.append("%s: scan 0 gives the same records on the reset settings" % name)
 
     # print the case table
     report("%-10s %6s %6s %6s %6s  %s" % ("case", "lines", "good", "scans", "strips", "records"))
