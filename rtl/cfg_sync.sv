@@ -12,6 +12,7 @@ module cfg_sync
   output logic reload_req,
   input  logic core_idle,
   input  logic scan_start,
+  output logic cfg_loaded,
   output cfg_t cfg
 );
 
@@ -53,6 +54,15 @@ module cfg_sync
       end else if (copy) begin
         reload_req <= 1'b0;
       end
+    end
+  end
+
+  // Hold the input off until the first copy after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_loaded <= 1'b0;
+    end else if (copy) begin
+      cfg_loaded <= 1'b1;
     end
   end
 

@@ -18,6 +18,8 @@ module classifier
   output logic [2:0]  table_slot,
   input  logic [12:0] table_forecast,
   input  logic        table_tracked,
+  input  logic        idle_close,
+  input  logic [11:0] scan_number,
   output logic        cls_we,
   output logic        cls_strip,
   output logic [1:0]  cls_bank,
@@ -28,11 +30,13 @@ module classifier
   output logic [4:0]  row_line,
   output logic [10:0] row_base,
   output logic [12:0] row_forecast,
+  output logic        row_start,
   output logic        strip_ready,
   output logic        strip_id,
   output logic [5:0]  strip_rows,
   output logic [11:0] strip_scan,
-  output logic [19:0] strip_first_line
+  output logic [19:0] strip_first_line,
+  output logic        strip_open_last
 );
 
   logic               gclk;
@@ -55,12 +59,14 @@ module classifier
   logic               start_tracked;
   logic [11:0]        start_scan;
   logic [19:0]        start_line;
+  logic               start_first;
   logic               start_last;
 
   logic [12:0]        row_forecast_value;
   logic               row_tracked;
   logic [11:0]        row_scan;
   logic [19:0]        row_index;
+  logic               row_first;
   logic               row_last;
   logic [8:0]         base_word;
   logic signed [13:0] inside_limit;
@@ -78,8 +84,22 @@ module classifier
   logic               filling;
   logic [4:0]         strip_line;
 
+  logic               idle_seen;
+  logic [11:0]        idle_scan;
+  logic               done_last;
+  logic [11:0]        done_scan;
+  logic               scan_ended;
+  logic [11:0]        close_scan [4];
+  logic [2:0]         close_count;
+  logic               close_head;
+  logic               close_fresh;
+  logic               close_written;
+  logic               close_now;
+  logic               close_push;
+  logic               row_closes;
+
   // Gate the clock between rows
-  assign clock_enable = rid_valid | class_valid | align_valid | cls_we | row_done;
+  assign clock_enable = rid_valid | class_valid | align_valid | cls_we | row_done | strip_ready | idle_close | idle_seen;
 
   clock_gate u_clock_gate (
     .clk     (clk),
@@ -138,6 +158,7 @@ module classifier
       start_tracked  <= table_tracked && !rid_info.first;
       start_scan     <= rid_info.scan;
       start_line     <= rid_info.line;
+      start_first    <= rid_info.first;
       start_last     <= rid_info.last;
     end
   end
@@ -148,6 +169,7 @@ module classifier
     row_tracked        <= start_tracked;
     row_scan           <= start_scan;
     row_index          <= start_line;
+    row_first          <= start_first;
     row_last           <= start_last;
     if (start_forecast[12:4] < 9'd32) begin
       base_word <= 9'd0;
@@ -190,10 +212,75 @@ module classifier
     end
   end
 
-  // Complete the row at its committed last word
-  assign row_complete = align_valid && align_last && align_commit;
-  assign strip_full   = (strip_line == 5'd31) || row_last;
+  // Remember the scan that the last idle stretch ended
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_seen  <= 1'b0;
+      scan_ended <= 1'b0;
+    end else begin
+      idle_seen <= idle_close;
+      if (scan_number != 12'd0) begin
+        scan_ended <= 1'b1;
+      end
+    end
+  end
 
+  always_ff @(posedge gclk) begin
+    if (idle_close) begin
+      idle_scan <= scan_number - 12'd1;
+    end
+  end
+
+  // Remember the last row written
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_last <= 1'b0;
+      done_scan <= 12'd0;
+    end else if (row_complete) begin
+      done_last <= row_last;
+      done_scan <= row_scan;
+    end
+  end
+
+  // Close a strip early at the last row of a scan that idled.
+  // An idle stretch can come while rows of two older scans still wait, so the
+  // scans whose last row is still due are queued, oldest first.
+  assign row_complete  = align_valid && align_last && align_commit;
+  assign close_head    = (close_count != 3'd0) && row_last && (row_scan == close_scan[0]);
+  assign close_fresh   = idle_seen && scan_ended && (close_count == 3'd0) && row_last && (row_scan == idle_scan);
+  assign close_written = idle_seen && scan_ended && (close_count == 3'd0) && done_last && (done_scan == idle_scan);
+  assign row_closes    = close_head || close_fresh;
+  assign close_now     = close_written && !row_complete && (strip_line != 5'd0);
+  assign close_push    = idle_seen && scan_ended && !(row_complete && close_fresh) && !(!row_complete && close_written)
+                         && !((close_count != 3'd0) && (close_scan[close_count[1:0] - 2'd1] == idle_scan));
+  assign strip_full    = (strip_line == 5'd31) || row_closes;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_count <= 3'd0;
+    end else if (row_complete && close_head) begin
+      if (!close_push) begin
+        close_count <= close_count - 3'd1;
+      end
+    end else if (close_push && (close_count != 3'd4)) begin
+      close_count <= close_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (row_complete && close_head) begin
+      close_scan[0] <= close_scan[1];
+      close_scan[1] <= close_scan[2];
+      close_scan[2] <= close_scan[3];
+      if (close_push) begin
+        close_scan[close_count[1:0] - 2'd1] <= idle_scan;
+      end
+    end else if (close_push && (close_count != 3'd4)) begin
+      close_scan[close_count[1:0]] <= idle_scan;
+    end
+  end
+
+  // Complete the row at its committed last word
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       row_done    <= 1'b0;
@@ -202,7 +289,7 @@ module classifier
       strip_line  <= '0;
     end else begin
       row_done    <= row_complete;
-      strip_ready <= row_complete && strip_full;
+      strip_ready <= (row_complete && strip_full) || close_now;
       if (row_complete) begin
         if (strip_full) begin
           filling    <= !filling;
@@ -210,6 +297,9 @@ module classifier
         end else begin
           strip_line <= strip_line + 5'd1;
         end
+      end else if (close_now) begin
+        filling    <= !filling;
+        strip_line <= '0;
       end
     end
   end
@@ -220,19 +310,35 @@ module classifier
       row_line      <= strip_line;
       row_base_word <= base_word;
       row_forecast  <= row_forecast_value;
-      strip_rows    <= {1'b0, strip_line} + 6'd1;
+      row_start     <= row_first;
     end
   end
 
-  // Note the strip's scan and first line at its first row
+  // Describe the strip that closes
   always_ff @(posedge gclk) begin
-    if (align_valid && (align_word == 9'd0) && (strip_line == 5'd0)) begin
+    if (row_complete) begin
+      strip_id        <= filling;
+      strip_rows      <= {1'b0, strip_line} + 6'd1;
+      strip_open_last <= (strip_line == 5'd31) && !row_last;
+    end else if (close_now) begin
+      strip_id        <= filling;
+      strip_rows      <= {1'b0, strip_line};
+      strip_open_last <= 1'b0;
+    end
+  end
+
+  // Note the strip's scan and first line when its first row completes
+  always_ff @(posedge gclk) begin
+    if (row_complete && (strip_line == 5'd0)) begin
       strip_scan       <= row_scan;
       strip_first_line <= row_index;
     end
   end
 
   assign row_base = {row_base_word, 2'b00};
-  assign strip_id = row_strip;
+
+  // At most four scans wait for their last row
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(close_push && (close_count == 3'd4) && !(row_complete && close_head)));
 
 endmodule

@@ -20,9 +20,11 @@ module contour_predictor
   output logic        outcome_edge,
   output logic [12:0] outcome_residual,
   output logic [12:0] outcome_forecast,
-  output logic [9:0]  outcome_run,
+  output logic [11:0] outcome_run,
   output logic [19:0] outcome_line,
-  output logic [11:0] outcome_scan
+  output logic [11:0] outcome_scan,
+  output logic [19:0] first_tracked_line,
+  output logic [11:0] first_tracked_scan
 );
 
   typedef enum logic [1:0] {
@@ -97,7 +99,11 @@ module contour_predictor
   logic               in_gate;
   phase_t             phase_before;
   logic [7:0]         gate_count;
-  logic [9:0]         run_length;
+  logic [11:0]        run_length;
+  logic               run_held;
+  logic               run_over;
+  logic               hold;
+  logic [19:0]        line_next;
 
   // The sections are held as 21-bit unsigned numbers, because each update moves them towards x << 8 and they never leave [0, 8191 << 8].
   logic [20:0]        section_value [3];
@@ -169,7 +175,7 @@ module contour_predictor
           bit_index <= '0;
           op        <= OP_SUB_LOW;
           section   <= '0;
-          if (phase_before == EMPTY) begin
+          if ((phase_before == EMPTY) || hold) begin
             step <= PRODUCT;
           end else begin
             step <= SECTIONS;
@@ -229,6 +235,14 @@ module contour_predictor
   assign phase_before = line_info.first ? EMPTY : phase;
   assign in_gate      = line_found && (magnitude <= {1'b0, cfg.gate_width});
 
+  // Hold the sections from gated line NOTCH_MAX_LENGTH + 1 of a run on
+  always_ff @(posedge gclk) begin
+    run_held <= (run_length >= {2'b00, cfg.notch_max_length});
+    run_over <= (run_length >= cfg.reacquire_length);
+  end
+
+  assign hold = (phase_before == TRACKING) && !in_gate && run_held;
+
   // Step the phase, the in-gate count and the gated run
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,10 +268,10 @@ module contour_predictor
         default: begin
           if (in_gate) begin
             run_length <= '0;
-          end else if (run_length >= cfg.notch_max_length) begin
+          end else if (run_over) begin
             phase <= EMPTY;
           end else begin
-            run_length <= run_length + 10'd1;
+            run_length <= run_length + 12'd1;
           end
         end
       endcase
@@ -410,6 +424,25 @@ module contour_predictor
         forecast_table[line_info.slot + 3'd1] <= 13'(rounded);
       end
       tracked_table[line_info.slot + 3'd1] <= (phase == TRACKING);
+    end
+  end
+
+  // Note the scan's first line with a tracked forecast, all ones until there is one
+  always_ff @(posedge gclk) begin
+    line_next <= line_info.line + 20'd1;
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_tracked_line <= '1;
+      first_tracked_scan <= '0;
+    end else if (step == STORE) begin
+      if (line_info.first) begin
+        first_tracked_scan <= line_info.scan;
+        first_tracked_line <= (phase == TRACKING) ? line_next : '1;
+      end else if ((phase == TRACKING) && (first_tracked_line == '1)) begin
+        first_tracked_line <= line_next;
+      end
     end
   end
 

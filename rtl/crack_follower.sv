@@ -6,6 +6,7 @@ module crack_follower (
   input  logic [4:0]  start_line,
   input  logic [7:0]  start_col,
   input  logic [2:0]  start_strength,
+  input  logic [2:0]  start_orient,
   input  logic [2:0]  crack_min,
   input  logic        capture,
   input  logic        advance,
@@ -21,7 +22,8 @@ module crack_follower (
   output logic [4:0]  end_line,
   output logic [7:0]  end_col,
   output logic [13:0] length,
-  output logic [2:0]  strength
+  output logic [2:0]  strength,
+  output logic [2:0]  orient
 );
 
   logic [7:0]  candidate;
@@ -96,6 +98,7 @@ module crack_follower (
       end_col  <= start_col;
       length   <= 14'd1;
       strength <= start_strength;
+      orient   <= start_orient;
     end else if (advance && next_valid) begin
       end_line <= next_line;
       end_col  <= next_col;

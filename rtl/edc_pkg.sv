@@ -23,6 +23,7 @@ package edc_pkg;
     logic [2:0]  crack_min;
     logic [7:0]  crack_min_length;
     logic [7:0]  chip_min_pixels;
+    logic [11:0] reacquire_length;
     logic [7:0]  tag;
   } cfg_t;
 
@@ -46,6 +47,7 @@ package edc_pkg;
     crack_min:        3'd3,
     crack_min_length: 8'd6,
     chip_min_pixels:  8'd4,
+    reacquire_length: 12'd512,
     tag:              8'd0
   };
 

@@ -66,6 +66,9 @@ module edc_top
   logic [11:0]  scan_number;
   logic         core_in_reset;
   logic         core_idle;
+  logic         cfg_loaded;
+  logic [2:0]   pipe_hold;
+  logic         pipe_busy;
 
   // Line signals
   logic             raw_valid;
@@ -89,6 +92,7 @@ module edc_top
   logic             good_line;
   logic             scan_started;
   logic             line_error;
+  logic             idle_close;
 
   // Edge and contour signals
   logic        edge_valid;
@@ -104,9 +108,11 @@ module edc_top
   logic        outcome_edge;
   logic [12:0] outcome_residual;
   logic [12:0] outcome_forecast;
-  logic [9:0]  outcome_run;
+  logic [11:0] outcome_run;
   logic [19:0] outcome_line;
   logic [11:0] outcome_scan;
+  logic [19:0] first_tracked_line;
+  logic [11:0] first_tracked_scan;
   logic        notch_rec_valid;
   logic        notch_rec_ready;
   record_t     notch_rec_data;
@@ -130,11 +136,13 @@ module edc_top
   logic [4:0]  row_line;
   logic [10:0] row_base;
   logic [12:0] row_forecast;
+  logic        row_start;
   logic        strip_ready;
   logic        strip_id;
   logic [5:0]  strip_rows;
   logic [11:0] strip_scan;
   logic [19:0] strip_first_line;
+  logic        strip_open_last;
 
   // Strip signals
   logic         proc_active;
@@ -178,6 +186,9 @@ module edc_top
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .cfg           (cfg),
+    .cfg_loaded    (cfg_loaded),
+    .first_tracked_line (first_tracked_line),
+    .first_tracked_scan (first_tracked_scan),
     .pix_tdata     (pix_tdata),
     .pix_tvalid    (pix_tvalid),
     .pix_tlast     (pix_tlast),
@@ -203,7 +214,8 @@ module edc_top
     .scan_start    (scan_start),
     .good_line     (good_line),
     .scan_started  (scan_started),
-    .line_error    (line_error)
+    .line_error    (line_error),
+    .idle_close    (idle_close)
   );
 
   // Edge, contour and notch
@@ -244,7 +256,9 @@ module edc_top
     .outcome_forecast (outcome_forecast),
     .outcome_run      (outcome_run),
     .outcome_line     (outcome_line),
-    .outcome_scan     (outcome_scan)
+    .outcome_scan     (outcome_scan),
+    .first_tracked_line (first_tracked_line),
+    .first_tracked_scan (first_tracked_scan)
   );
 
   notch_detector u_notch_detector (
@@ -304,6 +318,8 @@ module edc_top
     .table_slot       (table_slot),
     .table_forecast   (table_forecast),
     .table_tracked    (table_tracked),
+    .idle_close       (idle_close),
+    .scan_number      (scan_number),
     .cls_we           (cls_we),
     .cls_strip        (cls_strip),
     .cls_bank         (cls_bank),
@@ -314,11 +330,13 @@ module edc_top
     .row_line         (row_line),
     .row_base         (row_base),
     .row_forecast     (row_forecast),
+    .row_start        (row_start),
     .strip_ready      (strip_ready),
     .strip_id         (strip_id),
     .strip_rows       (strip_rows),
     .strip_scan       (strip_scan),
-    .strip_first_line (strip_first_line)
+    .strip_first_line (strip_first_line),
+    .strip_open_last  (strip_open_last)
   );
 
   // Strips
@@ -355,11 +373,13 @@ module edc_top
     .row_line        (row_line),
     .row_base        (row_base),
     .row_forecast    (row_forecast),
+    .row_start       (row_start),
     .strip_ready     (strip_ready),
     .ready_strip     (strip_id),
     .ready_rows      (strip_rows),
     .ready_scan      (strip_scan),
     .ready_line      (strip_first_line),
+    .ready_open_last (strip_open_last),
     .proc_active     (proc_active),
     .proc_strip      (proc_strip),
     .proc_en0        (proc_en0),
@@ -458,7 +478,23 @@ module edc_top
     .core_in_reset (core_in_reset)
   );
 
-  assign core_idle = ~scan_active & ~rows_pending & ~strip_busy & builder_idle;
+  // Hold the core busy while a row is in the ridge filter or the classifier.
+  // Seven cycles after the last ridge word cover the classifier's stages up to row_done and the strip processor's pickup, and bridge the gaps between words at two lanes.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pipe_hold <= '0;
+    end else if (win_valid | rid_valid) begin
+      pipe_hold <= 3'd7;
+    end else if (pipe_busy) begin
+      pipe_hold <= pipe_hold - 3'd1;
+    end
+  end
+
+  assign pipe_busy = (pipe_hold != 3'd0);
+
+  assert property (@(posedge clk) disable iff (!core_rst_n) !row_done || pipe_busy);
+
+  assign core_idle = ~scan_active & ~rows_pending & ~pipe_busy & ~strip_busy & builder_idle;
 
   cfg_sync u_cfg_sync (
     .clk         (clk),
@@ -470,6 +506,7 @@ module edc_top
     .reload_req  (reload_req),
     .core_idle   (core_idle),
     .scan_start  (scan_start),
+    .cfg_loaded  (cfg_loaded),
     .cfg         (cfg)
   );
 

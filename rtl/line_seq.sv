@@ -17,6 +17,8 @@ module line_seq
   input  logic             error_long,
   input  logic             pix_busy,
   input  logic             line_open,
+  input  logic [19:0]      first_tracked_line,
+  input  logic [11:0]      first_tracked_scan,
   output logic             release_hold,
   output logic             read_enable,
   output logic             read_clock_enable,
@@ -45,6 +47,7 @@ module line_seq
   output logic             good_line,
   output logic             scan_started,
   output logic             line_error,
+  output logic             idle_close,
   output logic             active
 );
 
@@ -59,6 +62,8 @@ module line_seq
   logic [19:0] idle_count;
   logic        idle_end;
   logic        idle_reached;
+  logic        idle_quiet;
+  logic        idle_done;
 
   // Good-line position and history of the last lines
   logic [2:0]  write_buffer;
@@ -148,6 +153,11 @@ module line_seq
   logic [43:0] error_entry;
   logic [43:0] end_record;
   logic [43:0] error_record;
+  logic [19:0] end_tracked_line;
+  logic [11:0] end_tracked_scan;
+  logic        end_tracked;
+  logic [19:0] end_first_line;
+  logic [19:0] record_first_line [0:3];
   logic        pop;
   logic [43:0] head;
 
@@ -215,7 +225,7 @@ module line_seq
   assign count_plus_one = line_count + 20'd1;
   assign length_end     = word_valid & word_good & ~context_starts & scan_full;
   assign wrong_end      = line_wrong & scan_open;
-  assign idle_end       = scan_open & ~pix_busy & ~line_open & idle_reached;
+  assign idle_end       = scan_open & idle_quiet & idle_reached;
   assign any_end        = next_scan_end | length_end | wrong_end | idle_end;
 
   always_comb begin
@@ -262,13 +272,15 @@ module line_seq
     end
   end
 
-  // Count quiet cycles between lines of an open scan
+  // Count quiet cycles between lines, with or without a scan
+  assign idle_quiet = ~pix_busy & ~line_open;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_count <= 20'd0;
-    end else if (~scan_open | pix_busy | line_open) begin
+    end else if (~idle_quiet) begin
       idle_count <= 20'd0;
-    end else if (idle_count != idle_limit) begin
+    end else if (~idle_reached) begin
       idle_count <= idle_count + 20'd1;
     end
   end
@@ -277,7 +289,22 @@ module line_seq
     if (!rst_n) begin
       idle_reached <= 1'b0;
     end else begin
-      idle_reached <= scan_open & ~pix_busy & ~line_open & (idle_count == idle_limit);
+      idle_reached <= idle_quiet & (idle_count >= idle_limit);
+    end
+  end
+
+  // Pulse once per idle stretch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_done  <= 1'b0;
+      idle_close <= 1'b0;
+    end else begin
+      idle_close <= idle_quiet & idle_reached & ~idle_done;
+      if (~idle_quiet) begin
+        idle_done <= 1'b0;
+      end else if (idle_reached) begin
+        idle_done <= 1'b1;
+      end
     end
   end
 
@@ -548,19 +575,28 @@ module line_seq
 
   always_ff @(posedge clk) begin
     if (any_end) begin
-      end_record <= end_entry;
+      end_record       <= end_entry;
+      end_tracked_line <= first_tracked_line;
+      end_tracked_scan <= first_tracked_scan;
     end
     if (error_valid) begin
       error_record <= error_entry;
     end
   end
 
+  // Drop a tracked line that belongs to another scan or lies past the scan's last line.
+  // The predictor may finish the scan's last line after the end, and that line's forecast is for the next scan.
+  assign end_tracked    = (end_tracked_scan == end_record[42:31]) & (end_tracked_line != end_record[30:11]);
+  assign end_first_line = end_tracked ? end_tracked_line : '1;
+
   always_ff @(posedge clk) begin
     if (push_end) begin
-      record_entry[record_write] <= end_record;
+      record_entry[record_write]      <= end_record;
+      record_first_line[record_write] <= end_first_line;
     end
     if (push_error) begin
-      record_entry[record_write + 2'(push_end)] <= error_record;
+      record_entry[record_write + 2'(push_end)]      <= error_record;
+      record_first_line[record_write + 2'(push_end)] <= '0;
     end
   end
 
@@ -578,12 +614,12 @@ module line_seq
 
   assign head          = record_entry[record_read];
   assign seq_rec_valid = (record_count != 3'd0);
-  assign seq_rec_data  = {64'd0, head[43] ? REC_LINE_ERROR : REC_SCAN_END, head[42:0], 17'd0};
+  assign seq_rec_data  = {record_first_line[record_read], 44'd0, head[43] ? REC_LINE_ERROR : REC_SCAN_END, head[42:0], 17'd0};
 
   // Keep the clock running while anything can change
   assign active = word_valid | error_valid | slot_active | p1_valid | p2_valid | row_word_valid | scan_open
                 | (lag != 2'd0) | push_end | push_error | seq_rec_valid | line_end | good_line | line_error
-                | release_hold;
+                | release_hold | ~idle_done | idle_close;
 
   // Check the slot and queue invariants
   assert property (@(posedge clk) disable iff (!rst_n)

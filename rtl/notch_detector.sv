@@ -13,7 +13,7 @@ module notch_detector
   input  logic        outcome_edge,
   input  logic [12:0] outcome_residual,
   input  logic [12:0] outcome_forecast,
-  input  logic [9:0]  outcome_run,
+  input  logic [11:0] outcome_run,
   input  logic [19:0] outcome_line,
   input  logic [11:0] outcome_scan,
   output logic        notch_rec_valid,
@@ -41,13 +41,14 @@ module notch_detector
   );
 
   // Classify the line against the current run
-  assign run_start = outcome_valid && outcome_tracking && outcome_gated && (outcome_run == 10'd0);
-  assign run_step  = outcome_valid && outcome_tracking && outcome_gated && (outcome_run != 10'd0);
-  assign run_end   = outcome_valid && outcome_tracking && !outcome_gated && (outcome_run != 10'd0);
+  assign run_start = outcome_valid && outcome_tracking && outcome_gated && (outcome_run == 12'd0);
+  assign run_step  = outcome_valid && outcome_tracking && outcome_gated && (outcome_run != 12'd0);
+  assign run_end   = outcome_valid && outcome_tracking && !outcome_gated && (outcome_run != 12'd0);
 
-  // The predictor leaves tracking before a run exceeds the longest notch, so only the lower length bound is checked
+  // Report a run that ends in the gate with its length and depth in range
   assign report = run_end
-               && (outcome_run >= cfg.notch_min_length)
+               && (outcome_run >= {2'b00, cfg.notch_min_length})
+               && (outcome_run <= {2'b00, cfg.notch_max_length})
                && ({1'b0, run_depth} >= cfg.notch_min_depth)
                && ({1'b0, run_depth} <= cfg.notch_max_depth);
 
@@ -62,7 +63,7 @@ module notch_detector
       run_depth <= outcome_residual;
     end
     if (report) begin
-      run_length <= outcome_run;
+      run_length <= outcome_run[9:0];
     end
   end
 

@@ -10,6 +10,7 @@ module pix_in #(
   input  logic        pix_tlast,
   input  logic        pix_tuser,
   output logic        pix_tready,
+  input  logic        cfg_loaded,
   input  logic        release_hold,
   output logic        word_valid,
   output logic [31:0] word_data,
@@ -148,7 +149,7 @@ module pix_in #(
     if (!rst_n) begin
       pix_tready <= 1'b0;
     end else begin
-      pix_tready <= ~hold_full_next & ~blocked_next;
+      pix_tready <= ~hold_full_next & ~blocked_next & cfg_loaded;
     end
   end
 

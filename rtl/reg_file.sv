@@ -36,6 +36,7 @@ module reg_file
   localparam logic [7:0] ADDR_CLASS          = 8'h17;
   localparam logic [7:0] ADDR_RIDGE          = 8'h18;
   localparam logic [7:0] ADDR_CHIP           = 8'h19;
+  localparam logic [7:0] ADDR_REACQUIRE      = 8'h1A;
   localparam logic [7:0] ADDR_LINES          = 8'h20;
   localparam logic [7:0] ADDR_SCANS          = 8'h21;
   localparam logic [7:0] ADDR_RECORDS        = 8'h22;
@@ -62,6 +63,7 @@ module reg_file
 
   cfg_t         settings;
   cfg_t         settings_legal;
+  logic [11:0]  reacquire_floor;
   logic         staging_valid;
   logic         commit_pending;
   logic         commit_write;
@@ -203,6 +205,9 @@ module reg_file
         ADDR_CHIP: begin
           settings.chip_min_pixels <= wdata_q[7:0];
         end
+        ADDR_REACQUIRE: begin
+          settings.reacquire_length <= wdata_q[11:0];
+        end
         default: begin
         end
       endcase
@@ -210,6 +215,8 @@ module reg_file
   end
 
   // Limit settings to their legal ranges
+  assign reacquire_floor = {2'b00, settings.notch_max_length} + 12'd1;
+
   always_comb begin
     settings_legal     = settings;
     settings_legal.tag = wdata_q[15:8];
@@ -230,6 +237,9 @@ module reg_file
     end
     if (settings.chip_min_pixels == 8'd0) begin
       settings_legal.chip_min_pixels = 8'd1;
+    end
+    if (settings.reacquire_length < reacquire_floor) begin
+      settings_legal.reacquire_length = reacquire_floor;
     end
   end
 
@@ -354,6 +364,9 @@ module reg_file
       end
       ADDR_CHIP: begin
         read_value[7:0] = settings.chip_min_pixels;
+      end
+      ADDR_REACQUIRE: begin
+        read_value[11:0] = settings.reacquire_length;
       end
       ADDR_LINES: begin
         read_value = status_counts[31:0];

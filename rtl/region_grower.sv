@@ -12,6 +12,7 @@ module region_grower (
   input  logic [7:0]  step_col,
   input  logic [63:0] nbr_byte,
   input  logic [7:0]  nbr_inside,
+  input  logic        centre_strong,
   output logic        next_valid,
   output logic [4:0]  next_line,
   output logic [7:0]  next_col,
@@ -27,11 +28,17 @@ module region_grower (
   output logic [13:0] pixels,
   output logic [10:0] radial_min,
   output logic [10:0] radial_max,
-  output logic [10:0] depth
+  output logic [10:0] depth,
+  output logic        has_strong,
+  output logic [7:0]  first_low,
+  output logic [7:0]  first_high,
+  output logic [7:0]  last_low,
+  output logic [7:0]  last_high
 );
 
   // neighbours found in the third cycle
   logic [7:0]  member;
+  logic [7:0]  member_strong;
   logic [7:0]  found;
   logic [7:0]  found_lowest;
   logic [7:0]  found_rest;
@@ -86,6 +93,11 @@ module region_grower (
   logic        fetch_valid;
   logic [7:0]  fetch_low;
   logic [7:0]  fetch_high;
+  logic        read_valid;
+  logic [7:0]  read_low;
+  logic [7:0]  read_high;
+  logic [4:0]  first_line;
+  logic [4:0]  last_line;
   logic        look_valid;
   logic [8:0]  look_base;
   logic [9:0]  look_offset;
@@ -131,6 +143,7 @@ module region_grower (
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       member[i] = nbr_inside[i] & (nbr_byte[8*i+7] ^ nbr_byte[8*i+6]);
+      member_strong[i] = nbr_inside[i] & nbr_byte[8*i+7] & ~nbr_byte[8*i+6];
     end
   end
 
@@ -141,6 +154,15 @@ module region_grower (
       found_lowest <= lowest(member);
       found_rest   <= member & ~lowest(member);
       found_centre <= centre_new;
+    end
+  end
+
+  // Note a strong pixel among the marked ones
+  always_ff @(posedge clk) begin
+    if (region_start) begin
+      has_strong <= 1'b0;
+    end else if (capture && ((|member_strong) || (centre_new && centre_strong))) begin
+      has_strong <= 1'b1;
     end
   end
 
@@ -364,21 +386,61 @@ module region_grower (
     end
   end
 
-  // Look up one row a cycle in the line table, which answers a cycle later
+  // Keep the column range on the first and on the last line
+  always_ff @(posedge clk) begin
+    if (region_start) begin
+      first_line <= 5'd31;
+      first_low  <= 8'd255;
+      first_high <= 8'd0;
+      last_line  <= 5'd0;
+      last_low   <= 8'd255;
+      last_high  <= 8'd0;
+    end else if (row_valid[0]) begin
+      if (row_line[0] < first_line) begin
+        first_line <= row_line[0];
+        first_low  <= row_low[0];
+        first_high <= row_high[0];
+      end else if (row_line[0] == first_line) begin
+        if (row_low[0] < first_low) begin
+          first_low <= row_low[0];
+        end
+        if (row_high[0] > first_high) begin
+          first_high <= row_high[0];
+        end
+      end
+      if (row_line[0] > last_line) begin
+        last_line <= row_line[0];
+        last_low  <= row_low[0];
+        last_high <= row_high[0];
+      end else if (row_line[0] == last_line) begin
+        if (row_low[0] < last_low) begin
+          last_low <= row_low[0];
+        end
+        if (row_high[0] > last_high) begin
+          last_high <= row_high[0];
+        end
+      end
+    end
+  end
+
+  // Look up one row a cycle in the line table, which answers two cycles later
   assign table_line = row_line[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
+      read_valid  <= 1'b0;
       look_valid  <= 1'b0;
       sum_valid   <= 1'b0;
     end else if (region_start) begin
       fetch_valid <= 1'b0;
+      read_valid  <= 1'b0;
       look_valid  <= 1'b0;
       sum_valid   <= 1'b0;
     end else begin
       fetch_valid <= row_valid[0];
-      look_valid  <= fetch_valid;
+      read_valid  <= fetch_valid;
+      look_valid  <= read_valid;
       sum_valid   <= look_valid;
     end
   end
@@ -386,10 +448,12 @@ module region_grower (
   always_ff @(posedge clk) begin
     fetch_low   <= row_low[0];
     fetch_high  <= row_high[0];
+    read_low    <= fetch_low;
+    read_high   <= fetch_high;
     look_base   <= table_base;
     look_offset <= table_offset;
-    look_low    <= fetch_low;
-    look_high   <= fetch_high;
+    look_low    <= read_low;
+    look_high   <= read_high;
   end
 
   // Turn columns into radial indices and depths
@@ -417,6 +481,6 @@ module region_grower (
     end
   end
 
-  assign busy = tally_valid | (|row_valid) | fetch_valid | look_valid | sum_valid;
+  assign busy = tally_valid | (|row_valid) | fetch_valid | read_valid | look_valid | sum_valid;
 
 endmodule

@@ -14,11 +14,13 @@ module strip_proc
   input  logic [4:0]   row_line,
   input  logic [10:0]  row_base,
   input  logic [12:0]  row_forecast,
+  input  logic         row_start,
   input  logic         strip_ready,
   input  logic         ready_strip,
   input  logic [5:0]   ready_rows,
   input  logic [11:0]  ready_scan,
   input  logic [19:0]  ready_line,
+  input  logic         ready_open_last,
   output logic         proc_active,
   output logic         proc_strip,
   output logic [3:0]   proc_en0,
@@ -63,6 +65,9 @@ module strip_proc
   logic [5:0]   pending_rows;
   logic [11:0]  pending_scan;
   logic [19:0]  pending_line;
+  logic         pending_open_last;
+  logic         open_first;
+  logic         open_last;
   logic [4:0]   last_line;
   logic [5:0]   strip_rows;
   logic [11:0]  strip_scan;
@@ -81,8 +86,12 @@ module strip_proc
   logic [5:0]   row_entry;
   logic [18:0]  row_value;
   logic [4:0]   table_line;
-  logic [18:0]  table_entry;
+  logic [5:0]   table_index;
   logic [18:0]  table_word;
+  logic [63:0]  start_marks;
+  logic [31:0]  strip_starts;
+  logic         up_joined;
+  logic         down_joined;
   logic [8:0]   table_base;
   logic [9:0]   table_offset;
   logic [8:0]   tip_base;
@@ -109,6 +118,9 @@ module strip_proc
   logic         read_flush;
   logic         read_test;
   logic         read_last;
+  logic         read_open;
+  logic         read_up_cut;
+  logic         read_down_cut;
   logic         data_valid;
   logic [4:0]   data_line;
   logic [5:0]   data_word;
@@ -116,6 +128,9 @@ module strip_proc
   logic         data_flush;
   logic         data_test;
   logic         data_last;
+  logic         data_open;
+  logic         data_up_cut;
+  logic         data_down_cut;
   logic [4:0]   raster_line;
   logic [5:0]   raster_word;
   logic [4:0]   rescan_line;
@@ -154,6 +169,7 @@ module strip_proc
   logic [4:0]   hit_line;
   logic [7:0]   hit_col;
   logic [2:0]   hit_value;
+  logic [2:0]   hit_orient;
   logic         scan_done;
 
   // neighbourhood step
@@ -185,6 +201,7 @@ module strip_proc
   logic [3:0]   bank_up;
   logic [3:0]   bank_down;
   logic [3:0]   bank_valid;
+  logic [3:0]   bank_keep;
   logic [11:0]  bank_high;
   logic [3:0]   side_mark;
   logic [15:0]  mark;
@@ -227,6 +244,32 @@ module strip_proc
   logic [10:0]  grow_radial_min;
   logic [10:0]  grow_radial_max;
   logic [10:0]  grow_depth;
+  logic         grow_strong;
+  logic [7:0]   grow_first_low;
+  logic [7:0]   grow_first_high;
+  logic [7:0]   grow_last_low;
+  logic [7:0]   grow_last_high;
+  logic         reach_first;
+  logic         reach_last;
+  logic         centre_strong;
+
+  // line mapping
+  logic [3:0]   map_part_count [4];
+  logic [2:0]   map_part_high [4];
+  logic [3:0]   map_part_any;
+  logic [5:0]   map_count;
+  logic [4:0]   map_last;
+  logic         map_any;
+  logic [11:0]  map_scan;
+  logic [19:0]  map_base;
+  logic [3:0]   map_stage;
+  logic [5:0]   first_low;
+  logic [5:0]   tip_low;
+  logic [5:0]   end_low;
+  logic         map_busy;
+  logic [19:0]  first_mapped;
+  logic [19:0]  tip_mapped;
+  logic [19:0]  end_mapped;
 
   // crack follower
   logic         tip_hit;
@@ -246,6 +289,7 @@ module strip_proc
   logic         walk_done;
   logic         crack_wanted;
   logic [2:0]   walk_strength;
+  logic [2:0]   walk_orient;
 
   // records
   logic         record_valid;
@@ -320,13 +364,22 @@ module strip_proc
     end
   end
 
+  // Mark the strip lines that start a scan
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_marks <= '0;
+    end else if (row_done) begin
+      start_marks[{row_strip, row_line}] <= row_start;
+    end
+  end
+
+  // Register the line table address, then read it. Choosing the address and
+  // reading the 64 entries in one cycle missed timing at the slow corner.
   assign table_line = follower_phase ? step_line : grow_table_line;
 
-  // Read the line table one cycle after the address
-  assign table_entry = line_table[{proc_strip, table_line}];
-
   always_ff @(posedge gclk) begin
-    table_word <= table_entry;
+    table_index <= {proc_strip, table_line};
+    table_word  <= line_table[table_index];
   end
 
   assign table_base   = table_word[18:10];
@@ -353,6 +406,7 @@ module strip_proc
       pending_rows  <= ready_rows;
       pending_scan  <= ready_scan;
       pending_line  <= ready_line;
+      pending_open_last <= ready_open_last;
     end
   end
 
@@ -371,6 +425,9 @@ module strip_proc
       last_line    <= 5'(pending_rows - 6'd1);
       strip_scan   <= pending_scan;
       strip_line   <= pending_line;
+      open_first   <= pending_strip ? !start_marks[32] : !start_marks[0];
+      strip_starts <= pending_strip ? start_marks[63:32] : start_marks[31:0];
+      open_last    <= pending_open_last;
       chip_min     <= (cfg.chip_min_pixels == 8'd0) ? 8'd1 : cfg.chip_min_pixels;
       crack_min    <= (cfg.crack_min == 3'd0) ? 3'd1 : cfg.crack_min;
       crack_length <= cfg.crack_min_length;
@@ -433,11 +490,11 @@ module strip_proc
         end
         ST_WALK: begin
           if (walk_done) begin
-            state <= (crack_wanted && record_valid) ? ST_CRACK_SEND : ST_RIDGE_SCAN;
+            state <= crack_wanted ? ST_CRACK_SEND : ST_RIDGE_SCAN;
           end
         end
         ST_CRACK_SEND: begin
-          if (!record_valid) begin
+          if (!record_valid && !map_busy) begin
             state <= ST_RIDGE_SCAN;
           end
         end
@@ -463,10 +520,18 @@ module strip_proc
   assign proc_active = (state != ST_IDLE) & (state != ST_CUT);
 
   // Report a region or a walk at once when the record register is free
-  assign chip_done    = (state == ST_CHIP_WAIT) & ~grow_busy;
-  assign chip_wanted  = grow_pixels >= 14'(chip_min);
-  assign walk_done    = (state == ST_WALK) & step_last & ~walk_next_valid;
+  assign chip_done    = (state == ST_CHIP_WAIT) & ~grow_busy & ~map_busy;
   assign crack_wanted = walk_length >= 14'(crack_length);
+
+  // Judge the region a cycle late, which is safe because its bounds and count
+  // settle at least two cycles before the grower goes idle
+  always_ff @(posedge gclk) begin
+    reach_first <= open_first & (grow_line_first == 5'd0);
+    reach_last  <= open_last & (grow_line_last == last_line);
+    chip_wanted <= (grow_pixels >= 14'(chip_min)) | (open_first & (grow_line_first == 5'd0))
+                   | (open_last & (grow_line_last == last_line));
+  end
+  assign walk_done    = (state == ST_WALK) & step_last & ~walk_next_valid;
 
   // Start or resume a stream on entry to a scan state
   always_comb begin
@@ -475,8 +540,8 @@ module strip_proc
       ST_SEED_SCAN:  stream_begin = data_valid && data_last;
       ST_CHIP_WAIT:  stream_begin = chip_done && !(chip_wanted && record_valid);
       ST_CHIP_SEND:  stream_begin = !record_valid;
-      ST_WALK:       stream_begin = walk_done && !(crack_wanted && record_valid);
-      ST_CRACK_SEND: stream_begin = !record_valid;
+      ST_WALK:       stream_begin = walk_done && !crack_wanted;
+      ST_CRACK_SEND: stream_begin = !record_valid && !map_busy;
       default:       stream_begin = 1'b0;
     endcase
   end
@@ -632,12 +697,18 @@ module strip_proc
     read_flush <= pos_flush;
     read_test  <= pos_test;
     read_last  <= pos_last;
+    read_open  <= ((pos_line == 5'd0) && open_first) || ((pos_line == last_line) && open_last);
+    read_up_cut   <= strip_starts[pos_line];
+    read_down_cut <= strip_starts[5'(pos_line + 5'd1)];
     data_line  <= read_line;
     data_word  <= read_word;
     data_first <= read_first;
     data_flush <= read_flush;
     data_test  <= read_test;
     data_last  <= read_last;
+    data_open  <= read_open;
+    data_up_cut   <= read_up_cut;
+    data_down_cut <= read_down_cut;
   end
 
   // Decode the strip and banks of the arriving words one cycle ahead
@@ -681,7 +752,7 @@ module strip_proc
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       if (!follower_phase) begin
-        raster_match[k] = word_mid[8*k+6 +: 2] == 2'b10;
+        raster_match[k] = (word_mid[8*k+6 +: 2] == 2'b10) || (data_open && (word_mid[8*k+6 +: 2] == 2'b01));
       end else begin
         raster_match[k] = !visited(word_mid[8*k +: 8]) && (word_mid[8*k +: 3] >= crack_min);
       end
@@ -689,9 +760,9 @@ module strip_proc
   end
 
   // Test the previous word for candidates beside the region
-  assign new_up   = (data_flush || data_line == 5'd0) ? 32'd0 : word_up;
+  assign new_up   = (data_flush || data_line == 5'd0 || data_up_cut) ? 32'd0 : word_up;
   assign new_mid  = data_flush ? 32'd0 : word_mid;
-  assign new_down = (data_flush || data_line == last_line) ? 32'd0 : word_down;
+  assign new_down = (data_flush || data_line == last_line || data_down_cut) ? 32'd0 : word_down;
 
   always_comb begin
     logic [47:0] up_row;
@@ -753,7 +824,8 @@ module strip_proc
     if (match_found) begin
       hit_line  <= match_line;
       hit_col   <= match_col;
-      hit_value <= word_mid[8*match_byte +: 3];
+      hit_value  <= word_mid[8*match_byte +: 3];
+      hit_orient <= word_mid[8*match_byte+3 +: 3];
     end
   end
 
@@ -796,10 +868,16 @@ module strip_proc
     end
   end
 
+  // Look up the scan starts at and below the step line, ready by the third cycle
+  always_ff @(posedge gclk) begin
+    up_joined   <= !strip_starts[step_line];
+    down_joined <= !strip_starts[5'(step_line + 5'd1)];
+  end
+
   assign step_byte  = step_col[1:0];
   assign step_word  = step_col[7:2];
-  assign has_up     = step_line != 5'd0;
-  assign has_down   = step_line != last_line;
+  assign has_up     = (step_line != 5'd0) & up_joined;
+  assign has_down   = (step_line != last_line) & down_joined;
   assign has_left   = step_col != 8'd0;
   assign has_right  = step_col != 8'd255;
   assign left_word  = (step_byte == 2'd0) & has_left;
@@ -824,6 +902,7 @@ module strip_proc
       bank_down[b] = addr_line[1:0] == 2'(b + 3);
       bank_valid[b] = bank_mid[b] || (bank_up[b] && addr_line != 5'd0)
                       || (bank_down[b] && addr_line != last_line);
+      bank_keep[b]  = bank_mid[b] || (bank_up[b] && has_up) || (bank_down[b] && has_down);
       if (b == 3 && bank_up[b]) begin
         bank_high[3*b +: 3] = addr_line[4:2] - 3'd1;
       end else if (b == 0 && bank_down[b]) begin
@@ -839,7 +918,7 @@ module strip_proc
     for (int b = 0; b < 4; b++) begin
       for (int k = 0; k < 4; k++) begin
         if (grow_mode) begin
-          mark[4*b+k] = bank_valid[b] && window[k]
+          mark[4*b+k] = bank_keep[b] && window[k]
                         && (weak_or_strong(bank_word[32*b+8*k +: 8]) || (bank_mid[b] && centre[k]));
         end else begin
           mark[4*b+k] = bank_mid[b] && centre[k];
@@ -853,9 +932,9 @@ module strip_proc
     if (step_mark) begin
       for (int b = 0; b < 4; b++) begin
         if (left_word) begin
-          side_mark[b] <= bank_valid[b] && weak_or_strong(bank_side[32*b+24 +: 8]);
+          side_mark[b] <= bank_keep[b] && weak_or_strong(bank_side[32*b+24 +: 8]);
         end else begin
-          side_mark[b] <= bank_valid[b] && right_word && weak_or_strong(bank_side[32*b +: 8]);
+          side_mark[b] <= bank_keep[b] && right_word && weak_or_strong(bank_side[32*b +: 8]);
         end
       end
     end
@@ -900,6 +979,8 @@ module strip_proc
   assign row_down = columns(word_down, side_down, byte_select);
   assign nbr_byte = {row_down, row_mid[23:16], row_mid[7:0], row_up};
 
+  assign centre_strong = row_mid[15:14] == 2'b10;
+
   assign nbr_inside[0] = has_up & has_left;
   assign nbr_inside[1] = has_up;
   assign nbr_inside[2] = has_up & has_right;
@@ -939,6 +1020,7 @@ module strip_proc
     .step_col     (step_col),
     .nbr_byte     (nbr_byte),
     .nbr_inside   (nbr_inside),
+    .centre_strong (centre_strong),
     .next_valid   (grow_next_valid),
     .next_line    (grow_next_line),
     .next_col     (grow_next_col),
@@ -954,7 +1036,12 @@ module strip_proc
     .pixels       (grow_pixels),
     .radial_min   (grow_radial_min),
     .radial_max   (grow_radial_max),
-    .depth        (grow_depth)
+    .depth        (grow_depth),
+    .has_strong   (grow_strong),
+    .first_low    (grow_first_low),
+    .first_high   (grow_first_high),
+    .last_low     (grow_last_low),
+    .last_high    (grow_last_high)
   );
 
   // Crack follower
@@ -967,6 +1054,7 @@ module strip_proc
     .start_line     (step_line),
     .start_col      (step_col),
     .start_strength (hit_value),
+    .start_orient   (hit_orient),
     .crack_min      (crack_min),
     .capture        (walk_capture),
     .advance        (walk_advance),
@@ -982,7 +1070,8 @@ module strip_proc
     .end_line       (walk_end_line),
     .end_col        (walk_end_col),
     .length         (walk_length),
-    .strength       (walk_strength)
+    .strength       (walk_strength),
+    .orient         (walk_orient)
   );
 
   // Look up the base of every walk pixel, the first one being the tip
@@ -995,28 +1084,101 @@ module strip_proc
     end
   end
 
+  // Map the hit line to the scan and line of its strip segment in three cycles:
+  // count the scan starts above line 0 and up to the hit line, and find the
+  // last of them. Regions and walks never leave their segment, so one map
+  // serves every line of them.
+  always_ff @(posedge gclk) begin
+    for (int g = 0; g < 4; g++) begin
+      logic [7:0] part;
+      logic [3:0] total;
+      logic [2:0] high;
+      for (int j = 0; j < 8; j++) begin
+        part[j] = strip_starts[8*g+j] && (8*g + j != 0) && (5'(8*g + j) <= hit_line);
+      end
+      total = 4'd0;
+      high  = 3'd0;
+      for (int j = 0; j < 8; j++) begin
+        total = total + 4'(part[j]);
+        if (part[j]) begin
+          high = 3'(j);
+        end
+      end
+      map_part_count[g] <= total;
+      map_part_high[g]  <= high;
+      map_part_any[g]   <= |part;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    map_count <= 6'(map_part_count[0]) + 6'(map_part_count[1]) + 6'(map_part_count[2]) + 6'(map_part_count[3]);
+    map_any   <= |map_part_any;
+    if (map_part_any[3]) begin
+      map_last <= {2'd3, map_part_high[3]};
+    end else if (map_part_any[2]) begin
+      map_last <= {2'd2, map_part_high[2]};
+    end else if (map_part_any[1]) begin
+      map_last <= {2'd1, map_part_high[1]};
+    end else begin
+      map_last <= {2'd0, map_part_high[0]};
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    map_scan <= strip_scan + 12'(map_count);
+    map_base <= map_any ? 20'd0 - 20'(map_last) : strip_line;
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_stage <= 4'd0;
+    end else begin
+      map_stage <= {map_stage[2:0], hit};
+    end
+  end
+
+  assign map_busy = hit | (|map_stage);
+
+  // Add the strip lines to the base, the low five bits first
+  always_ff @(posedge gclk) begin
+    first_low    <= {1'b0, map_base[4:0]} + {1'b0, grow_line_first};
+    tip_low      <= {1'b0, map_base[4:0]} + {1'b0, walk_tip_line};
+    end_low      <= {1'b0, map_base[4:0]} + {1'b0, walk_end_line};
+    first_mapped <= {map_base[19:5] + 15'(first_low[5]), first_low[4:0]};
+    tip_mapped   <= {map_base[19:5] + 15'(tip_low[5]), tip_low[4:0]};
+    end_mapped   <= {map_base[19:5] + 15'(end_low[5]), end_low[4:0]};
+  end
+
   // Format the three records
   always_comb begin
     chip_record          = '0;
     chip_record[63:60]   = REC_CHIP;
-    chip_record[59:48]   = strip_scan;
-    chip_record[47:28]   = {strip_line[19:5], grow_line_first};
+    chip_record[59:48]   = map_scan;
+    chip_record[47:28]   = first_mapped;
     chip_record[27:22]   = 6'(grow_line_last - grow_line_first) + 6'd1;
     chip_record[21:8]    = grow_pixels;
+    chip_record[3]       = reach_last;
+    chip_record[2]       = reach_first;
+    chip_record[1]       = grow_strong;
     chip_record[0]       = grow_overflow;
     chip_record[127:117] = grow_radial_min;
     chip_record[116:106] = grow_radial_max;
-    chip_record[105:92]  = 14'(signed'(grow_depth));
+    chip_record[105:96]  = grow_depth[9:0];
+    chip_record[95:88]   = grow_first_low;
+    chip_record[87:80]   = grow_first_high;
+    chip_record[79:72]   = grow_last_low;
+    chip_record[71:64]   = grow_last_high;
   end
 
   always_comb begin
     crack_record          = '0;
     crack_record[63:60]   = REC_CRACK;
-    crack_record[59:48]   = strip_scan;
-    crack_record[47:28]   = {strip_line[19:5], walk_tip_line};
+    crack_record[59:48]   = map_scan;
+    crack_record[47:28]   = tip_mapped;
     crack_record[27:17]   = {tip_base, 2'b00} + 11'(walk_tip_col);
     crack_record[16:14]   = walk_strength;
-    crack_record[127:108] = {strip_line[19:5], walk_end_line};
+    crack_record[13:11]   = walk_orient;
+    crack_record[127:108] = end_mapped;
     crack_record[107:97]  = {end_base, 2'b00} + 11'(walk_end_col);
     crack_record[96:84]   = walk_length[12:0];
   end
@@ -1033,7 +1195,7 @@ module strip_proc
 
   // Hold one record until the builder takes it
   assign load_chip      = ((state == ST_CHIP_SEND) | (chip_done & chip_wanted)) & ~record_valid & ~cut;
-  assign load_crack     = ((state == ST_CRACK_SEND) | (walk_done & crack_wanted)) & ~record_valid & ~cut;
+  assign load_crack     = (state == ST_CRACK_SEND) & ~map_busy & ~record_valid & ~cut;
   assign load_saturated = (state == ST_CUT) & ~record_valid;
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -1071,10 +1233,6 @@ module strip_proc
   // Rows arrive as the classifier computes them
   assert property (@(posedge clk) disable iff (!rst_n)
     !(row_done && (row_base[1:0] != 2'd0 || row_offset >= 13'd1024)));
-
-  // Strips start at every 32nd line of a scan, so line numbers need no adder
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !(strip_ready && ready_line[4:0] != 5'd0));
 
   // At most one strip waits
   assert property (@(posedge clk) disable iff (!rst_n)
