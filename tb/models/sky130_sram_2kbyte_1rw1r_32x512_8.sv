@@ -25,11 +25,14 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   logic [8:0]  address1;
   realtime     read1_time;
   realtime     write0_time;
+  bit          idle0_seen;
+  bit          idle1_seen;
 
   // Register on the rising edge and access on the falling edge. The output is
   // undefined from every rising edge until a read delivers its word.
   always @(posedge clk0 or negedge clk0) begin
     if (clk0) begin
+      idle0_seen <= idle0_seen || csb0;
       read0 <= !csb0 && web0;
       write0 <= !csb0 && !web0;
       mask0 <= wmask0;
@@ -49,9 +52,12 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   end
 
   // A read of the word that port 0 writes in the same cycle returns undefined data
-  // and stops the run, because the macro does not define the result.
+  // and stops the run, because the macro does not define the result. Before both
+  // ports have been deselected once, the selects come from registers that reset
+  // has not reached yet (a gate-level run from all ones), so only the data is lost.
   always @(posedge clk1 or negedge clk1) begin
     if (clk1) begin
+      idle1_seen <= idle1_seen || csb1;
       read1 <= !csb1;
       address1 <= addr1;
       read1_time <= $realtime;
@@ -59,7 +65,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end else if (read1) begin
       if (write0 && address0 == address1 && write0_time == read1_time) begin
         dout1 <= 'x;
-        $error("%m: port 1 reads address %0d while port 0 writes it", address1);
+        if (idle0_seen && idle1_seen)
+          $error("%m: port 1 reads address %0d while port 0 writes it", address1);
       end else begin
         dout1 <= memory[address1];
       end
