@@ -34,11 +34,6 @@ package bench_pkg;
     endcase
   endfunction
 
-  // strip of a chip, crack or saturated record: scan number and strip index
-  function automatic int strip_key(logic [127:0] record);
-    return (int'(record[59:48]) << 15) | int'(record[47:33]);
-  endfunction
-
   // Compares records per source in order. Drops and strip cuts are accepted only
   // where a test allows them, and then must be accounted for exactly.
   class record_checker;
@@ -48,6 +43,7 @@ package bench_pkg;
     int           pointer [3];
     int           received;
     int           matched;
+    int           differed;
     int           skipped;
     int           cut_skipped;
     int           lost_total;
@@ -58,11 +54,19 @@ package bench_pkg;
     bit           allow_drops;
     bit           allow_cuts;
     bit           prefix_only;
-    logic [127:0] expected_cuts [$];
     int           scan_lines [int];
-    bit           cracks_in_strip [int];
+    int           crack_rows [$];
     bit           scan_ended [int];
     int           after_scan_end;
+
+    // fields of the expected records
+    int           chip_parts_first;
+    int           chip_parts_last;
+    int           chips_weak_only;
+    int           cracks_by_lane [4];
+    int           crack_orientations [8];
+    int           scans_tracked;
+    int           scans_untracked;
 
     function new();
       clear();
@@ -102,6 +106,7 @@ package bench_pkg;
         pointer[s] = 0;
       received = 0;
       matched = 0;
+      differed = 0;
       skipped = 0;
       cut_skipped = 0;
       lost_total = 0;
@@ -112,11 +117,19 @@ package bench_pkg;
       allow_drops = 0;
       allow_cuts = 0;
       prefix_only = 0;
-      expected_cuts.delete();
       scan_lines.delete();
-      cracks_in_strip.delete();
+      crack_rows.delete();
       scan_ended.delete();
       after_scan_end = 0;
+      chip_parts_first = 0;
+      chip_parts_last = 0;
+      chips_weak_only = 0;
+      for (int i = 0; i < 4; i++)
+        cracks_by_lane[i] = 0;
+      for (int i = 0; i < 8; i++)
+        crack_orientations[i] = 0;
+      scans_tracked = 0;
+      scans_untracked = 0;
     endfunction
 
     function int total();
@@ -125,11 +138,29 @@ package bench_pkg;
 
     // count the records that were received, cut off or reported lost
     function int accounted();
-      return matched + cut_skipped + lost_total;
+      return matched + differed + cut_skipped + lost_total;
     endfunction
 
     function bit complete();
-      return accounted() >= total() && expected_cuts.size() == 0;
+      return accounted() >= total();
+    endfunction
+
+    // Place a line in the row stream, which runs on across scans. Its row is its
+    // line plus the lines of the earlier scans, taken from their expected scan
+    // end records, and -1 when one of them has none.
+    function int stream_row(int scan, int line);
+      int row;
+      row = line;
+      for (int s = 0; s < scan; s++) begin
+        if (!scan_lines.exists(s))
+          return -1;
+        row += scan_lines[s];
+      end
+      return row;
+    endfunction
+
+    function int record_row(logic [127:0] record);
+      return stream_row(int'(record[59:48]), int'(record[47:28]));
     endfunction
 
     function void expect_record(logic [127:0] record);
@@ -143,71 +174,71 @@ package bench_pkg;
         scan_lines[int'(record[59:48])] = int'(record[47:28]);
         scan_ends++;
       end
-      if (record[63:60] == 4'd4) begin
-        expected_cuts.push_back(record);
+      if (record[63:60] == 4'd4)
         allow_cuts = 1;
-      end else begin
-        push(source, record);
-      end
+      count_fields(record);
+      push(source, record);
     endfunction
 
+    // A cut strip sends a prefix of the model's list for it, then its saturated
+    // record, whose phase and line reached (bits 21:16) depend on timing.
     function void check_cut(logic [127:0] record);
-      int key;
+      int found;
+      int first_row;
       int rows;
-      int first_line;
-      int lines;
+      int row;
       bit chip_skipped;
-      bit listed;
-      key = strip_key(record);
-      first_line = int'(record[47:28]);
-      rows = int'(record[27:22]);
+      logic [127:0] expected;
       if (!allow_cuts) begin
         bench_log::error($sformatf("saturated strip where none is expected: %s", record_text(record)));
         return;
       end
-
-      // phase and strip line reached depend on timing
-      listed = 0;
-      foreach (expected_cuts[i])
-        if (strip_key(expected_cuts[i]) == key) begin
-          listed = 1;
-          if ((expected_cuts[i] & ~(128'h3F << 16)) != (record & ~(128'h3F << 16)))
-            bench_log::error($sformatf("saturated record %s differs from the expected %s", record_text(record),
-                                       record_text(expected_cuts[i])));
-          expected_cuts.delete(i);
+      found = -1;
+      for (int i = pointer[STRIP]; i < count(STRIP); i++)
+        if (item(STRIP, i)[63:60] == 4'd4) begin
+          found = i;
           break;
         end
-      if (!listed)
-        bench_log::error($sformatf("saturated record for a strip that the model finishes: %s",
-                                   record_text(record)));
-      if (first_line % 32 != 0)
-        bench_log::error($sformatf("saturated record does not start a strip: %s", record_text(record)));
-      if (scan_lines.exists(int'(record[59:48]))) begin
-        lines = scan_lines[int'(record[59:48])];
-        if (rows != ((lines - first_line) < 32 ? lines - first_line : 32))
-          bench_log::error($sformatf("saturated record has %0d rows, the scan has %0d lines: %s", rows, lines,
-                                     record_text(record)));
+      if (found < 0) begin
+        bench_log::error($sformatf("saturated record for a strip that the model finishes: %s", record_text(record)));
+        return;
       end
+      expected = item(STRIP, found);
+      if ((expected & ~(128'h3F << 16)) != (record & ~(128'h3F << 16)))
+        bench_log::error($sformatf("saturated record %s differs from the expected %s", record_text(record),
+                                   record_text(expected)));
+      rows = int'(record[27:22]);
       if (int'(record[20:16]) >= rows)
         bench_log::error($sformatf("saturated record reached line %0d of %0d rows", record[20:16], rows));
-      if (pointer[STRIP] < count(STRIP) && strip_key(item(STRIP, pointer[STRIP])) < key)
-        bench_log::error($sformatf("records of an earlier strip are missing before the cut: expected %s",
-                                   record_text(item(STRIP, pointer[STRIP]))));
+      first_row = record_row(record);
+      if (first_row < 0) begin
+        bench_log::error($sformatf("saturated record in a scan after one with no scan end record: %s",
+                                   record_text(record)));
+        return;
+      end
 
       // skip what the cut strip did not send
       chip_skipped = 0;
-      while (pointer[STRIP] < count(STRIP) && strip_key(item(STRIP, pointer[STRIP])) == key) begin
-        if (item(STRIP, pointer[STRIP])[63:60] == 4'd1)
+      for (int i = pointer[STRIP]; i < found; i++) begin
+        row = record_row(item(STRIP, i));
+        if (row < first_row || row >= first_row + rows)
+          bench_log::error($sformatf("record of another strip missing before the cut: %s",
+                                     record_text(item(STRIP, i))));
+        if (item(STRIP, i)[63:60] == 4'd1)
           chip_skipped = 1;
-        pointer[STRIP]++;
         cut_skipped++;
       end
-      if (record[21] == 1'b0 && cracks_in_strip.exists(key))
-        bench_log::error($sformatf("cut in the grower after crack records of its strip: %s", record_text(record)));
+      pointer[STRIP] = found + 1;
+      matched++;
       if (record[21] == 1'b1 && chip_skipped)
         bench_log::error($sformatf("cut in the crack follower with chip records unsent: %s", record_text(record)));
+      if (record[21] == 1'b0)
+        foreach (crack_rows[i])
+          if (crack_rows[i] >= first_row && crack_rows[i] < first_row + rows)
+            bench_log::error($sformatf("cut in the grower after crack records of its strip: %s", record_text(record)));
       cuts++;
-      $display("bench: strip cut: %s, phase %0d, line %0d", record_text(record), record[21], record[20:16]);
+      $display("bench: strip cut: %s, %0d rows from stream row %0d, phase %0d, line %0d", record_text(record), rows,
+               first_row, record[21], record[20:16]);
     endfunction
 
     function void check_lost(logic [127:0] record);
@@ -224,6 +255,31 @@ package bench_pkg;
       lost_total += int'(record[27:12]);
       lost_records++;
       $display("bench: lost record, %0d dropped, %0d kept before it", record[27:12], matched);
+    endfunction
+
+    // tally the fields that only some cases reach
+    function void count_fields(logic [127:0] record);
+      case (record[63:60])
+        4'd1: begin
+          if (record[2])
+            chip_parts_first++;
+          if (record[3])
+            chip_parts_last++;
+          if (!record[1])
+            chips_weak_only++;
+        end
+        4'd2: begin
+          cracks_by_lane[record[18:17]]++;
+          crack_orientations[record[13:11]]++;
+        end
+        4'd7: begin
+          if (record[127:108] == 20'hFFFFF)
+            scans_untracked++;
+          else
+            scans_tracked++;
+        end
+        default: ;
+      endcase
     endfunction
 
     function void check(logic [127:0] record);
@@ -267,12 +323,13 @@ package bench_pkg;
           bench_log::error($sformatf("record %0d of source %0d differs: got %s expected %s", pointer[source],
                                      source, record_text(record), record_text(item(source, pointer[source]))));
           pointer[source]++;
+          differed++;
           return;
         end
         pointer[source]++;
       end
       if (record[63:60] == 4'd2)
-        cracks_in_strip[strip_key(record)] = 1;
+        crack_rows.push_back(record_row(record));
       if (record[63:60] == 4'd7)
         scan_ended[int'(record[59:48])] = 1;
       if (source == STRIP && scan_ended.exists(int'(record[59:48])))
@@ -285,6 +342,13 @@ package bench_pkg;
       $display("bench: %0d records received, %0d matched, %0d lost, %0d cut off, %0d strips cut",
                received, matched, lost_total, cut_skipped, cuts);
       $display("bench: %0d strip records left after the end record of their scan", after_scan_end);
+      $display("bench: expected chip parts %0d open at the top and %0d at the bottom, %0d without a strong pixel",
+               chip_parts_first, chip_parts_last, chips_weak_only);
+      $display("bench: expected crack tips by radial index mod 4: %0d %0d %0d %0d; by orientation: %0d %0d %0d %0d %0d %0d %0d %0d",
+               cracks_by_lane[0], cracks_by_lane[1], cracks_by_lane[2], cracks_by_lane[3], crack_orientations[0],
+               crack_orientations[1], crack_orientations[2], crack_orientations[3], crack_orientations[4],
+               crack_orientations[5], crack_orientations[6], crack_orientations[7]);
+      $display("bench: expected scan ends with a tracked line %0d, without %0d", scans_tracked, scans_untracked);
       if (prefix_only)
         return;
       tail = 0;
@@ -300,8 +364,6 @@ package bench_pkg;
             bench_log::error($sformatf("%0d records of source %0d missing, first %s",
                                        count(s) - pointer[s], s, record_text(item(s, pointer[s]))));
       end
-      foreach (expected_cuts[i])
-        bench_log::error($sformatf("no saturated record for %s", record_text(expected_cuts[i])));
     endfunction
   endclass
 

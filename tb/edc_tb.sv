@@ -39,6 +39,9 @@ module edc_tb;
   // reset length of the specification
   localparam real RESET_NS = 320.0;
 
+  // least cycles from the end of rst_n to the reloaded settings
+  localparam int MIN_RELOAD_CYCLES = 8;
+
   // sink modes
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -97,8 +100,9 @@ module edc_tb;
   // Run control
 
   string test_name = "workload";
-  string stress_case = "scans";
+  string stress_case = "strips";
   string reset_case = "short";
+  string reload_case = "strips";
   string case_root = "tests/cases";
   int    seed = 1;
   real   clk_period = 9.52;
@@ -395,12 +399,14 @@ module edc_tb;
   int          sink_ready_percent = 100;
   bit          sink_cut_request = 0;
   bit          sink_cut_armed = 0;
-  bit          sink_beat0_seen = 0;
-  logic [63:0] sink_beat0 = '0;
+  int          packet_beats = 0;
+  logic [63:0] packet_previous = '0;
+  bit          packet_cut = 0;
   bit          sink_last_valid = 0;
   bit          sink_last_ready = 0;
   logic [64:0] sink_last_beat = '0;
   int          packets_cut = 0;
+  int          packets_joined = 0;
   longint      last_record_cycle = 0;
 
   function automatic bit sink_ready_next();
@@ -416,11 +422,13 @@ module edc_tb;
   bit      reset_acted = 0;
   int      core_release_edges = 99;
 
+  // The host keeps the beat of a record that rst_n cuts, and the next record's
+  // beats join it in one packet.
   always @(negedge rst_n) begin
-    if (sink_beat0_seen) begin
+    if (packet_beats > 0 && !packet_cut) begin
       packets_cut++;
-      sink_beat0_seen = 0;
-      $display("bench: rst_n cut a record after its first beat");
+      packet_cut = 1;
+      $display("bench: rst_n cut a record after its first beat %h", packet_previous);
     end
     sink_last_valid = 0;
   end
@@ -488,25 +496,32 @@ module edc_tb;
     sink_last_ready = rec_tready;
     sink_last_beat = {rec_tlast, rec_tdata};
 
-    // take a beat
+    // take a beat, and keep the last two beats of a packet
     beat_moves = rec_tvalid && rec_tready;
     if (beat_moves) begin
       if (!rec_tlast) begin
-        if (sink_beat0_seen)
-          bench_log::error($sformatf("packet of more than two beats: %h then %h", sink_beat0, rec_tdata));
-        sink_beat0 = rec_tdata;
-        sink_beat0_seen = 1;
+        if (packet_beats > 0 && !(packet_beats == 1 && packet_cut))
+          bench_log::error($sformatf("packet of more than two beats: %h then %h", packet_previous, rec_tdata));
+        packet_beats++;
+        packet_previous = rec_tdata;
         if (sink_cut_request)
           sink_cut_armed = 1;
       end else begin
-        if (!sink_beat0_seen) begin
+        if (packet_beats == 0) begin
           bench_log::error($sformatf("packet of one beat: %h", rec_tdata));
+        end else if (packet_beats == 1 && packet_cut) begin
+          bench_log::error($sformatf("record completed after rst_n cut it: %h then %h", packet_previous, rec_tdata));
         end else begin
-          record = {rec_tdata, sink_beat0};
-          sink_beat0_seen = 0;
+          record = {rec_tdata, packet_previous};
+          if (packet_beats == 2) begin
+            packets_joined++;
+            $display("bench: packet of three beats after the cut, last two kept: %s", record_text(record));
+          end
           last_record_cycle = cycle;
           records.check(record);
         end
+        packet_beats = 0;
+        packet_cut = 0;
       end
     end
   endtask
@@ -601,15 +616,15 @@ module edc_tb;
   // Settings, commit and snapshot
 
   // settings: address, field mask, reset value
-  localparam int SETTINGS = 10;
+  localparam int SETTINGS = 11;
   logic [7:0]  setting_address [SETTINGS] = '{8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17,
-                                               8'h18, 8'h19};
+                                               8'h18, 8'h19, 8'h1A};
   logic [31:0] setting_mask [SETTINGS] = '{32'h000F_FFFF, 32'h000F_FFFF, 32'h07FF_07FF, 32'h0000_00FF,
                                            32'h0FFF_0007, 32'h03FF_03FF, 32'h3FFF_3FFF, 32'h7FFF_F3FF,
-                                           32'h00FF_071F, 32'h0000_00FF};
+                                           32'h00FF_071F, 32'h0000_00FF, 32'h0000_0FFF};
   logic [31:0] setting_reset [SETTINGS] = '{32'd1024, 32'd65535, 32'h07FD_0002, 32'd32, 32'h0018_0003,
                                             32'h00C8_0008, 32'h0FA0_0028, 32'h05A2_8008, 32'h0006_0314,
-                                            32'd4};
+                                            32'd4, 32'd512};
 
   logic [7:0]  tag = '0;
   logic [31:0] status = '0;
@@ -763,6 +778,22 @@ module edc_tb;
     return count;
   endfunction
 
+  // fail where a case lacks what its run is meant to check
+  task automatic require_content(bit present, string what);
+    if (!present)
+      bench_log::error($sformatf("case %s has no %s, so the run cannot check it", case_name, what));
+  endtask
+
+  // the strips case covers the fields of chip parts and of the scan end record
+  task automatic check_strips_content();
+    if (case_name != "strips")
+      return;
+    require_content(records.chip_parts_first > 0 && records.chip_parts_last > 0, "chip parts at open lines");
+    require_content(records.chips_weak_only > 0, "part without a strong pixel");
+    require_content(records.scans_tracked > 0 && records.scans_untracked > 0,
+                    "scan end records both with and without a tracked line");
+  endtask
+
   task automatic run_case(string name);
     load_case(name);
     records.clear();
@@ -771,6 +802,7 @@ module edc_tb;
     queue_case();
     drain();
     records.final_check();
+    check_strips_content();
     check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
   endtask
 
@@ -779,6 +811,7 @@ module edc_tb;
   task automatic test_workload();
     real line_cycles;
     run_case("workload");
+    require_content(records.cracks_by_lane[3] > 0, "crack tip at a radial index of 3 mod 4");
     if (case_lines < 2) begin
       bench_log::error("workload has fewer than two lines");
       return;
@@ -933,6 +966,7 @@ module edc_tb;
     names.push_back("scans");
     names.push_back("predict");
     names.push_back("short");
+    names.push_back("hold");
     late = 0;
     for (int i = 0; i < names.size(); i++) begin
       if (i > 0) begin
@@ -940,6 +974,8 @@ module edc_tb;
         wait_reload();
       end
       run_case(names[i]);
+      if (names[i] == "hold")
+        require_content(records.chip_parts_first > 0 && records.chip_parts_last > 0, "chip parts of the long chip");
       late += records.after_scan_end;
     end
 
@@ -950,13 +986,16 @@ module edc_tb;
 
   // Register test
 
-  function automatic logic [127:0] scan_end_record(int scan, int lines, int reason);
+  // lines without an edge are never tracked
+  function automatic logic [127:0] scan_end_record(int scan, int lines, int reason,
+                                                   logic [19:0] first_tracked = 20'hFFFFF);
     logic [127:0] record;
     record = '0;
     record[63:60] = 4'd7;
     record[59:48] = scan;
     record[47:28] = lines;
     record[27:26] = reason;
+    record[127:108] = first_tracked;
     return record;
   endfunction
 
@@ -1292,11 +1331,73 @@ module edc_tb;
     end
   endtask
 
+  // The first line after rst_n must be taken on the reloaded settings, so
+  // pix_tready stays low while the first beat of a line waits.
+  task automatic reload_before_traffic(string name);
+    int differ;
+    int wait_cycles;
+    longint beats_before;
+    load_case(name);
+    differ = 0;
+    for (int i = 0; i < SETTINGS; i++)
+      if ((config_value(setting_address[i]) & setting_mask[i]) != setting_reset[i])
+        differ++;
+    if (differ == 0) begin
+      bench_log::error($sformatf("case %s keeps the reset settings, so the reload cannot be seen", name));
+      return;
+    end
+    records.clear();
+    expect_case();
+    apply_case_config();
+    $display("bench: %0d settings differ from their reset values; rst_n alone with the first beat offered", differ);
+
+    // offer the first beat during rst_n
+    @(posedge clk);
+    #(clk_reset);
+    beats_before = beats_accepted;
+    fork
+      pulse_core_reset();
+      begin
+        repeat (4)
+          @(posedge clk);
+        queue_case();
+      end
+    join
+
+    // count the cycles until pix_tready after the release
+    wait_cycles = 0;
+    forever begin
+      @(posedge clk);
+      #(clk_sample);
+      if (pix_tvalid !== 1'b1)
+        bench_log::error("the first beat is not offered after rst_n");
+      if (pix_tready === 1'b1)
+        break;
+      wait_cycles++;
+      if (wait_cycles > 1000) begin
+        bench_log::error("pix_tready low for 1000 cycles after rst_n");
+        break;
+      end
+    end
+    $display("bench: pix_tready rose %0d cycles after rst_n ended", wait_cycles);
+    if (beats_accepted != beats_before)
+      bench_log::error("a beat was taken before pix_tready rose");
+
+    // the reload crosses to the register side and back, two reg_clk and two clk edges at least
+    if (wait_cycles < MIN_RELOAD_CYCLES)
+      bench_log::error($sformatf("pix_tready rose %0d cycles after rst_n, before the reloaded settings can be in place",
+                                 wait_cycles));
+    drain();
+    records.final_check();
+    check_strips_content();
+    check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
+  endtask
+
   task automatic test_core_reset();
     longint reset_at;
     logic [31:0] data;
     logic [31:0] held [6];
-    int wrong_lines;
+    longint lines_before;
 
     // traffic, then rst_n with a record between its beats
     load_case(reset_case);
@@ -1304,8 +1405,9 @@ module edc_tb;
     expect_case();
     records.prefix_only = 1;
     apply_case_config();
+    lines_before = lines_accepted;
     queue_case();
-    while (lines_accepted < case_lines / 3)
+    while (lines_accepted - lines_before < case_lines / 3)
       @(posedge clk);
     snapshot();
     held = counters;
@@ -1353,7 +1455,12 @@ module edc_tb;
     wait_status_clear(CORE_RESET, "core reset");
     drain();
     records.final_check();
+    if (packets_joined != 1)
+      bench_log::error($sformatf("%0d packets joined the cut beat, expected 1", packets_joined));
     check_counters(case_good_lines, case_wrong_lines + 1, expected_scan_ends(), records.received);
+
+    // settings reloaded before the first line
+    reload_before_traffic(reload_case);
 
     // rst_n in each cycle of a commit and of a snapshot
     sweep_commit_core_reset();
@@ -1451,6 +1558,45 @@ module edc_tb;
     end
   endtask
 
+  // rst_n inside a longer reg_rst_n: the reload waits for the register side
+  task automatic reload_after_reg_reset();
+    int wait_cycles;
+    @(posedge reg_clk);
+    #(reg_drive);
+    reg_rst_n = 1'b0;
+    #(RESET_NS / 2.0);
+    pulse_core_reset();
+
+    // watch pix_tready while reg_rst_n stays low
+    repeat (200) begin
+      @(posedge clk);
+      #(clk_sample);
+      if (pix_tready !== 1'b0)
+        bench_log::error("pix_tready high after rst_n while reg_rst_n holds the register side");
+    end
+    @(posedge reg_clk);
+    #(reg_drive);
+    reg_rst_n = 1'b1;
+    $display("bench: reg_rst_n released 200 cycles after rst_n");
+
+    wait_cycles = 0;
+    forever begin
+      @(posedge clk);
+      #(clk_sample);
+      if (pix_tready === 1'b1)
+        break;
+      wait_cycles++;
+      if (wait_cycles > 1000) begin
+        bench_log::error("pix_tready low for 1000 cycles after reg_rst_n");
+        break;
+      end
+    end
+    $display("bench: pix_tready rose %0d cycles after reg_rst_n ended", wait_cycles);
+    if (wait_cycles < MIN_RELOAD_CYCLES)
+      bench_log::error($sformatf("pix_tready rose %0d cycles after reg_rst_n, before the reload can be answered",
+                                 wait_cycles));
+  endtask
+
   task automatic test_both_reset();
     // run from the random start state, judging nothing
     // The design's own assertions hold only once a reset has acted.
@@ -1464,6 +1610,9 @@ module edc_tb;
     read_status();
     if (status != 0)
       bench_log::error($sformatf("STATUS %08h after both resets", status));
+    reload_after_reg_reset();
+    wait_reload();
+    check_reset_values("after rst_n inside reg_rst_n");
     run_case("short");
   endtask
 
@@ -1477,6 +1626,7 @@ module edc_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("stress_case=%s", stress_case));
     void'($value$plusargs("reset_case=%s", reset_case));
+    void'($value$plusargs("reload_case=%s", reload_case));
     void'($urandom(seed));
     $display("bench: test %s, seed %0d, clk %0.2f ns, cases in %s", test_name, seed, clk_period, case_root);
 
@@ -1499,6 +1649,7 @@ module edc_tb;
       "workload", "saturate", "queue", "idle": cycle_limit = 300_000;
       "regs", "both_reset", "rescan":          cycle_limit = 150_000;
       "stress", "reg_reset":                   cycle_limit = 600_000;
+      "scans":                                 cycle_limit = 1_200_000;
       default:                                 cycle_limit = 900_000;
     endcase
 

@@ -141,8 +141,10 @@ module reset_x_tb;
   // a wafer line: bright inside the edge at pixel 1000, a dark spot on lines 12 to 15
   task automatic send_line(bit tuser);
     int beat;
+    int stalled;
     logic [7:0] pixel;
     beat = 0;
+    stalled = 0;
     while (beat < 256) begin
       @(posedge clk);
       #(CLK_NS * 0.1);
@@ -158,8 +160,19 @@ module reset_x_tb;
 
       // count the beat if it is taken at the next edge
       #(CLK_NS * 0.4);
-      if (pix_tready === 1'b1)
+      if (pix_tready === 1'b1) begin
         beat++;
+        stalled = 0;
+      end else begin
+        stalled++;
+      end
+
+      // pix_tready waits for the reload after rst_n, but never this long
+      if (stalled > 2000) begin
+        fail($sformatf("pix_tready low for 2000 cycles in line %0d", lines_sent));
+        $display("BENCH FAIL pix_tready stuck low");
+        $finish;
+      end
     end
     @(posedge clk);
     #(CLK_NS * 0.1);
