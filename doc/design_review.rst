@@ -6,7 +6,8 @@ requirements and the plan. Each finding below gives the failing case, its
 severity, the fix or the reason for none, and the bench run, own check or flow run
 that covers it. Bench runs are named by their plusargs (``test=NAME``), and flow
 runs by their record in ``runs/``. Findings from later work on the specification
-follow the review's own (D1 onwards) and got the same treatment.
+follow the review's own (D1 onwards) and got the same treatment. S1 to S6 are the
+cases of a second review of the plan, made after the first layout.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +138,70 @@ follow the review's own (D1 onwards) and got the same treatment.
        early branch would break sign-off's rule that port registers stay within
        300 ps (500 ps with macros) of that mean.
      - Sign-off ``clocks`` and ``slack`` checks, not run yet
+   * - S1
+     - A scan of 4,001 lines fills strip A with row 3999 and closes a one-row
+       strip B with row 4000. The next scan's first row needs a strip, so A is
+       cut after 512 cycles of processing and reported as saturated under a
+       light load. Any scan length that is not a multiple of 32 does this.
+     - Serious
+     - Strips take 32 consecutive rows across scans, with a scan-start mark
+       that no region, search or walk crosses, and close early only when the
+       input stays idle for ``IDLE_CYCLES`` cycles.
+     - ``test=stress`` (case strips: back-to-back scans of 33, 65 and 6 lines
+       with a chip of about 200 pixels before each remainder, no saturated
+       record, records equal to the model's)
+   * - S2
+     - A scan is one revolution, and acquisition lasts at least ``4 << k``
+       lines from the first edge, so the first 256 lines at ``k`` = 6 are never
+       classified and a chip there is never reported.
+     - Serious
+     - A scan must cover a revolution and an overlap of at least the
+       acquisition plus ``REACQUIRE_LENGTH``, and each scan end record gives the
+       first line classified with a tracked forecast, so the host can check the
+       coverage.
+     - ``test=stress`` and ``test=scans`` (scan end records with and without a
+       tracked line, equal to the model's)
+   * - S3
+     - A chip strong on lines 30 and 31 and weak on lines 32 to 37 is cut by
+       the strip boundary. Its part in the next strip has no strong pixel and
+       no seed, so it is lost and the chip reads two lines long.
+     - Serious
+     - Weak pixels on an open line seed regions too, and a region that
+       reaches an open line is reported whatever its size, with strong and
+       open flags and its column ranges on its first and last lines. The
+       interface gives the host's rule for joining the parts.
+     - ``test=stress`` (case strips: strong part above and weak part below a
+       cut, and the reverse, a region over a whole strip), ``test=workload``
+       (the 32 x 40 chip reaches both open lines)
+   * - S4
+     - With ``k`` = 4 and a longest notch of 40 lines, a chip 100 lines long
+       ends the gated run at line 41, acquisition loads the chip's own edge,
+       and most of the chip and the good edge after it are class none.
+     - Serious
+     - After ``NOTCH_MAX_LENGTH`` gated lines the sections hold, so the
+       forecast keeps the fit from before the chip, and only a run longer
+       than ``REACQUIRE_LENGTH`` (new register, reset 512 lines) re-acquires.
+     - ``test=scans`` (case hold: the 100-line chip is classified whole, and a
+       run longer than ``REACQUIRE_LENGTH`` re-acquires)
+   * - S5
+     - After ``rst_n`` alone, the core's reload crosses the two clocks in 10 to
+       15 cycles while ``pix_tready`` is already high, so a waiting line starts
+       a scan on reset settings and the reload is deferred to the next scan.
+     - Serious
+     - ``pix_tready`` stays low until the reloaded settings are in the shadow
+       registers.
+     - ``test=core_reset`` (line offered across the reset, ``pix_tready`` low
+       for at least 8 cycles after it, records of the committed settings),
+       ``test=both_reset``
+   * - S6
+     - A record cut by ``rst_n`` after its first beat leaves that beat at the
+       host, the next record joins it in a packet of three beats, and a host
+       that drops packets which are not two beats long drops a good record.
+     - Minor
+     - The host keeps the last two beats of every packet and discards beats
+       before them. The cut record is lost and is not counted.
+     - ``test=core_reset`` (record cut between its beats, the next record
+       kept and equal to the model's)
    * - D1
      - A wrong-length line is written into the buffer of the scan's last line
        minus 5 before its length is known. The first closing row of that scan
@@ -178,14 +243,34 @@ follow the review's own (D1 onwards) and got the same treatment.
        no record reads it, so the crack follower ignores the direction of a
        crack and two mutants of the orientation path change no output.
      - Minor
-     - None yet. Reporting the tip's orientation in the crack record, or
-       steering the walk by it, is a change of the specification.
-     - Run mutants-2 (survivors 9 and 12)
+     - The crack record carries the orientation of its tip.
+     - ``test=workload`` and ``test=scans`` (crack records equal to the
+       model's)
    * - D6
      - ``rows_pending`` may fall before the last closing row has left the
        filter, so a commit taken when the core looks idle could change the
        classifier settings under that row (found by reading the RTL).
      - Minor
-     - None yet. Until it is fixed, commit between scans only after the last
-       records of the scan have left.
-     - Not covered: no run commits in that window
+     - The core counts as idle only when no row is left in the filter or the
+       classifier. An assertion in ``edc_top`` stops a simulation in which a
+       row completes while the core counts as idle.
+     - The assertion, in every bench run
+   * - D7
+     - A commit that waits for a scan start is copied at the first beat of the
+       next scan, while the previous scan's three closing rows and the
+       predictor's handling of its last line are still to come, so those use
+       the new settings (found by reading the RTL).
+     - Minor
+     - None yet. Until it is fixed, a host that changes the classifier or
+       predictor settings between back-to-back scans should expect the last
+       three rows of the earlier scan to be classified with the new ones.
+     - Not covered: no case commits between back-to-back scans
+   * - D8
+     - A strip that holds rows of an ended scan and waits for the next scan or
+       an idle close is not counted when the core decides that it is idle, so a
+       commit in that window gives the strip processor new chip and crack
+       settings for rows that were classified under the old ones.
+     - Minor
+     - None yet. The strip processor works with the settings in force when it
+       starts a strip.
+     - Not covered

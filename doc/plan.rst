@@ -344,7 +344,9 @@ of a new strip in the buffer that it works on. It then reports the strip as
 saturated with how far it got, and starts on the waiting one. Because a strip
 always holds 32 rows unless the input went idle, a strip that is worked on while
 lines arrive back to back always has 32 slots, even where scans are short or end
-at any multiple of a line.
+at any multiple of a line. After an early close, the strip being worked on has
+the idle gap and the rows of the short strip, so an ``IDLE_CYCLES`` of at least
+16,384 keeps its full time (the reset value, 65,535, does).
 
 A line of a strip is open when the scan that holds it goes on in the strip next
 to it: line 0 is open unless it is a scan start, and the last line is open unless
