@@ -251,6 +251,9 @@ def case_workload():
     scene.edge_chip(104, 7, 16.0, squareness=8.0)
     scene.edge_chip(154, 4, 10.0, squareness=8.0)
 
+    # part of two weak pixels on the open last line of strip 1
+    scene.stain(63, 1, 40.0, 3.0)
+
     # serpentine stain in strip 3
     points = []
     for stroke in range(4):
@@ -393,6 +396,19 @@ def case_saturate():
     case.scan(scene, tuser=True)
     case.idle(2600)
     following = Scene(12, eccentric(1004.0, 1.0, 96.0), seed=602)
+    case.scan(following, tuser=True)
+    case.idle(4000)
+
+    # Four bands in strip 5 that each overflow the stack and need one search.
+    # The edge stays still, so that the window base does not move and the bands
+    # stay connected in strip columns. The gap after the scan closes strip 6
+    # early, which leaves strip 5 about 11,300 cycles, for about 8,100 needed.
+    scene = Scene(68, eccentric(1000.0, 0.0, 96.0), seed=603)
+    for inset in (116.0, 96.0, 76.0, 56.0):
+        scene.path([(33.0, inset), (62.0, inset)], 8.0, level=0)
+    case.scan(scene, tuser=True)
+    case.idle(9250)
+    following = Scene(12, eccentric(1003.0, 1.0, 96.0), seed=604)
     case.scan(following, tuser=True)
     case.idle(4000)
     return case
@@ -569,6 +585,12 @@ def main():
             failures.append("%s: %d strip(s) cut, %d expected" % (name, cuts, EXPECTED_CUTS.get(name, 0)))
         if EXPECTED_CUTS.get(name, 0) == 0 and result["warnings"]:
             failures.append("%s: model warnings: %s" % (name, "; ".join(result["warnings"])))
+
+        # check that the strips that are not meant to be cut stay clear of their deadline too
+        others = [text for text in result["warnings"] if not text.endswith("expected to be cut")]
+        if EXPECTED_CUTS.get(name, 0) > 0 and others:
+            failures.append("%s: model warnings: %s" % (name, "; ".join(others)))
+
         summary.append((name, result))
 
         # check that a scan taken on the reset settings would show in the records
