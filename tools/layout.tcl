@@ -31,8 +31,37 @@ foreach {code meaning} {
         lappend faults "$meaning: $line"
     }
 }
-foreach line [regexp -all -inline -line {^.*unconstrained endpoints.*$} $text] {
-    lappend faults "unconstrained endpoints: $line"
+# Allow only the unread inputs that the sign-off configuration lists
+#
+# The timer names an input port that drives nothing as an unconstrained endpoint once the
+# clocks are propagated, in the singular form when it is the only one.
+set unread_inputs {}
+if {[file exists signoff/edc.toml]} {
+    set channel [open signoff/edc.toml r]
+    set blocks [split [string map [list "\n\[\[" \x01] [read $channel]] \x01]
+    close $channel
+    foreach block $blocks {
+        if {![string match {allow]]*} $block] || ![regexp -line {^what\s*=\s*"unread_input"} $block]} continue
+        foreach names [regexp -all -inline -line {^names\s*=\s*(.*)$} $block] {
+            foreach {whole name} [regexp -all -inline {"([^"]*)"} $names] { lappend unread_inputs $name }
+        }
+    }
+}
+set lines [split $text \n]
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {![regexp {unconstrained endpoints?\M} $line]} continue
+    if {![regexp {There (?:is|are) (\d+) unconstrained endpoints?\.} $line -> count]} {
+        lappend faults "unconstrained endpoints: $line"
+        continue
+    }
+    set named 0
+    while {$named < $count && [regexp {^\s+(\S+)\s*$} [lindex $lines [expr {$index + 1}]] -> name]} {
+        incr index
+        incr named
+        if {$name ni $unread_inputs} { lappend faults "unconstrained endpoint: $name" }
+    }
+    if {$named < $count} { lappend faults "unconstrained endpoints: $line, [expr {$count - $named}] not named" }
 }
 foreach line [regexp -all -inline -line {^Error: .*$} $text] {
     lappend faults "script error: $line"

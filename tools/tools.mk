@@ -29,3 +29,11 @@ equiv: $(FLOW)/equiv/in/reference.v $(EQUIV_NETLIST)
 
 # Simulation in four states, for the reset check
 SIMULATE_FOUR_STATE = poppy sim --timescale 1ns/1ps --seed 1
+
+# Simulation in four states to the end of a window, with one scope's activity over it
+# (arguments: SAIF SCOPE FROM_NS TO_NS, then sources and plusargs)
+SIMULATE_WINDOW = sh tools/simulate_window.sh
+
+# Wire estimates by the kit's extraction rules, sourced by the global-route stage and
+# by the parasitic-estimate check
+export ESTIMATE_HOOK := tools/estimate_rules.tcl
