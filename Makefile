@@ -1,8 +1,10 @@
 # Chimborazo-EDC build
 
 DESIGN_JSON ?= design.json
-FLOW := build/flow
-KIT := build/kit
+FLOW ?= build/flow
+KIT ?= build/kit
+export FLOW_DIR := $(FLOW)
+export KIT_DIR := $(KIT)
 TOP = $(shell tclsh flow/design_files.tcl $(DESIGN_JSON) top)
 RTL_FILES = $(shell tclsh flow/design_files.tcl $(DESIGN_JSON) files)
 EQUIV_NETLIST ?= $(FLOW)/synth/edc.v
@@ -139,3 +141,17 @@ $(FLOW)/final/edc.gds: $(FLOW)/final/edc.def
 	@tail -2 $(FLOW)/gds.log
 $(FLOW)/final/edc.png: $(FLOW)/final/edc.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 openroad -no_init -exit flow/picture.tcl > $(FLOW)/final_picture.log 2>&1
+
+# Hand-off views: block abstract, timing models at ss and ff, SPEF, each mode's SDC, netlists and GDS
+#
+# Each corner is written by a session of its own, which also writes one mode's SDC.
+.PHONY: handoff
+HANDOFF_VIEWS := $(FLOW)/handoff/edc_top_ss_100C_1v60.lib $(FLOW)/handoff/edc_top_ff_n40C_1v95.lib
+handoff: $(HANDOFF_VIEWS)
+signoff: handoff
+$(FLOW)/stamps/handoff: flow/handoff.tcl constraints/func.sdc constraints/shift.sdc $(FLOW)/final/edc.def $(FLOW)/final/edc.gds FORCE
+	$(stamp)
+$(FLOW)/handoff/edc_top_ss_100C_1v60.lib: $(FLOW)/stamps/handoff
+	HANDOFF_CORNER=slow $(LAYOUT) handoff_slow flow/handoff.tcl $(FLOW)/handoff_slow.log
+$(FLOW)/handoff/edc_top_ff_n40C_1v95.lib: $(FLOW)/stamps/handoff $(FLOW)/handoff/edc_top_ss_100C_1v60.lib
+	HANDOFF_CORNER=fast $(LAYOUT) handoff_fast flow/handoff.tcl $(FLOW)/handoff_fast.log

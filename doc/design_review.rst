@@ -115,8 +115,9 @@ cases of a second review of the plan, made after the first layout.
      - Scan shift clocks the SRAMs with random controls.
      - Minor
      - The wrappers hold both chip selects inactive while ``scan_en`` is 1.
-     - Not yet covered: the scan shift simulation of the routed netlist, which
-       is to show no macro access while ``scan_en`` is 1, is not written yet
+     - ``make check-scan``: a shift through all 16 chains of the routed
+       netlist clocks every SRAM on both ports and finds no access while
+       ``scan_en`` is 1, and its self-test fails on a ``csb0`` tied low
    * - R11
      - ``LANES`` = 3 is rejected although the requirements accept 2 to 4.
      - Minor

@@ -13,7 +13,8 @@ source flow/clock_report.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 unset_dont_use $cts_cells
-clock_tree_synthesis -buf_list $cts_cells -root_buf $cts_root_cell -tree_buf $cts_trunk_cell -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_cells -root_buf $cts_root_cell -tree_buf $cts_trunk_cell -max_skew $cts_max_skew \
+    -max_slew $cts_max_slew
 set_dont_use $cts_cells
 report_cts -out_file $flow_dir/cts.rpt
 
@@ -24,11 +25,11 @@ report_clock_tree cts_built
 
 # Take the port budgets from the built tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-check_setup -unconstrained_endpoints
+read_constraints
+check_setup -verbose -unconstrained_endpoints
 estimate_parasitics -placement
 
-# Repair setup at the slow corner, then hold with delay cells at both corners
+# Repair setup at the slow corner, then hold with delay cells at both corners of both modes
 repair_timing -setup -setup_margin [expr {$setup_margin_clock_tree * $core_period}]
 set hold_cells [lmap cell $kit_dont_use_repair { if {$cell in $kit_dont_use_hold} continue; set cell }]
 unset_dont_use $hold_cells

@@ -89,17 +89,24 @@ set side_channel [expr {($core_width - $grid_width) / 2.0}]
 if {$side_channel < 14.0} { set side_channel 0.0 }
 set column_gap [expr {($core_width - 4 * $slot_width - 2 * $side_channel) / 3.0}]
 
-# Choose the bottom margin so that flush row R1 meets the 6.9 um rule
+# Choose the edge channels so that row R1 meets the 6.9 um rule
 #
 # Every SRAM top edge sits 0.8 um above a multiple of 6.9 um, the offset at which columns of
-# these macros routed cleanly. Rows R1 and R4 are flush with the core, and channels and
-# street keep to heights of whole 6.9 um steps less the 2.54 um by which the macro height
-# exceeds 60 of them.
+# these macros routed cleanly. Channels and street keep to heights of whole 6.9 um steps
+# less the 2.54 um by which the macro height exceeds 60 of them.
+#
+# Rows R1 and R4 turn their port 1 read data edge to the die's south and north edges. They
+# stand at least an edge channel away from the core boundary, so that the read data pins,
+# whose Liberty allows 27.6 fF, get their buffers next to the macro instead of a wire
+# round it.
 set core_y0 [expr {ceil($die_margin_y / $row_height) * $row_height}]
 proc grid_offset {y} { expr {fmod($y - $::macro_top_offset + 1000 * $::macro_grid_pitch, $::macro_grid_pitch)} }
-while {[grid_offset [expr {$core_y0 + $slot_height}]] > 0.15 && [grid_offset [expr {$core_y0 + $slot_height}]] < $macro_grid_pitch - 0.15} {
-    set core_y0 [expr {$core_y0 + $row_height}]
-}
+set first_top [expr {$core_y0 + $edge_channel_min + $slot_height}]
+set first_top [expr {$first_top + fmod($macro_grid_pitch - [grid_offset $first_top], $macro_grid_pitch)}]
+set edge_channel [expr {round(($first_top - $slot_height - $core_y0) * 200) / 200.0}]
+
+# Make each back channel whole 6.9 um steps less the macro's excess over them
+set back_channel [expr {ceil(($back_channel_min + fmod($slot_height, $macro_grid_pitch)) / $macro_grid_pitch) * $macro_grid_pitch - fmod($slot_height, $macro_grid_pitch)}]
 set core_x0 [expr {ceil($die_margin_x / $site_width) * $site_width}]
 set core_x1 [expr {$core_x0 + $core_width}]
 
@@ -111,8 +118,8 @@ set core_x1 [expr {$core_x0 + $core_width}]
 # (6 pins) to the die edge.
 proc lay_out_grid {street} {
     global core_x0 core_y0 core_x1 core_y1 die_x1 die_y1 street_y0 slot_width slot_height back_channel
-    global side_channel column_gap site_width row_height dbu block site macro_halo placed_macros
-    set core_height [expr {4 * $slot_height + 2 * $back_channel + $street}]
+    global side_channel column_gap site_width row_height dbu block site macro_halo placed_macros edge_channel
+    set core_height [expr {2 * $edge_channel + 4 * $slot_height + 2 * $back_channel + $street}]
     set core_y1 [expr {$core_y0 + ceil($core_height / $row_height) * $row_height}]
     set die_x1 [expr {$core_x1 + $core_x0}]
     set die_y1 [expr {$core_y1 + $core_y0}]
@@ -120,7 +127,7 @@ proc lay_out_grid {street} {
 
     set orient_north {1 MY 2 R0 3 MY 4 R0}
     set orient_south {1 R180 2 MX 3 R180 4 MX}
-    set street_y0 [expr {$core_y0 + 2 * $slot_height + $back_channel}]
+    set street_y0 [expr {$core_y0 + $edge_channel + 2 * $slot_height + $back_channel}]
     foreach {name slot} $placed_macros {
         lassign $slot row column
         set inst [$block findInst $name]
@@ -132,7 +139,7 @@ proc lay_out_grid {street} {
             set x [expr {$x + $slot_width - $width}]
         }
         set x [expr {round($x / $site_width) * $site_width}]
-        set top [expr {$core_y0 + $row * $slot_height + ($row > 1 ? $back_channel : 0) + ($row > 2 ? $street : 0) + ($row > 3 ? $back_channel : 0)}]
+        set top [expr {$core_y0 + $edge_channel + $row * $slot_height + ($row > 1 ? $back_channel : 0) + ($row > 2 ? $street : 0) + ($row > 3 ? $back_channel : 0)}]
         set y [expr {round(($top - $height) * 200) / 200.0}]
         set orient [dict get [expr {$row >= 3 ? $orient_north : $orient_south}] $column]
         $inst setPlacementStatus PLACED
@@ -149,14 +156,14 @@ proc lay_out_grid {street} {
     return $area
 }
 
-# Start from the least street that holds the edge pins, then widen it by whole steps to the placeable area needed
+# Start from the least street that holds the edge pins and the strip bank wiring, then widen it by whole steps to the placeable area needed
 #
 # The pixel and record pins enter at the street on met3, one on every track, with 5 um
 # kept clear at each side.
 set edge_pins [expr {max([llength [get_ports {pix_*}]], [llength [get_ports {rec_*}]])}]
 set pin_street [expr {$edge_pins * 0.68 + 10.0}]
 set street [expr {6 * $macro_grid_pitch - fmod($slot_height, $macro_grid_pitch)}]
-while {$street < $pin_street} {
+while {$street < max($pin_street, $street_min)} {
     set street [expr {$street + $macro_grid_pitch}]
 }
 set placeable [lay_out_grid $street]
@@ -167,8 +174,8 @@ if {$steps > 0} {
 }
 source $kit_dir/tracks.tcl
 puts [format "floorplan: cells %.0f um2 after scan swap, placeable area %.0f um2 for %.0f needed" $cell_area $placeable $placeable_needed]
-puts [format "floorplan: die %.2f x %.2f um (%.3f mm2, ratio %.2f), street %.2f um, column gap %.2f um" \
-    $die_x1 $die_y1 [expr {$die_x1 * $die_y1 / 1e6}] [expr {$die_x1 / $die_y1}] $street $column_gap]
+puts [format "floorplan: die %.2f x %.2f um (%.3f mm2, ratio %.2f), street %.2f um, column gap %.2f um, back channels %.2f um, edge channels %.2f um" \
+    $die_x1 $die_y1 [expr {$die_x1 * $die_y1 / 1e6}] [expr {$die_x1 / $die_y1}] $street $column_gap $back_channel $edge_channel]
 foreach {name slot} $placed_macros {
     set inst [$block findInst $name]
     set box [$inst getBBox]
@@ -187,7 +194,7 @@ set gap_x0s {}
 for {set gap 0} {$gap < 3} {incr gap} {
     lappend gap_x0s [expr {$core_x0 + $side_channel + ($gap + 1) * $slot_width + $gap * $column_gap}]
 }
-set back_channel_y0s [list [expr {$core_y0 + $slot_height}] [expr {$street_y0 + $street + $slot_height}]]
+set back_channel_y0s [list [expr {$core_y0 + $edge_channel + $slot_height}] [expr {$street_y0 + $street + $slot_height}]]
 set mouth_depth 20.0
 set mouths {}
 foreach x0 $gap_x0s {

@@ -31,7 +31,7 @@ def main():
     config.map_file = os.path.join(pdk, "libs.tech", "klayout", "tech", "sky130A.map")
     config.read_lef_with_def = False
     config.lef_files = [os.path.join(cells_ref, "techlef", "sky130_fd_sc_hd__nom.tlef"),
-                        os.path.join(cells_ref, "lef", "sky130_fd_sc_hd.lef")] + \
+                        os.path.abspath(os.path.join(kit_dir, "sky130_fd_sc_hd.lef"))] + \
         [os.path.abspath(os.path.join(kit_dir, "sram", name + ".lef")) for name in srams]
     # Take every master's layout from the GDS, since the SRAM LEFs name no FOREIGN cell
     config.macro_layouts = libraries

@@ -190,6 +190,20 @@ append text "set kit_scan_pairs {$scan_pairs}\n"
 spit $out/cells.tcl $text
 spit $out/dont_use_synthesis.txt "[join $dont_use_synthesis \n]\n"
 
+# Copy the cell LEF without the gate area that it gives the antenna diode
+#
+# The kit's cell LEF lists ANTENNAGATEAREA on the diode's pin as well as its diffusion
+# area, so every diode counted as gate and the flow's antenna check passed nets that
+# sign-off, reading the diode as diffusion alone, found over the ratio.
+set text [slurp $cell_ref/lef/sky130_fd_sc_hd.lef]
+set diode_start [string first "MACRO sky130_fd_sc_hd__diode_2\n" $text]
+set diode_end [string first "END sky130_fd_sc_hd__diode_2\n" $text $diode_start]
+if {$diode_start < 0 || $diode_end < 0} { fail "no diode_2 macro in the cell LEF" }
+set diode [string range $text $diode_start $diode_end]
+if {[regsub -all {\n\s*ANTENNAGATEAREA [\d.]+ ;} $diode "" diode] != 1} { fail "expected one antenna gate area on diode_2" }
+set text [string replace $text $diode_start $diode_end $diode]
+spit $out/sky130_fd_sc_hd.lef $text
+
 # Copy the SRAM LEFs with an antenna gate area on every input pin
 #
 # The kit's LEFs give none, so nets into the macros would escape antenna repair.

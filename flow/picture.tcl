@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 read_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $kit_dir/sky130_fd_sc_hd.lef
 foreach master $sram_masters {
     read_lef $kit_dir/sram/$master.lef
 }

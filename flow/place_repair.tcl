@@ -5,7 +5,7 @@ source flow/setup.tcl
 
 # Repair slew, load and fanout, then setup, on placement parasitics
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin [expr {$setup_margin_placed * $core_period}]
 
 # Legalize, keeping tie cells apart from their neighbours

@@ -3,7 +3,7 @@
 set checkpoint_in 7_route_global
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints
 set block [ord::get_db_block]
 
 # Route on the global guides, within met1 to met4
@@ -13,6 +13,15 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $flow_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
     -droute_time_limit $route_time_limit -verbose 1
+
+# Repair the antennas that the routed wires still break, and route the changed nets again
+set antenna_nets [check_antennas -report_file $flow_dir/antenna_routed.rpt]
+puts "route_detail: $antenna_nets nets break the antenna rules after routing"
+if {$antenna_nets} {
+    repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_ratio_margin
+    detailed_route -output_drc $flow_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+        -droute_time_limit $route_time_limit -verbose 1
+}
 
 # Fill the empty sites and join every supply pin, fill cells included
 filler_placement $fill_cells
@@ -67,16 +76,41 @@ foreach name $unrouted {
     if {![pending "flow-route-unrouted/$name"]} { lappend faults "unrouted net $name" }
 }
 if {$opens && ![pending flow-route-opens]} { lappend faults "$opens wiring faults from check_wiring" }
-if {$antenna_nets && ![pending flow-route-antenna]} { lappend faults "$antenna_nets nets break the antenna rules" }
+set channel [open $flow_dir/antenna_detail.rpt r]
+set antenna_names [lmap {whole name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] { set name }]
+close $channel
+if {[llength $antenna_names] != $antenna_nets} {
+    lappend faults "$antenna_nets antenna nets counted, [llength $antenna_names] named in $flow_dir/antenna_detail.rpt"
+}
+foreach name $antenna_names {
+    if {![pending "flow-route-antenna/$name"]} { lappend faults "antenna rule broken on net $name" }
+}
 puts [format "route_detail: %d router violations, %d unrouted nets, %d wiring faults, %d antenna nets" \
     [tcl::mathop::+ 0 {*}[dict values $violations]] [llength $unrouted] $opens $antenna_nets]
 if {[llength $faults]} {
     error "route_detail: [llength $faults] faults not in signoff/pending: [join [lrange $faults 0 9] {; }]"
 }
 
-# Record the routed figures
+# Record the routed figures on extracted wires
+#
+# Estimates from the global routes read the strip processor's worst path 0.7 ns better than
+# extraction of the same routes did, so the routed checkpoint is taken from extraction, the
+# slow corners by the maximum rules and the fast ones by the minimum.
 report_wire_length -summary -detailed_route
-estimate_parasitics -global_routing
+foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rcx_rules.$rules.calibre
+    write_spef $flow_dir/8_route_detail_$corner.spef
+    foreach scene [list $corner shift_$corner] {
+        read_spef -corner $scene $flow_dir/8_route_detail_$corner.spef
+    }
+}
+
+# Report the pins over a slew or load limit
+report_check_types -max_slew -max_capacitance -violators > $flow_dir/route_detail.limits.rpt
+set channel [open $flow_dir/route_detail.limits.rpt r]
+set limit_rows [regexp -all -line {VIOLATED} [read $channel]]
+close $channel
+puts "route_detail: $limit_rows slew and load violations over all scenes on extracted wires, see $flow_dir/route_detail.limits.rpt"
 record_checkpoint route_detail $setup_margin_global_route
 
 write_db $flow_dir/8_route_detail.odb

@@ -3,7 +3,7 @@
 set checkpoint_in 6_cts
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_constraints
 set block [ord::get_db_block]
 
 # Give li1 tracks, which the router looks up for pin access though no net is routed there
@@ -12,25 +12,42 @@ set dbu [$block getDefUnits]
 make_tracks li1 -x_offset [expr {[$li1 getOffsetX] / double($dbu)}] -x_pitch [expr {[$li1 getPitchX] / double($dbu)}] \
     -y_offset [expr {[$li1 getOffsetY] / double($dbu)}] -y_pitch [expr {[$li1 getPitchY] / double($dbu)}]
 
+# Keep tie cells apart from their neighbours, and a site free on the left of each and2_0
+#
+# An o21ai_0 abutting an and2_0 on its right broke npc.2 at four places in the route-2 GDS.
+# The padding holds from the legalization of the repairs below on.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
+
 # Route signals on met1 to met4, the clock trunks on met3 and met4
 #
 # A fixed count of congestion rounds turns off the early end, which stopped a trial run at
 # 4 tracks of overflow after 24 rounds that no longer gained.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if {[catch {global_route -guide_file $flow_dir/route.guide -congestion_report_file $flow_dir/congestion.rpt \
         -congestion_iterations $congestion_rounds -verbose} message]} {
     error "route_global: global routing ends with overflow ($message), see the final congestion table above and $flow_dir/congestion.rpt"
 }
 
-# Repair antennas with diodes, keeping a margin below the allowed ratios
-repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
-set antenna_violations [check_antennas -report_file $flow_dir/antenna_global.rpt]
-puts "route_global: $antenna_violations nets break the antenna rules after repair"
-
-# Repair timing on global-route parasitics
+# Repair slew, load and timing on global-route parasitics
+#
+# Slew and load are repaired here with a margin, because the timing repair after the
+# placement and the tree strings buffers along long wires that no later step checks.
+# Estimates by layer RC alone read the slews of long nets a median 1.45 times, and up to
+# 2.4 times, lower than extraction of the routed nets did. Estimates by the kit's maximum
+# extraction rules came within 11% for nine nets in ten, so these rules price the wires
+# from here on, and the slew margin covers that spread. They read setup about 0.35 ns worse
+# than extraction on this die.
+#
+# Ports get their buffers here too, so that no port meets logic directly. Buffered at
+# placement, they moved the registers enough that the tree came out 0.3 ns more skewed.
+# The layout tool's own command for rule-based estimates stands in the hook that
+# ESTIMATE_HOOK names.
+source $::env(ESTIMATE_HOOK)
 estimate_parasitics -global_routing
 global_route -start_incremental
+buffer_ports -inputs -outputs
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin [expr {$setup_margin_global_route * $core_period}]
 set hold_cells [lmap cell $kit_dont_use_repair { if {$cell in $kit_dont_use_hold} continue; set cell }]
 unset_dont_use $hold_cells
@@ -38,6 +55,25 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
+check_placement
+
+# Repair setup again where the end of the incremental session routed nets round congestion
+#
+# With the 94cae17 RTL, rerouting round the strip banks took the strip B read data path from
+# +0.54 ns after the repair to -0.70 ns.
+estimate_parasitics -global_routing
+if {[worst_slack -max] < $setup_margin_global_route * $core_period} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin [expr {$setup_margin_global_route * $core_period}]
+    detailed_placement
+    global_route -end_incremental
+    check_placement
+}
+
+# Repair antennas with diodes once the cells of every repair stand, keeping a margin below the allowed ratios
+repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_ratio_margin -diode_only
+set antenna_violations [check_antennas -report_file $flow_dir/antenna_global.rpt]
+puts "route_global: $antenna_violations nets break the antenna rules after repair"
 check_placement
 
 # Fail on any gcell edge left over capacity, which the router lets pass with a warning
@@ -52,9 +88,10 @@ if {$overflow_edges && ![pending flow-route-overflow]} {
     error "route_global: global routing ends with overflow on $overflow_edges gcell edges, see $flow_dir/congestion.rpt"
 }
 
-# Record the checkpoint
+# Record the checkpoint, and the slew and load left after the diodes
 estimate_parasitics -global_routing
 report_wire_length -summary -global_route
+report_check_types -max_slew -max_capacitance -violators > $flow_dir/route_global.limits.rpt
 record_checkpoint route_global $setup_margin_global_route
 
 write_db $flow_dir/7_route_global.odb

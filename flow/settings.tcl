@@ -3,6 +3,8 @@
 # Paths and session
 set flow_dir build/flow
 set kit_dir build/kit
+if {[info exists ::env(FLOW_DIR)]} { set flow_dir $::env(FLOW_DIR) }
+if {[info exists ::env(KIT_DIR)]} { set kit_dir $::env(KIT_DIR) }
 set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
 set threads 8
 set top edc_top
@@ -21,10 +23,14 @@ set column_gap_min 180.0
 set aspect_ratio 1.4
 set macro_halo 5.0
 set die_margin_x 20.0
-set die_margin_y 30.0
+set die_margin_y 5.0
+set edge_channel_min 24.0
 set macro_grid_pitch 6.9
 set macro_top_offset 0.8
-set back_channel 80.04
+set back_channel_min 80.0
+# Keep the street of run route-2, which routed in 3 minutes; one step less, with the
+# 94cae17 RTL, still had 180 violations after 13 minutes of detailed routing.
+set street_min 197.0
 set tap_distance 14
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -38,6 +44,8 @@ set met5_strap_pitch 54.4
 
 # Placement
 set placement_density 0.62
+set repair_slew_margin 20
+set repair_cap_margin 20
 set setup_margin_placed 0.10
 set setup_margin_clock_tree 0.06
 set setup_margin_global_route 0.03
@@ -52,14 +60,21 @@ set cts_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_
 set cts_root_cell sky130_fd_sc_hd__clkbuf_16
 set cts_trunk_cell sky130_fd_sc_hd__clkinv_16
 set cts_max_skew 0.5
+# Aim the leaves 20% under the tree's own 143 ps, which left 31 clock pins at 153.6 ps
+# against the 150 ps limit at the typical corner.
+set cts_max_slew 0.115
 set clock_insertion_limit 4.5
 set clock_skew_limit 0.7
 
 # Global route
+set route_slew_margin 30
+set route_cap_margin 30
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
+set antenna_rounds 5
 set congestion_rounds 100
 
 # Detailed route and fill
 set route_time_limit 5400
+set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -3,10 +3,15 @@ include = "signoff/edc.limits.toml"
 design = "design.json"
 patience = 3
 
+# Build folders, which a private run of the flow can replace (-D flow=... -D kit=...)
+[vars]
+flow = "build/flow"
+kit = "build/kit"
+
 [files]
-synth = "build/flow/synth/edc.v"
-def = "build/flow/final/edc.def"
-gds = "build/flow/final/edc.gds"
+synth = "$flow/synth/edc.v"
+def = "$flow/final/edc.def"
+gds = "$flow/final/edc.gds"
 
 # Modes
 [[mode]]
@@ -20,12 +25,12 @@ sdc = ["constraints/shift.sdc"]
 # SRAMs, with the run-time LEF copies that carry antenna gate area
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/kit/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$kit/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/kit/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$kit/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 # Scan

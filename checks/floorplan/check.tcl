@@ -10,7 +10,7 @@ source flow/settings.tcl
 set stage $::env(CHECK_STAGE)
 set selftest [expr {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST)}]
 read_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $kit_dir/sky130_fd_sc_hd.lef
 foreach master $sram_masters {
     read_lef $kit_dir/sram/$master.lef
 }
@@ -233,13 +233,29 @@ proc check_pins {} {
 proc check_layers {} {
     figure signal_layers $::signal_layers "met1-met4" [expr {$::signal_layers eq "met1-met4"}]
     set high 0
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
     foreach net [$::block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getName] eq "met5"} { incr high; break }
+        set on_met5 0
+        $paths begin $wire
+        while {!$on_met5 && [$paths getNextPath $path]} {
+            if {[[$path cget -layer] getName] eq "met5"} { set on_met5 1 }
+            while {!$on_met5 && [$paths getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                    set layer [$via getTopLayer]
+                } else {
+                    set layer [$path_shape cget -layer]
+                }
+                if {[$layer getName] eq "met5"} { set on_met5 1 }
+            }
         }
+        incr high $on_met5
     }
     figure signal_nets_on_met5 $high "== 0" [expr {$high == 0}]
 }
@@ -403,6 +419,30 @@ if {$stage eq "placed"} {
     $link connect [[$block findBTerm scan_en] getNet]
     expect_failure "a scan link taken from the scan enable"
     $link connect $net
+}
+
+# Draw a new signal net on met5
+set net [odb::dbNet_create $block selftest_met5_net]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [[ord::get_db_tech] findLayer met5] ROUTED
+$encoder addPoint 1000000 1000000
+$encoder addPoint 1100000 1000000
+$encoder end
+expect_failure "a signal net drawn on met5"
+odb::dbNet_destroy $net
+
+# Remove two rows of every three, so that the cells crowd the rest
+set removed {}
+set index 0
+foreach row [$block getRows] {
+    if {[incr index] % 3 == 0} continue
+    lappend removed [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+}
+expect_failure "two rows of every three removed"
+foreach row $removed {
+    odb::dbRow_create $block {*}$row
 }
 
 puts "floorplan-check: self-test caught $caught of $faults faults"
