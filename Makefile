@@ -10,6 +10,8 @@ RTL_FILES = $(shell tclsh flow/design_files.tcl $(DESIGN_JSON) files)
 EQUIV_NETLIST ?= $(FLOW)/synth/edc.v
 export PDK_ROOT ?= /opt/pdk
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include checks/targets.mk
 

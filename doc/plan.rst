@@ -595,3 +595,13 @@ full load. The grid feeds them from met5 straps of 3.2 um at a 54.4 um pitch
 across the whole die, joined to each SRAM's met4 ring, with met4 straps of 1.6 um
 at a 55.2 um pitch over the logic, so no cell or SRAM is more than half a strap
 pitch from a met5 strap.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 18e968f, the last change to ``rtl/``, after the
+second review's cases (S1 to S6 in :doc:`design_review`) were built. The
+layout runs on it (route-3) closed timing without a change to the RTL. Coverage of lines and
+branches is checked on every landing. A later change to ``rtl/`` needs a reason
+from a sign-off report, a review finding or a failing test, named in its commit
+message.
