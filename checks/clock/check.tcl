@@ -22,6 +22,7 @@ if {[file exists signoff/pending]} {
 }
 
 proc figure {name value limit passed} {
+    set ::values($name) $value
     set verdict [expr {$passed ? "pass" : "FAIL"}]
     if {!$passed && !$::selftest && "clock_$name" in $::pending} {
         set verdict "FAIL (pending)"
@@ -183,12 +184,23 @@ if {!$selftest} {
 set faults 0
 set caught 0
 set clean_failures [check_clocks]
+array set clean_values [array get values]
+
+# A figure that already misses its limit counts as caught when the fault raises it by a
+# fifth or more, since it cannot turn from pass to fail.
 proc expect_failure {fault wanted} {
     incr ::faults
     puts "clock-check: self-test, $fault"
     set failed [check_clocks]
     if {$wanted in $::clean_failures} {
-        puts "clock-check: self-test cannot show $wanted, which fails without the fault"
+        set before $::clean_values($wanted)
+        set after $::values($wanted)
+        if {[string is double -strict $before] && [string is double -strict $after] && $after >= 1.2 * $before} {
+            puts "clock-check: self-test, $wanted fails without the fault and rose from $before to $after"
+            incr ::caught
+        } else {
+            puts "clock-check: self-test missed $wanted, which fails without the fault and went from $before to $after"
+        }
     } elseif {$wanted in $failed} {
         incr ::caught
     } else {

@@ -38,7 +38,10 @@ proc figure {name value limit passed} {
         set passed 1
     }
     puts [format "floorplan-check: %-34s %-14s limit %-22s %s" $name $value $limit $verdict]
-    if {!$passed} { incr ::failures }
+    if {!$passed} {
+        incr ::failures
+        lappend ::failed_names $name
+    }
 }
 
 proc microns {value} { expr {$value / $::dbu} }
@@ -343,6 +346,7 @@ proc check_chains {} {
 
 proc check_all {} {
     set ::failures 0
+    set ::failed_names {}
     survey
     check_utilization
     check_die
@@ -365,13 +369,26 @@ if {!$selftest} {
     exit 0
 }
 
-# Damage the design in memory, one fault at a time, and expect a failure each time
+# Damage the design in memory, one fault at a time, and expect a figure that passed to fail
+#
+# The figures that miss on the undamaged design are left out, so that a known miss
+# cannot count as a catch.
 set caught 0
 set faults 0
+check_all
+set clean_failures $failed_names
+puts "floorplan-check: self-test, failing without a fault: [join $clean_failures {, }]"
 proc expect_failure {fault} {
     incr ::faults
     puts "floorplan-check: self-test, $fault"
-    if {[check_all]} { incr ::caught } else { puts "floorplan-check: self-test missed: $fault" }
+    check_all
+    set new_failures [lmap name $::failed_names { if {$name in $::clean_failures} continue; set name }]
+    if {[llength $new_failures]} {
+        puts "floorplan-check: self-test, caught by [join $new_failures {, }]"
+        incr ::caught
+    } else {
+        puts "floorplan-check: self-test missed: $fault"
+    }
 }
 
 set victim [$block findInst u_strip_store.u_b3.u_macro]
