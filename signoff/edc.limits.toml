@@ -92,9 +92,15 @@ load_ff = 20
 figure = "bench_line_cycles"
 max = 512
 
+# Outline at 55% starting utilization, added at RTL freeze
+#
+# The frozen netlist needs about 1.05 mm2 of rows at 55% for its cells and taps, beside
+# 4.17 mm2 of SRAMs and 0.16 mm2 of their 5 um halos. With the row losses of a macro
+# floorplan and the die margin, that outline is about 5.6 mm2, and 5.7 mm2 holds it.
+# It lies inside the 7 mm2 limit.
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5700000
 
 # Fourteen 512x32 and one 256x32 macro
 [[goal]]
