@@ -7,6 +7,7 @@ if {[info exists ::env(FLOW_DIR)]} { set flow_dir $::env(FLOW_DIR) }
 if {[info exists ::env(KIT_DIR)]} { set kit_dir $::env(KIT_DIR) }
 set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
 set threads 8
+if {[info exists ::env(FLOW_THREADS)]} { set threads $::env(FLOW_THREADS) }
 set top edc_top
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set core_period 9.52
