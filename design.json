@@ -75,7 +75,8 @@
    "+test=regs",
    "+test=core_reset",
    "+test=reg_reset",
-   "+test=both_reset"
+   "+test=both_reset",
+   "+test=commits"
   ]
  },
  "spec": "doc/plan.rst",

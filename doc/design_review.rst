@@ -265,7 +265,11 @@ cases of a second review of the plan, made after the first layout.
      - None yet. Until it is fixed, a host that changes the classifier or
        predictor settings between back-to-back scans should expect the last
        three rows of the earlier scan to be classified with the new ones.
-     - Not covered: no case commits between back-to-back scans
+     - ``test=commits`` with the case ``closing``: a commit during a scan that
+       the next one follows back to back, a stain in the three closing rows
+       and a notch run that ends at the last line, both reported only on the
+       earlier settings; records equal to the model's. It fails on the RTL of
+       18e968f.
    * - D8
      - A strip that holds rows of an ended scan and waits for the next scan or
        an idle close is not counted when the core decides that it is idle, so a
@@ -274,4 +278,36 @@ cases of a second review of the plan, made after the first layout.
      - Minor
      - None yet. The strip processor works with the settings in force when it
        starts a strip.
-     - Not covered
+     - ``test=commits`` with the case ``waiting``: a commit after the closing
+       rows, while their strip waits for the idle close, must still be pending
+       20 ``reg_clk`` cycles later, and the strip's chip and crack, reported
+       only on the earlier settings, give records equal to the model's. It
+       fails on the RTL of 18e968f.
+   * - D9
+     - Synthesis warns that ``region_grower`` can read entry 63 of its
+       63-entry stack and that ``contour_predictor`` can read index 3 of its
+       three sections.
+     - Minor
+     - None needed so far. The stack is read at ``below - 1``, which never
+       passes 62. The predictor's shared adder reads index 3 in the cycles
+       after the section steps of a line, and neither its sum nor its carry
+       is used before the next line's first section step.
+     - Checks bound into both modules by ``tb/bind_checks.sv`` fail a run in
+       which such a read reaches a register that is used.
+       ``python3 tb/run_checks.py`` runs every bench run with them. No run
+       uses such a read, and every run whose lines have an edge reads
+       index 3. Its ``--selftest`` sees each check of ``tb/bind_checks.sv``
+       fail on a fault put into a copy of the RTL.
+   * - D10
+     - The first row of a scan is never tracked, so its strip line holds only
+       zeros, and a strip processor that takes neighbours across a scan-start
+       mark gives the same records. No run through the ports can see the
+       neighbour rule.
+     - Minor
+     - None in the design.
+     - A check bound into ``strip_proc`` by ``tb/bind_checks.sv`` fails a run
+       in which a step takes a neighbour, or the search takes a line, across
+       a mark. The case ``closing`` of ``test=commits`` has a region with a
+       search and a walk on the line above a mark. A strip processor that
+       ignores the mark below a step gives the same records there, and the
+       check fails the run.

@@ -23,6 +23,10 @@ STRIP_WARNING = 12000
 # an idle gap this close below IDLE_CYCLES may or may not end the scan
 IDLE_UNSURE = 1100
 
+# A commit item this close before the first beat of a scan may reach the core on
+# either side of it, because the register writes and the crossing take time.
+COMMIT_UNSURE = 2048
+
 EMPTY = 0
 ACQUIRING = 1
 TRACKING = 2
@@ -131,8 +135,9 @@ class Settings:
 
 
 def read_config(path):
+    """Settings of every commit in the file, in order."""
     registers = dict(REGISTER_RESET)
-    staged = None
+    staged = []
     ended = False
     with open(path) as handle:
         for number, text in enumerate(handle, 1):
@@ -149,14 +154,16 @@ def read_config(path):
             data = word & 0xFFFFFFFF
             if address == REGISTER_CONTROL:
                 if data & 1:
-                    staged = dict(registers)
+                    staged.append(Settings(registers))
             elif address in registers:
                 registers[address] = data
     if not ended:
         raise ModelError("%s: no end line" % path)
-    if staged is None:
+    if not staged:
         raise ModelError("%s: no commit" % path)
-    return Settings(staged)
+    if any(other.idle_cycles != staged[0].idle_cycles for other in staged):
+        raise ModelError("%s: a later commit changes IDLE_CYCLES, which the model does not follow" % path)
+    return staged
 
 
 # Case input
@@ -177,6 +184,8 @@ def read_beats(path):
                 break
             if (word >> 70) & 1:
                 items.append(("idle", word & 0xFFFFFFFF))
+            elif (word >> 69) & 1:
+                items.append(("commit", word & 0xFFFFFFFF))
             else:
                 items.append(("beat", word & ((1 << 64) - 1), (word >> 64) & 1, (word >> 65) & 1))
     if not ended:
@@ -288,22 +297,26 @@ class Line:
 
 
 class Scan:
-    def __init__(self, number, first_global):
+    def __init__(self, number, first_global, settings):
         self.number = number
         self.first_global = first_global
+        self.settings = settings
         self.lines = []
         self.end_reason = None
         self.end_time = None
         self.end_record = None
 
 
-def sequence_lines(items, settings, warnings):
+def sequence_lines(items, committed, warnings):
     """Split items into lines and scans and make the sequencer records.
 
     Also returns the idle closes: for every gap between lines of at least
     IDLE_CYCLES, the number of scans started before it and the cycle at which
-    the idle count reaches IDLE_CYCLES.
+    the idle count reaches IDLE_CYCLES, and the commits made during the case.
+    A scan runs on the settings of the last commit made before its first beat.
     """
+    settings = committed[0]
+    commits = []
     lines = []
     scans = []
     records = []
@@ -340,7 +353,27 @@ def sequence_lines(items, settings, warnings):
             raise ModelError("%sidle gap of %d cycles is too close to IDLE_CYCLES %d"
                              % ("final " if final else "", gap, settings.idle_cycles))
 
+    # take the settings of the commits made before a scan's first beat
+    def settings_at(start):
+        chosen = committed[0]
+        for commit in commits:
+            if commit["time"] <= start:
+                if start < commit["time"] + COMMIT_UNSURE:
+                    raise ModelError("commit %d at cycle %d is too close to the scan start at cycle %d"
+                                     % (commit["number"], commit["time"], start))
+                chosen = commit["settings"]
+        return chosen
+
     for item in items:
+        if item[0] == "commit":
+            number = len(commits) + 1
+            if number >= len(committed):
+                raise ModelError("commit item %d has no settings in config.hex" % number)
+            if beats:
+                raise ModelError("commit item %d inside a line" % number)
+            commits.append({"number": number, "time": time, "flags": item[1],
+                            "settings": committed[number], "scan": None})
+            continue
         if item[0] == "idle":
             time += item[1]
             if beats:
@@ -375,7 +408,7 @@ def sequence_lines(items, settings, warnings):
         slot_free = line_start + SLOT_CYCLES
         if line.good:
             if scan is None:
-                scan = Scan(next_scan, good_count)
+                scan = Scan(next_scan, good_count, settings_at(line_start))
                 next_scan = (next_scan + 1) & 0xFFF
                 scans.append(scan)
             line.global_number = good_count
@@ -386,7 +419,7 @@ def sequence_lines(items, settings, warnings):
                                   dtype=np.uint8)
             line.pixels = words.astype(np.int64)
             scan.lines.append(line)
-            if len(scan.lines) == settings.scan_length:
+            if len(scan.lines) == scan.settings.scan_length:
                 end_scan(END_LENGTH, line.end)
         else:
             long_line = len(line.beats) > LINE_BEATS
@@ -404,11 +437,17 @@ def sequence_lines(items, settings, warnings):
 
     if beats:
         raise ModelError("case ends inside a line")
+    if len(commits) != len(committed) - 1:
+        raise ModelError("config.hex holds %d commits after the first, the beats %d commit items"
+                         % (len(committed) - 1, len(commits)))
+    for commit in commits:
+        later = [scan for scan in scans if scan.lines[0].start > commit["time"]]
+        commit["scan"] = later[0].number if later else None
     check_gap(True)
     if scan is not None:
         warnings.append("scan %d is still in progress at the end of the case, "
                         "so its closing rows and last strip are never made" % scan.number)
-    return lines, scans, records, idle_closes, time
+    return lines, scans, records, idle_closes, commits, time
 
 
 # Edge locator
@@ -451,7 +490,9 @@ class Predictor:
         self.run_first = 0
         self.run_forecast = 0
 
-    def start_scan(self):
+    def start_scan(self, settings):
+        self.settings = settings
+        self.k = settings.predict_k
         self.phase = EMPTY
         self.run_length = 0
 
@@ -473,11 +514,11 @@ class Predictor:
         self.forecast = min(max((acc + (1 << 19)) >> 20, 0), 8191)
 
     def line(self, line, notches):
-        settings = self.settings
         edge = line.edge
         forecast = self.forecast
         if line.index == 0:
-            self.start_scan()
+            self.start_scan(line.scan.settings)
+        settings = self.settings
         line.forecast = forecast
         line.tracked = self.phase == TRACKING
         residual = None if edge is None else edge - forecast
@@ -618,7 +659,7 @@ def time_rows(rows, lines):
 
 # Ridge filter bank and steering
 
-def ridge_rows(rows, lines_by_number, settings):
+def ridge_rows(rows, lines_by_number):
     count = len(rows)
     strength = np.zeros((count, LINE_PIXELS), dtype=np.int64)
     orientation = np.zeros((count, LINE_PIXELS), dtype=np.int64)
@@ -639,7 +680,8 @@ def ridge_rows(rows, lines_by_number, settings):
                    + STEER_TABLE[:, 2, None, None] * ryy[None])
         best = np.argmax(steered, axis=0)
         largest = np.max(steered, axis=0)
-        strength[first:first + len(part)] = np.clip(largest >> settings.ridge_shift, 0, 7)
+        shifts = np.array([row.scan.settings.ridge_shift for row in part], dtype=np.int64)
+        strength[first:first + len(part)] = np.clip(largest >> shifts[:, None], 0, 7)
         orientation[first:first + len(part)] = best
         centre[first:first + len(part)] = image[:, 3, :]
         responses[first:first + len(part), 0] = rxx
@@ -665,7 +707,8 @@ def window_base(forecast):
     return min(max(value, 0), 1792)
 
 
-def classify_row(row, strength, orientation, centre, settings):
+def classify_row(row, strength, orientation, centre):
+    settings = row.scan.settings
     forecast = row.line.forecast
     base = window_base(forecast)
     columns = base + np.arange(WINDOW_PIXELS)
@@ -743,6 +786,22 @@ class Strip:
 
 
 # Strip processor
+
+def strip_settings(strip):
+    """Settings of the scans whose rows a strip holds.
+
+    The plan does not say which settings a strip with rows of scans that were
+    committed differently takes, so such a strip stops the model.
+    """
+    chosen = strip.rows[0].scan.settings
+    for row in strip.rows:
+        other = row.scan.settings
+        if (other.chip_min_pixels, other.crack_min, other.crack_min_length) != (
+                chosen.chip_min_pixels, chosen.crack_min, chosen.crack_min_length):
+            raise ModelError("strip %d holds rows of scans with other chip or crack settings"
+                             % strip.number)
+    return chosen
+
 
 class StripProcessor:
     def __init__(self, strip, data, settings):
@@ -964,13 +1023,15 @@ class StripProcessor:
 
 # Dumps
 
-def write_dumps(folder, settings, lines, rows, row_bytes, strength, orientation, centre,
+def write_dumps(folder, committed, lines, rows, row_bytes, strength, orientation, centre,
                 responses, strips, sources, warnings, with_responses):
     os.makedirs(folder, exist_ok=True)
 
     with open(os.path.join(folder, "settings.txt"), "w") as handle:
-        handle.write("# settings in force after the commit, with the 'acts as' rules applied\n")
-        handle.write("\n".join(settings.lines()) + "\n")
+        handle.write("# settings of each commit, with the 'acts as' rules applied\n")
+        for number, settings in enumerate(committed):
+            handle.write("commit %d\n" % number)
+            handle.write("\n".join(settings.lines()) + "\n")
 
     with open(os.path.join(folder, "lines.txt"), "w") as handle:
         handle.write(
@@ -1106,21 +1167,21 @@ def write_dumps(folder, settings, lines, rows, row_bytes, strength, orientation,
 
 def run(case, dump=None, with_responses=False, quiet=False):
     warnings = []
-    settings = read_config(os.path.join(case, "config.hex"))
+    committed = read_config(os.path.join(case, "config.hex"))
     items = read_beats(os.path.join(case, "beats.hex"))
     if not quiet:
         report("case %s: %d items" % (case, len(items)))
 
-    lines, scans, sequencer, idle_closes, end_time = sequence_lines(items, settings, warnings)
+    lines, scans, sequencer, idle_closes, commits, end_time = sequence_lines(items, committed, warnings)
     good_lines = [line for line in lines if line.good]
     if not quiet:
         report("%d lines, %d good, %d scans" % (len(lines), len(good_lines), len(scans)))
 
     # locate edges and forecast
-    predictor = Predictor(settings)
+    predictor = Predictor(committed[0])
     notches = []
     for line in good_lines:
-        line.edge = locate_edge(line.pixels, settings)
+        line.edge = locate_edge(line.pixels, line.scan.settings)
         predictor.line(line, notches)
     for scan in scans:
         if scan.end_record is not None:
@@ -1131,12 +1192,12 @@ def run(case, dump=None, with_responses=False, quiet=False):
     rows = make_rows(scans)
     time_rows(rows, lines)
     lines_by_number = {line.global_number: line for line in good_lines}
-    strength, orientation, centre, responses = ridge_rows(rows, lines_by_number, settings)
+    strength, orientation, centre, responses = ridge_rows(rows, lines_by_number)
     if not quiet:
         report("%d rows filtered" % len(rows))
 
     # classify
-    row_bytes = [classify_row(row, strength[n], orientation[n], centre[n], settings)
+    row_bytes = [classify_row(row, strength[n], orientation[n], centre[n])
                  for n, row in enumerate(rows)]
 
     # gather strips
@@ -1174,7 +1235,7 @@ def run(case, dump=None, with_responses=False, quiet=False):
     strip_records = []
     free = 0
     for position, strip in enumerate(handed):
-        processor = StripProcessor(strip, strip.bytes, settings)
+        processor = StripProcessor(strip, strip.bytes, strip_settings(strip))
         records = processor.run()
         strip.cycles = processor.cycles
         strip.after = np.array(processor.grid, dtype=np.int64)
@@ -1214,7 +1275,7 @@ def run(case, dump=None, with_responses=False, quiet=False):
         handle.write("f" * 32 + "\n")
 
     if dump:
-        write_dumps(dump, settings, lines, rows, row_bytes, strength, orientation, centre,
+        write_dumps(dump, committed, lines, rows, row_bytes, strength, orientation, centre,
                     responses, handed, sources, warnings, with_responses)
 
     counts = {}
@@ -1227,7 +1288,8 @@ def run(case, dump=None, with_responses=False, quiet=False):
             report("warning: " + warning)
     return {"lines": len(lines), "good": len(good_lines), "scans": len(scans), "rows": len(rows),
             "strips": handed, "counts": counts, "warnings": warnings, "records": merged,
-            "end_time": end_time, "line_list": lines, "row_list": rows}
+            "end_time": end_time, "line_list": lines, "row_list": rows, "commits": commits,
+            "idle_closes": idle_closes}
 
 
 def main():

@@ -103,6 +103,7 @@ module edc_tb;
   string stress_case = "strips";
   string reset_case = "short";
   string reload_case = "strips";
+  string commit_case = "";
   string case_root = "tests/cases";
   int    seed = 1;
   real   clk_period = 9.52;
@@ -177,6 +178,7 @@ module edc_tb;
   logic [127:0] case_expect [0:MAX_RECORDS-1];
   int           beat_count;
   int           config_count;
+  int           commit_writes [$];
   int           expect_count;
   string        case_name;
 
@@ -186,6 +188,7 @@ module edc_tb;
   int case_wrong_lines;
   int case_first_idle;
   int case_last_idle;
+  int case_commits;
 
   function automatic bit file_exists(string path);
     int handle;
@@ -245,6 +248,10 @@ module edc_tb;
       bench_log::error($sformatf("case %s: config.hex does not end with a commit", name));
       finish_run();
     end
+    commit_writes.delete();
+    for (int i = 0; i < config_count; i++)
+      if (case_config[i][39:32] == ADDR_CONTROL && case_config[i][0])
+        commit_writes.push_back(i);
 
     // count lines by tlast
     case_lines = 0;
@@ -252,9 +259,12 @@ module edc_tb;
     case_wrong_lines = 0;
     case_first_idle = -1;
     case_last_idle = -1;
+    case_commits = 0;
     beats_in_line = 0;
     for (int i = 0; i < beat_count; i++) begin
-      if (case_beats[i][70]) begin
+      if (case_beats[i][69]) begin
+        case_commits++;
+      end else if (case_beats[i][70]) begin
         if (case_first_idle < 0)
           case_first_idle = i;
         case_last_idle = i;
@@ -275,6 +285,11 @@ module edc_tb;
       bench_log::error($sformatf("case %s: the last line has no tlast", name));
       finish_run();
     end
+    if (case_commits != commit_writes.size() - 1) begin
+      bench_log::error($sformatf("case %s: %0d commit items in beats.hex for %0d later commits in config.hex",
+                                 name, case_commits, commit_writes.size() - 1));
+      finish_run();
+    end
     $display("bench: case %s loaded: %0d items, %0d lines (%0d good), %0d config writes, %0d records",
              name, beat_count, case_lines, case_good_lines, config_count, expect_count);
   endtask
@@ -287,6 +302,9 @@ module edc_tb;
   // Pixel source
 
   logic [71:0] source_queue [$];
+  logic [31:0] commit_items [$];
+  event        commit_go;
+  bit          commit_busy = 0;
   logic [71:0] source_item = '0;
   bit          source_valid = 0;
   int          source_idle = 0;
@@ -331,7 +349,8 @@ module edc_tb;
   endtask
 
   function automatic bit source_done();
-    return source_queue.size() == 0 && !source_valid && source_idle == 0 && source_gap == 0;
+    return source_queue.size() == 0 && !source_valid && source_idle == 0 && source_gap == 0
+           && commit_items.size() == 0 && !commit_busy;
   endfunction
 
   task automatic source_drive();
@@ -362,6 +381,7 @@ module edc_tb;
     // drop everything on a core reset
     if (source_flush) begin
       source_queue.delete();
+      commit_items.delete();
       source_valid = 0;
       source_idle = 0;
       source_gap = 0;
@@ -373,7 +393,10 @@ module edc_tb;
     while (!source_valid && source_idle == 0 && source_gap == 0 && source_queue.size() > 0) begin
       item = source_queue.pop_front();
       source_index++;
-      if (item[70]) begin
+      if (item[69]) begin
+        commit_items.push_back(item[31:0]);
+        -> commit_go;
+      end else if (item[70]) begin
         source_idle = item[31:0];
       end else begin
         source_item = item;
@@ -673,16 +696,51 @@ module edc_tb;
     return value;
   endfunction
 
-  task automatic write_case_config();
-    for (int i = 0; i < config_count - 1; i++)
+  // write the settings of one group of config.hex, up to its commit
+  task automatic write_case_config(int group);
+    int first;
+    first = group == 0 ? 0 : commit_writes[group-1] + 1;
+    for (int i = first; i < commit_writes[group]; i++)
       reg_write(case_config[i][39:32], case_config[i][31:0]);
   endtask
 
   task automatic apply_case_config();
-    write_case_config();
-    commit(case_config[config_count-1][15:8]);
-    $display("bench: %0d settings of case %s committed with tag %0d", config_count, case_name, tag);
+    write_case_config(0);
+    commit(case_config[commit_writes[0]][15:8]);
+    commits_made = 0;
+    $display("bench: %0d settings of case %s committed with tag %0d", commit_writes[0], case_name, tag);
   endtask
+
+  // Commits in the traffic: each takes the next group of config.hex while the
+  // source runs on. A commit marked to wait must still be pending afterwards,
+  // because the core is busy there.
+  int commits_made = 0;
+
+  always begin
+    logic [31:0] flags;
+    int write;
+    if (commit_items.size() == 0)
+      @(commit_go);
+    commit_busy = 1;
+    flags = commit_items.pop_front();
+    commits_made++;
+    write = commit_writes[commits_made];
+    $display("bench: commit %0d of case %s at cycle %0d", commits_made, case_name, cycle);
+    write_case_config(commits_made);
+    tag = case_config[write][15:8];
+    reg_write(ADDR_CONTROL, case_config[write][31:0]);
+    if (flags[0]) begin
+      repeat (20)
+        @(posedge reg_clk);
+      read_status();
+      if (!status[COMMIT_PENDING])
+        bench_log::error($sformatf("commit %0d of case %s taken at once, although the core is busy", commits_made,
+                                   case_name));
+      else
+        $display("bench: commit %0d pending at cycle %0d, as the core is busy", commits_made, cycle);
+    end
+    commit_busy = 0;
+  end
 
   // after rst_n the register side serves the core's reload first
   task automatic wait_reload();
@@ -984,6 +1042,30 @@ module edc_tb;
       bench_log::error("no strip record left after the end of its scan");
   endtask
 
+  // Commits during traffic. A commit in a scan waits for the next scan, and the
+  // closing rows made beside that scan's first lines keep the earlier settings.
+  // A commit while a strip of an ended scan waits for the idle close waits too,
+  // and the strip is processed on the earlier settings.
+  task automatic test_commits();
+    string names [$];
+    if (commit_case != "") begin
+      names.push_back(commit_case);
+    end else begin
+      names.push_back("closing");
+      names.push_back("waiting");
+    end
+    for (int i = 0; i < names.size(); i++) begin
+      if (i > 0) begin
+        reset_both();
+        wait_reload();
+      end
+      run_case(names[i]);
+      require_content(case_commits > 0, "commit during the traffic");
+      if (commits_made != case_commits)
+        bench_log::error($sformatf("case %s: %0d of %0d commits made", names[i], commits_made, case_commits));
+    end
+  endtask
+
   // Register test
 
   // lines without an edge are never tracked
@@ -1151,13 +1233,17 @@ module edc_tb;
     if (status[15:8] != 8'h22)
       bench_log::error($sformatf("ACTIVE_TAG %0d after the next scan started, expected 34", status[15:8]));
 
-    // IDLE_CYCLES 1 acts as 16
+    // IDLE_CYCLES 1 acts as 16. The strip that holds the ended scans waits for
+    // the next one, so the core is busy and the commit waits for its first beat.
+    // The request reaches the core before that beat, so that the scan takes it
+    // even where the core counts as idle and copies it at once.
     $display("bench: IDLE_CYCLES below 16");
     reg_write(ADDR_SCAN_LENGTH, 32'd1000);
     reg_write(ADDR_IDLE_CYCLES, 32'd1);
-    commit(8'h44);
-    if (status[REFUSED])
-      bench_log::error("STATUS.REFUSED still set after an accepted commit");
+    tag = 8'h44;
+    reg_write(ADDR_CONTROL, 32'h0000_4401);
+    repeat (10)
+      @(posedge reg_clk);
     queue_line(256, 0, 8'd90);
     queue_idle(10);
     queue_line(256, 0, 8'd90);
@@ -1167,6 +1253,9 @@ module edc_tb;
     lines_sent += 3;
     scans_ended += 1;
     records.expect_record(scan_end_record(2, 3, 1));
+    wait_status_clear(COMMIT_PENDING, "commit at the next scan");
+    if (status[REFUSED])
+      bench_log::error("STATUS.REFUSED still set after an accepted commit");
 
     // a short line outside a scan starts none
     queue_line(100, 0, 8'd90);
@@ -1627,6 +1716,7 @@ module edc_tb;
     void'($value$plusargs("stress_case=%s", stress_case));
     void'($value$plusargs("reset_case=%s", reset_case));
     void'($value$plusargs("reload_case=%s", reload_case));
+    void'($value$plusargs("commit_case=%s", commit_case));
     void'($urandom(seed));
     $display("bench: test %s, seed %0d, clk %0.2f ns, cases in %s", test_name, seed, clk_period, case_root);
 
@@ -1646,7 +1736,8 @@ module edc_tb;
 
     // watchdog at about twice the length of a passing run
     case (test_name)
-      "workload", "saturate", "queue", "idle": cycle_limit = 300_000;
+      "workload", "saturate", "queue", "idle",
+      "commits":                               cycle_limit = 300_000;
       "regs", "both_reset", "rescan":          cycle_limit = 150_000;
       "stress", "reg_reset":                   cycle_limit = 600_000;
       "scans":                                 cycle_limit = 1_200_000;
@@ -1665,6 +1756,7 @@ module edc_tb;
       "core_reset": test_core_reset();
       "reg_reset":  test_reg_reset();
       "both_reset": test_both_reset();
+      "commits":    test_commits();
       default:      bench_log::error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

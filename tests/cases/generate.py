@@ -36,6 +36,17 @@ CHIP = 0x19
 REACQUIRE = 0x1A
 
 
+# reset values of the setting fields, and the commit tag
+DEFAULT_FIELDS = {
+    "scan_length": 1024, "idle_cycles": 65535, "search_lo": 2, "search_hi": 2045,
+    "edge_threshold": 32, "predict_k": 3, "gate_width": 24, "notch_min_length": 8,
+    "notch_max_length": 200, "notch_min_depth": 40, "notch_max_depth": 4000,
+    "class_margin": 8, "strong_level": 40, "weak_level": 90, "ridge_weak": 0,
+    "ridge_shift": 20, "crack_min": 3, "crack_min_length": 6, "chip_min_pixels": 4,
+    "reacquire_length": 512, "tag": 0,
+}
+
+
 def report(text):
     print("generate: " + text, flush=True)
 
@@ -157,6 +168,7 @@ class Case:
         self.name = name
         self.items = []
         self.writes = []
+        self.fields = None
         self.line_count = 0
 
     def write_register(self, address, data):
@@ -164,18 +176,25 @@ class Case:
 
     def settings(self, **values):
         """Write every setting register, from the reset values and the given changes."""
-        fields = {
-            "scan_length": 1024, "idle_cycles": 65535, "search_lo": 2, "search_hi": 2045,
-            "edge_threshold": 32, "predict_k": 3, "gate_width": 24, "notch_min_length": 8,
-            "notch_max_length": 200, "notch_min_depth": 40, "notch_max_depth": 4000,
-            "class_margin": 8, "strong_level": 40, "weak_level": 90, "ridge_weak": 0,
-            "ridge_shift": 20, "crack_min": 3, "crack_min_length": 6, "chip_min_pixels": 4,
-            "reacquire_length": 512, "tag": 0,
-        }
+        self.write_settings(dict(DEFAULT_FIELDS), values)
+
+    def commit(self, wait, **values):
+        """Commit new settings between lines, from the last ones and the given changes.
+
+        The bench writes them when the source reaches this point. Set wait when the
+        core is busy there, so that the commit must still be pending afterwards.
+        """
+        if self.fields is None:
+            raise ValueError("the first settings of a case come before its traffic")
+        self.items.append((1 << 69) | int(wait))
+        self.write_settings(dict(self.fields), values)
+
+    def write_settings(self, fields, values):
         for key, value in values.items():
             if key not in fields:
                 raise KeyError(key)
             fields[key] = value
+        self.fields = fields
         f = fields
         self.write_register(SCAN_LENGTH, f["scan_length"])
         self.write_register(IDLE_CYCLES, f["idle_cycles"])
@@ -525,6 +544,66 @@ def case_hold():
     return case
 
 
+def case_closing():
+    case = Case("closing")
+    case.settings(idle_cycles=2048, predict_k=1, notch_max_length=40, notch_min_depth=60)
+    scene = Scene(48, eccentric(1000.0, 1.5, 160.0, 0.4), seed=1101)
+
+    # notch whose gated run ends at the last line, deep enough for the first settings only
+    scene.notch(35, 12, 30.0)
+
+    # stain in the three closing rows, strong on the first settings and weak on the second
+    scene.stain(45, 3, 60.0, 10.0, level=32)
+
+    # A region that overflows the stack, and a crack, both on the line above the next
+    # scan's start in the same strip
+    scene.stain(36, 12, 75.0, 45.0, level=0)
+    scene.crack((40, 38.0), (47, 48.0))
+    case.scan(scene, tuser=True, count=38)
+
+    # commit while the scan runs, so that it waits for the next scan
+    case.commit(True, strong_level=25, notch_min_depth=200, tag=1)
+    case.scan(scene, tuser=False, first=38)
+
+    # next scan back to back: an edge chip and a stain that is weak on these settings
+    scene = Scene(40, eccentric(1006.0, 1.5, 160.0, 1.1), seed=1102)
+    scene.edge_chip(20, 6, 10.0, squareness=8.0)
+    scene.stain(26, 3, 60.0, 10.0, level=32)
+    case.scan(scene, tuser=True)
+    case.idle(4000)
+    return case
+
+
+def case_waiting():
+    case = Case("waiting")
+    case.settings(scan_length=40, idle_cycles=6000, predict_k=1)
+    scene = Scene(40, eccentric(1000.0, 1.5, 160.0, 2.0), seed=1201)
+    scene.edge_chip(16, 6, 10.0, squareness=8.0)
+
+    # a small chip and a short crack in the scan's last strip, reported on the first
+    # settings only
+    scene.stain(34, 2, 50.0, 7.0, level=0)
+    scene.crack((33, 90.0), (38, 100.0))
+    case.scan(scene, tuser=True)
+
+    # Commit once the closing rows are done and before the idle gap closes the strip
+    # that holds them. The strip processor must still take the first settings.
+    case.idle(2500)
+    case.commit(True, chip_min_pixels=50, crack_min_length=12, tag=1)
+    case.idle(9500)
+
+    # next scan on the new settings: a small chip and a short crack that are not
+    # reported, and a large chip and a longer crack that are
+    scene = Scene(40, eccentric(1004.0, 1.5, 160.0, 2.5), seed=1202)
+    scene.stain(14, 2, 50.0, 7.0, level=0)
+    scene.edge_chip(24, 10, 14.0, squareness=8.0)
+    scene.crack((12, 90.0), (17, 100.0))
+    scene.crack((4, 70.0), (31, 80.0), contrast=70.0)
+    case.scan(scene, tuser=True)
+    case.idle(8000)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -536,6 +615,8 @@ CASES = {
     "rescan": case_rescan,
     "strips": case_strips,
     "hold": case_hold,
+    "closing": case_closing,
+    "waiting": case_waiting,
 }
 
 
@@ -544,6 +625,14 @@ EXPECTED_CUTS = {"saturate": 1}
 
 # cases whose first scan must give other records on the reset settings
 RESET_CASES = ("strips",)
+
+# cases with a commit during traffic: where it must wait, and whether the line
+# above a scan start must hold a region, a search and a walk
+COMMIT_CASES = {"closing": "scan", "waiting": "strip"}
+MARK_CASES = ("closing",)
+
+# cycles from a row's slot end until it has left the classifier, with margin
+ROW_LATENCY = 256
 
 TYPE_NAMES = {1: "chip", 2: "crack", 3: "notch", 4: "saturated", 6: "line error", 7: "scan end"}
 
@@ -560,6 +649,85 @@ def reset_differs(folder, committed, scratch):
     first = [record.hex() for record in committed if record.scan == 0]
     other = [record.hex() for record in reset if record.scan == 0]
     return first != other
+
+
+def later_differs(folder, result, scratch):
+    """Run the model with the last commit's settings from the start and compare the
+    records of the scans before the first commit."""
+    os.makedirs(scratch, exist_ok=True)
+    with open(os.path.join(folder, "beats.hex")) as source:
+        items = [text for text in source if not (int(text, 16) >> 69) & 1]
+    with open(os.path.join(scratch, "beats.hex"), "w") as target:
+        target.write("".join(items))
+    with open(os.path.join(folder, "config.hex")) as source:
+        writes = [text for text in source if text.strip() != "f" * 10]
+    kept = [text for text in writes[:-1] if int(text, 16) >> 32 != CONTROL] + writes[-1:]
+    with open(os.path.join(scratch, "config.hex"), "w") as target:
+        target.write("".join(kept) + "f" * 10 + "\n")
+    later = edc_model.run(scratch, quiet=True)["records"]
+    before = result["commits"][0]["scan"]
+    first = [record.hex() for record in result["records"] if record.scan < before]
+    other = [record.hex() for record in later if record.scan < before]
+    return first != other
+
+
+def check_commit(name, result):
+    """Place the case's commit where the case means it to be, or say why not."""
+    commits = result["commits"]
+    if len(commits) != 1 or commits[0]["scan"] is None or commits[0]["scan"] == 0:
+        return "one commit before a later scan expected"
+    commit = commits[0]
+    if not commit["flags"] & 1:
+        return "the commit is not marked to wait"
+    scans = {}
+    for line in result["line_list"]:
+        if line.good:
+            scans.setdefault(line.scan.number, []).append(line)
+    before = scans[commit["scan"] - 1]
+    after = scans[commit["scan"]]
+    rows = [row for row in result["row_list"] if row.scan.number == commit["scan"] - 1]
+
+    # a commit in a scan, followed back to back by the next one, beside which the
+    # closing rows are made
+    if COMMIT_CASES[name] == "scan":
+        if not before[0].start < commit["time"] < before[-1].start:
+            return "the commit at cycle %d is not inside scan %d" % (commit["time"], commit["scan"] - 1)
+        if after[0].start != before[-1].start + 512:
+            return "scan %d does not follow scan %d back to back" % (commit["scan"], commit["scan"] - 1)
+        if any(row.slot_kind != "input" or row.done <= after[0].start for row in rows[-3:]):
+            return "the closing rows are not made beside the next scan"
+        return None
+
+    # a commit after the closing rows, while their strip waits for the idle close
+    done = max(row.done for row in rows)
+    closes = [when for started, when in result["idle_closes"] if started == commit["scan"]]
+    if not closes:
+        return "no idle close after scan %d" % (commit["scan"] - 1)
+    if commit["time"] < done + ROW_LATENCY:
+        return "the commit at cycle %d comes before the last row is done at %d" % (commit["time"], done)
+    if commit["time"] + edc_model.COMMIT_UNSURE > closes[0]:
+        return "the commit at cycle %d is too close to the idle close at %d" % (commit["time"], closes[0])
+    strip = [strip for strip in result["strips"] if rows[-1] in strip.rows][0]
+    if not strip.early or strip.handover < closes[0]:
+        return "the strip of the last row is not handed over at the idle close"
+    return None
+
+
+def check_marks(result):
+    """Find a region that needed a search, and a walk, on the line above a scan start."""
+    region_found = False
+    walk_found = False
+    for strip in result["strips"]:
+        above = [line for line in range(len(strip.rows) - 1) if strip.starts[line + 1]]
+        for region in strip.regions:
+            if region["last"] in above and region["searches"] > 0:
+                region_found = True
+        for walk in strip.walks:
+            if max(walk["tip"][0], walk["end"][0]) in above:
+                walk_found = True
+    missing = [what for what, found in (("region with a search", region_found), ("walk", walk_found))
+               if not found]
+    return ("no %s on the line above a scan start" % " or ".join(missing)) if missing else None
 
 
 def main():
@@ -600,6 +768,22 @@ def main():
                 report("%s: scan 0 gives other records on the reset settings" % name)
             else:
                 failures.append("%s: scan 0 gives the same records on the reset settings" % name)
+
+        # check that the commit lands where it tests what it should, and matters there
+        if name in COMMIT_CASES:
+            problem = check_commit(name, result)
+            if problem:
+                failures.append("%s: %s" % (name, problem))
+            scratch = os.path.join(ROOT, "build", "model", "later_settings", name)
+            if later_differs(folder, result, scratch):
+                report("%s: the scans before the commit give other records on its settings" % name)
+            else:
+                failures.append("%s: the scans before the commit give the same records on its settings"
+                                % name)
+        if name in MARK_CASES:
+            problem = check_marks(result)
+            if problem:
+                failures.append("%s: %s" % (name, problem))
 
     # print the case table
     report("%-10s %6s %6s %6s %6s  %s" % ("case", "lines", "good", "scans", "strips", "records"))
