@@ -110,7 +110,7 @@ clean-flow:
 	rm -rf $(FLOW)
 
 # Clock tree, routing and final layout
-.PHONY: cts route_global route_detail final
+.PHONY: cts route_global route_detail eco final
 PYTHON_EXE ?= python3
 flow: final
 
@@ -132,9 +132,15 @@ $(FLOW)/stamps/route_detail: flow/route_detail.tcl $(FLOW_COMMON) $(FLOW)/7_rout
 $(FLOW)/8_route_detail.odb: $(FLOW)/stamps/route_detail
 	$(LAYOUT) route_detail flow/route_detail.tcl $(FLOW)/8_route_detail.log
 
+eco: $(FLOW)/8_eco.odb
+$(FLOW)/stamps/eco: flow/eco.tcl $(FLOW_COMMON) $(FLOW)/8_route_detail.odb FORCE
+	$(stamp)
+$(FLOW)/8_eco.odb: $(FLOW)/stamps/eco
+	$(LAYOUT) eco flow/eco.tcl $(FLOW)/8_eco.log
+
 # Final DEF, netlist, GDS merged from the kit's cell and SRAM layouts, and a picture
 final: $(FLOW)/final/edc.gds $(FLOW)/final/edc.png
-$(FLOW)/stamps/final: flow/final.tcl flow/gds.py $(FLOW_COMMON) $(FLOW)/8_route_detail.odb FORCE
+$(FLOW)/stamps/final: flow/final.tcl flow/gds.py $(FLOW_COMMON) $(FLOW)/8_eco.odb FORCE
 	$(stamp)
 $(FLOW)/final/edc.def: $(FLOW)/stamps/final
 	$(LAYOUT) final flow/final.tcl $(FLOW)/9_final.log

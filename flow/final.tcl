@@ -1,6 +1,6 @@
 # Final layout files
 
-set checkpoint_in 8_route_detail
+set checkpoint_in 8_eco
 source flow/setup.tcl
 set final_dir $flow_dir/final
 file mkdir $final_dir
