@@ -34,6 +34,6 @@ SIMULATE_FOUR_STATE = poppy sim --timescale 1ns/1ps --seed 1
 # (arguments: SAIF SCOPE FROM_NS TO_NS, then sources and plusargs)
 SIMULATE_WINDOW = sh tools/simulate_window.sh
 
-# Wire estimates by the kit's extraction rules, sourced by the global-route stage and
-# by the parasitic-estimate check
+# Wire estimates by the kit's extraction rules, and the draft route of the global-route
+# checkpoint, sourced by the global-route stage
 export ESTIMATE_HOOK := tools/estimate_rules.tcl
