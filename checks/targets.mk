@@ -68,7 +68,6 @@ GLOBAL_ROUTE_DB ?= $(FLOW)/7_route_global.odb
 CHECKPOINTS ?= $(FLOW)/checkpoints.tsv
 SIGNOFF_SPEF ?= $(wildcard build/signoff/edc/parasitics/ss_100C_1v60.spef)
 CHECK_OPENROAD = openroad -no_init -exit
-ESTIMATE_HOOK ?=
 
 # Insertion delay and skew at the slow corner, extracted or else estimated
 check-clock: $(ROUTED_DEF)
@@ -84,9 +83,9 @@ check-clock-selftest: $(ROUTED_DEF)
 	@grep -q '^clock-check: self-test passed' $(CHECK_OUT)/check_clock_selftest.log
 
 # Global-route estimates against the extraction, net by net
-$(CHECK_OUT)/parasitics/estimate_slow.spef: $(GLOBAL_ROUTE_DB) checks/parasitics/estimate.tcl $(ESTIMATE_HOOK)
+$(CHECK_OUT)/parasitics/estimate_slow.spef: $(GLOBAL_ROUTE_DB) $(basename $(GLOBAL_ROUTE_DB))_slow.spef checks/parasitics/estimate.tcl
 	@mkdir -p $(dir $@)
-	ESTIMATE_HOOK=$(ESTIMATE_HOOK) CHECK_ODB=$(GLOBAL_ROUTE_DB) CHECK_ESTIMATE=$@ $(LAYOUT) parasitics_estimate checks/parasitics/estimate.tcl $(CHECK_OUT)/parasitics/estimate.log
+	CHECK_ODB=$(GLOBAL_ROUTE_DB) CHECK_ESTIMATE=$@ $(LAYOUT) parasitics_estimate checks/parasitics/estimate.tcl $(CHECK_OUT)/parasitics/estimate.log
 
 check-parasitics: $(CHECK_OUT)/parasitics/estimate_slow.spef $(ROUTED_DEF)
 	@test -n "$(SIGNOFF_SPEF)" || (echo "parasitics-check: FAIL no extraction, run make signoff or give SIGNOFF_SPEF"; false)

@@ -88,11 +88,37 @@ if {$overflow_edges && ![pending flow-route-overflow]} {
     error "route_global: global routing ends with overflow on $overflow_edges gcell edges, see $flow_dir/congestion.rpt"
 }
 
-# Record the checkpoint, and the slew and load left after the diodes
-estimate_parasitics -global_routing
+# Report the global-route wire length by layer
 report_wire_length -summary -global_route
+
+# Route a draft of the detailed route from the layer RC estimates that the next stage starts from
+#
+# On the route-3 layout, estimates from the global routes came within 10% of the extracted
+# capacitance for only 55% to 74% of the long nets on each layer, and for no more than 71%
+# on met1 and 64% on met2 even when given the detailed routes themselves. Drafts of two
+# rounds, extracted, came within 10% for 91% to 95%. The layer RC ends the estimates by
+# rules, so that the draft weighs slack as the detailed-route stage does and takes the same
+# first rounds. The draft's own commands stand in the hook that ESTIMATE_HOOK names.
+source $kit_dir/rc_slow.tcl
+source $kit_dir/rc_fast.tcl
+estimate_parasitics -global_routing
+begin_draft_route $draft_route_rounds -bottom_routing_layer met1 -top_routing_layer met4
+
+# Extract the draft at both corners, as the routed layout is extracted
+foreach {corner rules} {slow max fast min} {
+    extract_draft_route $rcx_rules.$rules.calibre
+    write_spef $flow_dir/7_route_global_$corner.spef
+    foreach scene [list $corner shift_$corner] {
+        read_spef -corner $scene $flow_dir/7_route_global_$corner.spef
+    }
+}
+
+# Record the checkpoint, and the slew and load left after the diodes, on the extracted draft
 report_check_types -max_slew -max_capacitance -violators > $flow_dir/route_global.limits.rpt
 record_checkpoint route_global $setup_margin_global_route
+
+# Take the draft back, so that the database holds the global routes alone
+end_draft_route
 
 write_db $flow_dir/7_route_global.odb
 write_def $flow_dir/7_route_global.def

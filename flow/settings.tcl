@@ -75,6 +75,10 @@ set antenna_ratio_margin 30
 set antenna_rounds 5
 set congestion_rounds 100
 
+# Parasitic estimates
+# Rounds of the draft detailed route that times the global-route checkpoint
+set draft_route_rounds 2
+
 # Detailed route and fill
 set route_time_limit 5400
 set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
