@@ -13,25 +13,54 @@ set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x
 set core_period 9.52
 
 # Floorplan
-# Leave the routing room that met1 to met4 need between the SRAMs
 #
-# The specification's 55% starting utilization left 45 to 60 um channels, and global
-# routing then overflowed by 55,239 tracks, with 1,306 nets to cross the east street
-# over 841 tracks (run route-1). Of the trials, only 25% with 180 um column gaps and
-# 80 um back channels routed, and its die of 6.93 mm2 is near the 7 mm2 limit.
-set target_utilization 0.25
-set column_gap_min 180.0
+# The specification's 55% starting utilization did not route in any of three arrangements
+# (53% by its definition: 75,017 to 95,742 gcell edges over capacity), nor at 45% or 38%.
+# The arrangement below routed at 31.5% and 1.44:1 (runs/floorplan-1.rst).
+set target_utilization 0.32
+if {[info exists ::env(FLOORPLAN_UTILIZATION)]} { set target_utilization $::env(FLOORPLAN_UTILIZATION) }
 set aspect_ratio 1.4
 set macro_halo 5.0
 set die_margin_x 20.0
 set die_margin_y 5.0
-set edge_channel_min 24.0
 set macro_grid_pitch 6.9
 set macro_top_offset 0.8
-set back_channel_min 80.0
-# Keep the street of run route-2, which routed in 3 minutes; one step less, with the
-# 94cae17 RTL, still had 180 violations after 13 minutes of detailed routing.
-set street_min 197.0
+set mouth_depth 20.0
+set gap_row_least 100.0
+
+# Arrangements of the SRAMs, rows from the south, slots from the west
+#
+# gaps: west side, the three column gaps and the east side (um). least_bands: edge_south,
+# back_south, street, back_north and edge_north (um), grown by band_shares to the area
+# needed. grid_route3 is the grid of run route-3, kept for comparison.
+set floorplan_arrangements {
+    banded_mirror {
+        rows {
+            up   {u_strip_store.u_b0.u_macro u_strip_store.u_b1.u_macro u_strip_store.u_b2.u_macro u_strip_store.u_b3.u_macro}
+            down {u_strip_store.u_a0.u_macro u_strip_store.u_a1.u_macro u_strip_store.u_a2.u_macro u_strip_store.u_a3.u_macro}
+            down {u_line_store.u_buf2.u_macro - u_line_store.u_buf3.u_macro u_record_queue.u_macro}
+            up   {u_line_store.u_buf0.u_macro u_line_store.u_buf1.u_macro u_line_store.u_buf4.u_macro u_line_store.u_buf5.u_macro}
+        }
+        gaps {0 80 80 80 0}
+        least_bands {25 140 60 110 25}
+        orientations {down {1 MY 2 R0 3 MY 4 R0} up {1 R180 2 MX 3 R180 4 MX}}
+        band_shares {0.05 0.6 0.1 0.2 0.05}
+    }
+    grid_route3 {
+        rows {
+            up   {u_line_store.u_buf5.u_macro u_record_queue.u_macro u_strip_store.u_b2.u_macro u_strip_store.u_b3.u_macro}
+            up   {u_line_store.u_buf3.u_macro u_line_store.u_buf4.u_macro u_strip_store.u_b0.u_macro u_strip_store.u_b1.u_macro}
+            down {u_line_store.u_buf2.u_macro - u_strip_store.u_a0.u_macro u_strip_store.u_a1.u_macro}
+            down {u_line_store.u_buf0.u_macro u_line_store.u_buf1.u_macro u_strip_store.u_a2.u_macro u_strip_store.u_a3.u_macro}
+        }
+        gaps {0 180.01 180.01 180.01 0}
+        least_bands {24 80.2 197.5 80.2 24}
+        orientations {down {1 MY 2 R0 3 MY 4 R0} up {1 R180 2 MX 3 R180 4 MX}}
+        band_shares {0.05 0.25 0.4 0.25 0.05}
+    }
+}
+set floorplan_arrangement banded_mirror
+if {[info exists ::env(FLOORPLAN_ARRANGEMENT)]} { set floorplan_arrangement $::env(FLOORPLAN_ARRANGEMENT) }
 set tap_distance 14
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -44,7 +73,8 @@ set met5_strap_width 3.2
 set met5_strap_pitch 54.4
 
 # Placement
-set placement_density 0.62
+set placement_density 0.46
+if {[info exists ::env(PLACEMENT_DENSITY)]} { set placement_density $::env(PLACEMENT_DENSITY) }
 set repair_slew_margin 20
 set repair_cap_margin 20
 set setup_margin_placed 0.10

@@ -72,14 +72,23 @@ proc area_of {insts} {
     return $total
 }
 
-# Check utilization over the rows, which are the core less the SRAMs and their halos
+# Check utilization over the core less the SRAMs and a halo round each
 proc check_utilization {} {
-    set rows 0.0
-    foreach row [$::block getRows] {
-        set box [$row getBBox]
-        set rows [expr {$rows + [microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
+    set core [$::block getCoreArea]
+    set core_x0 [microns [$core xMin]]
+    set core_y0 [microns [$core yMin]]
+    set core_x1 [microns [$core xMax]]
+    set core_y1 [microns [$core yMax]]
+    set free [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+    foreach inst $::macros {
+        set box [$inst getBBox]
+        set x0 [expr {max($core_x0, [microns [$box xMin]] - $::macro_halo)}]
+        set y0 [expr {max($core_y0, [microns [$box yMin]] - $::macro_halo)}]
+        set x1 [expr {min($core_x1, [microns [$box xMax]] + $::macro_halo)}]
+        set y1 [expr {min($core_y1, [microns [$box yMax]] + $::macro_halo)}]
+        set free [expr {$free - ($x1 - $x0) * ($y1 - $y0)}]
     }
-    set used [expr {100.0 * ([area_of $::cells] + [area_of $::taps]) / $rows}]
+    set used [expr {100.0 * ([area_of $::cells] + [area_of $::taps]) / $free}]
     if {$::stage eq "floorplan"} {
         # Hold the specification's 55%, whatever the flow's own setting
         figure starting_utilization_pct [format %.1f $used] "55 +- 2" [expr {abs($used - 55.0) <= 2.0}]
@@ -127,13 +136,17 @@ proc check_macros {} {
     set rows [llength [lsort -unique $tops]]
     figure macro_rows $rows "== 4" [expr {$rows == 4}]
 
-    # Check the slots of the line buffers, strips and record queue by name
-    set expected {
-        u_line_store.u_buf0.u_macro 4 1  u_line_store.u_buf1.u_macro 4 2  u_line_store.u_buf2.u_macro 3 1
-        u_line_store.u_buf3.u_macro 2 1  u_line_store.u_buf4.u_macro 2 2  u_line_store.u_buf5.u_macro 1 1
-        u_strip_store.u_a2.u_macro 4 3   u_strip_store.u_a3.u_macro 4 4   u_strip_store.u_a0.u_macro 3 3
-        u_strip_store.u_a1.u_macro 3 4   u_strip_store.u_b0.u_macro 2 3   u_strip_store.u_b1.u_macro 2 4
-        u_strip_store.u_b2.u_macro 1 3   u_strip_store.u_b3.u_macro 1 4   u_record_queue.u_macro 1 2
+    # Check the slots of the line buffers, strips and record queue by name, as the flow's arrangement gives them
+    set arrangement [dict get $::floorplan_arrangements $::floorplan_arrangement]
+    set expected {}
+    set row 0
+    foreach {faces slots} [dict get $arrangement rows] {
+        incr row
+        set column 0
+        foreach name $slots {
+            incr column
+            if {$name ne "-"} { lappend expected $name $row $column }
+        }
     }
     set row_tops [lsort -real -unique $tops]
     set die_width [microns [[$::block getDieArea] xMax]]
@@ -146,9 +159,10 @@ proc check_macros {} {
         set found_column [expr {int([microns [$box xMax]] / ($die_width / 4.0)) + 1}]
         if {$found_row != $row || $found_column != $column} { incr misplaced }
     }
+    if {[llength $expected] != 45} { incr misplaced }
     figure macro_not_in_its_grid_slot $misplaced "== 0" [expr {$misplaced == 0}]
 
-    # Check the column gaps between macros side by side
+    # Check the column gaps between macros side by side against the arrangement's least gap
     set narrow 0
     set least 1e9
     foreach first $::macros {
@@ -160,7 +174,8 @@ proc check_macros {} {
             if {$gap < 150 && $gap < $least} { set least $gap }
         }
     }
-    figure macro_column_gap_um [format %.2f $least] ">= 55" [expr {$least >= 55.0}]
+    set planned [tcl::mathfunc::min {*}[lrange [dict get $arrangement gaps] 1 3]]
+    figure macro_column_gap_um [format %.2f $least] ">= [format %.2f [expr {$planned - 0.5}]]" [expr {$least >= $planned - 0.5}]
 }
 
 # Check that no standard cell lies within an SRAM's halo
@@ -196,13 +211,26 @@ proc check_halos {} {
 proc check_pins {} {
     set die [$::block getDieArea]
 
-    # Take the street as the space between rows R2 and R3, below strip A bank 0 and above strip B bank 0
-    set street_y0 [[[$::block findInst u_strip_store.u_b0.u_macro] getBBox] yMax]
-    set street_y1 [[[$::block findInst u_strip_store.u_a0.u_macro] getBBox] yMin]
-
-    # Take columns 3 and 4, and the gap between columns 2 and 3, from the strips and line buffers
-    set strip_x0 [expr {min([[[$::block findInst u_strip_store.u_a0.u_macro] getBBox] xMin], [[[$::block findInst u_strip_store.u_b0.u_macro] getBBox] xMin])}]
-    set buffer_x1 [[[$::block findInst u_line_store.u_buf4.u_macro] getBBox] xMax]
+    # Take the street as the space between rows R2 and R3, and the columns from the SRAMs' places
+    set tops {}
+    set column_edges {}
+    set die_width [microns [$die xMax]]
+    foreach inst $::macros {
+        set box [$inst getBBox]
+        lappend tops [$box yMax]
+        set column [expr {int([microns [$box xMax]] / ($die_width / 4.0)) + 1}]
+        dict lappend column_edges $column [$box xMin] [$box xMax]
+    }
+    set row_tops [lsort -integer -unique $tops]
+    set street_y0 [lindex $row_tops 1]
+    set street_y1 [$die yMax]
+    foreach inst $::macros {
+        set box [$inst getBBox]
+        if {[$box yMax] == [lindex $row_tops 2] && [$box yMin] < $street_y1} { set street_y1 [$box yMin] }
+    }
+    set column2_x1 [tcl::mathfunc::max {*}[dict get $column_edges 2]]
+    set strip_x0 [tcl::mathfunc::min {*}[dict get $column_edges 3]]
+    set buffer_x1 $column2_x1
 
     set wrong_side 0
     set wrong_layer 0
@@ -449,18 +477,15 @@ $encoder end
 expect_failure "a signal net drawn on met5"
 odb::dbNet_destroy $net
 
-# Remove two rows of every three, so that the cells crowd the rest
-set removed {}
-set index 0
-foreach row [$block getRows] {
-    if {[incr index] % 3 == 0} continue
-    lappend removed [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] [$row getDirection] [$row getSiteCount] [$row getSpacing]]
-    odb::dbRow_destroy $row
+# Add cells of 1.5 mm2 in all, so that they crowd the core
+set master [[ord::get_db] findMaster sky130_fd_sc_hd__dfxtp_4]
+set added {}
+set count [expr {int(1.5e6 / ([microns [$master getWidth]] * [microns [$master getHeight]]))}]
+for {set index 0} {$index < $count} {incr index} {
+    lappend added [odb::dbInst_create $block $master selftest_crowd_$index]
 }
-expect_failure "two rows of every three removed"
-foreach row $removed {
-    odb::dbRow_create $block {*}$row
-}
+expect_failure "1.5 mm2 of cells added"
+foreach inst $added { odb::dbInst_destroy $inst }
 
 puts "floorplan-check: self-test caught $caught of $faults faults"
 exit [expr {$caught == $faults ? 0 : 1}]
