@@ -22,12 +22,12 @@ set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 # Route signals on met1 to met4, the clock trunks on met3 and met4
 #
 # A fixed count of congestion rounds turns off the early end, which stopped a trial run at
-# 4 tracks of overflow after 24 rounds that no longer gained.
+# 4 tracks of overflow after 24 rounds that no longer gained. Overflow left after the
+# rounds is counted after the repairs below, and stops the stage there unless
+# signoff/pending lists it.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {[catch {global_route -guide_file $flow_dir/route.guide -congestion_report_file $flow_dir/congestion.rpt \
-        -congestion_iterations $congestion_rounds -verbose} message]} {
-    error "route_global: global routing ends with overflow ($message), see the final congestion table above and $flow_dir/congestion.rpt"
-}
+global_route -allow_congestion -guide_file $flow_dir/route.guide -congestion_report_file $flow_dir/congestion.rpt \
+    -congestion_iterations $congestion_rounds -verbose
 
 # Repair slew, load and timing on global-route parasitics
 #
