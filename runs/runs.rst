@@ -6,6 +6,8 @@ Each row is one run of the flow on the full design at the specification's
 flow's own checkpoint reports, before any sign-off run. A run that decided
 something has a record of its own, linked in the last column. Mutant draws are
 recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2` and :doc:`signoff-3`.
+Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads, with the
+slack of the last checkpoint that the trial reached (estimates, not extracted).
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +155,311 @@ recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2` an
      - 56,289
      - 0.654
      - :doc:`signoff-3`
+   * - fp-banded
+     - trial of e86a284
+     - global route
+     - +0.347 (cts)
+     - 0.00
+     - +0.101
+     - 95,742
+     - \-
+     - 53,858
+     - 0.627
+     - :doc:`floorplan-1`
+   * - fp-spine
+     - trial of e86a284
+     - global route
+     - +0.514 (cts)
+     - 0.00
+     - +0.100
+     - 75,017
+     - \-
+     - 54,885
+     - 0.637
+     - :doc:`floorplan-1`
+   * - fp-open_strips
+     - trial of e86a284
+     - global route
+     - +0.953 (cts)
+     - 0.00
+     - +0.100
+     - 94,117
+     - \-
+     - 55,332
+     - 0.644
+     - :doc:`floorplan-1`
+   * - fp-grid46
+     - trial of e86a284
+     - global route
+     - +0.948 (cts)
+     - 0.00
+     - +0.100
+     - 51,180
+     - \-
+     - 53,703
+     - 0.631
+     - :doc:`floorplan-1`
+   * - fp-banded46
+     - trial of e86a284
+     - global route
+     - +0.820 (cts)
+     - 0.00
+     - +0.100
+     - 60,601
+     - \-
+     - 53,859
+     - 0.633
+     - :doc:`floorplan-1`
+   * - fp-grid35
+     - trial of e86a284
+     - global route
+     - +0.825 (cts)
+     - 0.00
+     - +0.100
+     - 18,372
+     - \-
+     - 53,962
+     - 0.640
+     - :doc:`floorplan-1`
+   * - fp-bo40
+     - trial of e86a284
+     - global route
+     - +1.028 (cts)
+     - 0.00
+     - +0.100
+     - 9,034
+     - \-
+     - 53,879
+     - 0.638
+     - :doc:`floorplan-1`
+   * - fp-bo33
+     - trial of e86a284
+     - global route
+     - +0.933 (cts)
+     - 0.00
+     - +0.100
+     - 9,985
+     - \-
+     - 52,872
+     - 0.623
+     - :doc:`floorplan-1`
+   * - fp-gw38
+     - trial of e86a284
+     - global route
+     - +0.856 (cts)
+     - 0.00
+     - +0.100
+     - 15,179
+     - \-
+     - 54,476
+     - 0.645
+     - :doc:`floorplan-1`
+   * - fp-oa
+     - trial of e86a284
+     - global route
+     - +1.035 (cts)
+     - 0.00
+     - +0.100
+     - 15,097
+     - \-
+     - 53,601
+     - 0.638
+     - :doc:`floorplan-1`
+   * - fp-ob
+     - trial of e86a284
+     - global route
+     - +1.236 (cts)
+     - 0.00
+     - +0.100
+     - 4,062
+     - \-
+     - 53,105
+     - 0.627
+     - :doc:`floorplan-1`
+   * - fp-oc
+     - trial of e86a284
+     - global route
+     - +0.910 (cts)
+     - 0.00
+     - +0.100
+     - 32,890
+     - \-
+     - 55,399
+     - 0.651
+     - :doc:`floorplan-1`
+   * - fp-p1
+     - trial of e86a284
+     - global route
+     - +0.968 (cts)
+     - 0.00
+     - +0.100
+     - 1,858
+     - \-
+     - 54,138
+     - 0.638
+     - :doc:`floorplan-1`
+   * - fp-p3
+     - trial of e86a284
+     - global route
+     - +1.010 (cts)
+     - 0.00
+     - +0.100
+     - 6,524
+     - \-
+     - 54,516
+     - 0.634
+     - :doc:`floorplan-1`
+   * - fp-q1
+     - trial of e86a284
+     - global route
+     - +0.939 (cts)
+     - 0.00
+     - +0.100
+     - 6,913
+     - \-
+     - 54,227
+     - 0.639
+     - :doc:`floorplan-1`
+   * - fp-q2
+     - trial of e86a284
+     - global route
+     - +0.856 (cts)
+     - 0.00
+     - +0.100
+     - 3,863
+     - \-
+     - 53,460
+     - 0.625
+     - :doc:`floorplan-1`
+   * - fp-p1m
+     - trial of e86a284
+     - global route
+     - +0.084 (cts)
+     - 0.00
+     - +0.100
+     - 10,692
+     - \-
+     - 55,793
+     - 0.649
+     - :doc:`floorplan-1`
+   * - fp-p1u
+     - trial of e86a284
+     - global route
+     - +0.886 (cts)
+     - 0.00
+     - +0.100
+     - 8,694
+     - \-
+     - 56,119
+     - 0.656
+     - :doc:`floorplan-1`
+   * - fp-r1
+     - trial of e86a284
+     - global route
+     - +0.787 (cts)
+     - 0.00
+     - +0.100
+     - 2,733
+     - \-
+     - 53,790
+     - 0.629
+     - :doc:`floorplan-1`
+   * - fp-r2
+     - trial of e86a284
+     - detailed route (probe)
+     - +0.421 (route detail)
+     - 0.00
+     - +0.104
+     - 1,382
+     - 0
+     - 58,918
+     - 0.661
+     - :doc:`floorplan-1`
+   * - fp-r3
+     - trial of e86a284
+     - global route
+     - +0.929 (cts)
+     - 0.00
+     - +0.100
+     - 3,862
+     - \-
+     - 53,155
+     - 0.623
+     - :doc:`floorplan-1`
+   * - fp-s1
+     - trial of e86a284
+     - global route
+     - +0.931 (cts)
+     - 0.00
+     - +0.100
+     - 4,183
+     - \-
+     - 53,540
+     - 0.624
+     - :doc:`floorplan-1`
+   * - fp-s2
+     - trial of e86a284
+     - global route
+     - +0.225 (cts)
+     - 0.00
+     - +0.101
+     - 2,125
+     - \-
+     - 54,298
+     - 0.634
+     - :doc:`floorplan-1`
+   * - fp-s3
+     - trial of e86a284
+     - global route
+     - +1.029 (cts)
+     - 0.00
+     - +0.100
+     - 3,237
+     - \-
+     - 55,745
+     - 0.649
+     - :doc:`floorplan-1`
+   * - fp-r4
+     - trial of e86a284
+     - global route
+     - -0.610 (route global)
+     - -0.72
+     - +0.116
+     - 2
+     - \-
+     - 56,515
+     - 0.651
+     - :doc:`floorplan-1`
+   * - fp-v1
+     - trial of e86a284
+     - global route
+     - -1.579 (route global)
+     - -153.55
+     - +0.036
+     - 2,703
+     - \-
+     - 60,815
+     - 0.683
+     - :doc:`floorplan-1`
+   * - fp-v2
+     - trial of e86a284
+     - global route
+     - -1.604 (route global)
+     - -9.38
+     - +0.104
+     - 2,971
+     - \-
+     - 60,246
+     - 0.675
+     - :doc:`floorplan-1`
+   * - fp-v3
+     - trial of e86a284
+     - global route
+     - -0.892 (route global)
+     - -4.21
+     - +0.076
+     - 3,970
+     - \-
+     - 61,494
+     - 0.692
+     - :doc:`floorplan-1`
