@@ -262,42 +262,55 @@ cases of a second review of the plan, made after the first layout.
        predictor's handling of its last line are still to come, so those use
        the new settings (found by reading the RTL).
      - Minor
-     - None yet. Until it is fixed, a host that changes the classifier or
-       predictor settings between back-to-back scans should expect the last
-       three rows of the earlier scan to be classified with the new ones.
+     - The line sequencer keeps the settings of the last good line, and those
+       of the last four scans by the two low bits of the scan number, both
+       taken at the last beat of every good line. The edge locator's threshold,
+       the predictor and the notch detector use those of the last good line,
+       and the ridge filter and the classifier look up those of the row's scan.
+       The search window is applied while the line arrives and keeps the
+       shadow settings.
      - ``test=commits`` with the case ``closing``: a commit during a scan that
        the next one follows back to back, a stain in the three closing rows
        and a notch run that ends at the last line, both reported only on the
-       earlier settings; records equal to the model's. It fails on the RTL of
-       18e968f.
+       earlier settings; records equal to the model's. It failed on the RTL of
+       18e968f with "record 2 of source 2 differs" and passes since the fix.
    * - D8
      - A strip that holds rows of an ended scan and waits for the next scan or
        an idle close is not counted when the core decides that it is idle, so a
        commit in that window gives the strip processor new chip and crack
        settings for rows that were classified under the old ones.
      - Minor
-     - None yet. The strip processor works with the settings in force when it
-       starts a strip.
+     - The core is busy while the strip being filled holds rows, in the cycle
+       of ``strip_ready``, and while the strip processor has a strip pending or
+       in work. The strip processor takes the chip and crack settings of the
+       scan that holds the strip's line 0, which the classifier notes with the
+       strip, also for a strip that holds rows of two scans (see the section on
+       strips in :doc:`plan`).
      - ``test=commits`` with the case ``waiting``: a commit after the closing
        rows, while their strip waits for the idle close, must still be pending
        20 ``reg_clk`` cycles later, and the strip's chip and crack, reported
        only on the earlier settings, give records equal to the model's. It
-       fails on the RTL of 18e968f.
+       failed on the RTL of 18e968f with "commit 1 of case waiting taken at
+       once, although the core is busy" and passes since the fix.
    * - D9
      - Synthesis warns that ``region_grower`` can read entry 63 of its
        63-entry stack and that ``contour_predictor`` can read index 3 of its
        three sections.
      - Minor
-     - None needed so far. The stack is read at ``below - 1``, which never
-       passes 62. The predictor's shared adder reads index 3 in the cycles
-       after the section steps of a line, and neither its sum nor its carry
-       is used before the next line's first section step.
+     - The predictor's section index stops at 2 after the last section step,
+       and the adder's operand is decoded from it so that every index value
+       reads a section. The serial product reads the sections through
+       zero-extended copies, because its bit index runs past bit 20 after the
+       last product step (synthesis warned of this read once the first was
+       fixed). The stack read stays as it is, at ``below - 1``, which never
+       passes 62.
      - Checks bound into both modules by ``tb/bind_checks.sv`` fail a run in
        which such a read reaches a register that is used.
-       ``python3 tb/run_checks.py`` runs every bench run with them. No run
-       uses such a read, and every run whose lines have an edge reads
-       index 3. Its ``--selftest`` sees each check of ``tb/bind_checks.sv``
-       fail on a fault put into a copy of the RTL.
+       ``python3 tb/run_checks.py`` runs every bench run with them. On the RTL
+       of 18e968f every run whose lines have an edge read index 3 without using
+       it, and since the fix no run reads past entry 2. Its ``--selftest`` sees
+       each check of ``tb/bind_checks.sv`` fail on a fault put into a copy of
+       the RTL. Synthesis of the fixed RTL warns only of the stack read.
    * - D10
      - The first row of a scan is never tracked, so its strip line holds only
        zeros, and a strip processor that takes neighbours across a scan-start

@@ -330,6 +330,12 @@ strip needs no clearing. The window base, the forecast, and the scan start mark
 of each strip line are kept in flip-flops beside the strip processor, with the
 scan number and line of the strip's line 0.
 
+The strip processor applies one set of chip and crack settings to a whole strip:
+``CHIP_MIN_PIXELS``, ``CRACK_MIN`` and ``CRACK_MIN_LENGTH`` of the scan that holds
+the strip's line 0. A strip that also holds rows of a later scan, committed with
+other values, is processed on those of the earlier scan, whereas each of its rows
+is classified on the settings of its own scan.
+
 A strip is closed and handed to the strip processor when its 32nd line has been
 written. It is also closed early when the input goes idle: once no beat has been
 accepted for ``IDLE_CYCLES`` cycles (whether or not a scan is in progress), the
@@ -471,13 +477,25 @@ copies every setting, and ``CONTROL.TAG``, into a staging register and raises a
 level request. A second commit while one is pending is refused and sets
 ``STATUS.REFUSED``. ``cfg_sync`` synchronizes the request into the core, which on
 the request's rising edge copies the staging register into its shadow registers,
-at once if the core is idle (no scan in progress, no row waiting or still in the
-filter and classifier, strip processor and record builder idle) or else at the first beat of the next line that starts a
-scan, and then raises an acknowledge. The request falls when the acknowledge is
-seen, and the acknowledge falls after it. When ``rst_n`` ends, the core raises a
-reload request through a third synchronized level, and the register side answers
-it with a commit of the staging register, which still holds the last committed
-settings (or the reset values, if ``reg_rst_n`` has acted since).
+at once if the core is idle or else at the first beat of the next line that starts
+a scan, and then raises an acknowledge. The core is idle when no scan is in
+progress, no row is waiting or still in the filter and classifier, no strip holds
+rows that the strip processor has not finished (also a strip that waits for the
+next scan or for an idle close), and the record builder is idle. The request falls
+when the acknowledge is seen, and the acknowledge falls after it. When ``rst_n``
+ends, the core raises a reload request through a third synchronized level, and the
+register side answers it with a commit of the staging register, which still holds
+the last committed settings (or the reset values, if ``reg_rst_n`` has acted
+since).
+
+A scan runs on the settings that the shadow registers hold after its first beat,
+and every unit applies them to the lines and rows of that scan. This holds also
+where the next scan has already taken a new commit: the last line of the earlier
+scan in the edge locator, the predictor and the notch detector, and its closing
+rows in the ridge filter and the classifier, keep the earlier settings. The line
+sequencer therefore keeps the settings of the last good line, and those of the
+last four scans by the two low bits of the scan number, both taken at the last
+beat of every good line, and these units read their settings from there.
 
 Status counters cross the other way. A write of 1 to ``CONTROL.SNAPSHOT`` raises a
 snapshot request, the core copies its counters into a holding register and raises
@@ -627,9 +645,10 @@ pitch from a met5 strap.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 18e968f, the last change to ``rtl/``, after the
-second review's cases (S1 to S6 in :doc:`design_review`) were built. The
-layout runs on it (route-3) closed timing without a change to the RTL. Coverage of lines and
-branches is checked on every landing. A later change to ``rtl/`` needs a reason
-from a sign-off report, a review finding or a failing test, named in its commit
-message.
+The RTL was frozen at commit 18e968f after the second review's cases (S1 to S6 in
+:doc:`design_review`) were built, and the layout runs on it (route-3) closed
+timing without a change to the RTL. It was changed after that only to fix the
+findings D7, D8 and D9 of :doc:`design_review`, and it is frozen again with those
+fixes, which layouts of 18e968f do not contain. Coverage of lines and branches is
+checked on every landing. A later change to ``rtl/`` needs a reason from a
+sign-off report, a review finding or a failing test, named in its commit message.

@@ -6,7 +6,7 @@ module classifier
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  cfg_t        cfg,
+  input  cfg_t [3:0]  scan_cfg,
   input  logic        rid_valid,
   input  logic [8:0]  rid_word,
   input  logic        rid_last,
@@ -36,12 +36,15 @@ module classifier
   output logic [5:0]  strip_rows,
   output logic [11:0] strip_scan,
   output logic [19:0] strip_first_line,
-  output logic        strip_open_last
+  output logic        strip_open_last,
+  output cfg_t        strip_cfg,
+  output logic        strip_holding
 );
 
   logic               gclk;
   logic               clock_enable;
 
+  cfg_t               word_cfg;
   logic [7:0]         pixel_byte [4];
   logic               class_valid;
   logic [8:0]         class_word;
@@ -108,7 +111,9 @@ module classifier
     .gclk    (gclk)
   );
 
-  // Classify each pixel on intensity and ridge strength
+  // Classify each pixel on intensity and ridge strength, with the settings of the row's scan
+  assign word_cfg = scan_cfg[rid_info.scan[1:0]];
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [7:0] level;
@@ -116,9 +121,9 @@ module classifier
       logic [1:0] pixel_class;
       level    = rid_pixel[8*j +: 8];
       strength = rid_strength[3*j +: 3];
-      if (level < cfg.strong_level) begin
+      if (level < word_cfg.strong_level) begin
         pixel_class = 2'd2;
-      end else if ((level < cfg.weak_level) || ((cfg.ridge_weak != 3'd0) && (strength >= cfg.ridge_weak))) begin
+      end else if ((level < word_cfg.weak_level) || ((word_cfg.ridge_weak != 3'd0) && (strength >= word_cfg.ridge_weak))) begin
         pixel_class = 2'd1;
       end else begin
         pixel_class = 2'd0;
@@ -178,7 +183,7 @@ module classifier
     end else begin
       base_word <= start_forecast[12:4] - 9'd32;
     end
-    inside_limit <= $signed({1'b0, start_forecast}) - $signed({4'b0, cfg.class_margin}) - 14'sd1;
+    inside_limit <= $signed({1'b0, start_forecast}) - $signed({4'b0, scan_cfg[start_scan[1:0]].class_margin}) - 14'sd1;
   end
 
   // Keep the pixels inside the predicted wafer edge
@@ -327,13 +332,17 @@ module classifier
     end
   end
 
-  // Note the strip's scan and first line when its first row completes
+  // Note the strip's scan, first line and settings when its first row completes
   always_ff @(posedge gclk) begin
     if (row_complete && (strip_line == 5'd0)) begin
       strip_scan       <= row_scan;
       strip_first_line <= row_index;
+      strip_cfg        <= scan_cfg[row_scan[1:0]];
     end
   end
+
+  // Flag rows in the strip being filled
+  assign strip_holding = (strip_line != 5'd0);
 
   assign row_base = {row_base_word, 2'b00};
 

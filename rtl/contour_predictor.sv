@@ -116,6 +116,7 @@ module contour_predictor
   logic [11:0]        add_sum;
   logic signed [21:0] work_shifted;
 
+  logic [31:0]        section_bits [3];
   logic signed [17:0] term_rom [64];
   logic signed [17:0] term;
   logic signed [16:0] accumulator;
@@ -183,10 +184,11 @@ module contour_predictor
         end
         SECTIONS: begin
           if (op == OP_ADD_HIGH) begin
-            op      <= OP_LOAD;
-            section <= section + 2'd1;
+            op <= OP_LOAD;
             if (section == 2'd2) begin
               step <= PRODUCT;
+            end else begin
+              section <= section + 2'd1;
             end
           end else begin
             op <= op + 3'd1;
@@ -300,8 +302,21 @@ module contour_predictor
     end
   end
 
-  // Share one 11-bit adder between the halves of every section step
-  assign operand = section_value[section];
+  // Share one 11-bit adder between the halves of every section step.
+  // The index stops at 2 after the last step, and the decoded read names a section for every index value.
+  always_comb begin
+    case (section)
+      2'd0: begin
+        operand = section_value[0];
+      end
+      2'd1: begin
+        operand = section_value[1];
+      end
+      default: begin
+        operand = section_value[2];
+      end
+    endcase
+  end
 
   always_comb begin
     case (op)
@@ -387,9 +402,16 @@ module contour_predictor
     end
   end
 
-  // Multiply serially, low bit first, keeping the two bits below the rounding point
+  // Multiply serially, low bit first, keeping the two bits below the rounding point.
+  // The bits are read from zero-extended copies, because bit_index runs past bit 20 after the last product step.
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      section_bits[n] = 32'(section_value[n]);
+    end
+  end
+
   always_ff @(posedge gclk) begin
-    term <= term_rom[{k, section_value[2][bit_index], section_value[1][bit_index], section_value[0][bit_index]}];
+    term <= term_rom[{k, section_bits[2][bit_index], section_bits[1][bit_index], section_bits[0][bit_index]}];
   end
 
   assign accumulator_sum = 18'(accumulator) + term;

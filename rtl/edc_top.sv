@@ -69,6 +69,8 @@ module edc_top
   logic         cfg_loaded;
   logic [2:0]   pipe_hold;
   logic         pipe_busy;
+  cfg_t         line_cfg;
+  cfg_t [3:0]   scan_cfg;
 
   // Line signals
   logic             raw_valid;
@@ -143,6 +145,8 @@ module edc_top
   logic [11:0] strip_scan;
   logic [19:0] strip_first_line;
   logic        strip_open_last;
+  cfg_t        strip_cfg;
+  logic        strip_holding;
 
   // Strip signals
   logic         proc_active;
@@ -215,15 +219,18 @@ module edc_top
     .good_line     (good_line),
     .scan_started  (scan_started),
     .line_error    (line_error),
-    .idle_close    (idle_close)
+    .idle_close    (idle_close),
+    .line_cfg      (line_cfg),
+    .scan_cfg      (scan_cfg)
   );
 
-  // Edge, contour and notch
+  // Edge, contour and notch, each line on the settings of its own scan
   edge_locator u_edge_locator (
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .cfg        (cfg),
+    .line_cfg   (line_cfg),
     .raw_valid  (raw_valid),
     .raw_word   (raw_word),
     .raw_data   (raw_data),
@@ -240,7 +247,7 @@ module edc_top
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .cfg              (cfg),
+    .cfg              (line_cfg),
     .edge_valid       (edge_valid),
     .edge_found       (edge_found),
     .edge_pos         (edge_pos),
@@ -265,7 +272,7 @@ module edc_top
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .cfg              (cfg),
+    .cfg              (line_cfg),
     .outcome_valid    (outcome_valid),
     .outcome_tracking (outcome_tracking),
     .outcome_gated    (outcome_gated),
@@ -280,12 +287,12 @@ module edc_top
     .notch_rec_data   (notch_rec_data)
   );
 
-  // Ridge filter and classifier
+  // Ridge filter and classifier, each row on the settings of its own scan
   ridge_filter u_ridge_filter (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .cfg          (cfg),
+    .scan_cfg     (scan_cfg),
     .win_valid    (win_valid),
     .win_word     (win_word),
     .win_rows     (win_rows),
@@ -306,7 +313,7 @@ module edc_top
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
-    .cfg              (cfg),
+    .scan_cfg         (scan_cfg),
     .rid_valid        (rid_valid),
     .rid_word         (rid_word),
     .rid_last         (rid_last),
@@ -336,7 +343,9 @@ module edc_top
     .strip_rows       (strip_rows),
     .strip_scan       (strip_scan),
     .strip_first_line (strip_first_line),
-    .strip_open_last  (strip_open_last)
+    .strip_open_last  (strip_open_last),
+    .strip_cfg        (strip_cfg),
+    .strip_holding    (strip_holding)
   );
 
   // Strips
@@ -365,7 +374,6 @@ module edc_top
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .cfg             (cfg),
     .cls_we          (cls_we),
     .cls_strip       (cls_strip),
     .row_done        (row_done),
@@ -380,6 +388,7 @@ module edc_top
     .ready_scan      (strip_scan),
     .ready_line      (strip_first_line),
     .ready_open_last (strip_open_last),
+    .ready_cfg       (strip_cfg),
     .proc_active     (proc_active),
     .proc_strip      (proc_strip),
     .proc_en0        (proc_en0),
@@ -494,7 +503,10 @@ module edc_top
 
   assert property (@(posedge clk) disable iff (!core_rst_n) !row_done || pipe_busy);
 
-  assign core_idle = ~scan_active & ~rows_pending & ~pipe_busy & ~strip_busy & builder_idle;
+  // Count a strip as busy from its first row until the processor has finished it.
+  // A strip handed over by an idle close is in neither the classifier nor the processor for the cycle of strip_ready.
+  assign core_idle = ~scan_active & ~rows_pending & ~pipe_busy & ~strip_holding & ~strip_ready & ~strip_busy
+                   & builder_idle;
 
   cfg_sync u_cfg_sync (
     .clk         (clk),

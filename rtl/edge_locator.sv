@@ -7,6 +7,7 @@ module edge_locator
   input  logic        rst_n,
   input  logic        scan_en,
   input  cfg_t        cfg,
+  input  cfg_t        line_cfg,
   input  logic        raw_valid,
   input  logic [8:0]  raw_word,
   input  logic [31:0] raw_data,
@@ -96,7 +97,8 @@ module edge_locator
     .gclk    (gclk)
   );
 
-  // Clamp the search window to codes
+  // Clamp the search window to codes.
+  // The window is applied while the line arrives, when the shadow settings are those of its scan.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       lower_code <= '0;
@@ -249,9 +251,10 @@ module edge_locator
     end
   end
 
-  // Form the parabola's numerator and denominator
+  // Form the parabola's numerator and denominator.
+  // The threshold comes from the line's own settings, because the next scan's commit can land before this stage.
   always_ff @(posedge gclk) begin
-    above_threshold  <= snap_valid && (snap_peak >= $signed({1'b0, cfg.edge_threshold}));
+    above_threshold  <= snap_valid && (snap_peak >= $signed({1'b0, line_cfg.edge_threshold}));
     fit_peak         <= snap_code - 11'd2;
     numerator        <= 10'(snap_right) - 10'(snap_left);
     half_denominator <= 11'(2 * snap_peak) - 11'(snap_left) - 11'(snap_right);

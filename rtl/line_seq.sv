@@ -48,6 +48,8 @@ module line_seq
   output logic             scan_started,
   output logic             line_error,
   output logic             idle_close,
+  output cfg_t             line_cfg,
+  output cfg_t [3:0]       scan_cfg,
   output logic             active
 );
 
@@ -171,6 +173,16 @@ module line_seq
       length_limit <= (cfg.scan_length < 20'd4) ? 20'd4 : cfg.scan_length;
       length_last  <= length_limit - 20'd1;
       idle_limit   <= (cfg.idle_cycles < 20'd16) ? 20'd16 : cfg.idle_cycles;
+    end
+  end
+
+  // Keep the settings of the last good line, and those of the last four scans by scan number.
+  // A commit is copied at the first beat of a scan, so the units behind the sequencer take the
+  // settings of their own line or row from here and not from the shadow registers.
+  always_ff @(posedge clk) begin
+    if (word_valid & word_good) begin
+      line_cfg                    <= cfg;
+      scan_cfg[context_scan[1:0]] <= cfg;
     end
   end
 

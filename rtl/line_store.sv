@@ -38,7 +38,9 @@ module line_store
   output logic             good_line,
   output logic             scan_started,
   output logic             line_error,
-  output logic             idle_close
+  output logic             idle_close,
+  output cfg_t             line_cfg,
+  output cfg_t [3:0]       scan_cfg
 );
 
   logic             word_valid;
@@ -157,6 +159,8 @@ module line_store
     .scan_started       (scan_started),
     .line_error         (line_error),
     .idle_close         (idle_close),
+    .line_cfg           (line_cfg),
+    .scan_cfg           (scan_cfg),
     .active             (sequencer_active)
   );
 

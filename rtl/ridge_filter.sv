@@ -6,7 +6,7 @@ module ridge_filter
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
-  input  cfg_t            cfg,
+  input  cfg_t [3:0]      scan_cfg,
   input  logic            win_valid,
   input  logic [8:0]      win_word,
   input  logic [7*32-1:0] win_rows,
@@ -327,11 +327,10 @@ module ridge_filter
     rid_pixel <= steer_pixel[STEER_STAGES-2];
   end
 
-  // Hold the shift for a whole row, taken as word 0 enters the last steering stage.
-  // A settings copy can then land mid-row without splitting the row's strengths.
+  // Hold the shift of the row's scan for the whole row, taken as word 0 enters the last steering stage
   always_ff @(posedge gclk) begin
     if (steer_valid[STEER_STAGES-3] && steer_word[STEER_STAGES-3] == '0) begin
-      row_shift <= cfg.ridge_shift;
+      row_shift <= scan_cfg[steer_info[STEER_STAGES-3].scan[1:0]].ridge_shift;
     end
   end
 

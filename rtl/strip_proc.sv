@@ -6,7 +6,6 @@ module strip_proc
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  cfg_t         cfg,
   input  logic         cls_we,
   input  logic         cls_strip,
   input  logic         row_done,
@@ -21,6 +20,7 @@ module strip_proc
   input  logic [11:0]  ready_scan,
   input  logic [19:0]  ready_line,
   input  logic         ready_open_last,
+  input  cfg_t         ready_cfg,
   output logic         proc_active,
   output logic         proc_strip,
   output logic [3:0]   proc_en0,
@@ -66,6 +66,7 @@ module strip_proc
   logic [11:0]  pending_scan;
   logic [19:0]  pending_line;
   logic         pending_open_last;
+  cfg_t         pending_cfg;
   logic         open_first;
   logic         open_last;
   logic [4:0]   last_line;
@@ -407,6 +408,7 @@ module strip_proc
       pending_scan  <= ready_scan;
       pending_line  <= ready_line;
       pending_open_last <= ready_open_last;
+      pending_cfg   <= ready_cfg;
     end
   end
 
@@ -428,9 +430,9 @@ module strip_proc
       open_first   <= pending_strip ? !start_marks[32] : !start_marks[0];
       strip_starts <= pending_strip ? start_marks[63:32] : start_marks[31:0];
       open_last    <= pending_open_last;
-      chip_min     <= (cfg.chip_min_pixels == 8'd0) ? 8'd1 : cfg.chip_min_pixels;
-      crack_min    <= (cfg.crack_min == 3'd0) ? 3'd1 : cfg.crack_min;
-      crack_length <= cfg.crack_min_length;
+      chip_min     <= (pending_cfg.chip_min_pixels == 8'd0) ? 8'd1 : pending_cfg.chip_min_pixels;
+      crack_min    <= (pending_cfg.crack_min == 3'd0) ? 3'd1 : pending_cfg.crack_min;
+      crack_length <= pending_cfg.crack_min_length;
     end
   end
 
