@@ -788,19 +788,8 @@ class Strip:
 # Strip processor
 
 def strip_settings(strip):
-    """Settings of the scans whose rows a strip holds.
-
-    The plan does not say which settings a strip with rows of scans that were
-    committed differently takes, so such a strip stops the model.
-    """
-    chosen = strip.rows[0].scan.settings
-    for row in strip.rows:
-        other = row.scan.settings
-        if (other.chip_min_pixels, other.crack_min, other.crack_min_length) != (
-                chosen.chip_min_pixels, chosen.crack_min, chosen.crack_min_length):
-            raise ModelError("strip %d holds rows of scans with other chip or crack settings"
-                             % strip.number)
-    return chosen
+    """Chip and crack settings of a strip: those of the scan that holds its line 0."""
+    return strip.rows[0].scan.settings
 
 
 class StripProcessor:
