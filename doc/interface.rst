@@ -233,7 +233,13 @@ Snapshot while a snapshot is pending     Ignored
 Status read during a core reset          Last snapshot, CORE_RESET set
 Settings written between commits         Only the value at the commit counts
 Commit during a scan                     Taken at the first beat of the next line that
-                                         starts a scan
+                                         starts a scan. Rows and lines of the earlier
+                                         scan keep its settings
+Commit after a scan ends, while a strip  Pending until the strip is closed by
+holds its rows                           ``IDLE_CYCLES`` idle cycles and processed, or
+                                         until the next scan starts
+Strip with rows of two scans             Chip and crack settings of the scan of the
+                                         strip's line 0
 Record queue full                        Record dropped and counted, lost record later
 Strip handed over while the processor    Strip waits. The strip being worked on is
 works on the other                       cut (saturated record) when the classifier
