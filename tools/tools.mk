@@ -37,3 +37,6 @@ SIMULATE_WINDOW = sh tools/simulate_window.sh
 # Wire estimates by the kit's extraction rules, and the draft route of the global-route
 # checkpoint, sourced by the global-route stage
 export ESTIMATE_HOOK := tools/estimate_rules.tcl
+
+# Options of the layout tool's own, sourced by every layout stage
+export LAYOUT_OPTIONS_HOOK := tools/layout_options.tcl
