@@ -3,7 +3,9 @@
 # Report insertion delay and skew of each clock at the slow corner, over every sink
 #
 # Sinks are the register clock pins and the SRAM clock pins, each counted once. Latency is
-# the late arrival of the rising edge at the sink, with the late derate.
+# the late arrival of the rising edge at the sink, with the late derate. Stages count the
+# cells between the clock port and the sink, clock gates included. The slew is the worst
+# at any sink.
 proc report_clock_tree {stage} {
     set block [ord::get_db_block]
     set macro_pins {}
@@ -26,30 +28,66 @@ proc report_clock_tree {stage} {
         }
         set latencies {}
         set macro_latencies {}
+        set register_latencies {}
+        set stages {}
+        set slew 0.0
         dict for {name pin} $sinks {
             set latency [late_arrival $pin $clock]
             lappend latencies $latency
-            if {[dict exists $macro_pins $name]} { lappend macro_latencies $latency }
+            lappend stages [clock_stages [sta::sta_to_db_pin $pin]]
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+            if {[dict exists $macro_pins $name]} {
+                lappend macro_latencies $latency
+            } else {
+                lappend register_latencies $latency
+            }
         }
         if {![llength $latencies]} { error "clock_tree: no sinks found for $clock" }
         set latest [tcl::mathfunc::max {*}$latencies]
         set earliest [tcl::mathfunc::min {*}$latencies]
         set skew [expr {$latest - $earliest}]
         set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-        set macro_range "-"
-        if {[llength $macro_latencies]} {
-            set macro_range [format "%.3f..%.3f" [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies]]
-        }
-        set line [format "%s\t%s\tsinks %d\tmacro_sinks %d\tinsertion %.3f\tmean %.3f\tearliest %.3f\tskew %.3f\tmacro_latency %s" \
-            $stage $clock [llength $latencies] [llength $macro_latencies] $latest $mean $earliest $skew $macro_range]
+        set line [format "%s\t%s\tsinks %d\tmacro_sinks %d\tinsertion %.3f\tmean %.3f\tearliest %.3f\tskew %.3f\tregisters %s\tmacro_latency %s\tstages %d..%d\tslew %.3f" \
+            $stage $clock [llength $latencies] [llength $macro_latencies] $latest $mean $earliest $skew \
+            [latency_range $register_latencies] [latency_range $macro_latencies] \
+            [tcl::mathfunc::min {*}$stages] [tcl::mathfunc::max {*}$stages] $slew]
         puts "clock_tree: $line"
         puts $channel $line
-        if {$latest > $::clock_insertion_limit || $skew > $::clock_skew_limit} {
-            lappend misses [format "%s insertion %.3f ns, skew %.3f ns" $clock $latest $skew]
+        if {$latest > $::clock_insertion_limit || $skew > $::clock_skew_limit || $slew > $::clock_slew_limit} {
+            lappend misses [format "%s insertion %.3f ns, skew %.3f ns, slew %.3f ns" $clock $latest $skew $slew]
         }
     }
     close $channel
     return $misses
+}
+
+proc latency_range {latencies} {
+    if {![llength $latencies]} { return "-" }
+    return [format "%.3f..%.3f" [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+}
+
+# Count the cells from a clock pin back to the port, through the clock input of each
+proc clock_stages {iterm} {
+    set count 0
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { error "clock_tree: [[$iterm getInst] getName] has a clock pin on no net" }
+        if {[llength [$net getBTerms]]} { return $count }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { error "clock_tree: clock net [$net getName] has no driver" }
+        incr count
+        set iterm NULL
+        foreach input [[$driver getInst] getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            if {[[$input getNet] getSigType] eq "CLOCK"} {
+                set iterm $input
+                break
+            }
+        }
+        if {$iterm eq "NULL" || $count > 100} {
+            error "clock_tree: no clock input on [[$driver getInst] getName], [$net getName] is not traced to a port"
+        }
+    }
 }
 
 # Name the clocks that reach a pin

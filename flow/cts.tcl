@@ -3,6 +3,30 @@
 set checkpoint_in 5_place
 source flow/setup.tcl
 source flow/clock_report.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Put the root of clk at the centre of its sinks
+#
+# Built from the clock pin on the south edge, the tree ran its trunk up to the middle of the
+# die and back down, and every branch was then padded to the slowest one. That gave 14 to
+# 18 stages and 4.24 ns to the latest register on route-3. A root buffer at the mean place
+# of the sinks took 0.2 ns off. The tree builder buffers the wire from the pin to it.
+set sum_x 0.0
+set sum_y 0.0
+set sinks [all_registers -clock clk -clock_pins]
+foreach pin $sinks {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+}
+set centre [list [expr {$sum_x / [llength $sinks] / $dbu}] [expr {$sum_y / [llength $sinks] / $dbu}]]
+puts [format "cts: root of clk at (%.1f, %.1f) um, the centre of %d sinks" {*}$centre [llength $sinks]]
+unset_dont_use $cts_root_cell
+insert_buffer -buffer_cell $cts_root_cell -net [get_nets -of_objects [get_ports clk]] -location $centre \
+    -buffer_name clk_root -net_name clk_root
+detailed_placement
 
 # Build the trees from clock buffers and inverters
 #
@@ -10,11 +34,15 @@ source flow/clock_report.tcl
 # this step and barred again once the tree stands. A tree of buffers alone came out 12 to
 # 15 stages deep at 0.25 to 0.4 ns a stage, 4.66 ns to the latest register; inverters of
 # drive 16 in the trunk took that to 3.7 to 3.8 ns.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+#
+# Small leaf clusters keep the register clock pins at the slew aim with fewer stages above
+# them, 0.1 ns less insertion than clusters of up to 64 pins. Note that on route-3's
+# placement the same clusters without the root at the centre made the tree give up the
+# slew aim, with up to 0.21 ns at the registers.
 estimate_parasitics -placement
 unset_dont_use $cts_cells
-clock_tree_synthesis -buf_list $cts_cells -root_buf $cts_root_cell -tree_buf $cts_trunk_cell -max_skew $cts_max_skew \
-    -max_slew $cts_max_slew
+clock_tree_synthesis -buf_list $cts_cells -root_buf $cts_root_cell -tree_buf $cts_trunk_cell \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}[clock_tree_limits]
 set_dont_use $cts_cells
 report_cts -out_file $flow_dir/cts.rpt
 
@@ -22,6 +50,52 @@ report_cts -out_file $flow_dir/cts.rpt
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree cts_built
+
+# Delay each early SRAM clock pin to the mean arrival of the registers
+#
+# The tree builder clocks the SRAM pins up to 0.5 ns before the registers, and extraction
+# then spread the sinks of route-3 over 0.9 ns. Buffers go on each pin's own leaf net, one
+# at a time, while the pin is more than half a buffer's delay early. That delay is measured
+# on the earliest pin, which takes the first buffer. The buffers are kept from timing
+# repair, which would take them out again.
+set register_latencies {}
+set sram_latencies {}
+foreach pin $sinks {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_latencies [list $iterm [late_arrival $pin clk]]
+    } else {
+        lappend register_latencies [late_arrival $pin clk]
+    }
+}
+set target [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+puts [format "cts: registers of clk arrive at %.3f ns on average" $target]
+unset_dont_use $cts_delay_cell
+set step 0.0
+foreach entry [lsort -real -index 1 $sram_latencies] {
+    lassign $entry iterm start
+    set macro [[$iterm getInst] getName]
+    set pin [get_pins $macro/[[$iterm getMTerm] getName]]
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set latency $start
+    set buffers 0
+    while {$target - $latency > $step / 2 && $buffers < $cts_delay_cells_max} {
+        set buffer [insert_buffer -buffer_cell $cts_delay_cell -load_pins $pin -location $location \
+            -buffer_name ${macro}_clock_delay -net_name ${macro}_clock_delay]
+        set_dont_touch $buffer
+        incr buffers
+        estimate_parasitics -placement
+        set later [late_arrival $pin clk]
+        set step [expr {$later - $latency}]
+        set latency $later
+    }
+    puts [format "cts: %s from %.3f to %.3f ns with %d buffers" [get_full_name $pin] $start $latency $buffers]
+}
+set_dont_use $cts_delay_cell
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree cts_balanced
 
 # Take the port budgets from the built tree
 set ::clock_tree_built 1

@@ -176,7 +176,7 @@ if {[llength $targets]} {
     # Route the touched nets again
     global_route -end_incremental
     detailed_route -output_drc $flow_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-        -droute_time_limit $route_time_limit -verbose 1
+        {*}[route_time_limit] -verbose 1
 
     # Repair antennas that the new wires break, and route again
     for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
@@ -185,7 +185,7 @@ if {[llength $targets]} {
         if {!$antenna_nets} break
         repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_ratio_margin
         detailed_route -output_drc $flow_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-            -droute_time_limit $route_time_limit -verbose 1
+            {*}[route_time_limit] -verbose 1
     }
 
     # Fill the empty sites again

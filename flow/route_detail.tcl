@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # checks below.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $flow_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-    -droute_time_limit $route_time_limit -verbose 1
+    {*}[route_time_limit] -verbose 1
 
 # Repair the antennas that the routed wires still break, and route the changed nets again
 set antenna_nets [check_antennas -report_file $flow_dir/antenna_routed.rpt]
@@ -20,7 +20,7 @@ puts "route_detail: $antenna_nets nets break the antenna rules after routing"
 if {$antenna_nets} {
     repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_ratio_margin
     detailed_route -output_drc $flow_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-        -droute_time_limit $route_time_limit -verbose 1
+        {*}[route_time_limit] -verbose 1
 }
 
 # Fill the empty sites and join every supply pin, fill cells included

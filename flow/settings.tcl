@@ -94,8 +94,15 @@ set cts_max_skew 0.5
 # Aim the leaves 20% under the tree's own 143 ps, which left 31 clock pins at 153.6 ps
 # against the 150 ps limit at the typical corner.
 set cts_max_slew 0.115
+set cts_cluster_size 32
+set cts_cluster_diameter 60
+set cts_delay_cell sky130_fd_sc_hd__clkbuf_2
+set cts_delay_cells_max 4
 set clock_insertion_limit 4.5
 set clock_skew_limit 0.7
+# Sign-off's limit at the typical corner. The tree's own 143 ps at the slow corner read
+# 153.6 ps there, so the slow corner's estimate stands in for it.
+set clock_slew_limit 0.15
 
 # Global route
 set route_slew_margin 30

@@ -2,6 +2,12 @@
 
 source flow/settings.tcl
 source $kit_dir/cells.tcl
+
+# Take the layout tool's own options for the tree builder and the detailed router
+if {![info exists ::env(LAYOUT_OPTIONS_HOOK)] || ![file readable $::env(LAYOUT_OPTIONS_HOOK)]} {
+    error "setup: LAYOUT_OPTIONS_HOOK names no readable file; run the stages through make"
+}
+source $::env(LAYOUT_OPTIONS_HOOK)
 set_thread_count $threads
 
 # Read both timing corners, the SRAMs by their typical view in each
