@@ -86,10 +86,12 @@ $(FLOW)/5_place.odb: $(FLOW)/stamps/place
 
 flow: place
 
-# Placement picture
+# Placement picture: the cells as a density map, the SRAMs filled, the channels left dark
 picture: $(FLOW)/5_place.png
-$(FLOW)/5_place.png: $(FLOW)/5_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/5_place.def PICTURE_PNG=$@ openroad -no_init -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1
+$(FLOW)/5_place.png: $(FLOW)/5_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/5_place.def PICTURE_PNG=$@ openroad -no_init -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
+	  || (tail -5 $(FLOW)/picture.log; false)
+	@grep "^picture:" $(FLOW)/picture.log
 
 # Floorplan and scan targets: starting utilization on the floorplan, the rest on the placement
 CHECK_FLOORPLAN = openroad -no_init -exit checks/floorplan/check.tcl
@@ -150,16 +152,122 @@ $(FLOW)/final/edc.gds: $(FLOW)/final/edc.def
 $(FLOW)/final/edc.png: $(FLOW)/final/edc.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 openroad -no_init -exit flow/picture.tcl > $(FLOW)/final_picture.log 2>&1
 
-# Hand-off views: block abstract, timing models at ss and ff, SPEF, each mode's SDC, netlists and GDS
+# Hand-off views: block abstract, timing models and SPEF at three corners, netlists, GDS and
+# each mode's constraints, then each read back by the open tools and the ports timed in a
+# one-instance wrapper
 #
-# Each corner is written by a session of its own, which also writes one mode's SDC.
-.PHONY: handoff
-HANDOFF_VIEWS := $(FLOW)/handoff/edc_top_ss_100C_1v60.lib $(FLOW)/handoff/edc_top_ff_n40C_1v95.lib
-handoff: $(HANDOFF_VIEWS)
+# Each corner is written by a session of its own, because with several corners loaded the
+# fast model takes the slow corner's delays.
+.PHONY: handoff handoff-selftest handoff-doc
+HANDOFF := $(FLOW)/handoff
+HANDOFF_CHECK := $(FLOW)/handoff_check
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/edc_top_$(corner).lib)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/edc_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF)/edc_top.lef $(HANDOFF)/edc.gds $(HANDOFF)/edc.v $(HANDOFF)/edc_power.v
+HANDOFF_VIEW_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/views_$(corner)_$(mode).log))
+HANDOFF_PORTS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach view,model flat,$(HANDOFF_CHECK)/ports_$(corner)_$(view).tsv))
+TECH_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+handoff: $(HANDOFF_CHECK)/readback.done $(HANDOFF_CHECK)/ports.tsv
 signoff: handoff
-$(FLOW)/stamps/handoff: flow/handoff.tcl constraints/func.sdc constraints/shift.sdc $(FLOW)/final/edc.def $(FLOW)/final/edc.gds FORCE
+
+# Fail on a tool's warning or error in a log, past the fill and tap cells that have no timing view
+HANDOFF_SCAN_LOG = ! grep -E '^(Warning|Error|\[WARNING|\[ERROR)' $(1) | grep -v -E '^Warning 198: .* module sky130_fd_sc_hd__(fill_[0-9]+|tapvpwrvgnd_1) not found'
+
+$(FLOW)/stamps/handoff: flow/handoff.tcl flow/settings.tcl constraints/func.sdc $(FLOW)/final/edc.def FORCE
 	$(stamp)
-$(FLOW)/handoff/edc_top_ss_100C_1v60.lib: $(FLOW)/stamps/handoff
-	HANDOFF_CORNER=slow $(LAYOUT) handoff_slow flow/handoff.tcl $(FLOW)/handoff_slow.log
-$(FLOW)/handoff/edc_top_ff_n40C_1v95.lib: $(FLOW)/stamps/handoff $(FLOW)/handoff/edc_top_ss_100C_1v60.lib
-	HANDOFF_CORNER=fast $(LAYOUT) handoff_fast flow/handoff.tcl $(FLOW)/handoff_fast.log
+
+# Models, SPEF and clock arrivals, one corner after another, the slow one first with the raw abstract
+$(HANDOFF)/edc_top_ss_100C_1v60.lib: $(FLOW)/stamps/handoff
+$(HANDOFF)/edc_top_tt_025C_1v80.lib: $(FLOW)/stamps/handoff $(HANDOFF)/edc_top_ss_100C_1v60.lib
+$(HANDOFF)/edc_top_ff_n40C_1v95.lib: $(FLOW)/stamps/handoff $(HANDOFF)/edc_top_tt_025C_1v80.lib
+$(HANDOFF_MODELS): $(HANDOFF)/edc_top_%.lib:
+	HANDOFF_CORNER=$* $(LAYOUT) handoff_$* flow/handoff.tcl $(FLOW)/handoff_$*.log
+	@grep "^handoff:" $(FLOW)/handoff_$*.log
+
+# Abstract with the pin access opened in every blocked layer
+$(HANDOFF)/edc_top.lef: $(HANDOFF)/edc_top_ss_100C_1v60.lib flow/abstract.py
+	$(PYTHON_EXE) flow/abstract.py $(FLOW)/handoff_abstract.lef $(TECH_LEF) $@
+
+# Mode constraints that source nothing, their budgets counted from a named register
+$(HANDOFF_SDC) &: $(HANDOFF_MODELS) flow/handoff_sdc.tcl $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+	tclsh flow/handoff_sdc.tcl $(FLOW) "$(HANDOFF_CORNERS)" $(HANDOFF_MODES)
+
+# GDS and netlists as the final stage wrote them, pins on the drawing and pin datatypes
+$(HANDOFF)/edc.gds: $(FLOW)/final/edc.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(HANDOFF)/edc.v $(HANDOFF)/edc_power.v: $(HANDOFF)/%: $(FLOW)/final/edc.def
+	@mkdir -p $(dir $@)
+	cp $(FLOW)/final/$* $@
+
+# Read every view back: abstract in OpenROAD, GDS in KLayout, netlists in Yosys, and each
+# corner's netlist, SPEF, model and mode constraints in OpenSTA
+$(HANDOFF_CHECK)/abstract.log: $(HANDOFF)/edc_top.lef checks/handoff/abstract.tcl
+	@mkdir -p $(dir $@)
+	HANDOFF_DIR=$(HANDOFF) openroad -no_init -exit checks/handoff/abstract.tcl > $@.part 2>&1 || (grep abstract-check $@.part; false)
+	$(call HANDOFF_SCAN_LOG,$@.part)
+	@grep abstract-check $@.part
+	@mv $@.part $@
+$(HANDOFF_CHECK)/gds.log: $(HANDOFF)/edc.gds $(HANDOFF)/edc_top.lef checks/handoff/gds.py
+	@mkdir -p $(dir $@)
+	HANDOFF_DIR=$(HANDOFF) $(PYTHON_EXE) checks/handoff/gds.py > $@.part 2>&1 || (cat $@.part; false)
+	@cat $@.part
+	@mv $@.part $@
+$(HANDOFF_CHECK)/netlist.log: $(HANDOFF)/edc.v $(HANDOFF)/edc_power.v checks/handoff/netlist.tcl
+	@mkdir -p $(dir $@)
+	CHECK_OUT=$(HANDOFF_CHECK) CHECK_NETLISTS="$(HANDOFF)/edc.v $(HANDOFF)/edc_power.v" yosys -q -c checks/handoff/netlist.tcl > $@.part 2>&1 \
+	  || (tail -5 $@.part; false)
+	@cat $@.part
+	@mv $@.part $@
+$(HANDOFF_VIEW_CHECKS): $(HANDOFF_CHECK)/views_%.log: $(HANDOFF_VIEWS) checks/handoff/views.tcl
+	@mkdir -p $(dir $@)
+	CHECK_MODE=$(lastword $(subst _, ,$*)) CHECK_CORNER=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) HANDOFF_DIR=$(HANDOFF) KIT_DIR=$(KIT) \
+	  sta -no_init -exit checks/handoff/views.tcl > $@.part 2>&1 || (grep views-check $@.part; false)
+	$(call HANDOFF_SCAN_LOG,$@.part)
+	@grep views-check $@.part
+	@mv $@.part $@
+$(HANDOFF_CHECK)/readback.done: $(HANDOFF_CHECK)/abstract.log $(HANDOFF_CHECK)/gds.log $(HANDOFF_CHECK)/netlist.log $(HANDOFF_VIEW_CHECKS)
+	@touch $@
+
+# Time the wrapper's ports with the model and flat at every corner, and hold the two together
+#
+# The check fails where the model reads a port more kindly than flat timing by more than this.
+HANDOFF_MODEL_LIMIT_PS := 100
+$(HANDOFF_CHECK)/edc_chip.v: $(HANDOFF)/edc_top.lef checks/handoff/wrapper.py
+	@mkdir -p $(dir $@)
+	python3 checks/handoff/wrapper.py $< edc_chip $@
+$(HANDOFF_PORTS): $(HANDOFF_CHECK)/ports_%.tsv: $(HANDOFF_CHECK)/edc_chip.v $(HANDOFF_CHECK)/readback.done checks/handoff/wrapper.tcl
+	WRAPPER_VIEW=$(lastword $(subst _, ,$*)) WRAPPER_CORNER=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) HANDOFF_DIR=$(HANDOFF) KIT_DIR=$(KIT) \
+	  WRAPPER_VERILOG=$< WRAPPER_OUT=$@.part sta -no_init -exit checks/handoff/wrapper.tcl > $(HANDOFF_CHECK)/ports_$*.log 2>&1 \
+	  || (grep wrapper: $(HANDOFF_CHECK)/ports_$*.log; false)
+	$(call HANDOFF_SCAN_LOG,$(HANDOFF_CHECK)/ports_$*.log)
+	@grep wrapper: $(HANDOFF_CHECK)/ports_$*.log
+	@mv $@.part $@
+$(HANDOFF_CHECK)/ports.tsv: $(HANDOFF_PORTS) checks/handoff/ports.py
+	python3 checks/handoff/ports.py --limit-ps $(HANDOFF_MODEL_LIMIT_PS) --out $@ $(HANDOFF_PORTS)
+
+# Damage the abstract, the GDS, a netlist and a mode's constraints, and see each read-back fail
+HANDOFF_SELFTEST := $(HANDOFF_CHECK)/selftest
+handoff-selftest: $(HANDOFF_CHECK)/readback.done
+	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)/netlist $(HANDOFF_SELFTEST)/views
+	CHECK_SELFTEST=1 HANDOFF_DIR=$(HANDOFF) openroad -no_init -exit checks/handoff/abstract.tcl > $(HANDOFF_SELFTEST)/abstract.log 2>&1; \
+	  grep "abstract-check: self-test" $(HANDOFF_SELFTEST)/abstract.log; grep -q "abstract-check: self-test passed" $(HANDOFF_SELFTEST)/abstract.log
+	CHECK_SELFTEST=1 HANDOFF_DIR=$(HANDOFF) $(PYTHON_EXE) checks/handoff/gds.py > $(HANDOFF_SELFTEST)/gds.log 2>&1; \
+	  grep "gds-check: self-test" $(HANDOFF_SELFTEST)/gds.log; grep -q "gds-check: self-test passed" $(HANDOFF_SELFTEST)/gds.log
+	sed '0,/\.vccd1(/s//.vccd9(/' $(HANDOFF)/edc_power.v > $(HANDOFF_SELFTEST)/netlist/edc_power.v
+	! CHECK_OUT=$(HANDOFF_SELFTEST)/netlist CHECK_NETLISTS=$(HANDOFF_SELFTEST)/netlist/edc_power.v yosys -q -c checks/handoff/netlist.tcl \
+	  > $(HANDOFF_SELFTEST)/netlist.log 2>&1
+	grep "does not have a port named 'vccd9'" $(HANDOFF_SELFTEST)/netlist.log
+	for view in $(filter-out %/edc_func.sdc,$(HANDOFF_VIEWS)) $(HANDOFF)/edc_ss_100C_1v60.spef; do ln -s $$(realpath $$view) $(HANDOFF_SELFTEST)/views/; done
+	sed 's/^\(set core_edge_pin .get_pins {\)/\1missing_/' $(HANDOFF)/edc_func.sdc > $(HANDOFF_SELFTEST)/views/edc_func.sdc
+	-CHECK_MODE=func CHECK_CORNER=ss_100C_1v60 HANDOFF_DIR=$(HANDOFF_SELFTEST)/views KIT_DIR=$(KIT) \
+	  sta -no_init -exit checks/handoff/views.tcl > $(HANDOFF_SELFTEST)/views.log 2>&1
+	! ($(call HANDOFF_SCAN_LOG,$(HANDOFF_SELFTEST)/views.log)) && ! grep -q "views-check: .* all checks passed" $(HANDOFF_SELFTEST)/views.log
+	@echo "handoff: self-test passed, each damaged view failed its read-back"
+
+# Write the pin, clock, port timing and scan tables of doc/integration.rst from the hand-off
+handoff-doc: $(HANDOFF_CHECK)/ports.tsv
+	python3 flow/integration_tables.py --handoff $(HANDOFF) --ports $(HANDOFF_CHECK)/ports.tsv --chains $(FLOW)/scan_chains.tsv \
+	  --def $(FLOW)/final/edc.def --doc doc/integration.rst

@@ -635,12 +635,19 @@ insertion delay of up to 4.5 ns takes nothing from them. The pixel inputs have
 record input ``rec_tready`` has 4.42 ns, and the register port has 40 - 18 - 0.3
 = 21.7 ns.
 
-The static IR limit of 3% is 54 mV on each 1.8 V rail. The SRAMs draw 10 mW
-each (6 mW for the record queue), 146 mW in all, and the cells about 65 mW at
-full load. The grid feeds them from met5 straps of 3.2 um at a 54.4 um pitch
-across the whole die, joined to each SRAM's met4 ring, with met4 straps of 1.6 um
-at a 55.2 um pitch over the logic, so no cell or SRAM is more than half a strap
-pitch from a met5 strap.
+The static IR limit of 3% holds at every corner, and the slow corner, at which
+setup is signed off, runs its cells at 1.60 V, so the limit is 48 mV on each rail
+and not the 54 mV of a 1.8 V rail. The block's drop and the chip grid's drop add
+up to it. The SRAMs draw 10 mW each (6 mW for the record queue), 146 mW in all,
+and the cells about 65 mW at full load. The grid feeds them from met5 straps of
+3.2 um at a 54.4 um pitch across the whole die, joined to each SRAM's met4 ring,
+with met4 straps of 1.6 um at a 55.2 um pitch over the logic, so no cell or SRAM
+is more than half a strap pitch from a met5 strap. The chip reaches the straps
+only at the west and east edges, where they are the block's supply pins, so each
+strap carries its share of the current along the whole die. The block keeps 16 mV
+(1%) for its straps and what lies below them, and the chip's grid gets the other
+32 mV up to the block's edges. :doc:`integration` gives the block's estimated
+drop against this share.
 
 RTL freeze
 ----------
