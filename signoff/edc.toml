@@ -1,5 +1,5 @@
 # Chimborazo-EDC sign-off configuration
-include = "signoff/edc.limits.toml"
+include = ["signoff/edc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
