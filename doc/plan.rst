@@ -561,64 +561,53 @@ the reset synchronizers run ungated.
 Floorplan
 ---------
 
-The 15 SRAMs stand in four rows of four, less one slot, in orientations N, FN, S
-and FS only. A 512x32 SRAM is 683.1 um wide, so a die of about 3 mm holds four
-side by side, and each SRAM has data pins on both long edges: port 0 (din0,
-dout0, mask and part of the addresses) on its south edge, port 1's read data on
-its north edge. Every row therefore needs a band on each side, and the rows and
-bands alternate from the south edge:
+The 15 SRAMs stand in a grid of four columns and four rows, less one slot, in
+orientations N, FN, S and FS only. The six line buffers take columns 1 and 2
+around the free slot in row R3, which holds the filter array, so every window
+bus is short. Strip A's four banks are a 2 x 2 cluster in the north-east (rows
+R3 and R4), strip B's in the south-east (R1 and R2), and the record queue takes
+the slot left in R1, column 2. A street runs from the west edge to the east edge
+between R2 and R3. Each SRAM has data pins on both long edges: port 0 (din0,
+dout0, mask and part of the addresses, 40 pins on a line buffer and about 70 on
+a strip bank) on its south edge, and port 1's read data (35 pins) on its north
+edge. Rows R1 and R2 turn port 0 up, R3 and R4 turn it down, so that R2 and R3
+face the street with port 0 and the back channels between R1 and R2 and between
+R3 and R4 get port 1 of one row and port 0 of the other. R1 and R4 turn port 1's
+read data to the die's edge channels. The columns are mirrored in pairs, so
+that neighbours face each other with like side edges (port 0 controls, 10 pins,
+or port 1 addresses, 6 pins). The SRAM top edges sit 0.8 um above a multiple
+of 6.9 um, so every band between rows is a whole number of 6.9 um steps less
+2.54 um.
 
-==================  ============================================  ============================================
-Row or band         SRAMs or content                              Pins that face it
-==================  ============================================  ============================================
-south edge channel  buffers of strip B's read data                port 1 of R1: 4 x 35
-R1                  strip B banks 0 to 3, port 0 up (S, FS)
-south back channel  strip processor, the strip store's port       port 0 of R1 and R2: 8 x 68
-                    multiplexers
-R2                  strip A banks 0 to 3, port 0 down (N, FN)
-street              pixel input, line sequencer, edge locator,    port 1 of R2: 4 x 35; port 0 of R3: 3 x 40
-                    predictor, notch detector, classifier,
-                    record builder and output, register file
-R3                  line buffers 2 and 3, free slot (column 2),
-                    record queue (column 4), port 0 down
-north back channel  window former and ridge filter, which also    port 1 of R3 and R4: 7 x 35
-                    fill the free slot
-R4                  line buffers 0, 1, 4 and 5, port 0 up
-north edge channel  the line buffers' shared write bus            port 0 of R4: 4 x 40
-==================  ============================================  ============================================
+The pixel pins enter on the west edge at the street, the record pins leave on
+the east edge at the street, the register port is on the north edge above
+columns 3 and 4, and the clock, resets and scan pins are on the south edge,
+with ``clk`` at the gap between columns 2 and 3 in the middle of the die.
 
-Each band is sized from what it holds and what faces it. The south back channel
-holds the strip processor, whose regions, searches and walks read three banks
-at once, and all eight strip banks turn their busiest edge to it, so it is the
-largest band (about 165 um). The north back channel and the free slot hold the
-filter array beside the seven read ports that feed it (about 120 um). The street
-must hold the 68 pixel pins on met3, one a track at 0.68 um with 5 um clear at
-each side, so it is at least 56 um high, and it is 66 um. The edge channels
-hold only buffers and a bus, at 32 um.
+The SRAMs block met1 to met4 over their whole area, and signals route on met1
+to met4 only, so every wire runs through the channels, and the channels, not
+the cell area, set the die:
 
-Column gaps are 80 um and hold no rows. Cells placed in a gap reach the rest of
-their logic only round the SRAMs, which blocked routing in trials. An 80 um gap
-gives about 170 met2 and 85 met4 tracks, and carries the side pins of its two
-neighbours (port 0 controls, 10 pins, or port 1 addresses, 6), strip A's and B's
-port 1 read data (280 nets in all) to the south back channel, and the filter's
-output to the classifier. The columns are mirrored in pairs, so that the middle
-gap meets the port 1 corners and the outer gaps the port 0 controls. Soft
-placement blockages keep 20 um at each mouth, where a gap opens into a band,
-clear of logic. SRAM top edges sit 0.8 um above a multiple of 6.9 um, so every
-band between rows is a whole number of 6.9 um steps less 2.54 um.
+* The street must hold the 68 pixel pins on met3, one a track at 0.68 um, with
+  5 um clear at each side, so it is at least 56 um high. It is 197.56 um, so
+  that the strip processor and classifier sit between the two strip clusters.
+* The strip processor reaches all eight strip banks, each with about 110 signal
+  pins, and the filter array reaches six line buffers. Column gaps of 180 um and
+  back channels of 80.26 um carry these buses round the SRAMs, and soft
+  placement blockages keep 20 um at each mouth, where a gap opens into a band,
+  clear of logic.
 
-The pixel pins enter on the west edge at the street, the record pins leave on the
-east edge at the street, the register port is on the north edge above columns 3
-and 4, and the clock, resets and scan pins are on the south edge, with ``clk``
-at column gap 2 in the middle of the die.
-
-The specification's 55% starting utilization does not route in this
-arrangement, nor in two others and the first grid (:doc:`../runs/floorplan-1`):
-the design's 4 m of routed wire does not fit in the 1.3 mm2 that met1 to met4
-leave outside the SRAMs at 55%. The bands are therefore sized to 32% (31.5% as
-built), which gives a die of about 3013 x 2100 um (6.3 mm2, 1.43:1) against the
-7 mm2 limit, with 4.17 mm2 of SRAMs. The outline goal of 5.7 mm2 and the 55%
-are not met.
+The specification's 55% starting utilization does not route in this grid, nor
+in three other arrangements (:doc:`../runs/floorplan-1`): the design's 4 m of
+routed wire does not fit in the 1.3 mm2 that met1 to met4 leave outside the
+SRAMs at 55%. The densest arrangement that routed, rows of strip banks facing
+one back channel and rows of line buffers facing the other (``banded_mirror``
+in ``flow/settings.tcl``), reached 31.5% at 1.44:1 on the netlist before the D7
+to D9 fixes, but left 3,366 gcell edges over capacity and 1 ns of setup at
+global routing on the netlist with them. The grid is therefore kept, at 24.5%
+starting utilization on a die of 3312 x 2089 um (6.92 mm2, 1.59:1), within the
+7 mm2 limit and with 4.17 mm2 of SRAMs. The 55%, the 1.4:1 ratio and the
+outline goal of 5.7 mm2 are not met.
 
 Budgets
 -------

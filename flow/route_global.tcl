@@ -26,6 +26,7 @@ set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 # rounds is counted after the repairs below, and stops the stage there unless
 # signoff/pending lists it.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+file delete $flow_dir/congestion.rpt
 global_route -allow_congestion -guide_file $flow_dir/route.guide -congestion_report_file $flow_dir/congestion.rpt \
     -congestion_iterations $congestion_rounds -verbose
 
@@ -79,10 +80,15 @@ check_placement
 # Fail on any gcell edge left over capacity, which the router lets pass with a warning
 #
 # The congestion report is written again by the last incremental route and lists one
-# entry for each edge over capacity.
-set channel [open $flow_dir/congestion.rpt r]
-set overflow_edges [regexp -all {violation type:} [read $channel]]
-close $channel
+# entry for each edge over capacity. The router writes none when no edge is over, and the
+# report of an earlier run was deleted before the first route, so a missing report
+# counts as none.
+set overflow_edges 0
+if {[file exists $flow_dir/congestion.rpt]} {
+    set channel [open $flow_dir/congestion.rpt r]
+    set overflow_edges [regexp -all {violation type:} [read $channel]]
+    close $channel
+}
 puts "route_global: $overflow_edges gcell edges over capacity after the last route"
 if {$overflow_edges && ![pending flow-route-overflow]} {
     error "route_global: global routing ends with overflow on $overflow_edges gcell edges, see $flow_dir/congestion.rpt"

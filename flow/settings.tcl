@@ -16,8 +16,10 @@ set core_period 9.52
 #
 # The specification's 55% starting utilization did not route in any of three arrangements
 # (53% by its definition: 75,017 to 95,742 gcell edges over capacity), nor at 45% or 38%.
-# The arrangement below routed at 31.5% and 1.44:1 (runs/floorplan-1.rst).
-set target_utilization 0.32
+# The banded arrangement routed at 31.5% and 1.44:1 on the netlist of 18e968f, but on the
+# netlist with the D7 to D9 fixes it left 3,366 edges over and setup 1 ns short at global
+# routing. The grid of route-3 routes with no edge over (runs/floorplan-1.rst).
+set target_utilization 0.28
 if {[info exists ::env(FLOORPLAN_UTILIZATION)]} { set target_utilization $::env(FLOORPLAN_UTILIZATION) }
 set aspect_ratio 1.4
 set macro_halo 5.0
@@ -32,12 +34,25 @@ set gap_row_least 100.0
 #
 # gaps: west side, the three column gaps and the east side (um). least_bands: edge_south,
 # back_south, street, back_north and edge_north (um), grown by band_shares to the area
-# needed. grid_route3 is the grid of run route-3, kept for comparison.
+# needed. banded_mirror is the densest arrangement that routed (run fp-r2), and
+# banded_clusters the same with each strip's banks in a 2 x 2 cluster (run fp-w2).
 set floorplan_arrangements {
     banded_mirror {
         rows {
             up   {u_strip_store.u_b0.u_macro u_strip_store.u_b1.u_macro u_strip_store.u_b2.u_macro u_strip_store.u_b3.u_macro}
             down {u_strip_store.u_a0.u_macro u_strip_store.u_a1.u_macro u_strip_store.u_a2.u_macro u_strip_store.u_a3.u_macro}
+            down {u_line_store.u_buf2.u_macro - u_line_store.u_buf3.u_macro u_record_queue.u_macro}
+            up   {u_line_store.u_buf0.u_macro u_line_store.u_buf1.u_macro u_line_store.u_buf4.u_macro u_line_store.u_buf5.u_macro}
+        }
+        gaps {0 80 80 80 0}
+        least_bands {25 140 60 110 25}
+        orientations {down {1 MY 2 R0 3 MY 4 R0} up {1 R180 2 MX 3 R180 4 MX}}
+        band_shares {0.05 0.6 0.1 0.2 0.05}
+    }
+    banded_clusters {
+        rows {
+            up   {u_strip_store.u_a0.u_macro u_strip_store.u_a1.u_macro u_strip_store.u_b0.u_macro u_strip_store.u_b1.u_macro}
+            down {u_strip_store.u_a2.u_macro u_strip_store.u_a3.u_macro u_strip_store.u_b2.u_macro u_strip_store.u_b3.u_macro}
             down {u_line_store.u_buf2.u_macro - u_line_store.u_buf3.u_macro u_record_queue.u_macro}
             up   {u_line_store.u_buf0.u_macro u_line_store.u_buf1.u_macro u_line_store.u_buf4.u_macro u_line_store.u_buf5.u_macro}
         }
@@ -59,7 +74,7 @@ set floorplan_arrangements {
         band_shares {0.05 0.25 0.4 0.25 0.05}
     }
 }
-set floorplan_arrangement banded_mirror
+set floorplan_arrangement grid_route3
 if {[info exists ::env(FLOORPLAN_ARRANGEMENT)]} { set floorplan_arrangement $::env(FLOORPLAN_ARRANGEMENT) }
 set tap_distance 14
 set site unithd
@@ -73,7 +88,7 @@ set met5_strap_width 3.2
 set met5_strap_pitch 54.4
 
 # Placement
-set placement_density 0.46
+set placement_density 0.62
 if {[info exists ::env(PLACEMENT_DENSITY)]} { set placement_density $::env(PLACEMENT_DENSITY) }
 set repair_slew_margin 20
 set repair_cap_margin 20
