@@ -324,3 +324,121 @@ cases of a second review of the plan, made after the first layout.
        search and a walk on the line above a mark. A strip processor that
        ignores the mark below a step gives the same records there, and the
        check fails the run.
+
+Review of the banded floorplan
+------------------------------
+
+The banded floorplan, which the section Floorplan of :doc:`plan` described for
+a while, was reviewed in the same way, from the requirements and that section
+alone. The route-3 grid was then kept instead, because on the netlist with the
+D7 to D9 fixes the banded floorplan left 3,366 gcell edges over capacity after
+global routing (run fp-w1 in :doc:`../runs/floorplan-1`), so the findings stand
+against the banded arrangement that ``flow/settings.tcl`` keeps, not against the
+built block. The SRAM pin counts
+come from the kit's LEF views and from the pins that the synthesized netlist
+connects, and the geometry from the placed database of that floorplan. The
+overflow figures come from a global route of that database on met1 to met4 with
+30 congestion rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The street must hold the pixel input, line sequencer, edge locator,
+       predictor, notch detector, classifier, record path and register file.
+       Their placed cells take about 195,000 um2, and those that keep a module
+       name take 112,000 um2 alone, against 170,000 um2 of rows in the 66.46 um
+       street. As placed, the street holds 68,000 um2 and the rest of its logic
+       sits in the free slot and the north back channel (613 of the register
+       file's 703 named cells, 419 of the edge locator's 462). The 32% counts
+       0.57 mm2 of gaps and margins that have no rows, and the rows themselves
+       run at 41%.
+     - Serious
+     - Size the street from its logic. At 32% it needs about 205 um, which
+       makes the die about 3013 x 2250 um (6.78 mm2, 1.34:1), still inside
+       7 mm2. Moving the predictor, edge locator, notch detector and register
+       file into the free slot is the other way, if the filter array then fits
+       the north back channel.
+     - Not built: the grid was kept (runs fp-w1 and fp-w2)
+   * - F2
+     - Global routing of the placed database overflows by 9,046 (met2 6,857,
+       met1 1,702, met4 335, met3 152), and 7,652 of it lies in gcells more
+       than 7 um inside SRAMs, where met1 to met4 are blocked. 124 nets cross
+       the strip A row through its SRAMs, 45 cross row 3 through line buffers
+       2 and 3, and 47 cross row 4 through line buffers 1 and 4. As placed,
+       674 nets cross the strip A row, whose gaps and edge margins give 899
+       vertical tracks (610 on met2, 289 on met4 beside the straps), where the
+       section plans for its 280 read nets. No module is held to its band:
+       1,128 of the ridge filter's 3,025 named cells sit in the south back
+       channel, and the strip processor's are split 2,212 in the south back
+       channel, 612 in row 3, 601 in the street and 468 in the north back
+       channel.
+     - Serious
+     - Hold each module to its band with placement regions once the bands are
+       sized (F1), and give each SRAM row a crossing budget against the
+       vertical tracks of its openings, checked on global routing.
+     - Not built: the grid was kept (runs fp-w1 and fp-w2)
+   * - F3
+     - The 77 register port pins, ``reg_clk`` and ``reg_rst_n`` included, lie
+       on met2 between x = 1547 and 2986 um over the north edge channel. That
+       channel is 39.92 um high with 58 met3 tracks and already carries the 41
+       nets of the line buffers' write bus (``p2_data``, ``p2_word``) across the
+       die. Each register net must run along it to gap 2, gap 3 or the east
+       margin before it can cross row 4. Global routing overflows horizontally
+       in the channel by 51 between x = 1500 and 2250 um and by 853 inside line
+       buffer 4 just below, and routes 12 register file nets through that SRAM.
+     - Serious
+     - Place the register port pins on the north edge over gap 3, where 80 um
+       holds all 77 at about 1 um pitch, so that they drop straight down the
+       gap, and count them in that gap's budget.
+     - Not built: the grid was kept (runs fp-w1 and fp-w2)
+   * - F4
+     - The record queue (column 4, orientation N) turns its read port to the
+       north back channel (``dout1``, ``clk1`` and one ``addr1`` pin, 34 pins),
+       while its reader, the record output, is in the street. Those nets and
+       the four port 1 pins on its east edge must go round the queue. The
+       section counts the queue as a seventh read port of the filter array,
+       which has six. The pin table is off for row 3 as well. Port 0 of row 3
+       has 40 + 40 + 42 = 122 pins, because the 256x32 macro has ``clk0`` and
+       four ``addr1`` pins on that edge, and port 1 of rows 3 and 4 has
+       6 x 35 + 34 = 244.
+     - Minor
+     - Place the record output and the ``rec_*`` pins at the north side of the
+       queue, on the east edge between y = 1533 and 1654 um (67 pins at
+       0.68 um take 45.6 um), so that the queue carries the records across
+       row 3 and only its pointers cross it.
+     - Not built: the grid was kept (runs fp-w1 and fp-w2)
+   * - F5
+     - Figures in the section differ from the built floorplan. The die is
+       3013 x 2110.72 um (6.36 mm2), the edge channels are 39.66 and 39.92 um
+       rather than 32, the south back channel is 176.86 um rather than about
+       165, and ``reg_clk`` and ``reg_rst_n`` are on the north edge (x = 1628.6
+       and 2266.7 um), not on the south edge with the other clock and reset.
+     - Minor
+     - The section takes the built figures and places the register port's
+       clock and reset with the register port.
+     - Not built: the grid was kept (runs fp-w1 and fp-w2)
+
+The rest of the pin table agrees with the LEF views and the netlist: 35 pins on
+port 1 and 68 on port 0 of each strip bank, and 40 on port 0 of each line
+buffer with its four tied mask pins. The clock, power and outline cases gave no
+fault. The longest clock path runs from ``clk`` at gap 2 round the SRAMs to
+``clk1`` of line buffer 5 at the east edge, 3,153 um, or 3,720 um through the
+placed read clock gate. A chain of ``clkbuf_16`` every 600 to 900 um on met3
+with that gate reaches the SRAM pin in 2.2 to 2.7 ns at ss, 1.60 V, 100 C with
+the 5% late derate, below the 4.5 ns limit, and the OCV between two such
+branches takes about 0.27 ns of the 0.7 ns skew. A resistive model of the met4
+and met5 grid, fed only at the west and east ends of the met5 straps, gives at
+most 20.8 mV on VPWR and 21.6 mV on VGND against 48 mV, with 146 mW in the
+SRAMs and 143 mW in the cells (typical corner, activity 0.1, before the clock
+tree). Every SRAM ring has 14 to 16 met4 to met5 vias on each net. These clock
+and IR figures are estimates, and the SRAM Liberty is typical only. No clock
+tree and no sign-off IR analysis were run for this review. The outline
+(1.43:1, 6.36 mm2 against 7 mm2), pin edges and layers meet the requirements,
+and the 55% starting utilization is a miss that the section states.
