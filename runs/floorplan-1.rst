@@ -108,15 +108,44 @@ um gaps, 3,862), s1 (r2 with a 46 um north edge channel and an 87 um street,
 band step the overflow moved by a factor of two or more, so no single run
 decides a small change.
 
+r2 and the netlist with the D7 to D9 fixes
+------------------------------------------
+
+r2 was committed first (e86a284). The RTL fixes for D7 to D9 then added 1,028
+cells (578,248 um2 after the scan swap, 2.4% more), which widened the south back
+channel by one step, and the new tree stage of commit d34ca2d took effect. The
+same arrangements, on 6 threads:
+
+=========  =====================================================  =====  ======  =====  ===============  ===============
+Run        Arrangement                                            Util.  Die     Ratio  Edges over after  Setup at global
+                                                                                        the repairs       route (draft)
+=========  =====================================================  =====  ======  =====  ===============  ===============
+fp-w1      banded_mirror (r2)                                     31.5%  6.36    1.43   3,366            -0.998 ns
+fp-w2      banded_clusters: each strip's banks in a 2 x 2         31.5%  6.36    1.43   2,875            -0.703 ns
+           cluster, so that a strip's clock gate drives no
+           branch across the die
+fp-g1      grid_route3, the grid of route-3                       24.5%  6.92    1.59   0                \-
+=========  =====================================================  =====  ======  =====  ===============  ===============
+
+The tree stage on banded_mirror reached 4.384 ns of insertion with 13 to 24
+stages and a worst sink slew of 0.168 ns, because strip A's port 0 gate drives
+four banks across the whole die; the clusters took that to 4.27 ns, 0.36 ns of
+skew and 12 to 16 stages, but a worst sink slew of 0.222 ns. Detailed routing
+of fp-w1 went from 86,082 violations to 3,307 in thirteen rounds, rose to 7,832
+and stood at 4,622 after sixteen when it was stopped; fp-w2 stood at 32,262
+after six rounds when it was stopped.
+fp-g1 routed globally with no edge over, and its tree met 4.230 ns and 0.201 ns
+at the tree stage.
+
 The chosen floorplan
 --------------------
 
-r2 is committed as the arrangement ``banded_mirror`` in ``flow/settings.tcl``:
-31.5% starting utilization on a die of 3013 x 2097 um (6.32 mm2, 1.44:1). Its
-global routing ended with 1,382 gcell edges over capacity in three places, all
-at SRAM corners on column gaps 2 and 3 (the map above), and 741 after the
-repair rounds of the stage. A probe through detailed routing (the stage's
-script with ``-allow_congestion``) converged in seven rounds:
+The route-3 grid is kept (``grid_route3`` in ``flow/settings.tcl``): 24.5%
+starting utilization on 3312 x 2089 um (6.92 mm2, 1.59:1), with no gcell edge
+over capacity after global routing. It misses the 55%, the 1.4:1 ratio and the
+5.7 mm2 outline goal, all listed in ``signoff/pending``. The banded arrangement
+(r2) routed at 31.5% and 1.44:1 on the netlist of 18e968f, with 741 edges over
+after global routing, which detailed routing cleared in seven rounds:
 
 .. code-block:: text
 
@@ -126,7 +155,6 @@ script with ``-allow_congestion``) converged in seven rounds:
    [INFO DRT-0199]   Number of violations = 1.
    [INFO DRT-0199]   Number of violations = 0.
 
-The grid of route-3 routes globally with 2 edges over, but misses the ratio
-(1.59) and needs 6.92 mm2, so r2 replaces it, and the global-route overflow
-stays listed in ``signoff/pending`` with the figure of the committed run. Both
-miss the specification's 55% and the 5.7 mm2 outline goal.
+An independent review of that arrangement (F1 to F5 in
+:doc:`../doc/design_review`) found the same limits: the street could not hold its
+logic, no module was held to its band, and nets crossed the SRAM rows.

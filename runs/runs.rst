@@ -463,3 +463,36 @@ slack of the last checkpoint that the trial reached (estimates, not extracted).
      - 61,494
      - 0.692
      - :doc:`floorplan-1`
+   * - fp-w1
+     - trial of d34ca2d
+     - detailed route, stopped at 4,622 violations
+     - -0.998 (route global)
+     - -15.11
+     - +0.121
+     - 3,366
+     - \-
+     - 64,064
+     - 0.719
+     - :doc:`floorplan-1`
+   * - fp-w2
+     - trial of d34ca2d
+     - detailed route, stopped at 32,262 violations
+     - -0.703 (route global)
+     - -0.70
+     - +0.088
+     - 2,875
+     - \-
+     - 63,794
+     - 0.697
+     - :doc:`floorplan-1`
+   * - fp-g1
+     - trial of d34ca2d
+     - global route (stage script stopped on a missing report)
+     - +0.924 (cts)
+     - 0.00
+     - +0.100
+     - 0
+     - \-
+     - 54,221
+     - 0.647
+     - :doc:`floorplan-1`
