@@ -95,7 +95,10 @@ if {[info exists ::sdc_test_inputs_free] && $::sdc_test_inputs_free} {
 # rst_n and reg_rst_n are asynchronous to both clocks and reach only the reset
 # synchronizers in this mode. The bound keeps their release within one cycle of
 # clk, and the hold check is cut because an asynchronous input has no hold relation.
-set_max_delay 9.52 -from [get_ports {rst_n reg_rst_n}]
+# The bound names the synchronizers as its ends, because where test_mode is left free
+# the bypass path to every flop would fall under it too, and hold repair on that
+# path's shift-mode removal check pushed it 1 ns past the bound (run final-1).
+set_max_delay 9.52 -from [get_ports {rst_n reg_rst_n}] -to [get_cells {u_core_reset.stage* u_reg_reset.stage*}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Bound the crossings from reg_clk to clk to one core period

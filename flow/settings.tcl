@@ -137,11 +137,12 @@ set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # ECO
-# Repair pins within 10% of a slew or load limit on the flow's own extraction. On the
+# Repair pins within 20% of a slew or load limit on the flow's own extraction. On the
 # route-3 layout it read one of sign-off's two slew misses 5.5% lower than sign-off did,
-# and the other 2.4% higher.
-set eco_slew_margin 10
-set eco_cap_margin 10
+# and the other 2.4% higher. With 10%, two of 134 repaired pins came out of the new
+# routes 1.2% over the limit (run final-2).
+set eco_slew_margin 20
+set eco_cap_margin 20
 # Rerouted long nets can break the antenna rules again, so diodes and routing may take
 # a few rounds.
 set eco_antenna_rounds 3
