@@ -43,11 +43,12 @@ equiv-final: final
 
 # Whole sign-off of the routed block, then the own checks
 #
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 # The own checks run whatever the verdict, in this order, since the clock and parasitic
 # checks read sign-off's extraction and the power self-test reads the power check's files.
 signoff: final power-sources-check
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/edc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/edc || status=1; \
 	$(MAKE) -k reset-check check-floorplan check-scan check-scan-selftest check-power check-power-selftest \
 	  check-clock check-parasitics check-margins check-clock-selftest check-parasitics-selftest \
 	  check-margins-selftest || status=1; \
