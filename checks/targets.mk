@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/edc.toml
 
-.PHONY: ci signoff signoff-ci early model-check reset-check equiv-placed equiv-final power-sources-check
+.PHONY: ci signoff signoff-ci early model-check reset-check equiv-placed equiv-final power-sources-check bench-checks
 .PHONY: check-clock check-clock-selftest check-parasitics check-parasitics-selftest check-margins check-margins-selftest
 
 # The committed supply feed points against the power grid of the flow
@@ -13,6 +13,11 @@ power-sources-check: $(FLOW)/3_pdn.odb
 # Bench, coverage and mutants on the RTL
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+# Every bench run with the checks bound inside the design: reads past an array, the
+# scan-start neighbour rule, stopped clocks while idle and kept bits under a visited mark
+bench-checks:
+	python3 tb/run_checks.py --out build/bench-checks --jobs 4
 
 # Constraints and taps of the placed design
 early: $(FLOW)/5_place.odb
@@ -57,6 +62,7 @@ signoff: final power-sources-check
 ci:
 	$(MAKE) model-check
 	$(MAKE) signoff-ci
+	$(MAKE) bench-checks
 	$(MAKE) reset-check
 	$(MAKE) final
 	$(MAKE) early

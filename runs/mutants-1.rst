@@ -16,12 +16,12 @@ Mutant  What it changes                                      Caught by (mutants-
 2       an unvisited strong pixel up and to the left looks   ``test=rescan``: chip of
         visited in the search after a stack overflow, so a   749 pixels for 653, and
         separate region is merged                            the inner stain missing
-6       ``pix_tready`` low one cycle more, 768 cycles a line ``test=workload``: every
-                                                             line must take 512 cycles
+6       ``pix_tready`` low one cycle more, 768 cycles a      ``test=workload``: every
+        line                                                 line must take 512 cycles
 17      a gated run that starts on a line with no edge gets  ``test=rescan``: notch
         depth 4 for 0                                        record's depth
-23      a commit is copied while the strip processor is busy ``test=rescan``: ACTIVE_TAG
-                                                             must not change while
+23      a commit is copied while the strip processor is      ``test=rescan``: ACTIVE_TAG
+        busy                                                 must not change while
                                                              STRIP_BUSY is set
 26      the search after an overflow reads the line below    ``test=rescan``
         from the wrong banks
@@ -57,8 +57,8 @@ each was seen to fail on a mutated copy of the RTL and pass on the original:
 ======  ===================================================  ==========================
 Mutant  What it changes                                      Caught by
 ======  ===================================================  ==========================
-94      a region below ``CHIP_MIN_PIXELS`` on the open last   ``test=workload``: a
-        line of a strip is not reported                      two-pixel weak spot on the
+94      a region below ``CHIP_MIN_PIXELS`` on the open       ``test=workload``: a
+        last line of a strip is not reported                 two-pixel weak spot on the
                                                              open last line of strip 1
 96      the search box after a stack overflow never shrinks  ``test=saturate``: a strip
         to the region's last column, so the search takes     of four overflowing bands
@@ -85,3 +85,117 @@ copy, and every run passed. That supports the reasons given but is no proof.
 
 25 of 30 is therefore the most that this draw allows, and the miss stays in
 ``signoff/pending``.
+
+mutants-4: the draw on the RTL with the D7 to D9 fixes
+-------------------------------------------------------
+
+The fixes of D7, D8 and D9 (commit d7bc9d6) moved the draw once more. Its first
+run caught 26 of 30 over all modules and 18 of 20 in control logic, so both bars
+were met with six survivors. Each survivor was applied by hand to a copy of the
+RTL and run through all twelve bench runs with the bound checks of
+``tb/run_checks.py``. Three of them break a rule that the specification gives,
+and ``tb/bind_checks.sv`` now has a check for each of those rules:
+
+* Every ``clock_gate`` instance (26 in all) must give no gated edge inside the
+  idle window of ``test=idle``. This is the window in which idle power is
+  measured. It opens 100 cycles after a snapshot shows neither ``SCAN_ACTIVE``
+  nor ``STRIP_BUSY``, when every expected record has arrived and the input has
+  been quiet for longer than ``IDLE_CYCLES`` (2,048), and it closes at the end
+  of the case's 40,000-cycle idle item. No register access is made inside it.
+* Every byte that is written as visited (class 3) into a strip bank must keep
+  bits 5:0 of the byte that it replaces. The check keeps its own copy of
+  everything written on port 0 of the eight banks.
+
+The specification does not say when a unit's clock must stop. Section "Clocks
+and modes" of the specification (``doc/plan.rst``) gives every unit its own
+clock gate and every macro clock pin a gate, and names the input stage, the
+crossings and the reset synchronizers as the only logic that runs ungated. The idle power target (at
+most 15% of full load, in the README's table of targets) counts the clock tree
+and depends on those gates being closed while the block has no work. The gate
+check takes that reading and nothing more: in a stretch where the core is idle
+as section "Registers and clock-domain crossings" defines it, the input has
+passed its idle count, and no record or register access is in progress, no
+gated clock may run. The mark rule is written out in section "Region grower":
+every pixel of a region is marked visited, class 3 with the other bits kept.
+
+On the RTL, all twelve runs pass with both checks. No gate gave an edge in the
+33,738 cycles of the idle window, and 24,400 marks were checked over the runs
+without a change. ``python3 tb/run_checks.py --selftest`` also puts a fault in a
+copy of the RTL for each new check (the line store's gate enable tied to 1, and
+the side word's mark written from the centre word), and each fault fails its
+run.
+
+======  ===================================================  ==========================
+Mutant  What it changes                                      Caught by (bound checks)
+======  ===================================================  ==========================
+24      the line sequencer's clock gate is held open         gate check, ``test=idle``:
+                                                             33,738 gated edges in the
+                                                             window
+101     the ridge filter's clock gate is held open           gate check, ``test=idle``:
+                                                             33,738 gated edges
+12      bit 3 of the held port 0 word of strip B bank 1 is   mark check in
+        cleared, so a side word's mark writes orientation    ``test=workload``,
+        bit 0 as 0                                           ``saturate``, ``rescan``,
+                                                             ``scans`` and ``commits``
+======  ===================================================  ==========================
+
+The failing lines on the mutated copies read::
+
+   checks: test=idle: BENCH FAIL edc_tb.dut.u_line_store.u_clock_gate.u_idle_gate_check: gated clock runs in the idle window
+   checks: test=idle: BENCH FAIL edc_tb.dut.u_ridge_filter.u_clock_gate.u_idle_gate_check: gated clock runs in the idle window
+   checks: test=workload: BENCH FAIL edc_tb.dut.u_strip_store.u_strip_mark_check: mark d2 over 5a changes its other bits (strip B bank 1 word 22 byte 0)
+
+These three still count as survivors in sign-off's draw. Sign-off's bench must
+not reach inside ``dut``, so the bound checks are not part of it, and none of
+the three changes a port. Mutant 12 also falls under D5 of
+``doc/design_review.rst``: only a crack tip's orientation reaches a record, and
+a tip is never a visited pixel.
+
+The other three survivors were run the same way, and all twelve runs passed
+with every check. The specification defines nothing that separates them:
+
+* 9 (all): the predictor's ``op`` is set to ``OP_SUB_LOW`` in the ``MAGNITUDE``
+  step, one cycle before ``DECIDE`` sets the same value. In that cycle ``op``
+  only picks the shared adder's operands. The work register and the sections do
+  not take the sum in ``DECIDE``, and the carry that it leaves is overwritten in
+  the first section step, which adds its own carry of 1. No state that a later
+  step reads is different.
+* 14 (all): bit 20 of the LOST counter. Reaching it takes 1,048,576 dropped
+  records. No unit makes more than about one record per four-cycle
+  neighbourhood step, so a run would need over 4.2 million cycles, and at the
+  bench's 90,000 to 160,000 cycles a second that is at least 26 s for this run
+  alone. The twelve runs take 15.5 s now, and the limit for all of them is 40 s.
+* 109 (control): the grower's advance also pulses during crack walks. This only
+  changes the grower's tallies and stack, which the next region's start clears.
+  During walks the line table is addressed from the step line, not from the
+  grower, and the grower runs on the strip processor's clock, which runs through
+  the walks in any case. No record changes, and neither does an idle clock.
+
+The rerun on the current RTL (``signoff run signoff/edc.toml --only mutants -j 2``)
+drew the same 50 mutants with the same verdicts. While ``signoff/pending`` still
+held the ``edc:mutants`` row, the check failed on that row alone ("nothing fails
+under the pending row edc:mutants: remove the row"). With the row removed it
+passes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 756 s
+   all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+===================================  ===========  ============  ======================
+Run                                  All modules  Control       Also failed by the
+                                                                bound checks
+===================================  ===========  ============  ======================
+mutants-3 (commit d62ab82)           25 of 30     18 of 20      none
+mutants-4, before the new checks     26 of 30     18 of 20      none
+mutants-4, with the new checks       26 of 30     18 of 20      12, 24, 101
+===================================  ===========  ============  ======================
+
+The sign-off bench, with the idle window added to ``test=idle``, passed all
+twelve runs (``--only bench``, 16 of 16 items).
+
+Not checked: the reasons for 9 and 109 rest on reading the RTL and on passing
+runs, and no equivalence proof was run for them. The figure for 14 is an
+estimate from the record rate. The bound checks run only through
+``tb/run_checks.py``, which ``make ci`` does not call.

@@ -20,6 +20,15 @@ package bench_pkg;
     endfunction
   endclass
 
+  // Idle window of test=idle, which bound checks can watch
+  class idle_window;
+    static bit open = 0;
+    static int gates = 0;
+    static int cycles = 0;
+    static int edges = 0;
+    static bit reported = 0;
+  endclass
+
   function automatic string record_text(logic [127:0] record);
     return $sformatf("%016h_%016h (type %0d scan %0d line %0d)", record[127:64], record[63:0],
                      record[63:60], record[59:48], record[47:28]);

@@ -179,6 +179,120 @@ module scan_start_check (
 
 endmodule
 
+// Gated clocks in the idle window of test=idle
+module idle_gate_check (
+  input logic clk,
+  input logic gclk
+);
+
+  import bench_pkg::*;
+
+  int cycles = 0;
+  int edges = 0;
+
+  initial
+    idle_window::gates++;
+
+  // Count the window on the input clock, and every gated edge inside it
+  always @(posedge clk) begin
+    if (idle_window::open) begin
+      cycles++;
+      if (cycles > idle_window::cycles)
+        idle_window::cycles = cycles;
+    end
+  end
+
+  always @(posedge gclk) begin
+    if (idle_window::open) begin
+      if (edges == 0)
+        bench_log::error($sformatf("%m: gated clock runs in the idle window"));
+      edges++;
+      idle_window::edges++;
+    end
+  end
+
+  final begin
+    if (edges > 0)
+      $display("checks: %m: %0d gated edges in the idle window", edges);
+    if (!idle_window::reported) begin
+      idle_window::reported = 1;
+      $display("checks: gated clocks in the idle window: %0d cycles, %0d gates, %0d edges",
+               idle_window::cycles, idle_window::gates, idle_window::edges);
+    end
+  end
+
+endmodule
+
+// Visited marks in the strip banks, against a copy of what port 0 wrote
+module strip_mark_check (
+  input logic         clk_a,
+  input logic         clk_b,
+  input logic         scan_en,
+  input logic [7:0]   en0,
+  input logic [7:0]   we0,
+  input logic [31:0]  wmask0,
+  input logic [71:0]  addr0,
+  input logic [255:0] wdata0
+);
+
+  import bench_pkg::*;
+
+  logic [31:0] copy [8][512];
+  logic [3:0]  known [8][512];
+  int          marks = 0;
+  int          changed = 0;
+  string       where;
+
+  initial begin
+    where = $sformatf("%m");
+    for (int bank = 0; bank < 8; bank++)
+      for (int word = 0; word < 512; word++)
+        known[bank][word] = 4'h0;
+  end
+
+  // Check each byte written as visited, then keep the write
+  function automatic void write(int bank);
+    logic [8:0]  address;
+    logic [7:0]  old_byte;
+    logic [7:0]  new_byte;
+    address = addr0[9*bank +: 9];
+    for (int j = 0; j < 4; j++) begin
+      if (wmask0[4*bank+j]) begin
+        old_byte = copy[bank][address][8*j +: 8];
+        new_byte = wdata0[32*bank+8*j +: 8];
+        if (new_byte[7:6] == 2'b11 && known[bank][address][j]) begin
+          marks++;
+          if (new_byte[5:0] != old_byte[5:0]) begin
+            changed++;
+            bench_log::error($sformatf("%s: mark %02h over %02h changes its other bits (strip %s bank %0d word %0d byte %0d)",
+                                       where, new_byte, old_byte, bank < 4 ? "A" : "B", bank % 4, address, j));
+          end
+        end
+        copy[bank][address][8*j +: 8] = new_byte;
+        known[bank][address][j] = 1'b1;
+      end
+    end
+  endfunction
+
+  always @(posedge clk_a) begin
+    if (!scan_en)
+      for (int bank = 0; bank < 4; bank++)
+        if (en0[bank] && we0[bank])
+          write(bank);
+  end
+
+  always @(posedge clk_b) begin
+    if (!scan_en)
+      for (int bank = 4; bank < 8; bank++)
+        if (en0[bank] && we0[bank])
+          write(bank);
+  end
+
+  final
+    $display("checks: visited marks: %0d bytes checked, %0d changed other bits", marks, changed);
+
+endmodule
+
 bind region_grower grower_stack_check u_grower_stack_check (
   .clk         (clk),
   .rst_n       (rst_n),
@@ -210,4 +324,20 @@ bind strip_proc scan_start_check u_scan_start_check (
   .data_line        (data_line),
   .data_up_cut      (data_up_cut),
   .data_down_cut    (data_down_cut)
+);
+
+bind clock_gate idle_gate_check u_idle_gate_check (
+  .clk  (clk),
+  .gclk (gclk)
+);
+
+bind strip_store strip_mark_check u_strip_mark_check (
+  .clk_a   (clk_a0),
+  .clk_b   (clk_b0),
+  .scan_en (scan_en),
+  .en0     (en0),
+  .we0     (we0),
+  .wmask0  (wmask0),
+  .addr0   (addr0),
+  .wdata0  (wdata0)
 );

@@ -912,6 +912,18 @@ module edc_tb;
       bench_log::error($sformatf("idle window of %0.0f ns is shorter than 10 us", idle_item_end - idle_start));
     $display("FIGURE idle_start_ns %0.0f", idle_start);
     $display("FIGURE idle_end_ns %0.0f", idle_item_end);
+
+    // Open and close the window on falling edges, clear of the gated clocks' rising ones.
+    fork
+      begin
+        #(idle_start - $realtime);
+        @(negedge clk);
+        idle_window::open = 1;
+        #(idle_item_end - $realtime);
+        @(negedge clk);
+        idle_window::open = 0;
+      end
+    join_none
     drain();
     records.final_check();
     check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);

@@ -21,6 +21,8 @@ CHECK_LINES = {
     "section": re.compile(r"checks: predictor section reads past entry 2: (\d+) \(first at cycle (-?\d+)\), "
                           r"used (\d+) \(first at cycle (-?\d+)\)"),
     "starts": re.compile(r"checks: neighbours beside a scan start: (\d+) steps, (\d+) search words"),
+    "idle": re.compile(r"checks: gated clocks in the idle window: (\d+) cycles, (\d+) gates, (\d+) edges"),
+    "marks": re.compile(r"checks: visited marks: (\d+) bytes checked, (\d+) changed other bits"),
 }
 
 # Faults for the self-test: file, text and its replacement, the run, and the
@@ -32,6 +34,10 @@ FAULTS = [
      "+test=workload", "uses section_value[3]"),
     ("strip_proc.sv", "down_joined <= !strip_starts[5'(step_line + 5'd1)];", "down_joined <= 1'b1;",
      "+test=commits +commit_case=closing", "takes neighbours across the scan start below"),
+    ("line_store.sv", ".enable  (sequencer_active | win_valid),", ".enable  (1'b1),",
+     "+test=idle", "gated clock runs in the idle window"),
+    ("strip_proc.sv", "proc_wdata0[32*b +: 32] = bank_side[32*b +: 32] | VISITED;",
+     "proc_wdata0[32*b +: 32] = bank_word[32*b +: 32] | VISITED;", "+test=workload", "changes its other bits"),
 ]
 
 
@@ -95,8 +101,8 @@ def self_test(design, rtl_root, out, jobs, seconds):
     """Build the design with each fault and see its check fail the run."""
     period = design["clocks"][0]["period_ns"]
     missed = []
-    for name, text, replacement, plusargs, message in FAULTS:
-        folder = os.path.join(out, "selftest", name.split(".")[0])
+    for number, (name, text, replacement, plusargs, message) in enumerate(FAULTS, start=1):
+        folder = os.path.join(out, "selftest", "%d_%s" % (number, name.split(".")[0]))
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder)
         tree = os.path.join(folder, "tree")
@@ -165,19 +171,25 @@ def main():
             outcomes.append(outcome)
 
     # table of the checks per run
-    report("%-16s %-6s %15s %15s %13s" % ("run", "result", "stack read/used", "section read/used",
-                                          "starts step/word"))
+    report("%-16s %-6s %15s %15s %13s %13s %8s" % ("run", "result", "stack read/used", "section read/used",
+                                                  "starts step/word", "idle cyc/edge", "marks"))
     steps = 0
     words = 0
+    idle_cycles = 0
+    marks = 0
     for outcome in outcomes:
         stack = outcome.get("stack", [-1, -1, -1, -1])
         section = outcome.get("section", [-1, -1, -1, -1])
         starts = outcome.get("starts", [0, 0])
+        idle = outcome.get("idle", [0, 0, 0])
+        marked = outcome.get("marks", [0, 0])
         steps += starts[0]
         words += starts[1]
-        report("%-16s %-6s %7d/%-7d %7d/%-7d %6d/%-6d" % (
+        idle_cycles += idle[0]
+        marks += marked[0]
+        report("%-16s %-6s %7d/%-7d %7d/%-7d %6d/%-6d %6d/%-6d %8d" % (
             outcome["name"], "fail" if outcome["problems"] else "pass", stack[0], stack[2],
-            section[0], section[2], starts[0], starts[1]))
+            section[0], section[2], starts[0], starts[1], idle[0], idle[2], marked[0]))
         for kind, values in (("stack", stack), ("section", section)):
             if values[0] > 0:
                 report("%s: first %s read out of range at cycle %d, first use at cycle %d"
@@ -187,6 +199,12 @@ def main():
     if steps == 0 or words == 0:
         report("error: no run had a step and a search beside a scan start, so the neighbour check never ran")
         failures.append("scan start")
+    if idle_cycles == 0:
+        report("error: no run opened the idle window, so the gated clocks were never checked")
+        failures.append("idle window")
+    if marks == 0:
+        report("error: no run marked a pixel over a known byte, so the visited marks were never checked")
+        failures.append("visited marks")
     if failures:
         report("failed: %s" % ", ".join(failures))
         return 1
