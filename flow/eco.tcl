@@ -72,19 +72,31 @@ proc instance_states {block} {
     return $states
 }
 
-# Find the pins near a limit on the routed wires
+# Repair in rounds, each on the wires that the round before routed
 #
-# Fanout does not depend on the wires, so it is held to the limit itself.
-read_extraction eco_start
+# New routes round the repaired cells can take a pin over a limit again: with a 20% margin,
+# 11 of 334 pins came out of the first round's routes up to 22% over (run release-1). A
+# second round takes only the pins still over a limit.
+set eco_rounds 2
 set margins [dict create slew $eco_slew_margin capacitance $eco_cap_margin fanout 0]
-set targets [limit_violators $margins $flow_dir/eco.targets.rpt]
-set setup_before [worst_slack -max]
-set hold_before [worst_slack -min]
-puts [format "eco: %d pin checks within %g%% of a slew or %g%% of a load limit, setup %.3f ns, hold %.3f ns before the edits" \
-    [llength $targets] $eco_slew_margin $eco_cap_margin $setup_before $hold_before]
-foreach row [lrange $targets 0 19] { puts "eco: target [join $row { }]" }
+for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
 
-if {[llength $targets]} {
+    # Find the pins near a limit on the routed wires
+    #
+    # Fanout does not depend on the wires, so it is held to the limit itself.
+    read_extraction eco_start
+    set targets [limit_violators $margins $flow_dir/eco.targets_$eco_round.rpt]
+    set over [llength [lmap row $targets { if {[lindex $row 5] >= 0} continue; set row }]]
+    set setup_before [worst_slack -max]
+    set hold_before [worst_slack -min]
+    puts [format "eco: round %d, %d pin checks within %g%% of a slew or %g%% of a load limit, %d over it, setup %.3f ns, hold %.3f ns before the edits" \
+        $eco_round [llength $targets] $eco_slew_margin $eco_cap_margin $over $setup_before $hold_before]
+    foreach row [lrange $targets 0 19] { puts "eco: target [join $row { }]" }
+    if {![llength $targets] || ($eco_round > 1 && !$over)} {
+        puts "eco: nothing to fix in round $eco_round"
+        break
+    }
+
     # Take out the fill and open an incremental route
     remove_fillers
     set states_before [instance_states $block]
@@ -190,8 +202,6 @@ if {[llength $targets]} {
 
     # Fill the empty sites again
     filler_placement $fill_cells
-} else {
-    puts "eco: nothing to fix"
 }
 
 # Join every supply pin, fill cells included
