@@ -102,7 +102,7 @@ def main():
         obstruction.append(f"    LAYER {layer} ;")
         for box in boxes:
             corners = [box.left, box.bottom, box.right, box.top]
-            obstruction.append("     RECT  " + " ".join(f"{value / DBU:g}" for value in corners) + " ;")
+            obstruction.append("     RECT  " + " ".join(f"{value / DBU:.3f}" for value in corners) + " ;")
         say(f"{layer}: {len(pins.get(layer, []))} pins kept open by {margin / DBU:g} um, {len(boxes)} rectangles")
     obstruction.append("  END")
 
