@@ -116,16 +116,17 @@ cells (578,248 um2 after the scan swap, 2.4% more), which widened the south back
 channel by one step, and the new tree stage of commit d34ca2d took effect. The
 same arrangements, on 6 threads:
 
-=========  =====================================================  =====  ======  =====  ===============  ===============
-Run        Arrangement                                            Util.  Die     Ratio  Edges over after  Setup at global
-                                                                                        the repairs       route (draft)
-=========  =====================================================  =====  ======  =====  ===============  ===============
-fp-w1      banded_mirror (r2)                                     31.5%  6.36    1.43   3,366            -0.998 ns
-fp-w2      banded_clusters: each strip's banks in a 2 x 2         31.5%  6.36    1.43   2,875            -0.703 ns
+=========  ===============================================  =====  ======  =====  ==========  ==========
+Run        Arrangement                                      Util.  Die     Ratio  Edges over  Setup at
+                                                                                  after        global
+                                                                                  repairs      route
+=========  ===============================================  =====  ======  =====  ==========  ==========
+fp-w1      banded_mirror (r2)                               31.5%  6.36    1.43   3,366       -0.998 ns
+fp-w2      banded_clusters: each strip's banks in a 2 x 2   31.5%  6.36    1.43   2,875       -0.703 ns
            cluster, so that a strip's clock gate drives no
            branch across the die
-fp-g1      grid_route3, the grid of route-3                       24.5%  6.92    1.59   0                \-
-=========  =====================================================  =====  ======  =====  ===============  ===============
+fp-g1      grid_route3, the grid of route-3                 24.5%  6.92    1.59   0           \-
+=========  ===============================================  =====  ======  =====  ==========  ==========
 
 The tree stage on banded_mirror reached 4.384 ns of insertion with 13 to 24
 stages and a worst sink slew of 0.168 ns, because strip A's port 0 gate drives

@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design at the specification's
 9.52 ns. Slacks are at ss_100C_1v60 with OCV derates and uncertainty, from the
 flow's own checkpoint reports, before any sign-off run. A run that decided
 something has a record of its own, linked in the last column. Mutant draws are
-recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2` and :doc:`signoff-3`.
+recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3` and :doc:`release-1`.
 Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads, with the
 slack of the last checkpoint that the trial reached (estimates, not extracted).
 
@@ -496,3 +496,36 @@ slack of the last checkpoint that the trial reached (estimates, not extracted).
      - 54,221
      - 0.647
      - :doc:`floorplan-1`
+   * - final-1
+     - 16ae49d
+     - global route (stopped: setup)
+     - -1.014 (global route)
+     - -1.01
+     - +0.104
+     - 0
+     - \-
+     - 58,404
+     - 0.671
+     - :doc:`release-1`
+   * - final-2
+     - ed01d88 less the ECO margin
+     - ECO (stopped: 2 slew pins)
+     - +0.532 (detailed route, extracted)
+     - 0.00
+     - +0.115
+     - 0
+     - 0
+     - 59,156
+     - 0.675
+     - :doc:`release-1`
+   * - release-1
+     - 796db2b to 6a46948 (clean clone)
+     - whole sign-off, SIGNOFF OPEN
+     - +0.537
+     - 0.00
+     - +0.108
+     - 0
+     - 0
+     - 59,216
+     - 0.676
+     - :doc:`release-1`
