@@ -535,13 +535,13 @@ and the two stages of the reset synchronizer itself.
 Clocks and modes
 ----------------
 
-============  ==========  ==================  ======================================
-Clock         Port        Period              Domain
-============  ==========  ==================  ======================================
-``clk``       ``clk``     9.52 ns (105 MHz)   everything but the register file
-``reg_clk``   ``reg_clk`` 40 ns (25 MHz)      register file and its half of each
-                                              crossing
-============  ==========  ==================  ======================================
+============  ============  ==================  ======================================
+Clock         Port          Period              Domain
+============  ============  ==================  ======================================
+``clk``       ``clk``       9.52 ns (105 MHz)   everything but the register file
+``reg_clk``   ``reg_clk``   40 ns (25 MHz)      register file and its half of each
+                                                crossing
+============  ============  ==================  ======================================
 
 There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1, both clocks run at 25 MHz, every clock gate is open, the reset
@@ -604,7 +604,7 @@ SRAMs at 55%. The densest arrangement that routed, rows of strip banks facing
 one back channel and rows of line buffers facing the other (``banded_mirror``
 in ``flow/settings.tcl``), reached 31.5% at 1.44:1 on the netlist before the D7
 to D9 fixes, but left 3,366 gcell edges over capacity and 1 ns of setup at
-global routing on the netlist with them. The grid is therefore kept, at 24.5%
+global routing on the netlist with them. The grid is therefore kept, at 25.0%
 starting utilization on a die of 3312 x 2089 um (6.92 mm2, 1.59:1), within the
 7 mm2 limit and with 4.17 mm2 of SRAMs. The 55%, the 1.4:1 ratio and the
 outline goal of 5.7 mm2 are not met.
