@@ -31,3 +31,9 @@ proc end_draft_route {} {
     end_trial -undo
     set_extraction_version main
 }
+
+# Keep the draft's wires for the detailed route to go on from, and return to the main engine
+proc keep_draft_route {} {
+    end_trial -keep
+    set_extraction_version main
+}
