@@ -7,6 +7,21 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Clone each clock gate whose sinks spread wider than a tile, and put each gate beside its sinks
+#
+# On release-1 the strip store's read gate clocked 272 sinks over 1.7 x 2.1 mm and the line
+# store's read gate 204 over 1.5 x 2.0 mm from one place, so that their subtrees ran five
+# stages after the gate. One gate for each tile of sinks shortens those subtrees; on the
+# placement of release-1 it took the mean register arrival at the tree stage from 3.90 to
+# 3.76 ns and the skew from 0.70 to 0.48 ns. The copies share the gate's clock, enable and
+# test-enable nets.
+source flow/clock_edits.tcl
+set added [clone_clock_gates $block $cts_gate_tile $cts_gate_least]
+puts "cts: $added clock gates added beside their sinks"
+global_connect
+detailed_placement
+check_placement
+
 # Put the root of clk at the centre of its sinks
 #
 # Built from the clock pin on the south edge, the tree ran its trunk up to the middle of the
@@ -45,6 +60,12 @@ clock_tree_synthesis -buf_list $cts_cells -root_buf $cts_root_cell -tree_buf $ct
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}[clock_tree_limits]
 set_dont_use $cts_cells
 report_cts -out_file $flow_dir/cts.rpt
+
+# Let the port's buffer drive the root buffers over the whole trunk
+#
+# On release-1's placement this took the latest register at the tree stage from 4.31 ns
+# (with the gates cloned, 4.32 ns) to 3.95 ns.
+direct_port_trunk $block clk {^(clone_\d+_)?clk_root}
 
 # Legalize the new cells and time the tree on placement parasitics
 detailed_placement
@@ -93,6 +114,28 @@ foreach entry [lsort -real -index 1 $sram_latencies] {
     puts [format "cts: %s from %.3f to %.3f ns with %d buffers" [get_full_name $pin] $start $latency $buffers]
 }
 set_dont_use $cts_delay_cell
+
+# Move the clock buffer that drives an SRAM clock pin alone beside the pin, where the pin's
+# slew is over the tree's aim
+#
+# With the gates cloned, two line store SRAM pins came late enough to get no delay buffer,
+# each on a leaf buffer of its own some way off, at 0.152 and 0.153 ns of slew on the
+# placement estimate of release-1's placement; moved, the worst clock pin read 0.119 ns.
+estimate_parasitics -placement
+foreach entry $sram_latencies {
+    set iterm [lindex $entry 0]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $cts_max_slew} continue
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} continue
+    set inst [$driver getInst]
+    if {![regexp {__clk(buf|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set box [$iterm getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    puts [format "cts: %s moved beside %s, at %.3f ns of slew" [$inst getName] [get_full_name $pin] $slew]
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree cts_balanced

@@ -72,12 +72,73 @@ proc instance_states {block} {
     return $states
 }
 
+# Upsize the drivers of nets whose extracted slew is within the margin of its limit
+#
+# The repair below times new and changed nets by its own wire estimate, which follows the
+# shortest path. Routes that detour read far slower: on release-1 a nand2_2 drove 583 um of
+# wire to a load 222 um away, 1.21 ns of slew on extraction against 0.28 ns estimated, and
+# the repair left it. Here each such net's driver is stepped up its own family (same pins)
+# while the net keeps its extracted wire, until the slew at every pin of the net is within
+# the margin or the family has no larger cell. Clock cells, clock gates and SRAMs are left
+# to the tree and the repair. Returns the number of cells resized.
+proc upsize_slow_drivers {targets margin} {
+    set resized 0
+    set done {}
+    foreach row $targets {
+        lassign $row scene kind pin_name limit value slack
+        if {$kind ne "slew" || $slack >= $margin / 100.0 * $limit} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set inst [get_cells -of_objects $driver]
+        set name [get_full_name $inst]
+        if {[dict exists $done $name]} continue
+        dict set done $name 1
+        set master [get_property $inst ref_name]
+        if {[regexp {__(clkbuf|clkinv|s?dlclkp)_} $master] || ![regexp {^(.+)_(\d+)$} $master -> family size]} continue
+        set in_family_barred [expr {$master in $::kit_dont_use_repair}]
+        set candidates {}
+        foreach cell [get_lib_cells -quiet ${family}_*] {
+            set cell_name [get_name $cell]
+            if {![regexp {_(\d+)$} $cell_name -> other] || $other <= $size} continue
+            if {$cell_name in $::kit_dont_use_repair && !$in_family_barred} continue
+            if {$cell_name in $candidates} continue
+            lappend candidates $cell_name
+        }
+        set candidates [lsort -command [list apply {{a b} {
+            regexp {_(\d+)$} $a -> x
+            regexp {_(\d+)$} $b -> y
+            expr {$x - $y}
+        }}] $candidates]
+        set aim [expr {(1.0 - $margin / 100.0) * $limit}]
+        set pins [get_pins -of_objects $net]
+        set before [tcl::mathfunc::max {*}[lmap p $pins { get_property $p slew_max }]]
+        set worst $before
+        foreach cell $candidates {
+            if {![replace_cell $name $cell]} break
+            set worst [tcl::mathfunc::max {*}[lmap p $pins { get_property $p slew_max }]]
+            if {$worst <= $aim} break
+        }
+        if {[get_property $inst ref_name] ne $master} {
+            incr resized
+            puts [format "eco: %s from %s to %s, slew on %s from %.3f to %.3f ns (aim %.3f)" \
+                $name $master [get_property $inst ref_name] [get_full_name $net] $before $worst $aim]
+        }
+    }
+    return $resized
+}
+
 # Repair in rounds, each on the wires that the round before routed
 #
 # New routes round the repaired cells can take a pin over a limit again: with a 20% margin,
-# 11 of 334 pins came out of the first round's routes up to 22% over (run release-1). A
-# second round takes only the pins still over a limit.
-set eco_rounds 2
+# 11 of 334 pins came out of the first round's routes up to 22% over (run release-1). Later
+# rounds take only the pins still over a limit. Two rounds left four pins over on
+# release-1, each on a net that the repair's estimate read below the margin, so the
+# drivers are now upsized on extracted wires first, in up to three rounds.
+set eco_rounds 3
 set margins [dict create slew $eco_slew_margin capacitance $eco_cap_margin fanout 0]
 for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
 
@@ -100,6 +161,10 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     # Take out the fill and open an incremental route
     remove_fillers
     set states_before [instance_states $block]
+
+    # Upsize the drivers of slow nets on their extracted wires, then repair the rest
+    set upsized [upsize_slow_drivers $targets $eco_slew_margin]
+    puts "eco: $upsized drivers upsized on extracted wires in round $eco_round"
     set_routing_layers -signal $signal_layers -clock $clock_layers
     global_route -start_incremental
 
