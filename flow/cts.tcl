@@ -7,20 +7,22 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Clone each clock gate whose sinks spread wider than a tile, and put each gate beside its sinks
+# Clone each clock gate whose sinks spread wider than a tile, when a tile is set
 #
 # On release-1 the strip store's read gate clocked 272 sinks over 1.7 x 2.1 mm and the line
-# store's read gate 204 over 1.5 x 2.0 mm from one place, so that their subtrees ran five
-# stages after the gate. One gate for each tile of sinks shortens those subtrees; on the
-# placement of release-1 it took the mean register arrival at the tree stage from 3.90 to
-# 3.76 ns and the skew from 0.70 to 0.48 ns. The copies share the gate's clock, enable and
-# test-enable nets.
+# store's read gate 204 over 1.5 x 2.0 mm from one place. Clones for tiles of 600 um (31
+# gates more) took the mean register arrival at the tree stage from 3.90 to 3.76 ns with
+# the direct trunk below, but the latest only from 3.979 to 3.952 ns, and the tree builder
+# balanced the shorter gated branches so coarsely that the registers spread over 0.48 ns
+# against 0.18 (runs/clock-1.rst). The tile is therefore unset.
 source flow/clock_edits.tcl
-set added [clone_clock_gates $block $cts_gate_tile $cts_gate_least]
-puts "cts: $added clock gates added beside their sinks"
-global_connect
-detailed_placement
-check_placement
+if {$cts_gate_tile > 0} {
+    set added [clone_clock_gates $block $cts_gate_tile $cts_gate_least]
+    puts "cts: $added clock gates added beside their sinks"
+    global_connect
+    detailed_placement
+    check_placement
+}
 
 # Put the root of clk at the centre of its sinks
 #
@@ -63,8 +65,8 @@ report_cts -out_file $flow_dir/cts.rpt
 
 # Let the port's buffer drive the root buffers over the whole trunk
 #
-# On release-1's placement this took the latest register at the tree stage from 4.31 ns
-# (with the gates cloned, 4.32 ns) to 3.95 ns.
+# On release-1's placement this took the latest register at the tree stage from 4.312 to
+# 3.979 ns, and the stages from 13..19 to 9..15 (runs/clock-1.rst).
 direct_port_trunk $block clk {^(clone_\d+_)?clk_root}
 
 # Legalize the new cells and time the tree on placement parasitics
@@ -121,6 +123,7 @@ set_dont_use $cts_delay_cell
 # With the gates cloned, two line store SRAM pins came late enough to get no delay buffer,
 # each on a leaf buffer of its own some way off, at 0.152 and 0.153 ns of slew on the
 # placement estimate of release-1's placement; moved, the worst clock pin read 0.119 ns.
+# Without clones no pin needed it there, and the step stays for placements that do.
 estimate_parasitics -placement
 foreach entry $sram_latencies {
     set iterm [lindex $entry 0]

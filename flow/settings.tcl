@@ -111,9 +111,9 @@ set cts_max_skew 0.5
 set cts_max_slew 0.115
 set cts_cluster_size 32
 set cts_cluster_diameter 60
-# Clock gates are cloned so that each clocks the sinks of one tile of at most this many um,
-# and groups of fewer sinks join the nearest group
-set cts_gate_tile 600
+# Clock gates may be cloned so that each clocks the sinks of one tile of at most this many
+# um, groups of fewer sinks joining the nearest group; 0 clones none (runs/clock-1.rst)
+set cts_gate_tile 0
 set cts_gate_least 8
 set cts_delay_cell sky130_fd_sc_hd__clkbuf_2
 set cts_delay_cells_max 4
