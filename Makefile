@@ -35,7 +35,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(KIT)/cells.tcl constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(KIT)/cells.tcl constraints/func.sdc $(LAYOUT_OPTIONS_HOOK)
 
 # Technology set-up from the installed kit
 kit: $(KIT)/cells.tcl
@@ -117,13 +117,13 @@ PYTHON_EXE ?= python3
 flow: final
 
 cts: $(FLOW)/6_cts.odb
-$(FLOW)/stamps/cts: flow/cts.tcl flow/clock_report.tcl $(FLOW_COMMON) $(FLOW)/5_place.odb FORCE
+$(FLOW)/stamps/cts: flow/cts.tcl flow/clock_report.tcl flow/clock_edits.tcl $(FLOW_COMMON) $(FLOW)/5_place.odb FORCE
 	$(stamp)
 $(FLOW)/6_cts.odb: $(FLOW)/stamps/cts
 	$(LAYOUT) cts flow/cts.tcl $(FLOW)/6_cts.log
 
 route_global: $(FLOW)/7_route_global.odb
-$(FLOW)/stamps/route_global: flow/route_global.tcl $(FLOW_COMMON) $(FLOW)/6_cts.odb FORCE
+$(FLOW)/stamps/route_global: flow/route_global.tcl $(ESTIMATE_HOOK) $(FLOW_COMMON) $(FLOW)/6_cts.odb FORCE
 	$(stamp)
 $(FLOW)/7_route_global.odb: $(FLOW)/stamps/route_global
 	$(LAYOUT) route_global flow/route_global.tcl $(FLOW)/7_route_global.log

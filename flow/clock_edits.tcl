@@ -178,3 +178,46 @@ proc direct_port_trunk {block port root_pattern} {
     puts "clock_edits: [$first getName] drives [llength $roots] root buffers, [llength $middle] cells taken out"
     return [llength $middle]
 }
+
+# Turn the port's buffer and the root buffers that it drives into inverters
+#
+# Each is a clock buffer of two inverting stages, and the root buffers see the slow edge of
+# the long trunk wire. An inverter at each end keeps the clock's sense, since every path
+# passes both, with one stage fewer at each. Only a trunk whose port buffer drives root
+# buffers alone is changed. Returns the number of cells changed.
+proc invert_trunk_ends {block port root_pattern cell} {
+    set port_net [[$block findBTerm $port] getNet]
+    set loads [lmap iterm [$port_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} { return 0 }
+    set first [[lindex $loads 0] getInst]
+    if {![regexp {__clkbuf_} [[$first getMaster] getName]]} { return 0 }
+    set trunk [[$first findITerm X] getNet]
+    set roots {}
+    foreach iterm [$trunk getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp $root_pattern [$inst getName]] || ![regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+            puts "clock_edits: [$inst getName] on the trunk is no root buffer, trunk ends left as buffers"
+            return 0
+        }
+        lappend roots $inst
+    }
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "clock_edits: no cell $cell" }
+    set changed 0
+    foreach inst [concat [list $first] $roots] {
+        set name [$inst getName]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        lassign [$inst getLocation] x y
+        odb::dbInst_destroy $inst
+        set inverter [odb::dbInst_create $block $master $name]
+        [$inverter findITerm A] connect $input
+        [$inverter findITerm Y] connect $output
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        incr changed
+    }
+    puts "clock_edits: $changed trunk end buffers turned into $cell"
+    return $changed
+}

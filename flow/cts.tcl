@@ -69,6 +69,14 @@ report_cts -out_file $flow_dir/cts.rpt
 # 3.979 ns, and the stages from 13..19 to 9..15 (runs/clock-1.rst).
 direct_port_trunk $block clk {^(clone_\d+_)?clk_root}
 
+# Make the two ends of the trunk inverters
+#
+# The root buffers took 0.38 ns on the slow edge of the trunk wire and the port's buffer
+# 0.44 ns. As inverters of drive 16 they took the latest register at the tree stage from
+# 3.979 to 3.686 ns on release-1's placement, skew and slew unchanged (runs/clock-1.rst).
+invert_trunk_ends $block clk {^(clone_\d+_)?clk_root} $cts_trunk_cell
+global_connect
+
 # Legalize the new cells and time the tree on placement parasitics
 detailed_placement
 estimate_parasitics -placement
