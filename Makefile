@@ -129,13 +129,13 @@ $(FLOW)/7_route_global.odb: $(FLOW)/stamps/route_global
 	$(LAYOUT) route_global flow/route_global.tcl $(FLOW)/7_route_global.log
 
 route_detail: $(FLOW)/8_route_detail.odb
-$(FLOW)/stamps/route_detail: flow/route_detail.tcl $(FLOW_COMMON) $(FLOW)/7_route_global.odb FORCE
+$(FLOW)/stamps/route_detail: flow/route_detail.tcl flow/repair_routed.tcl $(FLOW_COMMON) $(FLOW)/7_route_global.odb FORCE
 	$(stamp)
 $(FLOW)/8_route_detail.odb: $(FLOW)/stamps/route_detail
 	$(LAYOUT) route_detail flow/route_detail.tcl $(FLOW)/8_route_detail.log
 
 eco: $(FLOW)/8_eco.odb
-$(FLOW)/stamps/eco: flow/eco.tcl $(FLOW_COMMON) $(FLOW)/8_route_detail.odb FORCE
+$(FLOW)/stamps/eco: flow/eco.tcl flow/repair_routed.tcl $(FLOW_COMMON) $(FLOW)/8_route_detail.odb FORCE
 	$(stamp)
 $(FLOW)/8_eco.odb: $(FLOW)/stamps/eco
 	$(LAYOUT) eco flow/eco.tcl $(FLOW)/8_eco.log

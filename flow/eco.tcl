@@ -17,127 +17,15 @@ proc read_extraction {name} {
     }
 }
 
-# List the pins within a share of their slew, load or fanout limit in every scene
-#
-# The timer lists every pin that has a limit, worst slack first, so a list as long as the
-# row cap may have been cut and fails.
-proc limit_violators {margins report} {
-    set row_cap 1000000
-    set rows {}
-    foreach scene {slow fast shift_slow shift_fast} {
-        foreach {kind check} {slew max_slew capacitance max_capacitance fanout max_fanout} {
-            set file $::flow_dir/eco_$check.rpt
-            report_check_types -scenes $scene -$check -max_count $row_cap -digits 4 -no_line_splits > $file
-            set channel [open $file r]
-            set lines [split [read $channel] \n]
-            close $channel
-            set count 0
-            foreach line $lines {
-                if {[regexp {^\s*$|^max (slew|capacitance|fanout)$|^Pin\s|^-+$} $line]} continue
-                if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit value slack]} {
-                    error "eco: unparsed line in the $kind report of scene $scene: $line"
-                }
-                incr count
-                if {$slack < [dict get $margins $kind] / 100.0 * $limit} {
-                    lappend rows [list $scene $kind $pin $limit $value $slack]
-                }
-            }
-            if {$count == 0 || $count >= $row_cap} {
-                error "eco: the $kind report of scene $scene lists $count pins, see $file"
-            }
-        }
-    }
-    set channel [open $report w]
-    puts $channel [join [list scene kind pin limit value slack] \t]
-    foreach row $rows { puts $channel [join $row \t] }
-    close $channel
-    return $rows
-}
-
-# Record each cell's master, place and signal net by pin, to find what the edits touched
-proc instance_states {block} {
-    set states {}
-    foreach inst [$block getInsts] {
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                lappend nets ""
-            } else {
-                lappend nets [$net getName]
-            }
-        }
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
-    }
-    return $states
-}
-
-# Upsize the drivers of nets whose extracted slew is within the margin of its limit
-#
-# The repair below times new and changed nets by its own wire estimate, which follows the
-# shortest path. Routes that detour read far slower: on release-1 a nand2_2 drove 583 um of
-# wire to a load 222 um away, 1.21 ns of slew on extraction against 0.28 ns estimated, and
-# the repair left it. Here each such net's driver is stepped up its own family (same pins)
-# while the net keeps its extracted wire, until the slew at every pin of the net is within
-# the margin or the family has no larger cell. Clock cells, clock gates and SRAMs are left
-# to the tree and the repair. Returns the number of cells resized.
-proc upsize_slow_drivers {targets margin} {
-    set resized 0
-    set done {}
-    foreach row $targets {
-        lassign $row scene kind pin_name limit value slack
-        if {$kind ne "slew" || $slack >= $margin / 100.0 * $limit} continue
-        set pin [get_pins -quiet $pin_name]
-        if {$pin eq ""} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} continue
-        set inst [get_cells -of_objects $driver]
-        set name [get_full_name $inst]
-        if {[dict exists $done $name]} continue
-        dict set done $name 1
-        set master [get_property $inst ref_name]
-        if {[regexp {__(clkbuf|clkinv|s?dlclkp)_} $master] || ![regexp {^(.+)_(\d+)$} $master -> family size]} continue
-        set in_family_barred [expr {$master in $::kit_dont_use_repair}]
-        set candidates {}
-        foreach cell [get_lib_cells -quiet ${family}_*] {
-            set cell_name [get_name $cell]
-            if {![regexp {_(\d+)$} $cell_name -> other] || $other <= $size} continue
-            if {$cell_name in $::kit_dont_use_repair && !$in_family_barred} continue
-            if {$cell_name in $candidates} continue
-            lappend candidates $cell_name
-        }
-        set candidates [lsort -command [list apply {{a b} {
-            regexp {_(\d+)$} $a -> x
-            regexp {_(\d+)$} $b -> y
-            expr {$x - $y}
-        }}] $candidates]
-        set aim [expr {(1.0 - $margin / 100.0) * $limit}]
-        set pins [get_pins -of_objects $net]
-        set before [tcl::mathfunc::max {*}[lmap p $pins { get_property $p slew_max }]]
-        set worst $before
-        foreach cell $candidates {
-            if {![replace_cell $name $cell]} break
-            set worst [tcl::mathfunc::max {*}[lmap p $pins { get_property $p slew_max }]]
-            if {$worst <= $aim} break
-        }
-        if {[get_property $inst ref_name] ne $master} {
-            incr resized
-            puts [format "eco: %s from %s to %s, slew on %s from %.3f to %.3f ns (aim %.3f)" \
-                $name $master [get_property $inst ref_name] [get_full_name $net] $before $worst $aim]
-        }
-    }
-    return $resized
-}
+source flow/repair_routed.tcl
 
 # Repair in rounds, each on the wires that the round before routed
 #
 # New routes round the repaired cells can take a pin over a limit again: with a 20% margin,
-# 11 of 334 pins came out of the first round's routes up to 22% over (run release-1). Later
-# rounds take only the pins still over a limit. Two rounds left four pins over on
-# release-1, each on a net that the repair's estimate read below the margin, so the
-# drivers are now upsized on extracted wires first, in up to three rounds.
+# 11 of 334 pins came out of the first round's routes up to 22% over (run release-1), and
+# in a congested part 134 rerouted nets took 22 other pins over, up to 2.6 ns. The pins
+# near a limit are therefore repaired on the draft before the detailed route, and a round
+# here runs only while a pin is over a limit, up to three rounds.
 set eco_rounds 3
 set margins [dict create slew $eco_slew_margin capacitance $eco_cap_margin fanout 0]
 for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
@@ -146,112 +34,23 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     #
     # Fanout does not depend on the wires, so it is held to the limit itself.
     read_extraction eco_start
-    set targets [limit_violators $margins $flow_dir/eco.targets_$eco_round.rpt]
+    set targets [limit_violators $margins $flow_dir/eco.targets_$eco_round.rpt eco]
     set over [llength [lmap row $targets { if {[lindex $row 5] >= 0} continue; set row }]]
     set setup_before [worst_slack -max]
     set hold_before [worst_slack -min]
     puts [format "eco: round %d, %d pin checks within %g%% of a slew or %g%% of a load limit, %d over it, setup %.3f ns, hold %.3f ns before the edits" \
         $eco_round [llength $targets] $eco_slew_margin $eco_cap_margin $over $setup_before $hold_before]
     foreach row [lrange $targets 0 19] { puts "eco: target [join $row { }]" }
-    if {![llength $targets] || ($eco_round > 1 && !$over)} {
+    if {!$over} {
         puts "eco: nothing to fix in round $eco_round"
         break
     }
 
-    # Take out the fill and open an incremental route
+    # Take out the fill, repair on the extracted wires and clear the wires of what changed
     remove_fillers
-    set states_before [instance_states $block]
-
-    # Upsize the drivers of slow nets on their extracted wires, then repair the rest
-    set upsized [upsize_slow_drivers $targets $eco_slew_margin]
-    puts "eco: $upsized drivers upsized on extracted wires in round $eco_round"
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    global_route -start_incremental
-
-    # Resize drivers and buffer nets within the margins
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-
-    # Give back setup or hold that the edits took
-    #
-    # Only the loss is repaired, down to the slack before the edits or the stage margin,
-    # whichever is less, so that the ECO does not take on paths it did not touch.
-    set setup_target [tcl::mathfunc::min $setup_before [expr {$setup_margin_global_route * $core_period}]]
-    set setup_after [worst_slack -max]
-    puts [format "eco: setup %.3f ns after the edits, repaired below %.3f ns" $setup_after $setup_target]
-    if {$setup_after < $setup_target} {
-        repair_timing -setup -setup_margin $setup_target
-    }
-    set hold_target [tcl::mathfunc::min $hold_before $hold_margin]
-    set hold_after [worst_slack -min]
-    puts [format "eco: hold %.3f ns after the edits, repaired below %.3f ns" $hold_after $hold_target]
-    if {$hold_after < $hold_target} {
-        set hold_cells [lmap cell $kit_dont_use_repair { if {$cell in $kit_dont_use_hold} continue; set cell }]
-        unset_dont_use $hold_cells
-        repair_timing -hold -hold_margin $hold_target
-        set_dont_use $hold_cells
-    }
-
-    # Legalize the new and resized cells with every other cell locked
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $states_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-        lassign [dict get $states_before $name] master location orient
-        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location && [$inst getOrient] eq $orient} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement
-
-    # Destroy the wires of every net whose pins were added, removed, resized, moved or reconnected
-    #
-    # A cell that only changed nets on some pins, such as an SRAM behind a new buffer, keeps
-    # the wires on its other pins, its clock pin among them.
-    set states_after [instance_states $block]
-    set touched {}
-    set changed 0
-    set reconnected 0
-    dict for {name state} $states_after {
-        if {[dict exists $states_before $name]} {
-            set previous [dict get $states_before $name]
-            if {$previous eq $state} continue
-            if {[lrange $previous 0 2] eq [lrange $state 0 2]} {
-                foreach old [lindex $previous 3] new [lindex $state 3] {
-                    if {$old ne $new} { dict set touched $old 1; dict set touched $new 1 }
-                }
-                incr reconnected
-                continue
-            }
-            foreach net [lindex $previous 3] { dict set touched $net 1 }
-        }
-        incr changed
-        foreach net [lindex $state 3] { dict set touched $net 1 }
-    }
-    dict for {name state} $states_before {
-        if {[dict exists $states_after $name]} continue
-        incr changed
-        foreach net [lindex $state 3] { dict set touched $net 1 }
-    }
-    dict unset touched ""
-    set destroyed 0
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    puts "eco: $changed cells added, removed, resized or moved and $reconnected reconnected, on [dict size $touched] nets, $destroyed wires destroyed"
+    repair_on_wires $block $targets $eco_slew_margin $eco_cap_margin $setup_before $hold_before eco
 
     # Route the touched nets again
-    global_route -end_incremental
     detailed_route -output_drc $flow_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
         {*}[route_time_limit] -verbose 1
 
@@ -339,7 +138,7 @@ if {[llength $faults]} {
 # Extract again and report the pins left near or over a limit
 report_wire_length -summary -detailed_route
 read_extraction 8_eco
-set left [limit_violators $margins $flow_dir/eco.limits.rpt]
+set left [limit_violators $margins $flow_dir/eco.limits.rpt eco]
 set faults {}
 foreach row $left {
     lassign $row scene kind pin limit value slack

@@ -6,6 +6,28 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
+# Repair slew and load on the extracted draft before routing in detail
+#
+# The draft's wires, which the global-route stage keeps, came within 10% of the routed
+# capacitance for 97% of the nets over 40 fF. Repaired only after the detailed route, the
+# first ECO round's 134 rerouted nets took 22 other pins over the slew limit, up to 2.6 ns
+# (its second round then did not converge), so the pins that the draft shows near a limit
+# are repaired here, where the detailed route below takes up the changes.
+source flow/repair_routed.tcl
+foreach corner {slow fast} {
+    foreach scene [list $corner shift_$corner] {
+        read_spef -corner $scene $flow_dir/7_route_global_$corner.spef
+    }
+}
+set margins [dict create slew $eco_slew_margin capacitance $eco_cap_margin fanout 0]
+set targets [limit_violators $margins $flow_dir/route_detail.targets.rpt route_detail]
+set over [llength [lmap row $targets { if {[lindex $row 5] >= 0} continue; set row }]]
+puts [format "route_detail: %d pin checks within %g%% of a slew or %g%% of a load limit on the draft, %d over it" \
+    [llength $targets] $eco_slew_margin $eco_cap_margin $over]
+if {[llength $targets]} {
+    repair_on_wires $block $targets $eco_slew_margin $eco_cap_margin [worst_slack -max] [worst_slack -min] route_detail
+}
+
 # Route on the global guides, within met1 to met4
 #
 # The time limit stops a route that does not converge, and leaves its violations to the
