@@ -169,3 +169,14 @@ Reading
   stays in the stage for placements that need it and moved nothing in clk-8.
 
 The committed stage is clk-8: direct trunk, inverter ends, no clones.
+
+Result on the routed layout
+---------------------------
+
+Run final-4 (:doc:`route-4`) built clk-8's tree on the same placement. Its
+latest register on sign-off's extraction (run signoff-4, ``make check-clock``)
+arrives at 4.144 ns against release-1's 4.744 ns, with the SRAM pins from
+3.643 to 4.038 ns, the registers from 3.698 to 4.144 ns and a skew over all
+sinks of 0.502 ns (release-1 0.490). On the flow's own extraction the path to
+the latest register now runs port to root output in 0.56 ns (three cells)
+against 1.14 ns (six cells).

@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design at the specification's
 9.52 ns. Slacks are at ss_100C_1v60 with OCV derates and uncertainty, from the
 flow's own checkpoint reports, before any sign-off run. A run that decided
 something has a record of its own, linked in the last column. Mutant draws are
-recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3` and :doc:`release-1`.
+recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1` and :doc:`route-4` (signoff-4). The clock-tree trials clk-0 to clk-8 ran the tree stage alone and are in :doc:`clock-1`.
 Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads, with the
 slack of the last checkpoint that the trial reached (estimates, not extracted).
 
@@ -529,3 +529,58 @@ slack of the last checkpoint that the trial reached (estimates, not extracted).
      - 59,216
      - 0.676
      - :doc:`release-1`
+   * - final-3
+     - eae61e5
+     - ECO round 2 (stopped: not converging)
+     - +0.608 (detailed route, extracted)
+     - 0.00
+     - +0.119
+     - 0
+     - 0 (detailed route)
+     - 59,175
+     - 0.675
+     - :doc:`route-4`
+   * - fp-overhang
+     - c19def4, mouth blockages 40 um wider (scratch, 6 threads)
+     - detailed route (stopped: 110 violations)
+     - +0.519 (global route)
+     - 0.00
+     - +0.096
+     - 0
+     - 110
+     - 58,275
+     - 0.677
+     - :doc:`route-4`
+   * - eco-first
+     - c19def4, ECO nets routed first (scratch, 6 threads)
+     - ECO, three rounds
+     - +0.809 (ECO, extracted)
+     - 0.00
+     - +0.119
+     - 0
+     - 0
+     - 59,365
+     - 0.676
+     - :doc:`route-4`
+   * - final-4
+     - c19def4
+     - final
+     - +0.809 (ECO, extracted)
+     - 0.00
+     - +0.119
+     - 0
+     - 0
+     - 59,370
+     - 0.676
+     - :doc:`route-4`
+   * - signoff-4
+     - c19def4 (layout), 9623007 (pending)
+     - whole sign-off, SIGNOFF OPEN
+     - +0.877
+     - 0.00
+     - +0.115
+     - 0
+     - 0
+     - 59,370
+     - 0.676
+     - :doc:`route-4`
