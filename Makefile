@@ -123,7 +123,7 @@ $(FLOW)/6_cts.odb: $(FLOW)/stamps/cts
 	$(LAYOUT) cts flow/cts.tcl $(FLOW)/6_cts.log
 
 route_global: $(FLOW)/7_route_global.odb
-$(FLOW)/stamps/route_global: flow/route_global.tcl $(ESTIMATE_HOOK) $(FLOW_COMMON) $(FLOW)/6_cts.odb FORCE
+$(FLOW)/stamps/route_global: flow/route_global.tcl flow/extract.tcl $(ESTIMATE_HOOK) $(FLOW_COMMON) $(FLOW)/6_cts.odb FORCE
 	$(stamp)
 $(FLOW)/7_route_global.odb: $(FLOW)/stamps/route_global
 	$(LAYOUT) route_global flow/route_global.tcl $(FLOW)/7_route_global.log

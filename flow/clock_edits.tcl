@@ -1,13 +1,17 @@
 # Clock tree edits: gates beside their sinks, and a direct trunk from the clock port
 
-# Clone each clock gate whose sinks spread wider than one tile, one gate per tile of sinks
+# Clone each clock gate whose sinks lie in groups far apart, one gate for each group
 #
-# A gate's sinks are split by a grid of tiles of at most `tile` um over their bounding box.
-# A group of fewer than `least` sinks joins the group whose centre is nearest. The original
-# gate keeps the largest group; each other group gets a copy of the gate on a net of its
-# own, with the same clock, enable and test-enable nets. Each gate is put at the centre of
-# its group, for detailed placement to legalize. Returns the number of gates added.
-proc clone_clock_gates {block tile least} {
+# A gate's sinks are put in square bins of `gap` um; bins that touch, corners included,
+# join one group, so that groups lie at least `gap` um apart. A group of fewer than `least`
+# sinks joins the group whose centre is nearest. The original gate keeps the largest group;
+# each other group gets a copy of the gate on a net of its own, with the same clock, enable
+# and test-enable nets. Each gate is put at the centre of its group, for detailed placement
+# to legalize. Returns the number of gates added.
+#
+# A grid of tiles of 600 um in place of the groups (run clk-1) cloned 31 gates and spread
+# the registers' arrivals from 0.18 to 0.48 ns (runs/clock-1.rst).
+proc clone_clock_gates {block gap least} {
     set dbu [$block getDefUnits]
     set added 0
     foreach inst [$block getInsts] {
@@ -30,24 +34,39 @@ proc clone_clock_gates {block tile least} {
             lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         }
         if {[llength $sinks] < 2} continue
-        set xs [lmap sink $sinks { lindex $sink 1 }]
-        set ys [lmap sink $sinks { lindex $sink 2 }]
-        set x0 [tcl::mathfunc::min {*}$xs]
-        set y0 [tcl::mathfunc::min {*}$ys]
-        set width [expr {[tcl::mathfunc::max {*}$xs] - $x0}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - $y0}]
-        set columns [expr {max(1, int(ceil($width / $tile)))}]
-        set rows [expr {max(1, int(ceil($height / $tile)))}]
-        if {$columns * $rows == 1} continue
+        set x0 [tcl::mathfunc::min {*}[lmap sink $sinks { lindex $sink 1 }]]
+        set y0 [tcl::mathfunc::min {*}[lmap sink $sinks { lindex $sink 2 }]]
 
-        # Group the sinks by tile
-        set groups {}
+        # Bin the sinks, and join bins that touch
+        set bins {}
         foreach sink $sinks {
             lassign $sink iterm x y
-            set column [expr {$columns == 1 ? 0 : min($columns - 1, int(($x - $x0) / ($width / $columns)))}]
-            set row [expr {$rows == 1 ? 0 : min($rows - 1, int(($y - $y0) / ($height / $rows)))}]
-            dict lappend groups $column,$row $sink
+            dict lappend bins [list [expr {int(($x - $x0) / $gap)}] [expr {int(($y - $y0) / $gap)}]] $sink
         }
+        set groups {}
+        set seen {}
+        set index 0
+        foreach bin [dict keys $bins] {
+            if {[dict exists $seen $bin]} continue
+            dict set seen $bin 1
+            set stack [list $bin]
+            while {[llength $stack]} {
+                set stack [lassign $stack current]
+                dict lappend groups $index {*}[dict get $bins $current]
+                lassign $current column row
+                foreach dc {-1 0 1} {
+                    foreach dr {-1 0 1} {
+                        set next [list [expr {$column + $dc}] [expr {$row + $dr}]]
+                        if {[dict exists $bins $next] && ![dict exists $seen $next]} {
+                            dict set seen $next 1
+                            lappend stack $next
+                        }
+                    }
+                }
+            }
+            incr index
+        }
+        if {[dict size $groups] == 1} continue
 
         # Merge small groups into the nearest large one
         set centres {}
@@ -220,4 +239,147 @@ proc invert_trunk_ends {block port root_pattern cell} {
     }
     puts "clock_edits: $changed trunk end buffers turned into $cell"
     return $changed
+}
+
+# Put a repeater on the far loads of a tree net while their slew is over a bound
+#
+# On final-4 the tree builder drove the 19 leaf buffers of the record output's gated clock
+# from one clkbuf_16 at (2799, 955) um, two of them 1.5 mm off to the south-west, over a
+# net span of 2.6 mm: 0.838 ns of slew at their inputs on placement estimates, 0.968 ns on
+# the flow's extraction and 1.018 ns on sign-off's, against the 1 ns limit (runs/clock-1.rst).
+# For each net driven by a clock buffer or inverter, while the worst slew at one of its
+# loads is over `bound` ns on placement estimates, the loads within `span` um of the load
+# farthest from the driver, repeaters aside, go to a new buffer of `cell`, put halfway
+# between the driver and their centre. A net is left as it is, and named, when all its
+# loads lie within `span` of the farthest one, or after four repeaters.
+#
+# The sharper edges make sinks below the net earlier, the one register that stayed on the
+# driver by 0.56 ns on final-4's placement, which undoes the tree builder's balance. So the
+# mean late arrival of the sinks below each load of the net, repeater or not, is taken back
+# to what it was, by cells of `delay_cell` ahead of the load while the sinks are early by
+# more than half a cell's delay, at most `delay_most` of them. A cell's delay is taken as
+# `delay_step` ns until one has been measured at that load.
+# Repeaters and delay cells are kept from timing repair like the SRAM pins' delay buffers,
+# and their nets are marked as clock nets. Returns the number of cells added.
+proc repeat_far_clock_loads {block bound span cell delay_cell delay_step delay_most} {
+    set dbu [$block getDefUnits]
+    set added 0
+    estimate_parasitics -placement
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {__clk(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+        if {[lindex [worst_load_slew $net] 0] <= $bound} continue
+
+        # The sinks below the net and their arrivals before the repeaters
+        set sinks [lsort -unique [concat {*}[lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            clock_subtree_sinks $iterm
+        }]]]
+        set clock [lindex [clock_names [get_pins [lindex $sinks 0]]] 0]
+        set before {}
+        foreach name $sinks { dict set before $name [late_arrival [get_pins $name] $clock] }
+
+        # Repeaters on the far loads
+        set repeaters {}
+        while {[set worst [lindex [worst_load_slew $net] 0]] > $bound} {
+            lassign [$driver getAvgXY] ok dx dy
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $repeaters} continue
+                lassign [$iterm getAvgXY] ok x y
+                lappend loads [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+            }
+            if {![llength $loads]} {
+                puts [format "clock_edits: %s left at %.3f ns of slew, it drives repeaters alone" [$net getName] $worst]
+                break
+            }
+            lassign [lindex [lsort -real -decreasing -index 3 $loads] 0] far fx fy
+            set group {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $loads {
+                lassign $load iterm x y
+                if {abs($x - $fx) + abs($y - $fy) > $span * $dbu} continue
+                lappend group [get_pins [clock_pin_name $iterm]]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            if {([llength $group] == [llength $loads] && ![llength $repeaters]) || [llength $repeaters] >= 4} {
+                puts [format "clock_edits: %s left at %.3f ns of slew after %d repeaters" [$net getName] $worst [llength $repeaters]]
+                break
+            }
+            set x [expr {($dx + $sum_x / [llength $group]) / 2.0 / $dbu}]
+            set y [expr {($dy + $sum_y / [llength $group]) / 2.0 / $dbu}]
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $group -location [list $x $y] \
+                -buffer_name clock_repeater -net_name clock_repeater]
+            [$far getNet] setSigType CLOCK
+            lappend repeaters [get_full_name $buffer]
+            incr added
+            estimate_parasitics -placement
+            puts [format "clock_edits: %s at %.3f ns of slew, %d loads moved to a repeater at (%.0f, %.0f) um, now %.3f ns" \
+                [$net getName] $worst [llength $group] $x $y [lindex [worst_load_slew $net] 0]]
+        }
+
+        # Take the sinks below each load of the net back to their arrival
+        set kept [lmap name $repeaters { get_cells $name }]
+        foreach input [$net getITerms] {
+            if {[$input isOutputSignal]} continue
+            set name [[$input getInst] getName]
+            set below [clock_subtree_sinks $input]
+            set aim [mean_arrival $below $before $clock]
+            set now [mean_arrival $below {} $clock]
+            lassign [$input getAvgXY] ok x y
+            set step $delay_step
+            set cells 0
+            set start $now
+            set pin [get_pins [clock_pin_name $input]]
+            while {$aim - $now > $step / 2 && $cells < $delay_most} {
+                set delay [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name clock_delay -net_name clock_delay]
+                lappend kept $delay
+                [$input getNet] setSigType CLOCK
+                incr cells
+                incr added
+                estimate_parasitics -placement
+                set later [mean_arrival $below {} $clock]
+                set step [expr {$later - $now}]
+                set now $later
+                if {$step <= 0.0} { error "clock_edits: a delay cell ahead of $name made its sinks no later" }
+            }
+            puts [format "clock_edits: %s drives %d sinks at %.3f ns on average, %.3f before the repeaters, %.3f with %d delay cells" \
+                $name [llength $below] $start $aim $now $cells]
+        }
+        foreach inst $kept { set_dont_touch $inst }
+    }
+    return $added
+}
+
+# The clock pins below a load of a tree net, through clock buffers and inverters, by name
+proc clock_subtree_sinks {iterm} {
+    set inst [$iterm getInst]
+    if {![regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} { return [list [clock_pin_name $iterm]] }
+    set names {}
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+        foreach load [[$pin getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            lappend names {*}[clock_subtree_sinks $load]
+        }
+    }
+    return $names
+}
+
+# The mean late arrival of named pins, from a dictionary of arrivals or else timed now
+proc mean_arrival {names arrivals clock} {
+    set sum 0.0
+    foreach name $names {
+        if {[dict size $arrivals]} {
+            set sum [expr {$sum + [dict get $arrivals $name]}]
+        } else {
+            set sum [expr {$sum + [late_arrival [get_pins $name] $clock]}]
+        }
+    }
+    return [expr {$sum / max(1, [llength $names])}]
 }

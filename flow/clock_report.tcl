@@ -5,7 +5,8 @@
 # Sinks are the register clock pins and the SRAM clock pins, each counted once. Latency is
 # the late arrival of the rising edge at the sink, with the late derate. Stages count the
 # cells between the clock port and the sink, clock gates included. The slew is the worst
-# at any sink.
+# at any sink, and the branch slew the worst at any load of a net that a clock buffer or
+# inverter drives, the tree's inner nets with their leaves.
 proc report_clock_tree {stage} {
     set block [ord::get_db_block]
     set macro_pins {}
@@ -57,8 +58,47 @@ proc report_clock_tree {stage} {
             lappend misses [format "%s insertion %.3f ns, skew %.3f ns, slew %.3f ns" $clock $latest $skew $slew]
         }
     }
+    set branch_slew 0.0
+    set branch_pin -
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {__clk(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+        lassign [worst_load_slew $net] slew pin
+        if {$slew > $branch_slew} {
+            set branch_slew $slew
+            set branch_pin $pin
+        }
+    }
+    set line [format "%s\tbranches\tslew %.3f\tat %s" $stage $branch_slew $branch_pin]
+    puts "clock_tree: $line"
+    puts $channel $line
+    if {$branch_slew > $::cts_branch_slew} {
+        lappend misses [format "branch slew %.3f ns at %s" $branch_slew $branch_pin]
+    }
     close $channel
     return $misses
+}
+
+# The worst slew at the loads of a net at any corner, and the pin that has it
+proc worst_load_slew {net} {
+    set worst 0.0
+    set worst_pin -
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set name [clock_pin_name $iterm]
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+    }
+    return [list $worst $worst_pin]
+}
+
+# The timing name of an instance pin, its brackets escaped
+proc clock_pin_name {iterm} {
+    string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
 proc latency_range {latencies} {

@@ -7,17 +7,15 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Clone each clock gate whose sinks spread wider than a tile, when a tile is set
+# Clone each clock gate whose sinks lie in groups far apart
 #
-# On release-1 the strip store's read gate clocked 272 sinks over 1.7 x 2.1 mm and the line
-# store's read gate 204 over 1.5 x 2.0 mm from one place. Clones for tiles of 600 um (31
-# gates more) took the mean register arrival at the tree stage from 3.90 to 3.76 ns with
-# the direct trunk below, but the latest only from 3.979 to 3.952 ns, and the tree builder
-# balanced the shorter gated branches so coarsely that the registers spread over 0.48 ns
-# against 0.18 (runs/clock-1.rst). The tile is therefore unset.
+# On final-4 the record output's gate clocked 8 registers 1.5 mm south-west of the rest,
+# and the tree builder drove both from one root buffer over 2.6 mm of wire, at 1.018 ns of
+# slew on sign-off's extraction against the 1 ns limit (runs/clock-1.rst). A gate for each
+# group lets the tree builder start each group's tree beside it.
 source flow/clock_edits.tcl
-if {$cts_gate_tile > 0} {
-    set added [clone_clock_gates $block $cts_gate_tile $cts_gate_least]
+if {$cts_gate_gap > 0} {
+    set added [clone_clock_gates $block $cts_gate_gap $cts_gate_least]
     puts "cts: $added clock gates added beside their sinks"
     global_connect
     detailed_placement
@@ -75,6 +73,16 @@ direct_port_trunk $block clk {^(clone_\d+_)?clk_root}
 # 0.44 ns. As inverters of drive 16 they took the latest register at the tree stage from
 # 3.979 to 3.686 ns on release-1's placement, skew and slew unchanged (runs/clock-1.rst).
 invert_trunk_ends $block clk {^(clone_\d+_)?clk_root} $cts_trunk_cell
+
+# Repeat the far loads of a tree net whose slew is over the bound
+#
+# The tree builder bounds the slew at the sinks, not inside the tree: on final-4 one root
+# buffer drove leaf buffers 1.5 mm apart, at 1.018 ns of slew on sign-off's extraction
+# against the 1 ns limit (runs/clock-1.rst).
+unset_dont_use [list $cts_root_cell $cts_delay_cell]
+set repeaters [repeat_far_clock_loads $block $cts_branch_slew $cts_branch_span $cts_root_cell $cts_delay_cell $cts_delay_step $cts_delay_cells_max]
+set_dont_use [list $cts_root_cell $cts_delay_cell]
+puts "cts: $repeaters clock repeaters and delay cells added"
 global_connect
 
 # Legalize the new cells and time the tree on placement parasitics

@@ -110,21 +110,8 @@ source $kit_dir/rc_fast.tcl
 estimate_parasitics -global_routing
 begin_draft_route $draft_route_rounds -bottom_routing_layer met1 -top_routing_layer met4
 
-# Extract the draft at both corners, as the routed layout is extracted
-foreach {corner rules} {slow max fast min} {
-    extract_draft_route $rcx_rules.$rules.calibre
-    write_spef $flow_dir/7_route_global_$corner.spef
-    foreach scene [list $corner shift_$corner] {
-        read_spef -corner $scene $flow_dir/7_route_global_$corner.spef
-    }
-}
-
-# Record the checkpoint, and the slew and load left after the diodes, on the extracted draft
-report_check_types -max_slew -max_capacitance -violators > $flow_dir/route_global.limits.rpt
-record_checkpoint route_global $setup_margin_global_route
-
 # Keep the draft's wires, so that the detailed route goes on from the wires that the
-# checkpoint was timed on
+# checkpoint is timed on
 #
 # On release-1 the draft was taken back and the detailed route started anew. Its routes
 # then differed from the draft's by more than 10% of capacitance for 6% to 14% of the long
@@ -132,6 +119,35 @@ record_checkpoint route_global $setup_margin_global_route
 # 10% of sign-off's extraction for only 78% to 88% of them. The detailed router loads sound
 # wires that are already in the design and routes the rest, so it now finishes the draft.
 keep_draft_route
+write_def $flow_dir/7_route_global.def
+
+# Extract the draft at both corners with the open extractor, as sign-off extracts the
+# routed layout
+#
+# The router's own extraction of final-4's routed layout, on the same wires and rules,
+# came within 10% of sign-off's for only 91.7% to 95.3% of the long met4 nets (median
+# 0.958 to 0.971, by engine), and its extraction of the draft reached 88.1% there. The
+# open extractor on the same draft came within 10% for 98.4%, 97.3%, 99.1% and 97.1% on
+# met1 to met4 (runs/route-5.rst).
+set lefs [list $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $kit_dir/sky130_fd_sc_hd.lef]
+foreach master $sram_masters {
+    lappend lefs $kit_dir/sram/$master.lef
+}
+foreach {corner rules} {slow max fast min} {
+    set spef $flow_dir/7_route_global_$corner.spef
+    set log $flow_dir/7_route_global_extract_$corner.log
+    if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$flow_dir/7_route_global.def \
+            EXTRACT_RULES=$rcx_rules.$rules.calibre EXTRACT_SPEF=$spef \
+            openroad -no_init -exit flow/extract.tcl >& $log} result]} {
+        error "route_global: the extraction of the $corner corner failed ($result), see $log"
+    }
+    foreach scene [list $corner shift_$corner] {
+        read_spef -corner $scene $spef
+    }
+}
+
+# Record the checkpoint, and the slew and load left after the diodes, on the extracted draft
+report_check_types -max_slew -max_capacitance -violators > $flow_dir/route_global.limits.rpt
+record_checkpoint route_global $setup_margin_global_route
 
 write_db $flow_dir/7_route_global.odb
-write_def $flow_dir/7_route_global.def

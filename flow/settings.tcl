@@ -111,12 +111,24 @@ set cts_max_skew 0.5
 set cts_max_slew 0.115
 set cts_cluster_size 32
 set cts_cluster_diameter 60
-# Clock gates may be cloned so that each clocks the sinks of one tile of at most this many
-# um, groups of fewer sinks joining the nearest group; 0 clones none (runs/clock-1.rst)
-set cts_gate_tile 0
+# A clock gate may be cloned for each group of its sinks that lies this many um from the
+# others, groups of fewer sinks than the least joining the nearest group; 0 clones none.
+# At 500 um final-4's placement got one clone, and the tree builder then spread the
+# registers' arrivals over 0.39 ns against 0.18 (run clk-10, runs/clock-1.rst).
+set cts_gate_gap 0
 set cts_gate_least 8
 set cts_delay_cell sky130_fd_sc_hd__clkbuf_2
 set cts_delay_cells_max 4
+# Bound the slew at any load of a tree net on placement estimates. On final-4 sign-off's
+# extraction read the record output's gated clock at 1.21 times its placement estimate
+# (1.018 against 0.838 ns at the slow corner), so 0.6 ns leaves the 1 ns limit room for
+# longer routes (runs/clock-1.rst). A repeater takes the loads within 500 um of the
+# farthest one.
+set cts_branch_slew 0.6
+set cts_branch_span 500
+# A delay cell ahead of a repeater took its sinks 0.206 and 0.207 ns later at the slow
+# corner on final-4's placement (run clk-11)
+set cts_delay_step 0.2
 set clock_insertion_limit 4.5
 set clock_skew_limit 0.7
 # Sign-off's limit at the typical corner. The tree's own 143 ps at the slow corner read

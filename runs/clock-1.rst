@@ -180,3 +180,95 @@ arrives at 4.144 ns against release-1's 4.744 ns, with the SRAM pins from
 sinks of 0.502 ns (release-1 0.490). On the flow's own extraction the path to
 the latest register now runs port to root output in 0.56 ns (three cells)
 against 1.14 ns (six cells).
+
+Slew inside the tree
+--------------------
+
+Sign-off of final-4 (run signoff-4) failed electrical on four clock pins: the
+inputs of ``clkbuf_leaf_0__000964_`` to ``clkbuf_leaf_3__000964_`` read 1.006 to
+1.018 ns of slew at ss_100C_1v60 in both modes, against the 1 ns limit. These
+trials looked for the cause on final-4's placed database (``5_place.odb`` of
+c19def4), each running the clock-tree stage alone on 8 threads in a scratch
+folder.
+
+What was read: the root buffer of the record output's gated clock,
+``clkbuf_0__000964_`` (``clkbuf_16`` at 2799, 955 um), drove all 19 leaf
+buffers of that gate over a net span of 2,586 um: two of them at (1312..1351,
+465) um, 1.5 mm south-west, with the 8 registers that the placer put beside
+their data, two at (2632..2643, 488) um and 15 round (3030..3268, 955..1096)
+um. The tree builder bounds the slew at the sinks (0.115 ns) but made no
+inner level for this net. On placement estimates its far loads read 0.838 ns,
+on the flow's extraction of the routed layout 0.968 ns and on sign-off's
+1.018 ns; no other load of a tree net read over 0.54 ns on placement
+estimates (the trunk's ``clkbuf_7_*__f_clk_root*`` inputs, 0.53 ns).
+
+The clock-tree stage now reports the worst slew at any load of a net that a
+clock buffer or inverter drives ("branches" in ``clock_tree.tsv``) and fails
+over ``cts_branch_slew``, 0.6 ns on placement estimates. On final-4's own
+``6_cts.odb`` that report read ``branch slew 0.838 ns at
+clkbuf_leaf_0__000964_/A`` and returned it as a miss, which would have
+stopped the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Edit
+     - Insertion
+     - Registers
+     - Skew
+     - Branch slew
+     - Setup
+   * - clk-8
+     - none (final-4's stage)
+     - 3.686
+     - 3.509..3.686
+     - 0.179
+     - 0.838
+     - 0.937
+   * - clk-9
+     - three repeaters on the root net, far groups first, each halfway
+       between the driver and its group
+     - stopped
+     - 3.064..3.686 (before balancing)
+     - 0.704 (before balancing)
+     - 0.532
+     - \-
+   * - clk-10
+     - the record output's gate cloned for each group of sinks 500 um apart
+       (one clone, 8 sinks), before the tree
+     - 3.582
+     - 3.170..3.560
+     - 0.412
+     - 0.489
+     - 1.111
+   * - clk-11
+     - clk-9, and delay cells ahead of each load of the net until its sinks'
+       mean arrival is back within half a cell's delay
+     - 3.686
+     - 3.509..3.686
+     - 0.179
+     - 0.532
+     - 0.975
+
+Figures are the stage's own at its end, at the slow corner with OCV derates
+on placement estimates; clk-9's are the report after the repeaters, since its
+stage stopped on a second repeater ahead of a kept one (RSZ-3017).
+
+* The repeaters (clk-9) took the net's far loads from 0.838 to 0.345 ns, but
+  the sharper edges made the sinks below them earlier, the one register left
+  on the root buffer by 0.56 ns, so that the registers spread over 0.62 ns
+  instead of 0.18: the tree builder had balanced that subtree with its slow
+  edges in it.
+* The clone (clk-10) let the tree builder start the far group's tree beside
+  it, and the branch slew fell to 0.489 ns; but one more sink changed the whole
+  tree, and the registers spread over 0.39 ns. On final-4 sign-off's
+  extraction added 0.32 ns to the stage's skew, which would put clk-10 over
+  the 0.7 ns limit. Cloning stays in ``flow/clock_edits.tcl`` behind
+  ``cts_gate_gap``, which is 0.
+* clk-11 keeps the tree builder's balance: delay cells (``clkbuf_2``, 0.206
+  ns each here) went ahead of the register left on the root buffer (three)
+  and ahead of one repeater (one), and every figure of the tree but the
+  branch slew equals clk-8's.
+
+The committed stage is clk-11.
