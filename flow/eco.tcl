@@ -19,6 +19,29 @@ proc read_extraction {name} {
 
 source flow/repair_routed.tcl
 
+# Route what the edits touched, and call the router again from its own wires while it leaves
+# violations, at most `calls` times in all
+#
+# In the second ECO round of final-5 the router stopped after four of its rounds with 7
+# shorts at the south-west corner of strip store SRAM u_a1, where it reported that a
+# further call goes on from those wires, and the next round's extraction refused the
+# layout (runs/route-5.rst).
+proc eco_route {calls} {
+    set report $::flow_dir/eco_drc.rpt
+    for {set call 1} {$call <= $calls} {incr call} {
+        file delete $report
+        detailed_route -output_drc $report -bottom_routing_layer met1 -top_routing_layer met4 \
+            {*}[route_time_limit] -verbose 1
+        if {![file readable $report]} { error "eco: the router wrote no violation report $report" }
+        set channel [open $report r]
+        set count [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+        puts "eco: detailed route call $call leaves $count violations"
+        if {!$count} return
+    }
+}
+set eco_route_calls 3
+
 # Repair in rounds, each on the wires that the round before routed
 #
 # New routes round the repaired cells can take a pin over a limit again: with a 20% margin,
@@ -51,8 +74,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     repair_on_wires $block $targets $eco_slew_margin $eco_cap_margin $setup_before $hold_before eco
 
     # Route the touched nets again
-    detailed_route -output_drc $flow_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-        {*}[route_time_limit] -verbose 1
+    eco_route $eco_route_calls
 
     # Repair antennas that the new wires break, and route again
     for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
@@ -60,8 +82,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
         puts "eco: $antenna_nets nets break the antenna rules after routing round $round"
         if {!$antenna_nets} break
         repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_ratio_margin
-        detailed_route -output_drc $flow_dir/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-            {*}[route_time_limit] -verbose 1
+        eco_route $eco_route_calls
     }
 
     # Fill the empty sites again
