@@ -79,3 +79,100 @@ could not reach 90% on every layer whatever the draft. The global-route stage
 now writes the draft as DEF and has the open extractor extract it at both
 corners (``flow/extract.tcl``); the detailed-route and ECO stages still
 extract with the router.
+
+Runs
+----
+
+Both ran ``make final`` in the project tree on 8 threads, from the floorplan
+on (the settings changed), on the netlist and floorplan of signoff-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Clock tree and global route
+     - Detailed route
+     - ECO
+   * - final-5
+     - 380a2f9
+     - tree as clk-11 (152 s); global route 233 s, no gcell edge over
+       capacity, setup +1.007 ns and hold +0.110 ns on the open
+       extractor's draft parasitics
+     - 806 s; the repair round on the draft found 28 pins over a limit
+       (final-4: 6) and upsized 29 drivers; no violation, 27 slew and load
+       checks over on the flow's extraction, setup +1.078 ns
+     - round 1: 54 pins over, routed clean; round 2: 30 over, the router
+       stopped after four of its rounds with 7 shorts at (2607..2627,
+       1114..1144) um, the south-west corner of strip store SRAM ``u_a1``,
+       and round 3's extraction refused the layout (RCX-0577, 13 faults);
+       stopped after 2,533 s
+   * - final-6
+     - ddec6a3
+     - as final-5 (the same databases)
+     - as final-5
+     - the router is called again from its own wires while it leaves
+       violations: round 1: 54 over, one call, clean; round 2: 30 over, 26
+       violations after the first call, none after the second; round 3: 10
+       over, one call, clean; no pin left within the margins; 1,707 s
+       (final-4: 2,786 s)
+
+final-6 has 59,178 cells and 0.676 mm2 of cell area, setup +1.078 ns and hold
++0.115 ns on the flow's extraction.
+
+Sign-off of final-6 (signoff-5)
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in the project tree on final-6's
+layout, with the electrical and ``parasitics_met4`` rows taken out of
+``signoff/pending``; the sign-off command took 2,568 s in DRC. Before it,
+``signoff run --only slack,electrical`` on the same layout passed slack (48 of
+48) and electrical on every item, and failed only on the then unneeded
+pending row. Excerpt of the whole run's report:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 211 s
+   PASS  slack        48 of 48 items passed, 222 s
+   PASS  parasitics   3 of 3 items passed, 210 s
+   PASS  gatesim      24 of 24 items passed, 399 s
+   PASS  mutants      2 of 2 items passed, 688 s
+   PASS  routing      5 of 5 items passed, 822 s
+   PASS  ir           2 of 2 items passed, 837 s
+   PASS  lvs          11 of 11 items passed, 1561 s
+   PASS  drc          3 of 3 items passed, 2568 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN edc (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures: setup +1.142 ns at ss (tt +2.525, ff +3.119), hold +0.297, +0.177 and
++0.111 ns, clock slew 94.5 ps, IR drop 0.68% (12.2 mV on VGND), power 254.2 mW,
+59,178 cells. The goal left open is ``die_area_um2``, 6.92 mm2 against 5.7 mm2,
+with the floorplan rows (:doc:`floorplan-1`).
+
+The own checks that ``make signoff`` runs after it:
+
+.. code-block:: text
+
+   clock-check: clk_insertion_ns               4.123      limit <= 4.5   pass
+   clock-check: clk_skew_ns                    0.472      limit <= 0.7   pass
+   parasitics-check: met1     912 nets,    893 within 10%,  97.9%  limit >= 90%  median estimate/extracted 1.000  pass
+   parasitics-check: met2    1261 nets,   1222 within 10%,  96.9%  limit >= 90%  median estimate/extracted 1.000  pass
+   parasitics-check: met3    1540 nets,   1524 within 10%,  99.0%  limit >= 90%  median estimate/extracted 1.000  pass
+   parasitics-check: met4    1564 nets,   1525 within 10%,  97.5%  limit >= 90%  median estimate/extracted 1.000  pass
+   checkpoint-margin: place         setup slack  1.515 ns  limit >= 0.952 ns (10% of 9.52 ns)  pass
+   checkpoint-margin: cts           setup slack  0.975 ns  limit >= 0.571 ns ( 6% of 9.52 ns)  pass
+   checkpoint-margin: route_global  setup slack  1.007 ns  limit >= 0.286 ns ( 3% of 9.52 ns)  pass
+   power-check: idle 2.380 mW against full load 57.011 mW: 4.17%, limit 15%  pass
+   scan-check: PASS
+
+The floorplan check passes with its two pending rows (utilization 25.0% and
+ratio 1.586, :doc:`floorplan-1`); the reset check passed, and so did the
+self-tests of the scan, power, clock, parasitics and margin checks, each of
+which failed its damaged inputs as expected. The floorplan check's self-test
+runs in ``make ci``, not here. The clock's latest sink arrives 0.021 ns earlier than on signoff-4
+and the skew is 0.030 ns lower; the tree above the record output's gate is
+clk-11's.
+
+A clean clone of ddec6a3 ran ``.ci/run`` (``make ci``) in 58 minutes on 8
+threads, 30 of them in the ECO, and built the same final DEF as the project
+tree.

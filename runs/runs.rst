@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design at the specification's
 9.52 ns. Slacks are at ss_100C_1v60 with OCV derates and uncertainty, from the
 flow's own checkpoint reports, before any sign-off run. A run that decided
 something has a record of its own, linked in the last column. Mutant draws are
-recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1` and :doc:`route-4` (signoff-4). The clock-tree trials clk-0 to clk-8 ran the tree stage alone and are in :doc:`clock-1`.
+recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4) and :doc:`route-5` (signoff-5). The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
 Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads, with the
 slack of the last checkpoint that the trial reached (estimates, not extracted).
 
@@ -584,3 +584,36 @@ slack of the last checkpoint that the trial reached (estimates, not extracted).
      - 59,370
      - 0.676
      - :doc:`route-4`
+   * - final-5
+     - 380a2f9
+     - ECO round 3 (stopped: extraction refused 7 router shorts)
+     - +1.078 (detailed route, extracted)
+     - 0.00
+     - +0.115
+     - 0
+     - 7 (ECO round 2)
+     - \-
+     - \-
+     - :doc:`route-5`
+   * - final-6
+     - ddec6a3
+     - final
+     - +1.078 (ECO, extracted)
+     - 0.00
+     - +0.115
+     - 0
+     - 0
+     - 59,178
+     - 0.676
+     - :doc:`route-5`
+   * - signoff-5
+     - ddec6a3
+     - whole sign-off, SIGNOFF OPEN (goals)
+     - +1.142
+     - 0.00
+     - +0.111
+     - 0
+     - 0
+     - 59,178
+     - 0.676
+     - :doc:`route-5`
