@@ -48,19 +48,19 @@ the repository.
      - 100% (1.000)
      - 100% (1.000)
    * - final
-     - router, engines ``main`` and ``f48ff27f``
+     - router, its default engine and one other
      - 83.0% (1.027)
      - 83.3% (1.035)
      - 96.8% (0.999)
      - 95.3% (0.971)
    * - final
-     - router, engines ``e6c046fa``, ``164eeb49`` and ``79f63564``
+     - router, its three older engines
      - 98.0% (1.001)
      - 97.6% (1.004)
      - 95.2% (0.974)
      - 91.7% (0.958)
    * - draft
-     - router, engine ``e6c046fa`` (signoff-4's estimates)
+     - router, the older engine that the flow used (signoff-4's estimates)
      - 96.5%
      - 95.1%
      - 94.1%
@@ -75,7 +75,8 @@ the repository.
 The open extractor on final-4's DEF gives sign-off's figures exactly, which
 checks the comparison. On identical wires every engine of the router's
 extractor reads met4 3 to 4% low, or met1 and met2 3% high, so its estimates
-could not reach 90% on every layer whatever the draft. The global-route stage
+could not reach 90% on every layer whatever the draft. The router's five
+engines are named in ``tools/README.rst``. The global-route stage
 now writes the draft as DEF and has the open extractor extract it at both
 corners (``flow/extract.tcl``); the detailed-route and ECO stages still
 extract with the router.
