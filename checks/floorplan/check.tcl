@@ -162,19 +162,28 @@ proc check_macros {} {
     if {[llength $expected] != 45} { incr misplaced }
     figure macro_not_in_its_grid_slot $misplaced "== 0" [expr {$misplaced == 0}]
 
-    # Check the column gaps between macros side by side against the arrangement's least gap
-    set narrow 0
-    set least 1e9
+    # Check the column gaps between neighbouring macros of a row against the arrangement's
+    # least gap
+    #
+    # Each macro's neighbour is the nearest macro to its east with the same top edge. A
+    # floorplan with four columns has neighbours in every row, so none found fails.
+    set least ""
     foreach first $::macros {
+        set a [$first getBBox]
+        set nearest ""
         foreach second $::macros {
-            set a [$first getBBox]
             set b [$second getBBox]
-            if {[$a yMax] != [$b yMax] || [$b xMin] <= [$a xMax]} continue
+            if {[$a yMax] != [$b yMax] || [$b xMin] < [$a xMax] || $second eq $first} continue
             set gap [microns [expr {[$b xMin] - [$a xMax]}]]
-            if {$gap < 150 && $gap < $least} { set least $gap }
+            if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
         }
+        if {$nearest ne "" && ($least eq "" || $nearest < $least)} { set least $nearest }
     }
     set planned [tcl::mathfunc::min {*}[lrange [dict get $arrangement gaps] 1 3]]
+    if {$least eq ""} {
+        figure macro_column_gap_um none ">= [format %.2f [expr {$planned - 0.5}]]" 0
+        return
+    }
     figure macro_column_gap_um [format %.2f $least] ">= [format %.2f [expr {$planned - 0.5}]]" [expr {$least >= $planned - 0.5}]
 }
 
@@ -406,12 +415,14 @@ set faults 0
 check_all
 set clean_failures $failed_names
 puts "floorplan-check: self-test, failing without a fault: [join $clean_failures {, }]"
-proc expect_failure {fault} {
+proc expect_failure {fault {figure ""}} {
     incr ::faults
     puts "floorplan-check: self-test, $fault"
     check_all
     set new_failures [lmap name $::failed_names { if {$name in $::clean_failures} continue; set name }]
-    if {[llength $new_failures]} {
+    if {$figure ne "" && $figure ni $new_failures} {
+        puts "floorplan-check: self-test missed: $fault, which $figure did not fail"
+    } elseif {[llength $new_failures]} {
         puts "floorplan-check: self-test, caught by [join $new_failures {, }]"
         incr ::caught
     } else {
@@ -432,6 +443,26 @@ $victim setLocation $x [expr {$y + 2000}]
 expect_failure "an SRAM moved 2 um off the 6.9 um grid"
 $victim setLocation $x $y
 $victim setPlacementStatus $status
+
+# Move the east SRAM of the narrowest column gap 20 um west, into the gap
+set narrowest ""
+foreach first $macros {
+    set a [$first getBBox]
+    foreach second $macros {
+        set b [$second getBBox]
+        if {[$a yMax] != [$b yMax] || [$b xMin] < [$a xMax] || $second eq $first} continue
+        set gap [expr {[$b xMin] - [$a xMax]}]
+        if {$narrowest eq "" || $gap < [lindex $narrowest 0]} { set narrowest [list $gap $second] }
+    }
+}
+set mover [lindex $narrowest 1]
+set status [$mover getPlacementStatus]
+lassign [$mover getLocation] x y
+$mover setPlacementStatus PLACED
+$mover setLocation [expr {$x - round(20 * $dbu)}] $y
+expect_failure "SRAM [$mover getName] moved 20 um into the column gap west of it" macro_column_gap_um
+$mover setLocation $x $y
+$mover setPlacementStatus $status
 
 set pin [lindex [[$block findBTerm pix_tvalid] getBPins] 0]
 set shape [lindex [$pin getBoxes] 0]
