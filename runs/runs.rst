@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design at the specification's
 9.52 ns. Slacks are at ss_100C_1v60 with OCV derates and uncertainty, from the
 flow's own checkpoint reports, before any sign-off run. A run that decided
 something has a record of its own, linked in the last column. Mutant draws are
-recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4) and :doc:`route-5` (signoff-5). The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
+recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4), :doc:`route-5` (signoff-5) and :doc:`signoff-6`. The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
 Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads, with the
 slack of the last checkpoint that the trial reached (estimates, not extracted).
 
@@ -617,3 +617,25 @@ slack of the last checkpoint that the trial reached (estimates, not extracted).
      - 59,178
      - 0.676
      - :doc:`route-5`
+   * - final-7
+     - 86a29f4
+     - final, in a clean clone (``make signoff``)
+     - +1.078 (ECO, extracted)
+     - 0.00
+     - +0.115
+     - 0
+     - 0
+     - 59,178
+     - 0.676
+     - :doc:`signoff-6`
+   * - signoff-6
+     - 86a29f4
+     - whole sign-off in a clean clone, SIGNOFF OPEN (goals)
+     - +1.142
+     - 0.00
+     - +0.111
+     - 0
+     - 0
+     - 59,178
+     - 0.676
+     - :doc:`signoff-6`

@@ -1,0 +1,122 @@
+signoff-6: the whole sign-off from a clean checkout of main
+============================================================
+
+What was run
+------------
+
+A clone of main at commit 86a29f4 into an empty folder, with ``build`` linked to an
+empty folder, ran ``make signoff SIGNOFF_ARGS=--record`` once, on 8 threads, on a
+new machine of the project's kind (15 cores, 48 GiB). ``make`` started from
+nothing: the kit set-up, synthesis, every layout stage (run final-7), the
+hand-off views and their read-back checks, the whole sign-off and then the own
+checks. It took 71 minutes in all:
+
+=========================  =========  ===================================
+Step                       Time       Note
+=========================  =========  ===================================
+kit set-up and synthesis   1 min
+layout, floorplan to GDS   28.5 min   placement 27 s, clock tree 94 s,
+                                      global route 152 s, detailed
+                                      route 409 s, ECO 1,015 s
+hand-off views and checks  4.5 min
+sign-off command           28.5 min   DRC 1,585 s, LVS 915 s
+own checks                 9 min
+=========================  =========  ===================================
+
+final-7 repeated final-6 (commit ddec6a3, :doc:`route-5`) step for step: the
+ECO's three rounds found the same numbers of pins over its margins (54, 30 and
+10), the second round needed a second router call as on final-6, and the layout
+has the same 59,178 cells. The 17 figures that ``runs/signoff.csv`` records and
+the slacks, IR drop and power quoted below equal signoff-5's. The stage times are about 40% below those of
+route-5 on the earlier machine.
+
+The run drew final-7's layout as ``build/flow/final/edc.png``, which is equal
+byte for byte to final-6's picture of :doc:`route-5` and is committed as
+``runs/signoff-6.png``:
+
+.. image:: signoff-6.png
+   :width: 720
+   :alt: Final layout of run final-7
+
+Sign-off report
+---------------
+
+Excerpt of the report, the checks that took longest and the verdict:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 183 s
+   PASS  parasitics   3 of 3 items passed, 200 s
+   PASS  electrical   19 of 19 items passed, 200 s
+   PASS  slack        48 of 48 items passed, 206 s
+   PASS  gatesim      24 of 24 items passed, 267 s
+   PASS  mutants      2 of 2 items passed, 441 s
+   PASS  routing      5 of 5 items passed, 498 s
+   PASS  ir           2 of 2 items passed, 504 s
+   PASS  lvs          11 of 11 items passed, 915 s
+   PASS  drc          3 of 3 items passed, 1585 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN edc (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Figures: setup +1.142 ns at ss_100C_1v60 (tt +2.525, ff +3.119), hold +0.297,
++0.177 and +0.111 ns in the functional mode, setup +10.521 ns and hold +0.110
+ns at worst in the shift mode, IR drop 0.68% (12.2 mV), power 254.2 mW, 0 DRC
+violations, 4.11 m of wire, 59,178 cells and 0.676 mm2 of cell area. The one open
+item is the goal ``die_area_um2``: 6.92 mm2 against 5.7 mm2, listed in
+``signoff/pending`` with the floorplan rows (:doc:`floorplan-1`). The block is
+therefore not signed off.
+
+Three points of the report are stated here as the command gave them:
+
+* The lock check was not applicable in the clone, which has no locked limits
+  beside it to compare with. ``signoff run --only lock`` in the project tree,
+  which has them, passed 2 of 2 items on the same commit's limits.
+* ``--record`` left ``runs/signoff.csv`` unchanged: none of its figures moved.
+* The equivalence check passed with the note that 135 of its 38,558 compare
+  points (bits of the steering products ``product_x`` in the ridge filter)
+  rest on 20,000 random cycles, not on a proof. The project's own equivalence
+  run on the same routed netlist (``make equiv-final``, which CI also runs)
+  ended EQUIVALENT (exit 0) with its certificate accepted, under its stated
+  assumptions: ``scan_en`` and ``test_mode`` held at 0, the RTL's power-up state
+  free, and no search for glitches on clocks and resets.
+
+Own checks
+----------
+
+The own checks that ``make signoff`` ran after the command, on its extraction:
+
+.. code-block:: text
+
+   clock-check: clk_insertion_ns               4.123      limit <= 4.5   pass
+   clock-check: clk_skew_ns                    0.472      limit <= 0.7   pass
+   clock-check: reg_clk_insertion_ns           2.281      limit <= 4.5   pass
+   clock-check: reg_clk_skew_ns                0.219      limit <= 0.7   pass
+   parasitics-check: met1     912 nets,    893 within 10%,  97.9%  limit >= 90%  median estimate/extracted 1.000  pass
+   parasitics-check: met2    1261 nets,   1222 within 10%,  96.9%  limit >= 90%  median estimate/extracted 1.000  pass
+   parasitics-check: met3    1540 nets,   1524 within 10%,  99.0%  limit >= 90%  median estimate/extracted 1.000  pass
+   parasitics-check: met4    1564 nets,   1525 within 10%,  97.5%  limit >= 90%  median estimate/extracted 1.000  pass
+   checkpoint-margin: place         setup slack  1.515 ns  limit >= 0.952 ns (10% of 9.52 ns)  pass
+   checkpoint-margin: cts           setup slack  0.975 ns  limit >= 0.571 ns ( 6% of 9.52 ns)  pass
+   checkpoint-margin: route_global  setup slack  1.007 ns  limit >= 0.286 ns ( 3% of 9.52 ns)  pass
+   power-check: idle 2.380 mW against full load 57.011 mW: 4.17%, limit 15%  pass
+   scan-check: PASS
+   floorplan-check: starting_utilization_pct           25.0           limit 55 +- 2                FAIL (pending)
+   floorplan-check: die_aspect_ratio                   1.586          limit 1.4 +- 0.1             FAIL (pending)
+
+The reset check passed, and so did the self-tests of the scan, power, clock,
+parasitics and margin checks, each of which failed its damaged inputs as
+expected. The floorplan check passed but for its two pending rows.
+
+A fault in the floorplan check
+------------------------------
+
+The floorplan check printed ``macro_column_gap_um 1000000000.00`` against a
+limit of at least 179.51 um and passed. It had counted only gaps under 150 um,
+a filter left from the narrower floorplans of :doc:`floorplan-1`, so on the 180
+um gaps of the kept grid it measured no gap at all and passed on its start
+value. Commit 3abfa00 measures each SRAM's gap to its east neighbour in the row
+and fails when it finds none; on final-7's layout it reads 179.86 um and
+passes, and its self-test now moves the east SRAM of the narrowest gap 20 um
+into it and requires this figure to fail (159.86 um). The layout did not
+change, so the sign-off above stands; the corrected check was run on final-7's
+placed and routed DEFs in the project tree, not within this run.
