@@ -59,11 +59,25 @@ signoff: final power-sources-check
 	  check-margins-selftest || status=1; \
 	exit $$status
 
+# The test command: the checks on the RTL run beside the layout, which takes most of the
+# time, with their output kept in a log that is printed when both have ended
 ci:
 	$(MAKE) model-check
+	@mkdir -p build
+	@$(MAKE) ci-rtl > build/ci-rtl.log 2>&1 & rtl=$$!; \
+	$(MAKE) ci-layout; layout=$$?; \
+	wait $$rtl; rtl_status=$$?; \
+	echo "ci: checks on the RTL (build/ci-rtl.log), exit $$rtl_status:"; cat build/ci-rtl.log; \
+	echo "ci: layout and its checks, exit $$layout"; \
+	test $$layout -eq 0 && test $$rtl_status -eq 0
+
+.PHONY: ci-rtl ci-layout
+ci-rtl:
 	$(MAKE) signoff-ci
 	$(MAKE) bench-checks
 	$(MAKE) reset-check
+
+ci-layout:
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check-floorplan
