@@ -38,6 +38,9 @@ byte for byte to final-6's picture of :doc:`route-5` and is committed as
    :width: 720
    :alt: Final layout of run final-7
 
+``make handoff-doc`` on final-7's hand-off views, run afterwards in the project
+tree, wrote the six tables of ``doc/integration.rst`` unchanged from signoff-5's.
+
 Sign-off report
 ---------------
 
