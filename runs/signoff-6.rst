@@ -71,9 +71,9 @@ therefore not signed off.
 
 Three points of the report are stated here as the command gave them:
 
-* The lock check was not applicable in the clone, which has no locked limits
-  beside it to compare with. ``signoff run --only lock`` in the project tree,
-  which has them, passed 2 of 2 items on the same commit's limits.
+* The lock check was not applicable in the clone: the command found nothing
+  there to compare the locked limits with. ``signoff run --only lock`` in the
+  project tree passed 2 of 2 items on the same commit's limits.
 * ``--record`` left ``runs/signoff.csv`` unchanged: none of its figures moved.
 * The equivalence check passed with the note that 135 of its 38,558 compare
   points (bits of the steering products ``product_x`` in the ridge filter)
@@ -123,3 +123,17 @@ passes, and its self-test now moves the east SRAM of the narrowest gap 20 um
 into it and requires this figure to fail (159.86 um). The layout did not
 change, so the sign-off above stands; the corrected check was run on final-7's
 placed and routed DEFs in the project tree, not within this run.
+
+The ECO's rounds
+----------------
+
+The ECO is 1,015 s of final-7's 28.5 minutes of layout: three rounds, four
+router calls. Each round repairs the pins within 20% of a limit on the wires
+of the round before, and the router's new wires round the repaired cells can
+take other nets over a limit. Round 1 found 54 pin checks over a limit (170
+within the margins); round 2 found 30, led by net ``_002043_`` (driver
+``_035719_``, an ``a22o_1``), which had none of round 1's 170 pin checks, and
+read 0.186 pF against 0.0998 pF and 2.77 ns against 1 ns; round 3 found 10.
+Round 2's router call left 26 violations, which a second call cleared. The
+intermediate layouts were not kept, so which of round 1's wires pushed
+``_002043_`` aside was not traced.
