@@ -134,6 +134,27 @@ take other nets over a limit. Round 1 found 54 pin checks over a limit (170
 within the margins); round 2 found 30, led by net ``_002043_`` (driver
 ``_035719_``, an ``a22o_1``), which had none of round 1's 170 pin checks, and
 read 0.186 pF against 0.0998 pF and 2.77 ns against 1 ns; round 3 found 10.
-Round 2's router call left 26 violations, which a second call cleared. The
-intermediate layouts were not kept, so which of round 1's wires pushed
-``_002043_`` aside was not traced.
+Round 2's router call left 26 violations, which a second call cleared.
+
+Run eco-diag-1 repeated the ECO stage from final-7's detailed route, in a
+scratch copy of the tree whose ECO also wrote a DEF before and after each
+round and the list of nets whose wires each round destroyed; it built the same
+final DEF as final-7 (equal SHA-256), and the DEFs were compared net by net:
+
+* Round 1 rerouted 62 nets, and the router also rerouted nets that it had not
+  been given: 542 other nets changed length. Of these, ``_002043_`` went from
+  120 to 764 um, ``net9380`` from 341 to 862, ``net9385`` from 371 to 874,
+  ``net8756`` from 622 to 1,005 and ``net12275`` from 858 to 1,178 um; their
+  drivers are the first targets of round 2.
+* Round 2 rerouted 27 nets and moved 265 others; ``net3702`` went from 341 to
+  810 um and ``net12737`` from 623 to 992 um, and their drivers are round 3's
+  targets. Round 3 moved 62 other nets by at most 14 um.
+* Every one of these detours lies within x 2281 to 2893 um and y 940 to 1369
+  um, most of them between 2500 and 2900 um and between 940 and 1180 um: the
+  channel beneath the south (port 0) edge of strip bank ``u_strip_store.u_a1``
+  (at x 2609 um, y 1144 um), near its south-west corner, where final-5's
+  second round had stopped on 7 shorts (:doc:`route-5`).
+
+The extra rounds therefore come from the router's reroutes of untouched nets
+through the crowded channel under ``u_a1``'s port 0 edge. Relieving that
+channel is a placement change, and was not tried here.
