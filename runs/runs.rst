@@ -639,3 +639,14 @@ slack of the last checkpoint that the trial reached (estimates, not extracted).
      - 59,178
      - 0.676
      - :doc:`signoff-6`
+   * - eco-diag-1
+     - 623c55f, with DEFs written at each ECO round (scratch copy)
+     - ECO alone, from final-7's detailed route; the same final DEF
+     - +1.078 (ECO, extracted)
+     - 0.00
+     - +0.115
+     - 0
+     - 0
+     - 59,178
+     - 0.676
+     - :doc:`signoff-6`

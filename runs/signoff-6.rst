@@ -149,8 +149,9 @@ final DEF as final-7 (equal SHA-256), and the DEFs were compared net by net:
 * Round 2 rerouted 27 nets and moved 265 others; ``net3702`` went from 341 to
   810 um and ``net12737`` from 623 to 992 um, and their drivers are round 3's
   targets. Round 3 moved 62 other nets by at most 14 um.
-* Every one of these detours lies within x 2281 to 2893 um and y 940 to 1369
-  um, most of them between 2500 and 2900 um and between 940 and 1180 um: the
+* The new wires of the twelve nets named above (the eight that grew most in
+  round 1 and the four in round 2) lie within x 2281 to 2893 um and y 940 to
+  1369 um, most of them between 2500 and 2900 um and between 940 and 1180 um: the
   channel beneath the south (port 0) edge of strip bank ``u_strip_store.u_a1``
   (at x 2609 um, y 1144 um), near its south-west corner, where final-5's
   second round had stopped on 7 shorts (:doc:`route-5`).
