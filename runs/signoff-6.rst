@@ -110,6 +110,23 @@ The reset check passed, and so did the self-tests of the scan, power, clock,
 parasitics and margin checks, each of which failed its damaged inputs as
 expected. The floorplan check passed but for its two pending rows.
 
+CI on this machine
+------------------
+
+``.ci/run`` with an empty HOME, each in a clean clone with ``build`` linked to
+an empty folder:
+
+=========  ==========  ===========  =====================================
+Commit     CI          Time         Note
+=========  ==========  ===========  =====================================
+3abfa00    passed      35.3 min     checks on the RTL before the layout
+                                    (4 minutes), ECO 948 s
+3542e26    passed      27.5 min     checks on the RTL beside the layout
+                                    (commit 2404706), ECO 880 s
+=========  ==========  ===========  =====================================
+
+Both built the same final DEF as final-7 (equal SHA-256).
+
 A fault in the floorplan check
 ------------------------------
 
