@@ -19,16 +19,16 @@ layout, floorplan to GDS   28.5 min   placement 27 s, clock tree 94 s,
                                       global route 152 s, detailed
                                       route 409 s, ECO 1,015 s
 hand-off views and checks  4.5 min
-sign-off command           28.5 min   DRC 1,585 s, LVS 915 s
+sign-off command           28.5 min   DRC ended 1,585 s in, the last
 own checks                 9 min
 =========================  =========  ===================================
 
-final-7 repeated final-6 (commit ddec6a3, :doc:`route-5`) step for step: the
-ECO's three rounds found the same numbers of pins over its margins (54, 30 and
-10), the second round needed a second router call as on final-6, and the layout
+final-7 matched final-6 (commit ddec6a3, :doc:`route-5`) wherever the records
+allow a comparison: the ECO's three rounds found the same numbers of pin checks
+over a limit (54, 30 and 10), the second round needed a second router call as on final-6, and the layout
 has the same 59,178 cells. The 17 figures that ``runs/signoff.csv`` records and
-the slacks, IR drop and power quoted below equal signoff-5's. The stage times are about 40% below those of
-route-5 on the earlier machine.
+the slacks, IR drop and power quoted below equal signoff-5's. The stage times
+are about 40% below those of route-5 on the earlier machine.
 
 The run drew final-7's layout as ``build/flow/final/edc.png``, which is equal
 byte for byte to final-6's picture of :doc:`route-5` and is committed as
@@ -44,7 +44,8 @@ tree, wrote the six tables of ``doc/integration.rst`` unchanged from signoff-5's
 Sign-off report
 ---------------
 
-Excerpt of the report, the checks that took longest and the verdict:
+Excerpt of the report, with the checks that ended last and the verdict (each
+line gives the seconds into the run at which the check ended):
 
 .. code-block:: text
 
