@@ -126,7 +126,7 @@ Sign-off of final-6 (signoff-5)
 
 ``make signoff SIGNOFF_ARGS=--record`` in the project tree on final-6's
 layout, with the electrical and ``parasitics_met4`` rows taken out of
-``signoff/pending``; the sign-off command took 2,568 s in DRC. Before it,
+``signoff/pending``; its DRC check ended 2,568 s into the run, the last. Before it,
 ``signoff run --only slack,electrical`` on the same layout passed slack (48 of
 48) and electrical on every item, and failed only on the then unneeded
 pending row. Excerpt of the whole run's report:
