@@ -111,7 +111,7 @@ Type   Name                Beat.bits  Field
 7      scan end            0.47:28    lines in the scan
 \                          0.27:26    reason: 0 length, 1 idle, 2 next scan, 3 wrong length
 \                          1.63:44    first line classified with a tracked forecast
-                                     (all ones if none)
+                                      (all ones if none)
 =====  ==================  =========  ==============================================
 
 Line numbers are counted within the scan from 0, and radial indices from 0 at the
@@ -135,6 +135,20 @@ them. Keep the joined chip if it has a strong pixel and at least
 without a strong pixel is sent only because it reaches an open line. Note that
 the range test joins two parts whose ranges overlap even where no pixel of one
 touches a pixel of the other.
+
+Cracks across strips
+^^^^^^^^^^^^^^^^^^^^
+
+The crack follower walks each strip on its own, and a crack record is sent only
+for a walk of at least ``CRACK_MIN_LENGTH`` pixels. Unlike a chip record, it has
+no bit for an open line, so you cannot tell from it that a strip boundary cut
+the walk. A crack of up to 2 x ``CRACK_MIN_LENGTH`` - 2 pixels can therefore be
+lost, and a longer crack that crosses a boundary arrives as one record for each
+part that is long enough, each with the length of its own part. The test case
+``split_crack`` shows this at ``CRACK_MIN_LENGTH`` = 8. Its crack of 14 pixels on
+lines 25 to 38 of the scan has seven pixels in each of two strips and gives no
+record, while a crack of the same length inside one strip gives a crack record
+with a length of 14.
 
 Order of records
 ^^^^^^^^^^^^^^^^

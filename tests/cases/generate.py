@@ -604,6 +604,24 @@ def case_waiting():
     return case
 
 
+def case_split_crack():
+    case = Case("split_crack")
+    case.settings(scan_length=96, predict_k=1, crack_min_length=8)
+
+    # The edge stands still at pixel 1002, clear of a step of the window base,
+    # so that the base stays at 872 and each crack keeps its strip column.
+    scene = Scene(96, eccentric(1002.0, 0.0, 96.0), seed=1301)
+
+    # crack of 14 lines across the boundary of strips 0 and 1, seven in each
+    scene.crack((25, 60.0), (38, 60.0))
+
+    # control crack of the same length inside strip 2
+    scene.crack((70, 100.0), (83, 100.0))
+    case.scan(scene, tuser=True)
+    case.idle(4000)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -617,6 +635,7 @@ CASES = {
     "hold": case_hold,
     "closing": case_closing,
     "waiting": case_waiting,
+    "split_crack": case_split_crack,
 }
 
 
