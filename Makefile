@@ -53,9 +53,20 @@ $(FLOW)/synth/edc.v: $(FLOW)/stamps/synth
 	$(SYNTHESIZE) $(FLOW)/synth $(KIT) constraints/func.sdc $(TOP) $(RTL_FILES) > $(FLOW)/synth/synth.log 2>&1 || (tail -20 $(FLOW)/synth/synth.log; false)
 	@grep -E "^(cells|registers|area) " $(FLOW)/synth/results.rpt | sed 's/^/synth: /'
 
+# Floorplan choice from the command line
+#
+# FLOORPLAN_ARRANGEMENT names an arrangement of flow/settings.tcl other than the default,
+# such as grid_route3 for release 1.0's grid. The choice is kept in a file of its own, so
+# that a new choice redoes the floorplan and everything after it.
+export FLOORPLAN_ARRANGEMENT
+$(FLOW)/stamps/arrangement: FORCE
+	@mkdir -p $(dir $@)
+	@echo "arrangement $(FLOORPLAN_ARRANGEMENT)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Layout stages, each with a checkpoint
 floorplan: $(FLOW)/1_floorplan.odb
-$(FLOW)/stamps/floorplan: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW)/synth/edc.v FORCE
+$(FLOW)/stamps/floorplan: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW)/synth/edc.v $(FLOW)/stamps/arrangement FORCE
 	$(stamp)
 $(FLOW)/1_floorplan.odb: $(FLOW)/stamps/floorplan
 	$(LAYOUT) floorplan flow/floorplan.tcl $(FLOW)/1_floorplan.log

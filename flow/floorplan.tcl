@@ -22,6 +22,10 @@ proc macro_named {pattern} {
 # street, back_north, edge_north.
 set arrangement [dict get $floorplan_arrangements $floorplan_arrangement]
 set rows [dict get $arrangement rows]
+if {[dict exists $arrangement utilization] && ![info exists ::env(FLOORPLAN_UTILIZATION)]} {
+    set target_utilization [dict get $arrangement utilization]
+}
+if {[dict exists $arrangement gap_row_least]} { set gap_row_least [dict get $arrangement gap_row_least] }
 set placed_macros {}
 set row_index 0
 foreach {port0_faces slots} $rows {
@@ -213,12 +217,20 @@ foreach box $mouths {
 # Place the pins by interface and edge
 #
 # Pixel input on the west edge and records on the east edge, both at the street; the
-# register port on the north edge above columns 3 and 4; clock, resets and test on the
-# south edge, with clk at the middle of the die.
+# register port on the north edge above columns 3 and 4, or over the column gap that the
+# arrangement names; clock, resets and test on the south edge, with clk at the middle of
+# the die.
 set street_y0 [lindex $band_y0s 2]
 set street_y1 [expr {$street_y0 + [lindex $bands 2]}]
 set street_region "[format %.2f [expr {$street_y0 + 5}]]-[format %.2f [expr {$street_y1 - 5}]]"
 set north_region "[format %.2f [lindex $column_x0s 2]]-[format %.2f $core_x1]"
+if {[dict exists $arrangement register_gap]} {
+    # Put the register port over one column gap, so that its nets drop straight down it
+    set gap_index [dict get $arrangement register_gap]
+    set gap_x0 [expr {[lindex $column_x0s [expr {$gap_index - 1}]] + $slot_width}]
+    set gap_x1 [lindex $column_x0s $gap_index]
+    set north_region "[format %.2f [expr {$gap_x0 + 5}]]-[format %.2f [expr {$gap_x1 - 5}]]"
+}
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
 set clock_region "[format %.2f [expr {$middle - 40}]]-[format %.2f [expr {$middle + 40}]]"
 set south_region "[format %.2f [expr {$core_x0 + $slot_width}]]-[format %.2f [expr {$core_x1 - $slot_width}]]"

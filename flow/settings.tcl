@@ -61,6 +61,21 @@ set floorplan_arrangements {
         orientations {down {1 MY 2 R0 3 MY 4 R0} up {1 R180 2 MX 3 R180 4 MX}}
         band_shares {0.05 0.6 0.1 0.2 0.05}
     }
+    grid_compact {
+        rows {
+            up   {u_line_store.u_buf5.u_macro u_record_queue.u_macro u_strip_store.u_b2.u_macro u_strip_store.u_b3.u_macro}
+            up   {u_line_store.u_buf3.u_macro u_line_store.u_buf4.u_macro u_strip_store.u_b0.u_macro u_strip_store.u_b1.u_macro}
+            down {u_line_store.u_buf2.u_macro - u_strip_store.u_a0.u_macro u_strip_store.u_a1.u_macro}
+            down {u_line_store.u_buf0.u_macro u_line_store.u_buf1.u_macro u_strip_store.u_a2.u_macro u_strip_store.u_a3.u_macro}
+        }
+        gaps {0 100 100 100 0}
+        least_bands {24 80.2 197.5 80.2 24}
+        orientations {down {1 MY 2 R0 3 MY 4 R0} up {1 R180 2 MX 3 R180 4 MX}}
+        band_shares {0 0 1 0 0}
+        utilization 0.29
+        gap_row_least 80
+        register_gap 2
+    }
     grid_route3 {
         rows {
             up   {u_line_store.u_buf5.u_macro u_record_queue.u_macro u_strip_store.u_b2.u_macro u_strip_store.u_b3.u_macro}
@@ -75,7 +90,7 @@ set floorplan_arrangements {
     }
 }
 set floorplan_arrangement grid_route3
-if {[info exists ::env(FLOORPLAN_ARRANGEMENT)]} { set floorplan_arrangement $::env(FLOORPLAN_ARRANGEMENT) }
+if {[info exists ::env(FLOORPLAN_ARRANGEMENT)] && $::env(FLOORPLAN_ARRANGEMENT) ne ""} { set floorplan_arrangement $::env(FLOORPLAN_ARRANGEMENT) }
 set tap_distance 14
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1

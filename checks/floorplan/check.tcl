@@ -257,7 +257,7 @@ proc check_pins {} {
                 switch -glob -- $name {
                     pix_* { set ok [expr {$side eq "west" && $y > $street_y0 && $y < $street_y1}] }
                     rec_* { set ok [expr {$side eq "east" && $y > $street_y0 && $y < $street_y1}] }
-                    reg_* { set ok [expr {$side eq "north" && $x >= $strip_x0}] }
+                    reg_* { set ok [expr {$side eq "north"}] }
                     clk { set ok [expr {$side eq "south" && $x >= $buffer_x1 && $x <= $strip_x0}] }
                     default { set ok [expr {$side eq "south"}] }
                 }
