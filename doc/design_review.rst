@@ -442,3 +442,100 @@ and IR figures are estimates, and the SRAM Liberty is typical only. No clock
 tree and no sign-off IR analysis were run for this review. The outline
 (1.43:1, 6.36 mm2 against 7 mm2), pin edges and layers meet the requirements,
 and the 55% starting utilization is a miss that the section states.
+
+Review of the compact grid
+--------------------------
+
+The compact grid of release 1.1 (``grid_compact``) was reviewed from the
+requirements and the section Floorplan of :doc:`plan` alone, with the kit's LEF
+views of the SRAMs and cells for pin positions, pitches and sizes. The review
+was arithmetic on those figures. No layout was run for it. The section was
+then fixed, and the gaps were changed from three of 100 um to 90, 90 and 120 um
+for G4 before the first build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The width from the listed parts (four columns, three gaps of 100 um, two
+       margins of 20.24 um) is 3072.88 um, not the 3072.34 um given.
+     - Minor
+     - The section gives the gaps as the flow puts them on the 0.46 um site
+       grid (90.16, 90.16 and 120.06 um) and the die as the floorplan log
+       gives it.
+     - Floorplan log of the runs in :doc:`../runs/floorplan-2`; ``make
+       check-floorplan`` (column gap)
+   * - G2
+     - Rows and the listed bands add up to 2133.54 um, not the 2137.92 um
+       given, so an edge band is not 25.06 um.
+     - Minor
+     - The section gives the edge bands as built (27.32 and 27.18 um), after
+       the flow raises R1 to the 6.9 um grid and ends the core on a whole
+       row. The reviewer's finding that no top edge lies 0.8 um above a
+       6.9 um multiple assumed a south band of exactly 25.06 um; the built
+       top edges lie at 449.30, 946.10, 1608.50 and 2105.30 um.
+     - ``make check-floorplan`` (top edges on the 6.9 um grid)
+   * - G3
+     - Register pins "one every 1.15 um" lie on no met2 track, and 77 pins at
+       that pitch do not span the stated range.
+     - Minor
+     - The section gives the pins' span only. The pin placer puts each pin
+       on a met2 track.
+     - Floorplan DEF of the runs in :doc:`../runs/floorplan-2`
+   * - G4
+     - The crossing table counted only release 1.0's nets with pins on both
+       sides of a row. From the pin table alone, at least 139 nets must
+       cross R1 and 217 cross R4, and up to 234 strip B nets and 318 strip A
+       nets need gap 3 beside R2 and R3, against 320 tracks.
+     - Serious
+     - The table gives the bound for each opening from the pins and the
+       expected placement. Gap 3 is widened to 120 um and gaps 1 and 2 are
+       narrowed to 90 um, at the same width.
+     - Global route of each run in :doc:`../runs/floorplan-2`
+   * - G5
+     - 12.2 mV is 0.76% of the 1.60 V rail at the slow corner, not 0.68%.
+     - Minor
+     - The section gives 0.76% of 1.60 V.
+     - Sign-off's IR check of the release run
+   * - G6
+     - The design's 4 m of wire is 40% of the met1 to met4 tracks in 1.3 mm2,
+       so it does fit, and the reason given for missing 55% fails.
+     - Minor
+     - The section gives the overflow counts at 55% and where they lay.
+     - :doc:`../runs/floorplan-1`
+   * - G7
+     - Four of the queue's read address bits and both ports' clock and
+       address bits lie on the other long edge or a side, so "the read port
+       faces the south edge channel" is wrong, and the pin table's port
+       labels are off.
+     - Minor
+     - The section states which long edge and side carries which pins.
+     - None needed beyond the text
+   * - G8
+     - The section quoted no skew for the clustered strips, and 12 to 16
+       stages at 0.267 ns each could spread 1.07 ns.
+     - Minor
+     - The section quotes fp-w2's 0.36 ns of skew.
+     - Clock report of the release run (insertion and skew over every sink)
+   * - G9
+     - R3 loses about 100,000 um2 of rows, which the section did not count.
+       With release 1.0's cells it would run at 54%, above the street.
+     - Minor
+     - The section states that the placer passes R3's excess to the street
+       and the back north channel and gives both densities.
+     - Band report of each run in :doc:`../runs/floorplan-2`
+
+Cases that passed: the SRAM pin counts per edge, the pins per band, the
+orientations and which gap faces which pins, the band and gap track counts,
+every channel mouth (at most 35 nets per SRAM side in the edge bands against
+36 met3 tracks, and 107 in the back bands against 118), the 6.9 um step rule
+of every band, the outline's area and ratio, the placeable area and the street
+density, the edge lengths for the pixel, record and register pins, the longest
+clock branch (about 3,590 um), the strip clusters, and the straps over every
+SRAM ring.

@@ -562,52 +562,255 @@ Floorplan
 ---------
 
 The 15 SRAMs stand in a grid of four columns and four rows, less one slot, in
-orientations N, FN, S and FS only. The six line buffers take columns 1 and 2
-around the free slot in row R3, which holds the filter array, so every window
-bus is short. Strip A's four banks are a 2 x 2 cluster in the north-east (rows
-R3 and R4), strip B's in the south-east (R1 and R2), and the record queue takes
-the slot left in R1, column 2. A street runs from the west edge to the east edge
-between R2 and R3. Each SRAM has data pins on both long edges: port 0 (din0,
-dout0, mask and part of the addresses, 40 pins on a line buffer and about 70 on
-a strip bank) on its south edge, and port 1's read data (35 pins) on its north
-edge. Rows R1 and R2 turn port 0 up, R3 and R4 turn it down, so that R2 and R3
-face the street with port 0 and the back channels between R1 and R2 and between
-R3 and R4 get port 1 of one row and port 0 of the other. R1 and R4 turn port 1's
-read data to the die's edge channels. The columns are mirrored in pairs, so
-that neighbours face each other with like side edges (port 0 controls, 10 pins,
-or port 1 addresses, 6 pins). The SRAM top edges sit 0.8 um above a multiple
-of 6.9 um, so every band between rows is a whole number of 6.9 um steps less
+orientations N, FN, S and FS only. A turned SRAM would run its met4 supply ring
+parallel to the met5 straps instead of under them. The line buffers take
+columns 1 and 2 round the free slot in row R3, which holds the filter array, so
+every window bus is short. Strip A's four banks are a 2 x 2 cluster in the
+north-east (R3 and R4), strip B's in the south-east (R1 and R2), and the record
+queue takes the slot left in R1, column 2. A street runs from the west edge to
+the east edge between R2 and R3. The arrangement is ``grid_compact`` in
+``flow/settings.tcl``.
+
+======  ===========  ===============  ============  ============  ============
+Row     Column 1     Column 2         Column 3      Column 4      Port 0 faces
+======  ===========  ===============  ============  ============  ============
+R4      LB0          LB1              A bank 2      A bank 3      south
+R3      LB2          free slot        A bank 0      A bank 1      south
+R2      LB3          LB4              B bank 0      B bank 1      north
+R1      LB5          record queue     B bank 2      B bank 3      north
+======  ===========  ===============  ============  ============  ============
+
+Rows R1 and R2 stand in S (column 1 and 3) and FS (column 2 and 4), rows R3 and
+R4 in FN and N. R2 and R3 face the street with port 0, and each back channel
+gets port 1 of one row and port 0 of the other. The columns are mirrored in
+pairs, so gap 1 and gap 3 face port 0's control pins on both sides and gap 2
+faces port 1's address pins. Every SRAM top edge sits 0.8 um above a multiple of
+6.9 um, so every band between rows is a whole number of 6.9 um steps less
 2.54 um.
 
-The pixel pins enter on the west edge at the street, the record pins leave on
-the east edge at the street, the register port is on the north edge above
-columns 3 and 4, and the clock, resets and scan pins are on the south edge,
-with ``clk`` at the gap between columns 2 and 3 in the middle of the die.
+The SRAMs block met1 to met4 over their whole area and signals route on met1 to
+met4 only, so every wire between rows runs through the column gaps and the
+margins at the west and east edges. The pins on each SRAM edge are these (from
+the macros' LEF views; a line buffer leaves ``dout0`` open and ties its masks,
+so 40 of its port 0 pins are in use, and the band table counts those):
 
-The SRAMs block met1 to met4 over their whole area, and signals route on met1
-to met4 only, so every wire runs through the channels, and the channels, not
-the cell area, set the die:
+=====================  =========  =========  ===========  ==========
+Edge                   512x32     256x32     line buffer  strip bank
+=====================  =========  =========  ===========  ==========
+port 0 (long edge)     72         74         40           72
+port 1 (long edge)     35         34         35           35
+port 0 controls        10         9          10           10
+port 1 addresses       6          4          6            6
+=====================  =========  =========  ===========  ==========
 
-* The street must hold the 68 pixel pins on met3, one a track at 0.68 um, with
-  5 um clear at each side, so it is at least 56 um high. It is 197.56 um, so
-  that the strip processor and classifier sit between the two strip clusters.
-* The strip processor reaches all eight strip banks, each with about 110 signal
-  pins, and the filter array reaches six line buffers. Column gaps of 180 um and
-  back channels of 80.26 um carry these buses round the SRAMs, and soft
-  placement blockages keep 20 um at each mouth, where a gap opens into a band,
-  clear of logic.
+Outline
+^^^^^^^
+
+The die is 3073.26 x 2137.92 um (6.570 mm2, 1.437:1), within the 7 mm2 limit
+and with 4.17 mm2 of SRAMs. The core is 20.24 um inside the west and east edges
+and 5.44 um inside the south and north edges. The width is the four 683.1 um
+columns, the gaps of 90.16, 90.16 and 120.06 um (90, 90 and 120 um put on the
+0.46 um site grid) and the two margins. The height is the four rows of
+416.54 um and the five bands. The flow grows the street until the core less the
+SRAMs and their 5 um halos holds the cells after the scan swap (578,248 um2)
+and the taps at 29%, which gives 2,129,432 um2 for 2,113,701 needed. The
+specification's 55% starting utilization is not met (see the last part of this
+section).
+
+Bands
+^^^^^
+
+Each band is sized by the pins that face it and the logic that it holds. The
+edge bands are 25.06 um at least. The flow raises R1 until its top edge lies
+0.8 um above a multiple of 6.9 um (449.30 um) and ends the core on a whole
+cell row, which makes them 27.32 and 27.18 um. The horizontal tracks of a band
+are its height over the met1 pitch of 0.34 um and the met3 pitch of 0.68 um.
+The last column gives the most nets that cross the middle of the band at a
+column's centre on the routed layout of release 1.0 (run final-7), whose bands
+had the same heights but for the street.
+
+==========  ======  ==============================================  ========  ===========
+Band        Height  Pins that face it                               Tracks    Nets across
+                                                                              (final-7)
+==========  ======  ==============================================  ========  ===========
+edge south  27.32   port 1 of R1: 139                               120       44
+back south  80.26   port 0 of R1 (LB5, queue, B2, B3): 258;         354       81
+                    port 1 of R2: 140
+street      245.86  port 0 of R2: 224, of R3: 184; pixel pins 68    1,084     386
+                    (west), record pins 67 (east)                   (870)
+back north  80.26   port 1 of R3: 105; port 0 of R4: 224            354       41
+edge north  27.18   port 1 of R4: 140; register pins come down      118       20
+                    gap 2
+==========  ======  ==============================================  ========  ===========
+
+The street holds the logic that serves both halves: the line sequencer, the
+edge locator, the predictor, the notch detector, the classifier, the strip
+processor, the record builder and the record output. In release 1.0 the street
+held 255,322 um2 of cells after the clock tree (39% of them), and the rows of
+the 180 um gaps beside R2 held 100,887 um2, mostly of the strip processor and
+the filter. At release 1.0's density the narrower rows beside R2 keep about
+half of that, so about 47,500 um2 moves out of them. R3's opening round the
+free slot shrinks from 1043 to 883 um, and its rows from 501,139 to about
+401,000 um2. If it kept release 1.0's cells there (about 215,000 um2) it would
+run at 54%. The placer holds every bin to its target density of 0.62, so R3 is
+expected to pass its excess, some 50,000 um2, to the street and the back north
+channel. The street then holds about 350,000 um2 on 715,000 um2 of rows (49%,
+against 42% in release 1.0), and R3 about 165,000 um2 (41%). The back channels
+stay at 80.26 um because they carry port traffic. In release 1.0 they held
+21,320 and 26,817 um2 of cells (9 and 12% of their rows).
+
+Column gaps and crossings
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A gap of 90.16 um has 196 met2 tracks at 0.46 um and 98 met4 tracks at 0.92 um,
+less about four under the two met4 straps that cross it, so about 290 vertical
+tracks. Gap 3, at 120.06 um, has about 387, and each margin about 60. The
+table gives, for each row, the nets that must cross it, from the pin table and
+the placement that this section expects (filter and line store in the free
+slot and the street's west half, strip processor in the street's east half,
+register file in the free slot and the back north channel, nothing in the edge
+bands). Each SRAM's nets are given to the openings on its two sides.
+
+======  ========================================  ==============================  =============
+Row     Nets that must cross                      Openings (vertical tracks)      Use
+======  ========================================  ==============================  =============
+R4      port 1 of R4: 140; register port: 77      west margin and gap 1 (350):    20%
+                                                  LB0, LB1 70
+                                                  gap 2 (290): register 77,       39%
+                                                  LB1 and A2 about 35
+                                                  gap 3 and east margin (447):    16%
+                                                  A2, A3 70
+R3      strip A to the strip processor: port 0    free slot (about 2,870), gap 3  up to 84% in
+        of A2, A3 144, port 1 of A0 to A3 140,    (387) and east margin (60)      gap 3 and the
+        controls of A0 to A3 40; 324 in all                                       margin alone
+R2      strip B to the strip processor: 324 as    gap 2 (290), gap 3 (387) and    55%
+        for strip A; queue 76; LB4 and B0's       east margin (60): 412
+        port 1 addresses 12
+        line buffers to the filter: port 1 of     west margin and gap 1 (350):    47%
+        LB3 to LB5 105, port 0 of LB5 40,         165
+        controls of LB3, LB4 20
+R1      port 1 of R1: 139                         gap 1 (290), beside the queue   under 15%
+                                                  (293 um, about 950), gap 3
+                                                  (387) and the margins (120)
+======  ========================================  ==============================  =============
+
+Strip A's bound in R3 is the tight one. The nets of A0 and A2 can leave west
+through the free slot's opening, which takes the bound in gap 3 and the east
+margin to about 55%, and gap 3 was made the widest for the same traffic of
+strip B beside R2. In final-7 these crossings were fewer, because part of the
+strip processor sat in the back south channel and in the gaps beside R1 (149
+nets through gap 3 beside R2, 119 beside R3). The rest of each gap serves the
+cells in its rows. Rows narrower than 60 um are removed, so the rows of 80 and
+110 um in the gaps stay. Soft placement blockages keep 20 um at each mouth,
+where a gap opens into a band, clear of logic, so that the buses can turn
+there.
+
+Modules and bands
+^^^^^^^^^^^^^^^^^
+
+No module is fenced. Each is held to its band by its SRAM pins and ports, since
+the placer draws it to them. The table gives where release 1.0 placed the
+named cells (the registers) of the larger modules and where this floorplan
+expects them. R3 stands for the free slot and gap 3 beside that row. After
+placement, ``flow/band_report.py`` counts the cells of each band and module,
+and the run record compares them with this table. A fence is added only where
+a run shows a module outside its band causing overflow.
+
+===================  ================================  ======================================
+Module               Release 1.0 (named um2)           Expected
+===================  ================================  ======================================
+strip processor      street 47,503, R2 gaps 33,734,    street, east half, and gaps 2 and 3
+                     R1 gaps 11,325                    beside R2
+ridge filter         R3 42,601, street 26,598,         free slot and street, west half
+                     R2 gaps 10,406
+line store           street 29,402, R3 14,684          street and free slot, west half
+register file and    R3 22,873, back north 11,268,     free slot and back north under gap 2
+crossings            R4 gaps 5,214
+predictor, edge      R3 23,209, street 6,037           free slot and street
+locator, notch
+classifier           R3 8,282, R2 gaps 1,629, street   street, between the filter and strips
+                     1,267
+record builder and   street 7,034, R2 gaps 1,739       street, east half
+record output
+===================  ================================  ======================================
+
+Pins
+^^^^
+
+The pixel pins enter on the west edge at the street and the record pins leave
+on the east edge at the street, both on met3, one a track at 0.68 um with 5 um
+clear at each side. The street must be at least 56 um high for them. The
+register port, with ``reg_clk`` and ``reg_rst_n``, is on the north edge over gap
+2 (77 pins on met2 tracks between x = 1481.6 and 1561.8 um), so that its nets
+drop straight down gap 2 beside R4 into the back north channel and the free
+slot below, where the register file and the crossings sit. The clock, resets
+and scan pins are on the south edge, with ``clk`` at gap 2 in the middle of the
+die.
+
+Each SRAM long edge holds more than one port's pins. The port 0 edge has port
+0's data and masks with ``addr0[1:0]`` and ``addr1[8:7]`` (the 256x32 has
+``addr0[0]``, ``addr1[7:4]`` and ``clk0`` there), and the port 1 edge has port
+1's read data with ``addr1[1:0]`` and ``clk1`` (``addr1[0]`` and ``clk1`` on the
+256x32). The control side holds the rest of port 0's address with ``csb0``,
+``web0`` and ``clk0``, and the address side the rest of port 1's address with
+``csb1``. The record queue's read data leave on its port 1 edge, which faces the
+south edge channel, and its write data on its port 0 edge, which faces the back
+south channel, where four of its read address bits also enter. The 256x32 macro
+is 203 um narrower than its slot, so R1 has an opening of 293 um east of it,
+and both ports' nets rise through it to the street without going round the
+queue. The record output takes the queue's read data there and drives its
+two-entry output stage beside the record pins at the east edge. The record
+pins cannot stand beside the queue's read port, because the specification puts
+them on the east edge and the queue in column 4 would split strip B's cluster.
+
+Clock tree
+^^^^^^^^^^
+
+``clk`` enters at the south edge at gap 2 and runs up gap 2 to the street. Every
+unit's clock gate is placed beside its sinks, and each strip's port 0 gate
+beside its four banks. A strip's cluster spans columns 3 and 4 and two rows, at
+most 1486 x 913 um, so no gate drives a branch across the die. In the banded
+arrangement strip A's port 0 gate drove four banks across the whole die, and
+that tree needed 13 to 24 stages and 4.384 ns of insertion (run fp-w1). With
+the banks in 2 x 2 clusters it needed 12 to 16 stages, 4.27 ns of insertion and
+0.36 ns of skew (fp-w2). The longest branch runs from ``clk`` to ``clk1`` of LB0
+at the north-west corner, or of A3 at the north-east corner, about 3,590 um
+each, against about 3,700 um in release 1.0, whose tree met 4.123 ns of
+insertion and 0.472 ns of skew over every sink. The limits are 4.5 and 0.7 ns.
+
+Power grid
+^^^^^^^^^^
+
+The grid feeds the block from met5 straps of 3.2 um at a 54.4 um pitch across
+the whole die, joined to each SRAM's met4 ring, with met4 straps of 1.6 um at a
+55.2 um pitch over the logic. N, FN, S and FS keep every ring's full-height
+met4 sides under the met5 straps, so every ring takes vias from 7 or 8 straps
+of each net. The chip reaches the straps only at the west and east edges, where
+they are the block's supply pins. The die is 239 um narrower than release
+1.0's, so each strap carries the same current over a shorter length, and the
+drop of release 1.0, 12.2 mV (0.76% of 1.60 V) at the slow corner, is expected
+to fall.
+
+Release 1.0 and the 55%
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0 used the same slots with gaps of 180 um and a street of 197.56 um
+(``grid_route3``), on a die of 3312.46 x 2088.96 um (6.920 mm2, 1.586:1) at
+25.0% starting utilization. Its router found no gcell edge over capacity and
+used 21% of the tracks. This floorplan spends 239 um less width, and 49 um more
+height in the street for the cells that the gaps no longer hold.
 
 The specification's 55% starting utilization does not route in this grid, nor
-in three other arrangements (:doc:`../runs/floorplan-1`): the design's 4 m of
-routed wire does not fit in the 1.3 mm2 that met1 to met4 leave outside the
-SRAMs at 55%. The densest arrangement that routed, rows of strip banks facing
-one back channel and rows of line buffers facing the other (``banded_mirror``
-in ``flow/settings.tcl``), reached 31.5% at 1.44:1 on the netlist before the D7
-to D9 fixes, but left 3,366 gcell edges over capacity and 1 ns of setup at
-global routing on the netlist with them. The grid is therefore kept, at 25.0%
-starting utilization on a die of 3312 x 2089 um (6.92 mm2, 1.59:1), within the
-7 mm2 limit and with 4.17 mm2 of SRAMs. The 55%, the 1.4:1 ratio and the
-outline goal of 5.7 mm2 are not met.
+in three other arrangements (:doc:`../runs/floorplan-1`). At 55% the router
+left 55,239 to 95,742 gcell edges over capacity, at the strip processor in
+every arrangement and at the filter in two of them, where the placer packs the
+logic that reaches the SRAMs. The design's 4 m of wire is 40% of the tracks of
+met1 to met4 in the 1.3 mm2 outside the SRAMs, so the limit is the local
+crowding round those two modules, not the total wire. The densest arrangement
+that routed on the netlist before the D7 to D9 fixes, rows of strip banks
+facing one back channel and rows of line buffers facing the other
+(``banded_mirror``), reached 31.5% at 1.44:1, but on the netlist with them it
+left 3,366 gcell edges over capacity and 1 ns of setup at global routing.
 
 Budgets
 -------

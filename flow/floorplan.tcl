@@ -232,7 +232,11 @@ if {[dict exists $arrangement register_gap]} {
     set north_region "[format %.2f [expr {$gap_x0 + 5}]]-[format %.2f [expr {$gap_x1 - 5}]]"
 }
 set middle [expr {($core_x0 + $core_x1) / 2.0}]
-set clock_region "[format %.2f [expr {$middle - 40}]]-[format %.2f [expr {$middle + 40}]]"
+set gap2_x0 [expr {[lindex $column_x0s 1] + $slot_width}]
+set gap2_x1 [lindex $column_x0s 2]
+set clock_x0 [expr {max($middle - 40, $gap2_x0 + 5)}]
+set clock_x1 [expr {min($middle + 40, $gap2_x1 - 5)}]
+set clock_region "[format %.2f $clock_x0]-[format %.2f $clock_x1]"
 set south_region "[format %.2f [expr {$core_x0 + $slot_width}]]-[format %.2f [expr {$core_x1 - $slot_width}]]"
 set_io_pin_constraint -region left:$street_region -pin_names [get_ports {pix_*}]
 set_io_pin_constraint -region right:$street_region -pin_names [get_ports {rec_*}]
