@@ -32,11 +32,16 @@ proc report_clock_tree {stage} {
         set register_latencies {}
         set stages {}
         set slew 0.0
+        set slew_pin ""
         dict for {name pin} $sinks {
             set latency [late_arrival $pin $clock]
             lappend latencies $latency
             lappend stages [clock_stages [sta::sta_to_db_pin $pin]]
-            set slew [expr {max($slew, [get_property $pin slew_max])}]
+            set pin_slew [get_property $pin slew_max]
+            if {$pin_slew > $slew} {
+                set slew $pin_slew
+                set slew_pin $name
+            }
             if {[dict exists $macro_pins $name]} {
                 lappend macro_latencies $latency
             } else {
@@ -53,6 +58,7 @@ proc report_clock_tree {stage} {
             [latency_range $register_latencies] [latency_range $macro_latencies] \
             [tcl::mathfunc::min {*}$stages] [tcl::mathfunc::max {*}$stages] $slew]
         puts "clock_tree: $line"
+        puts [format "clock_tree: %s %s worst sink slew %.3f ns at %s" $stage $clock $slew $slew_pin]
         puts $channel $line
         if {$latest > $::clock_insertion_limit || $skew > $::clock_skew_limit || $slew > $::clock_slew_limit} {
             lappend misses [format "%s insertion %.3f ns, skew %.3f ns, slew %.3f ns" $clock $latest $skew $slew]

@@ -195,7 +195,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro
 # Keep placement out of the mouths where the column gaps open into the bands
 #
 # These are the few places where buses turn round the macros, and a full mouth stops global
-# routing. The blockages are soft, so repair buffers may still go there.
+# routing. The blockages are soft, so repair buffers may still go there. An arrangement with
+# gaps_blocked blocks each gap over the whole height of the row too, so that the gaps' tracks
+# carry the crossings and not the wires of logic placed in them (run fc-1), while clock
+# buffers still find rows beside the SRAM clock pins that face the gaps (run fc-2).
 set mouths {}
 foreach gap_index {1 2 3} {
     set x0 [expr {[lindex $column_x0s [expr {$gap_index - 1}]] + $slot_width}]
@@ -204,6 +207,10 @@ foreach gap_index {1 2 3} {
     for {set row 1} {$row <= 4} {incr row} {
         set bottom [expr {[lindex $band_y0s $row] - $slot_height}]
         set top [lindex $band_y0s $row]
+        if {[dict exists $arrangement gaps_blocked] && [dict get $arrangement gaps_blocked]} {
+            lappend mouths [list $x0 [expr {$bottom - $mouth_depth}] $x1 [expr {$top + $mouth_depth}]]
+            continue
+        }
         lappend mouths [list $x0 [expr {$bottom - $mouth_depth}] $x1 [expr {$bottom + $mouth_depth}]]
         lappend mouths [list $x0 [expr {$top - $mouth_depth}] $x1 [expr {$top + $mouth_depth}]]
     }

@@ -68,12 +68,13 @@ set floorplan_arrangements {
             down {u_line_store.u_buf2.u_macro - u_strip_store.u_a0.u_macro u_strip_store.u_a1.u_macro}
             down {u_line_store.u_buf0.u_macro u_line_store.u_buf1.u_macro u_strip_store.u_a2.u_macro u_strip_store.u_a3.u_macro}
         }
-        gaps {0 90 90 120 0}
+        gaps {0 90 90 120 20}
         least_bands {24 80.2 197.5 80.2 24}
         orientations {down {1 MY 2 R0 3 MY 4 R0} up {1 R180 2 MX 3 R180 4 MX}}
         band_shares {0 0 1 0 0}
-        utilization 0.29
+        utilization 0.28
         gap_row_least 60
+        gaps_blocked 1
         register_gap 2
     }
     grid_route3 {
