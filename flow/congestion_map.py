@@ -5,6 +5,7 @@
 # congestion.rpt for the gcells over capacity. SRAMs are blue, cells green (brighter where
 # denser), and gcells over capacity yellow to red by their overflow. Needs ImageMagick.
 
+import os
 import re
 import subprocess
 import sys
@@ -48,7 +49,12 @@ def main():
                 image[y][x] = (60, 60, 140)
 
     # Draw the gcells over capacity
-    report = open(flow + "/congestion.rpt").read()
+    # The router writes no report when no gcell is over capacity
+    report = ""
+    if os.path.exists(flow + "/congestion.rpt"):
+        report = open(flow + "/congestion.rpt").read()
+    else:
+        print("congestion-map: no congestion report in %s, so no gcell is drawn over capacity" % flow)
     over = 0
     for match in re.finditer(r"congestion:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report):
         amount = int(match.group(1))

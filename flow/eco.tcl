@@ -18,6 +18,7 @@ proc read_extraction {name} {
 }
 
 source flow/repair_routed.tcl
+file delete $flow_dir/eco_touched.txt
 
 # Route what the edits touched, and call the router again from its own wires while it leaves
 # violations, at most `calls` times in all

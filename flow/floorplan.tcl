@@ -207,6 +207,13 @@ foreach gap_index {1 2 3} {
     for {set row 1} {$row <= 4} {incr row} {
         set bottom [expr {[lindex $band_y0s $row] - $slot_height}]
         set top [lindex $band_y0s $row]
+        if {[dict exists $arrangement mouth_corner]} {
+            # Keep the SRAM corners at the mouth clear too, where the gap's wires turn past
+            # the SRAMs' control pins (run fc-5 left its last router violations there)
+            set corner [dict get $arrangement mouth_corner]
+            lappend mouths [list [expr {$x0 - $corner}] [expr {$bottom - $mouth_depth}] [expr {$x1 + $corner}] $bottom]
+            lappend mouths [list [expr {$x0 - $corner}] $top [expr {$x1 + $corner}] [expr {$top + $mouth_depth}]]
+        }
         if {[dict exists $arrangement gaps_blocked] && [dict get $arrangement gaps_blocked]} {
             lappend mouths [list $x0 [expr {$bottom - $mouth_depth}] $x1 [expr {$top + $mouth_depth}]]
             continue

@@ -213,6 +213,11 @@ proc repair_on_wires {block targets slew_margin cap_margin setup_before hold_bef
         }
     }
     puts "$label: $changed cells added, removed, resized or moved and $reconnected reconnected, on [dict size $touched] nets, $destroyed wires destroyed"
+
+    # List the nets given to the router, so that the record can tell its detours on others
+    set channel [open $::flow_dir/${label}_touched.txt a]
+    puts $channel [join [dict keys $touched] \n]
+    close $channel
     global_route -end_incremental
     return [dict size $touched]
 }

@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 # (its second round then did not converge), so the pins that the draft shows near a limit
 # are repaired here, where the detailed route below takes up the changes.
 source flow/repair_routed.tcl
+file delete $flow_dir/route_detail_touched.txt
 foreach corner {slow fast} {
     foreach scene [list $corner shift_$corner] {
         read_spef -corner $scene $flow_dir/7_route_global_$corner.spef

@@ -15,10 +15,10 @@ set core_period 9.52
 # Floorplan
 #
 # The specification's 55% starting utilization did not route in any of three arrangements
-# (53% by its definition: 75,017 to 95,742 gcell edges over capacity), nor at 45% or 38%.
-# The banded arrangement routed at 31.5% and 1.44:1 on the netlist of 18e968f, but on the
-# netlist with the D7 to D9 fixes it left 3,366 edges over and setup 1 ns short at global
-# routing. The grid of route-3 routes with no edge over (runs/floorplan-1.rst).
+# (53% by its definition: 75,017 to 95,742 gcell edges over capacity), nor at 45% or 38%
+# (runs/floorplan-1.rst). The compact grid, release 1.1's default, routes at 27.9% on a
+# 1.438:1 die of 6.655 mm2 (runs/floorplan-2.rst); release 1.0's grid_route3 stays
+# buildable by name.
 set target_utilization 0.28
 if {[info exists ::env(FLOORPLAN_UTILIZATION)]} { set target_utilization $::env(FLOORPLAN_UTILIZATION) }
 set aspect_ratio 1.4
@@ -36,6 +36,10 @@ set gap_row_least 100.0
 # back_south, street, back_north and edge_north (um), grown by band_shares to the area
 # needed. banded_mirror is the densest arrangement that routed (run fp-r2), and
 # banded_clusters the same with each strip's banks in a 2 x 2 cluster (run fp-w2).
+# grid_compact keeps the slots of grid_route3 with narrower gaps that global placement
+# leaves empty, the register port over gap 2 and the street grown to 28% (runs fc-1 to
+# fc-6). Optional keys: utilization, gap_row_least, gaps_blocked, mouth_corner (um) and
+# register_gap.
 set floorplan_arrangements {
     banded_mirror {
         rows {
@@ -68,13 +72,14 @@ set floorplan_arrangements {
             down {u_line_store.u_buf2.u_macro - u_strip_store.u_a0.u_macro u_strip_store.u_a1.u_macro}
             down {u_line_store.u_buf0.u_macro u_line_store.u_buf1.u_macro u_strip_store.u_a2.u_macro u_strip_store.u_a3.u_macro}
         }
-        gaps {0 90 90 120 20}
+        gaps {0 90 70 140 20}
         least_bands {24 80.2 197.5 80.2 24}
         orientations {down {1 MY 2 R0 3 MY 4 R0} up {1 R180 2 MX 3 R180 4 MX}}
         band_shares {0 0 1 0 0}
         utilization 0.28
         gap_row_least 60
         gaps_blocked 1
+        mouth_corner 40
         register_gap 2
     }
     grid_route3 {
@@ -90,7 +95,7 @@ set floorplan_arrangements {
         band_shares {0.05 0.25 0.4 0.25 0.05}
     }
 }
-set floorplan_arrangement grid_route3
+set floorplan_arrangement grid_compact
 if {[info exists ::env(FLOORPLAN_ARRANGEMENT)] && $::env(FLOORPLAN_ARRANGEMENT) ne ""} { set floorplan_arrangement $::env(FLOORPLAN_ARRANGEMENT) }
 set tap_distance 14
 set site unithd
