@@ -531,6 +531,15 @@ for G4 before the first build.
        and the back north channel and gives both densities.
      - Band report of each run in :doc:`../runs/floorplan-2`
 
+The runs of :doc:`../runs/floorplan-2` then changed the built floorplan in three
+ways that the reviewed section did not have: the gaps keep their rows but are
+blocked for global placement (fc-1 and fc-2), gap 3 is 140 um and gap 2 70 um
+(fc-5), and each mouth's blockage reaches 40 um under the SRAM corners (fc-5
+and fc-6). The street grew to 259.66 um for the cells that the gaps no longer
+hold. These change sizes and placement rules, not the slots, pins or clock
+structure, and the section Floorplan of :doc:`plan` gives them with the runs
+that led to them.
+
 Cases that passed: the SRAM pin counts per edge, the pins per band, the
 orientations and which gap faces which pins, the band and gap track counts,
 every channel mouth (at most 35 nets per SRAM side in the edge bands against

@@ -606,16 +606,16 @@ port 1 addresses       6          4          6            6
 Outline
 ^^^^^^^
 
-The die is 3073.26 x 2137.92 um (6.570 mm2, 1.437:1), within the 7 mm2 limit
-and with 4.17 mm2 of SRAMs. The core is 20.24 um inside the west and east edges
-and 5.44 um inside the south and north edges. The width is the four 683.1 um
-columns, the gaps of 90.16, 90.16 and 120.06 um (90, 90 and 120 um put on the
-0.46 um site grid) and the two margins. The height is the four rows of
-416.54 um and the five bands. The flow grows the street until the core less the
-SRAMs and their 5 um halos holds the cells after the scan swap (578,248 um2)
-and the taps at 29%, which gives 2,129,432 um2 for 2,113,701 needed. The
-specification's 55% starting utilization is not met (see the last part of this
-section).
+The die is 3093.04 x 2151.52 um (6.655 mm2, 1.438:1), within the 7 mm2 limit
+and with 4.17 mm2 of SRAMs. The core is 20.24 um inside the west edge and the
+east edge and 5.44 um inside the south and north edges. The width is the four
+683.1 um columns, gaps of 90.16, 69.92 and 139.84 um (90, 70 and 140 um put on
+the 0.46 um site grid), the west margin of 20.24 um and an east margin of
+40.48 um. The height is the four rows of 416.54 um and the five bands. The flow
+grows the street until the core less the SRAMs and their 5 um halos holds the
+cells after the scan swap (578,248 um2) and the taps at 28%, which gives
+2,204,489 um2 for 2,193,896 needed. The specification's 55% starting
+utilization is not met (see the last part of this section).
 
 Bands
 ^^^^^
@@ -623,7 +623,7 @@ Bands
 Each band is sized by the pins that face it and the logic that it holds. The
 edge bands are 25.06 um at least. The flow raises R1 until its top edge lies
 0.8 um above a multiple of 6.9 um (449.30 um) and ends the core on a whole
-cell row, which makes them 27.32 and 27.18 um. The horizontal tracks of a band
+cell row, which makes them 27.32 and 26.98 um. The horizontal tracks of a band
 are its height over the met1 pitch of 0.34 um and the met3 pitch of 0.68 um.
 The last column gives the most nets that cross the middle of the band at a
 column's centre on the routed layout of release 1.0 (run final-7), whose bands
@@ -636,10 +636,10 @@ Band        Height  Pins that face it                               Tracks    Ne
 edge south  27.32   port 1 of R1: 139                               120       44
 back south  80.26   port 0 of R1 (LB5, queue, B2, B3): 258;         354       81
                     port 1 of R2: 140
-street      245.86  port 0 of R2: 224, of R3: 184; pixel pins 68    1,084     386
+street      259.66  port 0 of R2: 224, of R3: 184; pixel pins 68    1,145     386
                     (west), record pins 67 (east)                   (870)
 back north  80.26   port 1 of R3: 105; port 0 of R4: 224            354       41
-edge north  27.18   port 1 of R4: 140; register pins come down      118       20
+edge north  26.98   port 1 of R4: 140; register pins come down      119       20
                     gap 2
 ==========  ======  ==============================================  ========  ===========
 
@@ -648,62 +648,65 @@ edge locator, the predictor, the notch detector, the classifier, the strip
 processor, the record builder and the record output. In release 1.0 the street
 held 255,322 um2 of cells after the clock tree (39% of them), and the rows of
 the 180 um gaps beside R2 held 100,887 um2, mostly of the strip processor and
-the filter. At release 1.0's density the narrower rows beside R2 keep about
-half of that, so about 47,500 um2 moves out of them. R3's opening round the
-free slot shrinks from 1043 to 883 um, and its rows from 501,139 to about
-401,000 um2. If it kept release 1.0's cells there (about 215,000 um2) it would
-run at 54%. The placer holds every bin to its target density of 0.62, so R3 is
-expected to pass its excess, some 50,000 um2, to the street and the back north
-channel. The street then holds about 350,000 um2 on 715,000 um2 of rows (49%,
-against 42% in release 1.0), and R3 about 165,000 um2 (41%). The back channels
-stay at 80.26 um because they carry port traffic. In release 1.0 they held
-21,320 and 26,817 um2 of cells (9 and 12% of their rows).
+the filter. Here the gaps hold no logic (see below), so the street takes that
+too, and R3's opening round the free slot shrinks from 1043 to 843 um. The
+street of 259.66 um holds about 392,000 um2 of cells on 762,000 um2 of rows
+(51%, against 42% in release 1.0), and the free slot about 158,000 um2. A
+street of 245.86 um (54%) left the clock tree's leaves no room beside their
+sinks (run fc-4 of :doc:`../runs/floorplan-2`). The back channels stay at
+80.26 um because they carry port traffic. They hold 25,723 and 37,142 um2 of
+cells (11 and 16% of their rows).
 
 Column gaps and crossings
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A gap of 90.16 um has 196 met2 tracks at 0.46 um and 98 met4 tracks at 0.92 um,
-less about four under the two met4 straps that cross it, so about 290 vertical
-tracks. Gap 3, at 120.06 um, has about 387, and each margin about 60. The
-table gives, for each row, the nets that must cross it, from the pin table and
-the placement that this section expects (filter and line store in the free
-slot and the street's west half, strip processor in the street's east half,
-register file in the free slot and the back north channel, nothing in the edge
-bands). Each SRAM's nets are given to the openings on its two sides.
+A column gap carries its crossings on met2 tracks at 0.46 um and met4 tracks at
+0.92 um, less those under the met4 straps that cross it: about 290 tracks in gap
+1, 225 in gap 2, 450 in gap 3 and 130 in the east margin. The table gives, for
+each row, the nets that must cross it, from the pin table and the placement
+that this section expects (filter and line store in the free slot and the
+street's west half, strip processor in the street's east half, register file
+in the free slot and the back north channel, nothing in the edge bands), and
+the nets that the global route of run fc-6 took across the row's middle in
+each opening. Each SRAM's nets are given to the openings on its two sides.
 
-======  ========================================  ==============================  =============
-Row     Nets that must cross                      Openings (vertical tracks)      Use
-======  ========================================  ==============================  =============
-R4      port 1 of R4: 140; register port: 77      west margin and gap 1 (350):    20%
+======  ========================================  ==============================  ===============
+Row     Nets that must cross                      Openings (vertical tracks)      Global route
+                                                                                  (fc-6)
+======  ========================================  ==============================  ===============
+R4      port 1 of R4: 140; register port: 77      west margin and gap 1 (350):    \-
                                                   LB0, LB1 70
-                                                  gap 2 (290): register 77,       39%
+                                                  gap 2 (225): register 77,       \-
                                                   LB1 and A2 about 35
-                                                  gap 3 and east margin (447):    16%
+                                                  gap 3 and east margin (580):    \-
                                                   A2, A3 70
-R3      strip A to the strip processor: port 0    free slot (about 2,870), gap 3  up to 84% in
-        of A2, A3 144, port 1 of A0 to A3 140,    (387) and east margin (60)      gap 3 and the
-        controls of A0 to A3 40; 324 in all                                       margin alone
-R2      strip B to the strip processor: 324 as    gap 2 (290), gap 3 (387) and    55%
-        for strip A; queue 76; LB4 and B0's       east margin (60): 412
-        port 1 addresses 12
-        line buffers to the filter: port 1 of     west margin and gap 1 (350):    47%
+R3      strip A to the strip processor: port 0    free slot (about 2,750), gap 3  gap 3: 308
+        of A2, A3 144, port 1 of A0 to A3 140,    (450) and east margin (130)
+        controls of A0 to A3 40; 324 in all
+R2      strip B to the strip processor: 324 as    gap 2 (225), gap 3 (450) and    gap 2: 131,
+        for strip A; queue 76; LB4 and B0's       east margin (130): 412          gap 3: 316,
+        port 1 addresses 12                                                       east: 62
+        line buffers to the filter: port 1 of     west margin and gap 1 (350):    gap 1: 202
         LB3 to LB5 105, port 0 of LB5 40,         165
         controls of LB3, LB4 20
-R1      port 1 of R1: 139                         gap 1 (290), beside the queue   under 15%
-                                                  (293 um, about 950), gap 3
-                                                  (387) and the margins (120)
-======  ========================================  ==============================  =============
+R1      port 1 of R1: 139                         gap 1 (290), beside the queue   \-
+                                                  (273 um, about 890), gap 3
+                                                  (450) and the margins (190)
+======  ========================================  ==============================  ===============
 
-Strip A's bound in R3 is the tight one. The nets of A0 and A2 can leave west
-through the free slot's opening, which takes the bound in gap 3 and the east
-margin to about 55%, and gap 3 was made the widest for the same traffic of
-strip B beside R2. In final-7 these crossings were fewer, because part of the
-strip processor sat in the back south channel and in the gaps beside R1 (149
-nets through gap 3 beside R2, 119 beside R3). The rest of each gap serves the
-cells in its rows. Rows narrower than 60 um are removed, so the rows of 80 and
-110 um in the gaps stay. Soft placement blockages keep 20 um at each mouth,
-where a gap opens into a band, clear of logic, so that the buses can turn
-there.
+Gap 3 is the widest because both strips' banks cross beside it, and the global
+route took about 70% of its tracks beside R2 and R3. The gaps keep their rows,
+but soft placement blockages cover each gap over the whole height of its row,
+so that global placement puts no logic there. The gaps' tracks then carry the
+crossings rather than the wires of cells placed beside the SRAMs (in run fc-1,
+203 of gap 3's 458 nets beside R2 were such local wires), while clock and
+repair buffers can still be placed next to the SRAM pins that face a gap (with
+no rows there, the SRAM clock pins on the control side missed the slew bound,
+run fc-2). Where a gap opens into a band, the soft blockage also reaches 20 um
+into the band and 40 um beyond the gap on either side, under the corners of
+both SRAMs. There the gap's wires turn past the SRAMs' control pins and the
+first pins of their long edges, and without the corners kept clear the detailed
+router left its last violations at the corner of strip bank A1 (run fc-5).
 
 Modules and bands
 ^^^^^^^^^^^^^^^^^
@@ -741,7 +744,7 @@ The pixel pins enter on the west edge at the street and the record pins leave
 on the east edge at the street, both on met3, one a track at 0.68 um with 5 um
 clear at each side. The street must be at least 56 um high for them. The
 register port, with ``reg_clk`` and ``reg_rst_n``, is on the north edge over gap
-2 (77 pins on met2 tracks between x = 1481.6 and 1561.8 um), so that its nets
+2 (77 pins on met2 tracks between x = 1481.9 and 1541.2 um), so that its nets
 drop straight down gap 2 beside R4 into the back north channel and the free
 slot below, where the register file and the crossings sit. The clock, resets
 and scan pins are on the south edge, with ``clk`` at gap 2 in the middle of the
@@ -756,7 +759,7 @@ Each SRAM long edge holds more than one port's pins. The port 0 edge has port
 ``csb1``. The record queue's read data leave on its port 1 edge, which faces the
 south edge channel, and its write data on its port 0 edge, which faces the back
 south channel, where four of its read address bits also enter. The 256x32 macro
-is 203 um narrower than its slot, so R1 has an opening of 293 um east of it,
+is 203 um narrower than its slot, so R1 has an opening of 273 um east of it,
 and both ports' nets rise through it to the street without going round the
 queue. The record output takes the queue's read data there and drives its
 two-entry output stage beside the record pins at the east edge. The record
@@ -769,7 +772,7 @@ Clock tree
 ``clk`` enters at the south edge at gap 2 and runs up gap 2 to the street. Every
 unit's clock gate is placed beside its sinks, and each strip's port 0 gate
 beside its four banks. A strip's cluster spans columns 3 and 4 and two rows, at
-most 1486 x 913 um, so no gate drives a branch across the die. In the banded
+most 1506 x 913 um, so no gate drives a branch across the die. In the banded
 arrangement strip A's port 0 gate drove four banks across the whole die, and
 that tree needed 13 to 24 stages and 4.384 ns of insertion (run fp-w1). With
 the banks in 2 x 2 clusters it needed 12 to 16 stages, 4.27 ns of insertion and
@@ -786,7 +789,7 @@ the whole die, joined to each SRAM's met4 ring, with met4 straps of 1.6 um at a
 55.2 um pitch over the logic. N, FN, S and FS keep every ring's full-height
 met4 sides under the met5 straps, so every ring takes vias from 7 or 8 straps
 of each net. The chip reaches the straps only at the west and east edges, where
-they are the block's supply pins. The die is 239 um narrower than release
+they are the block's supply pins. The die is 219 um narrower than release
 1.0's, so each strap carries the same current over a shorter length, and the
 drop of release 1.0, 12.2 mV (0.76% of 1.60 V) at the slow corner, is expected
 to fall.
@@ -797,7 +800,7 @@ Release 1.0 and the 55%
 Release 1.0 used the same slots with gaps of 180 um and a street of 197.56 um
 (``grid_route3``), on a die of 3312.46 x 2088.96 um (6.920 mm2, 1.586:1) at
 25.0% starting utilization. Its router found no gcell edge over capacity and
-used 21% of the tracks. This floorplan spends 239 um less width, and 49 um more
+used 21% of the tracks. This floorplan spends 219 um less width, and 62 um more
 height in the street for the cells that the gaps no longer hold.
 
 The specification's 55% starting utilization does not route in this grid, nor
