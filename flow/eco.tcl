@@ -27,6 +27,14 @@ file delete $flow_dir/eco_touched.txt
 # shorts at the south-west corner of strip store SRAM u_a1, where it reported that a
 # further call goes on from those wires, and the next round's extraction refused the
 # layout (runs/route-5.rst).
+proc late_clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {![regexp -line {^\(clk \^\) r (\S+):(\S+) } $text -> early late] || ![string is double -strict $late]} {
+        return ""
+    }
+    return $late
+}
+
 proc eco_route {calls} {
     set report $::flow_dir/eco_drc.rpt
     for {set call 1} {$call <= $calls} {incr call} {
@@ -42,6 +50,51 @@ proc eco_route {calls} {
     }
 }
 set eco_route_calls 3
+
+# Take out the delay cells of SRAM clock pins that arrive after every register
+#
+# The tree stage balances the SRAM clock pins on placement estimates, which miss the way
+# that tree nets run round the SRAM rows to the gaps. On run fc-7 sign-off's extraction put
+# the clk1 pins of the four strip banks in column 4 at 4.42 to 4.47 ns, each behind one of
+# those delay cells, against 3.67 to 4.12 ns at the registers, which took the skew over
+# all sinks to 0.85 ns.
+read_extraction eco_clock
+set register_latest 0.0
+set sram_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [late_clock_arrival $pin]
+    if {$arrival eq ""} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend sram_arrivals $pin $arrival
+    } else {
+        set register_latest [expr {max($register_latest, $arrival)}]
+    }
+}
+set late_delay_cells {}
+foreach {pin arrival} $sram_arrivals {
+    if {$arrival <= $register_latest} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    set cell [$driver getInst]
+    if {[[$cell getMaster] getName] ne $cts_delay_cell || ![string match *clock_delay* [$cell getName]]} continue
+    puts [format "eco: %s arrives at %.3f ns, after the latest register at %.3f ns, behind %s" \
+        [get_full_name $pin] $arrival $register_latest [$cell getName]]
+    lappend late_delay_cells [$cell getName]
+}
+if {[llength $late_delay_cells]} {
+    remove_fillers
+    set states_before [instance_states $block]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -start_incremental
+    remove_buffers {*}$late_delay_cells
+    foreach name $late_delay_cells {
+        if {[$block findInst $name] ne "NULL"} { error "eco: delay cell $name was not taken out" }
+    }
+    clear_changed_wires $block $states_before eco
+    eco_route $eco_route_calls
+    filler_placement $fill_cells
+}
+puts "eco: [llength $late_delay_cells] delay cells taken out of SRAM clock branches"
 
 # Repair in rounds, each on the wires that the round before routed
 #

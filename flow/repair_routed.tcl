@@ -171,6 +171,11 @@ proc repair_on_wires {block targets slew_margin cap_margin setup_before hold_bef
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
+    return [clear_changed_wires $block $states_before $label]
+}
+
+# Clear the wires that the edits since states_before made stale, and end the incremental route
+proc clear_changed_wires {block states_before label} {
 
     # Destroy the wires of every net whose pins were added, removed, resized, moved or reconnected
     #
