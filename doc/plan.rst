@@ -781,6 +781,18 @@ at the north-west corner, or of A3 at the north-east corner, about 3,590 um
 each, against about 3,700 um in release 1.0, whose tree met 4.123 ns of
 insertion and 0.472 ns of skew over every sink. The limits are 4.5 and 0.7 ns.
 
+The strip read gate drives the ``clk1`` pins of all eight banks, from the edge
+south to the edge north channel, so its tree nets run round the SRAM rows of
+columns 3 and 4 to reach gap 3 or the east margin. The tree stage balances the
+SRAM clock pins with delay cells on placement estimates, which draw those nets
+straight through the SRAMs. On sign-off's extraction of run fc-7 the ``clk1``
+pins of the four banks in column 4 then arrived 0.3 to 0.36 ns after the
+latest register, and the skew over every sink was 0.848 ns. The ECO therefore
+times the routed tree on its own extraction and takes out the delay cell of
+each SRAM clock pin that arrives after the latest register. On the same
+layout that left 4.245 ns of insertion and 0.620 ns of skew (run fc-9 of
+:doc:`../runs/floorplan-2`).
+
 Power grid
 ^^^^^^^^^^
 

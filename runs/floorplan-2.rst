@@ -1,8 +1,8 @@
 floorplan-2: the compact grid of release 1.1
 ============================================
 
-Every run here took the synthesized netlist of release 1.0 (44,911 cells, 578,248
-um2 after the scan swap) through the flow of its commit with the arrangement
+Every run here took the synthesized netlist of release 1.0 (578,248 um2 of cells
+after the scan swap) through the flow of its commit with the arrangement
 ``grid_compact`` of ``flow/settings.tcl``. The slots and orientations are those
 of the route-3 grid, and the runs changed the gaps, the street and what the
 placer may use, as each run's maps and paths showed. fc-4 and fc-6 ran on 6
@@ -32,6 +32,12 @@ fc-6   fc-5 with the SRAM        6.655   1.438  28%    0         1.463, 0.859, 0
        corners at each mouth                                                                route
        kept clear
 fc-7   fc-6 on 8 threads         6.655   1.438  28%    0         1.463, 0.859, 0.328        final
+fc-8   fc-7 with the tree's      6.655   1.438  28%    \-        1.463, 0.813, \-           clock
+       branch slew bound at                                                                 tree
+       0.4 ns                                                                               (stopped)
+fc-9   ECO alone on fc-7's       6.655   1.438  28%    \-        as fc-7                    final
+       detailed route, with the
+       clock step
 =====  ========================  ======  =====  =====  ========  =========================  =========
 
 fc-1
@@ -129,6 +135,48 @@ far round, among them ``_002043_`` from 120 to 764 um (run eco-diag-1 in
    eco: round 1, 72 pin checks within 20% of a slew or 20% of a load limit, 0 over it, setup 0.332 ns, hold 0.108 ns before the edits
    eco: nothing to fix in round 1
    eco: 0 router violations, 0 unrouted nets, 0 wiring faults, 0 antenna nets
+
+The clock on sign-off's extraction
+----------------------------------
+
+``signoff run --only slack,electrical`` on fc-7 passed both (setup +0.402 ns at
+ss, hold +0.098 ns), but the own clock check on its extraction failed:
+
+.. code-block:: text
+
+   clock-check: clk latest   4.473 ns at u_strip_store.u_b3.u_macro/clk1
+   clock-check: clk earliest 3.624 ns at u_line_store.u_buf3.u_macro/clk1
+   clock-check: clk registers from 3.673 to 4.116 ns
+   clock-check: clk_skew_ns                    0.848      limit <= 0.7   FAIL
+
+The four latest sinks were the ``clk1`` pins of the strip banks in column 4
+(4.417 to 4.473 ns), each behind a delay cell that the tree stage had added to
+bring it to the registers' mean on placement estimates. Their branch from the
+strip read gate in the street runs through a net of 2,546 um (881 um of it on
+met3) from the street to both the back south and the edge north channel, at
+0.61 ns of slew, because the placement estimate draws it straight through the
+SRAMs of column 4 while the route must go round them to gap 3 or the east
+margin. fc-8 lowered the tree's bound on branch slew from 0.6 to 0.4 ns, so
+that such nets get repeaters, but the repeaters spread the registers at the
+tree stage itself to 0.628 ns of skew on estimates (3.556 to 4.184 ns), and the
+run was stopped.
+
+fc-9 added a step to the ECO instead: on its own extraction it takes out the
+delay cell of every SRAM clock pin that arrives after the latest register. On
+fc-7's detailed route it took out the four in column 4 (4.216 to 4.277 ns on the
+ECO's extraction, against 3.989 ns at the latest register), routed the eight
+nets with no violation, and changed neither setup nor hold. On sign-off's
+extraction the clock check then passed:
+
+.. code-block:: text
+
+   clock-check: clk latest   4.245 ns at u_strip_store.u_a1.u_macro/clk1
+   clock-check: clk SRAM clock pins from 3.624 to 4.245 ns
+   clock-check: clk_insertion_ns               4.245      limit <= 4.5   pass
+   clock-check: clk_skew_ns                    0.620      limit <= 0.7   pass
+
+The parasitic estimates of fc-7 against sign-off's extraction were within 10%
+for 98.8%, 98.6%, 99.0% and 98.6% of the long nets on met1 to met4.
 
 Where the cells went
 --------------------

@@ -5,9 +5,11 @@ Each row is one run of the flow on the full design at the specification's
 9.52 ns. Slacks are at ss_100C_1v60 with OCV derates and uncertainty, from the
 flow's own checkpoint reports, before any sign-off run. A run that decided
 something has a record of its own, linked in the last column. Mutant draws are
-recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4), :doc:`route-5` (signoff-5) and :doc:`signoff-6`. The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
-Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads, with the
-slack of the last checkpoint that the trial reached (estimates, not extracted).
+recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4), :doc:`route-5` (signoff-5), :doc:`signoff-6` and :doc:`release-2`. The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
+Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads, and rows
+named fc-N those of the compact grid in :doc:`floorplan-2`, on 8 threads unless the row says
+otherwise, each with the slack of the last checkpoint that the trial reached (estimates,
+not extracted, before the detailed route).
 
 .. list-table::
    :header-rows: 1
@@ -650,3 +652,124 @@ slack of the last checkpoint that the trial reached (estimates, not extracted).
      - 59,178
      - 0.676
      - :doc:`signoff-6`
+   * - fc-1
+     - f64ef64
+     - global route (failed: edges over capacity)
+     - +0.878 (cts)
+     - 0.00
+     - +0.100
+     - 3,704
+     - \-
+     - 53,919
+     - 0.642
+     - :doc:`floorplan-2`
+   * - fc-2
+     - trial of f64ef64
+     - clock tree (failed: SRAM clock pin slew)
+     - +1.098 (place)
+     - 0.00
+     - -0.003
+     - \-
+     - \-
+     - 52,431
+     - 0.622
+     - :doc:`floorplan-2`
+   * - fc-3
+     - f16d87a
+     - detailed route, stopped at 271 violations
+     - +0.517 (route global)
+     - 0.00
+     - +0.104
+     - 0
+     - \-
+     - 59,029
+     - 0.673
+     - :doc:`floorplan-2`
+   * - fc-4
+     - trial of f16d87a, 6 threads
+     - clock tree (failed: register clock slew)
+     - +1.242 (place)
+     - 0.00
+     - -0.003
+     - \-
+     - \-
+     - 52,512
+     - 0.617
+     - :doc:`floorplan-2`
+   * - fc-5
+     - trial of f16d87a
+     - detailed route, stopped at 10 to 99 violations
+     - +0.680 (route global)
+     - 0.00
+     - +0.062
+     - 0
+     - \-
+     - 58,880
+     - 0.668
+     - :doc:`floorplan-2`
+   * - fc-6
+     - trial of f16d87a, 6 threads
+     - detailed route
+     - +0.332 (route detail)
+     - 0.00
+     - +0.108
+     - 0
+     - 0
+     - 59,247
+     - 0.672
+     - :doc:`floorplan-2`
+   * - fc-7
+     - 5fa61c8
+     - final
+     - +0.332 (ECO, router extraction)
+     - 0.00
+     - +0.108
+     - 0
+     - 0
+     - 59,247
+     - 0.672
+     - :doc:`floorplan-2`
+   * - fc-8
+     - trial of df6add9
+     - clock tree, stopped (skew 0.628 ns on estimates)
+     - +0.813 (cts)
+     - 0.00
+     - +0.100
+     - \-
+     - \-
+     - 54,880
+     - 0.651
+     - :doc:`floorplan-2`
+   * - fc-9
+     - d9b1c10
+     - ECO alone, from fc-7's detailed route
+     - +0.332 (ECO, router extraction)
+     - 0.00
+     - +0.108
+     - 0
+     - 0
+     - 59,243
+     - 0.672
+     - :doc:`floorplan-2`
+   * - final-8
+     - d9b1c10
+     - final, in a clean clone (``make signoff``); the same DEF as fc-9
+     - +0.332 (ECO, router extraction)
+     - 0.00
+     - +0.108
+     - 0
+     - 0
+     - 59,243
+     - 0.672
+     - :doc:`release-2`
+   * - release-2
+     - d9b1c10
+     - whole sign-off in a clean clone, SIGNOFF OPEN (goals)
+     - +0.402
+     - 0.00
+     - +0.098
+     - 0
+     - 0
+     - 59,243
+     - 0.672
+     - :doc:`release-2`
