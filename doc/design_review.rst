@@ -497,12 +497,13 @@ for G4 before the first build.
      - The table gives the bound for each opening from the pins and the
        expected placement. Gap 3 is widened to 120 um and gaps 1 and 2 are
        narrowed to 90 um, at the same width.
-     - Global route of each run in :doc:`../runs/floorplan-2`
+     - Global route of each run in :doc:`../runs/floorplan-2` (gap 3 at
+       about 70% of its tracks in fc-5 to fc-7)
    * - G5
      - 12.2 mV is 0.76% of the 1.60 V rail at the slow corner, not 0.68%.
      - Minor
      - The section gives 0.76% of 1.60 V.
-     - Sign-off's IR check of the release run
+     - Sign-off's IR check of run release-2 (0.63%, 11.4 mV of 1.8 V)
    * - G6
      - The design's 4 m of wire is 40% of the met1 to met4 tracks in 1.3 mm2,
        so it does fit, and the reason given for missing 55% fails.
@@ -522,7 +523,8 @@ for G4 before the first build.
        stages at 0.267 ns each could spread 1.07 ns.
      - Minor
      - The section quotes fp-w2's 0.36 ns of skew.
-     - Clock report of the release run (insertion and skew over every sink)
+     - ``make check-clock`` in run release-2 (0.620 ns of skew over every
+       sink)
    * - G9
      - R3 loses about 100,000 um2 of rows, which the section did not count.
        With release 1.0's cells it would run at 54%, above the street.

@@ -162,6 +162,15 @@ inputs as expected. The floorplan check passed but for its pending row, the
 clone, rewrote the six tables of ``doc/integration.rst`` from the run's
 hand-off views.
 
+CI
+--
+
+``.ci/run`` with an empty HOME, in a clean clone of commit cb48a9e (this
+record's commit) with ``build`` linked to an empty folder, passed in 13.0
+minutes, with the checks on the RTL beside the layout, and built the same final
+DEF as final-8 (equal SHA-256). Release 1.0's CI took 27.5 minutes on the same
+machine, 14.7 of them in the ECO's three rounds (``runs/signoff-6.rst``).
+
 Targets of release 1.1
 ----------------------
 
