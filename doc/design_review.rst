@@ -477,7 +477,7 @@ for G4 before the first build.
      - Minor
      - The section gives the edge bands as built (27.32 and 27.18 um), after
        the flow raises R1 to the 6.9 um grid and ends the core on a whole
-       row. The reviewer's finding that no top edge lies 0.8 um above a
+       row. The finding that no top edge lies 0.8 um above a
        6.9 um multiple assumed a south band of exactly 25.06 um; the built
        top edges lie at 449.30, 946.10, 1608.50 and 2105.30 um.
      - ``make check-floorplan`` (top edges on the 6.9 um grid)
