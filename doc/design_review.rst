@@ -475,11 +475,11 @@ for G4 before the first build.
      - Rows and the listed bands add up to 2133.54 um, not the 2137.92 um
        given, so an edge band is not 25.06 um.
      - Minor
-     - The section gives the edge bands as built (27.32 and 27.18 um), after
+     - The section gives the edge bands as built (27.32 and 26.98 um), after
        the flow raises R1 to the 6.9 um grid and ends the core on a whole
-       row. The finding that no top edge lies 0.8 um above a
-       6.9 um multiple assumed a south band of exactly 25.06 um; the built
-       top edges lie at 449.30, 946.10, 1608.50 and 2105.30 um.
+       row. The finding that no top edge lies 0.8 um above a 6.9 um multiple
+       assumed a south band of exactly 25.06 um; the built top edges lie at
+       449.30, 946.10, 1622.30 and 2119.10 um.
      - ``make check-floorplan`` (top edges on the 6.9 um grid)
    * - G3
      - Register pins "one every 1.15 um" lie on no met2 track, and 77 pins at
