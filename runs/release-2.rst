@@ -81,9 +81,13 @@ points of the report are stated here as the command gave them:
 * The equivalence check passed with the note that 132 of its 38,558 compare
   points (bits of the steering products ``product_x`` in the ridge filter)
   rest on 20,000 random cycles, not on a proof, and that it compared with
-  ``scan_en`` and ``test_mode`` at 0 and without the scan outputs. CI's own
-  equivalence run (``make equiv-final``) proves the routed netlist equal to the
-  RTL under those assumptions; it was not run in this clone.
+  ``scan_en`` and ``test_mode`` at 0 and without the scan outputs. The
+  project's own equivalence run (``make equiv-final``) was not part of this
+  run. CI ran it in its clean clone of cb48a9e, on the routed netlist of the
+  same final DEF (equal SHA-256), and it ended EQUIVALENT (exit 0) with its
+  certificate accepted, under its stated assumptions: ``scan_en`` and
+  ``test_mode`` held at 0, the RTL's power-up state free, and no search for
+  glitches on clocks and resets.
 
 Before and after
 ----------------
