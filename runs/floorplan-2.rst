@@ -178,6 +178,16 @@ extraction the clock check then passed:
 The parasitic estimates of fc-7 against sign-off's extraction were within 10%
 for 98.8%, 98.6%, 99.0% and 98.6% of the long nets on met1 to met4.
 
+Release 1.0's grid by name
+--------------------------
+
+Run g3-1 ran ``make FLOORPLAN_ARRANGEMENT=grid_route3 final`` in a clean clone of
+commit 78f03f4, on 8 threads. Its floorplan, clock tree, detailed route and
+final DEF equal those of release 1.0's layout final-7 (:doc:`signoff-6`) byte
+for byte (final DEF SHA-256 ff019586...). The ECO's clock step took out no
+delay cell there, and its three repair rounds found 54, 30 and 10 pin checks
+over a limit, as in final-7.
+
 Where the cells went
 --------------------
 

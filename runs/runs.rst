@@ -773,3 +773,14 @@ not extracted, before the detailed route).
      - 59,243
      - 0.672
      - :doc:`release-2`
+   * - g3-1
+     - 78f03f4, ``FLOORPLAN_ARRANGEMENT=grid_route3``
+     - final, in a clean clone; the same final DEF as final-7
+     - +1.078 (ECO, extracted)
+     - 0.00
+     - +0.115
+     - 0
+     - 0
+     - 59,178
+     - 0.676
+     - :doc:`floorplan-2`
