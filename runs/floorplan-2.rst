@@ -17,9 +17,9 @@ Run    Change                    Die     Ratio  Util.  Edges     Setup at placem
 fc-1   plan after review:        6.570   1.437  29%    3,704     1.420, 0.878, \-           global
        gaps 90, 90, 120 um with                                                             route
        rows, street 245.86 um
-fc-2   no rows in the gaps, east 6.656   1.438  28%    \-        1.098, \-, \-              clock
-       margin 20 um wider,                                                                  tree
-       street 259.66 um
+fc-2   no gap rows, east margin  6.656   1.438  28%    \-        1.098, \-, \-              clock
+       20 um wider, street                                                                  tree
+       259.66 um
 fc-3   rows in the gaps kept,    6.656   1.438  28%    0         1.061, 0.845, 0.517        detailed
        gaps blocked for global                                                              route
        placement                                                                            (stopped)
