@@ -69,7 +69,8 @@ Records
 ^^^^^^^
 
 Bits 63:60 of the first beat give the type. Bits 59:48 give the scan number and
-bits 47:28 a line of that scan, except in a lost record. Fields not listed are 0.
+bits 47:28 a line of that scan, except in a lost record. Fields not listed are 0,
+and so are the fields marked 1.2 in release 1.1.
 
 =====  ==================  =========  ==============================================
 Type   Name                Beat.bits  Field
@@ -92,9 +93,19 @@ Type   Name                Beat.bits  Field
 \                          0.27:17    radial index of the tip
 \                          0.16:14    largest strength on the walk
 \                          0.13:11    ridge orientation at the tip
+\                          0.10:4     with 0.2, how far the walk reaches right
+                                      of the tip on the first line (1.2)
+\                          0.3        reaches the open last line of its strip
+                                      (1.2)
+\                          0.2        reaches the open first line of its strip
+                                      (1.2)
 \                          1.63:44    line of the end
 \                          1.43:33    radial index of the end
 \                          1.32:20    length in pixels, tip included
+\                          1.18:8     with 0.3, smallest radial index on the
+                                      last line (1.2)
+\                          1.7:0      with 0.3, largest less smallest radial
+                                      index on the last line (1.2)
 3      notch               0.47:28    first gated line of the run
 \                          0.27:18    run length in lines
 \                          0.17:4     depth, largest ``|r|`` in quarter pixels
@@ -139,16 +150,52 @@ touches a pixel of the other.
 Cracks across strips
 ^^^^^^^^^^^^^^^^^^^^
 
-The crack follower walks each strip on its own, and a crack record is sent only
-for a walk of at least ``CRACK_MIN_LENGTH`` pixels. Unlike a chip record, it has
-no bit for an open line, so you cannot tell from it that a strip boundary cut
-the walk. A crack of up to 2 x ``CRACK_MIN_LENGTH`` - 2 pixels can therefore be
-lost, and a longer crack that crosses a boundary arrives as one record for each
-part that is long enough, each with the length of its own part. The test case
-``split_crack`` shows this at ``CRACK_MIN_LENGTH`` = 8. Its crack of 14 pixels on
-lines 25 to 38 of the scan has seven pixels in each of two strips and gives no
-record, while a crack of the same length inside one strip gives a crack record
-with a length of 14.
+The crack follower walks each strip on its own, so a crack that crosses the
+boundary between two strips of one scan is walked in parts, one or more in each
+strip. In release 1.2 a walk that has a pixel on an open line of its strip is
+sent as a crack record whatever its length, and its bits 0.3 and 0.2 say which
+open lines it reaches. A walk that reaches no open line is sent, as before, only
+if it has at least ``CRACK_MIN_LENGTH`` pixels.
+
+Because the follower finds tips in raster order, a walk that reaches the open
+first line has its tip on that line, and no pixel of the walk on that line lies
+left of the tip. Bits 0.10:4 give the largest radial index of the walk on that
+line less the tip's, so the walk covers the first line from the tip's radial
+index ``r`` to ``r + w``. A value of 127 means 127 or more, and you should then
+take ``w`` as 255. A walk can reach the open last line anywhere: at its tip, at
+its end, in the middle, or along several pixels of the line. Bits 1.18:8 give the
+smallest radial index ``s`` of its pixels on the last line and bits 1.7:0 the
+largest less the smallest ``v``, so the walk covers the last line from ``s`` to
+``s + v``. The fields of a bit that is clear are 0.
+
+Join the parts as follows. A part ``A`` whose bit 0.3 is set joins a part ``B``
+whose bit 0.2 is set when all of these hold:
+
+1. Both have the same scan number.
+2. The line of ``A``'s tip lies from ``T - 32`` to ``T - 1``, where ``T`` is the
+   line of ``B``'s tip. ``A``'s strip then ends on line ``T - 1``, just above
+   ``B``'s strip, because a strip whose last line is open always has 32 lines.
+3. The range of ``A`` on line ``T - 1`` and the range of ``B`` on line ``T``
+   overlap or touch, that is ``s <= r + w + 1`` and ``r <= s + v + 1``.
+
+Parts that join, directly or through other parts, form one crack, which can
+span more than two strips through parts that have both bits set. Its length is
+the sum of the lengths of its parts and its strength the largest of theirs.
+Keep a crack, joined or a lone part, if its length is at least the
+``CRACK_MIN_LENGTH`` committed for its scan. Note that the range test joins two
+parts whose ranges touch even where no pixel of one touches a pixel of the
+other, and that a strip whose line 0 belongs to an earlier scan is processed on
+that scan's settings (see Strips in :doc:`plan`), so a part in such a strip was
+found with the earlier scan's ``CRACK_MIN``.
+
+The test case ``split_crack`` has a crack of 14 pixels on lines 25 to 38 of its
+scan, seven pixels in each of two strips, at ``CRACK_MIN_LENGTH`` = 8. Release
+1.2 sends two parts, lines 25 to 31 with bit 0.3 set and lines 32 to 38 with bit
+0.2 set, which join into one crack of 14 pixels. Release 1.1 (ID revision 1) has
+none of these bits and sends a crack record only for a walk of at least
+``CRACK_MIN_LENGTH`` pixels, so it sends nothing for this crack. In 1.1 any crack
+of up to 2 x ``CRACK_MIN_LENGTH`` - 2 pixels that a boundary cuts can be lost,
+and a longer one arrives in parts that cannot be told from whole cracks.
 
 Order of records
 ^^^^^^^^^^^^^^^^
@@ -183,7 +230,8 @@ Settings are read back as written. They act in the core only after a commit
 =======  ==================  ======  =====================================  =========
 Address  Name                Access  Fields                                 Reset
 =======  ==================  ======  =====================================  =========
-0x00     ID                  RO      32'h4544_4301                          \-
+0x00     ID                  RO      32'h4544_4302 (release 1.2; 1.1   \-
+                                     reads 32'h4544_4301), 7:0 revision
 0x01     CONTROL             RW      0 COMMIT (write 1 to commit, reads 0)  0
 \                                    1 SNAPSHOT (write 1, reads 0)
 \                                    15:8 TAG, committed with the settings

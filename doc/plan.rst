@@ -433,9 +433,27 @@ pixels, which are pixels that are not visited and have a strength of at least
 ``CRACK_MIN``. The first one found is the tip of its ridge. The follower marks the
 tip visited and then walks: among the neighbours that are ridge pixels it takes the
 strongest, the first in neighbour order on a tie, marks it and moves to it, until
-no neighbour is a ridge pixel. A walk of at least ``CRACK_MIN_LENGTH`` pixels,
-counting the tip, is reported by a crack record with its start, its end, its
-length, the largest strength on it, and the orientation of its tip. Each walk step is one neighbourhood step.
+no neighbour is a ridge pixel. Each walk step is one neighbourhood step. A walk
+is reported by a crack record with its start, its end, its length counting the
+tip, the largest strength on it, and the orientation of its tip, if it has at
+least ``CRACK_MIN_LENGTH`` pixels or, from release 1.2, if it reaches an open
+line of the strip.
+
+The raster scan resumes after each walk where it stopped, so every ridge pixel
+ahead of a tip in raster order has already been visited. A walk therefore never
+goes above its tip's line, and on that line never left of the tip. A walk that
+reaches the open first line has its tip there.
+
+The follower keeps, one cycle behind the end of the walk, whether the walk has
+had a pixel on the open first line and on the open last line, the largest column
+on the first line, and the smallest and largest column on the last line. When the
+end register holds the tip (the length is 1), these restart from the tip. The
+record gives the first line's reach as the largest column less the tip's column,
+limited to 127, and the last line's range as the radial index of its smallest
+column and the largest column less the smallest. The radial index takes the
+base of strip line 31 from the line table, because a strip with an open last line
+always has 32 lines. The walk's last step holds its end for four cycles before
+the follower decides to send it, so the delay of one cycle costs nothing.
 
 Timing
 ^^^^^^
@@ -866,3 +884,112 @@ findings D7, D8 and D9 of :doc:`design_review`, and it is frozen again with thos
 fixes, which layouts of 18e968f do not contain. Coverage of lines and branches is
 checked on every landing. A later change to ``rtl/`` needs a reason from a
 sign-off report, a review finding or a failing test, named in its commit message.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes one function of release 1.1 (commit d9b1c10, release run
+release-2): a crack cut by a strip boundary is no longer lost. The change is made
+as a functional ECO on release 1.1's routed database, so release 1.1's RTL,
+model, cases, testbench and scripts stay as they are and ``make`` still builds its
+layout. The RTL, model, case and testbench changes are patches in ``eco/``, which
+the build applies to a copy.
+
+Specification change
+^^^^^^^^^^^^^^^^^^^^
+
+A walk that reaches an open line is sent whatever its length, with bits 0.3 and
+0.2 set as in a chip record and with its reach on those lines (see Crack follower
+above and "Cracks across strips" in :doc:`interface`). The host joins the parts.
+The ID register reads revision 2. Every other record, and every crack record of
+a walk that reaches no open line, is the same bit for bit as in release 1.1.
+
+Records can grow in number. A ridge pixel on an open line that no longer belongs
+to a walk of ``CRACK_MIN_LENGTH`` pixels now gives a record of its own, so an
+image with many weak ridges along a strip boundary sends up to one record for
+each of them. Each such record costs the strip processor one wait for the record
+builder, at least four cycles, and a place in the queue. The cases record how
+many parts each gains.
+
+Gate-level change
+^^^^^^^^^^^^^^^^^
+
+Release 1.1 has no spare cells, so this is an all-layer ECO: new cells are placed
+on free sites between the frozen cells of release 1.1, and only their nets are
+routed again. It is written from the netlist's register and net names, which
+synthesis keeps for every register of the RTL, as a small module whose inputs
+are nets of the routed netlist and whose outputs are new register inputs or
+replace the nets on named pins. Synthesis maps the module with the release's
+cell set, and the stage script puts its cells into the database.
+
+============================  ==============================================  ========  ===========
+Group                         Change in the routed netlist                    Flops     Cells, est.
+============================  ==============================================  ========  ===========
+Walk tracking                 ``reach_first``, ``reach_last``,                26        100
+                              ``first_high[7:0]``, ``last_low[7:0]`` and
+                              ``last_high[7:0]`` in ``u_crack_follower``,
+                              from ``length``, ``end_line`` and ``end_col``
+                              and the strip's ``open_first`` and
+                              ``open_last``
+Send decision                 each load of ``crack_length[i]`` takes it       0         10
+                              masked while either reach bit is set
+Record fields                 the D input of record bits 0.10:2 and 1.18:0    0         110
+                              (28 flops) becomes old D or the field, where
+                              ``load_crack`` is rebuilt from ``state``,
+                              ``hit``, ``map_stage``, ``record_valid``,
+                              ``cls_we``, ``cls_strip`` and ``proc_strip``
+ID                            the D inputs of ``reg_rdata[1:0]`` at           0         6
+                              address 0 read 2 for 1
+============================  ==============================================  ========  ===========
+
+That is 26 flip-flops and about 230 cells before repair, against the 590 (1%)
+that the ECO may add. The new flip-flops are scan flops on the leaf clock net of
+the follower's existing registers, so the clock tree keeps its cells and gains
+26 sinks behind the strip processor's clock gate.
+
+Each new cell starts at the mean place of the existing pins that it connects to,
+or of its new neighbours where it has none, and is then legalized with every
+release 1.1 cell fixed. The follower's registers stand in the street between the
+SRAM rows at about x = 1470 to 2280 um, y = 985 to 1110 um, and the 128 record
+flops at x = 1370 to 2100 um, so the record cells go next to their own flop and
+``load_crack`` is buffered along the street by the repair rounds.
+
+The 26 flops join the chain of the release 1.1 flop nearest to their mean place,
+after that flop, in an order that follows their places. That chain grows from
+786 or 787 flops to 812 or 813, and the scan shift becomes 26 cycles longer.
+
+Equivalence
+^^^^^^^^^^^
+
+The patched RTL is synthesized with the release's script, and the ECO's netlist
+is proved equal to it: by the sign-off command's equiv check against that
+synthesis, by its rtl check against the patched RTL, and by the project's own
+equivalence run against a reference of the patched RTL. The new registers take
+the names that synthesis gives them, so every register pairs by name. Scan is
+compared in functional mode, as for release 1.1.
+
+Layout and frozen table
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The stage reads release 1.1's final database, takes out the fill, adds the cells
+and nets, legalizes the new cells only, routes globally in incremental mode with
+the wires of every touched net taken out, and routes in detail. The repair
+rounds, antenna repair, fill, checks, GDS and hand-off views follow as in
+release 1.1's flow. ``flow/eco_detours.py`` then compares every untouched net's
+routed length with release 1.1's.
+
+The ECO's sign-off configuration, ``signoff/edc_eco.toml``, includes the same
+locked limits and has a ``[frozen]`` table against release 1.1's final layout:
+
+===========  ==============================================================
+Kept         Exception and reason
+===========  ==============================================================
+ports        none
+pins         none
+pin_order    none
+outline      none
+placement    fill cells, which are taken out and put back round the new
+             cells
+clock_tree   the 26 new flip-flops, which are new sinks of the strip
+             processor's gated clock
+===========  ==============================================================
