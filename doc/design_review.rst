@@ -550,3 +550,109 @@ of every band, the outline's area and ratio, the placeable area and the street
 density, the edge lengths for the pixel, record and register pins, the longest
 clock branch (about 3,590 um), the strip clusters, and the straps over every
 SRAM ring.
+
+Review of the release 1.2 ECO
+-----------------------------
+
+The section "Release 1.2 ECO" of :doc:`plan`, with the parts of the plan and of
+:doc:`interface` that it changes (the crack follower, the crack record, "Cracks
+across strips" and the ID register), was reviewed from the requirements and that
+text alone, before the ECO was built. The review worked cases through the text
+and recomputed its figures. No simulation or layout was run for it. The text was
+then fixed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Isolated weak ridge pixels at every other column of both open lines of
+       a strip give 256 one-pixel parts, where release 1.1 sends nothing. At
+       about ten cycles each, a strip that 1.1 finished close to its deadline
+       can now be cut, and with the output held the queue of 64 records drops
+       records. The section gave no bound.
+     - Serious
+     - The section bounds the cost (at most 512 parts a strip, about 5,000
+       cycles against 16,384) and says that such a strip is reported as
+       saturated and dropped records are counted, as in 1.1. The design is
+       not changed, to keep the ECO to the smallest change. Listed in the
+       README's known weaknesses.
+     - Not covered by a case. The cases record the parts that each gains
+       (``checks/eco/cases.py``, run eco-1)
+   * - E2
+     - A strip that holds the end of scan ``k`` (``CRACK_MIN_LENGTH`` 8) and
+       the start of scan ``k+1`` (20) is processed on 8. A crack of 12 pixels
+       inside it is sent and kept, but the same crack cut 8 + 4 by the strip's
+       end is joined and then dropped against 20.
+     - Medium
+     - For a crack with a part on a scan's first 31 lines, the host takes the
+       smaller of the two scans' values ("Cracks across strips" in
+       :doc:`interface`). The model's join does the same.
+     - Case ``waiting`` (a commit from 6 to 12 between scans; its second
+       scan's part is judged on 6)
+   * - E3
+     - A crack that dips across a boundary and back gives three walks of 6
+       pixels at a minimum of 8, so release 1.1 loses 18 pixels, more than the
+       stated bound of 2 x ``CRACK_MIN_LENGTH`` - 2. One that zigzags along the
+       boundary is lost at any length.
+     - Medium
+     - The interface says that 1.1 loses a cut crack whose walks are each
+       shorter than the minimum, whatever its length.
+     - Text only
+   * - E4
+     - Masking every load of ``crack_length`` would change any other reader
+       of it, such as a read-back or a copy, while the reach bits stay set
+       between walks.
+     - Medium
+     - None needed: ``crack_length`` feeds only the comparison that decides on
+       a crack record, and its scan path keeps its own net. The section says
+       so.
+     - Equivalence of the ECO's netlist with the patched RTL (run eco-1)
+   * - E5
+     - The reset of the 26 new flops is not given. A reset in the middle of a
+       walk could leave stale reach bits.
+     - Medium
+     - The flops have no reset, like the follower's other registers, in the
+       RTL and in the netlist. Each tip restarts them, and the reach bits are
+       read only when a walk ends, at least four cycles after its tip. The
+       section says so.
+     - Reset check in four states; bench runs core_reset and both_reset; rtl
+       and equiv checks of the ECO's sign-off
+   * - E6
+     - The release's repair rounds run over the whole block, so a release path
+       that loses margin to the new loads gets a release cell resized or
+       moved, which the ``[frozen]`` placement check fails.
+     - Medium
+     - The change's repairs hold every release cell and every net that the
+       change does not touch. The release's ECO stage, which runs after it,
+       repairs only pins over a limit.
+     - ``[frozen]`` check of the ECO's sign-off (run eco-1)
+   * - E7
+     - A chain of 786 flops that takes the 26 new ones grows to 812, so the
+       scan shift grows by 25 cycles, not 26, and the chains are no longer
+       balanced.
+     - Minor
+     - The section says 25 or 26 cycles and that the chains are no longer
+       balanced to one flop.
+     - Scan shift check on the ECO's netlist (run eco-1)
+   * - E8
+     - A part that touches the last line at radial indices 100 and 140 and a
+       one-pixel part on the next strip's first line at 120 join, though no
+       pixel of one touches the other.
+     - Minor
+     - None: the range test is kept, as for chips, and the interface says that
+       it joins parts whose ranges touch.
+     - Not covered by a case
+   * - E9
+     - A part whose neighbour's strip was saturated before the follower reached
+       the crack, or whose neighbour's record the queue dropped, has nothing
+       to join and is lost if it is short.
+     - Minor
+     - The interface says so, and that the saturated strip or lost record
+       tells the host.
+     - Case ``saturate`` (two parts in the cut strip are not sent)

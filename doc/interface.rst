@@ -182,20 +182,29 @@ Parts that join, directly or through other parts, form one crack, which can
 span more than two strips through parts that have both bits set. Its length is
 the sum of the lengths of its parts and its strength the largest of theirs.
 Keep a crack, joined or a lone part, if its length is at least the
-``CRACK_MIN_LENGTH`` committed for its scan. Note that the range test joins two
-parts whose ranges touch even where no pixel of one touches a pixel of the
-other, and that a strip whose line 0 belongs to an earlier scan is processed on
-that scan's settings (see Strips in :doc:`plan`), so a part in such a strip was
-found with the earlier scan's ``CRACK_MIN``.
+``CRACK_MIN_LENGTH`` committed for its scan. A strip whose line 0 belongs to the
+scan before is processed on that scan's settings (see Strips in :doc:`plan`), and
+such a strip holds only the first 31 lines of the later scan. For a crack that
+has a part with its tip on those lines, where the two scans were committed with
+different values, take the smaller of the two.
+
+Note that the range test joins two parts whose ranges touch even where no pixel
+of one touches a pixel of the other. A part whose neighbour in the next or the
+previous strip was never sent, because that strip was saturated before its
+follower reached the crack or because the queue dropped the record, has nothing
+to join and is judged alone. The saturated strip record or the lost record tells
+you that this happened.
 
 The test case ``split_crack`` has a crack of 14 pixels on lines 25 to 38 of its
 scan, seven pixels in each of two strips, at ``CRACK_MIN_LENGTH`` = 8. Release
 1.2 sends two parts, lines 25 to 31 with bit 0.3 set and lines 32 to 38 with bit
 0.2 set, which join into one crack of 14 pixels. Release 1.1 (ID revision 1) has
 none of these bits and sends a crack record only for a walk of at least
-``CRACK_MIN_LENGTH`` pixels, so it sends nothing for this crack. In 1.1 any crack
-of up to 2 x ``CRACK_MIN_LENGTH`` - 2 pixels that a boundary cuts can be lost,
-and a longer one arrives in parts that cannot be told from whole cracks.
+``CRACK_MIN_LENGTH`` pixels, so it sends nothing for this crack. In 1.1 a crack
+that a boundary cuts into walks that are each shorter than ``CRACK_MIN_LENGTH``
+is lost whatever its length, for example one that dips across a boundary and
+back, or zigzags along it. A crack with a long enough part arrives as parts that
+cannot be told from whole cracks.
 
 Order of records
 ^^^^^^^^^^^^^^^^

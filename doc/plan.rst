@@ -907,9 +907,15 @@ a walk that reaches no open line, is the same bit for bit as in release 1.1.
 Records can grow in number. A ridge pixel on an open line that no longer belongs
 to a walk of ``CRACK_MIN_LENGTH`` pixels now gives a record of its own, so an
 image with many weak ridges along a strip boundary sends up to one record for
-each of them. Each such record costs the strip processor one wait for the record
-builder, at least four cycles, and a place in the queue. The cases record how
-many parts each gains.
+each of them. A strip has at most 512 such parts (two open lines of 256 pixels).
+Each costs the strip processor its raster search, one neighbourhood step of four
+cycles and a wait for the record builder, which takes a record in four cycles
+while the queue has room. That is about ten cycles a part, or up to about 5,000
+cycles against the 16,384 of a strip at full rate, so a strip that release 1.1
+finished with less time than that to spare can now be cut and reported as
+saturated. When the host holds ``rec_tready`` low, the 64-record queue fills as
+it does in 1.1, and the records that follow are dropped and counted in a lost
+record. The cases record how many parts each gains.
 
 Gate-level change
 ^^^^^^^^^^^^^^^^^
@@ -931,8 +937,9 @@ Walk tracking                 ``reach_first``, ``reach_last``,                26
                               from ``length``, ``end_line`` and ``end_col``
                               and the strip's ``open_first`` and
                               ``open_last``
-Send decision                 each load of ``crack_length[i]`` takes it       0         10
-                              masked while either reach bit is set
+Send decision                 each load of ``crack_length[i]`` but its scan   0         10
+                              path takes it masked while either reach bit
+                              is set
 Record fields                 the D input of record bits 0.10:2 and 1.18:0    0         110
                               (28 flops) becomes old D or the field, where
                               ``load_crack`` is rebuilt from ``state``,
@@ -943,7 +950,12 @@ ID                            the D inputs of ``reg_rdata[1:0]`` at           0 
 ============================  ==============================================  ========  ===========
 
 That is 26 flip-flops and about 230 cells before repair, against the 590 (1%)
-that the ECO may add. The new flip-flops are scan flops on the leaf clock net of
+that the ECO may add. ``crack_length`` feeds nothing but the comparison that
+decides on a crack record, so masking every load is the RTL's change, and the
+equivalence proofs below show it. The walk registers have no reset, like the
+follower's other registers. Each tip restarts them, and the reach bits are read
+only when a walk ends, at least four cycles after its tip, so a reset in the
+middle of a walk leaves nothing stale that a later walk reads. The new flip-flops are scan flops on the leaf clock net of
 the follower's existing registers, so the clock tree keeps its cells and gains
 26 sinks behind the strip processor's clock gate.
 
@@ -956,7 +968,8 @@ flops at x = 1370 to 2100 um, so the record cells go next to their own flop and
 
 The 26 flops join the chain of the release 1.1 flop nearest to their mean place,
 after that flop, in an order that follows their places. That chain grows from
-786 or 787 flops to 812 or 813, and the scan shift becomes 26 cycles longer.
+786 or 787 flops to 812 or 813, so the longest chain, and with it the scan shift,
+grows by 25 or 26 cycles, and the chains are no longer balanced to one flop.
 
 Equivalence
 ^^^^^^^^^^^
@@ -972,10 +985,12 @@ Layout and frozen table
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 The stage reads release 1.1's final database, takes out the fill, adds the cells
-and nets, legalizes the new cells only, routes globally in incremental mode with
-the wires of every touched net taken out, and routes in detail. The repair
-rounds, antenna repair, fill, checks, GDS and hand-off views follow as in
-release 1.1's flow. ``flow/eco_detours.py`` then compares every untouched net's
+and nets, places and legalizes the new cells only, routes globally in incremental
+mode with the wires of every touched net taken out, and routes in detail. Its
+repairs hold every release cell and every net that the change does not touch,
+so they buffer and size only the change. The release's own ECO stage, fill,
+checks, GDS and hand-off views follow as in release 1.1's flow. That stage
+repairs only pins over a limit. ``flow/eco_detours.py`` then compares every untouched net's
 routed length with release 1.1's.
 
 The ECO's sign-off configuration, ``signoff/edc_eco.toml``, includes the same
