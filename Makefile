@@ -282,3 +282,75 @@ handoff-selftest: $(HANDOFF_CHECK)/readback.done
 handoff-doc: $(HANDOFF_CHECK)/ports.tsv
 	python3 flow/integration_tables.py --handoff $(HANDOFF) --ports $(HANDOFF_CHECK)/ports.tsv --chains $(FLOW)/scan_chains.tsv \
 	  --def $(FLOW)/final/edc.def --doc doc/integration.rst
+
+# Release 1.2: functional ECO on release 1.1's final layout
+#
+# The ECO's RTL, model, case and testbench changes are patches in eco/, applied to a copy of
+# the release's sources in $(ECO)/src, where its cases are generated. Its layout lives in
+# $(ECO)/flow: synthesis of the patched RTL, the change stage on release 1.1's final database,
+# then the release's own ECO, final and hand-off rules, run there by a second make. That make
+# takes the change stage's database as given (-o), and the rules below are left out of it.
+ECO ?= build/eco
+ECO_SOURCE := $(ECO)/src
+ECO_FLOW := $(ECO)/flow
+ECO_DESIGN := $(ECO)/design.json
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_COPY := rtl model tb tests design.json
+ECO_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN) -o $(ECO_FLOW)/8_route_detail.odb
+
+.PHONY: eco eco-source eco-synth eco-final eco-handoff eco-equiv
+eco: eco-final
+
+ifneq ($(FLOW),$(ECO_FLOW))
+eco-source: $(ECO_DESIGN)
+$(ECO)/stamps/source: $(ECO_PATCHES) flow/eco_design.py $(shell find $(ECO_COPY) -type f -not -name '*.pyc') FORCE
+	$(stamp)
+$(ECO_DESIGN): $(ECO)/stamps/source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPY) $(ECO_SOURCE)/
+	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO_SOURCE) && python3 tests/cases/generate.py > ../cases.log 2>&1 || (tail -20 ../cases.log; false)
+	@tail -1 $(ECO)/cases.log
+	python3 flow/eco_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
+
+eco-synth: $(ECO_DESIGN)
+	$(ECO_MAKE) synth
+
+# Gate-level change, mapped by synthesis
+$(ECO_FLOW)/stamps/change: tools/synth_change.tcl flow/crack_eco_change.sv $(KIT)/cells.tcl FORCE
+	$(stamp)
+$(ECO_FLOW)/change/change.v: $(ECO_FLOW)/stamps/change
+	@mkdir -p $(dir $@)
+	$(SYNTHESIZE_CHANGE) $(ECO_FLOW)/change $(KIT) crack_eco_change flow/crack_eco_change.sv > $(ECO_FLOW)/change/synth.log 2>&1 \
+	  || (tail -20 $(ECO_FLOW)/change/synth.log; false)
+	@grep -E "^cells " $(ECO_FLOW)/change/results.rpt | sed 's/^/change: /'
+
+# Change stage on a copy of release 1.1's final database and scan chains
+$(ECO_FLOW)/0_release.odb: $(FLOW)/final/edc.def
+	@mkdir -p $(dir $@)
+	cp $(FLOW)/final/edc.odb $@
+	cp $(FLOW)/scan_chains.tsv $(ECO_FLOW)/release_chains.tsv
+$(ECO_FLOW)/stamps/crack_eco: flow/crack_eco.tcl flow/repair_routed.tcl $(FLOW_COMMON) $(ECO_FLOW)/0_release.odb $(ECO_FLOW)/change/change.v FORCE
+	$(stamp)
+$(ECO_FLOW)/8_route_detail.odb: $(ECO_FLOW)/stamps/crack_eco
+	FLOW_DIR=$(ECO_FLOW) ECO_CHANGE_NETLIST=$(ECO_FLOW)/change/change.v ECO_RELEASE_CHAINS=$(ECO_FLOW)/release_chains.tsv \
+	  $(LAYOUT) crack_eco flow/crack_eco.tcl $(ECO_FLOW)/crack_eco.log
+	@grep "^crack_eco:" $(ECO_FLOW)/crack_eco.log | grep -v "clocked by"
+
+# The release's ECO stage, final layout and hand-off views on the changed database
+eco-final: $(ECO_FLOW)/8_route_detail.odb eco-synth
+	$(ECO_MAKE) final
+	cat $(ECO_FLOW)/crack_eco_touched.txt $(ECO_FLOW)/crack_eco_repair_touched.txt $(wildcard $(ECO_FLOW)/eco_touched.txt) > $(ECO_FLOW)/touched.txt
+	python3 flow/eco_detours.py $(FLOW)/final/edc.def $(ECO_FLOW)/final/edc.def $(ECO_FLOW)/touched.txt > $(ECO_FLOW)/detours.txt \
+	  || (cat $(ECO_FLOW)/detours.txt; false)
+	@cat $(ECO_FLOW)/detours.txt
+
+eco-handoff: eco-final
+	$(ECO_MAKE) handoff
+
+# The ECO's routed netlist against the patched RTL
+eco-equiv: eco-final
+	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_FLOW)/final/edc.v
+endif

@@ -30,14 +30,15 @@ model-check:
 	diff -r -q -x README.rst -x generate.py -x __pycache__ build/cases tests/cases
 
 # No control output unknown after each reset, in four states
+RESET_OUT ?= build/reset
 reset-check:
-	@mkdir -p build/reset
-	tclsh flow/design_files.tcl $(DESIGN_JSON) files | tr ' ' '\n' > build/reset/files.f
-	ls tb/models/*.sv >> build/reset/files.f
-	echo tb/reset_x_tb.sv >> build/reset/files.f
-	$(SIMULATE_FOUR_STATE) -f build/reset/files.f --top reset_x_tb > build/reset/run.log 2>&1 || (tail -20 build/reset/run.log; false)
-	@tail -3 build/reset/run.log
-	@grep -q "^BENCH PASS" build/reset/run.log
+	@mkdir -p $(RESET_OUT)
+	tclsh flow/design_files.tcl $(DESIGN_JSON) files | tr ' ' '\n' > $(RESET_OUT)/files.f
+	ls tb/models/*.sv >> $(RESET_OUT)/files.f
+	echo tb/reset_x_tb.sv >> $(RESET_OUT)/files.f
+	$(SIMULATE_FOUR_STATE) -f $(RESET_OUT)/files.f --top reset_x_tb > $(RESET_OUT)/run.log 2>&1 || (tail -20 $(RESET_OUT)/run.log; false)
+	@tail -3 $(RESET_OUT)/run.log
+	@grep -q "^BENCH PASS" $(RESET_OUT)/run.log
 
 # The placed and the routed netlist against the RTL
 equiv-placed: $(FLOW)/5_place.odb
@@ -51,18 +52,21 @@ equiv-final: final
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 # The own checks run whatever the verdict, in this order, since the clock and parasitic
 # checks read sign-off's extraction and the power self-test reads the power check's files.
-signoff: final power-sources-check
+signoff: final power-sources-check eco-handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/edc || status=1; \
 	$(MAKE) -k reset-check check-floorplan check-scan check-scan-selftest check-power check-power-selftest \
 	  check-clock check-parasitics check-margins check-clock-selftest check-parasitics-selftest \
 	  check-margins-selftest || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/edc_eco || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # The test command: the checks on the RTL run beside the layout, which takes most of the
 # time, with their output kept in a log that is printed when both have ended
 ci:
 	$(MAKE) model-check
+	$(MAKE) eco-source
 	@mkdir -p build
 	@$(MAKE) ci-rtl > build/ci-rtl.log 2>&1 & rtl=$$!; \
 	$(MAKE) ci-layout; layout=$$?; \
@@ -76,6 +80,9 @@ ci-rtl:
 	$(MAKE) signoff-ci
 	$(MAKE) bench-checks
 	$(MAKE) reset-check
+	$(MAKE) eco-cases-check
+	$(MAKE) signoff-ci-eco
+	$(MAKE) eco-bench-checks
 
 ci-layout:
 	$(MAKE) final
@@ -84,6 +91,7 @@ ci-layout:
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) power-sources-check
 	$(MAKE) equiv-final
+	$(MAKE) eco-equiv
 
 # Clock tree, parasitic estimates and checkpoint margins of the routed block
 #
@@ -154,9 +162,10 @@ POWER_NETLIST ?= $(FLOW)/final/edc.v
 POWER_DEF ?= $(FLOW)/final/edc.def
 POWER_OUT ?= build/power
 POWER_BENCH_ROOT ?= .
+POWER_DESIGN ?= design.json
 CHECK_POWER = python3 checks/power/check.py --simulator "$(SIMULATE_FOUR_STATE)" \
   --window-simulator "$(SIMULATE_WINDOW)" --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
-  --out $(POWER_OUT) --bench-root $(POWER_BENCH_ROOT)
+  --out $(POWER_OUT) --bench-root $(POWER_BENCH_ROOT) --design $(POWER_DESIGN)
 
 check-power: $(POWER_NETLIST)
 	$(CHECK_POWER)
@@ -164,3 +173,44 @@ check-power: $(POWER_NETLIST)
 # Give the full-load activity of the last check-power as the idle one, and see the ratio fail
 check-power-selftest: $(POWER_NETLIST)
 	$(CHECK_POWER) --selftest
+
+# Release 1.2 ECO: its cases, bench, sign-off and own checks on its patched copy and layout
+ECO_SIGNOFF_CONFIG := signoff/edc_eco.toml
+ECO_SIGNOFF_SPEF = $(wildcard build/signoff/edc_eco/parasitics/ss_100C_1v60.spef)
+ECO_CHECKS = $(MAKE) --no-print-directory -k
+.PHONY: eco-cases-check eco-cases-selftest eco-bench-checks signoff-ci-eco eco-checks eco-check-floorplan
+
+# Records of the ECO's cases against release 1.1's: only crack parts at open lines may differ
+ECO_GAINS := workload scans saturate waiting split_crack
+eco-cases-check: eco-source
+	python3 checks/eco/cases.py --before tests/cases --after $(ECO_SOURCE)/tests/cases --gains $(ECO_GAINS)
+
+eco-cases-selftest: eco-source
+	python3 checks/eco/cases.py --before tests/cases --after $(ECO_SOURCE)/tests/cases --gains $(ECO_GAINS) --selftest
+
+# The patched bench with its bound checks, run in the copy
+eco-bench-checks: eco-source
+	cd $(ECO_SOURCE) && python3 tb/run_checks.py --out ../bench-checks --jobs 4
+
+signoff-ci-eco: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
+
+# Scan and floorplan targets of the ECO's final layout, with its chains
+eco-check-floorplan:
+	CHECK_STAGE=placed CHECK_DEF=$(ECO_FLOW)/final/edc.def CHECK_CHAINS=$(ECO_FLOW)/scan_chains.tsv $(CHECK_FLOORPLAN) \
+	  > $(ECO_FLOW)/check_placed.log 2>&1 || (grep floorplan-check $(ECO_FLOW)/check_placed.log; false)
+	@grep -h floorplan-check $(ECO_FLOW)/check_placed.log
+
+# The own checks on the ECO: reset on its RTL, then on its layout the floorplan and scan
+# targets, the shift through every chain, idle power, and the clock on its sign-off extraction
+eco-checks:
+	@status=0; \
+	$(ECO_CHECKS) reset-check DESIGN_JSON=$(ECO_DESIGN) RESET_OUT=$(ECO)/reset || status=1; \
+	$(ECO_CHECKS) eco-check-floorplan || status=1; \
+	$(ECO_CHECKS) check-scan check-scan-selftest SCAN_NETLIST=$(ECO_FLOW)/final/edc.v SCAN_CHAINS=$(ECO_FLOW)/scan_chains.tsv \
+	  SCAN_OUT=$(ECO)/scan || status=1; \
+	$(ECO_CHECKS) check-power check-power-selftest POWER_NETLIST=$(ECO_FLOW)/final/edc.v POWER_DEF=$(ECO_FLOW)/final/edc.def \
+	  POWER_OUT=$(ECO)/power POWER_BENCH_ROOT=$(ECO_SOURCE) POWER_DESIGN=$(ECO_SOURCE)/design.json || status=1; \
+	$(ECO_CHECKS) check-clock check-clock-selftest CHECK_OUT=$(ECO_FLOW) ROUTED_DEF=$(ECO_FLOW)/final/edc.def \
+	  SIGNOFF_SPEF=$(ECO_SIGNOFF_SPEF) || status=1; \
+	exit $$status
