@@ -611,7 +611,8 @@ then fixed as the table says.
      - Medium
      - None needed: ``crack_length`` feeds only the comparison that decides on
        a crack record, and its scan path keeps its own net. The section says
-       so.
+       so. The gates were later replaced by a limit register for timing (see
+       the section), which takes the same loads.
      - Equivalence of the ECO's netlist with the patched RTL (run eco-1)
    * - E5
      - The reset of the 26 new flops is not given. A reset in the middle of a
@@ -621,8 +622,10 @@ then fixed as the table says.
        RTL and in the netlist. Each tip restarts them, and the reach bits are
        read only when a walk ends, at least four cycles after its tip. The
        section says so.
-     - Reset check in four states; bench runs core_reset and both_reset; rtl
-       and equiv checks of the ECO's sign-off
+     - Reset check in four states; rtl and equiv checks of the ECO's
+       sign-off. No bench run resets the core while a walk is in progress
+       (measured over all twelve runs and every reset case); listed in the
+       README.
    * - E6
      - The release's repair rounds run over the whole block, so a release path
        that loses margin to the new loads gets a release cell resized or
@@ -637,8 +640,9 @@ then fixed as the table says.
        scan shift grows by 25 cycles, not 26, and the chains are no longer
        balanced.
      - Minor
-     - The section says 25 or 26 cycles and that the chains are no longer
-       balanced to one flop.
+     - The section gives the growth and says that the chains are no longer
+       balanced to one flop (33 or 34 cycles once the eight limit registers
+       were added).
      - Scan shift check on the ECO's netlist (run eco-1)
    * - E8
      - A part that touches the last line at radial indices 100 and 140 and a

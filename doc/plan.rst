@@ -937,9 +937,10 @@ Walk tracking                 ``reach_first``, ``reach_last``,                26
                               from ``length``, ``end_line`` and ``end_col``
                               and the strip's ``open_first`` and
                               ``open_last``
-Send decision                 each load of ``crack_length[i]`` but its scan   0         10
-                              path takes it masked while either reach bit
-                              is set
+Send decision                 ``crack_limit[7:0]`` in ``u_strip_proc``, the   8         10
+                              length limit or 0 while either reach bit is
+                              set, takes over every load of
+                              ``crack_length`` but its scan path
 Record fields                 the D input of record bits 0.10:2 and 1.18:0    0         110
                               (28 flops) becomes old D or the field, where
                               ``load_crack`` is rebuilt from ``state``,
@@ -949,15 +950,20 @@ ID                            the D inputs of ``reg_rdata[1:0]`` at           0 
                               address 0 read 2 for 1
 ============================  ==============================================  ========  ===========
 
-That is 26 flip-flops and about 230 cells before repair, against the 590 (1%)
+That is 34 flip-flops and about 270 cells before repair, against the 590 (1%)
 that the ECO may add. ``crack_length`` feeds nothing but the comparison that
-decides on a crack record, so masking every load is the RTL's change, and the
-equivalence proofs below show it. The walk registers have no reset, like the
-follower's other registers. Each tip restarts them, and the reach bits are read
+decides on a crack record, so moving every load to the limit register is the
+RTL's change, and the equivalence proofs below show it. The limit is a register
+of its own, and not a gate in front of the comparison, because that comparison
+decides the next raster position within the cycle: masked by gates, it took
+the worst setup path from 0.33 to 0.16 ns on the flow's extraction. The limit
+register follows the reach bits a cycle later, two cycles behind the end of the
+walk, and is still in place two cycles before the walk's last step ends. The new
+registers have no reset, like the follower's other registers. Each tip restarts them, and the reach bits are read
 only when a walk ends, at least four cycles after its tip, so a reset in the
 middle of a walk leaves nothing stale that a later walk reads. The new flip-flops are scan flops on the leaf clock net of
-the follower's existing registers, so the clock tree keeps its cells and gains
-26 sinks behind the strip processor's clock gate.
+the nearest follower or ``crack_length`` register, so the clock tree keeps its
+cells and gains 34 sinks behind the strip processor's clock gate.
 
 Each new cell starts at the mean place of the existing pins that it connects to,
 or of its new neighbours where it has none, and is then legalized with every
@@ -966,10 +972,10 @@ SRAM rows at about x = 1470 to 2280 um, y = 985 to 1110 um, and the 128 record
 flops at x = 1370 to 2100 um, so the record cells go next to their own flop and
 ``load_crack`` is buffered along the street by the repair rounds.
 
-The 26 flops join the chain of the release 1.1 flop nearest to their mean place,
+The 34 flops join the chain of the release 1.1 flop nearest to their mean place,
 after that flop, in an order that follows their places. That chain grows from
-786 or 787 flops to 812 or 813, so the longest chain, and with it the scan shift,
-grows by 25 or 26 cycles, and the chains are no longer balanced to one flop.
+786 or 787 flops to 820 or 821, so the longest chain, and with it the scan shift,
+grows by 33 or 34 cycles, and the chains are no longer balanced to one flop.
 
 Equivalence
 ^^^^^^^^^^^
@@ -1005,6 +1011,6 @@ pin_order    none
 outline      none
 placement    fill cells, which are taken out and put back round the new
              cells
-clock_tree   the 26 new flip-flops, which are new sinks of the strip
+clock_tree   the 34 new flip-flops, which are new sinks of the strip
              processor's gated clock
 ===========  ==============================================================
