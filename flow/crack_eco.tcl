@@ -161,13 +161,16 @@ foreach {old_port new_port inst} $data_pins {
     dict set port_nets $new_port $new_net
 }
 
-# Take every load of the crack length but its scan path over to the length limit registers
+# Take every load of the crack length over to the length limit registers, but its scan path
+# and the gate that holds the register's own value between strips
 set limit_loads {}
 for {set bit 0} {$bit < 8} {incr bit} {
     set net [dict get $port_nets "crack_length\[$bit\]"]
+    set hold_gate [[[[register_inst "u_strip_proc.crack_length\[$bit\]"] findITerm D] getNet] getFirstOutput]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+        if {$hold_gate ne "NULL" && [$iterm getInst] eq [$hold_gate getInst]} continue
         lappend loads $iterm
     }
     if {![llength $loads]} { error "crack_eco: crack_length\[$bit\] has no load to take over" }
@@ -337,17 +340,21 @@ foreach inst $new_insts {
 }
 puts [format "crack_eco: new cells legalized at most %.1f um from their start" $farthest]
 
-# Clock each new register from the leaf net of the nearest follower or crack length register
-set follower_flops {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {([string match "[db_name $follower.]*" $name] || [string match {u_strip_proc.crack_length\[*} $name])
-        && ![dict exists $new_names $name]
-        && [$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
-        lappend follower_flops $inst
-    }
+# Clock each new register from the nearest leaf buffer of the strip processor's gated clock
+#
+# A leaf takes at most three new sinks. Each register on the leaf net of its nearest
+# follower register, wherever that net's buffer stood, gave clock pins of 202 ps at the
+# typical corner against sign-off's 150 ps.
+set gate_net [[[$block findInst u_strip_proc.u_clock_gate.u_cell] findITerm GCLK] getNet]
+set leaf_buffers {}
+foreach net [$block getNets] {
+    if {![string match "clknet_leaf_*_[$gate_net getName]" [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lappend leaf_buffers [$driver getInst]
+    dict set leaf_nets [$driver getInst] $net
 }
-if {![llength $follower_flops]} { error "crack_eco: no follower register found" }
+if {![llength $leaf_buffers]} { error "crack_eco: no leaf buffer of [$gate_net getName] found" }
 proc nearest {inst candidates} {
     lassign [$inst getLocation] x y
     set best ""
@@ -362,10 +369,17 @@ proc nearest {inst candidates} {
     }
     return $best
 }
+set leaf_sinks {}
 foreach flop $walk_flops {
-    set source [nearest $flop $follower_flops]
-    [$flop findITerm CLK] connect [[$source findITerm CLK] getNet]
-    puts "crack_eco: [$flop getName] clocked by [[[$source findITerm CLK] getNet] getName] of [$source getName]"
+    set free [lmap buffer $leaf_buffers {
+        if {[dict exists $leaf_sinks $buffer] && [dict get $leaf_sinks $buffer] >= 3} continue
+        set buffer
+    }]
+    set buffer [nearest $flop $free]
+    dict incr leaf_sinks $buffer
+    set leaf [dict get $leaf_nets $buffer]
+    [$flop findITerm CLK] connect $leaf
+    puts "crack_eco: [$flop getName] clocked by [$leaf getName] of [$buffer getName]"
 }
 
 # Stitch the new registers into the chain of the nearest core-clock scan flop
@@ -506,11 +520,15 @@ eco_route 3
 # this extraction, and a repair to the flow's 0.1 ns changed 1,176 cells across the block.
 # The repair takes only pins whose driver the change may resize, and the release cells are
 # locked through it: with only the marks, its legalization moved nine of them by up to
-# 12 um. Rounds go on while a pin is over a limit, so that the release's ECO stage after
-# this one finds none. Its own repair resizes release drivers too, and it resized seven
-# when two of the change's nets were left up to 5% over the slew limit.
+# 12 um. A release net over a limit, which the router lengthened round the new wires, may
+# take a buffer, but its driver keeps its size. Rounds go on while a pin is over a limit,
+# so that the release's ECO stage after this one finds none, or while setup is short of
+# the release's or the global-route checkpoint's margin, whichever is less. Its own repair resizes
+# release drivers too, and it resized seven when two of the change's nets were left up to
+# 5% over the slew limit.
 set crack_eco_hold_margin 0.05
-set crack_eco_rounds 3
+set crack_eco_rounds 4
+set setup_target [expr {min($setup_release, $setup_margin_global_route * $core_period)}]
 set margins [dict create slew $eco_slew_margin capacitance $eco_cap_margin fanout 0]
 for {set round 1} {$round <= $crack_eco_rounds} {incr round} {
     read_extraction crack_eco_routed
@@ -521,17 +539,23 @@ for {set round 1} {$round <= $crack_eco_rounds} {incr round} {
     if {$round == 1} {
         report_checks -path_delay max -format end -group_path_count 10 > $flow_dir/crack_eco_routed.setup.rpt
         report_checks -path_delay min -format end -group_path_count 10 > $flow_dir/crack_eco_routed.hold.rpt
-    } elseif {!$over} {
+    } elseif {!$over && [worst_slack -max] >= $setup_target} {
         break
     }
+    set freed 0
     set targets [lmap row $targets {
         set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $row 2]]]
         if {$net eq ""} continue
         set db_net [sta::sta_to_db_net $net]
+        if {[lindex $row 5] < 0 && [$db_net isDoNotTouch]} {
+            $db_net setDoNotTouch 0
+            incr freed
+        }
         set driver [$db_net getFirstOutput]
         if {[$db_net isDoNotTouch] || $driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
         set row
     }]
+    if {$freed} { puts "crack_eco: $freed release nets over a limit opened to buffering" }
     set locked {}
     foreach inst $held_insts {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
