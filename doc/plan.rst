@@ -959,18 +959,30 @@ decides the next raster position within the cycle: masked by gates, it took
 the worst setup path from 0.33 to 0.16 ns on the flow's extraction. The limit
 register follows the reach bits a cycle later, two cycles behind the end of the
 walk, and is still in place two cycles before the walk's last step ends. The new
-registers have no reset, like the follower's other registers. Each tip restarts them, and the reach bits are read
-only when a walk ends, at least four cycles after its tip, so a reset in the
-middle of a walk leaves nothing stale that a later walk reads. The new flip-flops are scan flops on the leaf clock net of
-the nearest follower or ``crack_length`` register, so the clock tree keeps its
-cells and gains 34 sinks behind the strip processor's clock gate.
+registers have no reset, like the follower's other registers. Each tip restarts
+them, and the reach bits are read only when a walk ends, at least four cycles
+after its tip, so a reset in the middle of a walk leaves nothing stale that a
+later walk reads.
 
-Each new cell starts at the mean place of the existing pins that it connects to,
-or of its new neighbours where it has none, and is then legalized with every
-release 1.1 cell fixed. The follower's registers stand in the street between the
-SRAM rows at about x = 1470 to 2280 um, y = 985 to 1110 um, and the 128 record
-flops at x = 1370 to 2100 um, so the record cells go next to their own flop and
-``load_crack`` is buffered along the street by the repair rounds.
+The new flip-flops are scan flops. They are cut from west to east into groups
+of at most seven, four of walk registers and two of limit registers, and each
+group is clocked by a leaf buffer of its own, a copy of the nearest leaf buffer
+of the strip processor's gated clock, driven from that buffer's input net, so
+that it stands at the same depth of the tree. The tree keeps every cell and
+gains these six buffers and 34 sinks. Added instead to the nearest existing
+leaves, the registers took their clock pins from 0.15 to 0.28 ns at the slow
+corner, and one buffer for all 26 walk registers gave them 276 ps at the
+typical corner, both above sign-off's clock slew limit of 150 ps.
+
+The placer places the new cells among the release 1.1 cells, which are all
+locked. Each cell that drives a release register's input starts, and stays,
+beside that register, and each limit register beside the comparison that it
+feeds. The others start at the mean place of the release cells that their group
+reads and drives, and the placer spreads them into the room round it to a
+density of 0.75. The follower's registers stand in the street between the SRAM
+rows at about x = 1470 to 2280 um, y = 985 to 1110 um, and the 128 record flops
+at x = 1370 to 2100 um, so the group sits in the street near x = 1750 um and
+``load_crack`` and the field bits are buffered along the street by the repairs.
 
 The 34 flops join the chain of the release 1.1 flop nearest to their mean place,
 after that flop, in an order that follows their places. That chain grows from
@@ -994,10 +1006,13 @@ The stage reads release 1.1's final database, takes out the fill, adds the cells
 and nets, places and legalizes the new cells only, routes globally in incremental
 mode with the wires of every touched net taken out, and routes in detail. Its
 repairs hold every release cell and every net that the change does not touch,
-so they buffer and size only the change. The release's own ECO stage, fill,
-checks, GDS and hand-off views follow as in release 1.1's flow. That stage
-repairs only pins over a limit. ``flow/eco_detours.py`` then compares every untouched net's
-routed length with release 1.1's.
+so they buffer and size only the change, and a release net that the router
+lengthened over a limit takes a buffer with its driver unchanged. Rounds of
+extraction and repair go on until no pin is over a limit and setup is back at
+release 1.1's. The release's own ECO stage, fill, checks, GDS and hand-off views
+follow as in release 1.1's flow, and that stage repairs only pins over a limit.
+``flow/eco_detours.py`` then compares every untouched net's routed length with
+release 1.1's.
 
 The ECO's sign-off configuration, ``signoff/edc_eco.toml``, includes the same
 locked limits and has a ``[frozen]`` table against release 1.1's final layout:
@@ -1011,6 +1026,6 @@ pin_order    none
 outline      none
 placement    fill cells, which are taken out and put back round the new
              cells
-clock_tree   the 34 new flip-flops, which are new sinks of the strip
-             processor's gated clock
+clock_tree   the 34 new flip-flops and their six leaf buffers, new sinks
+             and cells of the strip processor's gated clock
 ===========  ==============================================================

@@ -340,19 +340,23 @@ foreach inst $new_insts {
 }
 puts [format "crack_eco: new cells legalized at most %.1f um from their start" $farthest]
 
-# Clock each new register from the nearest leaf buffer of the strip processor's gated clock
+# Clock the new registers from leaf buffers of their own
 #
-# A leaf takes at most three new sinks. Each register on the leaf net of its nearest
-# follower register, wherever that net's buffer stood, gave clock pins of 202 ps at the
-# typical corner against sign-off's 150 ps.
+# The walk registers and the length limit registers are cut, from west to east, into groups
+# of at most this many. Each group gets a copy of the leaf buffer of the strip processor's
+# gated clock nearest to it, driven from that buffer's own input net, so that it sits at
+# the same depth of the tree. One buffer for all 26 walk registers, which the placer had
+# spread over the street, gave their clock pins 276 ps at the typical corner. Added to the
+# nearest leaf nets instead, three new sinks a leaf at most, the registers took those
+# leaves' clock pins from 0.15 to 0.28 ns at the slow corner, and 12 pins over sign-off's
+# 150 ps at the typical one.
+set crack_eco_leaf_sinks 7
 set gate_net [[[$block findInst u_strip_proc.u_clock_gate.u_cell] findITerm GCLK] getNet]
 set leaf_buffers {}
 foreach net [$block getNets] {
     if {![string match "clknet_leaf_*_[$gate_net getName]" [$net getName]]} continue
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lappend leaf_buffers [$driver getInst]
-    dict set leaf_nets [$driver getInst] $net
+    if {$driver ne "NULL"} { lappend leaf_buffers [$driver getInst] }
 }
 if {![llength $leaf_buffers]} { error "crack_eco: no leaf buffer of [$gate_net getName] found" }
 proc nearest {inst candidates} {
@@ -369,18 +373,63 @@ proc nearest {inst candidates} {
     }
     return $best
 }
-set leaf_sinks {}
-foreach flop $walk_flops {
-    set free [lmap buffer $leaf_buffers {
-        if {[dict exists $leaf_sinks $buffer] && [dict get $leaf_sinks $buffer] >= 3} continue
-        set buffer
-    }]
-    set buffer [nearest $flop $free]
-    dict incr leaf_sinks $buffer
-    set leaf [dict get $leaf_nets $buffer]
-    [$flop findITerm CLK] connect $leaf
-    puts "crack_eco: [$flop getName] clocked by [$leaf getName] of [$buffer getName]"
+proc mean_place {insts} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {round($sum_x / [llength $insts])}] [expr {round($sum_y / [llength $insts])}]]
 }
+set tracker_flops [lmap flop $walk_flops { if {$flop in $limit_flops} continue; set flop }]
+set clock_groups {}
+foreach {label flops} [list walk $tracker_flops limit $limit_flops] {
+    set flops [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $flops]
+    set count [expr {int(ceil([llength $flops] / double($crack_eco_leaf_sinks)))}]
+    set size [expr {int(ceil([llength $flops] / double($count)))}]
+    for {set group 0} {$group < $count} {incr group} {
+        lappend clock_groups $label$group [lrange $flops [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    }
+}
+set clock_buffers {}
+foreach {label flops} $clock_groups {
+    set buffer [odb::dbInst_create $block [[lindex $flops 0] getMaster] eco12_probe]
+    $buffer setLocation {*}[mean_place $flops]
+    set sibling [nearest $buffer $leaf_buffers]
+    odb::dbInst_destroy $buffer
+    set buffer [odb::dbInst_create $block [$sibling getMaster] eco12_clock_$label]
+    $buffer setLocation {*}[mean_place $flops]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block eco12_clock_${label}_leaf]
+    $leaf setSigType CLOCK
+    foreach iterm [$sibling getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set pin [$buffer findITerm [[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            $pin connect $leaf
+        } else {
+            $pin connect $net
+        }
+    }
+    foreach flop $flops { [$flop findITerm CLK] connect $leaf }
+    dict set new_names [$buffer getName] 1
+    lappend clock_buffers $buffer
+    puts "crack_eco: [llength $flops] $label registers clocked by [$buffer getName], a copy of leaf buffer [$sibling getName]"
+}
+
+# Legalize the leaf buffers among the new cells
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
 
 # Stitch the new registers into the chain of the nearest core-clock scan flop
 #
@@ -581,6 +630,14 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
     set antenna_nets [check_antennas -report_file $flow_dir/crack_eco_antenna.rpt]
     puts "crack_eco: $antenna_nets nets break the antenna rules after routing round $round"
     if {!$antenna_nets} break
+
+    # Let the repair put diodes on release nets too, which the router may have moved
+    set channel [open $flow_dir/crack_eco_antenna.rpt r]
+    foreach {whole name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { $net setDoNotTouch 0 }
+    }
+    close $channel
     repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_ratio_margin
     eco_route 3
 }

@@ -22,8 +22,8 @@ start = "$release/final/edc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_strip_proc.u_crack_follower.reach_first*", "u_strip_proc.u_crack_follower.reach_last*",
           "u_strip_proc.u_crack_follower.first_high*", "u_strip_proc.u_crack_follower.last_low*",
-          "u_strip_proc.u_crack_follower.last_high*", "u_strip_proc.crack_limit*"]
-reason = "the 34 registers that the ECO adds are new sinks of the strip processor's gated clock, each on the leaf net of the nearest follower or crack length register"
+          "u_strip_proc.u_crack_follower.last_high*", "u_strip_proc.crack_limit*", "eco12_clock_*"]
+reason = "the 34 registers that the ECO adds are new sinks of the strip processor's gated clock, behind six new leaf buffers (eco12_clock_*), each a copy of the nearest leaf buffer driven from that buffer's input net"
 
 # Modes
 [[mode]]
