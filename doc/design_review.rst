@@ -583,7 +583,7 @@ then fixed as the table says.
        not changed, to keep the ECO to the smallest change. Listed in the
        README's known weaknesses.
      - Not covered by a case. The cases record the parts that each gains
-       (``checks/eco/cases.py``, run eco-1)
+       (``checks/eco/cases.py``, run release-3)
    * - E2
      - A strip that holds the end of scan ``k`` (``CRACK_MIN_LENGTH`` 8) and
        the start of scan ``k+1`` (20) is processed on 8. A crack of 12 pixels
@@ -613,7 +613,7 @@ then fixed as the table says.
        a crack record, and its scan path keeps its own net. The section says
        so. The gates were later replaced by a limit register for timing (see
        the section), which takes the same loads.
-     - Equivalence of the ECO's netlist with the patched RTL (run eco-1)
+     - Equivalence of the ECO's netlist with the patched RTL (run release-3)
    * - E5
      - The reset of the 26 new flops is not given. A reset in the middle of a
        walk could leave stale reach bits.
@@ -634,7 +634,7 @@ then fixed as the table says.
      - The change's repairs hold every release cell and every net that the
        change does not touch. The release's ECO stage, which runs after it,
        repairs only pins over a limit.
-     - ``[frozen]`` check of the ECO's sign-off (run eco-1)
+     - ``[frozen]`` check of the ECO's sign-off (run release-3)
    * - E7
      - A chain of 786 flops that takes the 26 new ones grows to 812, so the
        scan shift grows by 25 cycles, not 26, and the chains are no longer
@@ -643,7 +643,7 @@ then fixed as the table says.
      - The section gives the growth and says that the chains are no longer
        balanced to one flop (33 or 34 cycles once the eight limit registers
        were added).
-     - Scan shift check on the ECO's netlist (run eco-1)
+     - Scan shift check on the ECO's netlist (run release-3)
    * - E8
      - A part that touches the last line at radial indices 100 and 140 and a
        one-pixel part on the next strip's first line at 120 join, though no

@@ -9,7 +9,8 @@ recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :
 Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads, and rows
 named fc-N those of the compact grid in :doc:`floorplan-2`, on 8 threads unless the row says
 otherwise, each with the slack of the last checkpoint that the trial reached (estimates,
-not extracted, before the detailed route).
+not extracted, before the detailed route). Rows named eco-N are release 1.2's ECO trials of
+:doc:`eco-1`, with the flow's extracted figures of the last stage reached.
 
 .. list-table::
    :header-rows: 1
@@ -784,3 +785,102 @@ not extracted, before the detailed route).
      - 59,178
      - 0.676
      - :doc:`floorplan-2`
+   * - eco-1
+     - draft of b9a6744
+     - ECO change, routed
+     - -1.72 (stopped)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - :doc:`eco-1`
+   * - eco-2
+     - draft of b9a6744
+     - ECO change, routed
+     - -5.61 (stopped)
+     - \-
+     - +0.051
+     - \-
+     - 0
+     - \-
+     - \-
+     - :doc:`eco-1`
+   * - eco-3
+     - draft of b9a6744
+     - ECO change, detailed route (stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,909
+     - \-
+     - \-
+     - :doc:`eco-1`
+   * - eco-4
+     - draft of b9a6744
+     - ECO change, routed
+     - -5.35
+     - \-
+     - +0.03
+     - 346
+     - 0
+     - \-
+     - \-
+     - :doc:`eco-1`
+   * - eco-5
+     - draft of b9a6744
+     - ECO, final
+     - +0.157
+     - 0.00
+     - +0.099
+     - 0
+     - 0
+     - \-
+     - \-
+     - :doc:`eco-1`
+   * - eco-6
+     - b9a6744
+     - ECO, final, sign-off
+     - +0.332
+     - 0.00
+     - +0.089
+     - 0
+     - 0
+     - 59,594
+     - 0.675
+     - :doc:`eco-1`
+   * - eco-7
+     - 85cb410
+     - ECO, final, sign-off --only
+     - +0.332
+     - 0.00
+     - +0.108
+     - 0
+     - 0
+     - 59,622
+     - 0.675
+     - :doc:`eco-1`
+   * - eco-8
+     - draft of 572fee3
+     - ECO, final, sign-off --only
+     - +0.332
+     - 0.00
+     - +0.103
+     - 0
+     - 0
+     - 59,622
+     - 0.675
+     - :doc:`eco-1`
+   * - eco-9
+     - 572fee3
+     - ECO, final, sign-off --only
+     - +0.332
+     - 0.00
+     - +0.110
+     - 0
+     - 0
+     - 59,625
+     - 0.675
+     - :doc:`eco-1`
