@@ -73,4 +73,7 @@ checks them bit for bit on the patched RTL, and sign-off's gatesim on the ECO's
 routed netlist from four starts.
 
 Not run in this run: the project's own equivalence proof (``make eco-equiv``)
-of the ECO's netlist, which CI runs.
+of the ECO's netlist. CI ran it (``.ci/run`` with an empty HOME on a clean clone
+of the landing, 17.0 minutes): the same two final DEFs (SHA-256 7bd653f5... and
+41db65b0...) and the verdict EQUIVALENT for both releases' routed netlists,
+with scan and test mode held at 0.
