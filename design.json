@@ -67,7 +67,7 @@
   "plusargs": [
    "+test=workload",
    "+test=idle",
-   "+test=stress",
+   "+test=stress +stress_case=strips,split_crack,cross_cracks",
    "+test=queue",
    "+test=saturate",
    "+test=rescan",

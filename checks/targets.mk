@@ -52,21 +52,18 @@ equiv-final: final
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 # The own checks run whatever the verdict, in this order, since the clock and parasitic
 # checks read sign-off's extraction and the power self-test reads the power check's files.
-signoff: final power-sources-check eco-handoff
+signoff: final power-sources-check handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/edc || status=1; \
 	$(MAKE) -k reset-check check-floorplan check-scan check-scan-selftest check-power check-power-selftest \
 	  check-clock check-parasitics check-margins check-clock-selftest check-parasitics-selftest \
 	  check-margins-selftest || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/edc_eco || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # The test command: the checks on the RTL run beside the layout, which takes most of the
 # time, with their output kept in a log that is printed when both have ended
 ci:
 	$(MAKE) model-check
-	$(MAKE) eco-source
 	@mkdir -p build
 	@$(MAKE) ci-rtl > build/ci-rtl.log 2>&1 & rtl=$$!; \
 	$(MAKE) ci-layout; layout=$$?; \
@@ -80,9 +77,6 @@ ci-rtl:
 	$(MAKE) signoff-ci
 	$(MAKE) bench-checks
 	$(MAKE) reset-check
-	$(MAKE) eco-cases-check
-	$(MAKE) signoff-ci-eco
-	$(MAKE) eco-bench-checks
 
 ci-layout:
 	$(MAKE) final
@@ -91,7 +85,6 @@ ci-layout:
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) power-sources-check
 	$(MAKE) equiv-final
-	$(MAKE) eco-equiv
 
 # Clock tree, parasitic estimates and checkpoint margins of the routed block
 #
@@ -173,44 +166,3 @@ check-power: $(POWER_NETLIST)
 # Give the full-load activity of the last check-power as the idle one, and see the ratio fail
 check-power-selftest: $(POWER_NETLIST)
 	$(CHECK_POWER) --selftest
-
-# Release 1.2 ECO: its cases, bench, sign-off and own checks on its patched copy and layout
-ECO_SIGNOFF_CONFIG := signoff/edc_eco.toml
-ECO_SIGNOFF_SPEF = $(wildcard build/signoff/edc_eco/parasitics/ss_100C_1v60.spef)
-ECO_CHECKS = $(MAKE) --no-print-directory -k
-.PHONY: eco-cases-check eco-cases-selftest eco-bench-checks signoff-ci-eco eco-checks eco-check-floorplan
-
-# Records of the ECO's cases against release 1.1's: only crack parts at open lines may differ
-ECO_GAINS := workload scans saturate waiting split_crack
-eco-cases-check: eco-source
-	python3 checks/eco/cases.py --before tests/cases --after $(ECO_SOURCE)/tests/cases --gains $(ECO_GAINS)
-
-eco-cases-selftest: eco-source
-	python3 checks/eco/cases.py --before tests/cases --after $(ECO_SOURCE)/tests/cases --gains $(ECO_GAINS) --selftest
-
-# The patched bench with its bound checks, run in the copy
-eco-bench-checks: eco-source
-	cd $(ECO_SOURCE) && python3 tb/run_checks.py --out ../bench-checks --jobs 4
-
-signoff-ci-eco: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
-
-# Scan and floorplan targets of the ECO's final layout, with its chains
-eco-check-floorplan:
-	CHECK_STAGE=placed CHECK_DEF=$(ECO_FLOW)/final/edc.def CHECK_CHAINS=$(ECO_FLOW)/scan_chains.tsv $(CHECK_FLOORPLAN) \
-	  > $(ECO_FLOW)/check_placed.log 2>&1 || (grep floorplan-check $(ECO_FLOW)/check_placed.log; false)
-	@grep -h floorplan-check $(ECO_FLOW)/check_placed.log
-
-# The own checks on the ECO: reset on its RTL, then on its layout the floorplan and scan
-# targets, the shift through every chain, idle power, and the clock on its sign-off extraction
-eco-checks:
-	@status=0; \
-	$(ECO_CHECKS) reset-check DESIGN_JSON=$(ECO_DESIGN) RESET_OUT=$(ECO)/reset || status=1; \
-	$(ECO_CHECKS) eco-check-floorplan || status=1; \
-	$(ECO_CHECKS) check-scan check-scan-selftest SCAN_NETLIST=$(ECO_FLOW)/final/edc.v SCAN_CHAINS=$(ECO_FLOW)/scan_chains.tsv \
-	  SCAN_OUT=$(ECO)/scan || status=1; \
-	$(ECO_CHECKS) check-power check-power-selftest POWER_NETLIST=$(ECO_FLOW)/final/edc.v POWER_DEF=$(ECO_FLOW)/final/edc.def \
-	  POWER_OUT=$(ECO)/power POWER_BENCH_ROOT=$(ECO_SOURCE) POWER_DESIGN=$(ECO_SOURCE)/design.json || status=1; \
-	$(ECO_CHECKS) check-clock check-clock-selftest CHECK_OUT=$(ECO_FLOW) ROUTED_DEF=$(ECO_FLOW)/final/edc.def \
-	  SIGNOFF_SPEF=$(ECO_SIGNOFF_SPEF) || status=1; \
-	exit $$status

@@ -257,14 +257,21 @@ def chip_record(scan, first, region, time):
 
 
 def crack_record(scan, tip_line, tip_index, strength, orientation, end_line, end_index, length,
-                 time):
+                 time, reach=None):
+    reach = reach or {"open_first": 0, "open_last": 0, "first_reach": 0, "last_low": 0,
+                      "last_span": 0}
     return Record(REC_CRACK, scan, time,
                   [("line", tip_line), ("index", tip_index), ("strength", strength),
                    ("orientation", orientation), ("end_line", end_line),
-                   ("end_index", end_index), ("length", length)],
+                   ("end_index", end_index), ("length", length),
+                   ("open_last", reach["open_last"]), ("open_first", reach["open_first"]),
+                   ("first_reach", reach["first_reach"]), ("last_low", reach["last_low"]),
+                   ("last_span", reach["last_span"])],
                   ((tip_line & 0xFFFFF) << 28) | (tip_index << 17) | (strength << 14)
-                  | (orientation << 11),
-                  ((end_line & 0xFFFFF) << 44) | (end_index << 33) | ((length & 0x1FFF) << 20))
+                  | (orientation << 11) | (reach["first_reach"] << 4)
+                  | (reach["open_last"] << 3) | (reach["open_first"] << 2),
+                  ((end_line & 0xFFFFF) << 44) | (end_index << 33) | ((length & 0x1FFF) << 20)
+                  | (reach["last_low"] << 8) | reach["last_span"])
 
 
 def saturated_record(scan, first, rows, time):
@@ -963,8 +970,11 @@ class StripProcessor:
             for column in range(WINDOW_PIXELS):
                 if self.ridge(line, column):
                     walk = self.follow(line, column)
+                    self.reach(walk)
                     self.strip.walks.append(walk)
-                    if walk["length"] >= self.settings.crack_min_length:
+                    walk["reported"] = (walk["length"] >= self.settings.crack_min_length
+                                        or walk["open_first"] or walk["open_last"])
+                    if walk["reported"]:
                         records.append(self.crack(walk))
         return records
 
@@ -973,6 +983,7 @@ class StripProcessor:
         strongest = self.grid[line][column] & 7
         length = 1
         here = (line, column)
+        pixels = [here]
         while True:
             self.cycles += STEP_CYCLES
             best = None
@@ -989,8 +1000,41 @@ class StripProcessor:
             strongest = max(strongest, best_strength)
             length += 1
             here = best
+            pixels.append(here)
         return {"tip": (line, column), "end": here, "length": length, "strength": strongest,
-                "orientation": (self.grid[line][column] >> 3) & 7}
+                "orientation": (self.grid[line][column] >> 3) & 7, "pixels": pixels}
+
+    def reach(self, walk):
+        """Open lines that a walk has pixels on, and its radial span there."""
+        strip = self.strip
+        last = self.count - 1
+        tip_line, tip_column = walk["tip"]
+        first_columns = [c for l, c in walk["pixels"] if l == 0] if strip.open_first else []
+        last_columns = [c for l, c in walk["pixels"] if l == last] if strip.open_last else []
+        walk["open_first"] = int(bool(first_columns))
+        walk["open_last"] = int(bool(last_columns))
+        walk["first_reach"] = 0
+        walk["last_low"] = 0
+        walk["last_span"] = 0
+
+        # The record can only give the first line's reach to the right of the tip,
+        # so stop on a walk that breaks the raster-order rule behind it.
+        if first_columns:
+            if tip_line != 0:
+                raise ModelError("strip %d: walk from line %d column %d reaches the open first line"
+                                 % (strip.number, tip_line, tip_column))
+            if min(first_columns) < tip_column:
+                raise ModelError("strip %d: walk from column %d has column %d on the open first line"
+                                 % (strip.number, tip_column, min(first_columns)))
+            walk["first_reach"] = min(max(first_columns) - tip_column, 127)
+
+        if last_columns:
+            if self.count != STRIP_LINES:
+                raise ModelError("strip %d has an open last line but %d lines"
+                                 % (strip.number, self.count))
+            low = strip.bases[last] + min(last_columns)
+            walk["last_low"] = low
+            walk["last_span"] = strip.bases[last] + max(last_columns) - low
 
     def crack(self, walk):
         strip = self.strip
@@ -1002,12 +1046,130 @@ class StripProcessor:
             raise ModelError("walk crosses from scan %d into scan %d" % (scan, end_scan))
         return crack_record(scan, tip, strip.bases[tip_line] + tip_column, walk["strength"],
                             walk["orientation"], end, strip.bases[end_line] + end_column,
-                            walk["length"], strip.handover + self.cycles)
+                            walk["length"], strip.handover + self.cycles, walk)
 
     def run(self):
         records = self.grow_all()
         records += self.follow_all()
         return records
+
+
+# Crack parts joined by the host
+
+def read_records(path):
+    """Records of an expect.hex, or of a file of received records in its format."""
+    records = []
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            text = text.strip()
+            if not text or text.startswith("//"):
+                continue
+            if len(text) != 32:
+                raise ModelError("%s:%d: expected 32 hex digits" % (path, number))
+            try:
+                word = int(text, 16)
+            except ValueError:
+                raise ModelError("%s:%d: not a hex number" % (path, number)) from None
+            if word == (1 << 128) - 1:
+                break
+            records.append((word & ((1 << 64) - 1), word >> 64))
+    return records
+
+
+def crack_part(beat0, beat1):
+    return {"scan": (beat0 >> 48) & 0xFFF, "line": (beat0 >> 28) & 0xFFFFF,
+            "index": (beat0 >> 17) & 0x7FF, "strength": (beat0 >> 14) & 7,
+            "orientation": (beat0 >> 11) & 7, "first_reach": (beat0 >> 4) & 0x7F,
+            "open_last": (beat0 >> 3) & 1, "open_first": (beat0 >> 2) & 1,
+            "end_line": (beat1 >> 44) & 0xFFFFF, "end_index": (beat1 >> 33) & 0x7FF,
+            "length": (beat1 >> 20) & 0x1FFF, "last_low": (beat1 >> 8) & 0x7FF,
+            "last_span": beat1 & 0xFF}
+
+
+def crack_minimums(case):
+    """CRACK_MIN_LENGTH committed for each scan of a case."""
+    committed = read_config(os.path.join(case, "config.hex"))
+    items = read_beats(os.path.join(case, "beats.hex"))
+    scans = sequence_lines(items, committed, [])[1]
+    return {scan.number: scan.settings.crack_min_length for scan in scans}
+
+
+def parts_touch(upper, lower):
+    """Whether part upper (open last line) joins part lower (open first line)."""
+    if not (upper["open_last"] and lower["open_first"] and upper["scan"] == lower["scan"]):
+        return False
+    if not lower["line"] - STRIP_LINES <= upper["line"] <= lower["line"] - 1:
+        return False
+    r = lower["index"]
+    w = 255 if lower["first_reach"] == 127 else lower["first_reach"]
+    s = upper["last_low"]
+    v = upper["last_span"]
+    return s <= r + w + 1 and r <= s + v + 1
+
+
+def join_cracks(records, minimums):
+    """Group crack records into cracks and decide which the host keeps."""
+    parts = [crack_part(*record) for record in records if record[0] >> 60 == REC_CRACK]
+    owner = list(range(len(parts)))
+
+    def root(number):
+        while owner[number] != number:
+            owner[number] = owner[owner[number]]
+            number = owner[number]
+        return number
+
+    # join every touching pair, directly or through other parts
+    for upper_number, upper in enumerate(parts):
+        for lower_number, lower in enumerate(parts):
+            if parts_touch(upper, lower):
+                owner[root(upper_number)] = root(lower_number)
+
+    groups = {}
+    for number in range(len(parts)):
+        groups.setdefault(root(number), []).append(parts[number])
+    cracks = []
+    for members in sorted(groups.values(), key=lambda members: parts.index(members[0])):
+        scan = members[0]["scan"]
+        if scan not in minimums:
+            raise ModelError("crack record of scan %d, which the case does not have" % scan)
+        length = sum(part["length"] for part in members)
+
+        # A part on the scan's first 31 lines may come from a strip that began in the scan
+        # before and was processed on its settings, so the smaller minimum holds then.
+        minimum = minimums[scan]
+        if scan - 1 in minimums and any(part["line"] < STRIP_LINES - 1 for part in members):
+            minimum = min(minimum, minimums[scan - 1])
+        cracks.append({"scan": scan, "parts": members, "length": length,
+                       "strength": max(part["strength"] for part in members),
+                       "kept": length >= minimum, "minimum": minimum})
+    return cracks
+
+
+def join_case(case, path=None):
+    records = read_records(path or os.path.join(case, "expect.hex"))
+    return join_cracks(records, crack_minimums(case))
+
+
+def part_text(part):
+    text = "line %d index %d to line %d index %d, %d pixels, strength %d" % (
+        part["line"], part["index"], part["end_line"], part["end_index"], part["length"],
+        part["strength"])
+    if part["open_first"]:
+        text += ", first line %d+%d" % (part["index"], part["first_reach"])
+    if part["open_last"]:
+        text += ", last line %d+%d" % (part["last_low"], part["last_span"])
+    return text
+
+
+def print_join(cracks):
+    kept = [crack for crack in cracks if crack["kept"]]
+    for crack in cracks:
+        print("join: scan %d %s crack of %d pixels from %d part(s), strength %d (minimum %d)" % (
+            crack["scan"], "kept" if crack["kept"] else "dropped", crack["length"],
+            len(crack["parts"]), crack["strength"], crack["minimum"]))
+        for part in crack["parts"]:
+            print("join:   " + part_text(part))
+    print("join: %d crack(s) kept, %d dropped" % (len(kept), len(cracks) - len(kept)))
 
 
 # Dumps
@@ -1104,6 +1266,9 @@ def write_dumps(folder, committed, lines, rows, row_bytes, strength, orientation
             "#   region seed_line seed_column pixels first last visits searches deepest overflow\n"
             "#       strong open_first open_last reported\n"
             "#   walk tip_line tip_column end_line end_column length strength orientation\n"
+            "#       open_first open_last first_reach last_low last_span reported\n"
+            "#       first_reach, last_low and last_span are the record fields, radial indices\n"
+            "#       (walks.txt lists the pixels of every walk)\n"
             "# strip_bytes.hex and strip_after.hex hold 64 words per strip line, strip after\n"
             "# strip: word w of line l has column 4w+j in bits 8j+7:8j, before and after\n"
             "# processing (marks set)\n")
@@ -1126,9 +1291,26 @@ def write_dumps(folder, committed, lines, rows, row_bytes, strength, orientation
                     region["flagged"], region["strong"], region["open_first"], region["open_last"],
                     int(region.get("reported", False))))
             for walk in strip.walks:
-                handle.write("  walk %d %d %d %d %d %d %d\n" % (
+                handle.write("  walk %d %d %d %d %d %d %d %d %d %d %d %d %d\n" % (
                     walk["tip"][0], walk["tip"][1], walk["end"][0], walk["end"][1],
-                    walk["length"], walk["strength"], walk["orientation"]))
+                    walk["length"], walk["strength"], walk["orientation"], walk["open_first"],
+                    walk["open_last"], walk["first_reach"], walk["last_low"], walk["last_span"],
+                    int(walk["reported"])))
+
+    with open(os.path.join(folder, "walks.txt"), "w") as handle:
+        handle.write(
+            "# one line per walk, strip after strip, in the order that walks are made\n"
+            "# strip N scan S first F tip L:C end L:C length N open_first 0|1 open_last 0|1\n"
+            "#       reported 0|1 path L:C ...\n"
+            "#   strip coordinates, path from the tip to the end\n")
+        for strip in strips:
+            for walk in strip.walks:
+                handle.write("strip %d scan %d first %d tip %d:%d end %d:%d length %d open_first %d "
+                             "open_last %d reported %d path %s\n" % (
+                                 strip.number, strip.scan.number, strip.first, walk["tip"][0],
+                                 walk["tip"][1], walk["end"][0], walk["end"][1], walk["length"],
+                                 walk["open_first"], walk["open_last"], int(walk["reported"]),
+                                 " ".join("%d:%d" % pixel for pixel in walk["pixels"])))
 
     for name, attribute in (("strip_bytes.hex", "bytes"), ("strip_after.hex", "after")):
         with open(os.path.join(folder, name), "w") as handle:
@@ -1288,7 +1470,21 @@ def main():
                         "(default build/model/NAME beside the model's repository)")
     parser.add_argument("--no-dump", action="store_true", help="write no dumps")
     parser.add_argument("--responses", action="store_true", help="also dump Rxx, Rxy and Ryy")
+    parser.add_argument("--join", action="store_true",
+                        help="join the crack records of the case instead of running it")
+    parser.add_argument("--records", help="with --join, a file of received records in the "
+                        "format of expect.hex (default the case's expect.hex)")
     arguments = parser.parse_args()
+
+    if arguments.join or arguments.records:
+        if not arguments.join:
+            parser.error("--records needs --join")
+        try:
+            print_join(join_case(arguments.case, arguments.records))
+        except (ModelError, OSError) as error:
+            print("model: error: %s" % error, file=sys.stderr)
+            return 1
+        return 0
 
     dump = None
     if not arguments.no_dump:

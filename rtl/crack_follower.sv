@@ -14,6 +14,8 @@ module crack_follower (
   input  logic [7:0]  step_col,
   input  logic [63:0] nbr_byte,
   input  logic [7:0]  nbr_inside,
+  input  logic        open_first,
+  input  logic        open_last,
   output logic        next_valid,
   output logic [4:0]  next_line,
   output logic [7:0]  next_col,
@@ -23,7 +25,12 @@ module crack_follower (
   output logic [7:0]  end_col,
   output logic [13:0] length,
   output logic [2:0]  strength,
-  output logic [2:0]  orient
+  output logic [2:0]  orient,
+  output logic        reach_first,
+  output logic        reach_last,
+  output logic [7:0]  first_high,
+  output logic [7:0]  last_low,
+  output logic [7:0]  last_high
 );
 
   logic [7:0]  candidate;
@@ -33,6 +40,8 @@ module crack_follower (
   logic [7:0]  chosen;
   logic [2:0]  chosen_level;
   logic [13:0] length_next;
+  logic        end_first;
+  logic        end_last;
 
   // Find the ridge neighbours in the third cycle
   always_comb begin
@@ -112,6 +121,39 @@ module crack_follower (
   // Count ahead, since a step moves at most every fourth cycle
   always_ff @(posedge clk) begin
     length_next <= length + 14'd1;
+  end
+
+  // Follow the walk on the open lines, one cycle behind its end
+  //
+  // A length of 1 means that the end still holds the tip, so the walk starts over there.
+  // Only line 31 can be an open last line, because a strip closed early has none.
+  assign end_first = open_first && (end_line == 5'd0);
+  assign end_last  = open_last && (end_line == 5'd31);
+
+  always_ff @(posedge clk) begin
+    if (length == 14'd1) begin
+      reach_first <= end_first;
+      reach_last  <= end_last;
+      first_high  <= end_col;
+      last_low    <= end_col;
+      last_high   <= end_col;
+    end else begin
+      if (end_first) begin
+        reach_first <= 1'b1;
+        if (!reach_first || end_col > first_high) begin
+          first_high <= end_col;
+        end
+      end
+      if (end_last) begin
+        reach_last <= 1'b1;
+        if (!reach_last || end_col < last_low) begin
+          last_low <= end_col;
+        end
+        if (!reach_last || end_col > last_high) begin
+          last_high <= end_col;
+        end
+      end
+    end
   end
 
 endmodule

@@ -44,7 +44,7 @@ module reg_file
   localparam logic [7:0] ADDR_LINE_ERRORS    = 8'h24;
   localparam logic [7:0] ADDR_SATURATED      = 8'h25;
 
-  localparam logic [31:0] ID_VALUE = 32'h4544_4301;
+  localparam logic [31:0] ID_VALUE = 32'h4544_4302;
 
   logic         req_q;
   logic         req_prev;

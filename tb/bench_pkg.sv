@@ -76,6 +76,16 @@ package bench_pkg;
     int           crack_orientations [8];
     int           scans_tracked;
     int           scans_untracked;
+    int           crack_parts_first;
+    int           crack_parts_last;
+    int           crack_parts_both;
+    int           crack_parts_short;
+    int           crack_reach_first;
+    int           crack_range_last;
+
+    // smallest CRACK_MIN_LENGTH that the case commits, 0 where unknown
+    int           crack_min_length;
+    int           crack_parts_received;
 
     function new();
       clear();
@@ -139,6 +149,14 @@ package bench_pkg;
         crack_orientations[i] = 0;
       scans_tracked = 0;
       scans_untracked = 0;
+      crack_parts_first = 0;
+      crack_parts_last = 0;
+      crack_parts_both = 0;
+      crack_parts_short = 0;
+      crack_reach_first = 0;
+      crack_range_last = 0;
+      crack_min_length = 0;
+      crack_parts_received = 0;
     endfunction
 
     function int total();
@@ -280,6 +298,18 @@ package bench_pkg;
         4'd2: begin
           cracks_by_lane[record[18:17]]++;
           crack_orientations[record[13:11]]++;
+          if (record[2])
+            crack_parts_first++;
+          if (record[3])
+            crack_parts_last++;
+          if (record[3] && record[2])
+            crack_parts_both++;
+          if (record[3:2] != 2'b00 && int'(record[96:84]) < crack_min_length)
+            crack_parts_short++;
+          if (record[10:4] != 0)
+            crack_reach_first++;
+          if (record[71:64] != 0)
+            crack_range_last++;
         end
         4'd7: begin
           if (record[127:108] == 20'hFFFFF)
@@ -289,6 +319,22 @@ package bench_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // A walk shorter than CRACK_MIN_LENGTH is sent only as a part at an open
+    // line, and the reach fields of a clear bit stay 0.
+    function void check_crack(logic [127:0] record);
+      if (record[1:0] != 2'b00 || record[83] != 1'b0)
+        bench_log::error($sformatf("crack record with bits set outside its fields: %s", record_text(record)));
+      if (!record[2] && record[10:4] != 0)
+        bench_log::error($sformatf("crack record with a first-line reach but no bit 0.2: %s", record_text(record)));
+      if (!record[3] && record[82:64] != 0)
+        bench_log::error($sformatf("crack record with a last-line range but no bit 0.3: %s", record_text(record)));
+      if (record[3:2] == 2'b00 && int'(record[96:84]) < crack_min_length)
+        bench_log::error($sformatf("crack record of %0d pixels, below CRACK_MIN_LENGTH %0d, at no open line: %s",
+                                   record[96:84], crack_min_length, record_text(record)));
+      if (record[3:2] != 2'b00)
+        crack_parts_received++;
     endfunction
 
     function void check(logic [127:0] record);
@@ -308,6 +354,8 @@ package bench_pkg;
         check_cut(record);
         return;
       end
+      if (record[63:60] == 4'd2)
+        check_crack(record);
 
       // match in order, skipping dropped records where drops are allowed
       if (allow_drops) begin
@@ -358,6 +406,11 @@ package bench_pkg;
                crack_orientations[1], crack_orientations[2], crack_orientations[3], crack_orientations[4],
                crack_orientations[5], crack_orientations[6], crack_orientations[7]);
       $display("bench: expected scan ends with a tracked line %0d, without %0d", scans_tracked, scans_untracked);
+      $display("bench: expected crack parts %0d open at the top and %0d at the bottom, %0d both, %0d below %0d pixels",
+               crack_parts_first, crack_parts_last, crack_parts_both, crack_parts_short, crack_min_length);
+      $display("bench: expected crack parts %0d with a first-line reach, %0d with a last-line range", crack_reach_first,
+               crack_range_last);
+      $display("bench: %0d crack parts received", crack_parts_received);
       if (prefix_only)
         return;
       tail = 0;

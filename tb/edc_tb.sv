@@ -10,9 +10,10 @@ module edc_tb;
   localparam logic [7:0] ADDR_STATUS      = 8'h02;
   localparam logic [7:0] ADDR_SCAN_LENGTH = 8'h10;
   localparam logic [7:0] ADDR_IDLE_CYCLES = 8'h11;
+  localparam logic [7:0] ADDR_RIDGE       = 8'h18;
   localparam logic [7:0] ADDR_LINES       = 8'h20;
   localparam logic [7:0] ADDR_SATURATED   = 8'h25;
-  localparam logic [31:0] ID_VALUE        = 32'h4544_4301;
+  localparam logic [31:0] ID_VALUE        = 32'h4544_4302;
 
   // status bits
   localparam int COMMIT_PENDING   = 0;
@@ -294,7 +295,23 @@ module edc_tb;
              name, beat_count, case_lines, case_good_lines, config_count, expect_count);
   endtask
 
+  // smallest CRACK_MIN_LENGTH over the commits of config.hex
+  function automatic int smallest_crack_min_length();
+    logic [31:0] ridge;
+    int smallest;
+    ridge = 32'h0006_0314;
+    smallest = 255;
+    for (int i = 0; i < config_count; i++) begin
+      if (case_config[i][39:32] == ADDR_RIDGE)
+        ridge = case_config[i][31:0];
+      if (case_config[i][39:32] == ADDR_CONTROL && case_config[i][0] && int'(ridge[23:16]) < smallest)
+        smallest = int'(ridge[23:16]);
+    end
+    return smallest;
+  endfunction
+
   task automatic expect_case();
+    records.crack_min_length = smallest_crack_min_length();
     for (int i = 0; i < expect_count; i++)
       records.expect_record(case_expect[i]);
   endtask
@@ -852,6 +869,19 @@ module edc_tb;
                     "scan end records both with and without a tracked line");
   endtask
 
+  // the crack cases cover the parts of walks cut by a strip boundary
+  task automatic check_crack_content();
+    if (case_name != "split_crack" && case_name != "cross_cracks")
+      return;
+    require_content(records.crack_parts_first > 0 && records.crack_parts_last > 0, "crack parts at open lines");
+    require_content(records.crack_parts_short > 0, "crack part below CRACK_MIN_LENGTH");
+    if (case_name != "cross_cracks")
+      return;
+    require_content(records.crack_parts_both > 0, "crack part at both open lines");
+    require_content(records.crack_reach_first > 0 && records.crack_range_last > 0,
+                    "crack parts with a first-line reach and a last-line range");
+  endtask
+
   task automatic run_case(string name);
     load_case(name);
     records.clear();
@@ -861,6 +891,7 @@ module edc_tb;
     drain();
     records.final_check();
     check_strips_content();
+    check_crack_content();
     check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
   endtask
 
@@ -929,14 +960,33 @@ module edc_tb;
     check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
   endtask
 
+  // split a comma-separated list of case names
+  function automatic void split_names(string text, ref string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   task automatic test_stress();
+    string names [$];
     source_gaps = 1;
     source_gap_percent = 20;
     sink_mode = READY_RANDOM;
     sink_ready_percent = $urandom_range(70, 30);
     $display("bench: random gaps after %0d%% of beats, rec_tready high %0d%% of cycles", source_gap_percent,
              sink_ready_percent);
-    run_case(stress_case);
+    split_names(stress_case, names);
+    for (int i = 0; i < names.size(); i++) begin
+      if (i > 0) begin
+        reset_both();
+        wait_reload();
+      end
+      run_case(names[i]);
+    end
   endtask
 
   task automatic test_queue();

@@ -38,6 +38,8 @@ FAULTS = [
      "+test=idle", "gated clock runs in the idle window"),
     ("strip_proc.sv", "proc_wdata0[32*b +: 32] = bank_side[32*b +: 32] | VISITED;",
      "proc_wdata0[32*b +: 32] = bank_word[32*b +: 32] | VISITED;", "+test=workload", "changes its other bits"),
+    ("strip_proc.sv", "crack_record[2]     = 1'b1;", "crack_record[2]     = 1'b0;",
+     "+test=stress +stress_case=strips,split_crack,cross_cracks", "below CRACK_MIN_LENGTH"),
 ]
 
 

@@ -622,6 +622,36 @@ def case_split_crack():
     return case
 
 
+def case_cross_cracks():
+    case = Case("cross_cracks")
+    case.settings(scan_length=96, predict_k=1, crack_min_length=8)
+
+    # The edge stands still at pixel 1002 as in split_crack, so that the window
+    # base stays at 872 and strip column c lies at inset 130 - c.
+    scene = Scene(96, eccentric(1002.0, 0.0, 96.0), seed=1401)
+
+    # diagonal crack through the whole of strip 1, five lines into strip 2
+    scene.crack((20, 118.0), (68, 70.0))
+
+    # V whose point lies on the open last line of strip 0
+    scene.crack((22, 46.0), (31.5, 36.5))
+    scene.crack((31.5, 36.5), (22, 27.0))
+
+    # crack along the open last line of strip 1 for eight pixels, then into strip 2
+    scene.crack((54, 50.0), (63, 41.0))
+    scene.crack((63, 41.0), (63, 33.0))
+    scene.crack((63, 33.0), (72, 24.0))
+
+    # short crack that ends on the open last line of strip 1
+    scene.crack((59, 100.0), (63, 100.0))
+
+    # control crack inside strip 2
+    scene.crack((74, 110.0), (87, 110.0))
+    case.scan(scene, tuser=True)
+    case.idle(4000)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -636,6 +666,7 @@ CASES = {
     "closing": case_closing,
     "waiting": case_waiting,
     "split_crack": case_split_crack,
+    "cross_cracks": case_cross_cracks,
 }
 
 
@@ -649,6 +680,9 @@ RESET_CASES = ("strips",)
 # above a scan start must hold a region, a search and a walk
 COMMIT_CASES = {"closing": "scan", "waiting": "strip"}
 MARK_CASES = ("closing",)
+
+# cases whose crack parts must join as the case is built for
+JOIN_CASES = ("split_crack", "cross_cracks")
 
 # cycles from a row's slot end until it has left the classifier, with margin
 ROW_LATENCY = 256
@@ -749,6 +783,70 @@ def check_marks(result):
     return ("no %s on the line above a scan start" % " or ".join(missing)) if missing else None
 
 
+def part_shape(part):
+    return (part["line"], part["end_line"], part["length"], part["open_first"], part["open_last"])
+
+
+def check_split(cracks):
+    """One crack of two parts across the boundary, and the control crack whole."""
+    kept = sorted(tuple(part_shape(part) for part in crack["parts"])
+                  for crack in cracks if crack["kept"])
+    dropped = [crack for crack in cracks if not crack["kept"]]
+    expected = [((25, 31, 7, 0, 1), (32, 38, 7, 1, 0)), ((70, 83, 14, 0, 0),)]
+    if kept != expected or dropped:
+        return "kept %s and dropped %d crack(s), expected %s" % (kept, len(dropped), expected)
+    return None
+
+
+def check_cross(cracks):
+    """Find each crack of the case in the joined list.
+
+    The scan starts on line 0 and has no scan start inside a strip, so line l is
+    strip line l mod 32 of strip l div 32.
+    """
+    kept = [crack for crack in cracks if crack["kept"]]
+    dropped = [crack for crack in cracks if not crack["kept"]]
+    problems = []
+
+    # crack over three strips whose middle part reaches both open lines
+    def crosses_two(crack):
+        strips = {part["line"] // 32 for part in crack["parts"]}
+        return len(strips) == 3 and any(
+            part["open_first"] and part["open_last"] and part["line"] % 32 == 0
+            and part["end_line"] % 32 == 31 for part in crack["parts"])
+
+    # part that meets the open last line between its tip and its end
+    def meets_last(crack):
+        return any(part["open_last"] and not part["open_first"] and part["line"] % 32 != 31
+                   and part["end_line"] % 32 != 31 for part in crack["parts"])
+
+    # part that runs along the open last line and goes on in the next strip
+    def runs_along(crack):
+        return (any(part["open_last"] and part["last_span"] >= 4 for part in crack["parts"])
+                and any(part["open_first"] for part in crack["parts"]))
+
+    for what, test in (("crack over three strips", crosses_two),
+                       ("crack that meets the last line away from its tip and end", meets_last),
+                       ("crack along the last line", runs_along)):
+        found = sum(1 for crack in kept if test(crack))
+        if found != 1:
+            problems.append("%s: %d kept, expected 1" % (what, found))
+
+    # control crack, and the short part that the host drops
+    control = [crack for crack in kept if len(crack["parts"]) == 1
+               and part_shape(crack["parts"][0]) == (74, 87, 14, 0, 0)]
+    if len(control) != 1:
+        problems.append("no control crack of 14 pixels on lines 74 to 87")
+    short = [crack for crack in dropped if [part_shape(part) for part in crack["parts"]]
+             == [(59, 63, 5, 0, 1)]]
+    if len(short) != 1 or len(dropped) != 1:
+        problems.append("%d crack(s) dropped, expected only the short part on lines 59 to 63"
+                        % len(dropped))
+    if len(kept) != 4:
+        problems.append("%d crack(s) kept, expected 4" % len(kept))
+    return "; ".join(problems) if problems else None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Chimborazo-EDC test case generator")
     parser.add_argument("names", nargs="*", help="cases to make (default all)")
@@ -804,13 +902,24 @@ def main():
             if problem:
                 failures.append("%s: %s" % (name, problem))
 
+        # check that the crack parts join as the case is built for
+        if name in JOIN_CASES:
+            cracks = edc_model.join_case(folder)
+            problem = (check_split if name == "split_crack" else check_cross)(cracks)
+            if problem:
+                failures.append("%s: %s" % (name, problem))
+            else:
+                report("%s: %d crack(s) kept after the join, %d dropped, as built" % (
+                    name, sum(1 for crack in cracks if crack["kept"]),
+                    sum(1 for crack in cracks if not crack["kept"])))
+
     # print the case table
-    report("%-10s %6s %6s %6s %6s  %s" % ("case", "lines", "good", "scans", "strips", "records"))
+    report("%-12s %6s %6s %6s %6s  %s" % ("case", "lines", "good", "scans", "strips", "records"))
     total = 0
     for name, result in summary:
         counts = ", ".join("%s %d" % (TYPE_NAMES[kind], result["counts"][kind])
                            for kind in sorted(result["counts"]))
-        report("%-10s %6d %6d %6d %6d  %s" % (name, result["lines"], result["good"], result["scans"],
+        report("%-12s %6d %6d %6d %6d  %s" % (name, result["lines"], result["good"], result["scans"],
                                              len(result["strips"]), counts))
         total += result["lines"]
     report("%d lines in all" % total)
