@@ -40,6 +40,3 @@ export ESTIMATE_HOOK := tools/estimate_rules.tcl
 
 # Options of the layout tool's own, sourced by every layout stage
 export LAYOUT_OPTIONS_HOOK := tools/layout_options.tcl
-
-# Synthesis of an ECO's gate-level change (arguments: OUT_DIR KIT_DIR TOP FILE..)
-SYNTHESIZE_CHANGE = gatesyn tools/synth_change.tcl
