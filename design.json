@@ -23,6 +23,7 @@
   "rtl/strip_proc.sv",
   "rtl/record_builder.sv",
   "rtl/record_out.sv",
+  "rtl/revision_ties.sv",
   "rtl/reg_file.sv",
   "rtl/cfg_sync.sv",
   "rtl/stat_sync.sv",

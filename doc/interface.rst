@@ -239,8 +239,10 @@ Settings are read back as written. They act in the core only after a commit
 =======  ==================  ======  =====================================  =========
 Address  Name                Access  Fields                                 Reset
 =======  ==================  ======  =====================================  =========
-0x00     ID                  RO      32'h4544_4302 (release 1.2; 1.1   \-
-                                     reads 32'h4544_4301), 7:0 revision
+0x00     ID                  RO      32'h4544_4320 (release 2.0), 7:0       \-
+                                     revision: 7:4 all-layer release, 3:0
+                                     change in metal (1.1 and 1.2 read
+                                     32'h4544_4301 and 32'h4544_4302)
 0x01     CONTROL             RW      0 COMMIT (write 1 to commit, reads 0)  0
 \                                    1 SNAPSHOT (write 1, reads 0)
 \                                    15:8 TAG, committed with the settings

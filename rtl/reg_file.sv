@@ -44,7 +44,10 @@ module reg_file
   localparam logic [7:0] ADDR_LINE_ERRORS    = 8'h24;
   localparam logic [7:0] ADDR_SATURATED      = 8'h25;
 
-  localparam logic [31:0] ID_VALUE = 32'h4544_4302;
+  // Release 2.0: revision 8'h20, 7:4 the all-layer release and 3:0 the change in metal
+  localparam logic [7:0]  REVISION = 8'h20;
+
+  logic [7:0]   revision;
 
   logic         req_q;
   logic         req_prev;
@@ -309,12 +312,17 @@ module reg_file
     end
   end
 
+  // Revision field from tie cells that a change in metal can rewire
+  revision_ties #(.VALUE(REVISION)) u_revision (
+    .value (revision)
+  );
+
   // Read multiplexer
   always_comb begin
     read_value = 32'd0;
     case (addr_q)
       ADDR_ID: begin
-        read_value = ID_VALUE;
+        read_value = {24'h45_4443, revision};
       end
       ADDR_CONTROL: begin
         read_value[15:8] = settings.tag;

@@ -45,6 +45,11 @@ what = "unread_input"
 names = ["reg_wdata[31]"]
 reason = "no register field uses bit 31 of a write"
 
+# Revision field
+[[coverage.exclude]]
+module = "revision_ties"
+reason = "the revision bits are tie-cell outputs, constant by design until a change in metal moves them; the bench reads them through the ID register"
+
 # SRAM pins with a limit that no cell meets
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
