@@ -84,7 +84,7 @@ $(FLOW)/3_pdn.odb: $(FLOW)/stamps/pdn
 	$(LAYOUT) pdn flow/pdn.tcl $(FLOW)/3_pdn.log
 
 place_global: $(FLOW)/4_place_global.odb
-$(FLOW)/stamps/place_global: flow/place_global.tcl $(FLOW_COMMON) $(FLOW)/3_pdn.odb FORCE
+$(FLOW)/stamps/place_global: flow/place_global.tcl flow/spares.tcl flow/spare_sites.py $(FLOW_COMMON) $(FLOW)/3_pdn.odb FORCE
 	$(stamp)
 $(FLOW)/4_place_global.odb: $(FLOW)/stamps/place_global
 	$(LAYOUT) place_global flow/place_global.tcl $(FLOW)/4_place_global.log
@@ -123,7 +123,7 @@ clean-flow:
 	rm -rf $(FLOW)
 
 # Clock tree, routing and final layout
-.PHONY: cts route_global route_detail eco final
+.PHONY: cts route_global route_detail eco final picture-spares
 PYTHON_EXE ?= python3
 flow: final
 
@@ -162,6 +162,11 @@ $(FLOW)/final/edc.gds: $(FLOW)/final/edc.def
 	@tail -2 $(FLOW)/gds.log
 $(FLOW)/final/edc.png: $(FLOW)/final/edc.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 openroad -no_init -exit flow/picture.tcl > $(FLOW)/final_picture.log 2>&1
+
+# The final layout with the spare groups ringed in white and the revision tie cells in magenta
+picture-spares: $(FLOW)/final/edc_spares.png
+$(FLOW)/final/edc_spares.png: $(FLOW)/final/edc.png flow/mark_spares.py
+	python3 flow/mark_spares.py $(FLOW)/final/edc.def $< 4.0 $@
 
 # Hand-off views: block abstract, timing models and SPEF at three corners, netlists, GDS and
 # each mode's constraints, then each read back by the open tools and the ports timed in a

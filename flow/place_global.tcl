@@ -130,6 +130,9 @@ while {[llength $orphans]} {
     odb::dbNet_destroy $net
 }
 
+# Put the spare groups among the placed logic
+source flow/spares.tcl
+
 # Place again from there, driven by timing
 global_placement -density $placement_density -timing_driven -skip_initial_place
 

@@ -110,6 +110,29 @@ set met5_strap_pitch 54.4
 
 # Placement
 set placement_density 0.62
+
+# Spare cells
+#
+# Groups are placed after the first global placement, so that the second spreads the logic
+# around them. Each strip-processor and record-builder register must lie within spare_near_um
+# of a group and every other register within spare_far_um, less a margin for the moves of
+# later placement. doc/plan.rst derives both distances and the mix.
+set spare_prefix spare_
+set spare_mix {
+    sky130_fd_sc_hd__nand2_1 3  sky130_fd_sc_hd__nor2_1 3   sky130_fd_sc_hd__inv_2 3
+    sky130_fd_sc_hd__a21oi_1 2  sky130_fd_sc_hd__o21ai_1 2  sky130_fd_sc_hd__nand3_1 1
+    sky130_fd_sc_hd__nor3_1 1   sky130_fd_sc_hd__mux2_1 1   sky130_fd_sc_hd__xor2_1 2
+    sky130_fd_sc_hd__sdfxtp_1 2 sky130_fd_sc_hd__buf_2 1    sky130_fd_sc_hd__buf_8 1
+    sky130_fd_sc_hd__diode_2 2
+}
+set spare_tie_master sky130_fd_sc_hd__conb_1
+set spare_tie_inputs 10
+set spare_near_modules {u_strip_proc. u_record_builder.}
+set spare_near_um 140
+set spare_far_um 300
+set spare_movement_margin 15
+set spare_group_rows 4
+set spare_candidate_step 10
 if {[info exists ::env(PLACEMENT_DENSITY)]} { set placement_density $::env(PLACEMENT_DENSITY) }
 set repair_slew_margin 20
 set repair_cap_margin 20

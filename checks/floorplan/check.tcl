@@ -348,8 +348,20 @@ proc check_chains {} {
     close $channel
     figure scan_chain_count [dict size $chains] "== 16" [expr {[dict size $chains] == 16}]
 
+    # Count the spare flops apart, since they stay out of the chains with every input tied
     set scan_flops 0
-    foreach inst $::cells { if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops } }
+    set spare_flops 0
+    set spare_flops_live 0
+    foreach inst $::cells {
+        if {[$inst findITerm SCD] eq "NULL"} continue
+        if {![string match $::spare_prefix* [$inst getName]]} { incr scan_flops; continue }
+        incr spare_flops
+        foreach pin {CLK D SCD SCE} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || ![string match $::spare_prefix*_lo [$net getName]]} { incr spare_flops_live; break }
+        }
+    }
+    figure spare_flops_not_tied $spare_flops_live "== 0" [expr {$spare_flops_live == 0}]
     set listed 0
     dict for {chain names} $chains { incr listed [llength $names] }
     figure scan_flops_outside_chains [expr {$scan_flops - $listed}] "== 0" [expr {$scan_flops == $listed}]
