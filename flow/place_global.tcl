@@ -130,11 +130,11 @@ while {[llength $orphans]} {
     odb::dbNet_destroy $net
 }
 
-# Put the spare groups among the placed logic
-source flow/spares.tcl
-
 # Place again from there, driven by timing
 global_placement -density $placement_density -timing_driven -skip_initial_place
+
+# Put the spare groups among the placed logic, for legalization to make room round them
+source flow/spares.tcl
 
 write_db $flow_dir/4_place_global.odb
 write_def $flow_dir/4_place_global.def

@@ -113,24 +113,42 @@ set placement_density 0.62
 
 # Spare cells
 #
-# Groups are placed after the first global placement, so that the second spreads the logic
-# around them. Each strip-processor and record-builder register must lie within spare_near_um
-# of a group and every other register within spare_far_um, less a margin for the moves of
-# later placement. doc/plan.rst derives both distances and the mix.
+# Groups are placed after the timing-driven global placement, and legalization makes room
+# round them. Each strip-processor and record-builder register must lie within spare_near_um
+# of a group and every other register within spare_far_um, group centres counted, less a
+# margin for the moves of legalization and repair. doc/plan.rst derives the distances and
+# the mixes.
 set spare_prefix spare_
 set spare_mix {
-    sky130_fd_sc_hd__nand2_1 3  sky130_fd_sc_hd__nor2_1 3   sky130_fd_sc_hd__inv_2 3
-    sky130_fd_sc_hd__a21oi_1 2  sky130_fd_sc_hd__o21ai_1 2  sky130_fd_sc_hd__nand3_1 1
-    sky130_fd_sc_hd__nor3_1 1   sky130_fd_sc_hd__mux2_1 1   sky130_fd_sc_hd__xor2_1 2
-    sky130_fd_sc_hd__sdfxtp_1 2 sky130_fd_sc_hd__buf_2 1    sky130_fd_sc_hd__buf_8 1
-    sky130_fd_sc_hd__diode_2 2
+    sky130_fd_sc_hd__nand2_1 3   sky130_fd_sc_hd__nor2_1 3   sky130_fd_sc_hd__inv_2 2
+    sky130_fd_sc_hd__a21oi_1 2   sky130_fd_sc_hd__o21ai_1 2  sky130_fd_sc_hd__nand3_1 1
+    sky130_fd_sc_hd__nor3_1 1    sky130_fd_sc_hd__mux2_1 1   sky130_fd_sc_hd__xor2_1 2
+    sky130_fd_sc_hd__sdfxtp_1 2  sky130_fd_sc_hd__buf_2 1    sky130_fd_sc_hd__buf_8 1
+    sky130_fd_sc_hd__clkbuf_4 1  sky130_fd_sc_hd__dlygate4sd3_1 1 sky130_fd_sc_hd__diode_2 2
+}
+# Groups for the planned chip-join fix: four 6-bit adders with carries by multiplexer, and
+# two 6-bit base registers with load enables, beside the region grower's range registers
+set spare_join_mix {
+    sky130_fd_sc_hd__xor2_1 8    sky130_fd_sc_hd__mux2_1 6   sky130_fd_sc_hd__nand2_1 2
+    sky130_fd_sc_hd__inv_2 1     sky130_fd_sc_hd__sdfxtp_1 2
+}
+set spare_join_groups 6
+# What the fix takes, as mapped onto the mixes (doc/plan.rst), within spare_near_um
+set spare_join_needs {
+    sky130_fd_sc_hd__xor2_1 44   sky130_fd_sc_hd__mux2_1 32  sky130_fd_sc_hd__nand2_1 4
+    sky130_fd_sc_hd__inv_2 4     sky130_fd_sc_hd__sdfxtp_1 12
+}
+set spare_join_registers {
+    u_strip_proc.u_region_grower.first_low u_strip_proc.u_region_grower.first_high
+    u_strip_proc.u_region_grower.last_low u_strip_proc.u_region_grower.last_high
+    u_strip_proc.u_region_grower.look_base
 }
 set spare_tie_master sky130_fd_sc_hd__conb_1
 set spare_tie_inputs 10
 set spare_near_modules {u_strip_proc. u_record_builder.}
-set spare_near_um 140
-set spare_far_um 300
-set spare_movement_margin 15
+set spare_near_um 125
+set spare_far_um 350
+set spare_movement_margin 10
 set spare_group_rows 4
 set spare_candidate_step 10
 if {[info exists ::env(PLACEMENT_DENSITY)]} { set placement_density $::env(PLACEMENT_DENSITY) }

@@ -44,30 +44,35 @@ def read_def(path):
     return units, rows, cells, blockages
 
 
-def greedy_cover(points, candidates, radius, chosen):
-    """Pick candidate centres until every point lies within radius of one (Manhattan)."""
-    if len(points) == 0:
-        return []
+def greedy_cover(points, candidates, radius, chosen, free, clearance):
+    """Pick free candidate centres until every point lies within radius of one (Manhattan)."""
     covered = numpy.zeros(len(points), dtype=bool)
     for centre in chosen:
         covered |= numpy.abs(points - centre).sum(axis=1) <= radius
     picked = []
-    while not covered.all():
+    while len(points) and not covered.all():
         left = points[~covered]
         gains = numpy.zeros(len(candidates), dtype=int)
         for start in range(0, len(left), 512):
             block = left[start:start + 512]
             distance = numpy.abs(candidates[:, None, :] - block[None, :, :]).sum(axis=2, dtype=numpy.float32)
             gains += (distance <= radius).sum(axis=1)
+        gains[~free] = 0
         best = int(numpy.argmax(gains))
         if gains[best] == 0:
             for x, y in left:
                 print(f"spare-sites: register at ({x:.1f}, {y:.1f}) lies beyond {radius} um of every site")
             break
-        centre = candidates[best]
-        picked.append(centre)
-        covered |= numpy.abs(points - centre).sum(axis=1) <= radius
+        picked.append(candidates[best])
+        take(candidates, free, candidates[best], clearance)
+        covered |= numpy.abs(points - candidates[best]).sum(axis=1) <= radius
     return picked
+
+
+def take(candidates, free, centre, clearance):
+    """Keep other groups off the footprint of a group just placed."""
+    free &= ~((numpy.abs(candidates[:, 0] - centre[0]) < clearance[0]) &
+              (numpy.abs(candidates[:, 1] - centre[1]) < clearance[1]))
 
 
 def main():
@@ -91,14 +96,17 @@ def main():
     far = numpy.array([(x, y) for name, x, y in registers])
     print(f"spare-sites: {len(registers)} registers, {len(near)} of them near the planned changes")
 
-    # Group footprint from the mix, with a free site beside every cell
-    group_cells = []
-    for master, count in mix:
-        group_cells += [master] * count
-    inputs = sum(len(masters[master][2]) for master in group_cells if master not in settings["untied"])
-    ties = -(-inputs // settings["tie_inputs"])
-    group_cells += [tie_master] * ties
-    width_needed = sum(masters[master][0] + (3 * site if master == tie_master else site) for master in group_cells)
+    # Group footprints from the mixes, with a free site beside every cell and two beside a tie
+    mixes = {}
+    for kind, mix in (("general", settings["mix"]), ("join", settings["join_mix"])):
+        cells_of_kind = []
+        for master, count in mix:
+            cells_of_kind += [master] * count
+        inputs = sum(len(masters[master][2]) for master in cells_of_kind if master not in settings["untied"])
+        cells_of_kind += [tie_master] * -(-inputs // settings["tie_inputs"])
+        mixes[kind] = cells_of_kind
+    width_needed = max(sum(masters[master][0] + (3 * site if master == tie_master else site) for master in cells_of_kind)
+                       for cells_of_kind in mixes.values())
     group_rows = settings["group_rows"]
     group_width = width_needed / group_rows * 1.6
 
@@ -135,12 +143,30 @@ def main():
                 candidates.append((x, ys[0] + group_rows * row_height / 2))
             x += step
     candidates = numpy.array(sorted(set(candidates)))
-    print(f"spare-sites: {len(candidates)} candidate centres, groups of {len(group_cells)} cells in {group_rows} rows of {group_width:.1f} um")
+    free = numpy.ones(len(candidates), dtype=bool)
+    clearance = (group_width + 2 * site, group_rows * row_height + 1.0)
+    print(f"spare-sites: {len(candidates)} candidate centres, groups in {group_rows} rows of {group_width:.1f} um")
+
+    # Put the join groups nearest the registers of the planned join fix
+    join = numpy.array([(x, y) for name, x, y in registers
+                        if any(name.lstrip("\\").startswith(p) for p in settings["join_registers"])])
+    if len(join) == 0:
+        raise SystemExit("spare-sites: no register of the planned join fix")
+    centroid = join.mean(axis=0)
+    join_sites = []
+    for index in numpy.argsort(numpy.abs(candidates - centroid).sum(axis=1)):
+        if len(join_sites) == settings["join_groups"]:
+            break
+        if free[index]:
+            join_sites.append(candidates[index])
+            take(candidates, free, candidates[index], clearance)
+    print(f"spare-sites: {len(join_sites)} join groups round ({centroid[0]:.1f}, {centroid[1]:.1f}), "
+          f"the mean place of {len(join)} registers")
 
     # Cover the near registers first, then every register
-    near_sites = greedy_cover(near, candidates, settings["near_um"] - margin, [])
-    far_sites = greedy_cover(far, candidates, settings["far_um"] - margin, near_sites)
-    sites = [(c, "near") for c in near_sites] + [(c, "far") for c in far_sites]
+    near_sites = greedy_cover(near, candidates, settings["near_um"] - margin, [], free, clearance)
+    far_sites = greedy_cover(far, candidates, settings["far_um"] - margin, near_sites, free, clearance)
+    sites = [(c, "join") for c in join_sites] + [(c, "near") for c in near_sites] + [(c, "far") for c in far_sites]
     print(f"spare-sites: {len(near_sites)} near groups within {settings['near_um'] - margin} um, "
           f"{len(far_sites)} more within {settings['far_um'] - margin} um")
 
@@ -151,13 +177,18 @@ def main():
     for number, (centre, kind) in enumerate(sites):
         cx, cy = float(centre[0]), float(centre[1])
         base = min(row_ys, key=lambda y: abs(y - (cy - group_rows * row_height / 2)))
-        ys = [y for y in row_ys if base - 0.01 <= y < base + group_rows * row_height - 0.01]
+        # Let a group crowded by taps spill into the next two rows where they are free
+        ys = [y for y in row_ys if base - 0.01 <= y < base + (group_rows + 2) * row_height - 0.01]
+        ys = [y for index, y in enumerate(ys)
+              if index < group_rows or free_span(y, cx - group_width / 2, cx + group_width / 2)]
         group = f"{prefix}g{number:02d}"
-        queue = list(group_cells)
+        queue = list(mixes["join" if kind == "join" else "general"])
         counts = {}
         names = []
         area = 0.0
         for y in ys:
+            if not queue:
+                break
             orient = next(o for a, b, o in rows_at[round(y, 3)] if a <= cx <= b)
             x = round((cx - group_width / 2) / site) * site
             row_start = x

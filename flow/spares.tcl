@@ -4,13 +4,17 @@ set spare_dir $flow_dir/spares
 file mkdir $spare_dir
 
 # Hand the settings and the placed design to the site search
-set mix_pairs {}
-foreach {master count} $spare_mix { lappend mix_pairs "\[\"$master\", $count\]" }
-set quoted_modules [lmap module $spare_near_modules { string cat "\"" $module "\"" }]
+proc json_pairs {mix} {
+    join [lmap {master count} $mix { string cat "\[\"" $master "\", " $count "\]" }] ", "
+}
+proc json_strings {names} {
+    join [lmap name $names { string cat "\"" $name "\"" }] ", "
+}
 set channel [open $spare_dir/settings.json w]
-puts $channel "{\"prefix\": \"$spare_prefix\", \"mix\": \[[join $mix_pairs {, }]\],"
+puts $channel "{\"prefix\": \"$spare_prefix\", \"mix\": \[[json_pairs $spare_mix]\], \"join_mix\": \[[json_pairs $spare_join_mix]\],"
+puts $channel " \"join_groups\": $spare_join_groups, \"join_registers\": \[[json_strings $spare_join_registers]\],"
 puts $channel " \"tie_master\": \"$spare_tie_master\", \"untied\": \[\"$antenna_diode\"\], \"tie_inputs\": $spare_tie_inputs,"
-puts $channel " \"near_modules\": \[[join $quoted_modules {, }]\], \"near_um\": $spare_near_um, \"far_um\": $spare_far_um,"
+puts $channel " \"near_modules\": \[[json_strings $spare_near_modules]\], \"near_um\": $spare_near_um, \"far_um\": $spare_far_um,"
 puts $channel " \"movement_margin_um\": $spare_movement_margin, \"group_rows\": $spare_group_rows, \"candidate_step_um\": $spare_candidate_step}"
 close $channel
 write_def $spare_dir/sites_in.def
