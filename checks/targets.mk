@@ -2,6 +2,8 @@
 
 SIGNOFF_CONFIG := signoff/edc.toml
 
+include checks/spares/spares.mk
+
 .PHONY: ci signoff signoff-ci early model-check reset-check equiv-placed equiv-final power-sources-check bench-checks
 .PHONY: check-clock check-clock-selftest check-parasitics check-parasitics-selftest check-margins check-margins-selftest
 
@@ -55,7 +57,7 @@ equiv-final: final
 signoff: final power-sources-check handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/edc || status=1; \
-	$(MAKE) -k reset-check check-floorplan check-scan check-scan-selftest check-power check-power-selftest \
+	$(MAKE) -k reset-check check-floorplan check-spares check-spares-selftest check-scan check-scan-selftest check-power check-power-selftest \
 	  check-clock check-parasitics check-margins check-clock-selftest check-parasitics-selftest \
 	  check-margins-selftest || status=1; \
 	exit $$status
@@ -83,6 +85,8 @@ ci-layout:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-spares
+	$(MAKE) check-spares-selftest
 	$(MAKE) power-sources-check
 	$(MAKE) equiv-final
 
