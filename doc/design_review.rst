@@ -660,3 +660,138 @@ then fixed as the table says.
      - The interface says so, and that the saturated strip or lost record
        tells the host.
      - Case ``saturate`` (two parts in the cut strip are not sent)
+
+Review of the spare cells and revision field
+--------------------------------------------
+
+The section "Spare cells and the revision field" of :doc:`plan`, in the form that
+run r20-1 placed (56 groups of one mix, covered from the first global placement
+to 140 um and 300 um), was reviewed from the requirements and that text alone.
+The review worked eight cases through the text with figures from the kit's
+Liberty and LEF files, and searched the two-cell forms of a carry. No flow or
+simulation was run for it. The section and the flow were then changed as the
+table says, and runs r20-2 and r20-3 placed the pool again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Release 1.2's change (about 480 gates of the spare kinds and 34 flops)
+       said to fit the near groups. A register reaches only about two groups
+       within its legs (36 gates, 4 flops), and even 500 um of street holds 18.
+     - Serious
+     - The section says that a change of that size is all-layer, and sizes the
+       pool for fixes of about 30 gates and 4 flops near any register.
+       ``check-spares`` counts what lies within reach of each near register.
+     - ``check-spares`` (run r20-3: median two groups of each kind)
+   * - R2
+     - The chip-join fix's carries: an a21oi_1 and an o21ai_1 cannot form a
+       carry, a 6-bit add needs 11 XORs (44 for four adders, not 24), and 44
+       XORs at two a group lie far beyond one register's reach. The base
+       registers need load enables.
+     - Serious
+     - Carries by multiplexer, the fix counted again (44 XORs, 32 multiplexers,
+       4 NANDs, 4 inverters, 12 flops), and six join groups with those kinds
+       placed first beside the region grower's range and base registers. The
+       RTL keeps release 1.2's join, as planned.
+     - ``check-spares`` counts the kinds within 125 um of those registers
+       against the needs (run r20-3: 54 XORs, 39 multiplexers); its self-test
+       removes the join groups
+   * - R3
+     - Two 140 um legs cost 1.08 to 1.15 ns at ss, not 1.0, and the spare's own
+       stage 0.23 to 0.30 ns more. Nothing keeps that slack on the near paths.
+     - Medium
+     - The section gives the cost of the worst leg (about 1.5 ns) and says that
+       a fix on a path with less slack uses a buffer of the group or a closer
+       group.
+     - Not covered: no trial change in metal was run, and the near paths' slack
+       was not counted
+   * - R4
+     - A cell lies up to 22 um from its group's centre, and registers moved
+       after the groups were placed, so distances to cells passed the limits.
+     - Medium
+     - Groups are placed after the timing-driven placement, distances are
+       measured to group centres, the leg estimate adds the half group, and the
+       cover leaves 10 um for legalization.
+     - ``check-spares`` (run r20-1 failed it with 240 near registers over 140 um;
+       run r20-3 passes)
+   * - R5
+     - A new flop on the strip processor's gated clock loads a leaf: 9 to 24 fF of
+       wire takes a clkbuf_8 leaf from 150 ps to up to 190 ps of slew at tt.
+     - Medium
+     - A clkbuf_4 in each general group gives a new flop a leaf of its own,
+       driven from the leaf buffer's input net, as release 1.2 did.
+     - Not covered: no trial change was run
+   * - R6
+     - Hold at ff from a neighbour to a spare flop passes on one leaf (+0.17 ns)
+       and fails across leaves more than 0.17 ns apart. Joining a chain moves
+       three wires, not two.
+     - Medium
+     - A delay cell in each general group, the rule that a flop takes the leaf of
+       the flops that it exchanges data with, and three wires in the text.
+     - Not covered: no trial change was run
+   * - R7
+     - A long new leg ending on an existing gate can break the antenna rule
+       (about 62 um of met3 on an unprotected input), and the group's diodes
+       stand at the other end.
+     - Medium
+     - The section gives the order of repair: route low and climb near the
+       driver, or a diode at the spare's end, else the router's repair.
+     - Not covered: no trial change was run
+   * - R8
+     - If synthesis passed the tie cells' constants into the read multiplexer,
+       moving a wire would change nothing, and repair could remove the ties.
+     - Serious
+     - The synthesized netlist reads each tie net into the multiplexer; the flow
+       marks the cells and nets don't-touch. ``check-spares`` holds each bit's
+       driving pin to the RTL's revision.
+     - ``check-spares`` (run r20-3) and its self-test, which moves one bit's wire
+       to the other pin. No gate-level run of a rewired netlist was made
+   * - R9
+     - Tie nets without don't-touch could be split by repair, and the npc.2
+       spacing covered only the pool's tie cells.
+     - Medium
+     - Every spare cell and net is don't-touch, and every conb_1 is padded at
+       each legalization.
+     - ``check-spares`` (ties of ten or fewer inputs) and sign-off's drc (run
+       r20-3 and the release run)
+   * - R10
+     - The street's density with the pool was not given against the 51% that
+       run fc-4 found tight, and the text said 34 and 35 groups.
+     - Medium
+     - The section gives the street's fill: 51.1% of logic in release 1.1, and
+       50.9% of logic and 1.2% of spares in release 2.0.
+     - Run r20-3, and the clock figures of the release run
+   * - R11
+     - A group spans two tap rows and often a met4 strap, whose vias crowd its
+       pins.
+     - Minor
+     - Groups are laid out round the taps. They are not kept clear of straps.
+     - Sign-off's routing and drc checks; not covered for a later change's access
+   * - R12
+     - The check reported nearest cells only and no capacity, and a glob
+       ``spare_*`` under ``except`` would free every spare from a frozen check.
+     - Minor
+     - The check fails on distance, mix, tie, join and revision misses and counts
+       capacity. A later change lists its spare cells by name.
+     - ``check-spares-selftest``
+   * - R13
+     - Figures: 112 flops, 4.8 uW each, 1.0 ns called a tenth of the period, and
+       which layers a change in metal may alter.
+     - Minor
+     - Figures corrected (120 flops after r20-3, 0.58 mW in all) and the layers
+       given (mcon and above).
+     - None needed
+   * - R14
+     - The text did not say how the tied spare flops pass the checks of
+       unconstrained endpoints and the chains.
+     - Minor
+     - The section says that they are untimed with a constant clock; the
+       floorplan check counts them apart from the chains.
+     - Flow stages and sign-off's constrained check (run r20-3), floorplan check

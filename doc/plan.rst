@@ -885,15 +885,201 @@ fixes, which layouts of 18e968f do not contain. Coverage of lines and branches i
 checked on every landing. A later change to ``rtl/`` needs a reason from a
 sign-off report, a review finding or a failing test, named in its commit message.
 
+
+Spare cells and the revision field
+----------------------------------
+
+Release 2.0 is built from synthesis with release 1.2's function in the RTL, and
+its layout carries what a later change in the metal layers alone needs. Such a
+change keeps every cell, tap and fill cell where it is and alters only the
+contacts from li1 up (mcon, met1 to met4 and their vias), so its gates must
+already stand on the die near the registers that it changes, with inputs that
+can be freed by cutting one wire. The pool serves two kinds of change: small
+fixes of a few tens of gates anywhere in the strip processor and record builder,
+and the planned fix of the chip join, which is the first change planned in metal
+on release 2.0 and gets groups of its own.
+
+The planned chip-join fix
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The host joins chip parts by comparing their column ranges on the two lines at a
+strip boundary ("Chips across strips" in :doc:`interface`), but a column counts
+from its own line's window base, and two lines can have different bases. The
+region grower already turns columns into radial indices for bits 1.63:42, as the
+window base times four plus the column. The fix gives the four open-line range
+fields (1.31:24, 1.23:16, 1.15:8 and 1.7:0) the low eight bits of that sum, so
+that the host takes the radial index as the part's smallest radial index plus
+the difference of the low bytes modulo 256. This holds while a part spans fewer
+than 256 radial indices. Bits 1:0 of the sum are the column's, so each field
+needs a 6-bit adder of the base's low six bits and the column's bits 7:2, and
+the bases of the part's first and last lines are held in two 6-bit registers.
+
+Mapped onto the spare kinds, an adder takes 11 XORs (one for the lowest bit and
+two for each of the five others), a carry from the lowest bit as a NAND and an
+inverter, and four carries by multiplexer (carry out is carry in where the two
+bits differ, and either bit where they agree). The base registers are spare flops
+with a multiplexer each as load enable. The fix is therefore 44 XORs, 32
+multiplexers, 4 NANDs, 4 inverters and 12 flip-flops.
+
+Mix
+^^^
+
+A general group holds one or more of each gate that a small fix maps to, with
+the strengths that its wires need. A join group holds the fix's kinds.
+
+==================  =======  =====  ==============================================
+Cell                General  Join   Use
+==================  =======  =====  ==============================================
+nand2_1, nor2_1     3, 3     2, 0   two-input logic
+inv_2               2        1      inversion
+a21oi_1, o21ai_1    2, 2     0      three-input logic
+nand3_1, nor3_1     1, 1     0      three-input logic
+mux2_1              1        6      selections, carries and load enables
+xor2_1              2        8      adder sums and comparisons
+sdfxtp_1            2        2      new state, a scan flop that can join a chain
+buf_2, buf_8        1, 1     0      repair of a change's longer wires
+clkbuf_4            1        0      a leaf of its own for new flip-flops
+dlygate4sd3_1       1        0      hold repair of a new short path
+diode_2             2        0      antenna repair on a long new wire
+conb_1              6        5      tie cells, at most ten inputs each
+==================  =======  =====  ==============================================
+
+A general group is 31 cells and 207 um2 and a join group 24 cells and 220 um2,
+each laid out in four rows of at most 38.6 um round the taps, with a free site
+beside every cell and two beside a tie cell, so that a tie cell never abuts a
+neighbour (the kit's npc.2 rule) and the router can reach every pin.
+
+Release 1.2's change, as synthesis mapped it, was 267 cells and 34 flip-flops,
+about 480 gates of the spare kinds. It does not fit the pool within reach of any
+register: a near register has a median of two general groups within reach (34
+gates, 4 flip-flops) and at least one, and a change of that size is an all-layer
+change. The pool
+is sized for fixes of up to about 30 gates and 4 flip-flops near any register of
+the strip processor and record builder, and for the chip-join fix beside the
+region grower.
+
+Quantity and placement
+^^^^^^^^^^^^^^^^^^^^^^
+
+A change in metal reaches its spare cells over wires that a new design would not
+have. A spare x1 gate at ss adds about 23 ps for each fF that it drives (a21oi_1
+from 3.4 to 23 fF: 0.22 to 0.67 ns), and the flow's wire model at ss has 0.12 to
+0.16 fF per um on met2 and met3, about 3.5 ps per um of wire. A fix wires from a
+register's logic to the spare gate and back, two legs. Every register of the
+strip processor (crack follower and region grower included) and of the record
+builder lies within 125 um of a group centre, and a cell lies up to 25 um from its
+group's centre, so a leg is at most about 150 um. Two such legs cost about 1.1 to
+1.2 ns at ss, and the spare gate's own stage 0.2 to 0.3 ns more, about 1.5 ns in
+all, or 16% of the period. A fix on a path with less slack uses the group's
+buf_2 or buf_8 on the long leg, or a closer group. Paths elsewhere are not where a
+change is planned: every other register lies within 350 um of a group, whose
+buffers drive the longer legs.
+
+The flow places the groups after the timing-driven global placement, where the
+registers stay within a few um through legalization and repair. The join groups
+go first, on the free sites nearest the mean place of the region grower's range
+and base registers. A greedy cover then picks general group centres on a 10 um
+grid, from the places where a whole group fits in free rows clear of SRAMs,
+halos and blockages, first until each near register lies within 115 um of a
+group and then until every register lies within 340 um, leaving 10 um for the
+moves of legalization and repair. The groups are fixed, and legalization moves
+the logic off their sites. ``flow/spares.tcl`` and ``flow/spare_sites.py`` do this,
+with the settings under "Spare cells" in ``flow/settings.tcl``.
+
+On release 2.0's placement (run r20-3) that gives 60 groups: 6 join groups, 38
+general groups near the strip processor and record builder and 16 elsewhere,
+1,818 cells and 12,470 um2, 1.83% of the 681,826 um2 of standard cells. Within 125 um of the
+join fix's registers stand 54 XORs, 39 multiplexers, 21 NANDs, 12 inverters and
+18 flip-flops, against the fix's 44, 32, 4, 4 and 12.
+
+Most of the near groups stand in the street between SRAM rows R2 and R3, where
+run fc-4 showed that a denser street left the clock tree's leaves no room. Their
+room comes from the street's own slack. Release 1.1's placement filled the
+street's rows to 51.1% with logic and 1.7% with taps. Release 2.0's placement
+fills them to 50.9% with logic and 1.2% with spares, so the pool adds 1.2 points
+and no logic left the street. The clock tree met its targets on it (the sign-off
+figures of the release run). The far groups stand in the bands between SRAM rows
+and along the die's edges, where the logic is sparse.
+
+Tie-offs
+^^^^^^^^
+
+Every spare input is tied to the LO output of a tie cell of its own group, at
+most ten inputs on one tie cell, and never to a rail, so a change cuts one
+input's wire free and leaves the others tied. A tie cell's HI output is free for
+an input that must be tied high, and for a three-input gate used as a two-input
+one. Spare outputs are left open, and the diodes are unconnected until a long new
+wire needs one. The flow marks every spare cell, tie net and revision tie cell
+don't-touch, so no repair buffers, sizes or splits them, and every tie cell in
+the design is padded by a site on each side at each legalization.
+
+The spare flip-flops are tied off, clock included, and stay out of the scan
+chains. In the tree they would be 120 more sinks, and at the typical corner each
+costs about 4.8 uW at 105 MHz (0.040 pJ of internal clock energy a cycle and
+1.8 fF of pin), 0.58 mW in all, which would take idle power from 4.10% to about
+4.3% of full load on release 1.2's figures. With a constant clock they are not
+timed, and the flow's and sign-off's checks of unconstrained endpoints pass with
+them. A later change connects a new flop's clock through the group's clkbuf_4,
+driven from the input net of the nearest leaf buffer of the clock that it needs,
+such as the strip processor's gated clock, so that it stands at the depth of that
+leaf without loading it; release 1.2's ECO clocked its 34 flops the same way. A
+flop that exchanges data with others takes their leaf instead, so that hold at
+ff sees their skew only, and the group's delay cell mends a short path. Joining a
+chain moves three wires (the flop's SCD and SCE and the next flop's SCD), so the
+test coverage of the new state costs that change the wiring and not the block
+every cycle.
+
+A long new wire can break the antenna rule on the gate that it ends on (about
+60 um of met3 on a spare input with no diode). A change routes a long leg low
+and climbs near its driver, or puts a diode from the group beside the gate at
+the spare's end. A leg that ends on an existing gate far from any group needs a
+router's own repair in the change.
+
+Names
+^^^^^
+
+Every spare cell is named ``spare_gNN_TYPE_K`` (``spare_g07_nand2_1_0``), and the
+tie cells ``spare_gNN_tie_K`` with the net ``spare_gNN_tie_K_lo``. The sign-off
+of release 2.0 needs no ``[[allow]]`` row for them: its structure check passes
+with the open outputs and tied inputs. A later change's ``[frozen]`` table lists
+under ``except`` the spare cells that it connects, by name (``spare_g07_xor2_1_0``),
+and its ``[[allow]]`` rows name the spare cells of any structure that it leaves,
+each with its reason.
+
+Revision field
+^^^^^^^^^^^^^^
+
+The ID register's bits 7:0 are the revision: bits 7:4 give the all-layer release
+and bits 3:0 the change in metal on it. Release 2.0 reads 32'h4544_4320, and a
+first change in metal would read 32'h4544_4321. Releases 1.1 and 1.2, built
+before this split, read 32'h4544_4301 and 32'h4544_4302. Each bit comes from a
+tie cell of its own in the register file (``u_reg_file.u_revision.u_bit[i].u_tie``),
+whose HI or LO output drives the read multiplexer and whose other output is
+open. A change in metal gives a bit the other value by moving its wire from one
+output pin to the other. The cells are instantiated in the RTL, so synthesis
+keeps them and their nets, and the placer puts them beside the read logic that
+they feed.
+
+Check
+^^^^^
+
+``make check-spares`` reads the final layout and reports the groups, the cells by
+kind, the pool's area, every group's mix and ties, the open outputs, the tied
+spare flops and the revision cells, each of whose used output must match the
+RTL's revision. It measures from every register to the centre of the nearest
+group that holds each kind, against 125 um for the near registers and 350 um for
+the others, counts what lies within reach of each near register, and counts
+what lies within 125 um of the join fix's registers against the fix's needs.
+
 Release 1.2 ECO
 ---------------
 
 Release 1.2 changes one function of release 1.1 (commit d9b1c10, release run
-release-2): a crack cut by a strip boundary is no longer lost. The change is made
-as a functional ECO on release 1.1's routed database, so release 1.1's RTL,
-model, cases, testbench and scripts stay as they are and ``make`` still builds its
-layout. The RTL, model, case and testbench changes are patches in ``eco/``, which
-the build applies to a copy.
+release-2): a crack cut by a strip boundary is no longer lost. It was made as a
+functional ECO on release 1.1's routed database, with its RTL, model, case and
+testbench changes as patches applied to a copy, and commit 572fee3 builds it.
+Release 2.0 has the same function in the design's own sources and is laid out
+from synthesis. This section records how release 1.2 was built.
 
 Specification change
 ^^^^^^^^^^^^^^^^^^^^
