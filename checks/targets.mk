@@ -3,6 +3,7 @@
 SIGNOFF_CONFIG := signoff/edc.toml
 
 include checks/spares/spares.mk
+include tests/faults/faults.mk
 
 .PHONY: ci signoff signoff-ci early model-check reset-check equiv-placed equiv-final power-sources-check bench-checks
 .PHONY: check-clock check-clock-selftest check-parasitics check-parasitics-selftest check-margins check-margins-selftest
@@ -79,6 +80,7 @@ ci-rtl:
 	$(MAKE) signoff-ci
 	$(MAKE) bench-checks
 	$(MAKE) reset-check
+	$(MAKE) test-faults
 
 ci-layout:
 	$(MAKE) final

@@ -104,6 +104,7 @@ module edc_tb;
   string stress_case = "strips";
   string reset_case = "short";
   string reload_case = "strips";
+  string walk_case = "long_walk";
   string commit_case = "";
   string case_root = "tests/cases";
   int    seed = 1;
@@ -120,6 +121,7 @@ module edc_tb;
     if (!finished) begin
       finished = 1;
       $display("FIGURE cycles %0d", cycle);
+      $display("bench: input stalls: at most %0d in a good line, %0d in a row", most_line_stalls, longest_stall_run);
       if (bench_log::errors == 0) begin
         $display("bench: %s done after %0d cycles", test_name, cycle);
         $display("BENCH PASS");
@@ -190,6 +192,7 @@ module edc_tb;
   int case_first_idle;
   int case_last_idle;
   int case_commits;
+  int case_marks;
 
   function automatic bit file_exists(string path);
     int handle;
@@ -261,10 +264,13 @@ module edc_tb;
     case_first_idle = -1;
     case_last_idle = -1;
     case_commits = 0;
+    case_marks = 0;
     beats_in_line = 0;
     for (int i = 0; i < beat_count; i++) begin
       if (case_beats[i][69]) begin
         case_commits++;
+      end else if (case_beats[i][70] && case_beats[i][68]) begin
+        case_marks++;
       end else if (case_beats[i][70]) begin
         if (case_first_idle < 0)
           case_first_idle = i;
@@ -286,6 +292,9 @@ module edc_tb;
       bench_log::error($sformatf("case %s: the last line has no tlast", name));
       finish_run();
     end
+    deadline_slots.delete();
+    deadlines_met = 0;
+    deadline_armed = 0;
     if (case_commits != commit_writes.size() - 1) begin
       bench_log::error($sformatf("case %s: %0d commit items in beats.hex for %0d later commits in config.hex",
                                  name, case_commits, commit_writes.size() - 1));
@@ -339,6 +348,21 @@ module edc_tb;
   longint      stalled_cycles = 0;
   int          source_index = 0;
 
+  // back-pressure watch
+  bit          input_reloading = 1;
+  longint      input_hold_end = -1;
+  longint      line_start_cycle = 0;
+  int          line_beats_taken = 0;
+  int          line_stalls = 0;
+  int          stall_run = 0;
+  int          most_line_stalls = 0;
+  int          longest_stall_run = 0;
+
+  // deadline marks of cut strips, each the start of the slot that needs the strip's buffer
+  bit          deadline_armed = 0;
+  longint      deadline_slots [$];
+  int          deadlines_met = 0;
+
   task automatic queue_case();
     source_index = 0;
     for (int i = 0; i < beat_count; i++)
@@ -383,8 +407,17 @@ module edc_tb;
         if (first_line_cycle < 0)
           first_line_cycle = cycle - 1;
         last_line_cycle = cycle - 1;
+        line_start_cycle = cycle - 1;
+        line_beats_taken = 0;
+        if (deadline_armed) begin
+          deadline_armed = 0;
+          deadline_slots.push_back(cycle - 1);
+          $display("bench: the slot that needs the buffer of a cut strip starts at cycle %0d", cycle - 1);
+        end
       end
+      line_beats_taken++;
       if (source_item[64]) begin
+        end_line_stalls();
         line_open = 0;
         lines_accepted++;
         if (lines_accepted % 64 == 0)
@@ -403,6 +436,9 @@ module edc_tb;
       source_idle = 0;
       source_gap = 0;
       line_open = 0;
+      deadline_armed = 0;
+      line_stalls = 0;
+      stall_run = 0;
       source_flush = 0;
     end
 
@@ -415,6 +451,8 @@ module edc_tb;
         -> commit_go;
       end else if (item[70]) begin
         source_idle = item[31:0];
+        if (item[68])
+          deadline_armed = 1;
       end else begin
         source_item = item;
         source_valid = 1;
@@ -484,6 +522,86 @@ module edc_tb;
     return !rst_n || core_release_edges <= 2;
   endfunction
 
+  // Input back-pressure
+
+  // Besides the width conversion, at most one cycle a beat, pix_tready stays low
+  // only after a line of the wrong length until its slot is over, and from rst_n
+  // until the reloaded settings are in place. The slot of a line starts when its
+  // first word reaches the line store, three cycles after its first beat is taken.
+  localparam int LINE_STALLS = 256;
+  localparam int STALL_RUN   = 1;
+  localparam int HOLD_SLACK  = 3;
+
+  task automatic watch_input();
+    if (core_in_reset())
+      input_reloading = 1;
+    else if (pix_tready === 1'b1)
+      input_reloading = 0;
+    if (source_valid && pix_tready !== 1'b1 && !input_reloading && cycle > input_hold_end) begin
+      line_stalls++;
+      stall_run++;
+      if (stall_run > longest_stall_run)
+        longest_stall_run = stall_run;
+      if (stall_run == STALL_RUN + 1)
+        bench_log::error($sformatf("pix_tready low for %0d cycles in a row with a beat offered, line %0d",
+                                   stall_run, lines_accepted));
+    end else begin
+      stall_run = 0;
+    end
+  endtask
+
+  // judge the stalls of a line at its last beat
+  task automatic end_line_stalls();
+    if (line_beats_taken != 256) begin
+      input_hold_end = line_start_cycle + 512 + HOLD_SLACK;
+    end else if (line_stalls > LINE_STALLS) begin
+      bench_log::error($sformatf("line %0d stalled %0d cycles, more than the %0d of a line in 512 cycles",
+                                 lines_accepted, line_stalls, LINE_STALLS));
+    end
+    if (line_beats_taken == 256 && line_stalls > most_line_stalls)
+      most_line_stalls = line_stalls;
+    line_stalls = 0;
+  endtask
+
+  // Strip deadlines
+
+  localparam int ROW_LATENCY = 256;
+
+  // A strip that the model cuts must send its saturated record once the slot that
+  // needs its buffer has started, and before that slot, the row latency and a full
+  // record queue at the sink's rate are over.
+  task automatic check_deadlines();
+    longint limit;
+    if (case_marks == 0 || deadlines_met >= case_marks)
+      return;
+    if (records.cuts > deadlines_met) begin
+      if (deadline_slots.size() <= deadlines_met)
+        bench_log::error("strip cut before the slot that needs its buffer started");
+      else
+        $display("bench: saturated record %0d cycles into the slot that needs the strip's buffer",
+                 cycle - deadline_slots[deadlines_met]);
+      deadlines_met++;
+      return;
+    end
+    if (deadline_slots.size() <= deadlines_met || sink_mode == READY_HOLD)
+      return;
+    limit = deadline_slots[deadlines_met] + 512 + ROW_LATENCY + 128 * 100 / sink_ready_percent;
+    if (cycle > limit) begin
+      bench_log::error($sformatf("no saturated record by cycle %0d, the slot that needs the strip's buffer started at %0d",
+                                 limit, deadline_slots[deadlines_met]));
+      deadlines_met++;
+    end
+  endtask
+
+  // every mark of the case met by a cut
+  task automatic check_deadline_marks();
+    if (case_marks == 0)
+      return;
+    if (deadlines_met != case_marks || records.cuts != case_marks)
+      bench_log::error($sformatf("%0d deadline marks in the case, %0d met, %0d strips cut", case_marks,
+                                 deadlines_met, records.cuts));
+  endtask
+
   // Core clock cycle: drive, then sample
 
   always begin
@@ -513,6 +631,7 @@ module edc_tb;
     end
     if (!reset_acted)
       return;
+    watch_input();
 
     // outputs during a core reset
     if (core_in_reset()) begin
@@ -564,6 +683,7 @@ module edc_tb;
         packet_cut = 0;
       end
     end
+    check_deadlines();
   endtask
 
   // Register port
@@ -871,6 +991,8 @@ module edc_tb;
 
   // the crack cases cover the parts of walks cut by a strip boundary
   task automatic check_crack_content();
+    if (case_name == "many_parts")
+      require_content(records.crack_parts_received > 0 && records.cuts > 0, "crack parts sent before a cut");
     if (case_name != "split_crack" && case_name != "cross_cracks")
       return;
     require_content(records.crack_parts_first > 0 && records.crack_parts_last > 0, "crack parts at open lines");
@@ -890,6 +1012,7 @@ module edc_tb;
     queue_case();
     drain();
     records.final_check();
+    check_deadline_marks();
     check_strips_content();
     check_crack_content();
     check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
@@ -1544,6 +1667,63 @@ module edc_tb;
     check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
   endtask
 
+  // rst_n in the middle of the longest walk of a case, then the case again. The
+  // walk starts a few words of raster scan after the record before it leaves, and
+  // takes four cycles a step, so rst_n falls half its steps later.
+  task automatic reset_in_walk(string name);
+    int walk;
+    int steps;
+    longint walk_seen;
+    load_case(name);
+    records.clear();
+    expect_case();
+    walk = -1;
+    steps = 0;
+    for (int i = 1; i < records.count(STRIP); i++)
+      if (records.item(STRIP, i)[63:60] == 4'd2 && int'(records.item(STRIP, i)[96:84]) > steps) begin
+        walk = i;
+        steps = int'(records.item(STRIP, i)[96:84]);
+      end
+    if (walk < 0 || steps < 100) begin
+      bench_log::error($sformatf("case %s has no walk of 100 steps after another record", name));
+      return;
+    end
+    $display("bench: rst_n in a walk of %0d steps, the record before it %s", steps,
+             record_text(records.item(STRIP, walk - 1)));
+
+    // traffic from scan 0 until the record before the walk
+    @(posedge clk);
+    #(clk_reset);
+    pulse_core_reset();
+    wait_reload();
+    records.prefix_only = 1;
+    apply_case_config();
+    queue_case();
+    while (records.pointer[STRIP] < walk && cycle < cycle_limit)
+      @(posedge clk);
+    walk_seen = cycle;
+    repeat (2 * steps)
+      @(posedge clk);
+    if (records.pointer[STRIP] != walk)
+      bench_log::error($sformatf("the walk of %0d steps ended within %0d cycles of the record before it",
+                                 steps, cycle - walk_seen));
+    #(clk_reset);
+    $display("bench: rst_n asserted at cycle %0d, %0d cycles after the record before the walk", cycle,
+             cycle - walk_seen);
+    records.final_check();
+    source_flush = 1;
+    pulse_core_reset();
+    wait_reload();
+
+    // the next scan on the same traffic
+    records.clear();
+    expect_case();
+    queue_case();
+    drain();
+    records.final_check();
+    check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
+  endtask
+
   task automatic test_core_reset();
     longint reset_at;
     logic [31:0] data;
@@ -1609,6 +1789,9 @@ module edc_tb;
     if (packets_joined != 1)
       bench_log::error($sformatf("%0d packets joined the cut beat, expected 1", packets_joined));
     check_counters(case_good_lines, case_wrong_lines + 1, expected_scan_ends(), records.received);
+
+    // rst_n in the middle of a walk
+    reset_in_walk(walk_case);
 
     // settings reloaded before the first line
     reload_before_traffic(reload_case);
@@ -1778,6 +1961,7 @@ module edc_tb;
     void'($value$plusargs("stress_case=%s", stress_case));
     void'($value$plusargs("reset_case=%s", reset_case));
     void'($value$plusargs("reload_case=%s", reload_case));
+    void'($value$plusargs("walk_case=%s", walk_case));
     void'($value$plusargs("commit_case=%s", commit_case));
     void'($urandom(seed));
     $display("bench: test %s, seed %0d, clk %0.2f ns, cases in %s", test_name, seed, clk_period, case_root);

@@ -59,6 +59,14 @@ module reset_x_tb;
   bit  reg_armed = 0;
   int  lines_sent = 0;
 
+  // records as they leave, and the line image of the walk scans
+  logic [127:0] received [$];
+  longint       received_at [$];
+  logic [63:0]  first_beat;
+  longint       cycles = 0;
+  bit           walk_traffic = 0;
+  int           walk_line = 0;
+
   always #(CLK_NS / 2.0) clk = ~clk;
 
   initial begin
@@ -87,8 +95,17 @@ module reset_x_tb;
         fail($sformatf("rec_tdata %h unknown in a valid beat at %0.1f ns", rec_tdata, $realtime));
       if (rec_tvalid === 1'b1 && rec_tlast === 1'b1)
         records++;
+      if (rec_tvalid === 1'b1 && rec_tready === 1'b1 && rec_tlast === 1'b0)
+        first_beat = rec_tdata;
+      if (rec_tvalid === 1'b1 && rec_tready === 1'b1 && rec_tlast === 1'b1) begin
+        received.push_back({rec_tdata, first_beat});
+        received_at.push_back(cycles);
+      end
     end
   end
+
+  always @(posedge clk)
+    cycles++;
 
   always begin
     @(posedge reg_clk);
@@ -138,22 +155,29 @@ module reset_x_tb;
     reg_we = 1'b0;
   endtask
 
-  // a wafer line: bright inside the edge at pixel 1000, a dark spot on lines 12 to 15
+  // Line image: bright inside the edge at pixel 1000, with a dark spot on lines 12 to
+  // 15 of every 24, or in the walk scans a crack down column 880 from line 38 and one
+  // along line 40 from column 900 to 990
+  function automatic logic [7:0] pixel_at(int x);
+    if (x >= 1000)
+      return 8'd20;
+    if (!walk_traffic)
+      return (lines_sent % 24 >= 12 && lines_sent % 24 < 16 && x >= 960 && x < 972) ? 8'd10 : 8'd200;
+    if ((walk_line >= 38 && walk_line <= 48 && x == 880) || (walk_line == 40 && x >= 900 && x <= 990))
+      return 8'd140;
+    return 8'd200;
+  endfunction
+
   task automatic send_line(bit tuser);
     int beat;
     int stalled;
-    logic [7:0] pixel;
     beat = 0;
     stalled = 0;
     while (beat < 256) begin
       @(posedge clk);
       #(CLK_NS * 0.1);
-      for (int j = 0; j < 8; j++) begin
-        pixel = (8 * beat + j < 1000) ? 8'd200 : 8'd20;
-        if (lines_sent % 24 >= 12 && lines_sent % 24 < 16 && 8 * beat + j >= 960 && 8 * beat + j < 972)
-          pixel = 8'd10;
-        pix_tdata[8*j +: 8] = pixel;
-      end
+      for (int j = 0; j < 8; j++)
+        pix_tdata[8*j +: 8] = pixel_at(8 * beat + j);
       pix_tvalid = 1'b1;
       pix_tlast = (beat == 255);
       pix_tuser = tuser && (beat == 0);
@@ -180,6 +204,79 @@ module reset_x_tb;
     pix_tlast = 1'b0;
     pix_tuser = 1'b0;
     lines_sent++;
+  endtask
+
+  task automatic send_walk_scan();
+    walk_traffic = 1;
+    for (int line = 0; line < 64; line++) begin
+      walk_line = line;
+      send_line(line == 0);
+    end
+    walk_traffic = 0;
+  endtask
+
+  // wait for the records of a walk scan, from the first one at index `first`
+  task automatic wait_records(int first, int count, string what);
+    int waited;
+    waited = 0;
+    while (received.size() < first + count && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (received.size() < first + count)
+      fail($sformatf("%s: %0d of %0d records in 40000 cycles", what, received.size() - first, count));
+  endtask
+
+  // A long walk, timed on one scan and cut by rst_n half-way on the next. The walk
+  // starts a few words of raster scan after the record of the walk before it leaves.
+  task automatic reset_in_walk();
+    int measured;
+    int first;
+    int half;
+    logic [127:0] expected [$];
+
+    // scans of 64 lines that track the edge, without the ridge class
+    reg_write(8'h10, 32'd64);
+    reg_write(8'h14, 32'h0018_0001);
+    reg_write(8'h17, 32'h05A2_8008);
+    reg_write(8'h01, 32'h0000_0201);
+    repeat (20)
+      @(posedge reg_clk);
+
+    // time the walk
+    first = received.size();
+    send_walk_scan();
+    wait_records(first, 3, "walk scan");
+    if (received.size() != first + 3 || received[first + 1][63:60] != 4'd2
+        || received[first + 2][63:60] != 4'd2) begin
+      fail($sformatf("walk scan: %0d records, expected a scan end and two cracks", received.size() - first));
+      return;
+    end
+    for (int i = 1; i < 3; i++)
+      expected.push_back(received[first + i]);
+    measured = int'(received_at[first + 2] - received_at[first + 1]);
+    half = measured / 2;
+    $display("reset_x_tb: a walk of %0d pixels left its record %0d cycles after the one before it",
+             expected[1][96:84], measured);
+
+    // the same scan, with rst_n half-way through the walk
+    first = received.size();
+    send_walk_scan();
+    wait_records(first, 2, "walk scan before rst_n");
+    repeat (half)
+      @(posedge clk);
+    if (received.size() != first + 2)
+      fail($sformatf("%0d records of the walk scan before rst_n, expected 2", received.size() - first));
+    reset_pulse(1, 0, "rst_n in the walk");
+
+    // the next scan gives the same cracks
+    first = received.size();
+    send_walk_scan();
+    wait_records(first, 3, "walk scan after rst_n");
+    for (int i = 0; i < 2; i++)
+      if (received.size() > first + 1 + i && received[first + 1 + i] !== expected[i])
+        fail($sformatf("crack record %h after rst_n in the walk, %h before it", received[first + 1 + i],
+                       expected[i]));
   endtask
 
   initial begin
@@ -215,6 +312,7 @@ module reset_x_tb;
     reset_pulse(1, 1, "both resets");
     repeat (200)
       @(posedge clk);
+    reset_in_walk();
 
     $display("reset_x_tb: %0d lines, %0d records seen", lines_sent, records);
     if (records == 0)
@@ -222,7 +320,7 @@ module reset_x_tb;
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %0d unknown outputs", errors);
+      $display("BENCH FAIL %0d errors", errors);
     $finish;
   end
 

@@ -68,6 +68,7 @@ class Scene:
         self.cracks = []
         self.paths = []
         self.reflections = []
+        self.levels = []
 
     def edge_chip(self, first, count, depth, squareness=6.0):
         """Missing material at the edge, the edge moves inwards by up to depth pixels."""
@@ -98,6 +99,10 @@ class Scene:
     def reflection(self, left, right, level=255.0):
         """Bright band beyond the edge, in radial indices, on every line."""
         self.reflections.append((left, right, level))
+
+    def dots(self, line, even, odd, inset=3.0):
+        """Line inside the edge whose even and odd radial indices take two given levels."""
+        self.levels.append((line, even, odd, inset))
 
     def crack(self, start, end, contrast=60.0, sigma=0.9):
         """Dark line from (line, inset) to (line, inset), insets inside the edge."""
@@ -138,6 +143,12 @@ class Scene:
                 distance = segment_distance(line, nominal, start, end)
                 image = image - contrast * np.exp(-distance ** 2 / (2 * sigma ** 2)) * (image > 120)
 
+        # draw lines of set levels
+        for number, even, odd, inset in self.levels:
+            if number == line:
+                inside = COLUMNS < nominal - inset
+                image = np.where(inside, np.where(COLUMNS % 2 == 0, even, odd), image)
+
         # draw reflections
         for left, right, level in self.reflections:
             margin = np.minimum(COLUMNS - left, right - COLUMNS)
@@ -170,6 +181,7 @@ class Case:
         self.writes = []
         self.fields = None
         self.line_count = 0
+        self.marks = []
 
     def write_register(self, address, data):
         self.writes.append((address, data))
@@ -238,6 +250,11 @@ class Case:
 
     def idle(self, cycles):
         self.items.append((1 << 70) | cycles)
+
+    def mark_deadline(self):
+        """Mark the next line as the one whose slot needs the buffer of a strip that is cut."""
+        self.items.append((1 << 70) | (1 << 68))
+        self.marks.append(self.line_count)
 
     def save(self, folder):
         os.makedirs(folder, exist_ok=True)
@@ -652,6 +669,51 @@ def case_cross_cracks():
     return case
 
 
+def case_many_parts():
+    case = Case("many_parts")
+    case.settings(idle_cycles=2048, predict_k=1, ridge_shift=21)
+
+    # The edge stands still at pixel 2036, so that the window base stays at 1792
+    # and 242 columns of every row lie inside the wafer.
+    scene = Scene(67, eccentric(2036.0, 0.0, 96.0), seed=1501)
+
+    # Both open lines of strip 1 hold a faint ridge whose even pixels are weak.
+    # The grower takes them with the weak line beside them as one part, so the
+    # follower finds each of the 120 odd pixels alone, a part of one pixel.
+    scene.dots(32, 70, 110)
+    scene.dots(33, 70, 70)
+    scene.dots(62, 70, 70)
+    scene.dots(63, 70, 110)
+    case.scan(scene, tuser=True)
+
+    # The idle gap closes strip 2 after three rows, and the first row of the next
+    # scan needs strip 1's buffer while the follower works on the last line's parts.
+    case.idle(6510)
+    following = Scene(8, eccentric(2036.0, 0.0, 96.0), seed=1502)
+    case.scan(following, tuser=True, count=3)
+    case.mark_deadline()
+    case.scan(following, tuser=False, first=3)
+    case.idle(4000)
+    return case
+
+
+def case_long_walk():
+    case = Case("long_walk")
+    case.settings(scan_length=64, predict_k=1)
+
+    # The edge stands still at pixel 2036 as in many_parts, so that a crack can run
+    # across 200 columns of strip 1.
+    scene = Scene(64, eccentric(2036.0, 0.0, 96.0), seed=1601)
+
+    # A short crack down from line 40, then a long one along line 40 whose tip
+    # the follower finds a few words further on.
+    scene.crack((40, 230.0), (47, 230.0))
+    scene.crack((40, 215.0), (40, 20.0))
+    case.scan(scene, tuser=True)
+    case.idle(4000)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -667,11 +729,13 @@ CASES = {
     "waiting": case_waiting,
     "split_crack": case_split_crack,
     "cross_cracks": case_cross_cracks,
+    "many_parts": case_many_parts,
+    "long_walk": case_long_walk,
 }
 
 
 # strips that each case is meant to lose to the deadline
-EXPECTED_CUTS = {"saturate": 1}
+EXPECTED_CUTS = {"saturate": 1, "many_parts": 1}
 
 # cases whose first scan must give other records on the reset settings
 RESET_CASES = ("strips",)
@@ -683,6 +747,12 @@ MARK_CASES = ("closing",)
 
 # cases whose crack parts must join as the case is built for
 JOIN_CASES = ("split_crack", "cross_cracks")
+
+# cases whose cut strip holds this many parts of one pixel and finishes without them
+PARTS_CASES = {"many_parts": 200}
+
+# cases with a walk of this many pixels right after another reported walk
+WALK_CASES = {"long_walk": 150}
 
 # cycles from a row's slot end until it has left the classifier, with margin
 ROW_LATENCY = 256
@@ -722,6 +792,58 @@ def later_differs(folder, result, scratch):
     first = [record.hex() for record in result["records"] if record.scan < before]
     other = [record.hex() for record in later if record.scan < before]
     return first != other
+
+
+def check_marks_of_cuts(case, result):
+    """In a case with marks, each cut strip's buffer is needed again in the slot of a
+    marked line, and no other line is marked."""
+    cuts = [strip for strip in result["strips"] if strip.cut]
+    slots = [result["line_list"][number].start for number in case.marks]
+    deadlines = [strip.next_handover for strip in cuts]
+    if case.marks and slots != deadlines:
+        return "marked slots start at cycles %s, the cut strips' buffers are needed at %s" % (
+            slots, deadlines)
+    return None
+
+
+def check_parts(folder, result, least, scratch):
+    """Count the one-pixel parts of the cut strip, and run the model with CRACK_MIN at 7,
+    which leaves no ridge pixel, to see the strip finish without them."""
+    cuts = [strip for strip in result["strips"] if strip.cut]
+    if len(cuts) != 1:
+        return "%d strips cut, 1 expected" % len(cuts)
+    parts = sum(1 for walk in cuts[0].walks
+                if walk["length"] == 1 and (walk["open_first"] or walk["open_last"]))
+    if parts < least:
+        return "the cut strip holds %d parts of one pixel, %d expected" % (parts, least)
+    os.makedirs(scratch, exist_ok=True)
+    with open(os.path.join(folder, "beats.hex")) as source:
+        with open(os.path.join(scratch, "beats.hex"), "w") as target:
+            target.write(source.read())
+    with open(os.path.join(folder, "config.hex")) as source:
+        writes = [int(text, 16) for text in source if text.strip()]
+    with open(os.path.join(scratch, "config.hex"), "w") as target:
+        for word in writes:
+            if word != 0xFFFFFFFFFF and word >> 32 == RIDGE:
+                word |= 7 << 8
+            target.write("%010x\n" % word)
+    without = edc_model.run(scratch, quiet=True)
+    if any(strip.cut for strip in without["strips"]):
+        return "the strip is cut even without its parts"
+    report("%s: %d parts of one pixel in the cut strip, which finishes without them" % (
+        os.path.basename(folder), parts))
+    return None
+
+
+def check_walk(result, least):
+    """Find a reported walk of at least `least` pixels whose walk before it is reported too."""
+    for strip in result["strips"]:
+        for earlier, walk in zip(strip.walks[:-1], strip.walks[1:]):
+            if walk["length"] >= least and walk["reported"] and earlier["reported"]:
+                report("strip %d: a walk of %d pixels after one of %d" % (
+                    strip.number, walk["length"], earlier["length"]))
+                return None
+    return "no walk of %d pixels right after another reported walk" % least
 
 
 def check_commit(name, result):
@@ -877,6 +999,24 @@ def main():
             failures.append("%s: model warnings: %s" % (name, "; ".join(others)))
 
         summary.append((name, result))
+
+        # check that the deadline marks sit where the cut strips' buffers are needed again
+        problem = check_marks_of_cuts(case, result)
+        if problem:
+            failures.append("%s: %s" % (name, problem))
+
+        # check that the parts are what cuts the strip
+        if name in PARTS_CASES:
+            scratch = os.path.join(ROOT, "build", "model", "without_parts", name)
+            problem = check_parts(folder, result, PARTS_CASES[name], scratch)
+            if problem:
+                failures.append("%s: %s" % (name, problem))
+
+        # check that the long walk follows another one that the bench can see
+        if name in WALK_CASES:
+            problem = check_walk(result, WALK_CASES[name])
+            if problem:
+                failures.append("%s: %s" % (name, problem))
 
         # check that a scan taken on the reset settings would show in the records
         if name in RESET_CASES:

@@ -1,0 +1,18 @@
+# Faults that the tests must catch
+
+.PHONY: test-faults
+
+FAULTS_OUT ?= build/test-faults
+FAULT_STRESS = +test=stress +stress_case=strips,split_crack,cross_cracks,many_parts
+RUN_FAULT = python3 tests/faults/run_fault.py --out $(FAULTS_OUT) --simulator "$(SIMULATE_FOUR_STATE)"
+
+# Each fault is applied to a copy of the RTL in $(FAULTS_OUT)/NAME, and each run that
+# should catch it must fail with its own message:
+#   strip_waits  the processor goes on with the follower instead of cutting its strip
+#   input_stall  pix_tready stays low while the last beat of a line is split
+#   walk_state   the step sequencer keeps running through rst_n in the middle of a walk
+test-faults:
+	$(RUN_FAULT) --fault strip_waits --run "$(FAULT_STRESS)" --expect "no saturated record by cycle"
+	$(RUN_FAULT) --fault input_stall --run "$(FAULT_STRESS)" --expect "cycles in a row with a beat offered"
+	$(RUN_FAULT) --fault walk_state --run "+test=core_reset" --expect "records of source 2 missing" \
+	  --run four-state --expect "walk scan after rst_n"
