@@ -90,6 +90,33 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_tree cts_built
 
+# Size up each leaf buffer that leaves a register clock pin over the leaf bound
+#
+# On run r20-5's placement the tree builder gave up its limits (CTS-0914) and left register
+# clock pins at up to 0.184 ns after the SRAM balancing below. Sizing up every leaf over the
+# tree's aim (1,247 buffers) overloaded the branches above them (0.9 ns).
+set stronger {
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+}
+for {set round 1} {$round <= 2} {incr round} {
+    set sized {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $cts_leaf_slew_bound} continue
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $stronger $master] || [$inst isDoNotTouch] || [$inst getName] in $sized} continue
+        $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+        lappend sized [$inst getName]
+    }
+    puts "cts: round $round sized up [llength $sized] leaf buffers over $cts_leaf_slew_bound ns"
+    if {![llength $sized]} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Delay each early SRAM clock pin to the mean arrival of the registers
 #
 # The tree builder clocks the SRAM pins up to 0.5 ns before the registers, and extraction

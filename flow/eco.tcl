@@ -102,7 +102,7 @@ puts "eco: [llength $late_delay_cells] delay cells taken out of SRAM clock branc
 # 11 of 334 pins came out of the first round's routes up to 22% over (run release-1), and
 # in a congested part 134 rerouted nets took 22 other pins over, up to 2.6 ns. The pins
 # near a limit are therefore repaired on the draft before the detailed route, and a round
-# here runs only while a pin is over a limit, up to three rounds.
+# here runs only while a pin is within eco_trigger_margin of a limit, up to three rounds.
 set eco_rounds 3
 set margins [dict create slew $eco_slew_margin capacitance $eco_cap_margin fanout 0]
 for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
@@ -112,11 +112,11 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     # Fanout does not depend on the wires, so it is held to the limit itself.
     read_extraction eco_start
     set targets [limit_violators $margins $flow_dir/eco.targets_$eco_round.rpt eco]
-    set over [llength [lmap row $targets { if {[lindex $row 5] >= 0} continue; set row }]]
+    set over [llength [lmap row $targets { if {[lindex $row 5] >= $eco_trigger_margin / 100.0 * [lindex $row 3]} continue; set row }]]
     set setup_before [worst_slack -max]
     set hold_before [worst_slack -min]
-    puts [format "eco: round %d, %d pin checks within %g%% of a slew or %g%% of a load limit, %d over it, setup %.3f ns, hold %.3f ns before the edits" \
-        $eco_round [llength $targets] $eco_slew_margin $eco_cap_margin $over $setup_before $hold_before]
+    puts [format "eco: round %d, %d pin checks within %g%% of a slew or %g%% of a load limit, %d within %g%%, setup %.3f ns, hold %.3f ns before the edits" \
+        $eco_round [llength $targets] $eco_slew_margin $eco_cap_margin $over $eco_trigger_margin $setup_before $hold_before]
     foreach row [lrange $targets 0 19] { puts "eco: target [join $row { }]" }
     if {!$over} {
         puts "eco: nothing to fix in round $eco_round"

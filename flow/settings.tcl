@@ -38,8 +38,9 @@ set gap_row_least 100.0
 # banded_clusters the same with each strip's banks in a 2 x 2 cluster (run fp-w2).
 # grid_compact keeps the slots of grid_route3 with narrower gaps that global placement
 # leaves empty, the register port over gap 2 and the street grown to 28% (runs fc-1 to
-# fc-6). Optional keys: utilization, gap_row_least, gaps_blocked, mouth_corner (um) and
-# register_gap.
+# fc-6). Release 2.0's cells took the street one 6.9 um step taller at 28% (run r20-3), so
+# it is sized at 28.1% to keep release 1.1's outline. Optional keys: utilization,
+# gap_row_least, gaps_blocked, mouth_corner (um) and register_gap.
 set floorplan_arrangements {
     banded_mirror {
         rows {
@@ -76,7 +77,7 @@ set floorplan_arrangements {
         least_bands {24 80.2 197.5 80.2 24}
         orientations {down {1 MY 2 R0 3 MY 4 R0} up {1 R180 2 MX 3 R180 4 MX}}
         band_shares {0 0 1 0 0}
-        utilization 0.28
+        utilization 0.281
         gap_row_least 60
         gaps_blocked 1
         mouth_corner 40
@@ -196,6 +197,9 @@ set clock_skew_limit 0.7
 # Sign-off's limit at the typical corner. The tree's own 143 ps at the slow corner read
 # 153.6 ps there, so the slow corner's estimate stands in for it.
 set clock_slew_limit 0.15
+# Leaves whose register pins the tree leaves over this are sized up, 10% under the limit,
+# since sign-off's extraction read the tree's slews up to 7.4% over the flow's estimate
+set cts_leaf_slew_bound 0.135
 
 # Global route
 set route_slew_margin 30
@@ -221,6 +225,9 @@ set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd_
 # routes 1.2% over the limit (run final-2).
 set eco_slew_margin 20
 set eco_cap_margin 20
+# Start a round when a pin is this close to a limit. On run r20-3 sign-off read a net at
+# 1.113 ns of slew that the flow's extraction put at 0.993 ns, under its 1 ns limit.
+set eco_trigger_margin 10
 # Rerouted long nets can break the antenna rules again, so diodes and routing may take
 # a few rounds.
 set eco_antenna_rounds 3
