@@ -12,7 +12,7 @@ Needed tools
 
 The flow needs the tools listed in ``tools/README.rst`` (which tool runs each
 step, and their versions), OpenROAD and OpenSTA, KLayout, Yosys, Python 3 with
-NumPy, tclsh with tcllib, Verilator 5, and the sky130A kit with
+NumPy, tclsh with tcllib, Verilator 5, GNU patch, and the sky130A kit with
 sky130_fd_sc_hd and its SRAM macros under ``$PDK_ROOT``.
 ``flow/congestion_map.py`` also needs ImageMagick. Sign-off is the installed
 ``signoff`` command, configured in ``signoff/edc.toml``. Only its SIGNOFF PASS
@@ -114,8 +114,10 @@ The test command, which CI runs on a clean checkout through ``.ci/run``, is::
 
 It regenerates the test cases and compares them with the committed ones. Then
 two sequences run side by side. The first runs sign-off's bench, coverage and
-mutant checks on the RTL, every bench run with the checks bound inside the design
-and the four-state reset check, into ``build/ci-rtl.log``, which is printed when
+mutant checks on the RTL, every bench run with the checks bound inside the design,
+the four-state reset check and the test faults (``make test-faults``: each fault
+of ``tests/faults`` applied to a copy of the RTL, and the test that must catch it
+seen to fail), into ``build/ci-rtl.log``, which is printed when
 both have ended. The second runs the flow at full size through detailed routing,
 the ECO stage and the GDS, runs the early sign-off of the placed DEF, holds the
 placed design to the floorplan and scan targets (with the check's own
