@@ -110,6 +110,7 @@ proc check_clocks {} {
     set ::pending_misses 0
     set clocked {}
     set missing {}
+    set clocked_spares {}
     foreach clock {clk reg_clk} {
         puts "clock-check: timing the sinks of $clock"
         set arrivals {}
@@ -153,10 +154,21 @@ proc check_clocks {} {
     }
 
     # Count the register and SRAM clock pins that neither clock reaches
+    #
+    # The spare flops are tied off, clock included, until a change in metal connects one, so
+    # they are counted apart and must stay off every clock.
+    set spares 0
     foreach pin [all_registers -clock_pins] {
         set name [get_full_name $pin]
+        if {[string match $::spare_prefix* $name]} {
+            incr spares
+            if {[dict exists $clocked $name]} { lappend clocked_spares $name }
+            continue
+        }
         if {![dict exists $clocked $name] && $name ni $missing} { lappend missing $name }
     }
+    puts "clock-check: $spares spare flop clock pins left out, tied off"
+    figure clocked_spare_flops [llength $clocked_spares] "== 0" [expr {![llength $clocked_spares]}]
     dict for {name flag} $::macro_pins {
         if {![dict exists $clocked $name] && $name ni $missing} { lappend missing $name }
     }
@@ -231,6 +243,18 @@ set net [$sram_pin getNet]
 $sram_pin disconnect
 expect_failure "[[$sram_pin getInst] getName]/clk1 disconnected" clk_sram_clock_pins
 $sram_pin connect $net
+
+# Move one spare flop's clock pin from its tie net onto the clock of an SRAM pin
+set spare [lindex [lmap inst [$block getInsts] {
+    if {![string match $spare_prefix* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    set inst
+}] 0]
+set tie [[$spare findITerm CLK] getNet]
+[$spare findITerm CLK] disconnect
+[$spare findITerm CLK] connect $net
+expect_failure "[$spare getName]/CLK on the clock net [$net getName]" clocked_spare_flops
+[$spare findITerm CLK] disconnect
+[$spare findITerm CLK] connect $tie
 
 puts "clock-check: self-test caught $caught of $faults faults"
 if {$caught != $faults} { exit 1 }
