@@ -582,8 +582,10 @@ then fixed as the table says.
        saturated and dropped records are counted, as in 1.1. The design is
        not changed, to keep the ECO to the smallest change. Listed in the
        README's known weaknesses.
-     - Not covered by a case. The cases record the parts that each gains
-       (``checks/eco/cases.py``, run release-3)
+     - Release 1.2: not covered by a case. Release 2.0: case ``many_parts``
+       (240 one-pixel parts; the strip is cut and reported saturated within its
+       deadline, the input never stalls), seen to fail on a design that does not
+       cut (``make test-faults``)
    * - E2
      - A strip that holds the end of scan ``k`` (``CRACK_MIN_LENGTH`` 8) and
        the start of scan ``k+1`` (20) is processed on 8. A crack of 12 pixels
@@ -670,7 +672,7 @@ to 140 um and 300 um), was reviewed from the requirements and that text alone.
 The review worked eight cases through the text with figures from the kit's
 Liberty and LEF files, and searched the two-cell forms of a carry. No flow or
 simulation was run for it. The section and the flow were then changed as the
-table says, and runs r20-2 and r20-3 placed the pool again.
+table says, and runs r20-2 to r20-9 placed the pool again (``runs/spares-1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -689,7 +691,7 @@ table says, and runs r20-2 and r20-3 placed the pool again.
      - The section says that a change of that size is all-layer, and sizes the
        pool for fixes of about 30 gates and 4 flops near any register.
        ``check-spares`` counts what lies within reach of each near register.
-     - ``check-spares`` (run r20-3: median two groups of each kind)
+     - ``check-spares`` (runs r20-3 and r20-9: median two groups of each kind)
    * - R2
      - The chip-join fix's carries: an a21oi_1 and an o21ai_1 cannot form a
        carry, a 6-bit add needs 11 XORs (44 for four adders, not 24), and 44
@@ -701,7 +703,7 @@ table says, and runs r20-2 and r20-3 placed the pool again.
        placed first beside the region grower's range and base registers. The
        RTL keeps release 1.2's join, as planned.
      - ``check-spares`` counts the kinds within 125 um of those registers
-       against the needs (run r20-3: 54 XORs, 39 multiplexers); its self-test
+       against the needs (run r20-9: 54 XORs, 39 multiplexers); its self-test
        removes the join groups
    * - R3
      - Two 140 um legs cost 1.08 to 1.15 ns at ss, not 1.0, and the spare's own
@@ -720,7 +722,7 @@ table says, and runs r20-2 and r20-3 placed the pool again.
        measured to group centres, the leg estimate adds the half group, and the
        cover leaves 10 um for legalization.
      - ``check-spares`` (run r20-1 failed it with 240 near registers over 140 um;
-       run r20-3 passes)
+       runs r20-3 and r20-9 pass)
    * - R5
      - A new flop on the strip processor's gated clock loads a leaf: 9 to 24 fF of
        wire takes a clkbuf_8 leaf from 150 ps to up to 190 ps of slew at tt.
@@ -751,7 +753,7 @@ table says, and runs r20-2 and r20-3 placed the pool again.
      - The synthesized netlist reads each tie net into the multiplexer; the flow
        marks the cells and nets don't-touch. ``check-spares`` holds each bit's
        driving pin to the RTL's revision.
-     - ``check-spares`` (run r20-3) and its self-test, which moves one bit's wire
+     - ``check-spares`` (run r20-9) and its self-test, which moves one bit's wire
        to the other pin. No gate-level run of a rewired netlist was made
    * - R9
      - Tie nets without don't-touch could be split by repair, and the npc.2
@@ -766,8 +768,9 @@ table says, and runs r20-2 and r20-3 placed the pool again.
        run fc-4 found tight, and the text said 34 and 35 groups.
      - Medium
      - The section gives the street's fill: 51.1% of logic in release 1.1, and
-       50.9% of logic and 1.2% of spares in release 2.0.
-     - Run r20-3, and the clock figures of the release run
+       51.2% of logic and 1.15% of spares in release 2.0.
+     - Runs r20-3 and r20-9 (``runs/spares-1.rst``), and the clock figures of
+       the release run
    * - R11
      - A group spans two tap rows and often a met4 strap, whose vias crowd its
        pins.
@@ -785,7 +788,7 @@ table says, and runs r20-2 and r20-3 placed the pool again.
      - Figures: 112 flops, 4.8 uW each, 1.0 ns called a tenth of the period, and
        which layers a change in metal may alter.
      - Minor
-     - Figures corrected (120 flops after r20-3, 0.58 mW in all) and the layers
+     - Figures corrected (124 flops on r20-9, 0.60 mW in all) and the layers
        given (mcon and above).
      - None needed
    * - R14
@@ -794,4 +797,5 @@ table says, and runs r20-2 and r20-3 placed the pool again.
      - Minor
      - The section says that they are untimed with a constant clock; the
        floorplan check counts them apart from the chains.
-     - Flow stages and sign-off's constrained check (run r20-3), floorplan check
+     - Flow stages and sign-off's constrained check (runs r20-3 and r20-9),
+       floorplan check

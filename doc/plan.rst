@@ -986,9 +986,9 @@ moves of legalization and repair. The groups are fixed, and legalization moves
 the logic off their sites. ``flow/spares.tcl`` and ``flow/spare_sites.py`` do this,
 with the settings under "Spare cells" in ``flow/settings.tcl``.
 
-On release 2.0's placement (run r20-3) that gives 60 groups: 6 join groups, 38
-general groups near the strip processor and record builder and 16 elsewhere,
-1,818 cells and 12,470 um2, 1.83% of the 681,826 um2 of standard cells. Within 125 um of the
+On release 2.0's placement (run r20-9) that gives 62 groups: 6 join groups, 38
+general groups near the strip processor and record builder and 18 elsewhere,
+1,880 cells and 12,882 um2, 1.88% of the 683,951 um2 of standard cells. Within 125 um of the
 join fix's registers stand 54 XORs, 39 multiplexers, 21 NANDs, 12 inverters and
 18 flip-flops, against the fix's 44, 32, 4, 4 and 12.
 
@@ -996,9 +996,12 @@ Most of the near groups stand in the street between SRAM rows R2 and R3, where
 run fc-4 showed that a denser street left the clock tree's leaves no room. Their
 room comes from the street's own slack. Release 1.1's placement filled the
 street's rows to 51.1% with logic and 1.7% with taps. Release 2.0's placement
-fills them to 50.9% with logic and 1.2% with spares, so the pool adds 1.2 points
-and no logic left the street. The clock tree met its targets on it (the sign-off
-figures of the release run). The far groups stand in the bands between SRAM rows
+(run r20-9), on a street of the same height, fills them to 51.2% with logic and
+1.15% with spares, so the pool adds 1.15 points and no logic left the street.
+The tree builder then gave up its slew limits (CTS-0914), and the tree stage
+sizes up each leaf buffer that leaves a register pin over 0.135 ns (383 on
+r20-9). At a street one 6.9 um step taller (run r20-3) the tree met its aim
+without that. The far groups stand in the bands between SRAM rows
 and along the die's edges, where the logic is sparse.
 
 Tie-offs
@@ -1014,10 +1017,11 @@ don't-touch, so no repair buffers, sizes or splits them, and every tie cell in
 the design is padded by a site on each side at each legalization.
 
 The spare flip-flops are tied off, clock included, and stay out of the scan
-chains. In the tree they would be 120 more sinks, and at the typical corner each
-costs about 4.8 uW at 105 MHz (0.040 pJ of internal clock energy a cycle and
-1.8 fF of pin), 0.58 mW in all, which would take idle power from 4.10% to about
-4.3% of full load on release 1.2's figures. With a constant clock they are not
+chains. In the tree they would be 124 more sinks, and at the typical
+corner each costs about 4.8 uW at 105 MHz (0.040 pJ of internal clock energy a
+cycle and 1.8 fF of pin, from the kit's Liberty), 0.60 mW in all, which would
+add about a point to idle power against the 55 mW of full load that the idle
+power check measures. With a constant clock they are not
 timed, and the flow's and sign-off's checks of unconstrained endpoints pass with
 them. A later change connects a new flop's clock through the group's clkbuf_4,
 driven from the input net of the nearest leaf buffer of the clock that it needs,

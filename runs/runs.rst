@@ -10,7 +10,8 @@ Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads,
 named fc-N those of the compact grid in :doc:`floorplan-2`, on 8 threads unless the row says
 otherwise, each with the slack of the last checkpoint that the trial reached (estimates,
 not extracted, before the detailed route). Rows named eco-N are release 1.2's ECO trials of
-:doc:`eco-1`, with the flow's extracted figures of the last stage reached.
+:doc:`eco-1`, with the flow's extracted figures of the last stage reached, and rows named
+r20-N release 2.0's layout trials of :doc:`spares-1`.
 
 .. list-table::
    :header-rows: 1
@@ -895,3 +896,47 @@ not extracted, before the detailed route). Rows named eco-N are release 1.2's EC
      - 59,625
      - 0.675
      - :doc:`release-3`
+   * - r20-1
+     - c83507d
+     - ECO, final
+     - +0.361
+     - 0.00
+     - +0.126
+     - 0
+     - 0
+     - 61,402
+     - 0.689
+     - :doc:`spares-1`
+   * - r20-3
+     - 9edbb05
+     - ECO, final, sign-off (electrical failed)
+     - +0.350
+     - 0.00
+     - +0.082
+     - 0
+     - 0
+     - 60,887
+     - 0.682
+     - :doc:`spares-1`
+   * - r20-5
+     - 55156a8 without the leaf sizing
+     - clock tree (stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`spares-1`
+   * - r20-9
+     - 55156a8
+     - ECO, final, sign-off (OPEN, goals)
+     - +0.587 (sign-off +0.840)
+     - 0.00
+     - +0.092
+     - 0
+     - 0
+     - 60,312
+     - 0.684
+     - :doc:`spares-1`
