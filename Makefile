@@ -9,6 +9,7 @@ TOP = $(shell tclsh flow/design_files.tcl $(DESIGN_JSON) top)
 RTL_FILES = $(shell tclsh flow/design_files.tcl $(DESIGN_JSON) files)
 EQUIV_NETLIST ?= $(FLOW)/synth/edc.v
 export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := all
 
