@@ -82,6 +82,12 @@ modes. The own checks on r20-9 passed: clock (clk 4.191 ns insertion and
 power (4.30%), spares and the equivalence run. The figures were recorded in
 ``runs/signoff.csv`` for the release run to be held to.
 
+Global route of r20-9 ended with no overflow (``GRT-9038: Overflow: 0 tracks on
+0 gcell edges``), and ``flow/congestion_map.py`` drew no gcell over capacity. The
+placement picture and the ringed spare groups were read on r20-3 and r20-9: the
+near groups stand along the street and the join groups in one cluster beside
+the region grower at about (1,586, 1,065) um.
+
 Street and pool
 ---------------
 
