@@ -70,7 +70,8 @@ Records
 
 Bits 63:60 of the first beat give the type. Bits 59:48 give the scan number and
 bits 47:28 a line of that scan, except in a lost record. Fields not listed are 0,
-and so are the fields marked 1.2 in release 1.1.
+and so are the fields marked 1.2 in release 1.1. In release 2.0 the fields marked
+2.1 hold columns instead of radial indices (see Chips across strips).
 
 =====  ==================  =========  ==============================================
 Type   Name                Beat.bits  Field
@@ -85,10 +86,14 @@ Type   Name                Beat.bits  Field
 \                          1.63:53    smallest radial index
 \                          1.52:42    largest radial index
 \                          1.41:32    depth, quarter pixels inside the forecast
-\                          1.31:24    smallest column on the first line
-\                          1.23:16    largest column on the first line
-\                          1.15:8     smallest column on the last line
-\                          1.7:0      largest column on the last line
+\                          1.31:24    smallest radial index on the first line,
+                                      low eight bits (2.1)
+\                          1.23:16    largest radial index on the first line,
+                                      low eight bits (2.1)
+\                          1.15:8     smallest radial index on the last line,
+                                      low eight bits (2.1)
+\                          1.7:0      largest radial index on the last line,
+                                      low eight bits (2.1)
 2      crack               0.47:28    line of the tip
 \                          0.27:17    radial index of the tip
 \                          0.16:14    largest strength on the walk
@@ -137,15 +142,40 @@ Chips across strips
 A chip that crosses the boundary between two strips of one scan arrives as two
 or more chip records, one from each strip. A part whose bit 0.3 is set ends on
 line ``L``, and it joins a part from a later strip whose bit 0.2 is set, whose
-first line is ``L + 1`` in the same scan, and whose column range on that line
-overlaps or touches the first part's range on line ``L``. Join the parts by adding
-their pixel counts and line spans, taking the smallest and largest radial index
-and the largest depth, and setting the strong and overflow flags if any part has
-them. Keep the joined chip if it has a strong pixel and at least
+first line is ``L + 1`` in the same scan, and whose range of radial indices on
+that line overlaps or touches the first part's range on line ``L``. Join the parts
+by adding their pixel counts and line spans, taking the smallest and largest
+radial index and the largest depth, and setting the strong and overflow flags if
+any part has them. Keep the joined chip if it has a strong pixel and at least
 ``CHIP_MIN_PIXELS`` pixels. Parts are sent whatever their size, and a part
-without a strong pixel is sent only because it reaches an open line. Note that
-the range test joins two parts whose ranges overlap even where no pixel of one
-touches a pixel of the other.
+without a strong pixel is sent only because it reaches an open line.
+
+The four range fields (1.31:0) carry only the low eight bits of a radial index.
+Take the part's smallest and largest radial index ``m`` and ``M`` (1.63:53 and
+1.52:42). A range field ``f`` stands for the radial index
+
+.. code-block:: text
+
+   r = m + ((f - m) mod 256)
+
+which is the one index from ``m`` to ``m + 255`` whose low eight bits are ``f``.
+Every pixel of the part lies from ``m`` to ``M``, so ``r`` is the true index
+whenever ``M - m`` is 255 or less. A part of one strip can span more, because
+the window base moves from line to line. When ``M - m`` is 256 or more the fields
+do not fix the range, and you should take ``m`` to ``M`` as the part's range on
+both its first and its last line. With the ranges ``a1`` to ``a2`` of the first
+part on line ``L`` and ``b1`` to ``b2`` of the second on line ``L + 1``, the parts
+join when ``b1 <= a2 + 1`` and ``a1 <= b2 + 1``.
+
+Note that the range test joins two parts whose ranges overlap even where no pixel
+of one touches a pixel of the other, and so does a part's whole radial span where
+it stands in for a range.
+
+Release 2.0 (ID revision 0x20) gives columns in the four range fields, each
+counted from its own line's window base. Where the windows of lines ``L`` and
+``L + 1`` start at different places, a comparison of those columns can fail to
+join two parts of one chip, or join parts of two chips. Release 2.1 gives the
+radial indices, which do not depend on the windows.
 
 Cracks across strips
 ^^^^^^^^^^^^^^^^^^^^
@@ -239,10 +269,11 @@ Settings are read back as written. They act in the core only after a commit
 =======  ==================  ======  =====================================  =========
 Address  Name                Access  Fields                                 Reset
 =======  ==================  ======  =====================================  =========
-0x00     ID                  RO      32'h4544_4320 (release 2.0), 7:0       \-
+0x00     ID                  RO      32'h4544_4321 (release 2.1), 7:0       \-
                                      revision: 7:4 all-layer release, 3:0
-                                     change in metal (1.1 and 1.2 read
-                                     32'h4544_4301 and 32'h4544_4302)
+                                     change in metal (1.1, 1.2 and 2.0
+                                     read 32'h4544_4301, 32'h4544_4302
+                                     and 32'h4544_4320)
 0x01     CONTROL             RW      0 COMMIT (write 1 to commit, reads 0)  0
 \                                    1 SNAPSHOT (write 1, reads 0)
 \                                    15:8 TAG, committed with the settings
