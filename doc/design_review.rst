@@ -583,9 +583,13 @@ then fixed as the table says.
        not changed, to keep the ECO to the smallest change. Listed in the
        README's known weaknesses.
      - Release 1.2: not covered by a case. Release 2.0: case ``many_parts``
-       (240 one-pixel parts; the strip is cut and reported saturated within its
-       deadline, the input never stalls), seen to fail on a design that does not
-       cut (``make test-faults``)
+       (512 one-pixel parts, 256 chip and 256 crack parts, every pixel of both
+       open lines; the strip is cut and reported saturated within its deadline,
+       the input never stalls) in ``test=stress``, and in ``test=queue`` with
+       ``rec_tready`` held until the queue has dropped records of the strip,
+       then the lost record's count and the saturated record checked. Seen to
+       fail on a design that does not cut, one whose forecast wraps above 8191
+       and one whose lost count stops at 63 (``make test-faults``)
    * - E2
      - A strip that holds the end of scan ``k`` (``CRACK_MIN_LENGTH`` 8) and
        the start of scan ``k+1`` (20) is processed on 8. A crack of 12 pixels

@@ -58,6 +58,9 @@ package bench_pkg;
     int           lost_total;
     int           lost_records;
     int           kept_before_lost;
+    int           strip_skipped;
+    int           strip_since_lost;
+    int           strip_lost_to_cut;
     int           cuts;
     int           scan_ends;
     bit           allow_drops;
@@ -131,6 +134,9 @@ package bench_pkg;
       lost_total = 0;
       lost_records = 0;
       kept_before_lost = -1;
+      strip_skipped = 0;
+      strip_since_lost = 0;
+      strip_lost_to_cut = -1;
       cuts = 0;
       scan_ends = 0;
       allow_drops = 0;
@@ -257,6 +263,8 @@ package bench_pkg;
       end
       pointer[STRIP] = found + 1;
       matched++;
+      if (lost_records > 0)
+        strip_lost_to_cut = strip_since_lost;
       if (record[21] == 1'b1 && chip_skipped)
         bench_log::error($sformatf("cut in the crack follower with chip records unsent: %s", record_text(record)));
       if (record[21] == 1'b0)
@@ -281,6 +289,7 @@ package bench_pkg;
         kept_before_lost = matched;
       lost_total += int'(record[27:12]);
       lost_records++;
+      strip_since_lost = 0;
       $display("bench: lost record, %0d dropped, %0d kept before it", record[27:12], matched);
     endfunction
 
@@ -370,6 +379,8 @@ package bench_pkg;
           return;
         end
         skipped += found - pointer[source];
+        if (source == STRIP)
+          strip_skipped += found - pointer[source];
         pointer[source] = found + 1;
       end else begin
         if (pointer[source] >= count(source)) begin
@@ -391,6 +402,8 @@ package bench_pkg;
         scan_ended[int'(record[59:48])] = 1;
       if (source == STRIP && scan_ended.exists(int'(record[59:48])))
         after_scan_end++;
+      if (source == STRIP)
+        strip_since_lost++;
       matched++;
     endfunction
 

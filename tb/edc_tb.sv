@@ -105,6 +105,7 @@ module edc_tb;
   string reset_case = "short";
   string reload_case = "strips";
   string walk_case = "long_walk";
+  string held_case = "many_parts";
   string commit_case = "";
   string case_root = "tests/cases";
   int    seed = 1;
@@ -1141,6 +1142,59 @@ module edc_tb;
     else if (records.kept_before_lost > 66)
       bench_log::error($sformatf("lost record arrived after %0d kept records", records.kept_before_lost));
     check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
+
+    reset_both();
+    wait_reload();
+    queue_full_at_cut();
+  endtask
+
+  // The queue fills while the processor works on a strip that is later cut. The
+  // sink holds rec_tready low from the start of the case until the scan after the
+  // idle gap has begun, and then takes every beat, so that the records after the
+  // lost record and the saturated record still leave before the marked slot's limit.
+  task automatic queue_full_at_cut();
+    load_case(held_case);
+    records.clear();
+    expect_case();
+    records.allow_drops = 1;
+    require_content(records.allow_cuts && case_marks > 0 && case_first_idle >= 0,
+                    "cut strip with a deadline mark after an idle gap");
+    apply_case_config();
+    sink_mode = READY_HOLD;
+    queue_case();
+
+    // hold the sink until the first beat after the idle gap
+    while (source_index < case_first_idle + 2)
+      @(posedge clk);
+    snapshot();
+    $display("bench: next scan started, %0d records written and %0d lost at cycle %0d; rec_tready released",
+             counters[RECORDS], counters[LOST], cycle);
+    if (counters[LOST] == 0)
+      bench_log::error($sformatf("the queue never filled while the strip was worked on: %0d records written",
+                                 counters[RECORDS]));
+    if (counters[SATURATED] != 0 || !status[STRIP_BUSY])
+      bench_log::error($sformatf("the strip was no longer worked on at the release (SATURATED %0d, STATUS %08h)",
+                                 counters[SATURATED], status));
+    sink_mode = READY_ALWAYS;
+    drain();
+    records.final_check();
+    check_deadline_marks();
+    check_crack_content();
+
+    // drops among the cut strip's records, then more of them, then its saturated record
+    $display("bench: %0d strip records dropped, %0d received between the lost record and the cut",
+             records.strip_skipped, records.strip_lost_to_cut);
+    if (records.lost_records == 0)
+      bench_log::error("no lost record arrived");
+    else if (records.kept_before_lost > 66)
+      bench_log::error($sformatf("lost record arrived after %0d kept records", records.kept_before_lost));
+    if (records.strip_skipped == 0)
+      bench_log::error("no record of the strip processor was dropped");
+    if (records.cuts != 1)
+      bench_log::error($sformatf("%0d saturated records after the queue filled, 1 expected", records.cuts));
+    else if (records.strip_lost_to_cut <= 0)
+      bench_log::error("no record of the cut strip arrived between the lost record and the saturated record");
+    check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
   endtask
 
   // A commit that arrives while the strip processor still works on the closing
@@ -1962,6 +2016,7 @@ module edc_tb;
     void'($value$plusargs("reset_case=%s", reset_case));
     void'($value$plusargs("reload_case=%s", reload_case));
     void'($value$plusargs("walk_case=%s", walk_case));
+    void'($value$plusargs("held_case=%s", held_case));
     void'($value$plusargs("commit_case=%s", commit_case));
     void'($urandom(seed));
     $display("bench: test %s, seed %0d, clk %0.2f ns, cases in %s", test_name, seed, clk_period, case_root);

@@ -671,25 +671,28 @@ def case_cross_cracks():
 
 def case_many_parts():
     case = Case("many_parts")
-    case.settings(idle_cycles=2048, predict_k=1, ridge_shift=21)
+    case.settings(idle_cycles=2048, predict_k=1, gate_width=200, notch_max_length=1,
+                  reacquire_length=4095, class_margin=0, ridge_shift=21)
 
-    # The edge stands still at pixel 2036, so that the window base stays at 1792
-    # and 242 columns of every row lie inside the wafer.
-    scene = Scene(67, eccentric(2036.0, 0.0, 96.0), seed=1501)
+    # The edge moves out by five pixels a line and then leaves the line. The
+    # forecast overshoots to 8191 on the first line without an edge and is held
+    # there, so the window base stays at 1792 and all 256 columns lie inside.
+    def edge(line):
+        return 2000.0 + 5.0 * min(max(line - 9, 0), 9) if line < 19 else 2200.0
 
-    # Both open lines of strip 1 hold a faint ridge whose even pixels are weak.
-    # The grower takes them with the weak line beside them as one part, so the
-    # follower finds each of the 120 odd pixels alone, a part of one pixel.
-    scene.dots(32, 70, 110)
-    scene.dots(33, 70, 70)
-    scene.dots(62, 70, 70)
-    scene.dots(63, 70, 110)
+    scene = Scene(67, edge, seed=1501)
+
+    # Both open lines of strip 1 alternate a weak pixel and a ridge pixel that
+    # is not weak. The grower takes each weak pixel alone, and the follower then
+    # finds each ridge pixel alone between two visited ones, 512 parts of one pixel.
+    scene.dots(32, 40, 110)
+    scene.dots(63, 40, 110)
     case.scan(scene, tuser=True)
 
     # The idle gap closes strip 2 after three rows, and the first row of the next
-    # scan needs strip 1's buffer while the follower works on the last line's parts.
-    case.idle(6510)
-    following = Scene(8, eccentric(2036.0, 0.0, 96.0), seed=1502)
+    # scan needs strip 1's buffer while the follower works on the first line's parts.
+    case.idle(4400)
+    following = Scene(8, eccentric(2000.0, 0.0, 96.0), seed=1502)
     case.scan(following, tuser=True, count=3)
     case.mark_deadline()
     case.scan(following, tuser=False, first=3)
@@ -701,8 +704,8 @@ def case_long_walk():
     case = Case("long_walk")
     case.settings(scan_length=64, predict_k=1)
 
-    # The edge stands still at pixel 2036 as in many_parts, so that a crack can run
-    # across 200 columns of strip 1.
+    # The edge stands still at pixel 2036, so that a crack can run across 200
+    # columns of strip 1.
     scene = Scene(64, eccentric(2036.0, 0.0, 96.0), seed=1601)
 
     # A short crack down from line 40, then a long one along line 40 whose tip
@@ -748,8 +751,9 @@ MARK_CASES = ("closing",)
 # cases whose crack parts must join as the case is built for
 JOIN_CASES = ("split_crack", "cross_cracks")
 
-# cases whose cut strip holds this many parts of one pixel and finishes without them
-PARTS_CASES = {"many_parts": 200}
+# cases whose cut strip holds this many parts of one pixel, chip and crack, and
+# finishes without them
+PARTS_CASES = {"many_parts": 512}
 
 # cases with a walk of this many pixels right after another reported walk
 WALK_CASES = {"long_walk": 150}
@@ -807,13 +811,16 @@ def check_marks_of_cuts(case, result):
 
 
 def check_parts(folder, result, least, scratch):
-    """Count the one-pixel parts of the cut strip, and run the model with CRACK_MIN at 7,
-    which leaves no ridge pixel, to see the strip finish without them."""
+    """Count the one-pixel parts of the cut strip, and run the model with CRACK_MIN at 7
+    and both levels at 0, which leaves no ridge, weak or strong pixel, to see the strip
+    finish without them."""
     cuts = [strip for strip in result["strips"] if strip.cut]
     if len(cuts) != 1:
         return "%d strips cut, 1 expected" % len(cuts)
     parts = sum(1 for walk in cuts[0].walks
                 if walk["length"] == 1 and (walk["open_first"] or walk["open_last"]))
+    parts += sum(1 for region in cuts[0].regions
+                 if region["pixels"] == 1 and (region["open_first"] or region["open_last"]))
     if parts < least:
         return "the cut strip holds %d parts of one pixel, %d expected" % (parts, least)
     os.makedirs(scratch, exist_ok=True)
@@ -826,6 +833,8 @@ def check_parts(folder, result, least, scratch):
         for word in writes:
             if word != 0xFFFFFFFFFF and word >> 32 == RIDGE:
                 word |= 7 << 8
+            if word != 0xFFFFFFFFFF and word >> 32 == CLASS:
+                word &= ~(0xFFFF << 12)
             target.write("%010x\n" % word)
     without = edc_model.run(scratch, quiet=True)
     if any(strip.cut for strip in without["strips"]):

@@ -11,8 +11,12 @@ RUN_FAULT = python3 tests/faults/run_fault.py --out $(FAULTS_OUT) --simulator "$
 #   strip_waits  the processor goes on with the follower instead of cutting its strip
 #   input_stall  pix_tready stays low while the last beat of a line is split
 #   walk_state   the step sequencer keeps running through rst_n in the middle of a walk
+#   forecast_clamp  a forecast above 8191 wraps to 13 bits instead of being held at 8191
+#   lost_count   the count of dropped records stops at 63
 test-faults:
 	$(RUN_FAULT) --fault strip_waits --run "$(FAULT_STRESS)" --expect "no saturated record by cycle"
 	$(RUN_FAULT) --fault input_stall --run "$(FAULT_STRESS)" --expect "cycles in a row with a beat offered"
 	$(RUN_FAULT) --fault walk_state --run "+test=core_reset" --expect "records of source 2 missing" \
 	  --run four-state --expect "walk scan after rst_n"
+	$(RUN_FAULT) --fault forecast_clamp --run "$(FAULT_STRESS)" --expect "records of source 2 missing"
+	$(RUN_FAULT) --fault lost_count --run "+test=queue" --expect "lost records count 63,"
