@@ -22,11 +22,11 @@ REVISION_TIES = [f"u_reg_file.u_revision.u_bit[{bit}].u_tie" for bit in range(8)
 REVISION_MASTER = "sky130_fd_sc_hd__conb_1"
 REVISION_REGISTERS = "u_reg_file."
 REVISION_REACH_UM = 100.0
-REVISION_RTL = "rtl/reg_file.sv"
 SHOWN_MISSES = 10
 
 Master = namedtuple("Master", "width height inputs outputs")
 Cell = namedtuple("Cell", "master x y orient")
+Assignment = namedtuple("Assignment", "gate kind group")
 Settings = namedtuple("Settings", "prefix mix join_mix join_registers join_needs tie_master tie_inputs near_modules "
                                    "near_um far_um diode revision")
 
@@ -49,7 +49,7 @@ def read_text(path):
 
 # Settings
 
-def read_settings(path):
+def read_settings(path, rtl):
     text = read_text(path)
     values = {}
     for match in re.finditer(r"^set[ \t]+(\w+)[ \t]+", text, re.M):
@@ -98,7 +98,7 @@ def read_settings(path):
         tie_master=words("spare_tie_master")[0],
         tie_inputs=number("spare_tie_inputs", int), near_modules=words("spare_near_modules"),
         near_um=number("spare_near_um", float), far_um=number("spare_far_um", float),
-        diode=words("antenna_diode")[0], revision=read_revision(REVISION_RTL))
+        diode=words("antenna_diode")[0], revision=read_revision(rtl))
 
 
 def read_revision(path):
@@ -231,6 +231,29 @@ def read_groups(path):
     return groups
 
 
+def read_assignment(path, prefix):
+    lines = [line for line in read_text(path).splitlines() if line.strip() and not line.startswith("#")]
+    header = lines[0].split("\t") if lines else []
+    if not {"gate", "kind", "spare", "group"} <= set(header):
+        raise CheckError(f"{path}: no header with gate, kind, spare and group")
+    columns = [header.index(name) for name in ("gate", "kind", "spare", "group")]
+    assigned = {}
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) < len(header):
+            raise CheckError(f"{path}: cannot parse line: {line[:100]}")
+        gate, kind, spare, group = (fields[column] for column in columns)
+        if spare in assigned:
+            raise CheckError(f"{path}: spare {spare} holds both {assigned[spare].gate} and {gate}")
+        if not group.startswith(prefix):
+            group = f"{prefix}g{group}"
+        assigned[spare] = Assignment(gate, kind, group)
+    if not assigned:
+        raise CheckError(f"{path}: no gate placed on a spare cell")
+    say(f"read {path}: {len(assigned)} gates on spare cells")
+    return assigned
+
+
 # The check itself
 
 def centre(cell, masters):
@@ -264,7 +287,7 @@ class Misses:
         return f"{count} {'miss' if count == 1 else 'misses'}" + (f" ({kinds})" if kinds else "")
 
 
-def check(settings, masters, cells, nets, planned, quiet=False):
+def check(settings, masters, cells, nets, planned, assigned=None, quiet=False):
     """Return the misses by kind and the rows of the table."""
     misses = Misses(quiet)
 
@@ -318,6 +341,36 @@ def check(settings, masters, cells, nets, planned, quiet=False):
     if not spares:
         raise CheckError("zero spare cells")
 
+    # Find the spares that a change connected: an input off its own group's tie nets, or an
+    # output on a net
+    used = {}
+    if assigned is not None:
+        own_ties = {f"{name}_lo": group for name, (group, kind) in spares.items()
+                    if kind == tie_type and pin_net.get((name, "LO")) == f"{name}_lo"}
+        for name, (group, kind) in spares.items():
+            master = masters[cells[name].master]
+            reasons = []
+            if kind == tie_type:
+                reasons += [f"{pin} drives {pin_net[(name, pin)]}" for pin in master.outputs
+                            if pin != "LO" and connected(name, pin)]
+            elif cells[name].master == settings.diode:
+                reasons += [f"{pin} on {pin_net[(name, pin)]}" for pin in master.inputs if pin_net.get((name, pin))]
+            else:
+                for pin in master.inputs:
+                    net = pin_net.get((name, pin))
+                    if net is None:
+                        reasons.append(f"{pin} open")
+                    elif own_ties.get(net) != group:
+                        reasons.append(f"{pin} on {net}")
+                reasons += [f"{pin} drives {pin_net[(name, pin)]}" for pin in master.outputs if connected(name, pin)]
+            if reasons:
+                used[name] = reasons
+
+    # Hold every spare to the rules of a free one but the used tie cells and the used gates in
+    # the table, so that a spare used without the table is also reported by those rules
+    claimed = {name for name in used if name in assigned or spares[name][1] == tie_type}
+    free = "free " if assigned is not None else ""
+
     # Report the groups, their centres and the pool's area
     table = [["record", "name", "kind", "x_um", "y_um", "cells", "area_um2",
               "near_worst_um", "near_register", "far_worst_um", "far_register"]]
@@ -329,8 +382,9 @@ def check(settings, masters, cells, nets, planned, quiet=False):
         middle = (points.min(axis=0) + points.max(axis=0)) / 2
         group_area = sum(area[cells[name].master] for name in names)
         group_centre[group] = middle
+        in_use = sum(1 for name in names if name in used)
         report(f"group {group} ({planned.get(group, 'not planned')}) at ({middle[0]:.1f}, {middle[1]:.1f}) um, "
-               f"{len(names)} cells")
+               f"{len(names)} cells" + (f", {in_use} used" if in_use else ""))
         table.append(["group", group, planned.get(group, ""), f"{middle[0]:.1f}", f"{middle[1]:.1f}",
                       str(len(names)), f"{group_area:.1f}", "", "", "", ""])
     gaps = sorted(set(range(numbers[-1] + 1)) - set(numbers))
@@ -355,6 +409,55 @@ def check(settings, masters, cells, nets, planned, quiet=False):
            f"and tap, {100 * share:.2f}% (limit {100 * AREA_LIMIT:.0f}%)")
     if share > AREA_LIMIT:
         misses.add("area", f"pool area is {100 * share:.2f}% of the standard-cell area, over {100 * AREA_LIMIT:.0f}%")
+    left_types = Counter(kind for name, (_, kind) in spares.items() if name not in used)
+
+    # Report the spares in use by kind and group, and the pool left
+    if assigned is not None:
+        def by_kind(names):
+            counts = Counter(spares[name][1] for name in names)
+            return ", ".join(f"{kind} {counts[kind]}" for kind in all_types + [tie_type] if kind in counts)
+
+        report(f"used by the change: {len(used)} spare cells in "
+               f"{len({spares[name][0] for name in used})} groups, {by_kind(used)}")
+        for group in sorted({spares[name][0] for name in used}):
+            report(f"used in {group}: {by_kind(name for name in groups[group] if name in used)}")
+        for name in sorted(name for name in used if spares[name][1] == tie_type):
+            for pin in masters[cells[name].master].outputs:
+                if pin != "LO" and connected(name, pin):
+                    loads = [inst for inst, _ in nets[pin_net[(name, pin)]] if inst != name]
+                    report(f"used tie cell {name}: {pin} drives {pin_net[(name, pin)]} to {len(loads)} inputs "
+                           f"({' '.join(sorted(loads))})")
+        left_area = sum(area[cells[name].master] for name in spares if name not in used)
+        report(f"left: {len(spares) - len(used)} spare cells, {left_area:.1f} um2, "
+               f"{by_kind(name for name in spares if name not in used)}")
+
+        # Hold the layout's spares in use to the change's table, both ways
+        for spare, row in sorted(assigned.items()):
+            if spare not in spares:
+                misses.add("used", f"the table places {row.gate} on {spare}, which is not a spare cell of the layout")
+                continue
+            if cells[spare].master != row.kind:
+                misses.add("used", f"the table places {row.gate} ({row.kind}) on {spare}, a {cells[spare].master}")
+            if spares[spare][0] != row.group:
+                misses.add("used", f"the table puts {spare} in {row.group}, the layout in {spares[spare][0]}")
+            if spare not in used:
+                misses.add("used", f"the table places {row.gate} on {spare}, which the layout leaves free")
+                continue
+            master = masters[cells[spare].master]
+            if cells[spare].master == settings.diode or spares[spare][1] == tie_type:
+                continue
+            for pin in master.inputs:
+                if pin_net.get((spare, pin)) is None:
+                    misses.add("used", f"input {pin} of {spare} ({row.gate}) is open")
+            if not any(connected(spare, pin) for pin in master.outputs):
+                misses.add("used", f"{spare} ({row.gate}) drives no net")
+        for name in sorted(used):
+            if name not in assigned and spares[name][1] != tie_type:
+                misses.add("used", f"{name} is used in the layout ({', '.join(used[name][:3])}) but not in the table")
+        unlisted = sum(1 for name in used if name not in assigned and spares[name][1] != tie_type)
+        report(f"table: {sum(1 for spare in assigned if spare in used)} of {len(assigned)} gates on spares "
+               f"that the layout uses, {unlisted} used spares not in the table")
+        misses.close("used")
 
     # Find the registers, and those near the planned changes
     register_masters = {master for master in used_masters if REGISTER.search(master)}
@@ -367,20 +470,29 @@ def check(settings, masters, cells, nets, planned, quiet=False):
         misses.add("distance", "no register lies in " + " ".join(settings.near_modules))
 
     # Measure from each register to the centre of the nearest group that holds each type, and
-    # count what lies within reach of each near register
+    # count what lies within reach of each near register. A changed layout reports the free
+    # spares and is held to the limits with the pool as placed, since the change moved no cell.
     group_names = sorted(groups)
     centres = numpy.array([group_centre[group] for group in group_names]).reshape(-1, 2)
-    holding = {kind: numpy.array([sum(1 for name in groups[group] if spares[name][1] == kind) for group in group_names])
+    placed = {kind: numpy.array([sum(1 for name in groups[group] if spares[name][1] == kind) for group in group_names])
+              for kind in all_types + [tie_type]}
+    holding = {kind: numpy.array([sum(1 for name in groups[group] if spares[name][1] == kind and name not in used)
+                                  for group in group_names])
                for kind in all_types + [tie_type]}
     distance = (numpy.abs(register_points[:, 0, None] - centres[None, :, 0])
                 + numpy.abs(register_points[:, 1, None] - centres[None, :, 1]))
     reach = distance <= settings.near_um
     for kind in all_types + [tie_type]:
-        if not holding[kind].any():
+        if not placed[kind].any():
             misses.add("distance", f"no spare {kind} in the pool")
             continue
+        if not holding[kind].any():
+            report(f"{kind}: none left")
+            table.append(["type", kind, "", "", "", "0", "", "", "", "", ""])
+            continue
         nearest = numpy.where(holding[kind][None, :] > 0, distance, numpy.inf).min(axis=1)
-        row = ["type", kind, "", "", "", str(types[kind]), "", "", "", "", ""]
+        nearest_placed = numpy.where(placed[kind][None, :] > 0, distance, numpy.inf).min(axis=1)
+        row = ["type", kind, "", "", "", str(left_types[kind]), "", "", "", "", ""]
         texts = []
         overs = []
         for label, mask, limit, column in (("near register", near_mask, settings.near_um, 7),
@@ -389,8 +501,11 @@ def check(settings, masters, cells, nets, planned, quiet=False):
                 continue
             worst = int(numpy.flatnonzero(mask)[numpy.argmax(nearest[mask])])
             row[column:column + 2] = [f"{nearest[worst]:.1f}", registers[worst]]
-            texts.append(f"worst {label} {registers[worst]} at {nearest[worst]:.1f} um (limit {limit:g})")
             over = int((nearest[mask] > limit).sum())
+            texts.append(f"worst {label} {registers[worst]} at {nearest[worst]:.1f} um (limit {limit:g}"
+                         + (f", {over} over)" if assigned is not None else ")"))
+            if assigned is not None:
+                over = int((nearest_placed[mask] > limit).sum())
             if over:
                 overs.append(f"{over} {label}s of {int(mask.sum())} lie over {limit:g} um from a group with a {kind}")
         if near_mask.any():
@@ -414,7 +529,12 @@ def check(settings, masters, cells, nets, planned, quiet=False):
         for master, need in settings.join_needs:
             kind = master.removeprefix(KIT_PREFIX)
             have = int((holding.get(kind, numpy.zeros(len(group_names), dtype=int)) * close).sum())
-            supply.append(f"{kind} {have} of {need}")
+            if assigned is None:
+                supply.append(f"{kind} {have} of {need}")
+            else:
+                left = have
+                have = int((placed.get(kind, numpy.zeros(len(group_names), dtype=int)) * close).sum())
+                supply.append(f"{kind} {left} left of {have} (need {need})")
             if have < need:
                 misses.add("join", f"only {have} spare {kind} within {settings.near_um:g} um of the join fix's "
                                    f"registers, which need {need}")
@@ -453,12 +573,18 @@ def check(settings, masters, cells, nets, planned, quiet=False):
             continue
         tie_nets[net] = group
         for pin in masters[cells[name].master].outputs:
-            if pin != "LO" and connected(name, pin):
+            if pin == "LO" or not connected(name, pin):
+                continue
+            if name not in claimed:
                 misses.add("ties", f"{pin} of tie cell {name} drives net {pin_net[(name, pin)]}")
+                continue
+            for inst, load in nets[pin_net[(name, pin)]]:
+                if inst != name and (inst not in claimed or spares[inst][1] == tie_type):
+                    misses.add("ties", f"{pin} of tie cell {name} reaches {inst} {load}, not a spare in use")
     tied = untied = 0
     for name, (group, kind) in spares.items():
         master = cells[name].master
-        if kind == tie_type:
+        if kind == tie_type or name in claimed:
             continue
         if master == settings.diode:
             for pin in masters[master].inputs:
@@ -488,30 +614,30 @@ def check(settings, masters, cells, nets, planned, quiet=False):
             if inst in spares or (inst in cells and cells[inst].master == settings.diode):
                 continue
             misses.add("ties", f"tie net {net} reaches {inst} {pin}, outside the pool")
-    report(f"ties: {tied} spare inputs tied in their own group, {untied} not, on {len(tie_nets)} tie nets "
+    report(f"ties: {tied} {free}spare inputs tied in their own group, {untied} not, on {len(tie_nets)} tie nets "
            f"of {min(loads, default=0)} to {max(loads, default=0)} inputs (limit {settings.tie_inputs})")
     misses.close("ties")
 
     # See that the spare outputs are open
-    used = 0
+    driving = 0
     for name, (group, kind) in spares.items():
-        if kind == tie_type:
+        if kind == tie_type or name in claimed:
             continue
         for pin in masters[cells[name].master].outputs:
             if connected(name, pin):
-                used += 1
+                driving += 1
                 misses.add("outputs", f"output {pin} of {name} drives net {pin_net[(name, pin)]}")
-    report(f"outputs: {used} spare outputs connected")
+    report(f"outputs: {driving} {free}spare outputs connected")
     misses.close("outputs")
 
     # Allow only tie nets on the clock, data and scan pins of the spare flops
-    flops = [name for name in spares if REGISTER.search(cells[name].master)]
+    flops = [name for name in spares if REGISTER.search(cells[name].master) and name not in claimed]
     for name in flops:
         for pin in FLOP_PINS:
             net = pin_net.get((name, pin))
             if net is not None and net not in tie_nets:
                 misses.add("flops", f"{pin} of spare flop {name} is on net {net}")
-    report(f"flops: {len(flops)} spare flops, {misses.by_kind['flops']} clock, data or scan pins on other nets")
+    report(f"flops: {len(flops)} {free}spare flops, {misses.by_kind['flops']} clock, data or scan pins on other nets")
     misses.close("flops")
 
     # Find the revision ties and measure them against the register file
@@ -562,25 +688,27 @@ def first(items, what):
     raise CheckError(f"self-test: found no {what} to damage")
 
 
-def damages(settings, masters, cells, nets, planned):
+def damages(settings, masters, cells, nets, planned, assigned):
     group_name = re.compile(rf"^{re.escape(settings.prefix)}g(\d+)_")
     numbers = sorted({int(match.group(1)) for match in map(group_name.match, cells) if match})
     if not numbers:
         raise CheckError("self-test: zero spare cells")
     middle = f"{settings.prefix}g{numbers[len(numbers) // 2]:02d}_"
     last = f"{settings.prefix}g{numbers[-1]:02d}_"
+    taken = set(assigned or ())
 
     # Take out a group in the middle of the numbering, and the last one
     for label, group in (("a group in the middle", middle), ("the last group", last)):
         removed = [name for name in cells if name.startswith(group)]
-        yield (f"{label} ({group.rstrip('_')}) removed", "groups", *remove_cells(cells, nets, removed))
+        yield (f"{label} ({group.rstrip('_')}) removed", "groups", *remove_cells(cells, nets, removed), assigned)
 
     # Untie one input of a spare gate
     tie_nets = sorted(net for net in nets if net.startswith(middle) and net.endswith("_lo"))
     damaged = copy.deepcopy(nets)
-    load = first((entry for entry in damaged[first(tie_nets, "tie net")] if "_tie_" not in entry[0]), "tied input")
+    load = first((entry for entry in damaged[first(tie_nets, "tie net")]
+                  if "_tie_" not in entry[0] and entry[0] not in taken), "tied input")
     damaged[tie_nets[0]].remove(load)
-    yield (f"input {load[1]} of {load[0]} untied", "ties", cells, damaged)
+    yield (f"input {load[1]} of {load[0]} untied", "ties", cells, damaged, assigned)
 
     # Move the loads of one tie cell onto its neighbour, over the bound
     if len(tie_nets) < 2:
@@ -591,10 +719,10 @@ def damages(settings, masters, cells, nets, planned):
     damaged[first_net] += moved
     damaged[second_net] = [entry for entry in damaged[second_net] if entry not in moved]
     loads = sum(1 for inst, _ in damaged[first_net] if "_tie_" not in inst)
-    yield (f"{loads} inputs on {first_net}", "ties", cells, damaged)
+    yield (f"{loads} inputs on {first_net}", "ties", cells, damaged, assigned)
 
     # Drop one revision tie
-    yield (f"{REVISION_TIES[3]} removed", "revision", *remove_cells(cells, nets, [REVISION_TIES[3]]))
+    yield (f"{REVISION_TIES[3]} removed", "revision", *remove_cells(cells, nets, [REVISION_TIES[3]]), assigned)
 
     # Move one revision bit's wire to the other output of its tie cell, as a change in metal would
     tie = REVISION_TIES[5]
@@ -603,41 +731,57 @@ def damages(settings, masters, cells, nets, planned):
         for index, (inst, pin) in enumerate(pins):
             if inst == tie and pin in ("HI", "LO"):
                 pins[index] = (inst, "LO" if pin == "HI" else "HI")
-    yield (f"{tie} rewired to its other output", "revision", cells, damaged)
+    yield (f"{tie} rewired to its other output", "revision", cells, damaged, assigned)
 
     # Take out the join groups, the groups nearest the join fix's registers
     joins = tuple(f"{group}_" for group, kind in planned.items() if kind == "join")
     join = [name for name in cells if joins and name.startswith(joins)]
-    yield (f"the {len(joins)} join groups removed", "join", *remove_cells(cells, nets, join))
+    yield (f"the {len(joins)} join groups removed", "join", *remove_cells(cells, nets, join), assigned)
 
     # Drive a net from a spare output
-    gate = first((name for name in sorted(cells) if name.startswith(middle) and "_nand2_" in name), "spare nand2")
+    gate = first((name for name in sorted(cells)
+                  if name.startswith(middle) and "_nand2_" in name and name not in taken), "spare nand2")
     damaged = copy.deepcopy(nets)
     damaged["check_used"] = [(gate, masters[cells[gate].master].outputs[0]), ("PIN", "check_used")]
-    yield (f"output of {gate} connected", "outputs", cells, damaged)
+    yield (f"output of {gate} connected", "outputs", cells, damaged, assigned)
 
     # Put a spare flop on a clock net
-    flop = first((name for name in sorted(cells) if name.startswith(middle) and REGISTER.search(cells[name].master)),
+    flop = first((name for name in sorted(cells)
+                  if name.startswith(middle) and REGISTER.search(cells[name].master) and name not in taken),
                  "spare flop")
     damaged = copy.deepcopy(nets)
     for net, pins in damaged.items():
         if (flop, "CLK") in pins:
             pins.remove((flop, "CLK"))
     damaged["check_clock"] = [(flop, "CLK"), ("PIN", "clk")]
-    yield (f"CLK of {flop} on a clock net", "flops", cells, damaged)
+    yield (f"CLK of {flop} on a clock net", "flops", cells, damaged, assigned)
+    if assigned is None:
+        return
+
+    # List a free spare in the change's table
+    spare = first((name for name in sorted(cells)
+                   if name.startswith(middle) and "_xor2_1_" in name and name not in taken), "free spare xor2_1")
+    table = dict(assigned)
+    table[spare] = Assignment("check_unused", cells[spare].master, middle.rstrip("_"))
+    yield (f"free {spare} in the table", "used", cells, nets, table)
+
+    # Leave a gate of the change out of its table
+    spare = first(sorted(name for name in taken if "_tie_" not in name), "spare in the table")
+    table = {name: row for name, row in assigned.items() if name != spare}
+    yield (f"{spare} ({assigned[spare].gate}) left out of the table", "used", cells, nets, table)
 
 
-def selftest(settings, masters, cells, nets, planned):
+def selftest(settings, masters, cells, nets, planned, assigned):
     failures = []
-    clean, _ = check(settings, masters, cells, nets, planned, quiet=True)
+    clean, _ = check(settings, masters, cells, nets, planned, assigned, quiet=True)
     if clean.total():
         failures.append("clean layout")
         say(f"self-test: clean layout FAILS with {clean}")
     else:
         say("self-test: clean layout passes")
-    for label, kind, damaged_cells, damaged_nets in damages(settings, masters, cells, nets, planned):
+    for label, kind, damaged_cells, damaged_nets, table in damages(settings, masters, cells, nets, planned, assigned):
         try:
-            misses, _ = check(settings, masters, damaged_cells, damaged_nets, planned, quiet=True)
+            misses, _ = check(settings, masters, damaged_cells, damaged_nets, planned, table, quiet=True)
         except CheckError as error:
             failures.append(label)
             say(f"self-test: {label}: the check stopped ({error}) instead of reporting a miss")
@@ -657,24 +801,27 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--groups", required=True, help="group table of the site search")
     parser.add_argument("--table")
+    parser.add_argument("--used", help="table of the gates that a change in metal placed on spare cells")
+    parser.add_argument("--rtl", default="rtl/reg_file.sv", help="register file that sets the revision")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     started = time.time()
     try:
-        settings = read_settings(args.settings)
+        settings = read_settings(args.settings, args.rtl)
         masters = read_lef(args.lef)
         planned = read_groups(args.groups)
         cells, nets = read_def(args.def_file, settings.prefix)
+        assigned = read_assignment(args.used, settings.prefix) if args.used else None
 
         if args.selftest:
-            failures = selftest(settings, masters, cells, nets, planned)
+            failures = selftest(settings, masters, cells, nets, planned, assigned)
             if failures:
                 say(f"FAIL self-test, wrong for: {'; '.join(failures)}")
                 return 1
             say(f"self-test passed in {time.time() - started:.1f} s")
             return 0
 
-        misses, table = check(settings, masters, cells, nets, planned)
+        misses, table = check(settings, masters, cells, nets, planned, assigned)
         if args.table:
             os.makedirs(os.path.dirname(args.table) or ".", exist_ok=True)
             with open(args.table, "w") as handle:
