@@ -40,3 +40,7 @@ export ESTIMATE_HOOK := tools/estimate_rules.tcl
 
 # Options of the layout tool's own, sourced by every layout stage
 export LAYOUT_OPTIONS_HOOK := tools/layout_options.tcl
+
+# Trials, metal-only routing and wiring checks of the layout tool's own, sourced by the
+# release 2.1 change stage
+export CHANGE_OPTIONS_HOOK := tools/change_options.tcl
