@@ -288,3 +288,76 @@ handoff-selftest: $(HANDOFF_CHECK)/readback.done
 handoff-doc: $(HANDOFF_CHECK)/ports.tsv
 	python3 flow/integration_tables.py --handoff $(HANDOFF) --ports $(HANDOFF_CHECK)/ports.tsv --chains $(FLOW)/scan_chains.tsv \
 	  --def $(FLOW)/final/edc.def --doc doc/integration.rst
+
+# Release 2.1: change in metal on release 2.0's final layout
+#
+# The change's RTL, model, case and testbench edits are patches in eco/, applied to a copy of
+# the release's sources in $(ECO)/src, where its cases are generated. Synthesis of the patched
+# RTL serves the equivalence checks. The change stage connects spare cells on a copy of release
+# 2.0's final database and writes $(ECO_FLOW)/8_eco.odb, from which a second make runs the
+# release's final and hand-off rules; that make takes the change stage's database as given (-o).
+ECO ?= build/eco
+ECO_SOURCE := $(ECO)/src
+ECO_FLOW := $(ECO)/flow
+ECO_DESIGN := $(ECO)/design.json
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_COPY := rtl model tb tests design.json
+ECO_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN) -o $(ECO_FLOW)/8_eco.odb
+
+.PHONY: eco eco-source eco-synth eco-final eco-handoff eco-equiv eco-untouched eco-untouched-selftest
+eco: eco-final
+
+ifneq ($(FLOW),$(ECO_FLOW))
+eco-source: $(ECO_DESIGN)
+$(ECO)/stamps/source: $(ECO_PATCHES) flow/eco_design.py $(shell find $(ECO_COPY) -type f -not -name '*.pyc') FORCE
+	$(stamp)
+$(ECO_DESIGN): $(ECO)/stamps/source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPY) $(ECO_SOURCE)/
+	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO_SOURCE) && python3 tests/cases/generate.py > ../cases.log 2>&1 || (tail -20 ../cases.log; false)
+	@tail -1 $(ECO)/cases.log
+	python3 flow/eco_design.py $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@
+
+eco-synth: $(ECO_DESIGN)
+	$(ECO_MAKE) synth
+
+# Change stage on a copy of release 2.0's final database, with its scan chains unchanged
+$(ECO_FLOW)/0_release.odb: $(FLOW)/final/edc.def
+	@mkdir -p $(dir $@)
+	cp $(FLOW)/final/edc.odb $@
+	cp $(FLOW)/scan_chains.tsv $(FLOW)/checkpoints.tsv $(ECO_FLOW)/
+$(ECO_FLOW)/stamps/join_eco: flow/join_eco.tcl flow/repair_routed.tcl $(CHANGE_OPTIONS_HOOK) $(FLOW_COMMON) $(ECO_FLOW)/0_release.odb FORCE
+	$(stamp)
+$(ECO_FLOW)/8_eco.odb: $(ECO_FLOW)/stamps/join_eco
+	FLOW_DIR=$(ECO_FLOW) $(LAYOUT) join_eco flow/join_eco.tcl $(ECO_FLOW)/join_eco.log
+	@grep "^join_eco:" $(ECO_FLOW)/join_eco.log | grep -v "note "
+
+# The release's final layout and hand-off views on the changed database, and the nets that
+# kept their wires
+eco-final: $(ECO_FLOW)/8_eco.odb eco-synth
+	$(ECO_MAKE) final
+	$(MAKE) eco-untouched
+
+eco-untouched:
+	@python3 checks/eco/untouched.py --before $(FLOW)/final/edc.def --after $(ECO_FLOW)/final/edc.def \
+	  --nets $(ECO_FLOW)/join_eco_nets.txt > $(ECO_FLOW)/untouched.log 2>&1; status=$$?; cat $(ECO_FLOW)/untouched.log; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -q "^eco_untouched_nets_rerouted " signoff/pending || exit 1; \
+	    echo "untouched-check: the miss is listed in signoff/pending as eco_untouched_nets_rerouted"; \
+	  fi
+
+# Move one untouched net's wire and see the check fail
+eco-untouched-selftest:
+	python3 checks/eco/untouched.py --before $(FLOW)/final/edc.def --after $(ECO_FLOW)/final/edc.def \
+	  --nets $(ECO_FLOW)/join_eco_nets.txt --selftest
+
+eco-handoff: eco-final
+	$(ECO_MAKE) handoff
+
+# The change's routed netlist against the patched RTL
+eco-equiv: eco-final
+	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_FLOW)/final/edc.v
+endif
