@@ -24,8 +24,13 @@ gds = "$flow/final/edc.gds"
 start = "$release/final/edc.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
-except = []
-reason = "the change clocks spare flip-flops of the pool from leaf nets of the strip processor's gated clock, so they become sinks of the tree"
+except = ["spare_g00_sdfxtp_1_0", "spare_g00_sdfxtp_1_1", "spare_g01_sdfxtp_1_0",
+          "spare_g01_sdfxtp_1_1", "spare_g02_sdfxtp_1_0", "spare_g02_sdfxtp_1_1",
+          "spare_g03_sdfxtp_1_0", "spare_g03_sdfxtp_1_1", "spare_g04_sdfxtp_1_0",
+          "spare_g04_sdfxtp_1_1", "spare_g05_sdfxtp_1_0", "spare_g05_sdfxtp_1_1",
+          "spare_g10_sdfxtp_1_1", "spare_g14_sdfxtp_1_0", "spare_g20_sdfxtp_1_0",
+          "spare_g26_sdfxtp_1_0"]
+reason = "the change clocks these 16 spare flip-flops of the pool (its hit, load and base registers) from the nearest leaf nets of the strip processor's gated clock, so they become sinks of the tree; no clock cell is added, moved or resized"
 
 # Modes
 [[mode]]
