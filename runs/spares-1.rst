@@ -99,13 +99,15 @@ placed DEF over row area, y from 930 to 1200 um):
 Placement       Logic      Spares  Taps   After tree
 ==============  =========  ======  =====  ===========
 1.1, release-2  51.1%      0       1.7%   54.5%
-2.0, r20-3      50.9%      1.17%   1.7%   55.7%
 2.0, r20-9      51.2%      1.15%   1.7%   55.5%
 ==============  =========  ======  =====  ===========
 
-The figures were counted from ``5_place.def`` and ``6_cts.def`` of each run by a
-short script that was not kept in the tree. No logic left the street for the
+The figures are those of ``checks/spares/street_fill.py`` (``make street-fill``) on
+``5_place.def`` and ``6_cts.def`` of release 1.1's flow and of r20-9, whose release 2.0
+flow ``make`` rebuilt with the same DEFs. Run r20-3 had been counted at 50.9% of logic
+and 1.17% of spares by a script that was not kept, and its DEFs are gone, so that row is
+left out. No logic left the street for the
 pool; its 1.2 points came from the street's slack, and the tree met its targets
-on r20-3 without the leaf sizing. At 28.1% (r20-5 on) the street is 6.9 um
+on r20-3, one street step taller, without the leaf sizing. At 28.1% (r20-5 on) the street is 6.9 um
 shorter again, holds 51.2% of logic and 1.15% of spares (r20-9), and the tree
 needed 383 leaf buffers sized up.

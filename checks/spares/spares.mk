@@ -29,3 +29,9 @@ check-spares:
 # used one, and see each fail
 check-spares-selftest:
 	$(CHECK_SPARES) --selftest
+
+# Cell area over row area in the street between SRAM rows R2 and R3, after placement and
+# after the tree
+.PHONY: street-fill
+street-fill:
+	python3 checks/spares/street_fill.py --lef $(KIT)/sky130_fd_sc_hd.lef placed=$(FLOW)/5_place.def tree=$(FLOW)/6_cts.def
