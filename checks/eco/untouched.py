@@ -92,19 +92,23 @@ def main():
         raise SystemExit("untouched-check: FAIL, %d nets of the change are in neither layout, first %s" % (len(unknown), unknown[0]))
 
     if args.selftest:
-        # Move one untouched net's first wire one database unit and see the check fail
+        # Move one untouched net's first wire one database unit and see the check find it
+        known = set(compare(before, after, changed))
+        victim = None
         for key in sorted(after):
-            if key[1] not in changed and key[0] == "NETS" and after[key]:
+            if key[1] not in changed and key not in known and key[0] == "NETS" and after[key]:
                 victim = key
                 break
+        if victim is None:
+            raise SystemExit("untouched-check: self-test FAILED, no unchanged routed net to move")
         segments = list(after[victim])
         segments[0] = re.sub(r"\( (-?\d+) ", lambda m: "( %d " % (int(m.group(1)) + 1), segments[0], count=1)
         damaged = dict(after)
         damaged[victim] = sorted(segments)
-        moved = compare(before, damaged, changed)
-        if moved != [victim]:
-            raise SystemExit("untouched-check: self-test FAILED, moving %s gave %d findings" % (victim[1], len(moved)))
-        report("self-test passed, moving net %s one unit was found" % victim[1])
+        moved = set(compare(before, damaged, changed))
+        if moved != known | {victim}:
+            raise SystemExit("untouched-check: self-test FAILED, moving %s gave %d findings against %d" % (victim[1], len(moved), len(known) + 1))
+        report("self-test passed, moving net %s one unit was found beside the %d nets found before" % (victim[1], len(known)))
         return
 
     moved = compare(before, after, changed)
