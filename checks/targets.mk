@@ -220,5 +220,17 @@ eco-checks:
 	  POWER_OUT=$(ECO)/power POWER_BENCH_ROOT=$(ECO_SOURCE) POWER_DESIGN=$(ECO_SOURCE)/design.json || status=1; \
 	$(ECO_CHECKS) check-clock check-clock-selftest check-parasitics check-margins CHECK_OUT=$(ECO_FLOW) \
 	  ROUTED_DEF=$(ECO_FLOW)/final/edc.def SIGNOFF_SPEF=$(ECO_SIGNOFF_SPEF) CHECKPOINTS=$(ECO_FLOW)/checkpoints.tsv || status=1; \
-	$(ECO_CHECKS) eco-untouched-selftest || status=1; \
+	$(ECO_CHECKS) eco-untouched-selftest eco-spare-paths || status=1; \
 	exit $$status
+
+# Worst setup at ss and hold at ff through the spare cells that the change uses, on
+# sign-off's extraction
+.PHONY: eco-spare-paths
+eco-spare-paths:
+	@for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
+	  CHECK_CORNER=$${corner%%:*} CHECK_DEF=$(ECO_FLOW)/final/edc.def \
+	    CHECK_SPEF=build/signoff/edc_eco/parasitics/$${corner##*:}.spef CHECK_TABLE=$(ECO_FLOW)/join_eco_assignment.tsv \
+	    CHECK_REPORT=$(ECO_FLOW)/spare_paths_$${corner%%:*}.rpt $(CHECK_OPENROAD) checks/eco/spare_paths.tcl 2>&1 \
+	    | tee $(ECO_FLOW)/spare_paths_$${corner%%:*}.log | grep -e '^spare-paths' -e '^Error'; \
+	  grep -q '^spare-paths: pass' $(ECO_FLOW)/spare_paths_$${corner%%:*}.log || exit 1; \
+	done
