@@ -304,7 +304,7 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_COPY := rtl model tb tests design.json
 ECO_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN) -o $(ECO_FLOW)/8_eco.odb
 
-.PHONY: eco eco-source eco-synth eco-final eco-handoff eco-equiv eco-untouched eco-untouched-selftest
+.PHONY: eco eco-source eco-synth eco-final eco-handoff eco-equiv eco-untouched eco-untouched-selftest eco-picture
 eco: eco-final
 
 ifneq ($(FLOW),$(ECO_FLOW))
@@ -356,6 +356,11 @@ eco-untouched-selftest:
 
 eco-handoff: eco-final
 	$(ECO_MAKE) handoff
+
+# The change's final layout with the spare groups ringed and the spares it uses dotted in yellow
+eco-picture: $(ECO_FLOW)/final/edc.png flow/mark_spares.py
+	python3 flow/mark_spares.py $(ECO_FLOW)/final/edc.def $(ECO_FLOW)/final/edc.png 4.0 $(ECO_FLOW)/final/edc_change.png \
+	  $(ECO_FLOW)/join_eco_assignment.tsv
 
 # The change's routed netlist against the patched RTL
 eco-equiv: eco-final

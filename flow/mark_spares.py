@@ -1,8 +1,9 @@
 # Spare groups marked on a layout picture
 #
-# Run as: python3 flow/mark_spares.py DEF PICTURE RESOLUTION OUT.png
+# Run as: python3 flow/mark_spares.py DEF PICTURE RESOLUTION OUT.png [USED.tsv]
 # Draws a ring round each spare group and each revision tie cell on a picture that
-# flow/picture.tcl wrote of the same DEF, whose die it centres. Needs ImageMagick.
+# flow/picture.tcl wrote of the same DEF, whose die it centres, and with a change's
+# assignment table a yellow dot on each spare cell that the change uses. Needs ImageMagick.
 
 import re
 import subprocess
@@ -11,6 +12,14 @@ import sys
 
 def main():
     def_path, picture, resolution, out = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4]
+    used = set()
+    if len(sys.argv) > 5:
+        for line in open(sys.argv[5]):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) > 2 and fields[2].startswith("spare_g"):
+                used.add(fields[2])
+        if not used:
+            raise SystemExit(f"mark-spares: no spare cell in {sys.argv[5]}")
     text = open(def_path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -19,11 +28,14 @@ def main():
     # Find each group's centre and the revision cells
     groups = {}
     revision = []
+    changed = []
     for match in re.finditer(r"- (\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", components):
         name, x, y = match.group(1), int(match.group(2)) / units, int(match.group(3)) / units
         group = re.match(r"spare_g\d+", name)
         if group:
             groups.setdefault(group.group(0), []).append((x, y))
+            if name in used:
+                changed.append((x, y))
         elif name.startswith("u_reg_file.u_revision."):
             revision.append((x, y))
     if not groups:
@@ -45,8 +57,13 @@ def main():
     for x, y in revision:
         px, py = pixel(x, y)
         draws += ["-stroke", "magenta", "-draw", f"circle {px:.0f},{py:.0f} {px + 4:.0f},{py:.0f}"]
+    if used and len(changed) != len(used):
+        raise SystemExit(f"mark-spares: {len(used)} spares in the table, {len(changed)} found in {def_path}")
+    for x, y in changed:
+        px, py = pixel(x, y)
+        draws += ["-stroke", "yellow", "-fill", "yellow", "-draw", f"circle {px:.0f},{py:.0f} {px + 2:.0f},{py:.0f}", "-fill", "none"]
     subprocess.run(["convert", picture, "-fill", "none", "-strokewidth", "2"] + draws + [out], check=True)
-    print(f"mark-spares: wrote {out} with {len(groups)} groups and {len(revision)} revision cells marked")
+    print(f"mark-spares: wrote {out} with {len(groups)} groups, {len(revision)} revision cells and {len(changed)} used spares marked")
 
 
 if __name__ == "__main__":
