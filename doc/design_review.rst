@@ -803,3 +803,124 @@ table says, and runs r20-2 to r20-9 placed the pool again (``runs/spares-1.rst``
        floorplan check counts them apart from the chains.
      - Flow stages and sign-off's constrained check (runs r20-3 and r20-9),
        floorplan check
+
+Review of the release 2.1 change in metal
+-----------------------------------------
+
+The section "Release 2.1: the chip join by radial index" of :doc:`plan`, as first
+written, was reviewed from the requirements, that section and the spare-pool section
+alone, with figures from the kit's Liberty and LEF files. The review worked the cases
+below through the text and ran nothing of the design. The answers come from the
+change's first sign-off (``build/signoff/edc_eco``, on the layout of run eco21-2),
+the change's own checks, and the release run release-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The longest new path (base register, carry 1, four carry multiplexers, sum
+       XOR, record multiplexer) was not budgeted: 4.6 to 6.0 ns at ss against
+       about 8.1 ns, since a mux2_1 costs 0.72 to 0.88 ns a stage. A delay cell or
+       multiplexer as a reach buffer adds 1.3 or 0.75 ns.
+     - Serious
+     - No change to the assignment. The run times it: the worst path through a
+       spare cell at ss is exactly that chain, from ``spare_g02_sdfxtp_1_0`` through
+       five multiplexers (one as a buffer) to record bit 87, 5.46 ns from the
+       register's output, slack +1.139 ns. Setup over the block is +0.838 ns
+       (release 2.0: +0.840).
+     - ``make eco-spare-paths`` and sign-off slack (first sign-off and release-6)
+   * - S2
+     - Hold across leaves: the hit and load flip-flops are 700 um apart on
+       different leaves, and ``look_base`` may be on another leaf than the base
+       registers. A later capture leaf by 0.16 to 0.21 ns at ff would fail hold.
+     - Serious
+     - No change: the legs' wire delay covers the skew. The worst hold through a
+       spare cell at ff is +0.346 ns, and hold over the block is +0.381, +0.144 and
+       +0.063 ns at ss, tt and ff in both modes, as in release 2.0. The new clock
+       pins' slew stays within the tree's bound (``check-clock``).
+     - ``make eco-spare-paths``, sign-off slack, ``check-clock`` on the change
+   * - S3
+     - A part that spans 256 radial indices or more gets fields that name the
+       wrong index, and the section did not say so.
+     - Serious
+     - :doc:`interface` ("Chips across strips") gives the limit and the rule: where
+       ``M - m`` is 256 or more, take ``m`` to ``M`` as the range, which can join
+       parts that do not touch. No flag is added, since a change in metal has no
+       record bit to spare.
+     - The model's join test of a made-up 300-index part in case ``split_chips``;
+       no RTL case holds such a part (listed)
+   * - S4
+     - The 700 um hit legs break the antenna rule on the load flip-flop's D unless
+       the diode counts (ratio 7044 against 2774 with one diode_2), and the pool's
+       rule of thumb climbs the wrong way.
+     - Serious
+     - A diode of the pool at each load flip-flop, and the router's antenna cure
+       held to metal bridges (no diode cell). The flow's antenna check and
+       sign-off's passed on the change.
+     - Sign-off antenna (first sign-off and release-6); the flow's
+       ``check_antennas`` in the stage
+   * - S5
+     - The comparisons asked for 5 XORs from two groups that hold 4, and the first
+       estimate's 32 multiplexers should be 28.
+     - Minor
+     - The table gives the gates as built (4 XORs and, for the fifth bit, a NOR and
+       an AND-OR-invert), and the counts against the estimate.
+     - ``check-spares`` on the change, which lists the spares used by group
+   * - S6
+     - The 16 new flip-flops are outside the scan chains, so the change's logic and
+       the record bits it feeds are not controllable by scan.
+     - Minor
+     - Kept out, and stated with the cost in the plan. Not covered.
+     - Not covered (listed in the README)
+   * - S7
+     - The change's sign-off configuration, its exceptions and the patched RTL's
+       revision for ``check-spares`` were not described.
+     - Minor
+     - ``signoff/edc_eco.toml``: ``[frozen]`` keeps base layers, placement,
+       ports, pins, pin order, outline and clock tree, with only the 16 clocked
+       spare flip-flops excepted, and met5 and via4 held. No ``[[allow]]`` row was
+       needed; structure passed. ``check-spares`` reads the patched RTL.
+     - Sign-off frozen, equiv, rtl and structure; the bench's ID check
+       (32'h4544_4321); ``check-spares`` with the change's table
+   * - S8
+     - The change's nets are rerouted whole, so a tie net could lose an unused
+       spare's input and the 10 leaf nets move their sinks' latency.
+     - Minor
+     - Kept: ``check-spares`` finds every free spare input still on its own tie
+       net, and ``check-clock`` holds insertion and skew over all sinks. Routing
+       only new branches of a changed net was not tried.
+     - ``check-spares`` (0 free inputs off their tie nets), ``check-clock``
+   * - S9
+     - No cycle count from a row's take to ``busy`` falling.
+     - Minor
+     - The section gives it: the base loads at the end of cycle ``t + 3``, while
+       ``look_valid`` still holds ``busy``.
+     - Equivalence of the change's netlist with the patched RTL, and the bench on
+       the patched RTL and the routed netlist (gatesim 24 of 24)
+   * - S10
+     - Line pairs at the first and last strips of a scan: handled, as the
+       arithmetic does not depend on the strip's place, but not tested.
+     - Note
+     - None.
+     - Not covered by a dedicated case
+   * - S11
+     - The join groups are nearly used up, and the last attempt with no net held
+       reroutes release nets.
+     - Note
+     - The stage plans at most three times and reports what it set aside and gave
+       back. The last attempt moved 238 untouched nets (listed).
+     - ``checks/eco/untouched.py``, ``runs/eco21-1.rst``
+   * - S12
+     - A record multiplexer pin shared between two record types would change the
+       other record as well.
+     - Note
+     - The stage takes over a pin only where the field's cone reaches the record
+       register's input alone, or through the shared inverter.
+     - Sign-off equiv and rtl, the cases' comparison with release 2.0
+       (``make eco-cases-check``)

@@ -14,6 +14,26 @@ chains are written into this page by ``make handoff-doc``
 the layout. They were last written from release 2.0's layout of run r20-9.
 The figures in the text name the run that they come from.
 
+Release 2.1
+-----------
+
+Release 2.1 is a change in metal on release 2.0's layout. Every cell, tap and fill
+cell, the outline, the supply straps, the pins and the abstract LEF are those of
+release 2.0, and the masks below mcon and those of via4 and met5 are reused (the
+sign-off's frozen check, run release-6). For the chip it changes this:
+
+* The ID register reads ``32'h4544_4321`` (change 1 in metal on all-layer release 2).
+* The four range fields of a chip record (1.31:0) carry the low eight bits of radial
+  indices instead of columns, and the host joins chip parts across a strip boundary
+  by the rule in "Chips across strips" (:doc:`interface`). Every other field of
+  every record is as in release 2.0.
+* The GDS, the netlists, the SPEF and the Liberty models are new and come from
+  ``build/eco/flow/handoff`` (``make eco-handoff``). The chip's routes to the block
+  and its base layers do not change.
+
+The tables below remain those of release 2.0's hand-off; the pin, outline, strap and
+scan tables hold for 2.1 as well, since the change moves no pin and joins no chain.
+
 Release 2.0
 -----------
 
@@ -42,8 +62,7 @@ of the registers that it changes (``make check-spares`` lists them), its inputs
 are cut free from their tie nets, and it sets the revision's bits 3:0 by moving
 the revision tie cells' wires. The chip then takes a new GDS, netlists, SPEF and
 Liberty models of the block. :doc:`plan` ("Spare cells and the revision field")
-gives the pool and the planned first change, which fixes the chip join's column
-ranges.
+gives the pool, and "Release 2.1" the first such change.
 
 Hand-off views
 --------------

@@ -1075,6 +1075,121 @@ group that holds each kind, against 125 um for the near registers and 350 um for
 the others, counts what lies within reach of each near register, and counts
 what lies within 125 um of the join fix's registers against the fix's needs.
 
+Release 2.1: the chip join by radial index
+------------------------------------------
+
+Release 2.1 makes the planned chip-join fix as a change in the metal layers alone on
+release 2.0's layout (commit 5709c34, release run release-5). Every cell, tap and fill
+cell stays where it is, at its size, and only the contacts from li1 to met1 and the
+wires and vias of met1 to met4 change, so the masks below mcon and those of via4 and
+met5 are reused. Release 2.0's sources stay as they are. The RTL, model, case and
+testbench changes are patches in ``eco/`` that make applies to a copy, and the stage
+``flow/join_eco.tcl`` makes the change on release 2.0's final database.
+
+Function
+^^^^^^^^
+
+The four range fields of a chip record give the low eight bits of the radial index
+(window base plus column) of the smallest and largest pixel of the part on its first and
+on its last line ("Chips across strips" in :doc:`interface`). The ID reads
+32'h4544_4321. Every other field of every record is the same as in release 2.0.
+
+The region grower already has each row's window base. A row is compared with the first
+and last line one cycle after it is taken, when the line table's address register
+(``table_index``) holds the row's line and ``first_line`` and ``last_line`` already
+include it. A row on the first line (new or not) sets ``base_first_hit``, which is
+delayed once more to ``base_first_load``, the cycle in which the table's answer for that
+row stands in ``look_base``. ``base_first`` then takes bits 5:0 of ``look_base``; the
+last line works the same way. A row taken in cycle ``t`` loads its base at the end of
+cycle ``t + 3``, in which ``look_valid`` holds ``busy`` high, so the record sees the
+bases of the finished region. Each range field is ``{base + column[7:2],
+column[1:0]}``, since bits 1:0 of a base in pixels are 0.
+
+This differs from the plan's first estimate in two places. The bases are taken from
+``look_base``, which stands beside the join groups, and not from the line table's read
+register, 200 um away; that costs two more flip-flops for the delayed hits. The hit is
+found by comparing the five line bits, which the estimate left out.
+
+Gate-level change
+^^^^^^^^^^^^^^^^^
+
+The change is written in the stage from the netlist's register names, which synthesis
+keeps, and from the pins that it finds by query.
+
+=======================  =============================================  ==========================
+Part                     Gates                                          Spares
+=======================  =============================================  ==========================
+Line comparisons         4 XORs (first line) and 4 NAND and             two general groups beside
+                         OR-AND-invert pairs (last line) for four       ``table_index``,
+                         bits; for the fifth bit of both lines a NOR    ``first_line`` and
+                         and an AND-OR-invert each; then NOR3, NOR2,    ``last_line``
+                         NAND3, two NANDs, two inverters, an AND-OR-
+                         invert as NAND and a NOR3
+Hit registers            2 flip-flops, each followed by a buf_8 that    the same two groups
+                         drives the 700 um leg to the join groups
+Base registers           2 load flip-flops, 12 multiplexers as load     join groups; general
+                         enables, 12 flip-flops                         groups for the load flops
+Adders                   4 x (11 XORs, a NAND and an inverter for       join groups, each bit's
+                         carry 1, 4 carry multiplexers)                 propagate, sum and carry in
+                                                                        one group
+Inverted fields          7 NANDs with one input tied high               join groups
+Leg buffers              22 of the pool's buffers, clock buffers,       beside their drivers
+                         delay cells and multiplexers
+=======================  =============================================  ==========================
+
+The 16 flip-flops, 28 multiplexers of the fix proper and 48 XORs compare with the first
+estimate's 12, 32 and 44: the estimate left out the line comparisons and counted four
+multiplexers too many. On release 2.0's pool the stage used 154 spare cells in 12 groups,
+with the tie cells of 5 groups for their HI outputs (run eco21-2, ``make eco-final``).
+
+Seven of the 24 record multiplexer pins that the fields take over sit behind an inverter
+that synthesis shares between the record multiplexer and the grower's comparisons. The
+stage takes over the multiplexer's pin behind the inverter and gives it the inverted
+field, from a NAND whose other input is tied high by the HI output of its group's tie
+cell. Where a spare gate or a release register would drive a leg longer than its reach
+(60 um for an x1 XOR, 70 um for the other x1 gates, 80 um for a register that gains loads,
+up to 800 um for a buf_8), the far loads move to a buffer of the pool near the driver:
+buf_2, buf_8, clkbuf_4 or delay cell, or a multiplexer whose select and A1 stay tied low.
+A diode of the pool guards each 700 um hit leg at its flip-flop. The stage writes the
+assignment table, ``runs/eco21-assignment.tsv`` (gate, spare, group, legs), which is
+generated and committed with the stage.
+
+Every spare input that the change uses is disconnected from its group's tie net, and the
+inputs that it leaves (an AND-OR-invert's third input, a buffer multiplexer's select and
+A1, the flip-flops' SCD and SCE) stay tied low. No tie net is left without a tie cell,
+and each tie cell keeps at most ten inputs.
+
+Clocks and scan
+^^^^^^^^^^^^^^^
+
+Each new flip-flop's clock pin joins the nearest leaf net of the strip processor's gated
+clock, the clock of every register that it exchanges data with. It then stands at the
+depth and skew of its neighbours, so hold at the fast corner sees only the leaf's own
+spread, and no clkbuf_4 is needed. The change adds 16 sinks to 10 leaf nets. The new
+flip-flops keep SCE tied low and do not join a scan chain. Joining one would move three
+wires a flip-flop and lengthen a chain; without it the change's 16 flip-flops and its
+gates are not tested by scan, which the scan shift check does not cover either.
+
+Routing
+^^^^^^^
+
+Only the change's nets are routed: the new nets, the release nets that gain or lose a pin
+(register outputs, record multiplexer pins, tie nets, clock leaf nets) and the revision
+bit. The stage first holds every other net's wires as fixed metal. A spare whose pin the
+router cannot reach past them is set aside and the change planned again; where the
+change's own wires end in violations, the held nets beside them are given back to the
+router. Where the change's wires, led round the held ones, leave a pin over its slew
+limit, the last attempt routes the change with no net held. ``checks/eco/untouched.py``
+lists every other net whose wires changed.
+
+Revision
+^^^^^^^^
+
+Revision bit 0 moves from the LO to the HI output of
+``u_reg_file.u_revision.u_bit[0].u_tie``, by moving the read multiplexer's pin to the
+net of the HI output. The other seven tie cells keep their wires.
+
+
 Release 1.2 ECO
 ---------------
 
