@@ -113,18 +113,19 @@ ROUTED_DEF ?= $(FLOW)/final/edc.def
 GLOBAL_ROUTE_DB ?= $(FLOW)/7_route_global.odb
 CHECKPOINTS ?= $(FLOW)/checkpoints.tsv
 SIGNOFF_SPEF ?= $(wildcard build/signoff/edc/parasitics/ss_100C_1v60.spef)
+CHECK_USED ?=
 CHECK_OPENROAD = openroad -no_init -exit
 
 # Insertion delay and skew at the slow corner, extracted or else estimated
 check-clock: $(ROUTED_DEF)
 	@mkdir -p $(CHECK_OUT)
-	CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(SIGNOFF_SPEF) $(CHECK_OPENROAD) checks/clock/check.tcl 2>&1 \
+	CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(SIGNOFF_SPEF) CHECK_USED=$(CHECK_USED) $(CHECK_OPENROAD) checks/clock/check.tcl 2>&1 \
 	  | tee $(CHECK_OUT)/check_clock.log | grep --line-buffered -e '^clock-check' -e '^Error'
 	@grep -q -e '^clock-check: all checks passed' -e '^clock-check: [0-9]* misses pending, no other miss' $(CHECK_OUT)/check_clock.log
 
 check-clock-selftest: $(ROUTED_DEF)
 	@mkdir -p $(CHECK_OUT)
-	CHECK_SELFTEST=1 CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(SIGNOFF_SPEF) $(CHECK_OPENROAD) checks/clock/check.tcl 2>&1 \
+	CHECK_SELFTEST=1 CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(SIGNOFF_SPEF) CHECK_USED=$(CHECK_USED) $(CHECK_OPENROAD) checks/clock/check.tcl 2>&1 \
 	  | tee $(CHECK_OUT)/check_clock_selftest.log | grep --line-buffered -e '^clock-check' -e '^Error'
 	@grep -q '^clock-check: self-test passed' $(CHECK_OUT)/check_clock_selftest.log
 
@@ -218,7 +219,7 @@ eco-checks:
 	  SCAN_OUT=$(ECO)/scan || status=1; \
 	$(ECO_CHECKS) check-power check-power-selftest POWER_NETLIST=$(ECO_FLOW)/final/edc.v POWER_DEF=$(ECO_FLOW)/final/edc.def \
 	  POWER_OUT=$(ECO)/power POWER_BENCH_ROOT=$(ECO_SOURCE) POWER_DESIGN=$(ECO_SOURCE)/design.json || status=1; \
-	$(ECO_CHECKS) check-clock check-clock-selftest check-parasitics check-margins CHECK_OUT=$(ECO_FLOW) \
+	$(ECO_CHECKS) check-clock check-clock-selftest check-parasitics check-margins CHECK_OUT=$(ECO_FLOW) CHECK_USED=$(ECO_FLOW)/join_eco_assignment.tsv \
 	  ROUTED_DEF=$(ECO_FLOW)/final/edc.def SIGNOFF_SPEF=$(ECO_SIGNOFF_SPEF) CHECKPOINTS=$(ECO_FLOW)/checkpoints.tsv || status=1; \
 	$(ECO_CHECKS) eco-untouched-selftest eco-spare-paths || status=1; \
 	exit $$status

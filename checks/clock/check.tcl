@@ -11,6 +11,20 @@ proc fail {message} {
     exit 1
 }
 
+# Read the spare cells that a change in metal uses, whose flops must be clocked
+set used_spares {}
+if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
+    if {![file readable $::env(CHECK_USED)]} { fail "no change table $::env(CHECK_USED)" }
+    set channel [open $::env(CHECK_USED) r]
+    foreach line [split [read $channel] \n] {
+        set fields [split $line \t]
+        if {[string match spare_g* [lindex $fields 2]]} { dict set used_spares [lindex $fields 2] 1 }
+    }
+    close $channel
+    if {![dict size $used_spares]} { fail "no spare cell in $::env(CHECK_USED)" }
+    puts "clock-check: [dict size $used_spares] spare cells used by the change in $::env(CHECK_USED)"
+}
+
 # Read the open items, so that a listed miss is printed as pending and does not fail
 set pending {}
 if {[file exists signoff/pending]} {
@@ -158,9 +172,16 @@ proc check_clocks {} {
     # The spare flops are tied off, clock included, until a change in metal connects one, so
     # they are counted apart and must stay off every clock.
     set spares 0
+    set used_flops 0
+    set unclocked_used {}
     foreach pin [all_registers -clock_pins] {
         set name [get_full_name $pin]
         if {[string match $::spare_prefix* $name]} {
+            if {[dict exists $::used_spares [lindex [split $name /] 0]]} {
+                incr used_flops
+                if {![dict exists $clocked $name]} { lappend unclocked_used $name }
+                continue
+            }
             incr spares
             if {[dict exists $clocked $name]} { lappend clocked_spares $name }
             continue
@@ -169,6 +190,10 @@ proc check_clocks {} {
     }
     puts "clock-check: $spares spare flop clock pins left out, tied off"
     figure clocked_spare_flops [llength $clocked_spares] "== 0" [expr {![llength $clocked_spares]}]
+    if {[dict size $::used_spares]} {
+        puts "clock-check: $used_flops flop clock pins of the change's spares timed among the sinks"
+        figure unclocked_change_flops [llength $unclocked_used] "== 0" [expr {![llength $unclocked_used]}]
+    }
     dict for {name flag} $::macro_pins {
         if {![dict exists $clocked $name] && $name ni $missing} { lappend missing $name }
     }
@@ -247,6 +272,7 @@ $sram_pin connect $net
 # Move one spare flop's clock pin from its tie net onto the clock of an SRAM pin
 set spare [lindex [lmap inst [$block getInsts] {
     if {![string match $spare_prefix* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[dict exists $used_spares [$inst getName]]} continue
     set inst
 }] 0]
 set tie [[$spare findITerm CLK] getNet]

@@ -46,8 +46,9 @@ puts "spare-paths: [llength $outputs] outputs of used spares"
 set kind [expr {$corner eq "slow" ? "max" : "min"}]
 set path [lindex [find_timing_paths -through $outputs -path_delay $kind -group_path_count 1] 0]
 if {$path eq ""} { fail "no path through the spares" }
-puts [format "spare-paths: worst %s slack through a spare cell at %s: %.3f ns" [expr {$kind eq "max" ? "setup" : "hold"}] $corner [get_property $path slack]]
+set slack [get_property $path slack]
+puts [format "spare-paths: worst %s slack through a spare cell at %s: %.3f ns" [expr {$kind eq "max" ? "setup" : "hold"}] $corner $slack]
 report_checks -through $outputs -path_delay $kind -fields {slew cap fanout} -digits 3 > $::env(CHECK_REPORT)
 puts "spare-paths: path in $::env(CHECK_REPORT)"
-if {[get_property $path slack] < 0} { fail "negative slack through a spare cell" }
+if {$slack < 0} { fail "negative slack through a spare cell" }
 puts "spare-paths: pass"
