@@ -5,13 +5,14 @@ Each row is one run of the flow on the full design at the specification's
 9.52 ns. Slacks are at ss_100C_1v60 with OCV derates and uncertainty, from the
 flow's own checkpoint reports, before any sign-off run. A run that decided
 something has a record of its own, linked in the last column. Mutant draws are
-recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4), :doc:`route-5` (signoff-5), :doc:`signoff-6`, :doc:`release-2`, :doc:`release-3`, :doc:`release-4` and :doc:`release-5`. The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
+recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4), :doc:`route-5` (signoff-5), :doc:`signoff-6`, :doc:`release-2`, :doc:`release-3`, :doc:`release-4`, :doc:`release-5` and :doc:`release-6`. The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
 Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads, and rows
 named fc-N those of the compact grid in :doc:`floorplan-2`, on 8 threads unless the row says
 otherwise, each with the slack of the last checkpoint that the trial reached (estimates,
 not extracted, before the detailed route). Rows named eco-N are release 1.2's ECO trials of
 :doc:`eco-1`, with the flow's extracted figures of the last stage reached, and rows named
-r20-N release 2.0's layout trials of :doc:`spares-1`.
+r20-N release 2.0's layout trials of :doc:`spares-1`. Release 2.1's change-stage trials
+j21-1 to j21-31 ran the change stage alone and are in :doc:`eco21-1`.
 
 .. list-table::
    :header-rows: 1
@@ -962,3 +963,14 @@ r20-N release 2.0's layout trials of :doc:`spares-1`.
      - 60,312
      - 0.684
      - :doc:`release-5`
+   * - eco21-2
+     - 5bf7cc0
+     - release 2.1 change and final (``make eco-final``)
+     - +0.584
+     - 0.00
+     - +0.092
+     - 0
+     - 0
+     - 60,312
+     - 0.684
+     - :doc:`eco21-1`
