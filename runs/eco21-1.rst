@@ -76,3 +76,91 @@ listed in ``signoff/pending``.
 Not tried: holding the nets while routing the comparison groups' nets alone in a second
 pass, or a wider choice of groups for the comparisons with buffers on both sides of each
 long leg.
+
+Run eco21-2
+-----------
+
+``make eco-final`` in the project tree rebuilt release 2.0 from its sources (final DEF
+SHA-256 e7b333df, as release-5), applied the patches, synthesized the patched RTL
+(45,247 cells), ran the change stage and wrote the final layout (DEF SHA-256 f0cc44df).
+The stage's held attempts ended as in j21-30, and its last attempt routed clean::
+
+   join_eco: 111 release nets change, ...
+   join_eco: 0 router violations, 0 unrouted nets, 0 wiring faults, 0 antenna nets
+   join_eco: 0 pin checks over a limit, held nets: 0
+   checkpoint: join_eco  setup_wns 0.584  setup_tns 0.00  hold_wns 0.092 ...
+   untouched-check: FAIL, 238 nets outside the change have other wires
+   untouched-check: the miss is listed in signoff/pending as eco_untouched_nets_rerouted
+
+The wires that changed lie on met1 to met4 and their vias, and at the contacts from li1
+to met1 (mcon): 3,267 met1, 2,663 met2, 1,019 met3 and 252 met4 segments, and 1,121
+contacts, 1,891 via, 699 via2 and 292 via3 cuts differ from release 2.0's. No li1
+wire, via4, met5 or supply net changed.
+
+The first sign-off of the change (``signoff run signoff/edc_eco.toml``, 21 minutes)
+passed every check but frozen and record. Frozen kept base layers, placement, ports,
+pins, pin order, outline and the held layers, and failed the clock tree on exactly the
+16 spare flip-flops that the change clocks, which ``[frozen] except`` now names. Record
+failed against release 1.2's row of ``runs/signoff.csv`` (setup 0.838 against 0.357,
+wire length 4.204 against 4.311 m), which ``--record`` in the release run renews.
+
+The own checks on this layout passed, but for two that the change showed wrong and that
+were fixed: the clock check failed ``clocked_spare_flops`` (16 against 0), since it had
+no way to know the change's flip-flops, and the spare-path report crashed the timer by
+reading a path's slack after reporting it (commit 2be9313).
+
+Cases and bench
+---------------
+
+Case ``split_chips`` was run once on release 2.0's RTL with its 2.1 records::
+
+   python3 tb/run_checks.py --rtl <release 2.0 tree> --only "+test=stress +stress_case=split_chips"
+   checks: test=stress,stress_case=split_chips: BENCH FAIL record 0 of source 2 differs:
+     got 8470b0b7535a5a5b_1000000123804f0a (type 1 scan 0 line 18)
+     expected 8470b0b7232a2a2b_1000000123804f0a (type 1 scan 0 line 18)
+   bench: stress stopped with 6 errors at 68055 cycles
+
+All six chip records differ, in the range fields alone. Its generator also requires
+that release 2.0's rule on 2.0's fields joins the parts otherwise than 2.1's rule: the
+neck chip of lines 18 to 37 stays two parts under 2.0 (columns 90 to 91 against 86 to
+87) and the two chips three radial indices apart join. ``make eco-cases-check`` compares
+every other case's records with release 2.0's and finds differences only in the four
+range fields:
+
+==============  =======  =======  ==============================================
+Case            Records  Changed  Records whose range fields change
+==============  =======  =======  ==============================================
+closing         10       4        2-4, 7
+cross_cracks    18       2        4-5
+hold            6        5        0-3, 5
+idle            4        1        0
+long_walk       3        0
+many_parts      515      0        (window base 1792, a multiple of 256)
+predict         7        3        0-1, 5
+queue           82       63       0-22, 33-72
+rescan          5        2        2-3
+saturate        22       15       0, 2, 6, 8-13, 15-20
+scans           32       10       0-1, 4, 7, 11, 15-16, 19, 24, 27
+short           11       0
+split_crack     4        0
+strips          13       9        1-2, 4-5, 7-10, 12
+waiting         11       4        0, 2, 5, 9
+workload        15       7        0-1, 6-8, 12-13
+split_chips     12       new      6 chip records
+==============  =======  =======  ==============================================
+
+The patch ``eco/bench.patch`` changes the testbench in four places, and removes or
+loosens nothing:
+
+* ``design.json``: ``split_chips`` joins the stress run's case list, since the bench is
+  held to twelve runs (the stress run grows to about 388,000 of its 600,000 cycles).
+* ``tb/edc_tb.sv``: the ID check expects 32'h4544_4321, the value that release 2.1
+  specifies.
+* ``tb/edc_tb.sv``: ``check_chip_content`` fails ``split_chips`` unless the case has chip
+  parts at both open lines and a range field that wraps past a multiple of 256; it
+  failed on a case tree without such chips.
+* ``tb/bench_pkg.sv``: the counter ``chip_ranges_wrapped`` that the check above reads.
+
+On the patched copy the bench passes 16 of 16 items, with lines at 99.3% and branches at
+97.1%, and mutants at 26 of 30 and 18 of 20 (the same six survivors as release 2.0; one
+drawn mutant in the change, ``base_last_load`` inverted, was killed by ``test=workload``).
