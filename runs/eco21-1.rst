@@ -32,19 +32,19 @@ j21-4       a buffer of the pool on each leg beyond a reach            36 buffer
 j21-5       bases from ``look_base`` beside the join groups (RTL:      9 nets over the slew limit, up to 1.14 ns
             the hit delayed one cycle more), comparisons in three
             groups, buffers only within 40 um of the driver
-j21-6..10    selects at ``look_base``, adders with each bit's           no slew miss; 128 untouched nets with other
+j21-6..10   selects at ``look_base``, adders with each bit's           no slew miss; 128 untouched nets with other
             propagate, sum and carry in one group, a tied-low          wires with every other net under don't-touch
             multiplexer as buffer, NANDs tied high for inversion       (j21-10), as many without (j21-11h0)
 j21-11h2    other nets' wires held as FIXED                            the router stopped: one spare output shut in
                                                                        (DRT-0073)
-j21-12..18 held nets within 0.5 um of a shut-in pin or of a           6 to 15 untouched nets changed; one given-back
+j21-12..18  held nets within 0.5 um of a shut-in pin or of a           6 to 15 untouched nets changed; one given-back
             violation given back, short nets first; a diode of the     long net broke the antenna rule (met3 side
             pool on each 700 um hit leg                                wall 963 times its gate area, limit 400)
-j21-19..21 a shut-in spare set aside and the change planned again     3 untouched nets changed, by up to 1.3 um of
+j21-19..21  a shut-in spare set aside and the change planned again     3 untouched nets changed, by up to 1.3 um of
                                                                        wire; one line register at 1.005 ns of slew
-j21-22..25 release 2.0's database: only two general groups within     slews up to 2.24 ns between comparison groups
+j21-22..25  release 2.0's database: only two general groups within     slews up to 2.24 ns between comparison groups
             100 um of the line registers                               180 um apart
-j21-26..29 comparisons in two groups (the fifth bit by NOR and        with held wires: 4 to 25 untouched nets changed
+j21-26..29  comparisons in two groups (the fifth bit by NOR and        with held wires: 4 to 25 untouched nets changed
             AND-OR-invert); clkbuf_4 and delay cells as buffers;       and a spare XOR at 1.23 ns into its NOR,
             buffer kinds in order of strength                          led round held wires (j21-28); without: clean,
                                                                        238 untouched nets changed (j21-29A)
