@@ -974,3 +974,14 @@ j21-1 to j21-31 ran the change stage alone and are in :doc:`eco21-1`.
      - 60,312
      - 0.684
      - :doc:`eco21-1`
+   * - release-6
+     - 212bcd2
+     - both sign-offs (OPEN, goals), own checks of 2.1 mended in 2be9313
+     - +0.584 (sign-off +0.838)
+     - 0.00
+     - +0.063 (sign-off, ff)
+     - 0
+     - 0
+     - 60,312
+     - 0.684
+     - :doc:`release-6`

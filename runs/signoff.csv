@@ -20,16 +20,16 @@ edc_eco,bench_cycles,90630
 edc_eco,bench_idle_end_ns,617977
 edc_eco,bench_idle_start_ns,296795
 edc_eco,bench_line_cycles,512
-edc_eco,cell_area_um2,675349
+edc_eco,cell_area_um2,683951
 edc_eco,core_area_um2,6.53443e+06
 edc_eco,die_area_um2,6.65474e+06
 edc_eco,excepted_endpoints,1664
 edc_eco,exceptions,14
-edc_eco,hold_slack_ns,0.095642
+edc_eco,hold_slack_ns,0.063375
 edc_eco,max_delays_ns,49.52
 edc_eco,period_ns,9.52
-edc_eco,power_mw,255.091
-edc_eco,setup_slack_ns,0.356746
-edc_eco,synth_cells,45147
-edc_eco,timed_endpoints,55875
-edc_eco,wire_length_um,4.31075e+06
+edc_eco,power_mw,252.047
+edc_eco,setup_slack_ns,0.838144
+edc_eco,synth_cells,45247
+edc_eco,timed_endpoints,55907
+edc_eco,wire_length_um,4.20392e+06
