@@ -30,7 +30,18 @@ Every own check of release 2.0 passed with its self-test, as in release-5. Of re
 2.1's own checks, the clock check and the spare-path report failed as run eco21-2 had
 shown (``clocked_spare_flops`` 16 against 0, and a crash of the timer), and the make
 ended with exit 2. Commit 2be9313 mends both; the clone was brought to it and the two
-were run again there (results below). The other own checks of release 2.1 passed in the
+were run again there, with exit 0::
+
+   clock-check: clk_insertion_ns               4.190      limit <= 4.5   pass
+   clock-check: clk_skew_ns                    0.518      limit <= 0.7   pass
+   clock-check: clocked_spare_flops            0          limit == 0     pass
+   clock-check: unclocked_change_flops         0          limit == 0     pass
+   clock-check: all checks passed
+   clock-check: self-test caught 4 of 4 faults
+   spare-paths: worst setup slack through a spare cell at slow: 1.139 ns
+   spare-paths: worst hold slack through a spare cell at fast: 0.346 ns
+
+The make took 119 minutes. The other own checks of release 2.1 passed in the
 run: reset on the patched RTL, spares against the change's table, scan shift through
 all 16 chains, idle power, parasitic estimates, checkpoint margins, the untouched-net
 self-test and the comparison of the patched cases with release 2.0's.
