@@ -68,7 +68,7 @@
   "plusargs": [
    "+test=workload",
    "+test=idle",
-   "+test=stress +stress_case=strips,split_crack,cross_cracks,many_parts",
+   "+test=stress +stress_case=strips,split_crack,cross_cracks,many_parts,split_chips",
    "+test=queue",
    "+test=saturate",
    "+test=rescan",

@@ -55,21 +55,18 @@ equiv-final: final
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 # The own checks run whatever the verdict, in this order, since the clock and parasitic
 # checks read sign-off's extraction and the power self-test reads the power check's files.
-signoff: final power-sources-check handoff eco-handoff eco-equiv
+signoff: final power-sources-check handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/edc || status=1; \
 	$(MAKE) -k reset-check check-floorplan check-spares check-spares-selftest check-scan check-scan-selftest check-power check-power-selftest \
 	  check-clock check-parasitics check-margins check-clock-selftest check-parasitics-selftest \
 	  check-margins-selftest || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/edc_eco || status=1; \
-	$(MAKE) -k eco-checks eco-cases-check eco-cases-selftest || status=1; \
 	exit $$status
 
 # The test command: the checks on the RTL run beside the layout, which takes most of the
 # time, with their output kept in a log that is printed when both have ended
 ci:
 	$(MAKE) model-check
-	$(MAKE) eco-source
 	@mkdir -p build
 	@$(MAKE) ci-rtl > build/ci-rtl.log 2>&1 & rtl=$$!; \
 	$(MAKE) ci-layout; layout=$$?; \
@@ -84,10 +81,6 @@ ci-rtl:
 	$(MAKE) bench-checks
 	$(MAKE) reset-check
 	$(MAKE) test-faults
-	$(MAKE) eco-cases-check
-	$(MAKE) eco-cases-selftest
-	$(MAKE) signoff-ci-eco
-	$(MAKE) eco-bench-checks
 
 ci-layout:
 	$(MAKE) final
@@ -98,11 +91,6 @@ ci-layout:
 	$(MAKE) check-spares-selftest
 	$(MAKE) power-sources-check
 	$(MAKE) equiv-final
-	$(MAKE) eco-final
-	$(MAKE) eco-untouched-selftest
-	$(MAKE) check-spares check-spares-selftest SPARES_DEF=$(ECO_FLOW)/final/edc.def \
-	  SPARES_USED=$(ECO_FLOW)/join_eco_assignment.tsv SPARES_RTL=$(ECO_SOURCE)/rtl/reg_file.sv
-	$(MAKE) eco-equiv
 
 # Clock tree, parasitic estimates and checkpoint margins of the routed block
 #
@@ -185,53 +173,3 @@ check-power: $(POWER_NETLIST)
 # Give the full-load activity of the last check-power as the idle one, and see the ratio fail
 check-power-selftest: $(POWER_NETLIST)
 	$(CHECK_POWER) --selftest
-
-# Release 2.1: its cases, bench, sign-off and own checks on its patched copy and layout
-ECO_SIGNOFF_CONFIG := signoff/edc_eco.toml
-ECO_SIGNOFF_SPEF = $(wildcard build/signoff/edc_eco/parasitics/ss_100C_1v60.spef)
-ECO_CHECKS = $(MAKE) --no-print-directory -k
-.PHONY: eco-cases-check eco-cases-selftest eco-bench-checks signoff-ci-eco eco-checks
-
-# Records of the change's cases against release 2.0's: only the chip range fields may differ
-ECO_NEW_CASES := split_chips
-eco-cases-check: eco-source
-	python3 checks/eco/cases.py --before tests/cases --after $(ECO_SOURCE)/tests/cases --new $(ECO_NEW_CASES)
-
-eco-cases-selftest: eco-source
-	python3 checks/eco/cases.py --before tests/cases --after $(ECO_SOURCE)/tests/cases --new $(ECO_NEW_CASES) --selftest
-
-# The patched bench with its bound checks, run in the copy
-eco-bench-checks: eco-source
-	cd $(ECO_SOURCE) && python3 tb/run_checks.py --out ../bench-checks --jobs 4
-
-signoff-ci-eco: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
-
-# The own checks on the change: reset on its RTL, then on its layout the spare pool, the
-# shift through every chain, idle power, the clock and the parasitic estimates on its
-# sign-off extraction, and the checkpoint margins
-eco-checks:
-	@status=0; \
-	$(ECO_CHECKS) reset-check DESIGN_JSON=$(ECO_DESIGN) RESET_OUT=$(ECO)/reset || status=1; \
-	$(ECO_CHECKS) check-spares check-spares-selftest SPARES_DEF=$(ECO_FLOW)/final/edc.def \
-	  SPARES_USED=$(ECO_FLOW)/join_eco_assignment.tsv SPARES_RTL=$(ECO_SOURCE)/rtl/reg_file.sv || status=1; \
-	$(ECO_CHECKS) check-scan check-scan-selftest SCAN_NETLIST=$(ECO_FLOW)/final/edc.v SCAN_CHAINS=$(ECO_FLOW)/scan_chains.tsv \
-	  SCAN_OUT=$(ECO)/scan || status=1; \
-	$(ECO_CHECKS) check-power check-power-selftest POWER_NETLIST=$(ECO_FLOW)/final/edc.v POWER_DEF=$(ECO_FLOW)/final/edc.def \
-	  POWER_OUT=$(ECO)/power POWER_BENCH_ROOT=$(ECO_SOURCE) POWER_DESIGN=$(ECO_SOURCE)/design.json || status=1; \
-	$(ECO_CHECKS) check-clock check-clock-selftest check-parasitics check-margins CHECK_OUT=$(ECO_FLOW) CHECK_USED=$(ECO_FLOW)/join_eco_assignment.tsv \
-	  ROUTED_DEF=$(ECO_FLOW)/final/edc.def SIGNOFF_SPEF=$(ECO_SIGNOFF_SPEF) CHECKPOINTS=$(ECO_FLOW)/checkpoints.tsv || status=1; \
-	$(ECO_CHECKS) eco-untouched-selftest eco-spare-paths || status=1; \
-	exit $$status
-
-# Worst setup at ss and hold at ff through the spare cells that the change uses, on
-# sign-off's extraction
-.PHONY: eco-spare-paths
-eco-spare-paths:
-	@for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
-	  CHECK_CORNER=$${corner%%:*} CHECK_DEF=$(ECO_FLOW)/final/edc.def \
-	    CHECK_SPEF=build/signoff/edc_eco/parasitics/$${corner##*:}.spef CHECK_TABLE=$(ECO_FLOW)/join_eco_assignment.tsv \
-	    CHECK_REPORT=$(ECO_FLOW)/spare_paths_$${corner%%:*}.rpt $(CHECK_OPENROAD) checks/eco/spare_paths.tcl 2>&1 \
-	    | tee $(ECO_FLOW)/spare_paths_$${corner%%:*}.log | grep -e '^spare-paths' -e '^Error'; \
-	  grep -q '^spare-paths: pass' $(ECO_FLOW)/spare_paths_$${corner%%:*}.log || exit 1; \
-	done

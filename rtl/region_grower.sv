@@ -21,6 +21,7 @@ module region_grower (
   output logic [4:0]  table_line,
   input  logic [8:0]  table_base,
   input  logic [9:0]  table_offset,
+  input  logic [4:0]  table_at,
   output logic [4:0]  line_first,
   output logic [4:0]  line_last,
   output logic [7:0]  col_first,
@@ -30,10 +31,10 @@ module region_grower (
   output logic [10:0] radial_max,
   output logic [10:0] depth,
   output logic        has_strong,
-  output logic [7:0]  first_low,
-  output logic [7:0]  first_high,
-  output logic [7:0]  last_low,
-  output logic [7:0]  last_high
+  output logic [7:0]  first_low_index,
+  output logic [7:0]  first_high_index,
+  output logic [7:0]  last_low_index,
+  output logic [7:0]  last_high_index
 );
 
   // neighbours found in the third cycle
@@ -98,6 +99,16 @@ module region_grower (
   logic [7:0]  read_high;
   logic [4:0]  first_line;
   logic [4:0]  last_line;
+  logic [7:0]  first_low;
+  logic [7:0]  first_high;
+  logic [7:0]  last_low;
+  logic [7:0]  last_high;
+  logic        base_first_hit;
+  logic        base_last_hit;
+  logic        base_first_load;
+  logic        base_last_load;
+  logic [5:0]  base_first;
+  logic [5:0]  base_last;
   logic        look_valid;
   logic [8:0]  look_base;
   logic [9:0]  look_offset;
@@ -425,6 +436,33 @@ module region_grower (
 
   // Look up one row a cycle in the line table, which answers two cycles later
   assign table_line = row_line[0];
+
+  // Keep the window bases of the first and the last line
+  //
+  // A row's line is in the table's address register (table_at) one cycle after the row
+  // is compared, when the first and last lines already include it. Its base reaches
+  // look_base two cycles after that.
+  always_ff @(posedge clk) begin
+    base_first_hit  <= fetch_valid & (table_at == first_line);
+    base_last_hit   <= fetch_valid & (table_at == last_line);
+    base_first_load <= base_first_hit;
+    base_last_load  <= base_last_hit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (base_first_load) begin
+      base_first <= look_base[5:0];
+    end
+    if (base_last_load) begin
+      base_last <= look_base[5:0];
+    end
+  end
+
+  // Give the ranges on the first and last lines as radial indices, modulo 256
+  assign first_low_index  = {base_first + first_low[7:2], first_low[1:0]};
+  assign first_high_index = {base_first + first_high[7:2], first_high[1:0]};
+  assign last_low_index   = {base_last + last_low[7:2], last_low[1:0]};
+  assign last_high_index  = {base_last + last_high[7:2], last_high[1:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1047,6 +1047,7 @@ module strip_proc
     .table_line   (grow_table_line),
     .table_base   (table_base),
     .table_offset (table_offset),
+    .table_at     (table_index[4:0]),
     .line_first   (grow_line_first),
     .line_last    (grow_line_last),
     .col_first    (grow_col_first),
@@ -1056,10 +1057,10 @@ module strip_proc
     .radial_max   (grow_radial_max),
     .depth        (grow_depth),
     .has_strong   (grow_strong),
-    .first_low    (grow_first_low),
-    .first_high   (grow_first_high),
-    .last_low     (grow_last_low),
-    .last_high    (grow_last_high)
+    .first_low_index  (grow_first_low),
+    .first_high_index (grow_first_high),
+    .last_low_index   (grow_last_low),
+    .last_high_index  (grow_last_high)
   );
 
   // Crack follower

@@ -75,6 +75,7 @@ package bench_pkg;
     int           chip_parts_first;
     int           chip_parts_last;
     int           chips_weak_only;
+    int           chip_ranges_wrapped;
     int           cracks_by_lane [4];
     int           crack_orientations [8];
     int           scans_tracked;
@@ -149,6 +150,7 @@ package bench_pkg;
       chip_parts_first = 0;
       chip_parts_last = 0;
       chips_weak_only = 0;
+      chip_ranges_wrapped = 0;
       for (int i = 0; i < 4; i++)
         cracks_by_lane[i] = 0;
       for (int i = 0; i < 8; i++)
@@ -303,6 +305,9 @@ package bench_pkg;
             chip_parts_last++;
           if (!record[1])
             chips_weak_only++;
+          if (record[95:88] < record[124:117] || record[87:80] < record[124:117]
+              || record[79:72] < record[124:117] || record[71:64] < record[124:117])
+            chip_ranges_wrapped++;
         end
         4'd2: begin
           cracks_by_lane[record[18:17]]++;
@@ -414,6 +419,8 @@ package bench_pkg;
       $display("bench: %0d strip records left after the end record of their scan", after_scan_end);
       $display("bench: expected chip parts %0d open at the top and %0d at the bottom, %0d without a strong pixel",
                chip_parts_first, chip_parts_last, chips_weak_only);
+      $display("bench: expected chip parts %0d with a range field below the low byte of the smallest radial index",
+               chip_ranges_wrapped);
       $display("bench: expected crack tips by radial index mod 4: %0d %0d %0d %0d; by orientation: %0d %0d %0d %0d %0d %0d %0d %0d",
                cracks_by_lane[0], cracks_by_lane[1], cracks_by_lane[2], cracks_by_lane[3], crack_orientations[0],
                crack_orientations[1], crack_orientations[2], crack_orientations[3], crack_orientations[4],

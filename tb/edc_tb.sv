@@ -13,7 +13,7 @@ module edc_tb;
   localparam logic [7:0] ADDR_RIDGE       = 8'h18;
   localparam logic [7:0] ADDR_LINES       = 8'h20;
   localparam logic [7:0] ADDR_SATURATED   = 8'h25;
-  localparam logic [31:0] ID_VALUE        = 32'h4544_4320;
+  localparam logic [31:0] ID_VALUE        = 32'h4544_4321;
 
   // status bits
   localparam int COMMIT_PENDING   = 0;
@@ -990,6 +990,14 @@ module edc_tb;
                     "scan end records both with and without a tracked line");
   endtask
 
+  // the chip case covers parts joined across a step of the window base
+  task automatic check_chip_content();
+    if (case_name != "split_chips")
+      return;
+    require_content(records.chip_parts_first > 0 && records.chip_parts_last > 0, "chip parts at open lines");
+    require_content(records.chip_ranges_wrapped > 0, "chip range field past a multiple of 256");
+  endtask
+
   // the crack cases cover the parts of walks cut by a strip boundary
   task automatic check_crack_content();
     if (case_name == "many_parts")
@@ -1015,6 +1023,7 @@ module edc_tb;
     records.final_check();
     check_deadline_marks();
     check_strips_content();
+    check_chip_content();
     check_crack_content();
     check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
   endtask

@@ -717,6 +717,30 @@ def case_long_walk():
     return case
 
 
+def case_split_chips():
+    case = Case("split_chips")
+    case.settings(scan_length=96, predict_k=1)
+
+    # The edge moves out by a quarter pixel a line up to line 44 and then stands
+    # still. The window base steps from 976 to 980 between lines 31 and 32, and
+    # stays at 980 across the boundary of lines 63 and 64.
+    scene = Scene(96, lambda line: 1100.0 + 0.25 * min(line, 44), seed=1701)
+
+    # chip whose neck of two pixels crosses the step, which columns do not join
+    scene.stain(18, 9, 38.0, 8.0, level=0)
+    scene.stain(26, 12, 40.0, 2.5, level=0)
+
+    # two chips on either side of the step, three radial indices apart, which columns join
+    scene.stain(24, 8, 90.0, 6.0, level=0)
+    scene.stain(32, 8, 82.5, 6.0, level=0)
+
+    # chip across the boundary without a step, over radial index 1024
+    scene.stain(58, 12, 84.0, 6.0, level=0)
+    case.scan(scene, tuser=True)
+    case.idle(4000)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -734,6 +758,7 @@ CASES = {
     "cross_cracks": case_cross_cracks,
     "many_parts": case_many_parts,
     "long_walk": case_long_walk,
+    "split_chips": case_split_chips,
 }
 
 
@@ -750,6 +775,16 @@ MARK_CASES = ("closing",)
 
 # cases whose crack parts must join as the case is built for
 JOIN_CASES = ("split_crack", "cross_cracks")
+
+# cases whose chip parts must join by radial index and not by column
+CHIP_JOIN_CASES = ("split_chips",)
+
+# chips of split_chips as the lines of their parts, joined by release 2.1's rule
+# and by release 2.0's on its columns
+SPLIT_CHIPS = {
+    "2.1": [((18, 31), (32, 37)), ((24, 31),), ((32, 39),), ((58, 63), (64, 69))],
+    "2.0": [((18, 31),), ((24, 31), (32, 39)), ((32, 37),), ((58, 63), (64, 69))],
+}
 
 # cases whose cut strip holds this many parts of one pixel, chip and crack, and
 # finishes without them
@@ -978,6 +1013,56 @@ def check_cross(cracks):
     return "; ".join(problems) if problems else None
 
 
+def chip_shapes(chips):
+    return sorted(tuple((part["line"], part["line"] + part["count"] - 1) for part in chip["parts"])
+                  for chip in chips)
+
+
+def release_20_records(result):
+    """Records of a case with release 2.0's columns in the chip range fields."""
+    records = []
+    for record in result["records"]:
+        beat1 = record.beat1
+        if record.kind == edc_model.REC_CHIP:
+            beat1 = (beat1 & ~0xFFFFFFFF) | record.columns
+        records.append((record.beat0, beat1))
+    return records
+
+
+def check_wide_join():
+    """Join a part that spans 300 radial indices, whose fields alone miss the next part."""
+    def chip(line, count, open_bits, smallest, largest, fields):
+        beat0 = ((edc_model.REC_CHIP << 60) | (line << 28) | (count << 22) | (20 << 8)
+                 | (open_bits << 2) | 2)
+        beat1 = ((smallest << 53) | (largest << 42) | (fields[0] << 24) | (fields[1] << 16)
+                 | (fields[2] << 8) | fields[3])
+        return beat0, beat1
+
+    wide = chip(0, 32, 2, 100, 400, (100, 110, 16, 32))
+    inside = chip(32, 4, 1, 380, 390, (124, 134, 124, 134))
+    beyond = chip(32, 4, 1, 402, 410, (146, 154, 146, 154))
+    shapes = chip_shapes(edc_model.join_chips([wide, inside, beyond], {0: 4}))
+    if shapes != [((0, 31), (32, 35)), ((32, 35),)]:
+        return "a part of 300 radial indices joins as %s" % shapes
+    return None
+
+
+def check_chips(folder, result):
+    """Join the chip parts by release 2.1's rule and by 2.0's, and compare with the case."""
+    strips = result["strips"]
+    steps = [strips[number].bases[-1] != strips[number + 1].bases[0] for number in range(2)]
+    if steps != [True, False]:
+        return "window base steps at the two boundaries: %s, expected a step at the first only" % steps
+    minimums = edc_model.chip_minimums(folder)
+    joined = chip_shapes(edc_model.join_chip_case(folder))
+    columns = chip_shapes(edc_model.join_chips(release_20_records(result), minimums, release="2.0"))
+    if joined != SPLIT_CHIPS["2.1"]:
+        return "parts join as %s, expected %s" % (joined, SPLIT_CHIPS["2.1"])
+    if columns != SPLIT_CHIPS["2.0"]:
+        return "release 2.0's columns join the parts as %s, expected %s" % (columns, SPLIT_CHIPS["2.0"])
+    return check_wide_join()
+
+
 def main():
     parser = argparse.ArgumentParser(description="Chimborazo-EDC test case generator")
     parser.add_argument("names", nargs="*", help="cases to make (default all)")
@@ -1061,6 +1146,15 @@ def main():
                 report("%s: %d crack(s) kept after the join, %d dropped, as built" % (
                     name, sum(1 for crack in cracks if crack["kept"]),
                     sum(1 for crack in cracks if not crack["kept"])))
+
+        # check that the chip parts join by radial index and not by column
+        if name in CHIP_JOIN_CASES:
+            problem = check_chips(folder, result)
+            if problem:
+                failures.append("%s: %s" % (name, problem))
+            else:
+                report("%s: chip parts join as built, and release 2.0's columns join them otherwise"
+                       % name)
 
     # print the case table
     report("%-12s %6s %6s %6s %6s  %s" % ("case", "lines", "good", "scans", "strips", "records"))
