@@ -147,7 +147,8 @@ cases of a second review of the plan, made after the first layout.
      - Serious
      - Strips take 32 consecutive rows across scans, with a scan-start mark
        that no region, search or walk crosses, and close early only when the
-       input stays idle for ``IDLE_CYCLES`` cycles.
+       input stays idle after a line for the count that ends a scan
+       (``IDLE_CYCLES`` + 5 cycles at four lanes).
      - ``test=stress`` (case strips: back-to-back scans of 33, 65 and 6 lines
        with a chip of about 200 pixels before each remainder, no saturated
        record, records equal to the model's)

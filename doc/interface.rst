@@ -242,7 +242,8 @@ Order of records
 Each source keeps its own order: the line sequencer (scan end, line error), the
 notch detector, and the strip processor (chip, crack, saturated strip, strip
 after strip). Records of different sources can leave in any order, and so can a
-lost record with respect to the records that were kept. Within one strip the
+lost record with respect to the records that were kept. A wrong-length line's
+scan end record comes before its line error record. Within one strip the
 processor sends every chip record before any crack record.
 
 When the queue of 64 records is full, new records are dropped and counted. As soon
@@ -263,8 +264,8 @@ request is acknowledged.
 Registers
 ^^^^^^^^^
 
-Settings are read back as written. They act in the core only after a commit
-(see the section on registers in :doc:`plan`).
+Settings are read back as written. Bits outside the fields read 0. Settings act
+in the core only after a commit (see the section on registers in :doc:`plan`).
 
 =======  ==================  ======  =====================================  =========
 Address  Name                Access  Fields                                 Reset
@@ -276,20 +277,33 @@ Address  Name                Access  Fields                                 Rese
                                      and 32'h4544_4320)
 0x01     CONTROL             RW      0 COMMIT (write 1 to commit, reads 0)  0
 \                                    1 SNAPSHOT (write 1, reads 0)
-\                                    15:8 TAG, committed with the settings
+\                                    15:8 TAG, committed with the
+                                     settings. A write that sets COMMIT
+                                     commits the TAG that it writes.
 0x02     STATUS              RO      0 COMMIT_PENDING                       0
 \                                    1 REFUSED (set by a refused commit,
 \                                    cleared by the next accepted one)
 \                                    2 SNAPSHOT_PENDING
 \                                    3 CORE_RESET (core reset is asserted)
 \                                    15:8 ACTIVE_TAG (snapshot)
-\                                    16 SCAN_ACTIVE (snapshot)
-\                                    17 STRIP_BUSY (snapshot)
+\                                    16 SCAN_ACTIVE (snapshot), 1 while a
+                                     scan is in progress, and from the
+                                     first beat of a line that would
+                                     start one to the end of its slot,
+                                     also when that line proves to be of
+                                     the wrong length
+\                                    17 STRIP_BUSY (snapshot), 1 while a
+                                     closed strip waits for the strip
+                                     processor or is being processed, or
+                                     while its last record waits for the
+                                     record builder, and 0 while a strip
+                                     only fills
 0x10     SCAN_LENGTH         RW      19:0 lines in a scan (below 4 acts     1024
                                      as 4)
-0x11     IDLE_CYCLES         RW      19:0 cycles without a beat, between    65535
-                                     lines, that end a scan and close
-                                     a strip early (below 16 acts as 16)
+0x11     IDLE_CYCLES         RW      19:0 idle cycles after a line's last   65535
+                                     beat that end a scan and close a
+                                     strip early, plus 5 (6 to 9 at two
+                                     lanes). Below 16 acts as 16.
 0x12     SEARCH              RW      10:0 SEARCH_LO, 26:16 SEARCH_HI        0x07FD_0002
 0x13     EDGE_THRESHOLD      RW      7:0                                    32
 0x14     PREDICT             RW      2:0 PREDICT_K (0 acts as 1, 7 as 6)    0x0018_0003
@@ -310,7 +324,9 @@ Address  Name                Access  Fields                                 Rese
                                      NOTCH_MAX_LENGTH + 1 acts as
                                      NOTCH_MAX_LENGTH + 1)
 0x20     LINES               RO      good lines since core reset            0
-0x21     SCANS               RO      scans started since core reset         0
+0x21     SCANS               RO      scans started since core reset,        0
+                                     each counted at the last beat of
+                                     its first good line
 0x22     RECORDS             RO      records written to the queue, lost     0
                                      records included
 0x23     LOST                RO      records dropped                        0
@@ -324,6 +340,10 @@ They are 0 until the first snapshot completes, and keep their values through
 
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^
+
+A commit reaches the core at most four ``clk`` cycles after ``reg_ack`` rises, so
+a scan whose first beat is accepted later runs on it, unless a rule below defers
+it.
 
 =======================================  ============================================
 Case                                     Outcome
@@ -339,9 +359,9 @@ Settings written between commits         Only the value at the commit counts
 Commit during a scan                     Taken at the first beat of the next line that
                                          starts a scan. Rows and lines of the earlier
                                          scan keep its settings
-Commit after a scan ends, while a strip  Pending until the strip is closed by
-holds its rows                           ``IDLE_CYCLES`` idle cycles and processed, or
-                                         until the next scan starts
+Commit after a scan ends, while a strip  Pending until the strip is closed early
+holds its rows                           by an idle input (see IDLE_CYCLES) and
+                                         processed, or until the next scan starts
 Strip with rows of two scans             Chip and crack settings of the scan of the
                                          strip's line 0
 Record queue full                        Record dropped and counted, lost record later
@@ -349,8 +369,8 @@ Strip handed over while the processor    Strip waits. The strip being worked on 
 works on the other                       cut (saturated record) when the classifier
                                          starts a new strip in its buffer
 Scan ends inside a strip                 The next scan's rows fill the rest of the
-                                         strip, unless the input stays idle for
-                                         ``IDLE_CYCLES`` cycles, which closes it
+                                         strip, unless the input stays idle long
+                                         enough to close it (see IDLE_CYCLES)
 Scan ends while the processor works on   Processor finishes the strip, and the strip
 its last strip                           port clocks stay on until it does
 ``reg_rst_n`` during a commit            Request dropped, the core keeps what it had

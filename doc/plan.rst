@@ -99,9 +99,17 @@ at the first and the last beat of each line.
   (reason "length").
 * A line of the wrong length is reported by a line error record. It ends the scan
   in progress at the line before it (reason "wrong length"). It never starts a
-  scan, so the next good line starts one.
-* When a scan is in progress and no beat has been accepted for ``IDLE_CYCLES``
-  cycles, the scan ends (reason "idle").
+  scan, so the next good line starts one. A long line is known at its 256th
+  beat, where it ends the scan in progress and counts as a line error. Its line
+  error record is made at its ``pix_tlast`` beat.
+* A line of the wrong length whose first beat has ``pix_tuser`` set, while a
+  scan is in progress, ends that scan at its first beat (reason "next scan") and
+  starts none. Its line error record carries the number of the next scan and
+  index 0.
+* When a scan is in progress and no beat has been accepted after the last beat
+  of a line for ``IDLE_CYCLES`` + 5 cycles (``IDLE_CYCLES`` + 6 to
+  ``IDLE_CYCLES`` + 9 at two lanes, by the input's pacing), the scan ends
+  (reason "idle"). Pauses inside a line do not count.
 
 A scan must cover one revolution and an overlap, because the predictor needs at
 least ``4 << k`` lines from the first edge before any row is classified (256 lines
@@ -337,12 +345,12 @@ other values, is processed on those of the earlier scan, whereas each of its row
 is classified on the settings of its own scan.
 
 A strip is closed and handed to the strip processor when its 32nd line has been
-written. It is also closed early when the input goes idle: once no beat has been
-accepted for ``IDLE_CYCLES`` cycles (whether or not a scan is in progress), the
-strip that is filling is closed as soon as the last row of the ended scan has
-been written, and the next row starts a new strip. The idle count is the one
-that ends a scan, so whether a strip closes early depends only on the gaps in
-the input, and the strips of a run can be predicted from its input alone.
+written. It is also closed early when the input goes idle: once the input has
+been idle after a line's last beat for the count that ends a scan (see Scans),
+whether or not a scan is in progress, the strip that is filling is closed as
+soon as the last row of the ended scan has been written, and the next row starts
+a new strip. Whether a strip closes early thus depends only on the gaps between
+lines, and the strips of a run can be predicted from the timing of its input.
 
 A strip that is handed over while the processor still works on the other one
 waits. The processor stops a strip only when the classifier starts the first row
