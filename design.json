@@ -77,7 +77,10 @@
    "+test=core_reset",
    "+test=reg_reset",
    "+test=both_reset",
-   "+test=commits"
+   "+test=commits",
+   "+test=cases +case_list=shifted_lines,eccentric_parts",
+   "+test=idle_close",
+   "+test=lost_scan"
   ]
  },
  "spec": "doc/plan.rst",

@@ -20,8 +20,13 @@ STEP_CYCLES = 4
 STRIP_DEADLINE = 16384
 STRIP_WARNING = 12000
 
-# an idle gap this close below IDLE_CYCLES may or may not end the scan
+# an idle item this close below IDLE_CYCLES inside a line may reach it
 IDLE_UNSURE = 1100
+
+# The design's count of cycles between two lines can differ from the model's by a
+# few cycles of latency and by the bench's random gaps, so a count this close to
+# IDLE_CYCLES may or may not end the scan.
+IDLE_SLACK = 64
 
 # A commit item this close before the first beat of a scan may reach the core on
 # either side of it, because the register writes and the crossing take time.
@@ -77,7 +82,7 @@ STEER_TABLE = np.array([
     (219, -181, 37),
 ], dtype=np.int64)
 
-# neighbours N0 .. N7 as (line, column) offsets
+# neighbours N0 .. N7 as (line, radial index) offsets
 NEIGHBOURS = ((-1, -1), (-1, 0), (-1, 1), (0, -1), (0, 1), (1, -1), (1, 0), (1, 1))
 
 REGISTER_RESET = {
@@ -327,7 +332,9 @@ def sequence_lines(items, committed, warnings):
 
     Also returns the idle closes: for every gap between lines of at least
     IDLE_CYCLES, the number of scans started before it and the cycle at which
-    the idle count reaches IDLE_CYCLES, and the commits made during the case.
+    the idle count reaches IDLE_CYCLES, and the commits made during the case. A
+    gap runs from a line's last beat to the next line's first beat, so it holds
+    the rest of a short line's slot.
     A scan runs on the settings of the last commit made before its first beat.
     """
     settings = committed[0]
@@ -343,7 +350,6 @@ def sequence_lines(items, committed, warnings):
     beats = []
     tuser = 0
     line_start = 0
-    gap = 0
     last_beat_time = 0
     slot_free = 0
 
@@ -356,17 +362,18 @@ def sequence_lines(items, committed, warnings):
         scan = None
 
     # an idle gap ends the scan in progress and closes the filling strip
-    def check_gap(final):
+    def check_gap(final, now):
         if not lines:
             return
+        gap = now - last_beat_time
+        if abs(gap - settings.idle_cycles) < IDLE_SLACK:
+            raise ModelError("%sidle gap of %d cycles is too close to IDLE_CYCLES %d"
+                             % ("final " if final else "", gap, settings.idle_cycles))
         if gap >= settings.idle_cycles:
             when = last_beat_time + settings.idle_cycles
             if scan is not None:
                 end_scan(END_IDLE, when)
             idle_closes.append((len(scans), when))
-        elif gap >= settings.idle_cycles - IDLE_UNSURE:
-            raise ModelError("%sidle gap of %d cycles is too close to IDLE_CYCLES %d"
-                             % ("final " if final else "", gap, settings.idle_cycles))
 
     # take the settings of the commits made before a scan's first beat
     def settings_at(start):
@@ -391,11 +398,8 @@ def sequence_lines(items, committed, warnings):
             continue
         if item[0] == "idle":
             time += item[1]
-            if beats:
-                if item[1] >= settings.idle_cycles - IDLE_UNSURE:
-                    warnings.append("idle item of %d cycles inside a line" % item[1])
-            else:
-                gap += item[1]
+            if beats and item[1] >= settings.idle_cycles - IDLE_UNSURE:
+                warnings.append("idle item of %d cycles inside a line" % item[1])
             continue
 
         _, data, tlast, user = item
@@ -403,8 +407,7 @@ def sequence_lines(items, committed, warnings):
         # start a line
         if not beats:
             time = max(time, slot_free)
-            check_gap(False)
-            gap = 0
+            check_gap(False, time)
             line_start = time
             tuser = user
             if tuser and scan is not None:
@@ -458,7 +461,7 @@ def sequence_lines(items, committed, warnings):
     for commit in commits:
         later = [scan for scan in scans if scan.lines[0].start > commit["time"]]
         commit["scan"] = later[0].number if later else None
-    check_gap(True)
+    check_gap(True, max(time, slot_free))
     if scan is not None:
         warnings.append("scan %d is still in progress at the end of the case, "
                         "so its closing rows and last strip are never made" % scan.number)
@@ -820,11 +823,17 @@ class StripProcessor:
         self.open[-1] = self.open[-1] or strip.open_last
 
     def neighbours(self, line, column):
+        """Pixels at the same radial index and one either side on the lines above and
+        below, and beside it on its own line, each in its own line's window."""
         starts = self.strip.starts
-        for offset_line, offset_column in NEIGHBOURS:
+        bases = self.strip.bases
+        for offset_line, offset_index in NEIGHBOURS:
             other_line = line + offset_line
-            other_column = column + offset_column
-            inside = 0 <= other_line < self.count and 0 <= other_column < WINDOW_PIXELS
+            inside = 0 <= other_line < self.count
+            other_column = column + offset_index
+            if inside:
+                other_column += bases[line] - bases[other_line]
+            inside = inside and 0 <= other_column < WINDOW_PIXELS
             # no neighbour across a scan start
             if inside and offset_line < 0 and starts[line]:
                 inside = False
@@ -921,35 +930,39 @@ class StripProcessor:
     def search(self, state):
         """Pixel of class 1 or 2 next to a visited pixel, inside the region's box.
 
-        The search runs over the region's bounding box grown by one pixel, one word
-        a cycle, and starts at the line of the previous hit, wrapping around once.
-        Any hit gives the same records, so only the cycle estimate depends on it.
+        The box holds the region's lines and radial indices grown by one each way. On
+        each line it covers the columns of those radial indices in that line's window,
+        one word a cycle. The search starts at the line of the previous hit and wraps
+        around once. Any hit gives the same records, so only the cycle estimate
+        depends on it.
         """
+        bases = self.strip.bases
         members = state["members"]
         lines = [m[0] for m in members]
-        columns = [m[1] for m in members]
+        indices = [bases[l] + c for l, c in members]
         low = max(min(lines) - 1, 0)
         high = min(max(lines) + 1, self.count - 1)
-        left = max(min(columns) - 1, 0)
-        right = min(max(columns) + 1, WINDOW_PIXELS - 1)
-        first_word = max(left // 4 - 1, 0)
-        last_word = min(right // 4 + 1, WINDOW_WORDS - 1)
-        words = last_word - first_word + 1
         start = low
         if state["resume"] is not None and low <= state["resume"] <= high:
             start = state["resume"]
         order = list(range(start, high + 1)) + list(range(low, start))
         state["searches"] += 1
         self.cycles += STEP_CYCLES
-        for position, line in enumerate(order):
+        for line in order:
+            left = max(min(indices) - 1 - bases[line], 0)
+            right = min(max(indices) + 1 - bases[line], WINDOW_PIXELS - 1)
+            if left > right:
+                continue
+            first_word = max(left // 4 - 1, 0)
+            last_word = min(right // 4 + 1, WINDOW_WORDS - 1)
             for column in range(left, right + 1):
                 if self.klass(line, column) in (1, 2):
                     for neighbour in self.neighbours(line, column):
                         if neighbour is not None and self.klass(*neighbour) == 3:
-                            self.cycles += position * words + column // 4 - first_word + 1
+                            self.cycles += column // 4 - first_word + 1
                             state["resume"] = line
                             return (line, column)
-        self.cycles += len(order) * words
+            self.cycles += last_word - first_word + 1
         return None
 
     def chip(self, region):

@@ -57,6 +57,7 @@ package bench_pkg;
     int           cut_skipped;
     int           lost_total;
     int           lost_records;
+    int           lost_scans [$];
     int           kept_before_lost;
     int           strip_skipped;
     int           strip_since_lost;
@@ -134,6 +135,7 @@ package bench_pkg;
       cut_skipped = 0;
       lost_total = 0;
       lost_records = 0;
+      lost_scans.delete();
       kept_before_lost = -1;
       strip_skipped = 0;
       strip_since_lost = 0;
@@ -291,8 +293,10 @@ package bench_pkg;
         kept_before_lost = matched;
       lost_total += int'(record[27:12]);
       lost_records++;
+      lost_scans.push_back(int'(record[59:48]));
       strip_since_lost = 0;
-      $display("bench: lost record, %0d dropped, %0d kept before it", record[27:12], matched);
+      $display("bench: lost record of scan %0d, %0d dropped, %0d kept before it", record[59:48], record[27:12],
+               matched);
     endfunction
 
     // tally the fields that only some cases reach

@@ -107,6 +107,7 @@ module edc_tb;
   string walk_case = "long_walk";
   string held_case = "many_parts";
   string commit_case = "";
+  string case_list = "shifted_lines,eccentric_parts";
   string case_root = "tests/cases";
   int    seed = 1;
   real   clk_period = 9.52;
@@ -853,6 +854,7 @@ module edc_tb;
   // source runs on. A commit marked to wait must still be pending afterwards,
   // because the core is busy there.
   int commits_made = 0;
+  longint commit_cycle = 0;
 
   always begin
     logic [31:0] flags;
@@ -867,6 +869,7 @@ module edc_tb;
     write_case_config(commits_made);
     tag = case_config[write][15:8];
     reg_write(ADDR_CONTROL, case_config[write][31:0]);
+    commit_cycle = cycle;
     if (flags[0]) begin
       repeat (20)
         @(posedge reg_clk);
@@ -1312,6 +1315,105 @@ module edc_tb;
       if (commits_made != case_commits)
         bench_log::error($sformatf("case %s: %0d of %0d commits made", names[i], commits_made, case_commits));
     end
+  endtask
+
+  // Cases in a list, each after both resets, with no gaps and rec_tready high
+  task automatic test_cases();
+    string names [$];
+    split_names(case_list, names);
+    for (int i = 0; i < names.size(); i++) begin
+      if (i > 0) begin
+        reset_both();
+        wait_reload();
+      end
+      run_case(names[i]);
+    end
+  endtask
+
+  // The commit after the last scan waits for the strip of the scan's last rows. The
+  // idle count ends the scan before the commit, the three closing rows then take
+  // three flush slots (1,536 cycles) and the row latency (256), and the processor
+  // needs about 1,500 cycles for the strip of eight rows, so the commit is taken
+  // about 3,000 cycles after it is made. The limit allows twice that.
+  localparam int STRIP_COMMIT_CYCLES = 6000;
+
+  task automatic test_idle_close();
+    longint limit;
+    load_case("short_first");
+    records.clear();
+    expect_case();
+    require_content(case_commits == 1 && case_wrong_lines > 0, "short line and a commit after the traffic");
+    apply_case_config();
+    queue_case();
+
+    // poll until the commit is taken
+    while (commits_made < case_commits || commit_busy)
+      @(posedge clk);
+    limit = commit_cycle + STRIP_COMMIT_CYCLES;
+    do begin
+      read_status();
+    end while (status[COMMIT_PENDING] && cycle < limit);
+    if (status[COMMIT_PENDING])
+      bench_log::error($sformatf("commit still pending %0d cycles after it was made, so the last strip was not processed",
+                                 cycle - commit_cycle));
+    else
+      $display("bench: commit taken %0d cycles after it was made", cycle - commit_cycle);
+    drain();
+    records.final_check();
+    check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
+  endtask
+
+  // first item of the case's last line
+  function automatic int last_line_item();
+    int first;
+    first = -1;
+    for (int i = beat_count - 1; i >= 0; i--) begin
+      if (case_beats[i][69] || case_beats[i][70] || (case_beats[i][64] && first >= 0)) begin
+        if (first >= 0)
+          break;
+      end else begin
+        first = i;
+      end
+    end
+    return first;
+  endfunction
+
+  // Records dropped with no scan in progress. The lost record must carry the number
+  // that the next scan will get, as the line error records do.
+  task automatic test_lost_scan();
+    int release_item;
+    int next_scan;
+    load_case("lost_between");
+    records.clear();
+    expect_case();
+    records.allow_drops = 1;
+    next_scan = expected_scan_ends();
+    for (int i = 0; i < expect_count; i++)
+      if (case_expect[i][63:60] == 4'd6 && int'(case_expect[i][59:48]) != next_scan)
+        bench_log::error($sformatf("case %s: expected line error of scan %0d, not of the next scan %0d", case_name,
+                                   case_expect[i][59:48], next_scan));
+    require_content(case_wrong_lines > 64, "more lines of the wrong length than the queue holds");
+    apply_case_config();
+    sink_mode = READY_HOLD;
+    queue_case();
+
+    // take records from the 20th beat of the last line on
+    release_item = last_line_item() + 19;
+    while (source_index <= release_item)
+      @(posedge clk);
+    snapshot();
+    $display("bench: %0d records written and %0d lost at cycle %0d; rec_tready released", counters[RECORDS],
+             counters[LOST], cycle);
+    sink_mode = READY_ALWAYS;
+    drain();
+    records.final_check();
+    if (records.lost_records == 0)
+      bench_log::error("no lost record arrived");
+    foreach (records.lost_scans[i])
+      if (records.lost_scans[i] != next_scan)
+        bench_log::error($sformatf("lost record of scan %0d with no scan in progress, expected the next scan %0d",
+                                   records.lost_scans[i], next_scan));
+    check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
   endtask
 
   // Register test
@@ -2027,6 +2129,7 @@ module edc_tb;
     void'($value$plusargs("walk_case=%s", walk_case));
     void'($value$plusargs("held_case=%s", held_case));
     void'($value$plusargs("commit_case=%s", commit_case));
+    void'($value$plusargs("case_list=%s", case_list));
     void'($urandom(seed));
     $display("bench: test %s, seed %0d, clk %0.2f ns, cases in %s", test_name, seed, clk_period, case_root);
 
@@ -2048,8 +2151,10 @@ module edc_tb;
     case (test_name)
       "workload", "saturate", "queue", "idle",
       "commits":                               cycle_limit = 300_000;
-      "regs", "both_reset", "rescan":          cycle_limit = 150_000;
-      "stress", "reg_reset":                   cycle_limit = 600_000;
+      "regs", "both_reset", "rescan",
+      "idle_close":                            cycle_limit = 150_000;
+      "stress", "reg_reset", "cases",
+      "lost_scan":                             cycle_limit = 600_000;
       "scans":                                 cycle_limit = 1_200_000;
       default:                                 cycle_limit = 900_000;
     endcase
@@ -2067,6 +2172,9 @@ module edc_tb;
       "reg_reset":  test_reg_reset();
       "both_reset": test_both_reset();
       "commits":    test_commits();
+      "cases":      test_cases();
+      "idle_close": test_idle_close();
+      "lost_scan":  test_lost_scan();
       default:      bench_log::error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -272,6 +272,20 @@ def eccentric(centre, amplitude, period, phase=0.0, slope=0.0):
     return lambda line: centre + amplitude * math.sin(2 * math.pi * line / period + phase) + slope * line
 
 
+# seven pixels from the wafer to the background, symmetric about the edge pixel
+EDGE_RAMP = (195, 180, 150, 115, 80, 50, 35)
+
+
+def edge_line(edge, marks=()):
+    """Line without noise whose edge lies at pixel edge, with (radial index, value) marks."""
+    pixels = np.full(LINE_PIXELS, 30, dtype=np.uint8)
+    pixels[:edge - 3] = WAFER_LEVEL
+    pixels[edge - 3:edge + 4] = EDGE_RAMP
+    for index, value in marks:
+        pixels[index] = value
+    return pixels
+
+
 # Cases
 
 def case_workload():
@@ -741,6 +755,118 @@ def case_split_chips():
     return case
 
 
+def case_shifted_lines():
+    case = Case("shifted_lines")
+    case.settings(idle_cycles=60000, search_lo=975, search_hi=1040, edge_threshold=30, predict_k=1,
+                  gate_width=400, notch_min_length=1, notch_max_length=1, notch_min_depth=0,
+                  notch_max_depth=16383, reacquire_length=0, class_margin=32, crack_min_length=10,
+                  chip_min_pixels=20)
+
+    # The edge steps out by four pixels on line 45. The forecast overshoots the step,
+    # so that the window base is 876 on lines 46 to 50 and 872 on the lines around
+    # them, and a chip and a crack run straight down through both steps in strip 1.
+    case.idle(3000)
+    for line in range(96):
+        marks = []
+        if 40 <= line <= 51:
+            marks += [(930, 10), (931, 10)]
+        if 38 <= line <= 52:
+            marks.append((960, 100))
+        case.line(edge_line(1000 if line < 45 else 1004, marks), tuser=line == 0)
+
+    # one line of the next scan, beside which the closing rows start
+    case.idle(3000)
+    case.line(edge_line(1004), tuser=True)
+    case.idle(62000)
+    return case
+
+
+def case_short_first():
+    case = Case("short_first")
+    case.settings(scan_length=1000, idle_cycles=100, search_lo=960, search_hi=1040, edge_threshold=40,
+                  predict_k=1, gate_width=16, notch_min_length=1, notch_max_length=40,
+                  notch_min_depth=20, ridge_shift=18, reacquire_length=100)
+
+    # A short line right after reset, with no scan in progress. The idle count
+    # reaches IDLE_CYCLES inside its slot, which closes no strip.
+    case.idle(50)
+    case.line(edge_line(1000), beats=151)
+    case.idle(600)
+
+    # scan 0, whose last strip holds rows 32 to 39 with a chip and a crack
+    for line in range(40):
+        marks = []
+        if 33 <= line <= 38:
+            marks += [(index, 10) for index in range(930, 940)]
+        if 34 <= line <= 39:
+            marks.append((960, 100))
+        case.line(edge_line(1000, marks))
+
+    # commit while the closing rows and the early strip are still to come
+    case.idle(200)
+    case.commit(True, tag=1)
+    case.idle(4000)
+    return case
+
+
+def case_lost_between():
+    case = Case("lost_between")
+    case.settings(scan_length=4, idle_cycles=200000, search_lo=960, search_hi=1040, edge_threshold=40,
+                  predict_k=1, gate_width=16, notch_min_length=1, notch_max_length=40,
+                  notch_min_depth=20, ridge_shift=18, reacquire_length=100)
+
+    # scan 0 ends by length, then long lines with no scan in progress fill the queue
+    case.idle(50)
+    for line in range(4):
+        case.line(edge_line(1000), tuser=line == 0)
+    for number in range(81):
+        case.idle(20)
+        case.line(edge_line(1000), beats=300)
+
+    # close the strip of scan 0
+    case.idle(202000)
+    return case
+
+
+# The edge of eccentric_parts swings by 12 pixels over 200 lines, so that the
+# window base steps by 4 every ten lines or so.
+ECCENTRIC_EDGE = eccentric(1000.0, 12.0, 200.0)
+
+
+def eccentric_defects():
+    """Chips of eccentric_parts as (first line, last line, radial index, width), and its
+    crack as (first line, last line, radial index)."""
+    chips = []
+
+    # seven narrow chips over 20 lines across each strip boundary, each at one radial index
+    for boundary in range(32, 224, 32):
+        lines = range(boundary - 10, boundary + 10)
+        inside = int(min(ECCENTRIC_EDGE(line) for line in lines))
+        for number in range(7):
+            chips.append((lines[0], lines[-1], inside - 110 + 9 * number, 1 + number % 3))
+
+    # crack of 15 lines inside strip 3 between the chips and the edge, across two steps
+    inside = int(min(ECCENTRIC_EDGE(line) for line in range(100, 115)))
+    return chips, (100, 114, inside - 40)
+
+
+def case_eccentric_parts():
+    case = Case("eccentric_parts")
+    case.settings(scan_length=224, search_lo=965, search_hi=1030, predict_k=1, crack_min_length=10)
+    scene = Scene(224, ECCENTRIC_EDGE, seed=1801)
+    chips, (crack_first, crack_last, crack_index) = eccentric_defects()
+    for line in range(224):
+        pixels = scene.render(line)
+        for first, last, index, width in chips:
+            if first <= line <= last:
+                pixels[index:index + width] = 10
+        if crack_first <= line <= crack_last:
+            pixels[crack_index] = 100
+        case.line(pixels, tuser=line == 0)
+    case.idle(4000)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -759,6 +885,10 @@ CASES = {
     "many_parts": case_many_parts,
     "long_walk": case_long_walk,
     "split_chips": case_split_chips,
+    "shifted_lines": case_shifted_lines,
+    "short_first": case_short_first,
+    "lost_between": case_lost_between,
+    "eccentric_parts": case_eccentric_parts,
 }
 
 
@@ -795,6 +925,13 @@ WALK_CASES = {"long_walk": 150}
 
 # cycles from a row's slot end until it has left the classifier, with margin
 ROW_LATENCY = 256
+
+# chip and crack records of shifted_lines, and its window bases on lines 38 to 54
+SHIFTED_RECORDS = [("chip", 0, 40, 51, 24, 930, 931), ("crack", 0, 38, 52, 15, 960, 960)]
+SHIFTED_BASES = {line: 876 if 46 <= line <= 50 else 872 for line in range(38, 55)}
+
+# records that the design holds while the sink waits
+HELD_RECORDS = 65
 
 TYPE_NAMES = {1: "chip", 2: "crack", 3: "notch", 4: "saturated", 6: "line error", 7: "scan end"}
 
@@ -1063,6 +1200,115 @@ def check_chips(folder, result):
     return check_wide_join()
 
 
+def record_shape(record):
+    fields = dict(record.fields)
+    if record.kind == edc_model.REC_CHIP:
+        return ("chip", record.scan, fields["line"], fields["line"] + fields["lines"] - 1,
+                fields["pixels"], fields["smallest"], fields["largest"])
+    return ("crack", record.scan, fields["line"], fields["end_line"], fields["length"], fields["index"],
+            fields["end_index"])
+
+
+def check_shifted(folder, result):
+    """Window bases that step across the chip and the crack, and one record for each."""
+    bases = {}
+    for strip in result["strips"]:
+        for line, row in enumerate(strip.rows):
+            if row.scan.number == 0:
+                bases[row.index] = strip.bases[line]
+    found = {line: bases.get(line) for line in SHIFTED_BASES}
+    if found != SHIFTED_BASES:
+        return "window bases %s on lines 38 to 54, expected %s" % (found, SHIFTED_BASES)
+    shapes = [record_shape(record) for record in result["records"]
+              if record.kind in (edc_model.REC_CHIP, edc_model.REC_CRACK)]
+    if shapes != SHIFTED_RECORDS:
+        return "chip and crack records %s, expected %s" % (shapes, SHIFTED_RECORDS)
+    for record in result["records"]:
+        if record.kind in (edc_model.REC_CHIP, edc_model.REC_CRACK):
+            report("shifted_lines: " + record.text())
+    return None
+
+
+def check_short_first(folder, result):
+    """An idle close inside the first line's slot that closes nothing, then the early strip
+    of scan 0 with its chip and crack, and a commit that waits for that strip."""
+    short = result["line_list"][0]
+    closes = result["idle_closes"]
+    if short.good or not closes or closes[0][0] != 0 or closes[0][1] >= short.start + edc_model.SLOT_CYCLES:
+        return "the idle count does not reach IDLE_CYCLES in the slot of the first line, a short one"
+    last = result["strips"][-1]
+    if not last.early or last.scan.number != 0 or last.first != 32 or len(last.rows) != 8:
+        return "the last strip is not rows 32 to 39 of scan 0 closed early"
+    kinds = [record.kind for record in last.records]
+    if edc_model.REC_CHIP not in kinds or edc_model.REC_CRACK not in kinds:
+        return "the strip of rows 32 to 39 has no chip and crack record"
+    commits = result["commits"]
+    if len(commits) != 1 or not commits[0]["flags"] & 1 or commits[0]["scan"] is not None:
+        return "one commit marked to wait, after the last scan, expected"
+    report("short_first: idle close at cycle %d in the short line's slot, rows 32 to 39 handed over at "
+           "cycle %d with %d chip and %d crack records" % (
+               closes[0][1], last.handover, kinds.count(edc_model.REC_CHIP),
+               kinds.count(edc_model.REC_CRACK)))
+    return None
+
+
+def check_lost_between(folder, result):
+    """Line errors with no scan in progress, more records than the queue holds."""
+    errors = [record for record in result["records"] if record.kind == edc_model.REC_LINE_ERROR]
+    ended = result["counts"].get(edc_model.REC_SCAN_END, 0)
+    if not errors or any(record.scan != ended for record in errors):
+        return "line error records of scans %s, expected all %d" % (
+            sorted({record.scan for record in errors}), ended)
+    if len(result["records"]) <= HELD_RECORDS:
+        return "%d records, too few to fill the queue" % len(result["records"])
+    report("lost_between: %d line error records carry scan %d, %d records in all" % (
+        len(errors), ended, len(result["records"])))
+    return None
+
+
+def check_eccentric(folder, result):
+    """Each chip joined whole from its parts, and the crack walked whole in one walk."""
+    bases = {}
+    for strip in result["strips"]:
+        for line, row in enumerate(strip.rows):
+            bases[row.index] = strip.bases[line]
+    defects, (first, last, index) = eccentric_defects()
+    stepped = sum(1 for chip in defects if len({bases[line] for line in range(chip[0], chip[1] + 1)}) > 1)
+    if stepped * 2 < len(defects):
+        return "only %d of %d chips cross a step of the window base" % (stepped, len(defects))
+
+    # every chip drawn is one joined chip of its own pixels, and no other chip is kept
+    chips = edc_model.join_chip_case(folder)
+    kept = sorted((chip["line"], chip["end_line"], chip["smallest"], chip["largest"] - chip["smallest"] + 1,
+                   chip["pixels"]) for chip in chips if chip["kept"] and len(chip["parts"]) > 1)
+    drawn = sorted((chip[0], chip[1], chip[2], chip[3], (chip[1] - chip[0] + 1) * chip[3]) for chip in defects)
+    others = sum(1 for chip in chips if chip["kept"]) - len(kept)
+    if kept != drawn or others:
+        missing = [chip for chip in drawn if chip not in kept]
+        return "%d chips not joined whole from their parts, first %s, and %d other chips kept" % (
+            len(missing), missing[:1], others)
+
+    # one reported walk holds every pixel of the crack
+    crack = {(line, index) for line in range(first, last + 1)}
+    walks = []
+    for strip in result["strips"]:
+        for walk in strip.walks:
+            pixels = {(strip.rows[line].index, strip.bases[line] + column) for line, column in walk["pixels"]}
+            if pixels & crack:
+                walks.append((walk, pixels))
+    if len(walks) != 1 or not crack <= walks[0][1] or not walks[0][0]["reported"]:
+        return "the crack on lines %d to %d at radial index %d is walked in %d walks" % (
+            first, last, index, len(walks))
+    report("eccentric_parts: %d chips joined whole, %d of them across a step of the window base, "
+           "and a walk of %d pixels over the crack" % (len(kept), stepped, walks[0][0]["length"]))
+    return None
+
+
+# checks of the cases for the neighbourhood and the scan number
+CASE_CHECKS = {"shifted_lines": check_shifted, "short_first": check_short_first,
+               "lost_between": check_lost_between, "eccentric_parts": check_eccentric}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Chimborazo-EDC test case generator")
     parser.add_argument("names", nargs="*", help="cases to make (default all)")
@@ -1156,14 +1402,20 @@ def main():
                 report("%s: chip parts join as built, and release 2.0's columns join them otherwise"
                        % name)
 
+        # check that the case gives the records that show its fault
+        if name in CASE_CHECKS:
+            problem = CASE_CHECKS[name](folder, result)
+            if problem:
+                failures.append("%s: %s" % (name, problem))
+
     # print the case table
-    report("%-12s %6s %6s %6s %6s  %s" % ("case", "lines", "good", "scans", "strips", "records"))
+    report("%-15s %6s %6s %6s %6s  %s" % ("case", "lines", "good", "scans", "strips", "records"))
     total = 0
     for name, result in summary:
         counts = ", ".join("%s %d" % (TYPE_NAMES[kind], result["counts"][kind])
                            for kind in sorted(result["counts"]))
-        report("%-12s %6d %6d %6d %6d  %s" % (name, result["lines"], result["good"], result["scans"],
-                                             len(result["strips"]), counts))
+        report("%-15s %6d %6d %6d %6d  %s" % (name, result["lines"], result["good"], result["scans"],
+                                              len(result["strips"]), counts))
         total += result["lines"]
     report("%d lines in all" % total)
 
