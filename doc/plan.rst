@@ -372,16 +372,31 @@ Strip processor
 ---------------
 
 The processor works in strip coordinates: line ``l`` from 0 to ``rows-1`` and
-column ``c`` from 0 to 255. The neighbours of a pixel, in this order, are
+column ``c`` from 0 to 255, where column ``c`` of line ``l`` is the pixel at radial
+index ``base(l) + c``. Two pixels are neighbours when their lines differ by at most
+one and their radial indices by at most one. Because lines can have different
+window bases, the neighbours on lines ``l-1`` and ``l+1`` stand at the columns
 
 .. code-block:: text
 
-   N0 (l-1, c-1)   N1 (l-1, c)   N2 (l-1, c+1)   N3 (l, c-1)
-   N4 (l, c+1)     N5 (l+1, c-1) N6 (l+1, c)   N7 (l+1, c+1)
+   u = c + base(l) - base(l-1)      d = c + base(l) - base(l+1)
 
-and only those inside the strip count. A line that is a scan start and the line
-above it are not neighbours, so no region or walk crosses from one scan into the
-next.
+and the neighbours of a pixel, in this order, are
+
+.. code-block:: text
+
+   N0 (l-1, u-1)   N1 (l-1, u)   N2 (l-1, u+1)   N3 (l, c-1)
+   N4 (l, c+1)     N5 (l+1, d-1) N6 (l+1, d)   N7 (l+1, d+1)
+
+Only those inside the strip and inside their own line's window (column 0 to 255)
+count. A line that is a scan start and the line above it are not neighbours, so
+no region or walk crosses from one scan into the next.
+
+Bases are multiples of 4, so ``u`` and ``d`` lie a whole number of words from ``c``
+with the same byte in the word, and the three columns of each line cross a word
+boundary together. Each strip line keeps its base less the base of the line
+above, in words and saturated to 8 bits, beside the line table, so a step looks up
+the word shifts of its two neighbouring lines from its own line.
 
 Region grower
 ^^^^^^^^^^^^^
@@ -411,8 +426,10 @@ pixels that contains it, and every pixel of the region is marked visited (class
 The stack holds a pixel and the mask of its neighbours still to visit. A visit is
 one neighbourhood step of four cycles, so a region of ``N`` pixels takes about ``N``
 steps, and a skipped push only costs a search for pixels next to the region. The
-region is therefore always grown whole, and only the strip deadline can cut it
-short. A region is reported by a chip record if it has a pixel on an open line,
+search reads, one word a cycle, the region's lines and one line on either side,
+and on each line the words that hold the region's radial indices and one index on
+either side, taken with that line's base. The region is therefore always grown
+whole, and only the strip deadline can cut it short. A region is reported by a chip record if it has a pixel on an open line,
 whatever its size and classes, or else if it has at least ``CHIP_MIN_PIXELS``
 pixels. The record gives its first line, its line count, its pixel count, the
 smallest and largest radial index (``base + c``) of its pixels, its depth (the
@@ -423,9 +440,11 @@ bottom of the strip, and the overflow flag.
 
 The neighbourhood step takes four cycles:
 
-1. Take the next pixel and read the words of lines ``l-1``, ``l`` and ``l+1`` on port
-   1 of their banks, and the neighbouring word on port 0 when the three columns
-   cross a word boundary.
+1. Take the next pixel and read the words of lines ``l-1``, ``l`` and ``l+1`` that
+   hold columns ``u``, ``c`` and ``d`` on port 1 of their banks, and the neighbouring
+   word on port 0 when the three columns cross a word boundary. A word outside its
+   line's window is read at its address modulo 64, and none of its bytes is tested
+   or marked.
 2. The macros read.
 3. Test the eight neighbours and write the visited marks into the centre words on
    port 0 with the byte mask.

@@ -12,6 +12,8 @@ module crack_follower (
   input  logic        advance,
   input  logic [4:0]  step_line,
   input  logic [7:0]  step_col,
+  input  logic [7:0]  col_up,
+  input  logic [7:0]  col_down,
   input  logic [63:0] nbr_byte,
   input  logic [7:0]  nbr_inside,
   input  logic        open_first,
@@ -38,6 +40,7 @@ module crack_follower (
   logic [2:0]  level [8];
   logic [7:0]  beaten;
   logic [7:0]  chosen;
+  logic [7:0]  next_base;
   logic [2:0]  chosen_level;
   logic [13:0] length_next;
   logic        end_first;
@@ -89,12 +92,19 @@ module crack_follower (
     end else begin
       next_line = step_line;
     end
-    if (chosen[0] || chosen[3] || chosen[5]) begin
-      next_col = step_col - 8'd1;
-    end else if (chosen[2] || chosen[4] || chosen[7]) begin
-      next_col = step_col + 8'd1;
+    if (|chosen[2:0]) begin
+      next_base = col_up;
+    end else if (|chosen[7:5]) begin
+      next_base = col_down;
     end else begin
-      next_col = step_col;
+      next_base = step_col;
+    end
+    if (chosen[0] || chosen[3] || chosen[5]) begin
+      next_col = next_base - 8'd1;
+    end else if (chosen[2] || chosen[4] || chosen[7]) begin
+      next_col = next_base + 8'd1;
+    end else begin
+      next_col = next_base;
     end
   end
 

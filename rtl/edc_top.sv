@@ -214,6 +214,7 @@ module edc_top
     .seq_rec_ready (seq_rec_ready),
     .seq_rec_data  (seq_rec_data),
     .scan_active   (scan_active),
+    .scan_number   (scan_number),
     .rows_pending  (rows_pending),
     .scan_start    (scan_start),
     .good_line     (good_line),
@@ -539,7 +540,6 @@ module edc_top
     .snap_ack      (snap_ack),
     .snap_counts   (snap_counts),
     .snap_status   (snap_status),
-    .scan_number   (scan_number),
     .core_in_reset (core_in_reset)
   );
 

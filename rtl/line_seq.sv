@@ -42,6 +42,7 @@ module line_seq
   input  logic             seq_rec_ready,
   output record_t          seq_rec_data,
   output logic             scan_active,
+  output logic [11:0]      scan_number,
   output logic             rows_pending,
   output logic             scan_start,
   output logic             good_line,
@@ -55,7 +56,6 @@ module line_seq
 
   // Scan state
   logic        scan_open;
-  logic [11:0] scan_number;
   logic [19:0] line_count;
   logic [19:0] length_limit;
   logic [19:0] length_last;

@@ -10,6 +10,8 @@ module region_grower (
   input  logic        centre_new,
   input  logic [4:0]  step_line,
   input  logic [7:0]  step_col,
+  input  logic [7:0]  col_up,
+  input  logic [7:0]  col_down,
   input  logic [63:0] nbr_byte,
   input  logic [7:0]  nbr_inside,
   input  logic        centre_strong,
@@ -18,14 +20,15 @@ module region_grower (
   output logic [7:0]  next_col,
   output logic        overflow,
   output logic        busy,
+  output logic [4:0]  top_line,
+  input  logic [5:0]  top_shift_up,
+  input  logic [5:0]  top_shift_down,
   output logic [4:0]  table_line,
   input  logic [8:0]  table_base,
   input  logic [9:0]  table_offset,
   input  logic [4:0]  table_at,
   output logic [4:0]  line_first,
   output logic [4:0]  line_last,
-  output logic [7:0]  col_first,
-  output logic [7:0]  col_last,
   output logic [13:0] pixels,
   output logic [10:0] radial_min,
   output logic [10:0] radial_max,
@@ -49,7 +52,6 @@ module region_grower (
 
   // stack, with its top entry in flip-flops
   logic        top_valid;
-  logic [4:0]  top_line;
   logic [7:0]  top_col;
   logic [7:0]  top_mask;
   logic [5:0]  below;
@@ -68,8 +70,10 @@ module region_grower (
   logic [7:0]  top_next_col;
   logic [4:0]  top_line_up;
   logic [4:0]  top_line_down;
-  logic [7:0]  top_col_left;
-  logic [7:0]  top_col_right;
+  logic [7:0]  top_col_up;
+  logic [7:0]  top_col_down;
+  logic [7:0]  top_base;
+  logic [7:0]  found_base;
   logic        top_single;
   logic        below_empty;
   logic [5:0]  below_more;
@@ -80,13 +84,10 @@ module region_grower (
   logic [2:0]  marks_up;
   logic [2:0]  marks_mid;
   logic [2:0]  marks_down;
-  logic [2:0]  marks_column;
   logic        tally_valid;
   logic [3:0]  tally_add;
   logic [4:0]  tally_line_first;
   logic [4:0]  tally_line_last;
-  logic [7:0]  tally_col_first;
-  logic [7:0]  tally_col_last;
   logic [2:0]  row_valid;
   logic [4:0]  row_line [3];
   logic [7:0]  row_low [3];
@@ -141,11 +142,23 @@ module region_grower (
     return line;
   endfunction
 
+  // Step the column left or right of the chosen row's column
   function automatic logic [7:0] col_of(input logic [7:0] col, input logic [7:0] choice);
     if (choice[0] || choice[3] || choice[5]) begin
       return col - 8'd1;
     end else if (choice[2] || choice[4] || choice[7]) begin
       return col + 8'd1;
+    end
+    return col;
+  endfunction
+
+  // Take the column of the chosen row at the radial index of the pixel
+  function automatic logic [7:0] row_col(input logic [7:0] col, input logic [7:0] up,
+                                         input logic [7:0] down, input logic [7:0] choice);
+    if (|choice[2:0]) begin
+      return up;
+    end else if (|choice[7:5]) begin
+      return down;
     end
     return col;
   endfunction
@@ -196,17 +209,19 @@ module region_grower (
   assign top_rest   = top_mask & ~top_lowest;
   assign push       = advance & take_new & found_more & top_valid;
 
+  assign found_base      = row_col(step_col, col_up, col_down, found_lowest);
   assign found_next_line = line_of(step_line, found_lowest);
-  assign found_next_col  = col_of(step_col, found_lowest);
+  assign found_next_col  = col_of(found_base, found_lowest);
 
   // Prepare the top entry's next pixel and the stack depths ahead of time.
   // The stack changes only in the fourth cycle of a step, and these are
-  // current again two cycles later, before the next step needs them.
+  // current again two cycles later, before the next step needs them. The
+  // columns above and below come from the shifts of the top entry's line.
   always_ff @(posedge clk) begin
     top_line_up   <= top_line - 5'd1;
     top_line_down <= top_line + 5'd1;
-    top_col_left  <= top_col - 8'd1;
-    top_col_right <= top_col + 8'd1;
+    top_col_up    <= {top_col[7:2] + top_shift_up, top_col[1:0]};
+    top_col_down  <= {top_col[7:2] - top_shift_down, top_col[1:0]};
     top_single    <= ~(|top_rest);
     below_empty   <= below == 6'd0;
     below_more    <= below + 6'd1;
@@ -221,15 +236,10 @@ module region_grower (
     end else begin
       top_next_line <= top_line;
     end
-    if (top_lowest[0] || top_lowest[3] || top_lowest[5]) begin
-      top_next_col <= top_col_left;
-    end else if (top_lowest[2] || top_lowest[4] || top_lowest[7]) begin
-      top_next_col <= top_col_right;
-    end else begin
-      top_next_col <= top_col;
-    end
+    top_next_col <= col_of(top_base, top_lowest);
   end
 
+  assign top_base   = row_col(top_col, top_col_up, top_col_down, top_lowest);
   assign next_valid = take_new | top_valid;
   assign next_line  = take_new ? found_next_line : top_next_line;
   assign next_col   = take_new ? found_next_col : top_next_col;
@@ -299,7 +309,6 @@ module region_grower (
   assign marks_up     = found[2:0];
   assign marks_mid    = {found[4], found_centre, found[3]};
   assign marks_down   = found[7:5];
-  assign marks_column = marks_up | marks_mid | marks_down;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -337,31 +346,15 @@ module region_grower (
         tally_line_last <= step_line - 5'd1;
       end
 
-      if (marks_column[0]) begin
-        tally_col_first <= step_col - 8'd1;
-      end else if (marks_column[1]) begin
-        tally_col_first <= step_col;
-      end else begin
-        tally_col_first <= step_col + 8'd1;
-      end
-
-      if (marks_column[2]) begin
-        tally_col_last <= step_col + 8'd1;
-      end else if (marks_column[1]) begin
-        tally_col_last <= step_col;
-      end else begin
-        tally_col_last <= step_col - 8'd1;
-      end
-
       row_line[0] <= step_line - 5'd1;
       row_line[1] <= step_line;
       row_line[2] <= step_line + 5'd1;
-      row_low[0]  <= marks_up[0] ? step_col - 8'd1 : (marks_up[1] ? step_col : step_col + 8'd1);
+      row_low[0]  <= marks_up[0] ? col_up - 8'd1 : (marks_up[1] ? col_up : col_up + 8'd1);
       row_low[1]  <= marks_mid[0] ? step_col - 8'd1 : (marks_mid[1] ? step_col : step_col + 8'd1);
-      row_low[2]  <= marks_down[0] ? step_col - 8'd1 : (marks_down[1] ? step_col : step_col + 8'd1);
-      row_high[0] <= marks_up[2] ? step_col + 8'd1 : (marks_up[1] ? step_col : step_col - 8'd1);
+      row_low[2]  <= marks_down[0] ? col_down - 8'd1 : (marks_down[1] ? col_down : col_down + 8'd1);
+      row_high[0] <= marks_up[2] ? col_up + 8'd1 : (marks_up[1] ? col_up : col_up - 8'd1);
       row_high[1] <= marks_mid[2] ? step_col + 8'd1 : (marks_mid[1] ? step_col : step_col - 8'd1);
-      row_high[2] <= marks_down[2] ? step_col + 8'd1 : (marks_down[1] ? step_col : step_col - 8'd1);
+      row_high[2] <= marks_down[2] ? col_down + 8'd1 : (marks_down[1] ? col_down : col_down - 8'd1);
     end else begin
       row_line[0] <= row_line[1];
       row_line[1] <= row_line[2];
@@ -378,8 +371,6 @@ module region_grower (
       pixels     <= 14'd0;
       line_first <= 5'd31;
       line_last  <= 5'd0;
-      col_first  <= 8'd255;
-      col_last   <= 8'd0;
     end else if (tally_valid) begin
       pixels <= pixels + 14'(tally_add);
       if (tally_line_first < line_first) begin
@@ -387,12 +378,6 @@ module region_grower (
       end
       if (tally_line_last > line_last) begin
         line_last <= tally_line_last;
-      end
-      if (tally_col_first < col_first) begin
-        col_first <= tally_col_first;
-      end
-      if (tally_col_last > col_last) begin
-        col_last <= tally_col_last;
       end
     end
   end

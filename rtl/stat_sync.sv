@@ -17,7 +17,6 @@ module stat_sync (
   output logic         snap_ack,
   output logic [191:0] snap_counts,
   output logic [9:0]   snap_status,
-  output logic [11:0]  scan_number,
   output logic         core_in_reset
 );
 
@@ -103,8 +102,5 @@ module stat_sync (
       snap_status <= {strip_busy, scan_active, active_tag};
     end
   end
-
-  // Number of the scan in progress, or of the next one
-  assign scan_number = count_low[1][11:0] - {11'd0, scan_active};
 
 endmodule

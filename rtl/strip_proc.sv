@@ -82,6 +82,10 @@ module strip_proc
 
   // line table
   logic [18:0]  line_table [64];
+  logic [7:0]   shift_table [64];
+  logic [8:0]   row_base_last;
+  logic [9:0]   row_step;
+  logic [7:0]   row_shift;
   logic [12:0]  row_offset;
   logic         row_write;
   logic [5:0]   row_entry;
@@ -145,9 +149,22 @@ module strip_proc
   logic [5:0]   window_word_last;
   logic [4:0]   box_line_first;
   logic [4:0]   box_line_last;
-  logic [7:0]   box_col_first;
-  logic [7:0]   box_col_last;
   logic [4:0]   box_start;
+  logic [11:0]  radial_below;
+  logic [11:0]  radial_above;
+  logic [9:0]   box_word_first;
+  logic [9:0]   box_word_last;
+  logic [8:0]   start_base;
+  logic [8:0]   next_base;
+  logic [4:0]   stream_next_line;
+  logic [5:0]   start_test_first;
+  logic [5:0]   start_test_last;
+  logic [5:0]   next_test_first;
+  logic [5:0]   next_test_last;
+  logic         read_up_inside;
+  logic         read_down_inside;
+  logic         data_up_inside;
+  logic         data_down_inside;
   logic [31:0]  cur_up;
   logic [31:0]  cur_mid;
   logic [31:0]  cur_down;
@@ -186,18 +203,42 @@ module strip_proc
   logic         grow_mode;
   logic [1:0]   step_byte;
   logic [3:0]   byte_select;
-  logic [5:0]   step_word;
   logic         has_up;
   logic         has_down;
   logic         has_left;
   logic         has_right;
-  logic         left_word;
-  logic         right_word;
-  logic [5:0]   side_word;
+  logic         side_left;
+  logic         side_right;
+  logic [7:0]   shift_up;
+  logic [7:0]   shift_down;
+  logic [9:0]   up_word;
+  logic [9:0]   down_word;
+  logic [9:0]   side_addr_up;
+  logic [9:0]   side_addr_down;
+  logic [5:0]   side_addr_mid;
+  logic         up_inside;
+  logic         down_inside;
+  logic         side_up_inside;
+  logic         side_down_inside;
+  logic         side_mid_inside;
+  logic         up_inside_step;
+  logic         down_inside_step;
+  logic         side_up_step;
+  logic         side_down_step;
+  logic [7:0]   col_up;
+  logic [7:0]   col_down;
+  logic [5:0]   bank_word_addr [4];
+  logic [5:0]   bank_side_addr [4];
+  logic [3:0]   bank_inside;
+  logic [3:0]   bank_side_inside;
+  logic [5:0]   mark_word_addr [4];
+  logic [5:0]   mark_side_addr [4];
+  logic [3:0]   mark_inside;
+  logic [3:0]   mark_side_inside;
+  logic [4:0]   grow_top_line;
   logic [3:0]   window;
   logic [3:0]   centre;
   logic [4:0]   addr_line;
-  logic [5:0]   addr_word;
   logic [3:0]   bank_mid;
   logic [3:0]   bank_up;
   logic [3:0]   bank_down;
@@ -239,8 +280,6 @@ module strip_proc
   logic [4:0]   grow_table_line;
   logic [4:0]   grow_line_first;
   logic [4:0]   grow_line_last;
-  logic [7:0]   grow_col_first;
-  logic [7:0]   grow_col_last;
   logic [13:0]  grow_pixels;
   logic [10:0]  grow_radial_min;
   logic [10:0]  grow_radial_max;
@@ -368,9 +407,28 @@ module strip_proc
     end
   end
 
+  // Keep each line's base less the base of the line above, in words, saturated.
+  // Rows arrive in strip order, so the row before is the line above. Line 0 has no
+  // line above in its strip and never uses its entry.
+  assign row_step = {1'b0, row_base[10:2]} - {1'b0, row_base_last};
+
+  always_ff @(posedge table_clk) begin
+    if (row_done) begin
+      row_base_last <= row_base[10:2];
+      if (!row_step[9] && row_step[8:7] != 2'b00) begin
+        row_shift <= 8'h7f;
+      end else if (row_step[9] && row_step[8:7] != 2'b11) begin
+        row_shift <= 8'h80;
+      end else begin
+        row_shift <= row_step[7:0];
+      end
+    end
+  end
+
   always_ff @(posedge table_clk) begin
     if (row_write) begin
-      line_table[row_entry] <= row_value;
+      line_table[row_entry]  <= row_value;
+      shift_table[row_entry] <= row_shift;
     end
   end
 
@@ -578,24 +636,48 @@ module strip_proc
     end
   end
 
-  // Bound the candidate search by the region plus one pixel
+  // Bound the candidate search by the region's lines and radial indices plus one pixel.
+  // Each line's words follow from its own base, so the window is set line by line.
   assign box_line_first = (grow_line_first == 5'd0) ? 5'd0 : grow_line_first - 5'd1;
   assign box_line_last  = (grow_line_last == last_line) ? last_line : grow_line_last + 5'd1;
-  assign box_col_first  = (grow_col_first == 8'd0) ? 8'd0 : grow_col_first - 8'd1;
-  assign box_col_last   = (grow_col_last == 8'd255) ? 8'd255 : grow_col_last + 8'd1;
   assign box_start      = rescan_resume ? rescan_line : box_line_first;
+  assign radial_below   = {1'b0, grow_radial_min} - 12'd1;
+  assign radial_above   = {1'b0, grow_radial_max} + 12'd1;
 
   always_ff @(posedge gclk) begin
     if (state == ST_RESCAN_WAIT) begin
       window_line_first <= box_line_first;
       window_line_last  <= box_line_last;
       window_line_end   <= (box_start == box_line_first) ? box_line_last : box_start - 5'd1;
-      window_test_first <= box_col_first[7:2];
-      window_test_last  <= box_col_last[7:2];
-      window_word_first <= (box_col_first[7:2] == 6'd0) ? 6'd0 : box_col_first[7:2] - 6'd1;
-      window_word_last  <= (box_col_last[7:2] == 6'd63) ? 6'd63 : box_col_last[7:2] + 6'd1;
+      box_word_first    <= radial_below[11:2];
+      box_word_last     <= radial_above[11:2];
+      start_base        <= line_table[{proc_strip, box_start}][18:10];
     end
   end
+
+  // Look up the base of the line that the candidate stream takes next
+  assign stream_next_line = (pos_line == window_line_last) ? window_line_first : pos_line + 5'd1;
+
+  always_ff @(posedge gclk) begin
+    next_base <= line_table[{proc_strip, stream_next_line}][18:10];
+  end
+
+  // Turn the radial bounds into tested words of a line with the given base
+  function automatic logic [5:0] window_word(input logic [9:0] radial_word, input logic [8:0] base);
+    logic [10:0] word;
+    word = {radial_word[9], radial_word} - {2'b00, base};
+    if (word[10]) begin
+      return 6'd0;
+    end else if (word[9:6] != 4'd0) begin
+      return 6'd63;
+    end
+    return word[5:0];
+  endfunction
+
+  assign start_test_first = window_word(box_word_first, start_base);
+  assign start_test_last  = window_word(box_word_last, start_base);
+  assign next_test_first  = window_word(box_word_first, next_base);
+  assign next_test_last   = window_word(box_word_last, next_base);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -630,6 +712,22 @@ module strip_proc
       stream_candidate <= 1'b0;
     end else if (rescan_begin) begin
       stream_candidate <= 1'b1;
+    end
+  end
+
+  // Keep the window of the line that the candidate stream reads. A line takes at
+  // least two cycles, so the next line's base is looked up before the line ends.
+  always_ff @(posedge gclk) begin
+    if (rescan_begin) begin
+      window_test_first <= start_test_first;
+      window_test_last  <= start_test_last;
+      window_word_first <= (start_test_first == 6'd0) ? 6'd0 : start_test_first - 6'd1;
+      window_word_last  <= (start_test_last == 6'd63) ? 6'd63 : start_test_last + 6'd1;
+    end else if (stream_on && stream_candidate && line_end) begin
+      window_test_first <= next_test_first;
+      window_test_last  <= next_test_last;
+      window_word_first <= (next_test_first == 6'd0) ? 6'd0 : next_test_first - 6'd1;
+      window_word_last  <= (next_test_last == 6'd63) ? 6'd63 : next_test_last + 6'd1;
     end
   end
 
@@ -672,13 +770,13 @@ module strip_proc
       pos_flush <= 1'b0;
     end else if (rescan_begin) begin
       pos_line  <= rescan_resume ? rescan_line : window_line_first;
-      pos_word  <= window_word_first;
+      pos_word  <= (start_test_first == 6'd0) ? 6'd0 : start_test_first - 6'd1;
       pos_flush <= 1'b0;
     end else if (stream_on) begin
       if (stream_candidate) begin
         if (line_end) begin
-          pos_line  <= (pos_line == window_line_last) ? window_line_first : pos_line + 5'd1;
-          pos_word  <= window_word_first;
+          pos_line  <= stream_next_line;
+          pos_word  <= (next_test_first == 6'd0) ? 6'd0 : next_test_first - 6'd1;
           pos_flush <= 1'b0;
         end else if (pos_word == 6'd63) begin
           pos_flush <= 1'b1;
@@ -718,6 +816,8 @@ module strip_proc
     read_open  <= ((pos_line == 5'd0) && open_first) || ((pos_line == last_line) && open_last);
     read_up_cut   <= strip_starts[pos_line];
     read_down_cut <= strip_starts[5'(pos_line + 5'd1)];
+    read_up_inside   <= up_inside;
+    read_down_inside <= down_inside;
     data_line  <= read_line;
     data_word  <= read_word;
     data_first <= read_first;
@@ -727,6 +827,8 @@ module strip_proc
     data_open  <= read_open;
     data_up_cut   <= read_up_cut;
     data_down_cut <= read_down_cut;
+    data_up_inside   <= read_up_inside;
+    data_down_inside <= read_down_inside;
   end
 
   // Decode the strip and banks of the arriving words one cycle ahead
@@ -778,9 +880,9 @@ module strip_proc
   end
 
   // Test the previous word for candidates beside the region
-  assign new_up   = (data_flush || data_line == 5'd0 || data_up_cut) ? 32'd0 : word_up;
+  assign new_up   = (data_flush || data_line == 5'd0 || data_up_cut || !data_up_inside) ? 32'd0 : word_up;
   assign new_mid  = data_flush ? 32'd0 : word_mid;
-  assign new_down = (data_flush || data_line == last_line || data_down_cut) ? 32'd0 : word_down;
+  assign new_down = (data_flush || data_line == last_line || data_down_cut || !data_down_inside) ? 32'd0 : word_down;
 
   always_comb begin
     logic [47:0] up_row;
@@ -893,14 +995,12 @@ module strip_proc
   end
 
   assign step_byte  = step_col[1:0];
-  assign step_word  = step_col[7:2];
   assign has_up     = (step_line != 5'd0) & up_joined;
   assign has_down   = (step_line != last_line) & down_joined;
   assign has_left   = step_col != 8'd0;
   assign has_right  = step_col != 8'd255;
-  assign left_word  = (step_byte == 2'd0) & has_left;
-  assign right_word = (step_byte == 2'd3) & has_right;
-  assign side_word  = left_word ? step_word - 6'd1 : step_word + 6'd1;
+  assign side_left  = step_byte == 2'd0;
+  assign side_right = step_byte == 2'd3;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -909,10 +1009,28 @@ module strip_proc
     end
   end
 
-  // Map lines l-1, l and l+1 to their banks
-  assign addr_line = pos_line;
-  assign addr_word = pos_word;
+  // Find the words of lines l-1 and l+1 at the radial index of the position.
+  // Bases are whole words, so a line's column c is column c + 4 * shift on the line
+  // above and c - 4 * shift below, with the byte in the word unchanged. A word
+  // outside its line's window is read at its address modulo 64 to keep the range
+  // test off the enables, and its bytes are never tested or marked.
+  assign addr_line  = pos_line;
+  assign shift_up   = shift_table[{proc_strip, pos_line}];
+  assign shift_down = shift_table[{proc_strip, 5'(pos_line + 5'd1)}];
+  assign up_word    = {4'd0, pos_word} + {{2{shift_up[7]}}, shift_up};
+  assign down_word  = {4'd0, pos_word} - {{2{shift_down[7]}}, shift_down};
+  assign up_inside   = up_word[9:6] == 4'd0;
+  assign down_inside = down_word[9:6] == 4'd0;
 
+  // Take the side word left of byte 0 or right of byte 3, where it lies in the window
+  assign side_addr_up   = side_left ? up_word - 10'd1 : up_word + 10'd1;
+  assign side_addr_down = side_left ? down_word - 10'd1 : down_word + 10'd1;
+  assign side_addr_mid  = side_left ? pos_word - 6'd1 : pos_word + 6'd1;
+  assign side_up_inside   = (side_left | side_right) & (side_addr_up[9:6] == 4'd0);
+  assign side_down_inside = (side_left | side_right) & (side_addr_down[9:6] == 4'd0);
+  assign side_mid_inside  = (side_left & has_left) | (side_right & has_right);
+
+  // Map lines l-1, l and l+1 to their banks
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_mid[b]  = addr_line[1:0] == 2'(b);
@@ -928,7 +1046,40 @@ module strip_proc
       end else begin
         bank_high[3*b +: 3] = addr_line[4:2];
       end
+      if (bank_up[b]) begin
+        bank_word_addr[b]   = up_word[5:0];
+        bank_side_addr[b]   = side_addr_up[5:0];
+        bank_inside[b]      = up_inside;
+        bank_side_inside[b] = side_up_inside;
+      end else if (bank_down[b]) begin
+        bank_word_addr[b]   = down_word[5:0];
+        bank_side_addr[b]   = side_addr_down[5:0];
+        bank_inside[b]      = down_inside;
+        bank_side_inside[b] = side_down_inside;
+      end else begin
+        bank_word_addr[b]   = pos_word;
+        bank_side_addr[b]   = side_addr_mid;
+        bank_inside[b]      = 1'b1;
+        bank_side_inside[b] = side_mid_inside;
+      end
     end
+  end
+
+  // Hold the step's words and columns for its later cycles, as the position
+  // stays put through a step
+  always_ff @(posedge gclk) begin
+    for (int b = 0; b < 4; b++) begin
+      mark_word_addr[b] <= bank_word_addr[b];
+      mark_side_addr[b] <= bank_side_addr[b];
+    end
+    mark_inside      <= bank_inside;
+    mark_side_inside <= bank_side_inside;
+    up_inside_step   <= up_inside;
+    down_inside_step <= down_inside;
+    side_up_step     <= side_up_inside;
+    side_down_step   <= side_down_inside;
+    col_up           <= {up_word[5:0], step_byte};
+    col_down         <= {down_word[5:0], step_byte};
   end
 
   // Mark the centre words in the third cycle
@@ -936,7 +1087,7 @@ module strip_proc
     for (int b = 0; b < 4; b++) begin
       for (int k = 0; k < 4; k++) begin
         if (grow_mode) begin
-          mark[4*b+k] = bank_keep[b] && window[k]
+          mark[4*b+k] = bank_keep[b] && mark_inside[b] && window[k]
                         && (weak_or_strong(bank_word[32*b+8*k +: 8]) || (bank_mid[b] && centre[k]));
         end else begin
           mark[4*b+k] = bank_mid[b] && centre[k];
@@ -949,10 +1100,10 @@ module strip_proc
   always_ff @(posedge gclk) begin
     if (step_mark) begin
       for (int b = 0; b < 4; b++) begin
-        if (left_word) begin
-          side_mark[b] <= bank_keep[b] && weak_or_strong(bank_side[32*b+24 +: 8]);
+        if (side_left) begin
+          side_mark[b] <= bank_keep[b] && mark_side_inside[b] && weak_or_strong(bank_side[32*b+24 +: 8]);
         end else begin
-          side_mark[b] <= bank_keep[b] && right_word && weak_or_strong(bank_side[32*b +: 8]);
+          side_mark[b] <= bank_keep[b] && mark_side_inside[b] && weak_or_strong(bank_side[32*b +: 8]);
         end
       end
     end
@@ -963,22 +1114,23 @@ module strip_proc
     for (int b = 0; b < 4; b++) begin
       proc_en1[b]          = (step_read && bank_valid[b])
                              || (stream_on && !pos_flush && (stream_candidate ? bank_valid[b] : bank_mid[b]));
-      proc_addr1[9*b +: 9] = {bank_high[3*b +: 3], addr_word};
+      proc_addr1[9*b +: 9] = {bank_high[3*b +: 3], bank_word_addr[b]};
       proc_en0[b]          = 1'b0;
       proc_we0[b]          = 1'b0;
       proc_wmask0[4*b +: 4] = mark[4*b +: 4];
-      proc_addr0[9*b +: 9] = {bank_high[3*b +: 3], side_word};
+      proc_addr0[9*b +: 9] = {bank_high[3*b +: 3], bank_side_addr[b]};
       proc_wdata0[32*b +: 32] = bank_word[32*b +: 32] | VISITED;
       if (step_read) begin
-        proc_en0[b] = bank_valid[b] && (left_word || right_word);
+        proc_en0[b] = bank_valid[b] && (side_left || side_right);
       end else if (step_mark) begin
         proc_en0[b]          = |mark[4*b +: 4];
         proc_we0[b]          = 1'b1;
-        proc_addr0[9*b +: 9] = {bank_high[3*b +: 3], step_word};
+        proc_addr0[9*b +: 9] = {bank_high[3*b +: 3], mark_word_addr[b]};
       end else if (step_side) begin
         proc_en0[b]           = side_mark[b];
         proc_we0[b]           = 1'b1;
-        proc_wmask0[4*b +: 4] = left_word ? 4'b1000 : 4'b0001;
+        proc_wmask0[4*b +: 4] = side_left ? 4'b1000 : 4'b0001;
+        proc_addr0[9*b +: 9]  = {bank_high[3*b +: 3], mark_side_addr[b]};
         proc_wdata0[32*b +: 32] = bank_side[32*b +: 32] | VISITED;
       end
     end
@@ -999,14 +1151,15 @@ module strip_proc
 
   assign centre_strong = row_mid[15:14] == 2'b10;
 
-  assign nbr_inside[0] = has_up & has_left;
-  assign nbr_inside[1] = has_up;
-  assign nbr_inside[2] = has_up & has_right;
+  // Count a neighbour on line l-1 or l+1 only inside that line's window
+  assign nbr_inside[0] = has_up & (side_left ? side_up_step : up_inside_step);
+  assign nbr_inside[1] = has_up & up_inside_step;
+  assign nbr_inside[2] = has_up & (side_right ? side_up_step : up_inside_step);
   assign nbr_inside[3] = has_left;
   assign nbr_inside[4] = has_right;
-  assign nbr_inside[5] = has_down & has_left;
-  assign nbr_inside[6] = has_down;
-  assign nbr_inside[7] = has_down & has_right;
+  assign nbr_inside[5] = has_down & (side_left ? side_down_step : down_inside_step);
+  assign nbr_inside[6] = has_down & down_inside_step;
+  assign nbr_inside[7] = has_down & (side_right ? side_down_step : down_inside_step);
 
   // Start a region or a walk in the cycle after its hit
   assign seed_hit = (state == ST_SEED_SCAN) & hit;
@@ -1036,6 +1189,8 @@ module strip_proc
     .centre_new   (step_fresh),
     .step_line    (step_line),
     .step_col     (step_col),
+    .col_up       (col_up),
+    .col_down     (col_down),
     .nbr_byte     (nbr_byte),
     .nbr_inside   (nbr_inside),
     .centre_strong (centre_strong),
@@ -1044,14 +1199,15 @@ module strip_proc
     .next_col     (grow_next_col),
     .overflow     (grow_overflow),
     .busy         (grow_busy),
+    .top_line     (grow_top_line),
+    .top_shift_up   (shift_table[{proc_strip, grow_top_line}][5:0]),
+    .top_shift_down (shift_table[{proc_strip, 5'(grow_top_line + 5'd1)}][5:0]),
     .table_line   (grow_table_line),
     .table_base   (table_base),
     .table_offset (table_offset),
     .table_at     (table_index[4:0]),
     .line_first   (grow_line_first),
     .line_last    (grow_line_last),
-    .col_first    (grow_col_first),
-    .col_last     (grow_col_last),
     .pixels       (grow_pixels),
     .radial_min   (grow_radial_min),
     .radial_max   (grow_radial_max),
@@ -1079,6 +1235,8 @@ module strip_proc
     .advance        (walk_advance),
     .step_line      (step_line),
     .step_col       (step_col),
+    .col_up         (col_up),
+    .col_down       (col_down),
     .nbr_byte       (nbr_byte),
     .nbr_inside     (nbr_inside),
     .open_first     (open_first),

@@ -13,7 +13,7 @@ module edc_tb;
   localparam logic [7:0] ADDR_RIDGE       = 8'h18;
   localparam logic [7:0] ADDR_LINES       = 8'h20;
   localparam logic [7:0] ADDR_SATURATED   = 8'h25;
-  localparam logic [31:0] ID_VALUE        = 32'h4544_4321;
+  localparam logic [31:0] ID_VALUE        = 32'h4544_4330;
 
   // status bits
   localparam int COMMIT_PENDING   = 0;
