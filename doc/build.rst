@@ -2,8 +2,9 @@ Building and checking Chimborazo-EDC
 ====================================
 
 The block is built from its own checkout with the installed tools. ``make``
-builds release 2.0 into ``build/flow``, and ``make signoff`` builds it and signs
-it off. Earlier releases are built from their own commits (see the README). A stage is redone when the content of its inputs changes, not its date.
+builds release 3.0 into ``build/flow``, and ``make signoff`` builds it and signs
+it off. Earlier releases are built from their own commits (see the README). A
+stage is redone when the content of its inputs changes, not its date.
 Make ``build`` a link to a folder outside the checkout if you want results to
 survive a fresh clone.
 
@@ -24,7 +25,7 @@ Folders
 ==================  ==========================================================
 Folder              Contents
 ==================  ==========================================================
-``rtl/``            SystemVerilog of release 2.0, one module per file, top
+``rtl/``            SystemVerilog of release 3.0, one module per file, top
                     ``edc_top``
 ``tb/``             self-checking testbench ``edc_tb``, four-state reset check
                     ``reset_x_tb``, simulation models of the SRAMs and the clock
@@ -65,20 +66,14 @@ times a one-instance wrapper with the models against the block's own timing of
 its ports. ``doc/integration.rst`` gives the figures, and ``make handoff-doc``
 rewrites its tables from the views.
 
-Release 2.1
------------
+Earlier changes in metal
+------------------------
 
-``make eco-final`` builds release 2.1 on release 2.0's final layout. It copies
-``rtl``, ``model``, ``tb``, ``tests`` and ``design.json`` into ``build/eco/src``,
-applies the patches in ``eco/`` there and regenerates the cases, synthesizes the
-patched RTL into ``build/eco/flow`` for the equivalence checks, runs the change
-stage ``flow/join_eco.tcl`` on a copy of release 2.0's final database, writes the
-final layout files, and lists with ``checks/eco/untouched.py`` every net outside
-the change whose wires changed. The stage writes the table of the spare cells it
-used (``join_eco_assignment.tsv``) and the change's nets (``join_eco_nets.txt``).
-``make eco-handoff`` writes release 2.1's hand-off views into
-``build/eco/flow/handoff``, ``make eco-equiv`` proves its routed netlist equal to
-the patched RTL, and ``make eco-picture`` marks the spares it used on its picture.
+``eco/`` holds release 2.1's RTL, model and bench patches on release 2.0's sources,
+and ``flow/join_eco.tcl``, ``checks/eco/`` and ``signoff/edc_eco.toml`` its change
+stage, checks and sign-off configuration. Release 3.0's sources hold that function,
+so its build and CI no longer use them. They run at commit 2be9313, where ``make
+eco-final`` builds release 2.1 on release 2.0's final layout.
 
 Sign-off and own checks
 -----------------------
@@ -113,15 +108,6 @@ Target                      Check
 ``bench-checks``            every bench run with checks bound inside the design
 ==========================  ====================================================
 
-For release 2.1, ``make signoff`` then runs ``signoff/edc_eco.toml`` and
-``make eco-checks``: the reset check on the patched RTL, ``check-spares`` with the
-change's table, the scan shift, idle power, clock (the change's flip-flops timed
-among the sinks), parasitic and margin checks on the changed layout,
-``eco-untouched-selftest`` and ``eco-spare-paths`` (the worst setup at ss and hold
-at ff through a spare cell that the change uses), followed by ``eco-cases-check``,
-which fails on any record of the patched cases that differs from release 2.0's
-outside the chip range fields.
-
 The floorplan, spare, scan, power, clock, parasitic and margin checks have a
 ``-selftest`` target that feeds the check a bad input and expects it to fail.
 ``tb/run_checks.py --selftest`` does the same for the bound checks. A miss that
@@ -147,8 +133,4 @@ the ECO stage and the GDS, runs the early sign-off of the placed DEF, holds the
 placed design to the floorplan and scan targets (with the check's own
 self-test), checks the spare pool of the final layout, compares the committed
 supply feed points with the power grid, and proves the routed netlist equal to
-the RTL. For release 2.1 the first sequence also compares the patched cases with
-release 2.0's and runs the patched bench, coverage and mutants, and the second
-builds the change with ``make eco-final``, checks its spares and untouched nets
-and proves its netlist equal to the patched RTL. ``make ci`` fails if either
-sequence fails.
+the RTL. ``make ci`` fails if either sequence fails.

@@ -917,7 +917,9 @@ Spare cells and the revision field
 ----------------------------------
 
 Release 2.0 is built from synthesis with release 1.2's function in the RTL, and
-its layout carries what a later change in the metal layers alone needs. Such a
+its layout carries what a later change in the metal layers alone needs. Release
+3.0 is laid out anew by the same flow and carries the same pool, whose join groups
+then serve any small fix. Such a
 change keeps every cell, tap and fill cell where it is and alters only the
 contacts from li1 up (mcon, met1 to met4 and their vias), so its gates must
 already stand on the die near the registers that it changes, with inputs that
@@ -1109,9 +1111,11 @@ Release 2.1 makes the planned chip-join fix as a change in the metal layers alon
 release 2.0's layout (commit 5709c34, release run release-5). Every cell, tap and fill
 cell stays where it is, at its size, and only the contacts from li1 to met1 and the
 wires and vias of met1 to met4 change, so the masks below mcon and those of via4 and
-met5 are reused. Release 2.0's sources stay as they are. The RTL, model, case and
-testbench changes are patches in ``eco/`` that make applies to a copy, and the stage
-``flow/join_eco.tcl`` makes the change on release 2.0's final database.
+met5 are reused. The RTL, model, case and testbench changes are the patches in
+``eco/``, and the stage ``flow/join_eco.tcl`` makes the change on release 2.0's final
+database. The Makefile of commit 2be9313 applies the patches to a copy of release
+2.0's sources and runs the stage (``make eco-final``). Release 3.0's sources hold the
+patched function, and its build no longer uses these files.
 
 Function
 ^^^^^^^^
