@@ -80,7 +80,7 @@ invert_trunk_ends $block clk {^(clone_\d+_)?clk_root} $cts_trunk_cell
 # buffer drove leaf buffers 1.5 mm apart, at 1.018 ns of slew on sign-off's extraction
 # against the 1 ns limit (runs/clock-1.rst).
 unset_dont_use [list $cts_root_cell $cts_delay_cell]
-set repeaters [repeat_far_clock_loads $block $cts_branch_slew $cts_branch_span $cts_root_cell $cts_delay_cell $cts_delay_step $cts_delay_cells_max]
+set repeaters [repeat_far_clock_loads $block $cts_repeat_slew $cts_branch_span $cts_root_cell $cts_delay_cell $cts_delay_step $cts_delay_cells_max]
 set_dont_use [list $cts_root_cell $cts_delay_cell]
 puts "cts: $repeaters clock repeaters and delay cells added"
 global_connect

@@ -189,6 +189,10 @@ set cts_delay_cells_max 4
 # farthest one.
 set cts_branch_slew 0.6
 set cts_branch_span 500
+# Repeat loads from 0.55 ns, under the bound. On run r30-2 strip A's port 0 gated clock
+# was built at 0.598 ns, left unrepeated, and read 0.607 ns after the repair and
+# legalization that follow.
+set cts_repeat_slew 0.55
 # A delay cell ahead of a repeater took its sinks 0.206 and 0.207 ns later at the slow
 # corner on final-4's placement (run clk-11)
 set cts_delay_step 0.2
