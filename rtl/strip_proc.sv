@@ -154,11 +154,9 @@ module strip_proc
   logic [11:0]  radial_above;
   logic [9:0]   box_word_first;
   logic [9:0]   box_word_last;
-  logic [8:0]   start_base;
   logic [8:0]   next_base;
   logic [4:0]   stream_next_line;
-  logic [5:0]   start_test_first;
-  logic [5:0]   start_test_last;
+  logic [4:0]   base_line;
   logic [5:0]   next_test_first;
   logic [5:0]   next_test_last;
   logic         read_up_inside;
@@ -651,15 +649,17 @@ module strip_proc
       window_line_end   <= (box_start == box_line_first) ? box_line_last : box_start - 5'd1;
       box_word_first    <= radial_below[11:2];
       box_word_last     <= radial_above[11:2];
-      start_base        <= line_table[{proc_strip, box_start}][18:10];
     end
   end
 
-  // Look up the base of the line that the candidate stream takes next
+  // Look up the base of the line that the candidate stream starts on, then of the
+  // line that it takes next. The start line's base stands in the cycle of
+  // rescan_begin, and a line's next base two cycles after the line starts.
   assign stream_next_line = (pos_line == window_line_last) ? window_line_first : pos_line + 5'd1;
+  assign base_line        = (state == ST_RESCAN_WAIT) ? box_start : stream_next_line;
 
   always_ff @(posedge gclk) begin
-    next_base <= line_table[{proc_strip, stream_next_line}][18:10];
+    next_base <= line_table[{proc_strip, base_line}][18:10];
   end
 
   // Turn the radial bounds into tested words of a line with the given base
@@ -674,8 +674,6 @@ module strip_proc
     return word[5:0];
   endfunction
 
-  assign start_test_first = window_word(box_word_first, start_base);
-  assign start_test_last  = window_word(box_word_last, start_base);
   assign next_test_first  = window_word(box_word_first, next_base);
   assign next_test_last   = window_word(box_word_last, next_base);
 
@@ -718,12 +716,7 @@ module strip_proc
   // Keep the window of the line that the candidate stream reads. A line takes at
   // least two cycles, so the next line's base is looked up before the line ends.
   always_ff @(posedge gclk) begin
-    if (rescan_begin) begin
-      window_test_first <= start_test_first;
-      window_test_last  <= start_test_last;
-      window_word_first <= (start_test_first == 6'd0) ? 6'd0 : start_test_first - 6'd1;
-      window_word_last  <= (start_test_last == 6'd63) ? 6'd63 : start_test_last + 6'd1;
-    end else if (stream_on && stream_candidate && line_end) begin
+    if (rescan_begin || (stream_on && stream_candidate && line_end)) begin
       window_test_first <= next_test_first;
       window_test_last  <= next_test_last;
       window_word_first <= (next_test_first == 6'd0) ? 6'd0 : next_test_first - 6'd1;
@@ -770,7 +763,7 @@ module strip_proc
       pos_flush <= 1'b0;
     end else if (rescan_begin) begin
       pos_line  <= rescan_resume ? rescan_line : window_line_first;
-      pos_word  <= (start_test_first == 6'd0) ? 6'd0 : start_test_first - 6'd1;
+      pos_word  <= (next_test_first == 6'd0) ? 6'd0 : next_test_first - 6'd1;
       pos_flush <= 1'b0;
     end else if (stream_on) begin
       if (stream_candidate) begin
