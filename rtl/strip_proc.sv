@@ -83,6 +83,8 @@ module strip_proc
   // line table
   logic [18:0]  line_table [64];
   logic [7:0]   shift_table [64];
+  logic [7:0]   strip_shift [32];
+  logic [8:0]   strip_base [32];
   logic [8:0]   row_base_last;
   logic [9:0]   row_step;
   logic [7:0]   row_shift;
@@ -439,6 +441,14 @@ module strip_proc
     end
   end
 
+  // Take the processor's strip from the tables once, ahead of the lookups by line
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      strip_shift[i] = shift_table[{proc_strip, 5'(i)}];
+      strip_base[i]  = line_table[{proc_strip, 5'(i)}][18:10];
+    end
+  end
+
   // Register the line table address, then read it. Choosing the address and
   // reading the 64 entries in one cycle missed timing at the slow corner.
   assign table_line = follower_phase ? step_line : grow_table_line;
@@ -659,7 +669,7 @@ module strip_proc
   assign base_line        = (state == ST_RESCAN_WAIT) ? box_start : stream_next_line;
 
   always_ff @(posedge gclk) begin
-    next_base <= line_table[{proc_strip, base_line}][18:10];
+    next_base <= strip_base[base_line];
   end
 
   // Turn the radial bounds into tested words of a line with the given base
@@ -1008,8 +1018,8 @@ module strip_proc
   // outside its line's window is read at its address modulo 64 to keep the range
   // test off the enables, and its bytes are never tested or marked.
   assign addr_line  = pos_line;
-  assign shift_up   = shift_table[{proc_strip, pos_line}];
-  assign shift_down = shift_table[{proc_strip, 5'(pos_line + 5'd1)}];
+  assign shift_up   = strip_shift[pos_line];
+  assign shift_down = strip_shift[5'(pos_line + 5'd1)];
   assign up_word    = {4'd0, pos_word} + {{2{shift_up[7]}}, shift_up};
   assign down_word  = {4'd0, pos_word} - {{2{shift_down[7]}}, shift_down};
   assign up_inside   = up_word[9:6] == 4'd0;
@@ -1193,8 +1203,8 @@ module strip_proc
     .overflow     (grow_overflow),
     .busy         (grow_busy),
     .top_line     (grow_top_line),
-    .top_shift_up   (shift_table[{proc_strip, grow_top_line}][5:0]),
-    .top_shift_down (shift_table[{proc_strip, 5'(grow_top_line + 5'd1)}][5:0]),
+    .top_shift_up   (strip_shift[grow_top_line][5:0]),
+    .top_shift_down (strip_shift[5'(grow_top_line + 5'd1)][5:0]),
     .table_line   (grow_table_line),
     .table_base   (table_base),
     .table_offset (table_offset),
@@ -1349,7 +1359,7 @@ module strip_proc
 
   // Give a walk's reach on the open lines, the last line's as radial indices
   assign first_reach = walk_first_high - walk_tip_col;
-  assign last_base   = line_table[{proc_strip, 5'd31}][18:10];
+  assign last_base   = strip_base[31];
   assign last_span   = walk_last_high - walk_last_low;
 
   always_comb begin
