@@ -77,10 +77,7 @@
    "+test=core_reset",
    "+test=reg_reset",
    "+test=both_reset",
-   "+test=commits",
-   "+test=cases +case_list=shifted_lines,eccentric_parts",
-   "+test=idle_close",
-   "+test=lost_scan"
+   "+test=commits"
   ]
  },
  "spec": "doc/plan.rst",

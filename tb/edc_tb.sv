@@ -107,7 +107,6 @@ module edc_tb;
   string walk_case = "long_walk";
   string held_case = "many_parts";
   string commit_case = "";
-  string case_list = "shifted_lines,eccentric_parts";
   string case_root = "tests/cases";
   int    seed = 1;
   real   clk_period = 9.52;
@@ -1158,6 +1157,10 @@ module edc_tb;
     reset_both();
     wait_reload();
     queue_full_at_cut();
+
+    reset_both();
+    wait_reload();
+    lost_between_scans();
   endtask
 
   // The queue fills while the processor works on a strip that is later cut. The
@@ -1252,6 +1255,10 @@ module edc_tb;
     records.final_check();
     wait_status_clear(COMMIT_PENDING, "commit after the strip");
     check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
+
+    reset_both();
+    wait_reload();
+    commit_after_idle_close();
   endtask
 
   task automatic test_saturate();
@@ -1276,6 +1283,8 @@ module edc_tb;
     names.push_back("predict");
     names.push_back("short");
     names.push_back("hold");
+    names.push_back("shifted_lines");
+    names.push_back("eccentric_parts");
     late = 0;
     for (int i = 0; i < names.size(); i++) begin
       if (i > 0) begin
@@ -1317,19 +1326,6 @@ module edc_tb;
     end
   endtask
 
-  // Cases in a list, each after both resets, with no gaps and rec_tready high
-  task automatic test_cases();
-    string names [$];
-    split_names(case_list, names);
-    for (int i = 0; i < names.size(); i++) begin
-      if (i > 0) begin
-        reset_both();
-        wait_reload();
-      end
-      run_case(names[i]);
-    end
-  endtask
-
   // The commit after the last scan waits for the strip of the scan's last rows. The
   // idle count ends the scan before the commit, the three closing rows then take
   // three flush slots (1,536 cycles) and the row latency (256), and the processor
@@ -1337,7 +1333,7 @@ module edc_tb;
   // about 3,000 cycles after it is made. The limit allows twice that.
   localparam int STRIP_COMMIT_CYCLES = 6000;
 
-  task automatic test_idle_close();
+  task automatic commit_after_idle_close();
     longint limit;
     load_case("short_first");
     records.clear();
@@ -1380,7 +1376,7 @@ module edc_tb;
 
   // Records dropped with no scan in progress. The lost record must carry the number
   // that the next scan will get, as the line error records do.
-  task automatic test_lost_scan();
+  task automatic lost_between_scans();
     int release_item;
     int next_scan;
     load_case("lost_between");
@@ -2129,7 +2125,6 @@ module edc_tb;
     void'($value$plusargs("walk_case=%s", walk_case));
     void'($value$plusargs("held_case=%s", held_case));
     void'($value$plusargs("commit_case=%s", commit_case));
-    void'($value$plusargs("case_list=%s", case_list));
     void'($urandom(seed));
     $display("bench: test %s, seed %0d, clk %0.2f ns, cases in %s", test_name, seed, clk_period, case_root);
 
@@ -2149,13 +2144,13 @@ module edc_tb;
 
     // watchdog at about twice the length of a passing run
     case (test_name)
-      "workload", "saturate", "queue", "idle",
+      "regs", "both_reset":                    cycle_limit = 150_000;
+      "rescan":                                cycle_limit = 170_000;
+      "workload", "saturate", "idle",
       "commits":                               cycle_limit = 300_000;
-      "regs", "both_reset", "rescan",
-      "idle_close":                            cycle_limit = 150_000;
-      "stress", "reg_reset", "cases",
-      "lost_scan":                             cycle_limit = 600_000;
-      "scans":                                 cycle_limit = 1_200_000;
+      "stress", "reg_reset":                   cycle_limit = 600_000;
+      "queue":                                 cycle_limit = 700_000;
+      "scans":                                 cycle_limit = 1_700_000;
       default:                                 cycle_limit = 900_000;
     endcase
 
@@ -2172,9 +2167,6 @@ module edc_tb;
       "reg_reset":  test_reg_reset();
       "both_reset": test_both_reset();
       "commits":    test_commits();
-      "cases":      test_cases();
-      "idle_close": test_idle_close();
-      "lost_scan":  test_lost_scan();
       default:      bench_log::error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
