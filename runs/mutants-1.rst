@@ -199,3 +199,92 @@ Not checked: the reasons for 9 and 109 rest on reading the RTL and on passing
 runs, and no equivalence proof was run for them. The figure for 14 is an
 estimate from the record rate. The bound checks run only through
 ``tb/run_checks.py``, which ``make ci`` does not call.
+
+mutants-5: the draw on release 3.0's RTL
+----------------------------------------
+
+The RTL of release 3.0 (commit 37aa5af) moved the draw again, and the check
+failed with two new survivors:
+
+.. code-block:: text
+
+   all      83.333 % (at least 85), 25 of 30 caught
+   control  85 % (at least 70), 17 of 20 caught
+
+The other six survivors change the same expressions as in mutants-4, whose
+reasons are given above. Mutants 99 and 107 of this draw are 101 and 109 there,
+and 9, 12, 14 and 24 keep their numbers.
+
+Mutant 1 (all) sets bit 3 of the last word that the candidate search reads on a
+line. Where that bit is clear, the line is read eight words further. A candidate
+must touch a visited pixel of the region being grown, so it never lies in the
+extra words, and no record changes. Only the time taken grows, by eight cycles
+for each such line that a search reads to its end. The four bands of strip 5 of
+``saturate`` each end with a search of 32 lines. Two of them are read eight words
+further on every line, which adds 512 cycles, and the deadline after the strip
+leaves about 3,200 cycles to spare.
+
+The ``saturate`` run now also checks the time between the chip records of the
+bands. ``generate.py`` sets each limit from the model's estimate of the cycles
+between the two records, from the costs of section "Region grower" of the
+specification, with a margin of 32 cycles a region and 16 a search for the
+latencies that the costs leave out. The limits are written to
+``tests/cases/saturate/timing.hex``, and the bench fails a run whose record
+arrives later. The design takes 1,006 cycles for each of the three limits of
+1,049, 5 more than the estimate. The band at columns 69 to 75 ends each line of
+its search on word 20, whose bit 3 is clear, and with the mutant it takes 1,262
+cycles. The bands that end on words 10 and 15 are not slowed, and the band that
+ends on word 5 follows a record of another strip, so it has no limit.
+
+Mutant 109 (control) never clears the predictor's accumulator. Between the last
+step of one product and the first of the next, the clock gives it six edges
+(``ROUND``, ``STORE``, the edge that takes ``edge_valid``, ``RESIDUAL``,
+``MAGNITUDE`` and ``DECIDE``), each of which halves it with a term of 0. The next
+product then starts from the accumulator's last value divided by 64, about the
+forecast over 128 (31 near pixel 1000). The serial multiply halves the
+accumulator at each of its 21 steps, so this remainder is added to the lowest
+bits of the sum ``acc``, and the forecast changes only where ``acc`` lies within
+the remainder below a rounding half. At ``PREDICT_K`` = 1 this never happens,
+because every coefficient is a multiple of 4,096. At 2 to 6 the chance is about
+3 in 100,000 a line, and in the existing cases no sum came closer than 2,211
+units of 2^-20 quarter pixel below a half.
+
+The new case ``rounding`` draws an edge that wanders by a few quarter pixels at
+``PREDICT_K`` = 3 from a seed chosen so that the forecast for line 66 rounds a
+sum 7 units below the half. A notch starts on line 66, and its record carries the
+forecast. The ``scans`` run takes the case last. With the mutant the forecast is
+3998 for 3997.
+
+Both mutants were applied by hand to copies of the RTL and the bench was run on
+each. The failing lines read::
+
+   BENCH FAIL records 15 to 16 of saturate took 1262 cycles, more than the limit of 1049
+   BENCH FAIL record 0 of source 1 differs: got 7cf0000000000000_3000000420200530 (type 3 scan 0 line 66) expected 7ce8000000000000_3000000420200530 (type 3 scan 0 line 66)
+
+On the RTL both runs pass. The rerun drew the same 50 mutants, and only 1 and 109
+changed their verdict:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 208 s
+   all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+===================================  ===========  ============  =================
+Run                                  All modules  Control       Survivors
+===================================  ===========  ============  =================
+mutants-5, before the new tests      25 of 30     17 of 20      1, 9, 12, 14, 24,
+                                                                99, 107, 109
+mutants-5, with the new tests        26 of 30     18 of 20      9, 12, 14, 24,
+                                                                99, 107
+===================================  ===========  ============  =================
+
+The sign-off bench passed all twelve runs (``--only lock,design,bench``, 16 of 16
+bench items), and so did ``tb/run_checks.py`` with the bound checks. The twelve
+runs took 18.7 s and 19.8 s in two sign-off runs of the bench, ``scans`` 6.3 s and
+7.2 s of it.
+
+Not checked: the margin of the time limits rests on one measured strip, and only
+one of its three limits sees mutant 1. The six known survivors were not run again
+through the bound checks. The mutated copies were run through the plain bench
+and not through ``tb/run_checks.py``.

@@ -92,6 +92,11 @@ package bench_pkg;
     int           crack_min_length;
     int           crack_parts_received;
 
+    // line of expect.hex of each record by source and place, and the cycle of its arrival
+    int           expect_line [int];
+    longint       arrival [int];
+    int           expected_lines;
+
     function new();
       clear();
     endfunction
@@ -167,6 +172,9 @@ package bench_pkg;
       crack_range_last = 0;
       crack_min_length = 0;
       crack_parts_received = 0;
+      expect_line.delete();
+      arrival.delete();
+      expected_lines = 0;
     endfunction
 
     function int total();
@@ -214,7 +222,14 @@ package bench_pkg;
       if (record[63:60] == 4'd4)
         allow_cuts = 1;
       count_fields(record);
+      expect_line[source * 65536 + count(source)] = expected_lines;
+      expected_lines++;
       push(source, record);
+    endfunction
+
+    function void note_arrival(int source, int place);
+      if (expect_line.exists(source * 65536 + place))
+        arrival[expect_line[source * 65536 + place]] = bench_log::cycle;
     endfunction
 
     // A cut strip sends a prefix of the model's list for it, then its saturated
@@ -390,6 +405,7 @@ package bench_pkg;
         skipped += found - pointer[source];
         if (source == STRIP)
           strip_skipped += found - pointer[source];
+        note_arrival(source, found);
         pointer[source] = found + 1;
       end else begin
         if (pointer[source] >= count(source)) begin
@@ -403,6 +419,7 @@ package bench_pkg;
           differed++;
           return;
         end
+        note_arrival(source, pointer[source]);
         pointer[source]++;
       end
       if (record[63:60] == 4'd2)

@@ -35,6 +35,7 @@ module edc_tb;
   localparam int MAX_ITEMS   = 1 << 19;
   localparam int MAX_CONFIG  = 256;
   localparam int MAX_RECORDS = 1 << 14;
+  localparam int MAX_LIMITS  = 64;
   localparam int MAX_ERRORS  = 8;
 
   // reset length of the specification
@@ -180,6 +181,8 @@ module edc_tb;
   logic [71:0]  case_beats [0:MAX_ITEMS-1];
   logic [39:0]  case_config [0:MAX_CONFIG-1];
   logic [127:0] case_expect [0:MAX_RECORDS-1];
+  logic [63:0]  case_limits [0:MAX_LIMITS-1];
+  int           limit_count;
   int           beat_count;
   int           config_count;
   int           commit_writes [$];
@@ -224,6 +227,24 @@ module edc_tb;
     $readmemh({folder, "/beats.hex"}, case_beats);
     $readmemh({folder, "/config.hex"}, case_config);
     $readmemh({folder, "/expect.hex"}, case_expect);
+
+    // read the time limits between records, which only some cases have
+    foreach (case_limits[i])
+      case_limits[i] = '0;
+    limit_count = 0;
+    if (file_exists({folder, "/timing.hex"})) begin
+      $readmemh({folder, "/timing.hex"}, case_limits);
+      limit_count = -1;
+      for (int i = 0; i < MAX_LIMITS; i++)
+        if (case_limits[i] == '1) begin
+          limit_count = i;
+          break;
+        end
+      if (limit_count < 0) begin
+        bench_log::error($sformatf("case %s: timing.hex has no end marker", name));
+        finish_run();
+      end
+    end
 
     // find the end markers
     beat_count = -1;
@@ -301,8 +322,41 @@ module edc_tb;
                                  name, case_commits, commit_writes.size() - 1));
       finish_run();
     end
-    $display("bench: case %s loaded: %0d items, %0d lines (%0d good), %0d config writes, %0d records",
-             name, beat_count, case_lines, case_good_lines, config_count, expect_count);
+    $display("bench: case %s loaded: %0d items, %0d lines (%0d good), %0d config writes, %0d records, %0d time limits",
+             name, beat_count, case_lines, case_good_lines, config_count, expect_count, limit_count);
+  endtask
+
+  // Check the cycles between two records of a strip against the limit that the
+  // generator set from the strip processor's cost. Only a sink that is always
+  // ready and an input without gaps keep the arrival times comparable.
+  task automatic check_limits();
+    int     first;
+    int     second;
+    longint most;
+    longint taken;
+    if (limit_count == 0)
+      return;
+    if (sink_mode != READY_ALWAYS || source_gaps) begin
+      bench_log::error($sformatf("case %s: its time limits need a sink that is always ready and no input gaps",
+                                 case_name));
+      return;
+    end
+    for (int i = 0; i < limit_count; i++) begin
+      first = int'(case_limits[i][63:48]);
+      second = int'(case_limits[i][47:32]);
+      most = longint'(case_limits[i][31:0]);
+      if (!records.arrival.exists(first) || !records.arrival.exists(second)) begin
+        bench_log::error($sformatf("time limit %0d: record %0d or %0d of expect.hex never matched", i, first,
+                                   second));
+        continue;
+      end
+      taken = records.arrival[second] - records.arrival[first];
+      $display("bench: records %0d to %0d of %s took %0d cycles, limit %0d", first, second, case_name, taken,
+               most);
+      if (taken > most)
+        bench_log::error($sformatf("records %0d to %0d of %s took %0d cycles, more than the limit of %0d", first,
+                                   second, case_name, taken, most));
+    end
   endtask
 
   // smallest CRACK_MIN_LENGTH over the commits of config.hex
@@ -1024,6 +1078,7 @@ module edc_tb;
     drain();
     records.final_check();
     check_deadline_marks();
+    check_limits();
     check_strips_content();
     check_chip_content();
     check_crack_content();
@@ -1273,6 +1328,8 @@ module edc_tb;
     records.final_check();
     if (records.cuts == 0)
       bench_log::error("no saturated record in the saturate case");
+    check_limits();
+    require_content(limit_count > 0, "time limit between records");
     check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
   endtask
 
@@ -1285,6 +1342,7 @@ module edc_tb;
     names.push_back("hold");
     names.push_back("shifted_lines");
     names.push_back("eccentric_parts");
+    names.push_back("rounding");
     late = 0;
     for (int i = 0; i < names.size(); i++) begin
       if (i > 0) begin

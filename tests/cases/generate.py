@@ -781,6 +781,26 @@ def case_shifted_lines():
     return case
 
 
+def case_rounding():
+    case = Case("rounding")
+    case.settings(scan_length=96)
+
+    # The edge wanders by a few quarter pixels a line, drawn from a fixed seed. The
+    # product behind the forecast for line 66 then lies just below a rounding half.
+    random = np.random.default_rng(46)
+    phase = random.random() * 6.28
+    edges = [4000 + int(round(6 * math.sin(2 * math.pi * line / 37 + phase))) + int(random.integers(-3, 4))
+             for line in range(96)]
+
+    # notch of eight lines from line 66, 20 pixels deep, reported with that forecast
+    for line in range(ROUNDING_LINE, ROUNDING_LINE + 8):
+        edges[line] -= 80
+    scene = Scene(96, lambda line: edges[line] / 4.0, seed=1901, noise=0.0)
+    case.scan(scene, tuser=True)
+    case.idle(4000)
+    return case
+
+
 def case_short_first():
     case = Case("short_first")
     case.settings(scan_length=1000, idle_cycles=100, search_lo=960, search_hi=1040, edge_threshold=40,
@@ -889,6 +909,7 @@ CASES = {
     "short_first": case_short_first,
     "lost_between": case_lost_between,
     "eccentric_parts": case_eccentric_parts,
+    "rounding": case_rounding,
 }
 
 
@@ -930,8 +951,24 @@ ROW_LATENCY = 256
 SHIFTED_RECORDS = [("chip", 0, 40, 51, 24, 930, 931), ("crack", 0, 38, 52, 15, 960, 960)]
 SHIFTED_BASES = {line: 876 if 46 <= line <= 50 else 872 for line in range(38, 55)}
 
+# line of rounding whose forecast rounds a product that lies at most
+# ROUNDING_GAP below a half, in units of 2^-20 quarter pixel
+ROUNDING_LINE = 66
+ROUNDING_GAP = 12
+
 # records that the design holds while the sink waits
 HELD_RECORDS = 65
+
+# cases whose chip records of regions with a search must follow the record before
+# them within the time that the strip processor's cost allows
+TIMED_CASES = ("saturate",)
+
+# Allow 32 cycles a region and 16 a search beyond the costs that the model counts.
+# These cover the restart of the raster stream and its read latency, the search's
+# start, and records of other sources ahead in the queue at two cycles each. The
+# design takes 5 cycles more than the model for a region with one search in saturate.
+REGION_MARGIN = 32
+SEARCH_MARGIN = 16
 
 TYPE_NAMES = {1: "chip", 2: "crack", 3: "notch", 4: "saturated", 6: "line error", 7: "scan end"}
 
@@ -968,6 +1005,36 @@ def later_differs(folder, result, scratch):
     first = [record.hex() for record in result["records"] if record.scan < before]
     other = [record.hex() for record in later if record.scan < before]
     return first != other
+
+
+def time_limits(result):
+    """Limits on the cycles between the chip records of consecutive regions in a strip,
+    where the second region needed a search after a skipped push.
+
+    The model charges a step four cycles, a word of a search one cycle, and a strip
+    line of the raster scan its 64 words when the scan enters it. The raster words
+    between the two seeds on their lines, and the margins, are added here.
+    """
+    indices = {id(record): number for number, record in enumerate(result["records"])}
+    limits = []
+    for strip in result["strips"]:
+        if strip.cut:
+            continue
+        chips = [record for record in strip.records if record.kind == edc_model.REC_CHIP]
+        regions = [region for region in strip.regions if region.get("reported")]
+        if len(chips) != len(regions):
+            raise ValueError("strip %d: %d chip records for %d reported regions"
+                             % (strip.number, len(chips), len(regions)))
+        for earlier, region, before, record in zip(regions, regions[1:], chips, chips[1:]):
+            between = [other for other in strip.regions
+                       if earlier["seed"] < other["seed"] <= region["seed"]]
+            if not region["searches"]:
+                continue
+            words = region["seed"][1] // 4 - earlier["seed"][1] // 4
+            most = (record.time - before.time + words + REGION_MARGIN * len(between)
+                    + SEARCH_MARGIN * sum(other["searches"] for other in between))
+            limits.append((indices[id(before)], indices[id(record)], most))
+    return limits
 
 
 def check_marks_of_cuts(case, result):
@@ -1304,9 +1371,41 @@ def check_eccentric(folder, result):
     return None
 
 
-# checks of the cases for the neighbourhood and the scan number
+def check_rounding(folder, result):
+    """Find the product behind the forecast of ROUNDING_LINE, and the notch record that
+    carries that forecast."""
+    lines = [line for line in result["line_list"] if line.good]
+    if any(line.scan is not lines[0].scan for line in lines):
+        return "more than one scan"
+    predictor = edc_model.Predictor(lines[0].scan.settings)
+    product = None
+    for line in lines:
+        if line.index == ROUNDING_LINE:
+            if not line.tracked:
+                return "line %d has no tracked forecast" % ROUNDING_LINE
+            forecast = line.forecast
+            break
+        predictor.line(line, [])
+        product = sum(c * s for c, s in zip(edc_model.PREDICT_TABLE[predictor.k], predictor.sections))
+    else:
+        return "no line %d" % ROUNDING_LINE
+    gap = (1 << 19) - product % (1 << 20)
+    if not 0 < gap <= ROUNDING_GAP:
+        return "the forecast of line %d rounds a product %d below the half, not 1 to %d" % (
+            ROUNDING_LINE, gap, ROUNDING_GAP)
+    notches = [record for record in result["records"] if record.kind == edc_model.REC_NOTCH
+               and dict(record.fields)["line"] == ROUNDING_LINE]
+    if len(notches) != 1 or dict(notches[0].fields)["forecast"] != forecast:
+        return "no notch record from line %d with its forecast %d" % (ROUNDING_LINE, forecast)
+    report("rounding: the forecast %d of line %d rounds a product %d below the half, and a notch "
+           "record carries it" % (forecast, ROUNDING_LINE, gap))
+    return None
+
+
+# checks of the cases for the neighbourhood, the scan number and the rounding
 CASE_CHECKS = {"shifted_lines": check_shifted, "short_first": check_short_first,
-               "lost_between": check_lost_between, "eccentric_parts": check_eccentric}
+               "lost_between": check_lost_between, "eccentric_parts": check_eccentric,
+               "rounding": check_rounding}
 
 
 def main():
@@ -1339,6 +1438,18 @@ def main():
             failures.append("%s: model warnings: %s" % (name, "; ".join(others)))
 
         summary.append((name, result))
+
+        # write the limits between records that the case is built to time
+        if name in TIMED_CASES:
+            limits = time_limits(result)
+            if not limits:
+                failures.append("%s: no region with a search follows another chip record" % name)
+            with open(os.path.join(folder, "timing.hex"), "w") as handle:
+                for first, second, most in limits:
+                    handle.write("%04x%04x%08x\n" % (first, second, most))
+                handle.write("f" * 16 + "\n")
+            for first, second, most in limits:
+                report("%s: records %d to %d within %d cycles" % (name, first, second, most))
 
         # check that the deadline marks sit where the cut strips' buffers are needed again
         problem = check_marks_of_cuts(case, result)
