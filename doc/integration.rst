@@ -11,8 +11,28 @@ register map are given in :doc:`interface`.
 The tables of the outline, pins, clocks, port timing, supply straps and scan
 chains are written into this page by ``make handoff-doc``
 (``flow/integration_tables.py``) from the hand-off views, so that they follow
-the layout. They were last written from release 2.0's layout of run r20-9.
+the layout. They were last written from release 3.0's layout of run r30-5.
 The figures in the text name the run that they come from.
+
+Release 3.0
+-----------
+
+Release 3.0 is laid out anew from synthesis, with release 2.1's function and two
+mends in the RTL, so every hand-off view is new and comes from
+``build/flow/handoff`` (``make handoff``). For the chip it changes this:
+
+* The ID register reads ``32'h4544_4330`` (all-layer release 3, no change in
+  metal).
+* The strip processor takes the neighbours on the lines above and below at the
+  same radial index, whatever the lines' window bases, so regions and walks that
+  cross a change of base inside a strip are reported whole. Records differ from
+  release 2.1's wherever a base moves under a chip or a crack.
+* A lost record made with no scan in progress carries the number of the next scan,
+  and a wrong-length line right after reset no longer keeps later strips from
+  closing early and a commit after them pending.
+* The outline is 3093.04 x 2200.48 um, 48.96 um taller than release 2.1's, and the
+  supply straps, the pins' places along their edges and the scan chains are new
+  (the tables below). Each pin keeps its edge and layer.
 
 Release 2.1
 -----------
@@ -113,7 +133,7 @@ Outline and pins
 ==========================================  ================================
 Figure                                      Value
 ==========================================  ================================
-Size                                        3093.04 x 2151.52 um (6.655 mm2)
+Size                                        3093.04 x 2200.48 um (6.806 mm2)
 Cell rows inside the west and east edges    20.24 and 20.24 um
 Cell rows inside the south and north edges  5.44 and 5.44 um
 Signal pins                                 248
@@ -129,29 +149,29 @@ from the south-west corner of the block in orientation R0.
 =====  =====  ===================  =====  ====================  ==================
 Edge   Layer  Pins                 Count  Centres (um)          Width x depth (um)
 =====  =====  ===================  =====  ====================  ==================
-west   met3   ``pix_tdata[63:0]``  64     y 1031.90 to 1140.70  0.3 x 0.8
-west   met3   ``pix_tlast``        1      y 1040.06             0.3 x 0.8
-west   met3   ``pix_tuser``        1      y 1067.26             0.3 x 0.8
-west   met3   ``pix_tready``       1      y 1074.06             0.3 x 0.8
-west   met3   ``pix_tvalid``       1      y 1074.74             0.3 x 0.8
-north  met2   ``reg_addr[7:0]``    8      x 1481.89 to 1516.39  0.14 x 0.485
-north  met2   ``reg_rdata[31:0]``  32     x 1482.81 to 1536.17  0.14 x 0.485
-north  met2   ``reg_wdata[31:0]``  32     x 1486.95 to 1540.77  0.14 x 0.485
-north  met2   ``reg_clk``          1      x 1492.93             0.14 x 0.485
-north  met2   ``reg_req``          1      x 1536.63             0.14 x 0.485
-north  met2   ``reg_rst_n``        1      x 1537.09             0.14 x 0.485
-north  met2   ``reg_we``           1      x 1538.01             0.14 x 0.485
-north  met2   ``reg_ack``          1      x 1541.23             0.14 x 0.485
-east   met3   ``rec_tvalid``       1      y 953.02              0.3 x 0.8
-east   met3   ``rec_tdata[63:0]``  64     y 954.38 to 1052.98   0.3 x 0.8
-east   met3   ``rec_tready``       1      y 955.74              0.3 x 0.8
-east   met3   ``rec_tlast``        1      y 961.18              0.3 x 0.8
+west   met3   ``pix_tdata[63:0]``  64     y 1099.90 to 1211.42  0.3 x 0.8
+west   met3   ``pix_tuser``        1      y 1123.02             0.3 x 0.8
+west   met3   ``pix_tlast``        1      y 1129.82             0.3 x 0.8
+west   met3   ``pix_tvalid``       1      y 1175.38             0.3 x 0.8
+west   met3   ``pix_tready``       1      y 1176.06             0.3 x 0.8
+north  met2   ``reg_addr[7:0]``    8      x 1481.89 to 1529.73  0.14 x 0.485
+north  met2   ``reg_rdata[31:0]``  32     x 1482.81 to 1512.25  0.14 x 0.485
+north  met2   ``reg_wdata[31:0]``  32     x 1487.87 to 1539.85  0.14 x 0.485
+north  met2   ``reg_clk``          1      x 1497.99             0.14 x 0.485
+north  met2   ``reg_we``           1      x 1513.63             0.14 x 0.485
+north  met2   ``reg_req``          1      x 1514.55             0.14 x 0.485
+north  met2   ``reg_rst_n``        1      x 1521.91             0.14 x 0.485
+north  met2   ``reg_ack``          1      x 1525.59             0.14 x 0.485
+east   met3   ``rec_tdata[63:0]``  64     y 953.70 to 1076.78   0.3 x 0.8
+east   met3   ``rec_tvalid``       1      y 955.74              0.3 x 0.8
+east   met3   ``rec_tready``       1      y 963.22              0.3 x 0.8
+east   met3   ``rec_tlast``        1      y 975.46              0.3 x 0.8
 south  met2   ``scan_in[15:0]``    16     x 703.57 to 2389.47   0.14 x 0.485
-south  met2   ``scan_en``          1      x 929.89              0.14 x 0.485
-south  met2   ``scan_out[15:0]``   16     x 1098.71 to 1115.27  0.14 x 0.485
-south  met2   ``rst_n``            1      x 1501.21             0.14 x 0.485
+south  met2   ``scan_en``          1      x 745.43              0.14 x 0.485
+south  met2   ``scan_out[15:0]``   16     x 1150.23 to 1170.93  0.14 x 0.485
 south  met2   ``clk``              1      x 1506.73             0.14 x 0.485
-south  met2   ``test_mode``        1      x 1555.03             0.14 x 0.485
+south  met2   ``rst_n``            1      x 1515.01             0.14 x 0.485
+south  met2   ``test_mode``        1      x 1520.99             0.14 x 0.485
 =====  =====  ===================  =====  ====================  ==================
 
 .. End of the generated table
@@ -206,12 +226,12 @@ pins and clock gates included) and the mean over the registers.
 ===========  ============  =========  =========  ========  ======  =============
 Clock        Corner        Model min  Model max  Earliest  Latest  Register mean
 ===========  ============  =========  =========  ========  ======  =============
-``clk``      ss_100C_1v60  2.804      3.275      2.622     3.393   2.991
-``clk``      tt_025C_1v80  1.572      1.855      1.467     1.918   1.672
-``clk``      ff_n40C_1v95  1.058      1.253      0.986     1.295   1.129
-``reg_clk``  ss_100C_1v60  1.406      1.759      1.321     1.830   1.665
-``reg_clk``  tt_025C_1v80  0.800      0.988      0.751     1.027   0.930
-``reg_clk``  ff_n40C_1v95  0.546      0.676      0.513     0.703   0.636
+``clk``      ss_100C_1v60  3.240      3.990      3.075     4.186   3.622
+``clk``      tt_025C_1v80  1.822      2.258      1.729     2.369   2.028
+``clk``      ff_n40C_1v95  1.241      1.506      1.178     1.580   1.375
+``reg_clk``  ss_100C_1v60  1.272      1.639      1.189     1.700   1.576
+``reg_clk``  tt_025C_1v80  0.737      0.909      0.688     0.940   0.875
+``reg_clk``  ff_n40C_1v95  0.512      0.617      0.479     0.639   0.594
 ===========  ============  =========  =========  ========  ======  =============
 
 .. End of the generated table
@@ -234,36 +254,36 @@ stand beside those of flat timing of the block.
 ==============  ======================  ========  =======  ========  =======  ========  =======
 Port            Figure                  ss model  ss flat  tt model  tt flat  ff model  ff flat
 ==============  ======================  ========  =======  ========  =======  ========  =======
-``pix_tdata``   setup                   -0.715    -0.674   -0.598    -0.572   -0.480    -0.462
-``pix_tdata``   hold                    1.974     1.926    1.225     1.196    0.871     0.851
-``pix_tvalid``  setup                   0.597     0.636    0.105     0.130    -0.024    -0.007
-``pix_tvalid``  hold                    1.659     1.584    1.022     0.976    0.742     0.714
-``pix_tlast``   setup                   -1.061    -1.020   -0.764    -0.737   -0.602    -0.584
-``pix_tlast``   hold                    1.832     1.784    1.154     1.124    0.830     0.810
-``pix_tuser``   setup                   -1.147    -1.106   -0.804    -0.777   -0.627    -0.609
-``pix_tuser``   hold                    1.952     1.905    1.212     1.183    0.865     0.845
-``pix_tready``  clock to output, late   6.125     6.015    3.370     3.305    2.218     2.175
-``pix_tready``  clock to output, early  5.418     5.345    2.943     2.902    1.937     1.910
-``rec_tdata``   clock to output, late   4.699     4.588    2.577     2.511    1.727     1.683
-``rec_tdata``   clock to output, early  3.923     3.860    2.163     2.123    1.449     1.423
-``rec_tvalid``  clock to output, late   4.932     4.864    2.695     2.652    1.790     1.763
-``rec_tvalid``  clock to output, early  4.365     4.295    2.390     2.348    1.601     1.571
-``rec_tlast``   clock to output, late   4.592     4.481    2.520     2.453    1.684     1.639
-``rec_tlast``   clock to output, early  4.114     4.039    2.228     2.185    1.486     1.459
-``rec_tready``  setup                   -0.053    -0.012   -0.178    -0.152   -0.187    -0.169
-``rec_tready``  hold                    2.181     2.106    1.252     1.207    0.874     0.845
-``reg_req``     setup                   -0.195    -0.180   -0.196    -0.187   -0.174    -0.168
-``reg_req``     hold                    0.702     0.686    0.428     0.417    0.321     0.314
-``reg_we``      setup                   -0.572    -0.557   -0.385    -0.376   -0.285    -0.280
-``reg_we``      hold                    0.972     0.956    0.577     0.567    0.418     0.412
-``reg_addr``    setup                   -0.429    -0.415   -0.341    -0.332   -0.263    -0.257
-``reg_addr``    hold                    1.195     1.181    0.707     0.698    0.495     0.489
-``reg_wdata``   setup                   -0.284    -0.269   -0.236    -0.227   -0.213    -0.207
-``reg_wdata``   hold                    1.197     1.182    0.708     0.698    0.496     0.489
-``reg_ack``     clock to output, late   4.173     4.134    2.237     2.209    1.456     1.437
-``reg_ack``     clock to output, early  3.738     3.694    1.996     1.979    1.295     1.284
-``reg_rdata``   clock to output, late   5.666     5.616    3.016     2.988    1.942     1.923
-``reg_rdata``   clock to output, early  2.976     2.938    1.583     1.564    1.052     1.039
+``pix_tdata``   setup                   -1.065    -1.062   -0.759    -0.757   -0.575    -0.573
+``pix_tdata``   hold                    2.708     2.704    1.590     1.588    1.094     1.093
+``pix_tvalid``  setup                   0.462     0.462    0.027     0.027    -0.036    -0.036
+``pix_tvalid``  hold                    2.545     2.515    1.488     1.470    1.024     1.014
+``pix_tlast``   setup                   -1.773    -1.770   -1.115    -1.113   -0.816    -0.815
+``pix_tlast``   hold                    2.631     2.626    1.549     1.547    1.070     1.068
+``pix_tuser``   setup                   -1.734    -1.731   -1.096    -1.093   -0.807    -0.805
+``pix_tuser``   hold                    2.582     2.578    1.524     1.522    1.058     1.056
+``pix_tready``  clock to output, late   6.034     6.001    3.251     3.235    2.150     2.130
+``pix_tready``  clock to output, early  5.330     5.290    2.927     2.904    1.934     1.926
+``rec_tdata``   clock to output, late   6.316     6.279    3.421     3.400    2.249     2.235
+``rec_tdata``   clock to output, early  4.521     4.500    2.497     2.487    1.684     1.676
+``rec_tvalid``  clock to output, late   5.506     5.444    3.029     2.993    2.021     1.997
+``rec_tvalid``  clock to output, early  4.827     4.796    2.629     2.614    1.756     1.746
+``rec_tlast``   clock to output, late   5.217     5.179    2.877     2.843    1.937     1.914
+``rec_tlast``   clock to output, early  4.696     4.648    2.572     2.557    1.723     1.714
+``rec_tready``  setup                   -0.358    -0.356   -0.366    -0.364   -0.350    -0.349
+``rec_tready``  hold                    2.538     2.534    1.500     1.498    1.051     1.050
+``reg_req``     setup                   0.061     0.080    -0.097    -0.085   -0.129    -0.121
+``reg_req``     hold                    0.435     0.414    0.314     0.300    0.258     0.249
+``reg_we``      setup                   -0.345    -0.326   -0.305    -0.293   -0.241    -0.233
+``reg_we``      hold                    0.900     0.879    0.563     0.550    0.406     0.397
+``reg_addr``    setup                   -0.208    -0.189   -0.222    -0.210   -0.193    -0.184
+``reg_addr``    hold                    0.922     0.901    0.577     0.563    0.415     0.406
+``reg_wdata``   setup                   -0.159    -0.140   -0.180    -0.168   -0.177    -0.169
+``reg_wdata``   hold                    0.924     0.903    0.578     0.565    0.415     0.406
+``reg_ack``     clock to output, late   3.010     2.959    1.653     1.623    1.103     1.082
+``reg_ack``     clock to output, early  2.605     2.569    1.415     1.396    0.949     0.936
+``reg_rdata``   clock to output, late   4.627     4.562    2.442     2.405    1.579     1.554
+``reg_rdata``   clock to output, early  2.981     2.936    1.583     1.559    1.048     1.033
 ==============  ======================  ========  =======  ========  =======  ========  =======
 
 .. End of the generated table
@@ -310,8 +330,8 @@ The block has one supply, ``VPWR`` and ``VGND``, whose pins are its met5 straps:
 ========  =====  ======  ==========  ==========  ==================
 Net       Layer  Straps  Width (um)  Pitch (um)  Centres (um)
 ========  =====  ======  ==========  ==========  ==================
-``VPWR``  met5   39      3.2         54.4        y 46.24 to 2113.44
-``VGND``  met5   40      3.2         54.4        y 19.04 to 2140.64
+``VPWR``  met5   40      3.2         54.4        y 46.24 to 2167.84
+``VGND``  met5   41      3.2         54.4        y 19.04 to 2195.04
 ========  =====  ======  ==========  ==========  ==================
 
 .. End of the generated table
@@ -349,21 +369,21 @@ clocks, and the flow records each chain's order in
 =====  ===============  ================  ===========  ==========
 Chain  Input            Output            Clock        Flip-flops
 =====  ===============  ================  ===========  ==========
-0      ``scan_in[0]``   ``scan_out[0]``   ``clk``      789
-1      ``scan_in[1]``   ``scan_out[1]``   ``clk``      789
-2      ``scan_in[2]``   ``scan_out[2]``   ``clk``      789
-3      ``scan_in[3]``   ``scan_out[3]``   ``clk``      789
-4      ``scan_in[4]``   ``scan_out[4]``   ``clk``      789
-5      ``scan_in[5]``   ``scan_out[5]``   ``clk``      789
-6      ``scan_in[6]``   ``scan_out[6]``   ``clk``      789
-7      ``scan_in[7]``   ``scan_out[7]``   ``clk``      789
-8      ``scan_in[8]``   ``scan_out[8]``   ``clk``      789
-9      ``scan_in[9]``   ``scan_out[9]``   ``clk``      789
-10     ``scan_in[10]``  ``scan_out[10]``  ``clk``      789
-11     ``scan_in[11]``  ``scan_out[11]``  ``clk``      789
-12     ``scan_in[12]``  ``scan_out[12]``  ``clk``      789
-13     ``scan_in[13]``  ``scan_out[13]``  ``clk``      789
-14     ``scan_in[14]``  ``scan_out[14]``  ``clk``      789
+0      ``scan_in[0]``   ``scan_out[0]``   ``clk``      830
+1      ``scan_in[1]``   ``scan_out[1]``   ``clk``      831
+2      ``scan_in[2]``   ``scan_out[2]``   ``clk``      830
+3      ``scan_in[3]``   ``scan_out[3]``   ``clk``      831
+4      ``scan_in[4]``   ``scan_out[4]``   ``clk``      830
+5      ``scan_in[5]``   ``scan_out[5]``   ``clk``      831
+6      ``scan_in[6]``   ``scan_out[6]``   ``clk``      830
+7      ``scan_in[7]``   ``scan_out[7]``   ``clk``      831
+8      ``scan_in[8]``   ``scan_out[8]``   ``clk``      830
+9      ``scan_in[9]``   ``scan_out[9]``   ``clk``      831
+10     ``scan_in[10]``  ``scan_out[10]``  ``clk``      830
+11     ``scan_in[11]``  ``scan_out[11]``  ``clk``      831
+12     ``scan_in[12]``  ``scan_out[12]``  ``clk``      830
+13     ``scan_in[13]``  ``scan_out[13]``  ``clk``      831
+14     ``scan_in[14]``  ``scan_out[14]``  ``clk``      830
 15     ``scan_in[15]``  ``scan_out[15]``  ``reg_clk``  704
 =====  ===============  ================  ===========  ==========
 
