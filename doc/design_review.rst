@@ -925,3 +925,42 @@ the change's own checks, and the release run release-6.
        register's input alone, or through the shared inverter.
      - Sign-off equiv and rtl, the cases' comparison with release 2.0
        (``make eco-cases-check``)
+
+Faults found after release 2.1
+------------------------------
+
+Two faults of releases 2.0 and 2.1 lose records on legal input. They were found with
+inputs at the block's ports, not by a review of the plan, and are mended in the sources
+of release 3.0 (``runs/release30-1.rst``). Each has cases that fail on release 2.1's RTL
+and pass on release 3.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The strip processor read lines ``l-1``, ``l`` and ``l+1`` at one word address,
+       so where two adjacent lines have different window bases it took pixels 4 apart
+       as neighbours and missed true ones, in the grower's steps, its search after a
+       skipped push and the follower's walk. A chip and a crack across a base step
+       inside a strip gave no record.
+     - Serious
+     - Neighbours on lines ``l-1`` and ``l+1`` at the same radial index, counted only
+       inside that line's window; the search bounded by radial indices (:doc:`plan`,
+       "Strip processor").
+     - Cases ``shifted_lines`` and ``eccentric_parts`` (run ``scans``); the model's
+       neighbourhood; three older cases' records
+   * - F2
+     - The classifier's idle close and the lost record took SCANS less
+       ``scan_active``, one too low in the slot of a wrong-length line that would
+       start a scan. After such a line right after reset, no strip closed early and a
+       commit stayed pending; a lost record between scans carried the scan before.
+     - Serious
+     - Both take the line sequencer's own scan number, which only scan starts and ends
+       move.
+     - Cases ``short_first`` (run ``rescan``) and ``lost_between`` (run ``queue``)
