@@ -173,3 +173,14 @@ check-power: $(POWER_NETLIST)
 # Give the full-load activity of the last check-power as the idle one, and see the ratio fail
 check-power-selftest: $(POWER_NETLIST)
 	$(CHECK_POWER) --selftest
+
+# Idle gap that ends a scan, swept at four and two lanes, outside ci and sign-off
+.PHONY: idle-sweep idle-sweep-selftest
+IDLE_SWEEP_OUT ?= build/idle-sweep
+
+idle-sweep:
+	python3 checks/idle/sweep.py --out $(IDLE_SWEEP_OUT)
+
+# Judge a short sweep against figures one cycle short, and see it fail
+idle-sweep-selftest:
+	python3 checks/idle/sweep.py --out $(IDLE_SWEEP_OUT) --selftest

@@ -239,7 +239,8 @@ cases of a second review of the plan, made after the first layout.
      - Minor
      - None for now: the block is built and signed off at four lanes, and two
        lanes serve only a slower derivative.
-     - Not covered: no run elaborates ``LANES`` = 2 yet
+     - The idle sweep (``make idle-sweep``, ``runs/idle-1.rst``) elaborates and runs
+       ``LANES`` = 2; its area is not measured
    * - D5
      - The ridge orientation is written into every strip byte, but no unit and
        no record reads it, so the crack follower ignores the direction of a
