@@ -190,6 +190,25 @@ append text "set kit_scan_pairs {$scan_pairs}\n"
 spit $out/cells.tcl $text
 spit $out/dont_use_synthesis.txt "[join $dont_use_synthesis \n]\n"
 
+# Copy the technology LEF with the minimum hole area of met3 to met5
+#
+# The kit's LEF gives MINENCLOSEDAREA for met1 and met2 alone, while the DRC deck also
+# checks m3.7 and m4.7 (0.2 um2) and m5.7 (0.14 um2). On run r30-5 the router closed a
+# 0.1 um2 hole inside a loop of one clock net on met3, which sign-off's DRC failed.
+set text [slurp $tech_lef]
+foreach {layer area} {met3 0.2 met4 0.2 met5 0.14} {
+    set start [string first "\nLAYER $layer\n" $text]
+    set end [string first "\nEND $layer\n" $text $start]
+    if {$start < 0 || $end < 0} { fail "no layer $layer in $tech_lef" }
+    set body [string range $text $start $end]
+    if {[string match "*MINENCLOSEDAREA*" $body]} { fail "$layer already has a minimum hole area in $tech_lef" }
+    if {[regsub {(\n(\s*)AREA [\d.]+ ;[^\n]*)} $body "\\1\n\\2MINENCLOSEDAREA $area ;" body] != 1} {
+        fail "expected one AREA line in layer $layer of $tech_lef"
+    }
+    set text [string replace $text $start $end $body]
+}
+spit $out/sky130_fd_sc_hd__nom.tlef $text
+
 # Copy the cell LEF without the gate area that it gives the antenna diode
 #
 # The kit's cell LEF lists ANTENNAGATEAREA on the diode's pin as well as its diffusion

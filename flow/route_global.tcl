@@ -129,7 +129,7 @@ write_def $flow_dir/7_route_global.def
 # 0.958 to 0.971, by engine), and its extraction of the draft reached 88.1% there. The
 # open extractor on the same draft came within 10% for 98.4%, 97.3%, 99.1% and 97.1% on
 # met1 to met4 (runs/route-5.rst).
-set lefs [list $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $kit_dir/sky130_fd_sc_hd.lef]
+set lefs [list $kit_dir/sky130_fd_sc_hd__nom.tlef $kit_dir/sky130_fd_sc_hd.lef]
 foreach master $sram_masters {
     lappend lefs $kit_dir/sram/$master.lef
 }

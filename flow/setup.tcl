@@ -28,7 +28,7 @@ foreach {corner library view} {slow ss_100C_1v60 TT_1p8V_25C fast ff_n40C_1v95 T
 if {[info exists checkpoint_in]} {
     read_db $flow_dir/$checkpoint_in.odb
 } else {
-    read_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+    read_lef $kit_dir/sky130_fd_sc_hd__nom.tlef
     read_lef $kit_dir/sky130_fd_sc_hd.lef
     foreach master $sram_masters {
         read_lef $kit_dir/sram/$master.lef
