@@ -96,6 +96,183 @@ if {[llength $late_delay_cells]} {
 }
 puts "eco: [llength $late_delay_cells] delay cells taken out of SRAM clock branches"
 
+# Move each late leaf buffer to the nearest final tree node of its own gate and sense
+#
+# The tree builder groups leaves by place and not by the macros between them. On run
+# r30-5 one branch net of the line store's read gate fed three leaves in the street and a
+# fourth 520 um north, past line store SRAM buf3: 0.30 pF of wire, and sign-off's
+# extraction put all 42 registers of the four leaves at 4.49 to 4.56 ns against the 4.5 ns
+# limit, while a final node of the same gate and sense stood 45 um from the fourth leaf.
+# A leaf moves where its latest register is later than the limit less eco_leaf_late and a
+# node of the same clock gate, with the same count of inversions below it, lies within
+# eco_leaf_reach of the leaf, drives fewer than eco_leaf_loads cells and arrives at least
+# eco_leaf_gain earlier than the leaf's own node.
+proc clock_cell {inst} {
+    regexp {__clk(buf|inv)_} [[$inst getMaster] getName]
+}
+
+proc clock_chain {inst} {
+    set inversions [string match *__clkinv_* [[$inst getMaster] getName]]
+    set current $inst
+    while {1} {
+        set pin [$current findITerm A]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { return [list - $inversions] }
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} { return [list [[$pin getNet] getName] $inversions] }
+        set current [$driver getInst]
+        if {![clock_cell $current]} { return [list [$current getName] $inversions] }
+        incr inversions [string match *__clkinv_* [[$current getMaster] getName]]
+    }
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc late_output_arrival {inst} {
+    set pin ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]] }
+    }
+    if {$pin eq ""} { return "" }
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    set late {}
+    foreach {line edge value} [regexp -all -inline -line {^\(clk \^\) ([rf]) \S+:(\S+) } $text] { lappend late $value }
+    if {![llength $late]} { return "" }
+    return [tcl::mathfunc::max {*}$late]
+}
+
+if {[llength $late_delay_cells]} { read_extraction eco_clock }
+set dbu [$block getDefUnits]
+set leaf_limit [expr {$clock_insertion_limit - $eco_leaf_late}]
+set leaf_latest {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![clock_cell [$driver getInst]]} continue
+    set arrival [late_clock_arrival $pin]
+    if {$arrival eq ""} continue
+    set leaf [[$driver getInst] getName]
+    if {![dict exists $leaf_latest $leaf] || $arrival > [dict get $leaf_latest $leaf]} { dict set leaf_latest $leaf $arrival }
+}
+set final_nodes {}
+dict for {leaf latest} $leaf_latest {
+    set input [[[$block findInst $leaf] findITerm A] getNet]
+    set node [[$input getFirstOutput] getInst]
+    if {[clock_cell $node]} { dict set final_nodes [$node getName] 1 }
+}
+set moves {}
+dict for {leaf latest} $leaf_latest {
+    if {$latest <= $leaf_limit} continue
+    set leaf_inst [$block findInst $leaf]
+    set leaf_pin [$leaf_inst findITerm A]
+    set node [[[$leaf_pin getNet] getFirstOutput] getInst]
+    if {![clock_cell $node]} continue
+    set chain [clock_chain $node]
+    set node_arrival [late_output_arrival $node]
+    lassign [$leaf_inst getLocation] leaf_x leaf_y
+    set best ""
+    set best_distance [expr {$eco_leaf_reach * $dbu}]
+    foreach name [dict keys $final_nodes] {
+        if {$name eq [$node getName]} continue
+        set other [$block findInst $name]
+        lassign [$other getLocation] x y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance >= $best_distance} continue
+        if {[llength [[output_net $other] getITerms]] > $eco_leaf_loads} continue
+        if {[clock_chain $other] ne $chain} continue
+        set arrival [late_output_arrival $other]
+        if {$arrival eq "" || $arrival > $node_arrival - $eco_leaf_gain} continue
+        set best $other
+        set best_distance $distance
+    }
+    if {$best eq ""} {
+        puts [format "eco: leaf %s at %.3f ns has no nearer node of gate %s" $leaf $latest [lindex $chain 0]]
+        continue
+    }
+    lappend moves [list $leaf_pin [output_net $best]]
+    puts [format "eco: leaf %s at %.3f ns moves from %s (%.3f ns) to %s (%.3f ns), %.1f um away" $leaf $latest \
+        [$node getName] $node_arrival [$best getName] [late_output_arrival $best] [expr {$best_distance / double($dbu)}]]
+}
+if {[llength $moves]} {
+    remove_fillers
+    set states_before [instance_states $block]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -start_incremental
+    foreach move $moves {
+        lassign $move leaf_pin net
+        $leaf_pin disconnect
+        $leaf_pin connect $net
+    }
+    clear_changed_wires $block $states_before eco
+    eco_route $eco_route_calls
+    filler_placement $fill_cells
+}
+puts "eco: [llength $moves] leaf buffers moved to nearer tree nodes"
+
+# Delay each early leaf buffer towards the latest register
+#
+# With the late leaf moved on run r30-6, the leaves of the record queue's and record
+# output's gates read 3.62 to 3.75 ns on the flow's extraction against 4.33 ns at the latest
+# register, 0.70 ns of skew. Delay cells of cts_delay_cell go ahead of each leaf whose
+# earliest register reads earlier than the latest sink, SRAM clock pins included, less
+# eco_skew_aim, one for each cts_delay_step that it is early, at most cts_delay_cells_max,
+# and never more than takes the leaf's own latest register past the latest sink.
+read_extraction eco_skew
+set leaf_earliest {}
+set leaf_latest {}
+set sink_latest 0.0
+foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set arrival [late_clock_arrival $pin]
+    if {$arrival eq ""} continue
+    set sink_latest [expr {max($sink_latest, $arrival)}]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![clock_cell [$driver getInst]]} continue
+    set leaf [[$driver getInst] getName]
+    if {![dict exists $leaf_earliest $leaf] || $arrival < [dict get $leaf_earliest $leaf]} { dict set leaf_earliest $leaf $arrival }
+    if {![dict exists $leaf_latest $leaf] || $arrival > [dict get $leaf_latest $leaf]} { dict set leaf_latest $leaf $arrival }
+}
+set early_target [expr {$sink_latest - $eco_skew_aim}]
+set delays {}
+dict for {leaf earliest} $leaf_earliest {
+    if {$earliest >= $early_target} continue
+    set count [expr {min($cts_delay_cells_max, int(ceil(($early_target - $earliest) / $cts_delay_step)))}]
+    while {$count > 0 && [dict get $leaf_latest $leaf] + $count * $cts_delay_step > $sink_latest} { incr count -1 }
+    if {!$count} continue
+    dict set delays $leaf $count
+    puts [format "eco: leaf %s at %.3f to %.3f ns takes %d delay cells, the latest sink at %.3f ns" $leaf $earliest \
+        [dict get $leaf_latest $leaf] $count $sink_latest]
+}
+if {[dict size $delays]} {
+    remove_fillers
+    set states_before [instance_states $block]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -start_incremental
+    unset_dont_use $cts_delay_cell
+    dict for {leaf count} $delays {
+        lassign [[$block findInst $leaf] getLocation] x y
+        for {set cell 0} {$cell < $count} {incr cell} {
+            set buffer [insert_buffer -buffer_cell $cts_delay_cell -load_pins [get_pins $leaf/A] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${leaf}_skew_delay \
+                -net_name ${leaf}_skew_delay]
+            set_dont_touch $buffer
+        }
+    }
+    set_dont_use $cts_delay_cell
+    detailed_placement
+    check_placement
+    clear_changed_wires $block $states_before eco
+    eco_route $eco_route_calls
+    filler_placement $fill_cells
+}
+puts "eco: [tcl::mathop::+ 0 {*}[dict values $delays]] delay cells ahead of [dict size $delays] early leaf buffers"
+
 # Repair in rounds, each on the wires that the round before routed
 #
 # New routes round the repaired cells can take a pin over a limit again: with a 20% margin,

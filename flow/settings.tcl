@@ -197,6 +197,15 @@ set cts_repeat_slew 0.55
 # corner on final-4's placement (run clk-11)
 set cts_delay_step 0.2
 set clock_insertion_limit 4.5
+# A leaf whose latest register reads later than the insertion limit less this, on the ECO
+# stage's extraction, is moved to a nearer final node of its gate (flow/eco.tcl). The
+# flow's extraction read the clock 0.1 to 0.15 ns earlier than sign-off's on run r30-5.
+set eco_leaf_late 0.25
+set eco_leaf_reach 150
+set eco_leaf_loads 12
+set eco_leaf_gain 0.05
+# Leaves earlier than the latest sink less this take delay cells in the ECO stage
+set eco_skew_aim 0.55
 set clock_skew_limit 0.7
 # Sign-off's limit at the typical corner. The tree's own 143 ps at the slow corner read
 # 153.6 ps there, so the slow corner's estimate stands in for it.
