@@ -149,7 +149,10 @@ set spare_tie_inputs 10
 set spare_near_modules {u_strip_proc. u_record_builder.}
 set spare_near_um 125
 set spare_far_um 350
-set spare_movement_margin 10
+# Run release-7 left one strip-processor register 125.3 um from its nearest group after
+# legalization and repair had moved it more than the 10 um allowed for. At 15 um run r30-8's
+# placement missed setup at global route (-0.168 ns on scan_out[0]); 12 um met both (r30-9).
+set spare_movement_margin 12
 set spare_group_rows 4
 set spare_candidate_step 10
 if {[info exists ::env(PLACEMENT_DENSITY)]} { set placement_density $::env(PLACEMENT_DENSITY) }
