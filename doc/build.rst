@@ -108,6 +108,10 @@ Target                      Check
 ``bench-checks``            every bench run with checks bound inside the design
 ==========================  ====================================================
 
+``make idle-sweep`` measures, at four and at two lanes, the idle gap after a line's
+last beat that ends a scan, against the figures of the specification. It runs outside
+``make ci`` and ``make signoff`` (about a minute, ``runs/idle-1.rst``).
+
 The floorplan, spare, scan, power, clock, parasitic and margin checks have a
 ``-selftest`` target that feeds the check a bad input and expects it to fail.
 ``tb/run_checks.py --selftest`` does the same for the bound checks. A miss that

@@ -67,7 +67,28 @@ r30-3     5b1c830   global route, failed                     tree passed (0.521 
                                                              capacity in one column at the east edge of
                                                              gap 3 in the street, among table nets
 r30-4     1cd3114   global route, failed                     2 edges over by one track at the same place
-r30-5     37aa5af   final                                    0 edges over, 0 detailed-route violations
+r30-5     37aa5af   final                                    0 edges over, 0 detailed-route violations;
+                                                             release-7 rebuilt it and found a met3 hole,
+                                                             clock skew and a spare distance over limits
+r30-6     6d785d2,  final                                    no hole under the deck's areas; one late
+          leaf                                               leaf moved (latest 4.412 to 4.327 ns on the
+          move                                               flow's extraction)
+r30-7     r30-6,    final                                    12 delay cells on early leaves, judged
+          early                                              against the latest register: skew 0.788 to
+          delays                                             0.542 ns on the flow's extraction
+r30-8     r30-7,    global route, failed                     68 spare groups; setup -0.168 ns on
+          spare                                              ``scan_out[0]``, whose 1.6 mm route took
+          margin                                             another detour
+          15 um
+r30-9     r30-7,    final                                    67 groups, check-spares passes; setup
+          spare                                              +0.769 ns at global route; a new tree whose
+          margin                                             latest sinks are SRAM pins, so the delays
+          12 um                                              judged by registers added none (skew
+                                                             0.647 ns)
+r30-10    af38b40   final                                    early leaves judged against the latest
+                                                             sink, SRAM pins included: 30 delay cells,
+                                                             skew 0.556 ns, latest 4.132 ns on the
+                                                             flow's extraction; setup +0.828 ns
 ========  ========  =======================================  ============================================
 
 Before r30-2 the enables of the strip banks stopped waiting for the word range test (an
@@ -77,6 +98,18 @@ a net's far loads from 0.55 ns. From r30-4 the candidate search's start line and
 line share one base lookup, and from r30-5 the line and shift tables are reduced to the
 processor's strip once, ahead of the six lookups by line, so each table bit drives one
 2:1 selection instead of up to four 64-entry selections.
+
+Release run release-7 rebuilt r30-5's layout and failed on three counts
+(``runs/release-7.rst``), which trials r30-6 to r30-10 mended: the kit set-up writes a
+technology LEF with the DRC deck's minimum hole areas of met3 to met5, so the router
+keeps to them; the ECO stage moves a late clock leaf to a nearer final node of its own
+gate and puts delay cells ahead of early leaves, on its own extraction; and the spare
+search allows 12 um of movement after it instead of 10. Trials r30-6, r30-7 and r30-10
+differ from the trial before only from the ECO stage on (r30-6 also from the detailed
+route). The flow's extraction read the clock 0.10 to 0.15 ns earlier than sign-off's on
+r30-5 (latest 4.412 against 4.559 ns), so the ECO stage aims 0.25 ns under the insertion
+limit and 0.15 ns under the skew limit. The final figures are those of release run
+release-8 (``runs/release-8.rst``).
 
 ===============  ===========  ============  ============  ============  ============
 Checkpoint       r30-1        r30-3         r30-4         r30-5         release 2.0

@@ -5,14 +5,17 @@ Each row is one run of the flow on the full design at the specification's
 9.52 ns. Slacks are at ss_100C_1v60 with OCV derates and uncertainty, from the
 flow's own checkpoint reports, before any sign-off run. A run that decided
 something has a record of its own, linked in the last column. Mutant draws are
-recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4), :doc:`route-5` (signoff-5), :doc:`signoff-6`, :doc:`release-2`, :doc:`release-3`, :doc:`release-4`, :doc:`release-5` and :doc:`release-6`. The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
+recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4), :doc:`route-5` (signoff-5), :doc:`signoff-6`, :doc:`release-2`, :doc:`release-3`, :doc:`release-4`, :doc:`release-5`, :doc:`release-6`, :doc:`release-7` and :doc:`release-8`. The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
 Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads, and rows
 named fc-N those of the compact grid in :doc:`floorplan-2`, on 8 threads unless the row says
 otherwise, each with the slack of the last checkpoint that the trial reached (estimates,
 not extracted, before the detailed route). Rows named eco-N are release 1.2's ECO trials of
 :doc:`eco-1`, with the flow's extracted figures of the last stage reached, and rows named
 r20-N release 2.0's layout trials of :doc:`spares-1`. Release 2.1's change-stage trials
-j21-1 to j21-31 ran the change stage alone and are in :doc:`eco21-1`.
+j21-1 to j21-31 ran the change stage alone and are in :doc:`eco21-1`. Rows named r30-N are
+release 3.0's layout trials of :doc:`release30-1`, with the ECO checkpoint's slack where the
+trial reached it; a commit given as an earlier trial and a change is a working tree that
+no commit holds.
 
 .. list-table::
    :header-rows: 1
@@ -985,3 +988,124 @@ j21-1 to j21-31 ran the change stage alone and are in :doc:`eco21-1`.
      - 60,312
      - 0.684
      - :doc:`release-6`
+   * - r30-1
+     - 8416659
+     - global route (detailed route stopped)
+     - +0.168
+     - 0.00
+     - +0.103
+     - 0
+     - \-
+     - 67,186
+     - 0.739
+     - :doc:`release30-1`
+   * - r30-2
+     - 8416659
+     - clock tree, failed (branch slew)
+     - +1.413 (place)
+     - 0.00
+     - \-
+     - \-
+     - \-
+     - 58,387
+     - 0.672
+     - :doc:`release30-1`
+   * - r30-3
+     - 5b1c830
+     - global route, failed
+     - +1.235 (tree)
+     - 0.00
+     - +0.100
+     - 31
+     - \-
+     - 60,989
+     - 0.705
+     - :doc:`release30-1`
+   * - r30-4
+     - 1cd3114
+     - global route, failed
+     - +0.847 (tree)
+     - 0.00
+     - +0.100
+     - 2
+     - \-
+     - 60,059
+     - 0.702
+     - :doc:`release30-1`
+   * - r30-5
+     - 37aa5af
+     - final
+     - +0.689
+     - 0.00
+     - +0.110
+     - 0
+     - 0
+     - 65,613
+     - 0.727
+     - :doc:`release30-1`
+   * - r30-6
+     - 6d785d2 and leaf move
+     - final
+     - +0.689
+     - 0.00
+     - +0.110
+     - 0
+     - 0
+     - 65,613
+     - 0.727
+     - :doc:`release30-1`
+   * - r30-7
+     - r30-6 and early delays
+     - final
+     - +0.653
+     - 0.00
+     - +0.110
+     - 0
+     - 0
+     - 65,625
+     - 0.727
+     - :doc:`release30-1`
+   * - r30-8
+     - r30-7, spare margin 15 um
+     - global route, failed
+     - -0.168
+     - -0.17
+     - +0.091
+     - 0
+     - \-
+     - 66,063
+     - 0.731
+     - :doc:`release30-1`
+   * - r30-9
+     - r30-7, spare margin 12 um
+     - final
+     - +0.828
+     - 0.00
+     - +0.099
+     - 0
+     - 0
+     - 65,820
+     - 0.730
+     - :doc:`release30-1`
+   * - r30-10
+     - af38b40
+     - final
+     - +0.828
+     - 0.00
+     - +0.099
+     - 0
+     - 0
+     - 65,850
+     - 0.730
+     - :doc:`release30-1`
+   * - release-7
+     - 0e28a3c
+     - sign-off FAIL (DRC m3.7), own checks of clock and spares fail
+     - +0.689 (sign-off +0.779)
+     - 0.00
+     - +0.106 (sign-off)
+     - 0
+     - 1
+     - 65,613
+     - 0.727
+     - :doc:`release-7`
