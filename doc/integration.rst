@@ -11,7 +11,7 @@ register map are given in :doc:`interface`.
 The tables of the outline, pins, clocks, port timing, supply straps and scan
 chains are written into this page by ``make handoff-doc``
 (``flow/integration_tables.py``) from the hand-off views, so that they follow
-the layout. They were last written from release 3.0's layout of run r30-5.
+the layout. They were last written from release 3.0's layout of release run release-8.
 The figures in the text name the run that they come from.
 
 Release 3.0
@@ -226,12 +226,12 @@ pins and clock gates included) and the mean over the registers.
 ===========  ============  =========  =========  ========  ======  =============
 Clock        Corner        Model min  Model max  Earliest  Latest  Register mean
 ===========  ============  =========  =========  ========  ======  =============
-``clk``      ss_100C_1v60  3.240      3.990      3.075     4.186   3.622
-``clk``      tt_025C_1v80  1.822      2.258      1.729     2.369   2.028
-``clk``      ff_n40C_1v95  1.241      1.506      1.178     1.580   1.375
-``reg_clk``  ss_100C_1v60  1.272      1.639      1.189     1.700   1.576
-``reg_clk``  tt_025C_1v80  0.737      0.909      0.688     0.940   0.875
-``reg_clk``  ff_n40C_1v95  0.512      0.617      0.479     0.639   0.594
+``clk``      ss_100C_1v60  2.833      3.363      2.648     3.482   2.961
+``clk``      tt_025C_1v80  1.578      1.856      1.470     1.917   1.643
+``clk``      ff_n40C_1v95  1.061      1.238      0.989     1.279   1.108
+``reg_clk``  ss_100C_1v60  1.312      1.637      1.225     1.695   1.575
+``reg_clk``  tt_025C_1v80  0.755      0.909      0.703     0.939   0.875
+``reg_clk``  ff_n40C_1v95  0.525      0.616      0.489     0.636   0.594
 ===========  ============  =========  =========  ========  ======  =============
 
 .. End of the generated table
@@ -254,36 +254,36 @@ stand beside those of flat timing of the block.
 ==============  ======================  ========  =======  ========  =======  ========  =======
 Port            Figure                  ss model  ss flat  tt model  tt flat  ff model  ff flat
 ==============  ======================  ========  =======  ========  =======  ========  =======
-``pix_tdata``   setup                   -1.065    -1.062   -0.759    -0.757   -0.575    -0.573
-``pix_tdata``   hold                    2.708     2.704    1.590     1.588    1.094     1.093
-``pix_tvalid``  setup                   0.462     0.462    0.027     0.027    -0.036    -0.036
-``pix_tvalid``  hold                    2.545     2.515    1.488     1.470    1.024     1.014
-``pix_tlast``   setup                   -1.773    -1.770   -1.115    -1.113   -0.816    -0.815
-``pix_tlast``   hold                    2.631     2.626    1.549     1.547    1.070     1.068
-``pix_tuser``   setup                   -1.734    -1.731   -1.096    -1.093   -0.807    -0.805
-``pix_tuser``   hold                    2.582     2.578    1.524     1.522    1.058     1.056
-``pix_tready``  clock to output, late   6.034     6.001    3.251     3.235    2.150     2.130
-``pix_tready``  clock to output, early  5.330     5.290    2.927     2.904    1.934     1.926
-``rec_tdata``   clock to output, late   6.316     6.279    3.421     3.400    2.249     2.235
-``rec_tdata``   clock to output, early  4.521     4.500    2.497     2.487    1.684     1.676
-``rec_tvalid``  clock to output, late   5.506     5.444    3.029     2.993    2.021     1.997
-``rec_tvalid``  clock to output, early  4.827     4.796    2.629     2.614    1.756     1.746
-``rec_tlast``   clock to output, late   5.217     5.179    2.877     2.843    1.937     1.914
-``rec_tlast``   clock to output, early  4.696     4.648    2.572     2.557    1.723     1.714
-``rec_tready``  setup                   -0.358    -0.356   -0.366    -0.364   -0.350    -0.349
-``rec_tready``  hold                    2.538     2.534    1.500     1.498    1.051     1.050
-``reg_req``     setup                   0.061     0.080    -0.097    -0.085   -0.129    -0.121
-``reg_req``     hold                    0.435     0.414    0.314     0.300    0.258     0.249
-``reg_we``      setup                   -0.345    -0.326   -0.305    -0.293   -0.241    -0.233
-``reg_we``      hold                    0.900     0.879    0.563     0.550    0.406     0.397
-``reg_addr``    setup                   -0.208    -0.189   -0.222    -0.210   -0.193    -0.184
-``reg_addr``    hold                    0.922     0.901    0.577     0.563    0.415     0.406
-``reg_wdata``   setup                   -0.159    -0.140   -0.180    -0.168   -0.177    -0.169
-``reg_wdata``   hold                    0.924     0.903    0.578     0.565    0.415     0.406
-``reg_ack``     clock to output, late   3.010     2.959    1.653     1.623    1.103     1.082
-``reg_ack``     clock to output, early  2.605     2.569    1.415     1.396    0.949     0.936
-``reg_rdata``   clock to output, late   4.627     4.562    2.442     2.405    1.579     1.554
-``reg_rdata``   clock to output, early  2.981     2.936    1.583     1.559    1.048     1.033
+``pix_tdata``   setup                   -0.378    -0.334   -0.372    -0.344   -0.316    -0.297
+``pix_tdata``   hold                    1.895     1.845    1.130     1.099    0.788     0.767
+``pix_tvalid``  setup                   1.119     1.161    0.399     0.426    0.212     0.230
+``pix_tvalid``  hold                    1.278     1.230    0.810     0.779    0.586     0.565
+``pix_tlast``   setup                   -0.433    -0.389   -0.403    -0.375   -0.338    -0.319
+``pix_tlast``   hold                    1.282     1.232    0.814     0.782    0.563     0.541
+``pix_tuser``   setup                   -1.095    -1.051   -0.729    -0.701   -0.560    -0.540
+``pix_tuser``   hold                    1.881     1.831    1.121     1.090    0.786     0.764
+``pix_tready``  clock to output, late   5.377     5.299    2.900     2.852    1.909     1.877
+``pix_tready``  clock to output, early  4.723     4.641    2.594     2.543    1.725     1.691
+``rec_tdata``   clock to output, late   5.199     5.112    2.840     2.787    1.868     1.832
+``rec_tdata``   clock to output, early  3.785     3.723    2.090     2.053    1.399     1.374
+``rec_tvalid``  clock to output, late   4.976     4.879    2.716     2.657    1.793     1.753
+``rec_tvalid``  clock to output, early  4.343     4.275    2.344     2.304    1.552     1.524
+``rec_tlast``   clock to output, late   4.440     4.356    2.442     2.390    1.630     1.595
+``rec_tlast``   clock to output, early  3.996     3.933    2.170     2.132    1.445     1.419
+``rec_tready``  setup                   0.135     0.178    -0.118    -0.090   -0.170    -0.150
+``rec_tready``  hold                    1.936     1.887    1.157     1.126    0.804     0.783
+``reg_req``     setup                   -0.107    -0.085   -0.176    -0.162   -0.175    -0.166
+``reg_req``     hold                    0.661     0.637    0.414     0.398    0.323     0.312
+``reg_we``      setup                   -0.466    -0.444   -0.347    -0.333   -0.267    -0.258
+``reg_we``      hold                    0.920     0.896    0.576     0.560    0.415     0.405
+``reg_addr``    setup                   -0.277    -0.254   -0.248    -0.234   -0.210    -0.201
+``reg_addr``    hold                    0.998     0.974    0.623     0.607    0.446     0.436
+``reg_wdata``   setup                   -0.247    -0.226   -0.227    -0.213   -0.200    -0.190
+``reg_wdata``   hold                    1.003     0.980    0.626     0.611    0.449     0.439
+``reg_ack``     clock to output, late   3.091     3.042    1.687     1.658    1.126     1.107
+``reg_ack``     clock to output, early  2.696     2.661    1.456     1.436    0.975     0.962
+``reg_rdata``   clock to output, late   4.649     4.580    2.468     2.429    1.594     1.566
+``reg_rdata``   clock to output, early  2.928     2.879    1.561     1.534    1.036     1.020
 ==============  ======================  ========  =======  ========  =======  ========  =======
 
 .. End of the generated table

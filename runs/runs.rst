@@ -1109,3 +1109,14 @@ no commit holds.
      - 65,613
      - 0.727
      - :doc:`release-7`
+   * - release-8
+     - 7fa3fef
+     - sign-off OPEN (goals only), every own check passes
+     - +0.828 (sign-off +0.781)
+     - 0.00
+     - +0.087 (sign-off, ff)
+     - 0
+     - 0
+     - 65,850
+     - 0.730
+     - :doc:`release-8`

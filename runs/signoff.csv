@@ -1,21 +1,21 @@
 name,figure,value
-edc,bench_cycles,90630
+edc,bench_cycles,90605
 edc,bench_idle_end_ns,617977
 edc,bench_idle_start_ns,296795
 edc,bench_line_cycles,512
-edc,cell_area_um2,683951
-edc,core_area_um2,6.53443e+06
-edc,die_area_um2,6.65474e+06
+edc,cell_area_um2,729915
+edc,core_area_um2,6.68389e+06
+edc,die_area_um2,6.80617e+06
 edc,excepted_endpoints,1664
 edc,exceptions,14
-edc,hold_slack_ns,0.063375
+edc,hold_slack_ns,0.08668
 edc,max_delays_ns,49.52
 edc,period_ns,9.52
-edc,power_mw,252.01
-edc,setup_slack_ns,0.84022
-edc,synth_cells,45251
-edc,timed_endpoints,55875
-edc,wire_length_um,4.1935e+06
+edc,power_mw,254.864
+edc,setup_slack_ns,0.780604
+edc,synth_cells,48831
+edc,timed_endpoints,58363
+edc,wire_length_um,4.45184e+06
 edc_eco,bench_cycles,90630
 edc_eco,bench_idle_end_ns,617977
 edc_eco,bench_idle_start_ns,296795
