@@ -17,7 +17,7 @@ own checks of both releases.
    PASS  frozen       10 of 10 items passed, 376 s
    untouched-check: FAIL, 238 nets outside the change have other wires
    untouched-check: the miss is listed in signoff/pending as eco_untouched_nets_rerouted
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... (release 2.1's routed netlist against the patched RTL)
+   make eco-equiv: the equivalence checker's verdict EQUIVALENT, exit 0 (release 2.1's routed netlist against the patched RTL)
 
 Both configurations passed every check but the 5.7 mm2 outline goal, which
 ``signoff/pending`` lists. Release 2.1's frozen check kept base layers, placement,
