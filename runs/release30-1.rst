@@ -48,7 +48,12 @@ earlier; on a tree whose only difference from the mended RTL is the old scan num
 fails with the message above.
 
 Commit 8416659 mended the RTL. With the bound checks of ``tb/run_checks.py`` all runs
-pass on it and on every later commit of this record.
+pass on it and on every later commit of this record. The neighbourhood step stays at
+four cycles, and the search reads as many words a line as before where the bases are
+equal. The model's cycle estimate for strip 2 of case ``workload``, which the solid chip
+of 32 lines by 40 pixels fills, is 7,932 cycles against 7,952 before the mend (the
+generator's ``strips.txt`` at f254e8c and at 450617e), and the RTL's workload run ends
+after 90,605 cycles against 90,630 in release run release-5.
 
 Layout trials
 -------------
