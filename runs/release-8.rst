@@ -36,6 +36,6 @@ the clock (latest sink the clk0 pin of line store SRAM buf5, earliest the clk1 p
 buf1, both on sign-off's extraction), parasitic estimates and checkpoint margins. The
 skew leaves 0.044 ns to its limit.
 
-CI (``.ci/run`` with an empty HOME) passed on a clean clone of 6dd8651, whose sources and
-flow are those of 7fa3fef, in 11.6 minutes, with the project's equivalence proof of the
-routed netlist EQUIVALENT.
+CI (``.ci/run`` with an empty HOME) passed on clean clones of 6dd8651 and 381c0ee, whose
+sources and flow are those of 7fa3fef, in 11.6 and 10.2 minutes, each with the project's
+equivalence proof of the routed netlist EQUIVALENT.
