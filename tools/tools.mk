@@ -42,5 +42,5 @@ export ESTIMATE_HOOK := tools/estimate_rules.tcl
 export LAYOUT_OPTIONS_HOOK := tools/layout_options.tcl
 
 # Trials, metal-only routing and wiring checks of the layout tool's own, sourced by the
-# release 2.1 change stage
+# change stages in metal
 export CHANGE_OPTIONS_HOOK := tools/change_options.tcl
