@@ -735,9 +735,14 @@ module strip_proc
   end
 
   // Issue one word position a cycle
+  //
+  // A region that reaches radial index 2047 has its upper bound at word 512, past every
+  // window (bases stop at word 448), so its search runs to the end of each line. That
+  // bound is outside the range of window_word(), which reads bit 9 as a sign, so the
+  // window's last words are not used for it.
   assign pos_first = (pos_word == window_word_first) & ~pos_flush;
   assign pos_test  = pos_flush | (pos_word > window_test_first);
-  assign line_end  = (window_test_last == 6'd63) ? pos_flush : (pos_word == window_word_last);
+  assign line_end  = (window_test_last == 6'd63 || box_word_last[9]) ? pos_flush : (pos_word == window_word_last);
 
   always_comb begin
     if (stream_candidate) begin
