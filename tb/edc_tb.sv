@@ -13,7 +13,7 @@ module edc_tb;
   localparam logic [7:0] ADDR_RIDGE       = 8'h18;
   localparam logic [7:0] ADDR_LINES       = 8'h20;
   localparam logic [7:0] ADDR_SATURATED   = 8'h25;
-  localparam logic [31:0] ID_VALUE        = 32'h4544_4330;
+  localparam logic [31:0] ID_VALUE        = 32'h4544_4331;
 
   // status bits
   localparam int COMMIT_PENDING   = 0;
@@ -1331,6 +1331,11 @@ module edc_tb;
     check_limits();
     require_content(limit_count > 0, "time limit between records");
     check_counters(case_good_lines, case_wrong_lines, expected_scan_ends(), records.received);
+
+    reset_both();
+    wait_reload();
+    run_case("last_index");
+    require_content(records.chips_to_line_end > 0, "chip after a search that reaches radial index 2047");
   endtask
 
   task automatic test_scans();
@@ -2204,9 +2209,8 @@ module edc_tb;
     case (test_name)
       "regs", "both_reset":                    cycle_limit = 150_000;
       "rescan":                                cycle_limit = 170_000;
-      "workload", "saturate", "idle",
-      "commits":                               cycle_limit = 300_000;
-      "stress", "reg_reset":                   cycle_limit = 600_000;
+      "workload", "idle", "commits":           cycle_limit = 300_000;
+      "stress", "saturate", "reg_reset":       cycle_limit = 600_000;
       "queue":                                 cycle_limit = 700_000;
       "scans":                                 cycle_limit = 1_700_000;
       default:                                 cycle_limit = 900_000;

@@ -4,6 +4,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 import numpy as np
@@ -280,7 +281,7 @@ def edge_line(edge, marks=()):
     """Line without noise whose edge lies at pixel edge, with (radial index, value) marks."""
     pixels = np.full(LINE_PIXELS, 30, dtype=np.uint8)
     pixels[:edge - 3] = WAFER_LEVEL
-    pixels[edge - 3:edge + 4] = EDGE_RAMP
+    pixels[edge - 3:edge + 4] = EDGE_RAMP[:LINE_PIXELS - edge + 3]
     for index, value in marks:
         pixels[index] = value
     return pixels
@@ -887,6 +888,46 @@ def case_eccentric_parts():
     return case
 
 
+# strong blocks of last_index as (first line, last line, smallest and largest radial
+# index), four of them up to the last pixel of the line
+LAST_INDEX_BLOCKS = ((68, 87, 2000, 2047), (100, 119, 2024, 2047), (132, 151, 1984, 2047),
+                     (164, 183, 1998, 2046), (192, 223, 1792, 2047))
+
+# idle cycles after each line of last_index from LAST_INDEX_PACED on
+LAST_INDEX_PACED = 224
+LAST_INDEX_GAP = 1024
+
+
+def case_last_index():
+    case = Case("last_index")
+    case.settings(idle_cycles=60000, search_lo=1900, search_hi=2045, edge_threshold=30, predict_k=1,
+                  gate_width=60, notch_min_length=1, notch_max_length=1, notch_min_depth=16383,
+                  notch_max_depth=16383, reacquire_length=4095, class_margin=0, ridge_shift=31,
+                  crack_min=7, crack_min_length=255)
+
+    # The edge moves out by two pixels a line to pixel 2045 on line 39, and no later
+    # line has an edge. The forecast runs past the line's end and is held at 8191, so
+    # the window base stays at 1792 and a block can reach the line's last pixel.
+    #
+    # Strip 6 is strong across its whole window and needs far more than the 32 slots
+    # of back-to-back lines. Gaps after the lines from 224 on delay the first row of
+    # strip 8, which takes strip 6's buffer, so strip 6 finishes well before then.
+    case.idle(3000)
+    for line in range(260):
+        if line < 40:
+            pixels = edge_line(1967 + 2 * line)
+        else:
+            pixels = np.full(LINE_PIXELS, 120, dtype=np.uint8)
+        for first, last, smallest, largest in LAST_INDEX_BLOCKS:
+            if first <= line <= last:
+                pixels[smallest:largest + 1] = 10
+        case.line(pixels, tuser=line == 0)
+        if LAST_INDEX_PACED <= line < 259:
+            case.idle(LAST_INDEX_GAP)
+    case.idle(62000)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -910,11 +951,19 @@ CASES = {
     "lost_between": case_lost_between,
     "eccentric_parts": case_eccentric_parts,
     "rounding": case_rounding,
+    "last_index": case_last_index,
 }
 
 
 # strips that each case is meant to lose to the deadline
 EXPECTED_CUTS = {"saturate": 1, "many_parts": 1}
+
+# Strips whose input is paced to give them more than 32 slots. The model warns on
+# any strip above its fixed level of cycles, so such a strip passes if it needs at
+# most this share of the time to its deadline.
+PACED_STRIPS = {"last_index": (6,)}
+PACED_SHARE = 0.75
+PACED_WARNING = re.compile(r"strip (\d+) \(.*\) needs about (\d+) cycles, (\d+) available$")
 
 # cases whose first scan must give other records on the reset settings
 RESET_CASES = ("strips",)
@@ -950,6 +999,13 @@ ROW_LATENCY = 256
 # chip and crack records of shifted_lines, and its window bases on lines 38 to 54
 SHIFTED_RECORDS = [("chip", 0, 40, 51, 24, 930, 931), ("crack", 0, 38, 52, 15, 960, 960)]
 SHIFTED_BASES = {line: 876 if 46 <= line <= 50 else 872 for line in range(38, 55)}
+
+# chip records of last_index, one for each block, and the lines whose window base
+# must be 1792
+LAST_INDEX_RECORDS = [("chip", 0, 68, 87, 960, 2000, 2047), ("chip", 0, 100, 119, 480, 2024, 2047),
+                      ("chip", 0, 132, 151, 1280, 1984, 2047), ("chip", 0, 164, 183, 980, 1998, 2046),
+                      ("chip", 0, 192, 223, 8192, 1792, 2047)]
+LAST_INDEX_BASE_LINES = range(64, 260)
 
 # line of rounding whose forecast rounds a product that lies at most
 # ROUNDING_GAP below a half, in units of 2^-20 quarter pixel
@@ -1402,10 +1458,51 @@ def check_rounding(folder, result):
     return None
 
 
-# checks of the cases for the neighbourhood, the scan number and the rounding
+def paced_margin(name, result, warning):
+    """Strip number, cycles and cycles to the deadline of a paced strip whose warning
+    only reflects the model's fixed level, or None."""
+    found = PACED_WARNING.match(warning)
+    if found is None:
+        return None
+    number, cycles, available = (int(value) for value in found.groups())
+    strips = {strip.number: strip for strip in result["strips"]}
+    if number not in PACED_STRIPS.get(name, ()) or strips[number].next_handover is None:
+        return None
+    if cycles > PACED_SHARE * available:
+        return None
+    return number, cycles, available
+
+
+def check_last_index(folder, result):
+    """Window base 1792 under the blocks, a search in every block's region, and one chip
+    record for each block and no other record of the strip processor."""
+    bases = {}
+    for strip in result["strips"]:
+        for line, row in enumerate(strip.rows):
+            bases[row.index] = strip.bases[line]
+    moved = [line for line in LAST_INDEX_BASE_LINES if bases.get(line) != 1792]
+    if moved:
+        return "window base is not 1792 on %d lines, first line %d" % (len(moved), moved[0])
+    regions = [region for strip in result["strips"] for region in strip.regions if region.get("reported")]
+    if any(region["searches"] == 0 for region in regions):
+        return "a block's region needs no search"
+    shapes = [record_shape(record) for record in result["records"]
+              if record.kind in (edc_model.REC_CHIP, edc_model.REC_CRACK)]
+    saturated = result["counts"].get(edc_model.REC_SATURATED, 0)
+    if shapes != LAST_INDEX_RECORDS or saturated:
+        return "chip and crack records %s and %d saturated records, expected %s" % (
+            shapes, saturated, LAST_INDEX_RECORDS)
+    for record in result["records"]:
+        if record.kind == edc_model.REC_CHIP:
+            report("last_index: " + record.text())
+    return None
+
+
+# checks of the cases for the neighbourhood, the scan number, the rounding and the
+# search to the line's end
 CASE_CHECKS = {"shifted_lines": check_shifted, "short_first": check_short_first,
                "lost_between": check_lost_between, "eccentric_parts": check_eccentric,
-               "rounding": check_rounding}
+               "rounding": check_rounding, "last_index": check_last_index}
 
 
 def main():
@@ -1425,15 +1522,26 @@ def main():
         dump = os.path.join(ROOT, "build", "model", name)
         result = edc_model.run(folder, dump)
 
+        # accept the long strips of a paced input that keep their margin
+        warnings = []
+        for text in result["warnings"]:
+            paced = paced_margin(name, result, text)
+            if paced is None:
+                warnings.append(text)
+                continue
+            number, cycles, available = paced
+            report("%s: paced strip %d needs about %d cycles, %d available, margin %.1f%%"
+                   % (name, number, cycles, available, 100.0 * (1 - cycles / available)))
+
         # check that the case stays clear of the deadline unless it is meant not to
         cuts = sum(1 for strip in result["strips"] if strip.cut)
         if cuts != EXPECTED_CUTS.get(name, 0):
             failures.append("%s: %d strip(s) cut, %d expected" % (name, cuts, EXPECTED_CUTS.get(name, 0)))
-        if EXPECTED_CUTS.get(name, 0) == 0 and result["warnings"]:
-            failures.append("%s: model warnings: %s" % (name, "; ".join(result["warnings"])))
+        if EXPECTED_CUTS.get(name, 0) == 0 and warnings:
+            failures.append("%s: model warnings: %s" % (name, "; ".join(warnings)))
 
         # check that the strips that are not meant to be cut stay clear of their deadline too
-        others = [text for text in result["warnings"] if not text.endswith("expected to be cut")]
+        others = [text for text in warnings if not text.endswith("expected to be cut")]
         if EXPECTED_CUTS.get(name, 0) > 0 and others:
             failures.append("%s: model warnings: %s" % (name, "; ".join(others)))
 
