@@ -965,3 +965,31 @@ and pass on release 3.0's.
      - Both take the line sequencer's own scan number, which only scan starts and ends
        move.
      - Cases ``short_first`` (run ``rescan``) and ``lost_between`` (run ``queue``)
+
+Fault found after release 3.0
+-----------------------------
+
+One fault of release 3.0 cuts strips on legal input. It was found with inputs at the
+block's ports, and is mended in the sources and, as release 3.1, in the metal layers of
+release 3.0's layout (``runs/release31-1.rst``). Its case fails on release 3.0's RTL and
+passes on release 3.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F3
+     - The search after a skipped push took the upper bound of a region with a pixel
+       at radial index 2047, word 512, as the signed word -512, so it tested none of
+       the region's words or never ended a line. The strip was cut at its deadline
+       with a saturated strip record and no chip record.
+     - Serious
+     - A line of such a search ends only at the end of its window (:doc:`plan`,
+       "Release 3.1: searches that reach the end of the line").
+     - Case ``last_index`` (run ``saturate``); the equivalence check of the routed
+       netlist against the RTL

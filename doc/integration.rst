@@ -14,6 +14,22 @@ chains are written into this page by ``make handoff-doc``
 the layout. They were last written from release 3.0's layout of release run release-8.
 The figures in the text name the run that they come from.
 
+Release 3.1
+-----------
+
+Release 3.1 is a change in metal on release 3.0's layout. Every cell, tap and fill
+cell, the outline, the supply straps, the pins and the scan chains are those of
+release 3.0, and the masks below mcon and those of via4 and met5 are reused (the
+sign-off's frozen check). For the chip it changes this:
+
+* The ID register reads ``32'h4544_4331`` (change 1 in metal on all-layer release 3).
+* A chip region that reaches radial index 2047 and overflows the region grower's
+  stack is reported whole, where release 3.0 cut its strip at the deadline and sent a
+  saturated strip record. Every other record is as in release 3.0.
+* The GDS, the netlists, the SPEF and the Liberty models are new and come from
+  ``build/flow/handoff`` (``make handoff``). The chip's routes to the block and its
+  base layers do not change.
+
 Release 3.0
 -----------
 

@@ -428,7 +428,8 @@ one neighbourhood step of four cycles, so a region of ``N`` pixels takes about `
 steps, and a skipped push only costs a search for pixels next to the region. The
 search reads, one word a cycle, the region's lines and one line on either side,
 and on each line the words that hold the region's radial indices and one index on
-either side, taken with that line's base. The region is therefore always grown
+either side, taken with that line's base. For a region that reaches radial index
+2047 it reads to the end of each line's window. The region is therefore always grown
 whole, and only the strip deadline can cut it short. A region is reported by a chip record if it has a pixel on an open line,
 whatever its size and classes, or else if it has at least ``CHIP_MIN_PIXELS``
 pixels. The record gives its first line, its line count, its pixel count, the
@@ -651,15 +652,15 @@ port 1 addresses       6          4          6            6
 Outline
 ^^^^^^^
 
-The die is 3093.04 x 2151.52 um (6.655 mm2, 1.438:1), within the 7 mm2 limit
+The die is 3093.04 x 2200.48 um (6.806 mm2, 1.406:1), within the 7 mm2 limit
 and with 4.17 mm2 of SRAMs. The core is 20.24 um inside the west edge and the
 east edge and 5.44 um inside the south and north edges. The width is the four
 683.1 um columns, gaps of 90.16, 69.92 and 139.84 um (90, 70 and 140 um put on
 the 0.46 um site grid), the west margin of 20.24 um and an east margin of
 40.48 um. The height is the four rows of 416.54 um and the five bands. The flow
 grows the street until the core less the SRAMs and their 5 um halos holds the
-cells after the scan swap (578,248 um2) and the taps at 28%, which gives
-2,204,489 um2 for 2,193,896 needed. The specification's 55% starting
+cells after the scan swap (617,382 um2) and the taps at 28%, which gives
+2,353,943 um2 for 2,333,518 needed. The specification's 55% starting
 utilization is not met (see the last part of this section).
 
 Bands
@@ -668,7 +669,7 @@ Bands
 Each band is sized by the pins that face it and the logic that it holds. The
 edge bands are 25.06 um at least. The flow raises R1 until its top edge lies
 0.8 um above a multiple of 6.9 um (449.30 um) and ends the core on a whole
-cell row, which makes them 27.32 and 26.98 um. The horizontal tracks of a band
+cell row, which makes them 27.32 and 27.64 um. The horizontal tracks of a band
 are its height over the met1 pitch of 0.34 um and the met3 pitch of 0.68 um.
 The last column gives the most nets that cross the middle of the band at a
 column's centre on the routed layout of release 1.0 (run final-7), whose bands
@@ -681,10 +682,10 @@ Band        Height  Pins that face it                               Tracks    Ne
 edge south  27.32   port 1 of R1: 139                               120       44
 back south  80.26   port 0 of R1 (LB5, queue, B2, B3): 258;         354       81
                     port 1 of R2: 140
-street      259.66  port 0 of R2: 224, of R3: 184; pixel pins 68    1,145     386
+street      307.96  port 0 of R2: 224, of R3: 184; pixel pins 68    1,359     386
                     (west), record pins 67 (east)                   (870)
 back north  80.26   port 1 of R3: 105; port 0 of R4: 224            354       41
-edge north  26.98   port 1 of R4: 140; register pins come down      119       20
+edge north  27.64   port 1 of R4: 140; register pins come down      122       20
                     gap 2
 ==========  ======  ==============================================  ========  ===========
 
@@ -695,10 +696,11 @@ held 255,322 um2 of cells after the clock tree (39% of them), and the rows of
 the 180 um gaps beside R2 held 100,887 um2, mostly of the strip processor and
 the filter. Here the gaps hold no logic (see below), so the street takes that
 too, and R3's opening round the free slot shrinks from 1043 to 843 um. The
-street of 259.66 um holds about 392,000 um2 of cells on 762,000 um2 of rows
-(51%, against 42% in release 1.0), and the free slot about 158,000 um2. A
-street of 245.86 um (54%) left the clock tree's leaves no room beside their
-sinks (run fc-4 of :doc:`../runs/floorplan-2`). The back channels stay at
+street of 307.96 um holds about 479,000 um2 of cells after the clock tree on
+914,000 um2 of rows (52%, against 42% in release 1.0), and the free slot about
+148,000 um2. With release 2.0's logic, a street of 245.86 um (54%) left the
+clock tree's leaves no room beside their sinks (run fc-4 of
+:doc:`../runs/floorplan-2`). The back channels stay at
 80.26 um because they carry port traffic. They hold 25,723 and 37,142 um2 of
 cells (11 and 16% of their rows).
 
@@ -857,8 +859,9 @@ Release 1.0 and the 55%
 Release 1.0 used the same slots with gaps of 180 um and a street of 197.56 um
 (``grid_route3``), on a die of 3312.46 x 2088.96 um (6.920 mm2, 1.586:1) at
 25.0% starting utilization. Its router found no gcell edge over capacity and
-used 21% of the tracks. This floorplan spends 219 um less width, and 62 um more
-height in the street for the cells that the gaps no longer hold.
+used 21% of the tracks. This floorplan spends 219 um less width, and 110 um more
+height in the street for the cells that the gaps no longer hold and, from release
+3.0, for the strip processor's line and shift tables.
 
 The specification's 55% starting utilization does not route in this grid, nor
 in three other arrangements (:doc:`../runs/floorplan-1`). At 55% the router
@@ -1103,6 +1106,51 @@ RTL's revision. It measures from every register to the centre of the nearest
 group that holds each kind, against 125 um for the near registers and 350 um for
 the others, counts what lies within reach of each near register, and counts
 what lies within 125 um of the join fix's registers against the fix's needs.
+
+Release 3.1: searches that reach the end of the line
+-----------------------------------------------------
+
+Release 3.1 mends the region grower's search after a skipped push by a change in the
+metal layers alone on release 3.0's layout (commit 7fa3fef, release run release-8).
+Every cell, tap and fill cell stays where it is, at its size, and only the contacts from
+li1 to met1 and the wires and vias of met1 to met4 change. The sources hold the mended
+RTL. ``eco/release30.patch`` takes them back to release 3.0's RTL, from which the
+Makefile builds release 3.0's layout in ``build/base/flow``, and the stage
+``flow/bound_eco.tcl`` then makes the change on a copy of its final database.
+
+Function
+^^^^^^^^
+
+The search takes each line's words from the region's smallest radial index less one
+to its largest plus one. For a region with a pixel at radial index 2047 the upper
+bound is index 2048, word 512, which lies past every window because window bases stop
+at word 448. Release 3.0 turned that bound into a window word as a signed 10-bit word,
+-512, so the search tested none of the region's words or never ended a line, and the
+strip was cut at its deadline with a saturated strip record. In release 3.1 a line of
+such a search ends only at the end of its window: ``line_end`` takes the flush
+whenever bit 9 of ``box_word_last`` is set. The lower bound, -1 for a region at radial
+index 0, was already read as signed and correct. Records change only for a region that
+reaches radial index 2047 and overflows the stack. The ID reads 32'h4544_4331.
+
+Gate-level change
+^^^^^^^^^^^^^^^^^
+
+In the netlist, ``line_end`` reads the comparison of ``window_test_last`` with 63 from
+one net, low only when all six bits are set. The stage finds that net by evaluating the
+gates behind the six register outputs, and stops if the comparison also appears in
+another form. A NAND of the comparison and the inverted ``box_word_last[9]``, and an
+inverter after it, take over the comparison's loads, so that the window's last word
+counts as 63 while the bit is set. The inverted bit comes from the inverter of that
+register whose load stands nearest the comparison, since the register sits about 470 um
+away. On release 3.0's pool the two gates take a NAND and an inverter of one general
+group, about 75 um from the comparison, and leave its other spares free. Revision bit 0
+moves from the LO to the HI output of ``u_reg_file.u_revision.u_bit[0].u_tie``.
+
+The first routing attempt holds every other net's wires as fixed metal. Only where the
+router then leaves a pin without access or a violation is the attempt undone and the
+change routed with those wires free. ``checks/eco/untouched.py`` lists every other net
+whose wires changed, and the equivalence check proves the routed netlist equal to the
+sources' RTL.
 
 Release 2.1: the chip join by radial index
 ------------------------------------------
