@@ -26,6 +26,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include checks/targets.mk
+include tests/misses/misses.mk
 
 .PHONY: all flow kit synth floorplan scan pdn place_global place picture check-floorplan check-floorplan-selftest clean-flow FORCE
 all: flow

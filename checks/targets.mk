@@ -86,6 +86,8 @@ ci-rtl:
 	$(MAKE) bench-checks
 	$(MAKE) reset-check
 	$(MAKE) test-faults
+	$(MAKE) known-misses
+	$(MAKE) known-misses-selftest
 
 ci-layout:
 	$(MAKE) final

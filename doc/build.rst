@@ -124,14 +124,16 @@ Target                      Check
 ``eco-spare-paths``         worst setup at ss and hold at ff through the spare
                             cells that the change uses, on sign-off's extraction
 ``bench-checks``            every bench run with checks bound inside the design
+``known-misses``            each listed miss of ``tests/cases`` still fails the
+                            bench as listed in ``signoff/pending``
 ==========================  ====================================================
 
 ``make idle-sweep`` measures, at four and at two lanes, the idle gap after a line's
 last beat that ends a scan, against the figures of the specification. It runs outside
 ``make ci`` and ``make signoff`` (about a minute, ``runs/idle-1.rst``).
 
-The floorplan, spare, scan, power, clock, parasitic, margin and untouched-net checks
-have a ``-selftest`` target that feeds the check a bad input and expects it to fail.
+The floorplan, spare, scan, power, clock, parasitic, margin, untouched-net and
+listed-miss checks have a ``-selftest`` target that feeds the check a bad input and expects it to fail.
 ``tb/run_checks.py --selftest`` does the same for the bound checks. A miss that
 ``signoff/pending`` lists under the check's key prints as pending and does not
 fail the target. The block is one flat level, so there is no timing across a
@@ -147,9 +149,9 @@ The test command, which CI runs on a clean checkout through ``.ci/run``, is::
 It regenerates the test cases and compares them with the committed ones. Then
 two sequences run side by side. The first runs sign-off's bench, coverage and
 mutant checks on the RTL, every bench run with the checks bound inside the design,
-the four-state reset check and the test faults (``make test-faults``: each fault
+the four-state reset check, the test faults (``make test-faults``: each fault
 of ``tests/faults`` applied to a copy of the RTL, and the test that must catch it
-seen to fail), into ``build/ci-rtl.log``, which is printed when
+seen to fail) and the listed misses with their self-test, into ``build/ci-rtl.log``, which is printed when
 both have ended. The second runs the flow at full size: release 3.0's layout
 through detailed routing, the ECO stage and the GDS, then the change in metal and the
 final layout. It runs the early sign-off of the placed DEF, holds the placed design to

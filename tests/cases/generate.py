@@ -928,6 +928,53 @@ def case_last_index():
     return case
 
 
+def case_corner_tail():
+    case = Case("corner_tail")
+    case.settings(idle_cycles=60000, search_lo=975, search_hi=1040, edge_threshold=30, predict_k=1,
+                  gate_width=400, notch_min_length=1, notch_max_length=1, notch_min_depth=0,
+                  notch_max_depth=16383, reacquire_length=0, class_margin=32, crack_min_length=10,
+                  chip_min_pixels=20)
+
+    # The edge steps as in shifted_lines, so the window base is 872 up to line 45 and
+    # 876 on lines 46 to 50. A block of lines 36 to 45 overflows the stack. Its tail
+    # starts at column 0 of line 46 and touches the block only at radial index 875 of
+    # line 45, left of word 0 in line 46's window, so only the search finds it.
+    case.idle(3000)
+    for line in range(96):
+        pixels = edge_line(1000 if line < 45 else 1004)
+        if 36 <= line <= 44:
+            pixels[872:922] = 10
+        if line == 45:
+            pixels[872:876] = 10
+        if 46 <= line <= 49:
+            pixels[876:882] = 10
+        case.line(pixels, tuser=line == 0)
+
+    # one line of the next scan, beside which the closing rows start
+    case.idle(3000)
+    case.line(edge_line(1004), tuser=True)
+    case.idle(62000)
+    return case
+
+
+def case_one_row():
+    case = Case("one_row")
+    case.settings(idle_cycles=6000, search_lo=975, search_hi=1040, edge_threshold=30, predict_k=1,
+                  gate_width=400, notch_min_length=1, notch_max_length=1, notch_min_depth=0,
+                  notch_max_depth=16383, reacquire_length=0, class_margin=32)
+
+    # A scan of 33 lines leaves row 32 alone in strip 1, which the idle gap closes.
+    # A stain on that row gives a chip on the strip's only line.
+    case.idle(3000)
+    for line in range(33):
+        pixels = edge_line(1000)
+        if line == 32:
+            pixels[930:936] = 10
+        case.line(pixels, tuser=line == 0)
+    case.idle(20000)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -952,6 +999,8 @@ CASES = {
     "eccentric_parts": case_eccentric_parts,
     "rounding": case_rounding,
     "last_index": case_last_index,
+    "corner_tail": case_corner_tail,
+    "one_row": case_one_row,
 }
 
 
@@ -1006,6 +1055,14 @@ LAST_INDEX_RECORDS = [("chip", 0, 68, 87, 960, 2000, 2047), ("chip", 0, 100, 119
                       ("chip", 0, 132, 151, 1280, 1984, 2047), ("chip", 0, 164, 183, 980, 1998, 2046),
                       ("chip", 0, 192, 223, 8192, 1792, 2047)]
 LAST_INDEX_BASE_LINES = range(64, 260)
+
+# chip record of corner_tail, block and tail in one region with the overflow flag,
+# and its window bases on lines 36 to 54
+CORNER_TAIL_RECORDS = [("chip", 0, 36, 49, 478, 872, 921)]
+CORNER_TAIL_BASES = {line: 876 if 46 <= line <= 50 else 872 for line in range(36, 55)}
+
+# row of one_row that stands alone in its strip
+ONE_ROW_LINE = 32
 
 # line of rounding whose forecast rounds a product that lies at most
 # ROUNDING_GAP below a half, in units of 2^-20 quarter pixel
@@ -1498,11 +1555,50 @@ def check_last_index(folder, result):
     return None
 
 
-# checks of the cases for the neighbourhood, the scan number, the rounding and the
-# search to the line's end
+def check_corner_tail(folder, result):
+    """Window bases that step by a word under the tail, and one chip of block and tail
+    whose region overflows the stack."""
+    bases = {}
+    for strip in result["strips"]:
+        for line, row in enumerate(strip.rows):
+            if row.scan.number == 0:
+                bases[row.index] = strip.bases[line]
+    found = {line: bases.get(line) for line in CORNER_TAIL_BASES}
+    if found != CORNER_TAIL_BASES:
+        return "window bases %s on lines 36 to 54, expected %s" % (found, CORNER_TAIL_BASES)
+    records = [record for record in result["records"]
+               if record.kind in (edc_model.REC_CHIP, edc_model.REC_CRACK)]
+    shapes = [record_shape(record) for record in records]
+    if shapes != CORNER_TAIL_RECORDS or not dict(records[0].fields)["overflow"]:
+        return "chip and crack records %s, expected %s with the overflow flag" % (
+            shapes, CORNER_TAIL_RECORDS)
+    report("corner_tail: " + records[0].text())
+    return None
+
+
+def check_one_row(folder, result):
+    """A strip that holds one row, not a scan start, closed early, with a chip on it."""
+    alone = [strip for strip in result["strips"] if len(strip.rows) == 1]
+    if len(alone) != 1:
+        return "%d strips of one row, expected 1" % len(alone)
+    strip = alone[0]
+    if strip.rows[0].index != ONE_ROW_LINE or strip.starts[0] or not strip.early:
+        return "the strip of one row is not line %d closed early away from a scan start" % ONE_ROW_LINE
+    chips = [record for record in strip.records if record.kind == edc_model.REC_CHIP]
+    if len(chips) != 1:
+        return "%d chip records on the strip of one row, expected 1" % len(chips)
+    fields = dict(chips[0].fields)
+    report("one_row: strip %d holds line %d alone, closed early, chip bits 0.3 %d and 0.2 %d" % (
+        strip.number, ONE_ROW_LINE, fields["open_last"], fields["open_first"]))
+    return None
+
+
+# checks of the cases for the neighbourhood, the scan number, the rounding, the
+# search to the line's end and the listed misses
 CASE_CHECKS = {"shifted_lines": check_shifted, "short_first": check_short_first,
                "lost_between": check_lost_between, "eccentric_parts": check_eccentric,
-               "rounding": check_rounding, "last_index": check_last_index}
+               "rounding": check_rounding, "last_index": check_last_index,
+               "corner_tail": check_corner_tail, "one_row": check_one_row}
 
 
 def main():
