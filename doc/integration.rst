@@ -11,7 +11,7 @@ register map are given in :doc:`interface`.
 The tables of the outline, pins, clocks, port timing, supply straps and scan
 chains are written into this page by ``make handoff-doc``
 (``flow/integration_tables.py``) from the hand-off views, so that they follow
-the layout. They were last written from release 3.0's layout of release run release-8.
+the layout. They were last written from release 3.1's layout of release run release-9.
 The figures in the text name the run that they come from.
 
 Release 3.1
@@ -242,9 +242,9 @@ pins and clock gates included) and the mean over the registers.
 ===========  ============  =========  =========  ========  ======  =============
 Clock        Corner        Model min  Model max  Earliest  Latest  Register mean
 ===========  ============  =========  =========  ========  ======  =============
-``clk``      ss_100C_1v60  2.833      3.363      2.648     3.482   2.961
-``clk``      tt_025C_1v80  1.578      1.856      1.470     1.917   1.643
-``clk``      ff_n40C_1v95  1.061      1.238      0.989     1.279   1.108
+``clk``      ss_100C_1v60  2.837      3.363      2.651     3.482   2.963
+``clk``      tt_025C_1v80  1.578      1.856      1.470     1.917   1.645
+``clk``      ff_n40C_1v95  1.061      1.239      0.989     1.280   1.108
 ``reg_clk``  ss_100C_1v60  1.312      1.637      1.225     1.695   1.575
 ``reg_clk``  tt_025C_1v80  0.755      0.909      0.703     0.939   0.875
 ``reg_clk``  ff_n40C_1v95  0.525      0.616      0.489     0.636   0.594
@@ -280,10 +280,10 @@ Port            Figure                  ss model  ss flat  tt model  tt flat  ff
 ``pix_tuser``   hold                    1.881     1.831    1.121     1.090    0.786     0.764
 ``pix_tready``  clock to output, late   5.377     5.299    2.900     2.852    1.909     1.877
 ``pix_tready``  clock to output, early  4.723     4.641    2.594     2.543    1.725     1.691
-``rec_tdata``   clock to output, late   5.199     5.112    2.840     2.787    1.868     1.832
+``rec_tdata``   clock to output, late   5.198     5.112    2.840     2.787    1.868     1.832
 ``rec_tdata``   clock to output, early  3.785     3.723    2.090     2.053    1.399     1.374
 ``rec_tvalid``  clock to output, late   4.976     4.879    2.716     2.657    1.793     1.753
-``rec_tvalid``  clock to output, early  4.343     4.275    2.344     2.304    1.552     1.524
+``rec_tvalid``  clock to output, early  4.343     4.275    2.343     2.304    1.552     1.524
 ``rec_tlast``   clock to output, late   4.440     4.356    2.442     2.390    1.630     1.595
 ``rec_tlast``   clock to output, early  3.996     3.933    2.170     2.132    1.445     1.419
 ``rec_tready``  setup                   0.135     0.178    -0.118    -0.090   -0.170    -0.150

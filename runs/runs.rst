@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design at the specification's
 9.52 ns. Slacks are at ss_100C_1v60 with OCV derates and uncertainty, from the
 flow's own checkpoint reports, before any sign-off run. A run that decided
 something has a record of its own, linked in the last column. Mutant draws are
-recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4), :doc:`route-5` (signoff-5), :doc:`signoff-6`, :doc:`release-2`, :doc:`release-3`, :doc:`release-4`, :doc:`release-5`, :doc:`release-6`, :doc:`release-7` and :doc:`release-8`. The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
+recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4), :doc:`route-5` (signoff-5), :doc:`signoff-6`, :doc:`release-2`, :doc:`release-3`, :doc:`release-4`, :doc:`release-5`, :doc:`release-6`, :doc:`release-7`, :doc:`release-8` and :doc:`release-9`. The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
 Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads, and rows
 named fc-N those of the compact grid in :doc:`floorplan-2`, on 8 threads unless the row says
 otherwise, each with the slack of the last checkpoint that the trial reached (estimates,
@@ -15,7 +15,9 @@ r20-N release 2.0's layout trials of :doc:`spares-1`. Release 2.1's change-stage
 j21-1 to j21-31 ran the change stage alone and are in :doc:`eco21-1`. Rows named r30-N are
 release 3.0's layout trials of :doc:`release30-1`, with the ECO checkpoint's slack where the
 trial reached it; a commit given as an earlier trial and a change is a working tree that
-no commit holds.
+no commit holds. Rows named t31-N are release 3.1's change-stage trials of
+:doc:`release31-1`, on release 3.0's final database, with the change stage's extracted
+slack.
 
 .. list-table::
    :header-rows: 1
@@ -1120,3 +1122,58 @@ no commit holds.
      - 65,850
      - 0.730
      - :doc:`release-8`
+   * - t31-1
+     - 7dfd6e3 and the first change stage
+     - change stage (clocks ideal)
+     - +0.687
+     - 0.00
+     - \-
+     - \-
+     - 0
+     - 65,850
+     - 0.730
+     - :doc:`release31-1`
+   * - t31-2
+     - t31-1 and the constraints read
+     - final
+     - +0.828
+     - 0.00
+     - +0.099
+     - \-
+     - 0
+     - 65,850
+     - 0.730
+     - :doc:`release31-1`
+   * - t31-3
+     - t31-2 and fixed wires held
+     - change stage
+     - +0.828
+     - 0.00
+     - +0.099
+     - \-
+     - 0
+     - 65,850
+     - 0.730
+     - :doc:`release31-1`
+   * - t31-4
+     - 708dcc6
+     - sign-off OPEN (goals only), every own check passes
+     - +0.828 (sign-off +0.781)
+     - 0.00
+     - +0.087 (sign-off, ff)
+     - \-
+     - 0
+     - 65,850
+     - 0.730
+     - :doc:`release31-1`
+   * - release-9
+     - eafd91f
+     - sign-off OPEN (goals only), every own check passes
+     - +0.828 (sign-off +0.781)
+     - 0.00
+     - +0.087 (sign-off, ff)
+     - \-
+     - 0
+     - 65,850
+     - 0.730
+     - :doc:`release-9`

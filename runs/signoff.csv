@@ -8,14 +8,14 @@ edc,core_area_um2,6.68389e+06
 edc,die_area_um2,6.80617e+06
 edc,excepted_endpoints,1664
 edc,exceptions,14
-edc,hold_slack_ns,0.08668
+edc,hold_slack_ns,0.086681
 edc,max_delays_ns,49.52
 edc,period_ns,9.52
-edc,power_mw,254.864
-edc,setup_slack_ns,0.780604
-edc,synth_cells,48831
+edc,power_mw,254.865
+edc,setup_slack_ns,0.780971
+edc,synth_cells,48875
 edc,timed_endpoints,58363
-edc,wire_length_um,4.45184e+06
+edc,wire_length_um,4.45191e+06
 edc_eco,bench_cycles,90630
 edc_eco,bench_idle_end_ns,617977
 edc_eco,bench_idle_start_ns,296795
