@@ -1078,16 +1078,18 @@ Every spare cell is named ``spare_gNN_TYPE_K`` (``spare_g07_nand2_1_0``), and th
 tie cells ``spare_gNN_tie_K`` with the net ``spare_gNN_tie_K_lo``. The sign-off
 of release 2.0 needs no ``[[allow]]`` row for them: its structure check passes
 with the open outputs and tied inputs. A later change's ``[frozen]`` table lists
-under ``except`` the spare cells that it connects, by name (``spare_g07_xor2_1_0``),
-and its ``[[allow]]`` rows name the spare cells of any structure that it leaves,
-each with its reason.
+under ``except`` the spare flip-flops that it clocks, by name
+(``spare_g00_sdfxtp_1_0``), since they become sinks of the clock tree; spare gates
+that it connects change no cell and need no entry (release 3.1). Its ``[[allow]]``
+rows name the spare cells of any structure that it leaves, each with its reason.
 
 Revision field
 ^^^^^^^^^^^^^^
 
 The ID register's bits 7:0 are the revision: bits 7:4 give the all-layer release
-and bits 3:0 the change in metal on it. Release 2.0 reads 32'h4544_4320, and a
-first change in metal would read 32'h4544_4321. Releases 1.1 and 1.2, built
+and bits 3:0 the change in metal on it. Release 2.0 reads 32'h4544_4320 and its
+change in metal, release 2.1, 32'h4544_4321; release 3.0 reads 32'h4544_4330 and
+release 3.1 32'h4544_4331. Releases 1.1 and 1.2, built
 before this split, read 32'h4544_4301 and 32'h4544_4302. Each bit comes from a
 tie cell of its own in the register file (``u_reg_file.u_revision.u_bit[i].u_tie``),
 whose HI or LO output drives the read multiplexer and whose other output is
