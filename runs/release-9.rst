@@ -47,7 +47,8 @@ hand-off views were written and read back, and the tables of
 ``doc/integration.rst`` written from them are the same as those of run t31-4.
 
 The release run does not run ``make ci``. CI (``.ci/run`` with an empty HOME) passed on
-a clean clone of ceb8904, whose layout inputs are those of eafd91f and which adds the
-listed misses, in 11.7 minutes: the project's equivalence proof of the routed netlist
+clean clones of ceb8904, whose layout inputs are those of eafd91f and which adds the
+listed misses, and of fb72618, which adds the README and run records, in 11.7 and 12.1
+minutes, each with the project's equivalence proof of the routed netlist
 EQUIVALENT, every net outside the change unchanged, and both listed misses failing as
 listed.
