@@ -1126,13 +1126,12 @@ Function
 The search takes each line's words from the region's smallest radial index less one
 to its largest plus one. For a region with a pixel at radial index 2047 the upper
 bound is index 2048, word 512, which lies past every window because window bases stop
-at word 448. Release 3.0 turned that bound into a window word as a signed 10-bit word,
--512, so the search tested none of the region's words or never ended a line, and the
-strip was cut at its deadline with a saturated strip record. In release 3.1 a line of
-such a search ends only at the end of its window: ``line_end`` takes the flush
-whenever bit 9 of ``box_word_last`` is set. The lower bound, -1 for a region at radial
-index 0, was already read as signed and correct. Records change only for a region that
-reaches radial index 2047 and overflows the stack. The ID reads 32'h4544_4331.
+at word 448, so each line of the search ends only at the end of its window:
+``line_end`` takes the flush whenever bit 9 of ``box_word_last`` is set, and the
+window's last words are not used. The lower bound, -1 for a region at radial index 0,
+is a signed word. Records differ from release 3.0's only for a region that reaches
+radial index 2047 and overflows the stack, which release 3.0 cut at the strip's
+deadline (:doc:`design_review`, F3). The ID reads 32'h4544_4331.
 
 Gate-level change
 ^^^^^^^^^^^^^^^^^

@@ -67,7 +67,8 @@ t31-3   every other net's wires held as fixed metal       0 violations; every ne
         violation or a shut-in pin                        +0.828, hold +0.099 ns
 ======  ================================================  ================================================
 
-The stage found the comparison on ``_002396_`` (a NAND3 of an AND4 and bits 0 and 1), the
+No trial needed the second attempt, with the other nets' wires free, so that branch of
+the stage has not run. The stage found the comparison on ``_002396_`` (a NAND3 of an AND4 and bits 0 and 1), the
 inverted bound bit on ``_017467_`` (an inv_6 of ``box_word_last[9]`` whose load stands
 25 um from the comparison), and took ``spare_g27_nand2_1_0`` and ``spare_g27_inv_2_0``.
 Eight nets change: the comparison, the inverted bit, the two new nets, the group's tie
