@@ -59,13 +59,12 @@ check and sign-off. The checks of the floorplan and placement read
 with release 3.0's wires, and ``make picture-change`` marks the spares in use on the
 final picture.
 
-The base layout builds the floorplan
-``grid_compact`` of ``flow/settings.tcl``, and the global placement stage puts
-the spare-cell groups among the logic (``flow/spares.tcl``). Release 1.0's grid
-stays in the same file as ``grid_route3``, and ``make
-FLOORPLAN_ARRANGEMENT=grid_route3`` builds it with this flow. The choice is kept
-in ``build/flow/stamps/arrangement``, so a new choice redoes the floorplan and
-every stage after it. The supply feed points in ``signoff/power_sources.toml``
+The base layout uses the floorplan ``grid_compact`` of ``flow/settings.tcl``, and
+the global placement stage puts the spare-cell groups among the logic
+(``flow/spares.tcl``). Release 1.0's grid stays in the same file as
+``grid_route3``, and ``make FLOORPLAN_ARRANGEMENT=grid_route3`` builds it with this
+flow. The choice is kept in ``build/base/flow/stamps/arrangement``, so a new choice
+redoes the floorplan and every stage after it. The supply feed points in ``signoff/power_sources.toml``
 belong to the default floorplan, so sign-off of ``grid_route3`` is done from
 release 1.0's commit, c6c39ce.
 
