@@ -108,7 +108,9 @@ $(FLOW)/stamps/place: flow/place_repair.tcl $(FLOW_COMMON) $(FLOW)/4_place_globa
 $(FLOW)/5_place.odb: $(FLOW)/stamps/place
 	$(LAYOUT) place flow/place_repair.tcl $(FLOW)/5_place.log
 
+ifeq ($(LAYOUT_BASE),stages)
 flow: place
+endif
 
 # Placement picture: the cells as a density map, the SRAMs filled, the channels left dark
 picture: $(PLACED_FLOW)/5_place.png

@@ -124,8 +124,14 @@ Target                      Check
                             cells that the change uses, on sign-off's extraction
 ``bench-checks``            every bench run with checks bound inside the design
 ``known-misses``            each listed miss of ``tests/cases`` still fails the
-                            bench as listed in ``signoff/pending``
+                            bench with the errors that
+                            ``tests/misses/misses.mk`` lists, and
+                            ``signoff/pending`` holds its row
 ==========================  ====================================================
+
+``make signoff`` runs ``power-sources-check`` before the sign-off and the other checks
+of the table after it, except ``bench-checks`` and ``known-misses``, which ``make ci``
+runs.
 
 ``make idle-sweep`` measures, at four and at two lanes, the idle gap after a line's
 last beat that ends a scan, against the figures of the specification. It runs outside
@@ -152,8 +158,8 @@ the four-state reset check, the test faults (``make test-faults``: each fault
 of ``tests/faults`` applied to a copy of the RTL, and the test that must catch it
 seen to fail) and the listed misses with their self-test, into ``build/ci-rtl.log``, which is printed when
 both have ended. The second runs the flow at full size: release 3.0's layout
-through detailed routing, the ECO stage and the GDS, then the change in metal and the
-final layout. It runs the early sign-off of the placed DEF, holds the placed design to
+through detailed routing and the ECO stage to its final DEF, then the change in metal
+and release 3.1's final layout and GDS. It runs the early sign-off of the placed DEF, holds the placed design to
 the floorplan and scan targets (with the check's own self-test), checks the spare pool
 of the final layout and the nets outside the change (with both checks' self-tests),
 compares the committed supply feed points with the power grid, and proves the routed

@@ -986,8 +986,9 @@ passes on release 3.1's.
    * - F3
      - The search after a skipped push took the upper bound of a region with a pixel
        at radial index 2047, word 512, as the signed word -512, so it tested none of
-       the region's words or never ended a line. The strip was cut at its deadline
-       with a saturated strip record and no chip record.
+       the region's words or never ended a line. Most such strips were cut at their
+       deadline with a saturated strip record and no chip record, and a region that
+       fills its strip was reported in parts.
      - Serious
      - A line of such a search ends only at the end of its window (:doc:`plan`,
        "Release 3.1: searches that reach the end of the line").

@@ -25,7 +25,11 @@ sign-off's frozen check). For the chip it changes this:
 * The ID register reads ``32'h4544_4331`` (change 1 in metal on all-layer release 3).
 * A chip region that reaches radial index 2047 and overflows the region grower's
   stack is reported whole, where release 3.0 cut its strip at the deadline and sent a
-  saturated strip record. Every other record is as in release 3.0.
+  saturated strip record, or reported the region in parts. Every other record is as
+  in release 3.0.
+* The tables below are written from release 3.1's hand-off. The pin, outline, strap
+  and scan tables are those of release 3.0, since the change moves no pin and joins
+  no chain.
 * The GDS, the netlists, the SPEF and the Liberty models are new and come from
   ``build/flow/handoff`` (``make handoff``). The chip's routes to the block and its
   base layers do not change.
@@ -67,8 +71,8 @@ sign-off's frozen check, run release-6). For the chip it changes this:
   ``build/eco/flow/handoff`` (``make eco-handoff``). The chip's routes to the block
   and its base layers do not change.
 
-The tables below remain those of release 2.0's hand-off; the pin, outline, strap and
-scan tables hold for 2.1 as well, since the change moves no pin and joins no chain.
+Release 2.0's pin, outline, strap and scan tables held for 2.1 as well, since its
+change moved no pin and joined no chain.
 
 Release 2.0
 -----------

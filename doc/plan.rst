@@ -659,7 +659,7 @@ east edge and 5.44 um inside the south and north edges. The width is the four
 the 0.46 um site grid), the west margin of 20.24 um and an east margin of
 40.48 um. The height is the four rows of 416.54 um and the five bands. The flow
 grows the street until the core less the SRAMs and their 5 um halos holds the
-cells after the scan swap (617,382 um2) and the taps at 28%, which gives
+cells after the scan swap (617,382 um2) and the taps at 28.1%, which gives
 2,353,943 um2 for 2,333,518 needed. The specification's 55% starting
 utilization is not met (see the last part of this section).
 
@@ -1130,8 +1130,8 @@ at word 448, so each line of the search ends only at the end of its window:
 ``line_end`` takes the flush whenever bit 9 of ``box_word_last`` is set, and the
 window's last words are not used. The lower bound, -1 for a region at radial index 0,
 is a signed word. Records differ from release 3.0's only for a region that reaches
-radial index 2047 and overflows the stack, which release 3.0 cut at the strip's
-deadline (:doc:`design_review`, F3). The ID reads 32'h4544_4331.
+radial index 2047 and overflows the stack, whose strip release 3.0 cut at its deadline
+or whose region it reported in parts (:doc:`design_review`, F3). The ID reads 32'h4544_4331.
 
 Gate-level change
 ^^^^^^^^^^^^^^^^^

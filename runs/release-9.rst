@@ -32,13 +32,14 @@ Sign-off passed every check but the 5.7 mm2 outline goal, listed in
 removed, resized or moved, 8 nets rerouted, base layers, met5 and via4 kept), DRC 0,
 LVS, antennas, bench 16 of 16, gate-level simulation 24 of 24, equivalence, mutants (26
 of 30 and 18 of 20), coverage (lines 99.4%, branches 97.7%), slack 48 of 48 (setup
-+0.781 ns at ss, +2.33 at tt, +3.02 at ff; hold +0.373, +0.190 and +0.087 ns, as release
-3.0), IR drop 0.62%. The rtl check proved 40,392 of 40,526 compare points and rests the
++0.781 ns at ss, +2.33 at tt and +3.02 at ff, hold +0.373, +0.190 and +0.087 ns, as
+release 3.0), IR drop 0.62%. The rtl check proved 40,392 of 40,526 compare points and rests the
 other 134, in the ridge filter's products, on 20,000 random cycles. The lock and record
 checks were not applicable in the clone, which has nothing beside it to compare the
-locked limits with; ``--record`` renewed ``runs/signoff.csv``.
+locked limits with, and ``--record`` renewed ``runs/signoff.csv``.
 
-Every own check passed with its self-test: the reset check, the floorplan and scan
+Every own check passed, with its self-test where it has one (the floorplan check's
+self-test runs in CI only): the reset check, the floorplan and scan
 targets on release 3.0's placement (starting utilization 27.9% pending), the spare pool
 with the change's two cells of group 27 in use, the scan shift, idle power, the clock on
 sign-off's extraction (the skew leaves 0.047 ns to its limit), parasitic estimates,
@@ -48,7 +49,8 @@ hand-off views were written and read back, and the tables of
 
 The release run does not run ``make ci``. CI (``.ci/run`` with an empty HOME) passed on
 clean clones of ceb8904, whose layout inputs are those of eafd91f and which adds the
-listed misses, and of fb72618, which adds the README and run records, in 11.7 and 12.1
+listed misses, and of fb72618, which adds the README, the run records and an edit of
+the plan, in 11.7 and 12.1
 minutes, each with the project's equivalence proof of the routed netlist
 EQUIVALENT, every net outside the change unchanged, and both listed misses failing as
 listed.

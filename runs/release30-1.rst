@@ -130,6 +130,6 @@ Slacks are setup WNS at ss from the flow's checkpoints (ns). Release 2.0's colum
 from the rebuild of its sources on this machine (final DEF e7b333df, as release-5).
 Synthesis of the mended RTL gave 48,846 cells and 13,161 registers (release 2.0: 45,266
 and 12,539); the 512 flip-flops of the shift table account for most of the new
-registers. At the same 28.1% utilization the street grew by 48.96 um, so the die is
+registers. At the same 28.1% utilization the street grew by 48.30 um and the die by 48.96 um, so the die is
 3093.04 x 2200.48 um (6.806 mm2) against 6.655 mm2, and the supply feed points were
 written again (e1c2133).

@@ -71,8 +71,8 @@ No trial needed the second attempt, with the other nets' wires free, so that bra
 the stage has not run. The stage found the comparison on ``_002396_`` (a NAND3 of an AND4 and bits 0 and 1), the
 inverted bound bit on ``_017467_`` (an inv_6 of ``box_word_last[9]`` whose load stands
 25 um from the comparison), and took ``spare_g27_nand2_1_0`` and ``spare_g27_inv_2_0``.
-Eight nets change: the comparison, the inverted bit, the two new nets, the group's tie
-net and the revision bit's two nets.
+Eight nets change: the comparison, the inverted bit, the two new nets, the two tie nets
+of group 27 that held the spares' inputs, and the revision bit's two nets.
 
 The routed netlist of t31-2 (the same gates as t31-3) is EQUIVALENT to the RTL of
 7dfd6e3 (``make equiv``, about 1 minute). Release 3.0's routed netlist against the same
@@ -97,7 +97,7 @@ change:
   below is never found, so a region can come out as two chips. Case ``corner_tail``
   shows it on release 3.0 and on release 3.1. The mirror case at column 255 needs a base
   above 1792 and cannot occur in the block. The audit's mend (four flops, two byte
-  selects and the SRAM port 0 enables) is not made.
+  selects and the SRAM port 0 enables) is not made in this release.
 * The model sets record bit 0.3 on every chip of a one-row strip closed early whose
   line 0 is no scan start, which the interface description does not allow; the RTL gives 0.
   Case ``one_row`` shows it.
@@ -107,7 +107,8 @@ Both stay as listed misses in ``signoff/pending``.
 Sign-off in the working build (t31-4)
 -------------------------------------
 
-``make signoff`` in the working build at commit 708dcc6 (with the bench of 4c5978a) rebuilt
+``make signoff`` in the working build at commit 708dcc6, while the full strip of case
+``last_index`` was being added to the working tree's bench, rebuilt
 release 3.0's final DEF (e3c807c6, as release-8) and ended SIGNOFF OPEN, 30 passed, with
 only the outline goal open. Frozen passed 9 of 9 (0 cells added, removed, resized or
 moved, 8 nets rerouted). Setup and hold read +0.781 ns at ss and +0.373, +0.190 and +0.087
