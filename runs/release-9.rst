@@ -49,8 +49,8 @@ hand-off views were written and read back, and the tables of
 
 The release run does not run ``make ci``. CI (``.ci/run`` with an empty HOME) passed on
 clean clones of ceb8904, whose layout inputs are those of eafd91f and which adds the
-listed misses, and of fb72618, which adds the README, the run records and an edit of
-the plan, in 11.7 and 12.1
-minutes, each with the project's equivalence proof of the routed netlist
+listed misses, of fb72618, which adds the README, the run records and an edit of the
+plan, and of 04802a7, which adds corrections of the documents and keeps ``make`` from
+placing the sources in ``build/flow``, in 11.7, 12.1 and 11.5 minutes, each with the project's equivalence proof of the routed netlist
 EQUIVALENT, every net outside the change unchanged, and both listed misses failing as
 listed.
