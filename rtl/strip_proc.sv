@@ -113,6 +113,7 @@ module strip_proc
   logic         rescan_begin;
   logic [4:0]   pos_line;
   logic [5:0]   pos_word;
+  logic         pos_lead;
   logic         pos_flush;
   logic         pos_first;
   logic         pos_test;
@@ -122,7 +123,7 @@ module strip_proc
   logic [4:0]   read_line;
   logic [5:0]   read_word;
   logic         read_first;
-  logic         read_flush;
+  logic         read_edge;
   logic         read_test;
   logic         read_last;
   logic         read_open;
@@ -132,7 +133,7 @@ module strip_proc
   logic [4:0]   data_line;
   logic [5:0]   data_word;
   logic         data_first;
-  logic         data_flush;
+  logic         data_edge;
   logic         data_test;
   logic         data_last;
   logic         data_open;
@@ -147,7 +148,6 @@ module strip_proc
   logic [4:0]   window_line_end;
   logic [5:0]   window_test_first;
   logic [5:0]   window_test_last;
-  logic [5:0]   window_word_first;
   logic [5:0]   window_word_last;
   logic [4:0]   box_line_first;
   logic [4:0]   box_line_last;
@@ -211,6 +211,7 @@ module strip_proc
   logic         side_right;
   logic [7:0]   shift_up;
   logic [7:0]   shift_down;
+  logic [9:0]   pos_index;
   logic [9:0]   up_word;
   logic [9:0]   down_word;
   logic [9:0]   side_addr_up;
@@ -729,20 +730,24 @@ module strip_proc
     if (rescan_begin || (stream_on && stream_candidate && line_end)) begin
       window_test_first <= next_test_first;
       window_test_last  <= next_test_last;
-      window_word_first <= (next_test_first == 6'd0) ? 6'd0 : next_test_first - 6'd1;
       window_word_last  <= (next_test_last == 6'd63) ? 6'd63 : next_test_last + 6'd1;
     end
   end
 
   // Issue one word position a cycle
   //
+  // A line whose test starts at word 0 starts at a lead position, word -1, and a line
+  // whose test ends at word 63 ends at a flush position, word 64. Both lie outside the
+  // line's own window but can lie inside the windows of the lines above and below,
+  // whose words there give the context of columns 0 and 255.
+  //
   // A region that reaches radial index 2047 has its upper bound at word 512, past every
   // window (bases stop at word 448), so its search runs to the end of each line. That
   // bound is outside the range of window_word(), which reads bit 9 as a sign, so the
   // window's last words are not used for it.
-  assign pos_first = (pos_word == window_word_first) & ~pos_flush;
-  assign pos_test  = pos_flush | (pos_word > window_test_first);
-  assign line_end  = (window_test_last == 6'd63 || box_word_last[9]) ? pos_flush : (pos_word == window_word_last);
+  assign pos_test = ~pos_lead & (pos_flush | (pos_word > window_test_first));
+  assign line_end = (window_test_last == 6'd63 || box_word_last[9]) ? pos_flush
+                    : (pos_word == window_word_last) & ~pos_lead;
 
   always_comb begin
     if (stream_candidate) begin
@@ -767,29 +772,42 @@ module strip_proc
   // Load the step pixel here too, so that the port addresses need no choice of source
   always_ff @(posedge gclk) begin
     if (hit) begin
-      pos_line <= hit_line;
-      pos_word <= hit_col[7:2];
+      pos_line  <= hit_line;
+      pos_word  <= hit_col[7:2];
+      pos_lead  <= 1'b0;
+      pos_flush <= 1'b0;
+      pos_first <= 1'b0;
     end else if (step_last && next_valid) begin
       pos_line <= next_line;
       pos_word <= next_col[7:2];
     end else if (stream_begin) begin
       pos_line  <= restart ? 5'd0 : raster_line;
       pos_word  <= restart ? 6'd0 : raster_word;
+      pos_lead  <= 1'b0;
       pos_flush <= 1'b0;
+      pos_first <= 1'b0;
     end else if (rescan_begin) begin
       pos_line  <= rescan_resume ? rescan_line : window_line_first;
-      pos_word  <= (next_test_first == 6'd0) ? 6'd0 : next_test_first - 6'd1;
+      pos_word  <= next_test_first - 6'd1;
+      pos_lead  <= next_test_first == 6'd0;
       pos_flush <= 1'b0;
+      pos_first <= 1'b1;
     end else if (stream_on) begin
       if (stream_candidate) begin
         if (line_end) begin
           pos_line  <= stream_next_line;
-          pos_word  <= (next_test_first == 6'd0) ? 6'd0 : next_test_first - 6'd1;
+          pos_word  <= next_test_first - 6'd1;
+          pos_lead  <= next_test_first == 6'd0;
           pos_flush <= 1'b0;
-        end else if (pos_word == 6'd63) begin
+          pos_first <= 1'b1;
+        end else if (pos_word == 6'd63 && !pos_lead) begin
+          pos_word  <= 6'd0;
           pos_flush <= 1'b1;
+          pos_first <= 1'b0;
         end else begin
-          pos_word <= pos_word + 6'd1;
+          pos_word  <= pos_word + 6'd1;
+          pos_lead  <= 1'b0;
+          pos_first <= 1'b0;
         end
       end else if (pos_word == 6'd63) begin
         pos_line <= pos_line + 5'd1;
@@ -818,7 +836,7 @@ module strip_proc
     read_line  <= pos_line;
     read_word  <= pos_word;
     read_first <= pos_first;
-    read_flush <= pos_flush;
+    read_edge  <= pos_lead | pos_flush;
     read_test  <= pos_test;
     read_last  <= pos_last;
     read_open  <= ((pos_line == 5'd0) && open_first) || ((pos_line == last_line) && open_last);
@@ -829,7 +847,7 @@ module strip_proc
     data_line  <= read_line;
     data_word  <= read_word;
     data_first <= read_first;
-    data_flush <= read_flush;
+    data_edge  <= read_edge;
     data_test  <= read_test;
     data_last  <= read_last;
     data_open  <= read_open;
@@ -888,9 +906,9 @@ module strip_proc
   end
 
   // Test the previous word for candidates beside the region
-  assign new_up   = (data_flush || data_line == 5'd0 || data_up_cut || !data_up_inside) ? 32'd0 : word_up;
-  assign new_mid  = data_flush ? 32'd0 : word_mid;
-  assign new_down = (data_flush || data_line == last_line || data_down_cut || !data_down_inside) ? 32'd0 : word_down;
+  assign new_up   = (data_line == 5'd0 || data_up_cut || !data_up_inside) ? 32'd0 : word_up;
+  assign new_mid  = data_edge ? 32'd0 : word_mid;
+  assign new_down = (data_line == last_line || data_down_cut || !data_down_inside) ? 32'd0 : word_down;
 
   always_comb begin
     logic [47:0] up_row;
@@ -1025,8 +1043,9 @@ module strip_proc
   assign addr_line  = pos_line;
   assign shift_up   = strip_shift[pos_line];
   assign shift_down = strip_shift[5'(pos_line + 5'd1)];
-  assign up_word    = {4'd0, pos_word} + {{2{shift_up[7]}}, shift_up};
-  assign down_word  = {4'd0, pos_word} - {{2{shift_down[7]}}, shift_down};
+  assign pos_index  = {{3{pos_lead}}, pos_lead | pos_flush, pos_word};
+  assign up_word    = pos_index + {{2{shift_up[7]}}, shift_up};
+  assign down_word  = pos_index - {{2{shift_down[7]}}, shift_down};
   assign up_inside   = up_word[9:6] == 4'd0;
   assign down_inside = down_word[9:6] == 4'd0;
 
@@ -1121,7 +1140,8 @@ module strip_proc
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       proc_en1[b]          = (step_read && bank_valid[b])
-                             || (stream_on && !pos_flush && (stream_candidate ? bank_valid[b] : bank_mid[b]));
+                             || (stream_on && (stream_candidate ? bank_valid[b] && !(bank_mid[b] && (pos_lead || pos_flush))
+                                                                : bank_mid[b]));
       proc_addr1[9*b +: 9] = {bank_high[3*b +: 3], bank_word_addr[b]};
       proc_en0[b]          = 1'b0;
       proc_we0[b]          = 1'b0;
