@@ -78,6 +78,7 @@ package bench_pkg;
     int           chips_weak_only;
     int           chip_ranges_wrapped;
     int           chips_to_line_end;
+    int           chips_overflowed;
     int           cracks_by_lane [4];
     int           crack_orientations [8];
     int           scans_tracked;
@@ -160,6 +161,7 @@ package bench_pkg;
       chips_weak_only = 0;
       chip_ranges_wrapped = 0;
       chips_to_line_end = 0;
+      chips_overflowed = 0;
       for (int i = 0; i < 4; i++)
         cracks_by_lane[i] = 0;
       for (int i = 0; i < 8; i++)
@@ -331,6 +333,8 @@ package bench_pkg;
             chip_ranges_wrapped++;
           if (record[0] && record[116:106] == 11'd2047)
             chips_to_line_end++;
+          if (record[0])
+            chips_overflowed++;
         end
         4'd2: begin
           cracks_by_lane[record[18:17]]++;
@@ -447,6 +451,7 @@ package bench_pkg;
       $display("bench: expected chip parts %0d with a range field below the low byte of the smallest radial index",
                chip_ranges_wrapped);
       $display("bench: expected chips %0d with a search and a pixel at radial index 2047", chips_to_line_end);
+      $display("bench: expected chips %0d with a skipped push and a search", chips_overflowed);
       $display("bench: expected crack tips by radial index mod 4: %0d %0d %0d %0d; by orientation: %0d %0d %0d %0d %0d %0d %0d %0d",
                cracks_by_lane[0], cracks_by_lane[1], cracks_by_lane[2], cracks_by_lane[3], crack_orientations[0],
                crack_orientations[1], crack_orientations[2], crack_orientations[3], crack_orientations[4],

@@ -126,10 +126,12 @@ module scan_start_check (
   input logic [7:0]  nbr_inside,
   input logic        stream_candidate,
   input logic        data_valid,
-  input logic        data_flush,
+  input logic        data_edge,
   input logic [4:0]  data_line,
   input logic        data_up_cut,
-  input logic        data_down_cut
+  input logic        data_down_cut,
+  input logic [31:0] new_up,
+  input logic [31:0] new_down
 );
 
   import bench_pkg::*;
@@ -139,6 +141,7 @@ module scan_start_check (
   bit     start_below;
   int     steps = 0;
   int     words = 0;
+  int     edge_words = 0;
 
   initial begin
     wait (!rst_n);
@@ -162,20 +165,27 @@ module scan_start_check (
                                      step_line));
       end
 
-      // words of the search for pixels beside a region
-      if (stream_candidate && data_valid && !data_flush) begin
+      // Words of the search for pixels beside a region, whose words of the lines above
+      // and below must be cleared across a scan start. Those words are tested at a
+      // line's lead and flush positions too, so these are checked like any other.
+      if (stream_candidate && data_valid) begin
         start_here = strip_starts[data_line];
         start_below = data_line != last_line && strip_starts[5'(data_line + 5'd1)];
-        if (start_here || start_below)
+        if (start_here || start_below) begin
           words++;
-        if ((start_here && !data_up_cut) || (start_below && !data_down_cut))
+          if (data_edge)
+            edge_words++;
+        end
+        if ((start_here && (!data_up_cut || new_up != 32'd0))
+            || (start_below && (!data_down_cut || new_down != 32'd0)))
           bench_log::error($sformatf("%m: search at strip line %0d looks across a scan start", data_line));
       end
     end
   end
 
   final
-    $display("checks: neighbours beside a scan start: %0d steps, %0d search words", steps, words);
+    $display("checks: neighbours beside a scan start: %0d steps, %0d search words, %0d of them at a lead or flush",
+             steps, words, edge_words);
 
 endmodule
 
@@ -320,10 +330,12 @@ bind strip_proc scan_start_check u_scan_start_check (
   .nbr_inside       (nbr_inside),
   .stream_candidate (stream_candidate),
   .data_valid       (data_valid),
-  .data_flush       (data_flush),
+  .data_edge        (data_edge),
   .data_line        (data_line),
   .data_up_cut      (data_up_cut),
-  .data_down_cut    (data_down_cut)
+  .data_down_cut    (data_down_cut),
+  .new_up           (new_up),
+  .new_down         (new_down)
 );
 
 bind clock_gate idle_gate_check u_idle_gate_check (

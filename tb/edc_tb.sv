@@ -13,7 +13,7 @@ module edc_tb;
   localparam logic [7:0] ADDR_RIDGE       = 8'h18;
   localparam logic [7:0] ADDR_LINES       = 8'h20;
   localparam logic [7:0] ADDR_SATURATED   = 8'h25;
-  localparam logic [31:0] ID_VALUE        = 32'h4544_4331;
+  localparam logic [31:0] ID_VALUE        = 32'h4544_4340;
 
   // status bits
   localparam int COMMIT_PENDING   = 0;
@@ -1347,6 +1347,8 @@ module edc_tb;
     names.push_back("hold");
     names.push_back("shifted_lines");
     names.push_back("eccentric_parts");
+    names.push_back("corner_tail");
+    names.push_back("corner_tail_above");
     names.push_back("rounding");
     late = 0;
     for (int i = 0; i < names.size(); i++) begin
@@ -1357,6 +1359,8 @@ module edc_tb;
       run_case(names[i]);
       if (names[i] == "hold")
         require_content(records.chip_parts_first > 0 && records.chip_parts_last > 0, "chip parts of the long chip");
+      if (names[i] == "corner_tail" || names[i] == "corner_tail_above")
+        require_content(records.chips_overflowed > 0, "chip after a skipped push and a search");
       late += records.after_scan_end;
     end
 

@@ -957,6 +957,38 @@ def case_corner_tail():
     return case
 
 
+def case_corner_tail_above():
+    case = Case("corner_tail_above")
+    case.settings(idle_cycles=60000, search_lo=975, search_hi=1040, edge_threshold=30, predict_k=1,
+                  gate_width=400, notch_min_length=1, notch_max_length=1, notch_min_depth=0,
+                  notch_max_depth=16383, reacquire_length=0, class_margin=32, ridge_shift=31, crack_min=7,
+                  crack_min_length=255)
+
+    # The edge stands four pixels out on lines 42 to 47, so the window base is 876 on
+    # lines 43 to 47, 872 on line 48 and 868 on lines 49 to 52. A weak block grows from
+    # its one strong pixel at the far corner and overflows the stack. Its tail above
+    # starts at column 0 of line 47 and touches it only at radial index 875 of line 48,
+    # left of word 0 in line 47's window, so only the search finds it.
+    case.idle(3000)
+    for line in range(66):
+        pixels = edge_line(1004 if 42 <= line <= 47 else 1000)
+        if 45 <= line <= 47:
+            pixels[876:878] = 60
+        if line == 48:
+            pixels[872:876] = 60
+        if 49 <= line <= 59:
+            pixels[872:941] = 60
+        if line == 59:
+            pixels[940] = 10
+        case.line(pixels, tuser=line == 0)
+
+    # one line of the next scan, beside which the closing rows start
+    case.idle(3000)
+    case.line(edge_line(1000), tuser=True)
+    case.idle(62000)
+    return case
+
+
 def case_one_row():
     case = Case("one_row")
     case.settings(idle_cycles=6000, search_lo=975, search_hi=1040, edge_threshold=30, predict_k=1,
@@ -1000,6 +1032,7 @@ CASES = {
     "rounding": case_rounding,
     "last_index": case_last_index,
     "corner_tail": case_corner_tail,
+    "corner_tail_above": case_corner_tail_above,
     "one_row": case_one_row,
 }
 
@@ -1060,6 +1093,12 @@ LAST_INDEX_BASE_LINES = range(64, 260)
 # and its window bases on lines 36 to 54
 CORNER_TAIL_RECORDS = [("chip", 0, 36, 49, 478, 872, 921)]
 CORNER_TAIL_BASES = {line: 876 if 46 <= line <= 50 else 872 for line in range(36, 55)}
+
+# chip record of corner_tail_above, tail and block in one region with the overflow
+# flag, and its window bases on lines 40 to 65
+CORNER_ABOVE_RECORDS = [("chip", 0, 45, 59, 769, 872, 940)]
+CORNER_ABOVE_BASES = {line: 876 if 43 <= line <= 47 else 868 if 49 <= line <= 52 else 872
+                      for line in range(40, 66)}
 
 # row of one_row that stands alone in its strip
 ONE_ROW_LINE = 32
@@ -1576,6 +1615,30 @@ def check_corner_tail(folder, result):
     return None
 
 
+def check_corner_tail_above(folder, result):
+    """Window bases that step by a word beside the tail, and one chip of tail and block
+    whose region overflows the stack and is found whole by its searches."""
+    bases = {}
+    for strip in result["strips"]:
+        for line, row in enumerate(strip.rows):
+            if row.scan.number == 0:
+                bases[row.index] = strip.bases[line]
+    found = {line: bases.get(line) for line in CORNER_ABOVE_BASES}
+    if found != CORNER_ABOVE_BASES:
+        return "window bases %s on lines 40 to 65, expected %s" % (found, CORNER_ABOVE_BASES)
+    regions = [region for strip in result["strips"] for region in strip.regions if region.get("reported")]
+    if len(regions) != 1 or regions[0]["searches"] == 0:
+        return "%d reported regions, expected one with a search" % len(regions)
+    records = [record for record in result["records"]
+               if record.kind in (edc_model.REC_CHIP, edc_model.REC_CRACK)]
+    shapes = [record_shape(record) for record in records]
+    if shapes != CORNER_ABOVE_RECORDS or not dict(records[0].fields)["overflow"]:
+        return "chip and crack records %s, expected %s with the overflow flag" % (
+            shapes, CORNER_ABOVE_RECORDS)
+    report("corner_tail_above: %s, %d searches" % (records[0].text(), regions[0]["searches"]))
+    return None
+
+
 def check_one_row(folder, result):
     """A strip that holds one row, not a scan start, closed early, with a chip on it."""
     alone = [strip for strip in result["strips"] if len(strip.rows) == 1]
@@ -1598,7 +1661,8 @@ def check_one_row(folder, result):
 CASE_CHECKS = {"shifted_lines": check_shifted, "short_first": check_short_first,
                "lost_between": check_lost_between, "eccentric_parts": check_eccentric,
                "rounding": check_rounding, "last_index": check_last_index,
-               "corner_tail": check_corner_tail, "one_row": check_one_row}
+               "corner_tail": check_corner_tail, "corner_tail_above": check_corner_tail_above,
+               "one_row": check_one_row}
 
 
 def main():
@@ -1724,12 +1788,12 @@ def main():
                 failures.append("%s: %s" % (name, problem))
 
     # print the case table
-    report("%-15s %6s %6s %6s %6s  %s" % ("case", "lines", "good", "scans", "strips", "records"))
+    report("%-17s %6s %6s %6s %6s  %s" % ("case", "lines", "good", "scans", "strips", "records"))
     total = 0
     for name, result in summary:
         counts = ", ".join("%s %d" % (TYPE_NAMES[kind], result["counts"][kind])
                            for kind in sorted(result["counts"]))
-        report("%-15s %6d %6d %6d %6d  %s" % (name, result["lines"], result["good"], result["scans"],
+        report("%-17s %6d %6d %6d %6d  %s" % (name, result["lines"], result["good"], result["scans"],
                                               len(result["strips"]), counts))
         total += result["lines"]
     report("%d lines in all" % total)

@@ -7,12 +7,8 @@ RUN_MISSES = python3 tests/misses/run_misses.py --out $(MISSES_OUT) --jobs 4
 
 # Each case runs alone in the stress test and must fail with exactly these errors, in
 # this order, while signoff/pending lists it as known_miss_CASE:
-#   corner_tail  the search clears the context left of word 0 on the lines beside it
 #   one_row      the model flags a chip on a strip of one row as reaching the open last line
 MISSES = \
-  --miss corner_tail \
-    "record 0 of source 2 differs: got 6d0e66006899686b_100000024281c603 (type 1 scan 0 line 36) expected 6d0e660868996c71_100000024381de03 (type 1 scan 0 line 36)" \
-    "extra record: 6d8dc6086c716c71_10000002e1001802 (type 1 scan 0 line 46)" \
   --miss one_row \
     "record 2 of source 2 differs: got 744e9d18a2a7a2a7_1000000200400606 (type 1 scan 0 line 32) expected 744e9d18a2a7a2a7_100000020040060e (type 1 scan 0 line 32)"
 
