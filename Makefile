@@ -3,17 +3,6 @@
 DESIGN_JSON ?= design.json
 FLOW ?= build/flow
 KIT ?= build/kit
-
-# Release 3.1 is a change in metal on release 3.0's layout. That layout is built from the
-# sources less the change, in a folder of its own, by a make with LAYOUT_BASE=stages; the
-# change stage then works on a copy of its final database in $(FLOW).
-BASE ?= build/base
-BASE_FLOW := $(BASE)/flow
-LAYOUT_BASE ?= change
-PLACED_FLOW = $(if $(filter stages,$(LAYOUT_BASE)),$(FLOW),$(BASE_FLOW))
-CHANGE_TABLE = $(if $(filter stages,$(LAYOUT_BASE)),,$(FLOW)/bound_eco_assignment.tsv)
-SPARES_USED ?= $(CHANGE_TABLE)
-CHECK_USED ?= $(CHANGE_TABLE)
 export FLOW_DIR := $(FLOW)
 export KIT_DIR := $(KIT)
 TOP = $(shell tclsh flow/design_files.tcl $(DESIGN_JSON) top)
@@ -108,31 +97,29 @@ $(FLOW)/stamps/place: flow/place_repair.tcl $(FLOW_COMMON) $(FLOW)/4_place_globa
 $(FLOW)/5_place.odb: $(FLOW)/stamps/place
 	$(LAYOUT) place flow/place_repair.tcl $(FLOW)/5_place.log
 
-ifeq ($(LAYOUT_BASE),stages)
 flow: place
-endif
 
 # Placement picture: the cells as a density map, the SRAMs filled, the channels left dark
-picture: $(PLACED_FLOW)/5_place.png
-$(PLACED_FLOW)/5_place.png: $(PLACED_FLOW)/5_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_FLOW)/5_place.def PICTURE_PNG=$@ openroad -no_init -exit flow/picture.tcl > $(PLACED_FLOW)/picture.log 2>&1 \
-	  || (tail -5 $(PLACED_FLOW)/picture.log; false)
-	@grep "^picture:" $(PLACED_FLOW)/picture.log
+picture: $(FLOW)/5_place.png
+$(FLOW)/5_place.png: $(FLOW)/5_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/5_place.def PICTURE_PNG=$@ openroad -no_init -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
+	  || (tail -5 $(FLOW)/picture.log; false)
+	@grep "^picture:" $(FLOW)/picture.log
 
 # Floorplan and scan targets: starting utilization on the floorplan, the rest on the placement
 CHECK_FLOORPLAN = openroad -no_init -exit checks/floorplan/check.tcl
-check-floorplan: $(PLACED_FLOW)/5_place.odb
-	CHECK_STAGE=floorplan CHECK_DEF=$(PLACED_FLOW)/3_pdn.def $(CHECK_FLOORPLAN) > $(PLACED_FLOW)/check_floorplan.log 2>&1 \
-	  || (grep floorplan-check $(PLACED_FLOW)/check_floorplan.log; false)
-	CHECK_STAGE=placed CHECK_DEF=$(PLACED_FLOW)/5_place.def CHECK_CHAINS=$(PLACED_FLOW)/scan_chains.tsv $(CHECK_FLOORPLAN) > $(PLACED_FLOW)/check_placed.log 2>&1 \
-	  || (grep floorplan-check $(PLACED_FLOW)/check_placed.log; false)
-	@grep -h floorplan-check $(PLACED_FLOW)/check_floorplan.log $(PLACED_FLOW)/check_placed.log
+check-floorplan: $(FLOW)/5_place.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW)/3_pdn.def $(CHECK_FLOORPLAN) > $(FLOW)/check_floorplan.log 2>&1 \
+	  || (grep floorplan-check $(FLOW)/check_floorplan.log; false)
+	CHECK_STAGE=placed CHECK_DEF=$(FLOW)/5_place.def CHECK_CHAINS=$(FLOW)/scan_chains.tsv $(CHECK_FLOORPLAN) > $(FLOW)/check_placed.log 2>&1 \
+	  || (grep floorplan-check $(FLOW)/check_placed.log; false)
+	@grep -h floorplan-check $(FLOW)/check_floorplan.log $(FLOW)/check_placed.log
 
 # Damage the placed design in memory and see the check fail on each fault
-check-floorplan-selftest: $(PLACED_FLOW)/5_place.odb
-	CHECK_SELFTEST=1 CHECK_STAGE=placed CHECK_DEF=$(PLACED_FLOW)/5_place.def CHECK_CHAINS=$(PLACED_FLOW)/scan_chains.tsv $(CHECK_FLOORPLAN) > $(PLACED_FLOW)/check_selftest.log 2>&1 \
-	  || (grep floorplan-check $(PLACED_FLOW)/check_selftest.log; false)
-	@grep -E "self-test|FAIL" $(PLACED_FLOW)/check_selftest.log
+check-floorplan-selftest: $(FLOW)/5_place.odb
+	CHECK_SELFTEST=1 CHECK_STAGE=placed CHECK_DEF=$(FLOW)/5_place.def CHECK_CHAINS=$(FLOW)/scan_chains.tsv $(CHECK_FLOORPLAN) > $(FLOW)/check_selftest.log 2>&1 \
+	  || (grep floorplan-check $(FLOW)/check_selftest.log; false)
+	@grep -E "self-test|FAIL" $(FLOW)/check_selftest.log
 
 clean-flow:
 	rm -rf $(FLOW)
@@ -161,12 +148,10 @@ $(FLOW)/8_route_detail.odb: $(FLOW)/stamps/route_detail
 	$(LAYOUT) route_detail flow/route_detail.tcl $(FLOW)/8_route_detail.log
 
 eco: $(FLOW)/8_eco.odb
-ifeq ($(LAYOUT_BASE),stages)
 $(FLOW)/stamps/eco: flow/eco.tcl flow/repair_routed.tcl $(FLOW_COMMON) $(FLOW)/8_route_detail.odb FORCE
 	$(stamp)
 $(FLOW)/8_eco.odb: $(FLOW)/stamps/eco
 	$(LAYOUT) eco flow/eco.tcl $(FLOW)/8_eco.log
-endif
 
 # Final DEF, netlist, GDS merged from the kit's cell and SRAM layouts, and a picture
 final: $(FLOW)/final/edc.gds $(FLOW)/final/edc.png
@@ -304,75 +289,3 @@ handoff-selftest: $(HANDOFF_CHECK)/readback.done
 handoff-doc: $(HANDOFF_CHECK)/ports.tsv
 	python3 flow/integration_tables.py --handoff $(HANDOFF) --ports $(HANDOFF_CHECK)/ports.tsv --chains $(FLOW)/scan_chains.tsv \
 	  --def $(FLOW)/final/edc.def --doc doc/integration.rst
-
-# Release 3.1: change in metal on release 3.0's layout
-#
-# Release 3.0's RTL is the sources with eco/release30.patch applied, in a copy under $(BASE),
-# and its layout is made there by the stages above. The change stage connects spare cells
-# on a copy of that final database and writes $(FLOW)/8_eco.odb, from which the final and
-# hand-off rules run. Synthesis in $(FLOW) maps the sources themselves, for the equivalence
-# check and sign-off.
-BASE_SOURCE := $(BASE)/src
-BASE_DESIGN := $(BASE)/design.json
-BASE_PATCH := eco/release30.patch
-BASE_MAKE = $(MAKE) --no-print-directory FLOW=$(BASE_FLOW) DESIGN_JSON=$(BASE_DESIGN) LAYOUT_BASE=stages
-
-.PHONY: base-source base-final eco-untouched eco-untouched-selftest eco-spare-paths picture-change
-ifneq ($(LAYOUT_BASE),stages)
-base-source: $(BASE_DESIGN)
-$(BASE)/stamps/source: $(BASE_PATCH) flow/eco_design.py design.json $(RTL_FILES) FORCE
-	$(stamp)
-$(BASE_DESIGN): $(BASE)/stamps/source
-	rm -rf $(BASE_SOURCE)
-	mkdir -p $(BASE_SOURCE)
-	cp -r rtl design.json $(BASE_SOURCE)/
-	patch -d $(BASE_SOURCE) -p1 -s --no-backup-if-mismatch < $(BASE_PATCH)
-	python3 flow/eco_design.py $(BASE_SOURCE)/design.json $(BASE_SOURCE) $@
-
-final: $(FLOW)/synth/edc.v
-
-# Release 3.0's layout and the files that the checks of its placement read
-base-final: $(BASE_FLOW)/final/edc.def
-$(BASE_FLOW)/final/edc.def: $(BASE_DESIGN) FORCE
-	$(BASE_MAKE) $(BASE_FLOW)/final/edc.def
-$(addprefix $(BASE_FLOW)/,3_pdn.odb 5_place.odb 6_cts.odb 7_route_global.odb scan_chains.tsv checkpoints.tsv): $(BASE_FLOW)/final/edc.def
-
-# Change stage on a copy of release 3.0's final database, with its scan chains and the
-# checkpoints up to its ECO stage
-$(FLOW)/0_release.odb: $(BASE_FLOW)/final/edc.def
-	@mkdir -p $(dir $@)
-	cp $(BASE_FLOW)/final/edc.odb $@
-	cp $(BASE_FLOW)/scan_chains.tsv $(FLOW)/
-$(FLOW)/stamps/bound_eco: flow/bound_eco.tcl flow/repair_routed.tcl $(CHANGE_OPTIONS_HOOK) $(FLOW_COMMON) $(FLOW)/0_release.odb FORCE
-	$(stamp)
-$(FLOW)/8_eco.odb: $(FLOW)/stamps/bound_eco
-	cp $(BASE_FLOW)/checkpoints.tsv $(FLOW)/checkpoints.tsv
-	$(LAYOUT) bound_eco flow/bound_eco.tcl $(FLOW)/bound_eco.log
-	@grep "^bound_eco:" $(FLOW)/bound_eco.log
-endif
-
-# Every net outside the change keeps release 3.0's wires
-eco-untouched: $(FLOW)/final/edc.def
-	python3 checks/eco/untouched.py --before $(BASE_FLOW)/final/edc.def --after $(FLOW)/final/edc.def --nets $(FLOW)/bound_eco_nets.txt
-
-# Move one untouched net's wire and see the check fail
-eco-untouched-selftest: $(FLOW)/final/edc.def
-	python3 checks/eco/untouched.py --before $(BASE_FLOW)/final/edc.def --after $(FLOW)/final/edc.def \
-	  --nets $(FLOW)/bound_eco_nets.txt --selftest
-
-# Worst setup at ss and hold at ff through the spare cells that the change uses, on
-# sign-off's extraction
-SPARE_PATHS_SPEF_DIR ?= build/signoff/edc/parasitics
-eco-spare-paths:
-	@for corner in slow:ss_100C_1v60 fast:ff_n40C_1v95; do \
-	  CHECK_CORNER=$${corner%%:*} CHECK_DEF=$(FLOW)/final/edc.def \
-	    CHECK_SPEF=$(SPARE_PATHS_SPEF_DIR)/$${corner##*:}.spef CHECK_TABLE=$(FLOW)/bound_eco_assignment.tsv \
-	    CHECK_REPORT=$(FLOW)/spare_paths_$${corner%%:*}.rpt $(CHECK_OPENROAD) checks/eco/spare_paths.tcl 2>&1 \
-	    | tee $(FLOW)/spare_paths_$${corner%%:*}.log | grep -e '^spare-paths' -e '^Error'; \
-	  grep -q '^spare-paths: pass' $(FLOW)/spare_paths_$${corner%%:*}.log || exit 1; \
-	done
-
-# The changed layout with the spare groups ringed and the spares that the change uses dotted
-picture-change: $(FLOW)/final/edc.png flow/mark_spares.py
-	python3 flow/mark_spares.py $(FLOW)/final/edc.def $(FLOW)/final/edc.png 4.0 $(FLOW)/final/edc_change.png \
-	  $(FLOW)/bound_eco_assignment.tsv

@@ -1,4 +1,4 @@
-# Chimborazo-EDC sign-off configuration: release 3.1, a change in metal on release 3.0
+# Chimborazo-EDC sign-off configuration
 include = ["signoff/edc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
@@ -6,23 +6,12 @@ patience = 3
 # Build folders, which a private run of the flow can replace (-D flow=... -D kit=...)
 [vars]
 flow = "build/flow"
-base = "build/base/flow"
 kit = "build/kit"
 
 [files]
 synth = "$flow/synth/edc.v"
 def = "$flow/final/edc.def"
 gds = "$flow/final/edc.gds"
-
-# Release 3.0's final layout, of which the release 3.1 change in metal keeps every cell, tap
-# and fill cell in place and at its size, and the wires and vias of met5 and via4
-#
-# The DEF holds no li1 wires, only the contacts from li1 to met1 at the pins, which a change
-# in metal draws anew.
-[frozen]
-start = "$base/final/edc.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["met5", "via4"]
 
 # Modes
 [[mode]]

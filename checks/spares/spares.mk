@@ -3,11 +3,10 @@
 .PHONY: check-spares check-spares-selftest
 
 FLOW ?= build/flow
-PLACED_FLOW ?= $(FLOW)
 KIT ?= build/kit
 PYTHON ?= python3
 SPARES_DEF ?= $(FLOW)/final/edc.def
-SPARES_GROUPS ?= $(PLACED_FLOW)/spares/groups.tsv
+SPARES_GROUPS ?= $(FLOW)/spares/groups.tsv
 SPARES_RTL ?= rtl/reg_file.sv
 
 # A change in metal gives its table of the gates placed on spares, the patched register file
@@ -35,4 +34,4 @@ check-spares-selftest:
 # after the tree
 .PHONY: street-fill
 street-fill:
-	python3 checks/spares/street_fill.py --lef $(KIT)/sky130_fd_sc_hd.lef placed=$(PLACED_FLOW)/5_place.def tree=$(PLACED_FLOW)/6_cts.def
+	python3 checks/spares/street_fill.py --lef $(KIT)/sky130_fd_sc_hd.lef placed=$(FLOW)/5_place.def tree=$(FLOW)/6_cts.def
