@@ -273,6 +273,126 @@ if {[dict size $delays]} {
 }
 puts "eco: [tcl::mathop::+ 0 {*}[dict values $delays]] delay cells ahead of [dict size $delays] early leaf buffers"
 
+# Give each load behind a buffered tie cell a tie cell of its own
+#
+# The timer holds the net of a tie cell at its constant and times no slew on it, so the
+# repairs put buffers on such a net for its length and never size them. On run l40-1 one
+# tie cell of synthesis fed the D pins of the core reset synchronizer and of
+# u_cfg_sync.awake, 400 um apart, through a chain of five buffers, and sign-off read
+# 1.18 ns of slew at the fourth against the limit of 1.0 ns. A constant needs no buffer:
+# every load behind such a chain takes a tie cell beside it, and the chain with its
+# antenna diodes is taken out. Spare and revision tie cells drive no buffer and are left.
+proc constant_chain {net inverted} {
+    set sinks {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clk)?(buf|inv)_} $master -> clock kind]} {
+            lappend cells $inst
+            set output [output_net $inst]
+            if {$output eq "NULL"} continue
+            lassign [constant_chain $output [expr {$inverted ^ ($kind eq "inv")}]] more_sinks more_cells
+            lappend sinks {*}$more_sinks
+            lappend cells {*}$more_cells
+        } elseif {$master eq $::antenna_diode} {
+            lappend cells $inst
+        } else {
+            lappend sinks [list $iterm $inverted]
+        }
+    }
+    return [list $sinks $cells]
+}
+
+set tie_master [[ord::get_db] findMaster $spare_tie_master]
+set tie_splits {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tie_master} continue
+    set name [$inst getName]
+    if {[string match spare_* $name] || [string match *u_revision* $name]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        set chained {}
+        set direct 0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set load_inst [$load getInst]
+            set master [[$load_inst getMaster] getName]
+            if {[regexp {__(clk)?(buf|inv)_} $master]} {
+                lappend chained $load_inst
+            } elseif {$master ne $antenna_diode} {
+                incr direct
+            }
+        }
+        if {![llength $chained]} continue
+        set sinks {}
+        set cells {}
+        foreach buffer $chained {
+            set kind [expr {[regexp {__(clk)?inv_} [[$buffer getMaster] getName]] ? 1 : 0}]
+            lassign [constant_chain [output_net $buffer] $kind] more_sinks more_cells
+            lappend sinks {*}$more_sinks
+            lappend cells $buffer {*}$more_cells
+        }
+        lappend tie_splits [list $inst [[$iterm getMTerm] getName] $direct $sinks $cells]
+        puts [format "eco: tie cell %s %s feeds %d loads through %d buffers and diodes" $name \
+            [[$iterm getMTerm] getName] [llength $sinks] [llength $cells]]
+    }
+}
+if {[llength $tie_splits]} {
+    remove_fillers
+    set states_before [instance_states $block]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -start_incremental
+    set count 0
+    foreach split $tie_splits {
+        lassign $split tie port direct sinks cells
+        foreach sink $sinks {
+            lassign $sink pin inverted
+            set level [expr {($port eq "HI") ^ $inverted ? "HI" : "LO"}]
+            set tie_name [$tie getName]_load_$count
+            set cell [odb::dbInst_create $block $tie_master $tie_name]
+            $cell setLocation {*}[[$pin getInst] getLocation]
+            $cell setPlacementStatus PLACED
+            set constant [odb::dbNet_create $block $tie_name]
+            [$cell findITerm $level] connect $constant
+            $pin disconnect
+            $pin connect $constant
+            incr count
+        }
+        set tie_net [[$tie findITerm $port] getNet]
+        set nets [lmap cell $cells { output_net $cell }]
+        if {!$direct} {
+            foreach iterm [$tie_net getITerms] {
+                if {[$iterm isInputSignal]} { lappend cells [$iterm getInst] }
+            }
+            lappend cells $tie
+            lappend nets $tie_net
+        }
+        foreach cell [lsort -unique $cells] { odb::dbInst_destroy $cell }
+        foreach net [lsort -unique $nets] {
+            if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+        }
+    }
+
+    # Legalize the new tie cells with every other cell locked
+    set_placement_padding -masters $spare_tie_master -left 1 -right 1
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [$inst getMaster] eq $tie_master && [string match *_load_* [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+    clear_changed_wires $block $states_before eco
+    eco_route $eco_route_calls
+    filler_placement $fill_cells
+}
+puts "eco: [llength $tie_splits] buffered tie nets given a tie cell at each load"
+
 # Repair in rounds, each on the wires that the round before routed
 #
 # New routes round the repaired cells can take a pin over a limit again: with a 20% margin,
