@@ -2,7 +2,7 @@ Building and checking Chimborazo-EDC
 ====================================
 
 The block is built from its own checkout with the installed tools. ``make``
-builds release 3.1 into ``build/flow``, and ``make signoff`` builds it and signs
+builds release 4.0 into ``build/flow``, and ``make signoff`` builds it and signs
 it off. Earlier releases are built from their own commits (see the README). A
 stage is redone when the content of its inputs changes, not its date.
 Make ``build`` a link to a folder outside the checkout if you want results to
@@ -25,7 +25,7 @@ Folders
 ==================  ==========================================================
 Folder              Contents
 ==================  ==========================================================
-``rtl/``            SystemVerilog of release 3.1, one module per file, top
+``rtl/``            SystemVerilog of release 4.0, one module per file, top
                     ``edc_top``
 ``tb/``             self-checking testbench ``edc_tb``, four-state reset check
                     ``reset_x_tb``, simulation models of the SRAMs and the clock
@@ -46,25 +46,14 @@ Folder              Contents
 Layout
 ------
 
-Release 3.1 is a change in metal on release 3.0's layout, so ``make`` builds in two
-steps. It first copies ``rtl/`` to ``build/base/src`` and applies
-``eco/release30.patch``, which gives release 3.0's RTL, and runs synthesis and every
-layout stage of that copy into ``build/base/flow``, through the ECO stage and the
-final layout. The change stage ``flow/bound_eco.tcl`` then connects two spare cells
-and moves a revision bit on a copy of that final database in ``build/flow``, and the
-final stage writes ``build/flow/final/edc.def``, ``edc.v`` and ``edc.gds``.
-Synthesis of the sources themselves into ``build/flow/synth`` serves the equivalence
-check and sign-off. The checks of the floorplan and placement read
-``build/base/flow``. ``make eco-untouched`` compares every net outside the change
-with release 3.0's wires, and ``make picture-change`` marks the spares in use on the
-final picture.
-
-The base layout uses the floorplan ``grid_compact`` of ``flow/settings.tcl``, and
-the global placement stage puts the spare-cell groups among the logic
-(``flow/spares.tcl``). Release 1.0's grid stays in the same file as
-``grid_route3``, and ``make FLOORPLAN_ARRANGEMENT=grid_route3`` builds it with this
-flow. The choice is kept in ``build/base/flow/stamps/arrangement``, so a new choice
-redoes the floorplan and every stage after it. The supply feed points in ``signoff/power_sources.toml``
+``make`` runs synthesis and every layout stage into ``build/flow``, ending with
+``build/flow/final/edc.def``, ``edc.v`` and ``edc.gds``. It builds the floorplan
+``grid_compact`` of ``flow/settings.tcl``, and the global placement stage puts
+the spare-cell groups among the logic (``flow/spares.tcl``). Release 1.0's grid
+stays in the same file as ``grid_route3``, and ``make
+FLOORPLAN_ARRANGEMENT=grid_route3`` builds it with this flow. The choice is kept
+in ``build/flow/stamps/arrangement``, so a new choice redoes the floorplan and
+every stage after it. The supply feed points in ``signoff/power_sources.toml``
 belong to the default floorplan, so sign-off of ``grid_route3`` is done from
 release 1.0's commit, c6c39ce.
 
@@ -85,8 +74,14 @@ model and bench patches on release 2.0's sources, and ``flow/join_eco.tcl``,
 ``checks/eco/cases.py`` and ``signoff/edc_eco.toml`` its change stage, case check and
 sign-off configuration. Release 3.0's sources hold that function, so the build and CI
 no longer use them. They run at commit 2be9313, where ``make eco-final`` builds
-release 2.1 on release 2.0's final layout. Release 3.1 uses ``checks/eco/untouched.py``
-and ``checks/eco/spare_paths.tcl`` of the same folder.
+release 2.1 on release 2.0's final layout.
+
+Release 3.1's change stage ``flow/bound_eco.tcl`` and ``eco/release30.patch``, which
+takes its sources back to release 3.0's RTL, run at commit eafd91f, where ``make``
+builds release 3.0's layout in ``build/base/flow`` and the change on it, and
+``make eco-untouched`` and ``make eco-spare-paths`` run ``checks/eco/untouched.py`` and
+``checks/eco/spare_paths.tcl`` on the result. Release 4.0's sources hold release 3.1's
+function, so the build and CI no longer use these files.
 
 Sign-off and own checks
 -----------------------
@@ -118,10 +113,6 @@ Target                      Check
                             register to the nearest spare of each kind
 ``power-sources-check``     the committed supply feed points against the power
                             grid
-``eco-untouched``           every net outside the change in metal keeps release
-                            3.0's wires
-``eco-spare-paths``         worst setup at ss and hold at ff through the spare
-                            cells that the change uses, on sign-off's extraction
 ``bench-checks``            every bench run with checks bound inside the design
 ``known-misses``            each listed miss of ``tests/cases`` still fails the
                             bench with the errors that
@@ -137,8 +128,7 @@ runs.
 last beat that ends a scan, against the figures of the specification. It runs outside
 ``make ci`` and ``make signoff`` (about a minute, ``runs/idle-1.rst``).
 
-The floorplan, spare, scan, power, clock, parasitic, margin, untouched-net and
-listed-miss checks have a ``-selftest`` target that feeds the check a bad input and expects it to fail.
+The floorplan, spare, scan, power, clock, parasitic, margin and listed-miss checks have a ``-selftest`` target that feeds the check a bad input and expects it to fail.
 ``tb/run_checks.py --selftest`` does the same for the bound checks. A miss that
 ``signoff/pending`` lists under the check's key prints as pending and does not
 fail the target. The block is one flat level, so there is no timing across a
@@ -157,10 +147,9 @@ mutant checks on the RTL, every bench run with the checks bound inside the desig
 the four-state reset check, the test faults (``make test-faults``: each fault
 of ``tests/faults`` applied to a copy of the RTL, and the test that must catch it
 seen to fail) and the listed misses with their self-test, into ``build/ci-rtl.log``, which is printed when
-both have ended. The second runs the flow at full size: release 3.0's layout
-through detailed routing and the ECO stage to its final DEF, then the change in metal
-and release 3.1's final layout and GDS. It runs the early sign-off of the placed DEF, holds the placed design to
-the floorplan and scan targets (with the check's own self-test), checks the spare pool
-of the final layout and the nets outside the change (with both checks' self-tests),
-compares the committed supply feed points with the power grid, and proves the routed
-netlist equal to the RTL. ``make ci`` fails if either sequence fails.
+both have ended. The second runs the flow at full size, through detailed routing
+and the ECO stage to the final layout and GDS. It runs the early sign-off of the placed
+DEF, holds the placed design to the floorplan and scan targets (with the check's own
+self-test), checks the spare pool of the final layout (with its self-test), compares
+the committed supply feed points with the power grid, and proves the routed netlist
+equal to the RTL. ``make ci`` fails if either sequence fails.

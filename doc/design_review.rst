@@ -991,6 +991,39 @@ passes on release 3.1's.
        fills its strip was reported in parts.
      - Serious
      - A line of such a search ends only at the end of its window (:doc:`plan`,
-       "Release 3.1: searches that reach the end of the line").
+       "Region grower").
      - Case ``last_index`` (run ``saturate``); the equivalence check of the routed
        netlist against the RTL
+
+Fault found after release 3.1
+-----------------------------
+
+One fault of releases 3.0 and 3.1 splits or loses regions on legal input. It was found
+with inputs at the block's ports, and is mended in the sources of release 4.0, which is
+laid out anew (``runs/release40-1.rst``). Its two cases fail on release 3.1's RTL and
+pass on release 4.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F4
+     - The search after a skipped push started a line whose first tested word is word
+       0 at that word, with the left context of lines ``l-1`` and ``l+1`` cleared.
+       Where one of those lines has a base a word or more lower, the pixel just left
+       of the line's word 0 lies inside its window and is the up-left or down-left
+       neighbour of column 0, and the search never read it. A region whose tail joins
+       it only there came out as two chip records, or its weak tail was lost. The
+       flush at the right end read no words of those lines either.
+     - Serious
+     - Such a line starts at word -1 and ends at word 64, where only the words of
+       lines ``l-1`` and ``l+1`` are read (:doc:`plan`, "Region grower").
+     - Cases ``corner_tail`` (tail below the block) and ``corner_tail_above`` (weak
+       tail above, region seeded far from it), run ``scans``; fault
+       ``corner_context`` (``make test-faults``). No case reaches the right end,
+       since column 255 is classified only where the base is held at 1792.

@@ -11,8 +11,25 @@ register map are given in :doc:`interface`.
 The tables of the outline, pins, clocks, port timing, supply straps and scan
 chains are written into this page by ``make handoff-doc``
 (``flow/integration_tables.py``) from the hand-off views, so that they follow
-the layout. They were last written from release 3.1's layout of release run release-9.
+the layout. They were last written from release 4.0's layout of release run release-10.
 The figures in the text name the run that they come from.
+
+Release 4.0
+-----------
+
+Release 4.0 is laid out anew from synthesis, with release 3.1's function and one mend
+in the RTL, so every hand-off view is new and comes from ``build/flow/handoff``
+(``make handoff``). For the chip it changes this:
+
+* The ID register reads ``32'h4544_4340`` (all-layer release 4, no change in metal).
+* The region grower's search after a skipped push reads the lines above and below
+  one word past each end of a line's window, so a region whose tail touches it only
+  beside column 0 of a line with a higher base is reported whole. Release 3.1 sent
+  such a region as two chip records, or dropped its weak tail. Every other record
+  is as in release 3.1.
+* The outline, the supply straps and each pin's edge and layer are those of release
+  3.0 and 3.1. The pins' places along their edges and the scan chains come from the
+  new placement (the tables below).
 
 Release 3.1
 -----------

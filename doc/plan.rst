@@ -429,8 +429,14 @@ steps, and a skipped push only costs a search for pixels next to the region. The
 search reads, one word a cycle, the region's lines and one line on either side,
 and on each line the words that hold the region's radial indices and one index on
 either side, taken with that line's base. For a region that reaches radial index
-2047 it reads to the end of each line's window. The region is therefore always grown
-whole, and only the strip deadline can cut it short. A region is reported by a chip record if it has a pixel on an open line,
+2047 it reads to the end of each line's window. A line whose first tested word is
+word 0 starts at word -1, and a line whose last tested word is word 63 ends at word 64.
+The line's own word is not read there, but the words of lines ``l-1`` and ``l+1`` at
+the same radial index are, where they lie inside their own windows, because a line
+with a lower base holds the up-left or down-left neighbour of column 0 there, and a
+line with a higher base that of column 255. Each such end costs the line one cycle.
+The region is therefore always grown whole, and only the strip deadline can cut it
+short. A region is reported by a chip record if it has a pixel on an open line,
 whatever its size and classes, or else if it has at least ``CHIP_MIN_PIXELS``
 pixels. The record gives its first line, its line count, its pixel count, the
 smallest and largest radial index (``base + c``) of its pixels, its depth (the
@@ -659,8 +665,8 @@ east edge and 5.44 um inside the south and north edges. The width is the four
 the 0.46 um site grid), the west margin of 20.24 um and an east margin of
 40.48 um. The height is the four rows of 416.54 um and the five bands. The flow
 grows the street until the core less the SRAMs and their 5 um halos holds the
-cells after the scan swap (617,382 um2) and the taps at 28.1%, which gives
-2,353,943 um2 for 2,333,518 needed. The specification's 55% starting
+cells after the scan swap (617,791 um2 in release 4.0) and the taps at 28.1%, which
+gives 2,353,943 um2 for 2,335,064 needed. The specification's 55% starting
 utilization is not met (see the last part of this section).
 
 Bands
@@ -920,9 +926,9 @@ Spare cells and the revision field
 ----------------------------------
 
 Release 2.0 is built from synthesis with release 1.2's function in the RTL, and
-its layout carries what a later change in the metal layers alone needs. Release
-3.0 is laid out anew by the same flow and carries the same pool, whose join groups
-then serve any small fix. Such a
+its layout carries what a later change in the metal layers alone needs. Releases
+3.0 and 4.0 are laid out anew by the same flow and carry the same pool, whose join
+groups then serve any small fix. Such a
 change keeps every cell, tap and fill cell where it is and alters only the
 contacts from li1 up (mcon, met1 to met4 and their vias), so its gates must
 already stand on the die near the registers that it changes, with inputs that
@@ -1089,7 +1095,7 @@ Revision field
 The ID register's bits 7:0 are the revision: bits 7:4 give the all-layer release
 and bits 3:0 the change in metal on it. Release 2.0 reads 32'h4544_4320 and its
 change in metal, release 2.1, 32'h4544_4321; release 3.0 reads 32'h4544_4330 and
-release 3.1 32'h4544_4331. Releases 1.1 and 1.2, built
+release 3.1 32'h4544_4331, and release 4.0 reads 32'h4544_4340. Releases 1.1 and 1.2, built
 before this split, read 32'h4544_4301 and 32'h4544_4302. Each bit comes from a
 tie cell of its own in the register file (``u_reg_file.u_revision.u_bit[i].u_tie``),
 whose HI or LO output drives the read multiplexer and whose other output is
@@ -1115,23 +1121,22 @@ Release 3.1: searches that reach the end of the line
 Release 3.1 mends the region grower's search after a skipped push by a change in the
 metal layers alone on release 3.0's layout (commit 7fa3fef, release run release-8).
 Every cell, tap and fill cell stays where it is, at its size, and only the contacts from
-li1 to met1 and the wires and vias of met1 to met4 change. The sources hold the mended
-RTL. ``eco/release30.patch`` takes them back to release 3.0's RTL, from which the
+li1 to met1 and the wires and vias of met1 to met4 change. At commit eafd91f,
+``eco/release30.patch`` takes the sources back to release 3.0's RTL, from which the
 Makefile builds release 3.0's layout in ``build/base/flow``, and the stage
-``flow/bound_eco.tcl`` then makes the change on a copy of its final database.
+``flow/bound_eco.tcl`` then makes the change on a copy of its final database. Release
+4.0's sources hold the mended search ("Region grower"), and its build no longer uses
+these files.
 
 Function
 ^^^^^^^^
 
-The search takes each line's words from the region's smallest radial index less one
-to its largest plus one. For a region with a pixel at radial index 2047 the upper
-bound is index 2048, word 512, which lies past every window because window bases stop
-at word 448, so each line of the search ends only at the end of its window:
-``line_end`` takes the flush whenever bit 9 of ``box_word_last`` is set, and the
-window's last words are not used. The lower bound, -1 for a region at radial index 0,
-is a signed word. Records differ from release 3.0's only for a region that reaches
-radial index 2047 and overflows the stack, whose strip release 3.0 cut at its deadline
-or whose region it reported in parts (:doc:`design_review`, F3). The ID reads 32'h4544_4331.
+For a region with a pixel at radial index 2047 the search's upper bound is index 2048,
+word 512, which lies past every window because window bases stop at word 448, so each
+line of the search ends only at the end of its window: ``line_end`` takes the flush
+whenever bit 9 of ``box_word_last`` is set. Records differ from release 3.0's only for a
+region that reaches radial index 2047 and overflows the stack (:doc:`design_review`,
+F3). The ID reads 32'h4544_4331.
 
 Gate-level change
 ^^^^^^^^^^^^^^^^^
