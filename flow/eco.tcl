@@ -355,7 +355,7 @@ if {[llength $tie_splits]} {
             set cell [odb::dbInst_create $block $tie_master $tie_name]
             $cell setLocation {*}[[$pin getInst] getLocation]
             $cell setPlacementStatus PLACED
-            set constant [odb::dbNet_create $block $tie_name]
+            set constant [odb::dbNet_create $block ${tie_name}_net]
             [$cell findITerm $level] connect $constant
             $pin disconnect
             $pin connect $constant
