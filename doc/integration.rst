@@ -186,29 +186,29 @@ from the south-west corner of the block in orientation R0.
 =====  =====  ===================  =====  ====================  ==================
 Edge   Layer  Pins                 Count  Centres (um)          Width x depth (um)
 =====  =====  ===================  =====  ====================  ==================
-west   met3   ``pix_tdata[63:0]``  64     y 1099.90 to 1211.42  0.3 x 0.8
-west   met3   ``pix_tuser``        1      y 1123.02             0.3 x 0.8
-west   met3   ``pix_tlast``        1      y 1129.82             0.3 x 0.8
-west   met3   ``pix_tvalid``       1      y 1175.38             0.3 x 0.8
-west   met3   ``pix_tready``       1      y 1176.06             0.3 x 0.8
-north  met2   ``reg_addr[7:0]``    8      x 1481.89 to 1529.73  0.14 x 0.485
-north  met2   ``reg_rdata[31:0]``  32     x 1482.81 to 1512.25  0.14 x 0.485
-north  met2   ``reg_wdata[31:0]``  32     x 1487.87 to 1539.85  0.14 x 0.485
-north  met2   ``reg_clk``          1      x 1497.99             0.14 x 0.485
-north  met2   ``reg_we``           1      x 1513.63             0.14 x 0.485
-north  met2   ``reg_req``          1      x 1514.55             0.14 x 0.485
-north  met2   ``reg_rst_n``        1      x 1521.91             0.14 x 0.485
-north  met2   ``reg_ack``          1      x 1525.59             0.14 x 0.485
-east   met3   ``rec_tdata[63:0]``  64     y 953.70 to 1076.78   0.3 x 0.8
-east   met3   ``rec_tvalid``       1      y 955.74              0.3 x 0.8
-east   met3   ``rec_tready``       1      y 963.22              0.3 x 0.8
-east   met3   ``rec_tlast``        1      y 975.46              0.3 x 0.8
+west   met3   ``pix_tdata[63:0]``  64     y 1102.62 to 1220.26  0.3 x 0.8
+west   met3   ``pix_tlast``        1      y 1146.82             0.3 x 0.8
+west   met3   ``pix_tready``       1      y 1185.58             0.3 x 0.8
+west   met3   ``pix_tvalid``       1      y 1187.62             0.3 x 0.8
+west   met3   ``pix_tuser``        1      y 1188.98             0.3 x 0.8
+north  met2   ``reg_addr[7:0]``    8      x 1481.89 to 1518.23  0.14 x 0.485
+north  met2   ``reg_rdata[31:0]``  32     x 1483.73 to 1524.21  0.14 x 0.485
+north  met2   ``reg_wdata[31:0]``  32     x 1486.03 to 1539.85  0.14 x 0.485
+north  met2   ``reg_clk``          1      x 1495.23             0.14 x 0.485
+north  met2   ``reg_rst_n``        1      x 1496.15             0.14 x 0.485
+north  met2   ``reg_we``           1      x 1509.49             0.14 x 0.485
+north  met2   ``reg_req``          1      x 1537.55             0.14 x 0.485
+north  met2   ``reg_ack``          1      x 1541.23             0.14 x 0.485
+east   met3   ``rec_tdata[63:0]``  64     y 951.66 to 1059.10   0.3 x 0.8
+east   met3   ``rec_tvalid``       1      y 953.70              0.3 x 0.8
+east   met3   ``rec_tready``       1      y 954.38              0.3 x 0.8
+east   met3   ``rec_tlast``        1      y 974.78              0.3 x 0.8
 south  met2   ``scan_in[15:0]``    16     x 703.57 to 2389.47   0.14 x 0.485
-south  met2   ``scan_en``          1      x 745.43              0.14 x 0.485
-south  met2   ``scan_out[15:0]``   16     x 1150.23 to 1170.93  0.14 x 0.485
+south  met2   ``scan_out[15:0]``   16     x 1048.57 to 1066.51  0.14 x 0.485
 south  met2   ``clk``              1      x 1506.73             0.14 x 0.485
-south  met2   ``rst_n``            1      x 1515.01             0.14 x 0.485
-south  met2   ``test_mode``        1      x 1520.99             0.14 x 0.485
+south  met2   ``test_mode``        1      x 1519.15             0.14 x 0.485
+south  met2   ``rst_n``            1      x 1548.13             0.14 x 0.485
+south  met2   ``scan_en``          1      x 2267.11             0.14 x 0.485
 =====  =====  ===================  =====  ====================  ==================
 
 .. End of the generated table
@@ -263,12 +263,12 @@ pins and clock gates included) and the mean over the registers.
 ===========  ============  =========  =========  ========  ======  =============
 Clock        Corner        Model min  Model max  Earliest  Latest  Register mean
 ===========  ============  =========  =========  ========  ======  =============
-``clk``      ss_100C_1v60  2.837      3.363      2.651     3.482   2.963
-``clk``      tt_025C_1v80  1.578      1.856      1.470     1.917   1.645
-``clk``      ff_n40C_1v95  1.061      1.239      0.989     1.280   1.108
-``reg_clk``  ss_100C_1v60  1.312      1.637      1.225     1.695   1.575
-``reg_clk``  tt_025C_1v80  0.755      0.909      0.703     0.939   0.875
-``reg_clk``  ff_n40C_1v95  0.525      0.616      0.489     0.636   0.594
+``clk``      ss_100C_1v60  3.026      3.548      2.871     3.721   3.245
+``clk``      tt_025C_1v80  1.727      1.993      1.638     2.089   1.821
+``clk``      ff_n40C_1v95  1.175      1.351      1.114     1.416   1.239
+``reg_clk``  ss_100C_1v60  1.457      1.636      1.363     1.694   1.586
+``reg_clk``  tt_025C_1v80  0.837      0.908      0.782     0.939   0.879
+``reg_clk``  ff_n40C_1v95  0.577      0.618      0.540     0.639   0.598
 ===========  ============  =========  =========  ========  ======  =============
 
 .. End of the generated table
@@ -291,36 +291,36 @@ stand beside those of flat timing of the block.
 ==============  ======================  ========  =======  ========  =======  ========  =======
 Port            Figure                  ss model  ss flat  tt model  tt flat  ff model  ff flat
 ==============  ======================  ========  =======  ========  =======  ========  =======
-``pix_tdata``   setup                   -0.378    -0.334   -0.372    -0.344   -0.316    -0.297
-``pix_tdata``   hold                    1.895     1.845    1.130     1.099    0.788     0.767
-``pix_tvalid``  setup                   1.119     1.161    0.399     0.426    0.212     0.230
-``pix_tvalid``  hold                    1.278     1.230    0.810     0.779    0.586     0.565
-``pix_tlast``   setup                   -0.433    -0.389   -0.403    -0.375   -0.338    -0.319
-``pix_tlast``   hold                    1.282     1.232    0.814     0.782    0.563     0.541
-``pix_tuser``   setup                   -1.095    -1.051   -0.729    -0.701   -0.560    -0.540
-``pix_tuser``   hold                    1.881     1.831    1.121     1.090    0.786     0.764
-``pix_tready``  clock to output, late   5.377     5.299    2.900     2.852    1.909     1.877
-``pix_tready``  clock to output, early  4.723     4.641    2.594     2.543    1.725     1.691
-``rec_tdata``   clock to output, late   5.198     5.112    2.840     2.787    1.868     1.832
-``rec_tdata``   clock to output, early  3.785     3.723    2.090     2.053    1.399     1.374
-``rec_tvalid``  clock to output, late   4.976     4.879    2.716     2.657    1.793     1.753
-``rec_tvalid``  clock to output, early  4.343     4.275    2.343     2.304    1.552     1.524
-``rec_tlast``   clock to output, late   4.440     4.356    2.442     2.390    1.630     1.595
-``rec_tlast``   clock to output, early  3.996     3.933    2.170     2.132    1.445     1.419
-``rec_tready``  setup                   0.135     0.178    -0.118    -0.090   -0.170    -0.150
-``rec_tready``  hold                    1.936     1.887    1.157     1.126    0.804     0.783
-``reg_req``     setup                   -0.107    -0.085   -0.176    -0.162   -0.175    -0.166
-``reg_req``     hold                    0.661     0.637    0.414     0.398    0.323     0.312
-``reg_we``      setup                   -0.466    -0.444   -0.347    -0.333   -0.267    -0.258
-``reg_we``      hold                    0.920     0.896    0.576     0.560    0.415     0.405
-``reg_addr``    setup                   -0.277    -0.254   -0.248    -0.234   -0.210    -0.201
-``reg_addr``    hold                    0.998     0.974    0.623     0.607    0.446     0.436
-``reg_wdata``   setup                   -0.247    -0.226   -0.227    -0.213   -0.200    -0.190
-``reg_wdata``   hold                    1.003     0.980    0.626     0.611    0.449     0.439
-``reg_ack``     clock to output, late   3.091     3.042    1.687     1.658    1.126     1.107
-``reg_ack``     clock to output, early  2.696     2.661    1.456     1.436    0.975     0.962
-``reg_rdata``   clock to output, late   4.649     4.580    2.468     2.429    1.594     1.566
-``reg_rdata``   clock to output, early  2.928     2.879    1.561     1.534    1.036     1.020
+``pix_tdata``   setup                   -1.213    -1.209   -0.779    -0.777   -0.614    -0.612
+``pix_tdata``   hold                    2.251     2.245    1.380     1.377    0.982     0.979
+``pix_tvalid``  setup                   0.277     0.281    -0.017    -0.014   -0.156    -0.154
+``pix_tvalid``  hold                    1.608     1.574    1.033     1.015    0.763     0.752
+``pix_tlast``   setup                   -1.322    -1.318   -0.888    -0.885   -0.688    -0.686
+``pix_tlast``   hold                    2.069     2.063    1.292     1.288    0.931     0.928
+``pix_tuser``   setup                   -1.457    -1.453   -0.957    -0.954   -0.733    -0.731
+``pix_tuser``   hold                    2.196     2.190    1.352     1.349    0.969     0.966
+``pix_tready``  clock to output, late   5.997     5.954    3.260     3.237    2.184     2.159
+``pix_tready``  clock to output, early  5.327     5.271    2.944     2.917    1.955     1.946
+``rec_tdata``   clock to output, late   5.244     5.151    2.867     2.811    1.918     1.877
+``rec_tdata``   clock to output, early  4.300     4.262    2.356     2.336    1.579     1.565
+``rec_tvalid``  clock to output, late   5.133     5.073    2.803     2.771    1.872     1.849
+``rec_tvalid``  clock to output, early  4.506     4.476    2.442     2.428    1.635     1.624
+``rec_tlast``   clock to output, late   4.974     4.910    2.720     2.686    1.822     1.798
+``rec_tlast``   clock to output, early  4.438     4.404    2.398     2.383    1.604     1.594
+``rec_tready``  setup                   -0.038    -0.034   -0.169    -0.167   -0.216    -0.215
+``rec_tready``  hold                    1.944     1.938    1.173     1.171    0.827     0.825
+``reg_req``     setup                   -0.605    -0.609   -0.423    -0.427   -0.333    -0.336
+``reg_req``     hold                    1.228     1.227    0.731     0.731    0.517     0.517
+``reg_we``      setup                   -0.286    -0.265   -0.205    -0.192   -0.173    -0.164
+``reg_we``      hold                    0.713     0.690    0.409     0.395    0.301     0.292
+``reg_addr``    setup                   -0.274    -0.253   -0.199    -0.186   -0.169    -0.161
+``reg_addr``    hold                    1.050     1.030    0.652     0.640    0.467     0.459
+``reg_wdata``   setup                   -0.026    -0.005   -0.122    -0.109   -0.127    -0.118
+``reg_wdata``   hold                    1.285     1.278    0.762     0.758    0.537     0.534
+``reg_ack``     clock to output, late   3.254     3.220    1.754     1.733    1.167     1.153
+``reg_ack``     clock to output, early  2.855     2.820    1.565     1.545    1.054     1.040
+``reg_rdata``   clock to output, late   4.460     4.405    2.356     2.325    1.526     1.504
+``reg_rdata``   clock to output, early  2.899     2.867    1.543     1.525    1.024     1.012
 ==============  ======================  ========  =======  ========  =======  ========  =======
 
 .. End of the generated table
@@ -329,8 +329,8 @@ The model holds the derates of the block in its setup and hold checks, but not
 in its clock-to-output and clock tree arcs. Time it with the same 5% cell derate
 (0.95 early, 1.05 late) as the other cells of the chip, as the table above was
 timed, and those arcs match flat timing. The largest difference in favour of the
-model in run release-2 was 66.3 ps, on the early clock-to-output of
-``reg_rdata[28]`` at ss, so keep that much hold margin at the flip-flops that
+model in release run release-10 was 88.2 ps, on the early clock-to-output of
+``rec_tdata[11]`` at ss, so keep that much hold margin at the flip-flops that
 capture the block's outputs.
 
 The large hold figures at the inputs follow from the insertion delay, which
@@ -407,19 +407,19 @@ clocks, and the flow records each chain's order in
 Chain  Input            Output            Clock        Flip-flops
 =====  ===============  ================  ===========  ==========
 0      ``scan_in[0]``   ``scan_out[0]``   ``clk``      830
-1      ``scan_in[1]``   ``scan_out[1]``   ``clk``      831
-2      ``scan_in[2]``   ``scan_out[2]``   ``clk``      830
-3      ``scan_in[3]``   ``scan_out[3]``   ``clk``      831
+1      ``scan_in[1]``   ``scan_out[1]``   ``clk``      830
+2      ``scan_in[2]``   ``scan_out[2]``   ``clk``      831
+3      ``scan_in[3]``   ``scan_out[3]``   ``clk``      830
 4      ``scan_in[4]``   ``scan_out[4]``   ``clk``      830
-5      ``scan_in[5]``   ``scan_out[5]``   ``clk``      831
+5      ``scan_in[5]``   ``scan_out[5]``   ``clk``      830
 6      ``scan_in[6]``   ``scan_out[6]``   ``clk``      830
 7      ``scan_in[7]``   ``scan_out[7]``   ``clk``      831
 8      ``scan_in[8]``   ``scan_out[8]``   ``clk``      830
-9      ``scan_in[9]``   ``scan_out[9]``   ``clk``      831
+9      ``scan_in[9]``   ``scan_out[9]``   ``clk``      830
 10     ``scan_in[10]``  ``scan_out[10]``  ``clk``      830
-11     ``scan_in[11]``  ``scan_out[11]``  ``clk``      831
-12     ``scan_in[12]``  ``scan_out[12]``  ``clk``      830
-13     ``scan_in[13]``  ``scan_out[13]``  ``clk``      831
+11     ``scan_in[11]``  ``scan_out[11]``  ``clk``      830
+12     ``scan_in[12]``  ``scan_out[12]``  ``clk``      831
+13     ``scan_in[13]``  ``scan_out[13]``  ``clk``      830
 14     ``scan_in[14]``  ``scan_out[14]``  ``clk``      830
 15     ``scan_in[15]``  ``scan_out[15]``  ``reg_clk``  704
 =====  ===============  ================  ===========  ==========

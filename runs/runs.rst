@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design at the specification's
 9.52 ns. Slacks are at ss_100C_1v60 with OCV derates and uncertainty, from the
 flow's own checkpoint reports, before any sign-off run. A run that decided
 something has a record of its own, linked in the last column. Mutant draws are
-recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4), :doc:`route-5` (signoff-5), :doc:`signoff-6`, :doc:`release-2`, :doc:`release-3`, :doc:`release-4`, :doc:`release-5`, :doc:`release-6`, :doc:`release-7`, :doc:`release-8` and :doc:`release-9`. The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
+recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4), :doc:`route-5` (signoff-5), :doc:`signoff-6`, :doc:`release-2`, :doc:`release-3`, :doc:`release-4`, :doc:`release-5`, :doc:`release-6`, :doc:`release-7`, :doc:`release-8`, :doc:`release-9` and :doc:`release-10`. The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
 Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads, and rows
 named fc-N those of the compact grid in :doc:`floorplan-2`, on 8 threads unless the row says
 otherwise, each with the slack of the last checkpoint that the trial reached (estimates,
@@ -17,7 +17,8 @@ release 3.0's layout trials of :doc:`release30-1`, with the ECO checkpoint's sla
 trial reached it; a commit given as an earlier trial and a change is a working tree that
 no commit holds. Rows named t31-N are release 3.1's change-stage trials of
 :doc:`release31-1`, on release 3.0's final database, with the change stage's extracted
-slack.
+slack. Rows named l40-N are release 4.0's layout runs of :doc:`release40-1`, with
+the ECO checkpoint's slack.
 
 .. list-table::
    :header-rows: 1
@@ -1177,3 +1178,36 @@ slack.
      - 65,850
      - 0.730
      - :doc:`release-9`
+   * - l40-1
+     - 0d7151b
+     - final; sign-off FAIL (electrical: 2 pins over the slew limit)
+     - +0.516
+     - 0.00
+     - +0.096
+     - 0
+     - 0
+     - 66,010
+     - 0.739
+     - :doc:`release40-1`
+   * - l40-2
+     - d12eac1 (ECO stage alone, on l40-1's routed database)
+     - ECO
+     - +0.516
+     - 0.00
+     - +0.096
+     - \-
+     - 0
+     - \-
+     - \-
+     - :doc:`release40-1`
+   * - release-10
+     - ec33816
+     - sign-off OPEN (goals only), every own check passes
+     - +0.516 (sign-off +0.653)
+     - 0.00
+     - +0.086 (sign-off, ff)
+     - 0
+     - 0
+     - 66,011
+     - 0.739
+     - :doc:`release-10`
