@@ -1021,8 +1021,9 @@ pass on release 4.0's.
        it only there came out as two chip records, or its weak tail was lost. The
        flush at the right end read no words of those lines either.
      - Serious
-     - Such a line starts at word -1 and ends at word 64, where only the words of
-       lines ``l-1`` and ``l+1`` are read (:doc:`plan`, "Region grower").
+     - A line whose first tested word is word 0 starts at word -1, and a line whose
+       last tested word is word 63 ends at word 64. There only the words of lines
+       ``l-1`` and ``l+1`` are read (:doc:`plan`, "Region grower").
      - Cases ``corner_tail`` (tail below the block) and ``corner_tail_above`` (weak
        tail above, region seeded far from it), run ``scans``; fault
        ``corner_context`` (``make test-faults``). No case reaches the right end,

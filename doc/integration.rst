@@ -25,8 +25,10 @@ in the RTL, so every hand-off view is new and comes from ``build/flow/handoff``
 * The region grower's search after a skipped push reads the lines above and below
   one word past each end of a line's window, so a region whose tail touches it only
   beside column 0 of a line with a higher base is reported whole. Release 3.1 sent
-  such a region as two chip records, or dropped its weak tail. Every other record
-  is as in release 3.1.
+  such a region as two chip records, or dropped its weak tail. On every case of the
+  testbench, every other record is as in release 3.1. A search line that starts at
+  word 0 takes one cycle more, so a strip that only just meets its deadline can be
+  cut where release 3.1 finished it.
 * The outline, the supply straps and each pin's edge and layer are those of release
   3.0 and 3.1. The pins' places along their edges and the scan chains come from the
   new placement (the tables below).
@@ -44,12 +46,10 @@ sign-off's frozen check). For the chip it changes this:
   stack is reported whole, where release 3.0 cut its strip at the deadline and sent a
   saturated strip record, or reported the region in parts. Every other record is as
   in release 3.0.
-* The tables below are written from release 3.1's hand-off. The pin, outline, strap
-  and scan tables are those of release 3.0, since the change moves no pin and joins
-  no chain.
-* The GDS, the netlists, the SPEF and the Liberty models are new and come from
-  ``build/flow/handoff`` (``make handoff``). The chip's routes to the block and its
-  base layers do not change.
+* The pin, outline, strap and scan tables of release 3.1 are those of release 3.0,
+  since the change moves no pin and joins no chain. The GDS, the netlists, the SPEF
+  and the Liberty models are new. The chip's routes to the block and its base layers
+  do not change.
 
 Release 3.0
 -----------
@@ -68,8 +68,8 @@ mends in the RTL, so every hand-off view is new and comes from
   and a wrong-length line right after reset no longer keeps later strips from
   closing early and a commit after them pending.
 * The outline is 3093.04 x 2200.48 um, 48.96 um taller than release 2.1's, and the
-  supply straps, the pins' places along their edges and the scan chains are new
-  (the tables below). Each pin keeps its edge and layer.
+  supply straps, the pins' places along their edges and the scan chains are new.
+  Each pin keeps its edge and layer.
 
 Release 2.1
 -----------
@@ -104,10 +104,9 @@ RTL, so every hand-off view is new and comes from ``build/flow/handoff``
   from release 1.1's by the ID reads bits 7:4 as well.
 * The outline (3093.04 x 2151.52 um), the supply straps and each pin's edge and
   layer are those of release 1.2. The pins stand at new places along their
-  edges, which the placement chose (the pin table below), so the chip's routes
-  to the block change.
+  edges, which the placement chose, so the chip's routes to the block change.
 * The scan chains are balanced again after synthesis, 15 chains of ``clk`` and
-  one of ``reg_clk`` (the chain table below).
+  one of ``reg_clk``.
 * The layout holds 62 groups of spare cells (1,880 cells, 1.89% of the standard
   cells, run r20-9) and eight tie cells that set the revision field, so that a
   later fix can be made in the metal layers alone.

@@ -927,8 +927,9 @@ Spare cells and the revision field
 
 Release 2.0 is built from synthesis with release 1.2's function in the RTL, and
 its layout carries what a later change in the metal layers alone needs. Releases
-3.0 and 4.0 are laid out anew by the same flow and carry the same pool, whose join
-groups then serve any small fix. Such a
+3.0 and 4.0 are laid out anew by the same flow and carry a pool of the same kinds,
+placed anew (65 groups of 1,973 cells in release 4.0), whose join groups then serve
+any small fix. Such a
 change keeps every cell, tap and fill cell where it is and alters only the
 contacts from li1 up (mcon, met1 to met4 and their vias), so its gates must
 already stand on the die near the registers that it changes, with inputs that

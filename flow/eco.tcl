@@ -276,12 +276,13 @@ puts "eco: [tcl::mathop::+ 0 {*}[dict values $delays]] delay cells ahead of [dic
 # Give each load behind a buffered tie cell a tie cell of its own
 #
 # The timer holds the net of a tie cell at its constant and times no slew on it, so the
-# repairs put buffers on such a net for its length and never size them. On run l40-1 one
-# tie cell of synthesis fed the D pins of the core reset synchronizer and of
-# u_cfg_sync.awake, 400 um apart, through a chain of five buffers, and sign-off read
-# 1.18 ns of slew at the fourth against the limit of 1.0 ns. A constant needs no buffer:
-# every load behind such a chain takes a tie cell beside it, and the chain with its
-# antenna diodes is taken out. Spare and revision tie cells drive no buffer and are left.
+# repairs put buffers on such a net for its length and never size them. On run l40-1 the
+# global-route stage put six buffers behind one tie cell of synthesis, towards the D pins
+# of u_cfg_sync.awake, u_reg_reset.stage1 and u_edge_locator.pair_lane[1][1], and
+# sign-off read 1.18 ns of slew on the 390 um net of the fifth against the limit of
+# 1.0 ns. A constant needs no buffer: every load behind such buffers takes a tie cell
+# beside it, and the buffers with their antenna diodes are taken out. Loads on the tie
+# cell's own net stay on it. Spare and revision tie cells drive no buffer and are left.
 proc constant_chain {net inverted} {
     set sinks {}
     set cells {}

@@ -4,7 +4,7 @@ Release run release-10
 Release 4.0 built and signed off once as a new user would: a clean clone of commit
 ec33816 with an empty ``build`` folder, and ``make signoff SIGNOFF_ARGS=--record`` with
 HOME set to an empty folder and PATH alone, on 8 layout threads. It took 55 minutes and
-ended with exit 0. The final DEF has the SHA-256 10158f6c143d5fe4..., the same as that of
+ended with exit 0. The final DEF has the SHA-256 110158f6c143d5fe..., the same as that of
 ``build/flow`` after the working build's ECO and final stages of the same commit. The
 picture ``runs/release-10.png`` is ``make picture-spares`` of that build.
 
@@ -14,21 +14,25 @@ readback, because the ECO stage had given each new tie cell and its net the same
    build/flow/handoff/edc.v:457399: ERROR: Cannot add cell `\_073838__load_0' because a
      signal with the same name was already created at build/flow/handoff/edc.v:64794.7-64794.22!
 
-Commit ec33816 names the nets apart, and the run was made again from a new clone.
+Commit ec33816 names the nets apart, and the run was made again from a new clone, whose
+log replaced that of the first attempt, so the line above is all that was kept of it.
 
 ::
 
    eco: tie cell _073838_ LO feeds 4 loads through 13 buffers and diodes
    eco: tie cell _073839_ HI feeds 3 loads through 6 buffers and diodes
    eco: 0 router violations, 0 unrouted nets, 0 wiring faults, 0 antenna nets
-   figures: bench_line_cycles=512 bench_cycles=90605 ... synth_cells=48961 die_area_um2=6.8062e+06 core_area_um2=6.6839e+06 cell_area_um2=7.3871e+05 wire_length_um=4.4044e+06 power_mw=256.73 period_ns=9.52 setup_slack_ns=0.65263 hold_slack_ns=0.086
+   figures: bench_line_cycles=512 bench_cycles=90605 ... synth_cells=48961 die_area_um2=6.8062e+06 core_area_um2=6.6839e+06 cell_area_um2=7.3871e+05 wire_length_um=4.4044e+06 power_mw=256.73 period_ns=9.52 setup_slack_ns=0.65263 hold_slack_ns=0.086244 ...
    SIGNOFF OPEN edc (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
    spares-check: 1973 spare cells in 65 groups (65 planned by the site search)
    scan-check: PASS
    power-check: idle 3.396 mW against full load 60.178 mW: 5.64%, limit 15%  pass
    clock-check: clk_insertion_ns               4.062      limit <= 4.5   pass
    clock-check: clk_skew_ns                    0.561      limit <= 0.7   pass
-   parasitics-check: met1 98.4%, met2 96.1%, met3 98.9%, met4 96.7% within 10%  pass
+   parasitics-check: met1    1097 nets,   1079 within 10%,  98.4%  limit >= 90%  median estimate/extracted 1.000  pass
+   parasitics-check: met2    1236 nets,   1188 within 10%,  96.1%  limit >= 90%  median estimate/extracted 1.000  pass
+   parasitics-check: met3    1824 nets,   1804 within 10%,  98.9%  limit >= 90%  median estimate/extracted 1.000  pass
+   parasitics-check: met4    1381 nets,   1335 within 10%,  96.7%  limit >= 90%  median estimate/extracted 1.000  pass
    checkpoint-margin: all checks passed
 
 Sign-off passed every check but the 5.7 mm2 outline goal, listed in
@@ -58,4 +62,8 @@ The release run does not run ``make ci``. CI (``.ci/run`` with an empty HOME) pa
 clean clone of d8c39be, whose layout differs from ec33816's only in the names of the new
 tie nets, in 25.2 minutes while the first release attempt ran beside it, with the
 project's equivalence proof of the routed netlist EQUIVALENT, the fault corner_context
-caught and one_row failing as listed.
+caught and one_row failing as listed. Its log was overwritten by the next CI run.
+CI passed again on a clean clone of e9c2d76, which holds ec33816's layout inputs and the
+record of this run, in 24.2 minutes: its final DEF has the SHA-256 110158f6c143d5fe...,
+the same as this run's, the project's equivalence proof of it is EQUIVALENT, the fault
+corner_context is caught by the scans run, and one_row fails as listed.

@@ -50,9 +50,11 @@ zero gating of the three rows, ``pos_test`` and ``line_end``, and adds the regis
 places, several inside cones that synthesis merged with the address adders. The setup
 slack at ss on release 3.1's layout (release run release-9's DEF and extraction, read with
 OpenSTA) is 1.167 ns into ``pos_word``, 1.53 ns into ``pos_line``, 2.01 to 2.04 ns into the
-range registers and 2.07 to 3.11 ns at the banks' ``csb1`` pins, against about 1.5 ns for
-one leg through the pool (:doc:`spares-1`). Release 2.1's change of about 100 gates took
-31 trials and moved 238 other nets (:doc:`eco21-1`). The mend was therefore laid out
+range registers and 2.07 to 3.11 ns at the banks' ``csb1`` pins. A fix through the pool
+costs about 1.5 ns at ss for its two legs and the spare gate's stage (``doc/plan.rst``,
+"Quantity and placement"), and the mend would put several such stages in a row on the
+paths into ``pos_word``. Release 2.1's change of about 100 gates took 31 trials and
+moved 238 other nets (:doc:`eco21-1`). The mend was therefore laid out
 anew. No trial change in metal was run, so this rests on the estimate.
 
 Layout
@@ -67,10 +69,14 @@ l40-1     0d7151b  ``make final`` in ``build/flow``, 8 threads, 19 minutes: die 
                    placement, tree, global-route, detailed-route and ECO checkpoints, hold
                    +0.096 ns, 0 overflow, 0 router violations
 signoff   0d7151b  ``make signoff`` on l40-1: SIGNOFF FAIL, 28 passed, failed electrical (2
-                   pins over the slew limit), open goals (5.7 mm2)
+                   pins over the slew limit), open goals (5.7 mm2); make exit 2, and the
+                   own checks of the clock and the parasitics did not run validly (below)
 l40-2     d12eac1  the ECO stage with the tie split, on a copy of l40-1's routed database:
                    2 tie nets split, 0 router violations, no slew over a limit in OpenSTA
-                   on the stage's extraction; setup +0.516, hold +0.096 ns
+                   on the stage's extraction; setup +0.516, hold +0.096 ns; 66,011 cells,
+                   0.739 mm2. ``signoff run --only electrical,slack`` on the same layout
+                   in ``build/flow``: electrical 19 of 19, slack 48 of 48, setup +0.653 ns,
+                   hold +0.086 ns
 ========  =======  =========================================================================
 
 Sign-off of l40-1 failed only its electrical check::
@@ -78,20 +84,30 @@ Sign-off of l40-1 failed only its electrical check::
    fail slew/func/ss_100C_1v60: 2 pins over; worst load_slew13079/A 1.18 ns (at most 1),
      load_slew13078/X 1.175 ns (at most 1)
 
-Both pins lie on a chain of five buffers (``load_slew13074`` to ``load_slew13079``) that
-one tie cell of synthesis, ``_073839_``, drives to the D pins of
-``u_core_reset.stage1`` and ``u_cfg_sync.awake``, 400 um apart. ``load_slew13078``
-(buf_2) drives 0.152 pF. The flow's own extraction gives the same wire (0.154 pF), and
-OpenSTA on it reads the same 1.19 ns, but the layout tool's timer holds a tie cell's net at
+One tie cell of synthesis, ``_073839_`` at (592.9, 459.7) um, drives the D pin of
+``u_core_reset.stage1`` directly, about 940 um away, and through six buffers
+(``load_slew13074`` to ``load_slew13079``, which the global-route stage added) the D pins
+of ``u_edge_locator.pair_lane[1][1]``, ``u_cfg_sync.awake`` and ``u_reg_reset.stage1``.
+``load_slew13078`` (buf_2) drives the 390 um net to ``load_slew13079``, 0.152 pF of wire in
+sign-off's extraction and 0.154 pF in the flow's. OpenSTA, run on that layout in a scratch
+session whose output was not kept, read 1.19 ns at ``load_slew13079/A`` on the flow's
+extraction and 1.18 ns on sign-off's, but the layout tool's timer holds a tie cell's net at
 its constant and reports 0.0000 ns at the buffer's output, so the ECO stage's repair
 rounds never saw the pin. Sign-off read every other limit and every slack as passing:
 setup, hold, DRC, LVS, antennas, bench 16 of 16, gate-level simulation 24 of 24,
 equivalence, mutants and coverage.
 
+That ``make signoff`` ended with exit 2. While its own checks ran, the ECO stage of
+d12eac1 was committed in the same checkout, so the make ran the new ECO and final stages
+for the clock and parasitic checks, which then failed against l40-1's extraction ("14 nets
+are partly annotated", "18 extracted nets are not in the layout"). Those checks of l40-1
+therefore did not run validly, and the release run gives them.
+
 The ECO stage (commit d12eac1) now follows each non-spare, non-revision tie cell whose
 net feeds buffers or inverters to the loads behind them, puts a tie cell of the right
-level beside each load, and takes the chain and its antenna diodes out, with every other
-cell locked, before its repair rounds. On l40-1's routed database it found two such
+level beside each load, and takes the buffers and their antenna diodes out, with every
+other cell locked, before its repair rounds. Loads on the tie cell's own net stay on it,
+so ``u_core_reset.stage1`` keeps its unbuffered 940 um net, which sign-off passes. On l40-1's routed database it found two such
 nets::
 
    eco: tie cell _073838_ LO feeds 4 loads through 13 buffers and diodes

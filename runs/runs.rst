@@ -1191,14 +1191,14 @@ the ECO checkpoint's slack.
      - :doc:`release40-1`
    * - l40-2
      - d12eac1 (ECO stage alone, on l40-1's routed database)
-     - ECO
+     - ECO; sign-off electrical and slack pass (setup +0.653)
      - +0.516
      - 0.00
      - +0.096
      - \-
      - 0
-     - \-
-     - \-
+     - 66,011
+     - 0.739
      - :doc:`release40-1`
    * - release-10
      - ec33816
