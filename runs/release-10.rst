@@ -66,4 +66,6 @@ caught and one_row failing as listed. Its log was overwritten by the next CI run
 CI passed again on a clean clone of e9c2d76, which holds ec33816's layout inputs and the
 record of this run, in 24.2 minutes: its final DEF has the SHA-256 110158f6c143d5fe...,
 the same as this run's, the project's equivalence proof of it is EQUIVALENT, the fault
-corner_context is caught by the scans run, and one_row fails as listed.
+corner_context is caught by the scans run, and one_row fails as listed. It passed once
+more on a clean clone of e0cccb9, which adds corrections of the documents and records and
+of a comment of the ECO stage, in 25.1 minutes with the same final DEF.
