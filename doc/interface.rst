@@ -270,13 +270,13 @@ in the core only after a commit (see the section on registers in :doc:`plan`).
 =======  ==================  ======  =====================================  =========
 Address  Name                Access  Fields                                 Reset
 =======  ==================  ======  =====================================  =========
-0x00     ID                  RO      32'h4544_4340 (release 4.0), 7:0       \-
+0x00     ID                  RO      32'h4544_4350 (release 5.0), 7:0       \-
                                      revision: 7:4 all-layer release, 3:0
                                      change in metal (1.1, 1.2, 2.0, 2.1,
-                                     3.0 and 3.1 read 32'h4544_4301,
+                                     3.0, 3.1 and 4.0 read 32'h4544_4301,
                                      32'h4544_4302, 32'h4544_4320,
-                                     32'h4544_4321, 32'h4544_4330 and
-                                     32'h4544_4331)
+                                     32'h4544_4321, 32'h4544_4330,
+                                     32'h4544_4331 and 32'h4544_4340)
 0x01     CONTROL             RW      0 COMMIT (write 1 to commit, reads 0)  0
 \                                    1 SNAPSHOT (write 1, reads 0)
 \                                    15:8 TAG, committed with the

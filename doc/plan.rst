@@ -149,7 +149,10 @@ no edge. Otherwise, with ``a = d[peak-1]``, ``b = d[peak]`` and ``c = d[peak+1]`
 
 This is the vertex of the parabola through the three gradient values, rounded to
 a quarter pixel and limited to half a pixel each way. The result of a wrong-length
-line is discarded.
+line is discarded. A wrong-length line can end right behind a good line while the
+good line's result is still being formed, and the good line's result and context
+then leave the unit unchanged, so the good line still reaches the predictor and the
+notch detector.
 
 Contour predictor
 -----------------
@@ -1096,7 +1099,7 @@ Revision field
 The ID register's bits 7:0 are the revision: bits 7:4 give the all-layer release
 and bits 3:0 the change in metal on it. Release 2.0 reads 32'h4544_4320 and its
 change in metal, release 2.1, 32'h4544_4321; release 3.0 reads 32'h4544_4330 and
-release 3.1 32'h4544_4331, and release 4.0 reads 32'h4544_4340. Releases 1.1 and 1.2, built
+release 3.1 32'h4544_4331, release 4.0 reads 32'h4544_4340 and release 5.0 32'h4544_4350. Releases 1.1 and 1.2, built
 before this split, read 32'h4544_4301 and 32'h4544_4302. Each bit comes from a
 tie cell of its own in the register file (``u_reg_file.u_revision.u_bit[i].u_tie``),
 whose HI or LO output drives the read multiplexer and whose other output is

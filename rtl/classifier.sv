@@ -156,7 +156,7 @@ module classifier
   // Fetch the row's forecast at its first word
   assign table_slot = rid_info.slot;
 
-  // The first row of a scan is taken as not tracked here, because that row can start before the predictor has finished its line.
+  // The first row of a scan is taken as not tracked here, because its table entry holds the forecast made by the last line of the scan before.
   always_ff @(posedge gclk) begin
     if (rid_valid && (rid_word == 9'd0)) begin
       start_forecast <= table_forecast;

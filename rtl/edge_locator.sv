@@ -60,7 +60,6 @@ module edge_locator
 
   logic [2:0]        end_delay;
   logic [3:0]        finish_delay;
-  logic              good_hold;
 
   logic              snap_valid;
   logic [10:0]       snap_code;
@@ -216,29 +215,37 @@ module edge_locator
     end
   end
 
-  // Hold the line's context until its result leaves
+  // Hold the context of a good line only.
+  // A short line can end right behind a good one while the good line's result is still in the
+  // pipeline, so a line that is not good must leave the context and the delay alone.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      good_hold <= 1'b0;
       edge_info <= '0;
-    end else if (line_end) begin
-      good_hold <= line_good;
+    end else if (line_end & line_good) begin
       edge_info <= line_info;
     end
   end
 
-  // Delay the end of line past the peak tracker
+  // Good lines are a whole slot apart, far longer than the pipeline
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(line_end && line_good && ((|end_delay) || (|finish_delay) || edge_valid)));
+
+  // Carry the end of a good line past the peak tracker
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       end_delay    <= '0;
       finish_delay <= '0;
       edge_valid   <= 1'b0;
     end else begin
-      end_delay    <= {end_delay[1:0], line_end};
+      end_delay    <= {end_delay[1:0], line_end & line_good};
       finish_delay <= {finish_delay[2:0], end_delay[2]};
-      edge_valid   <= finish_delay[3] & good_hold;
+      edge_valid   <= finish_delay[3];
     end
   end
+
+  // The next line's word 0 may reach the tracker no earlier than the snapshot of the line before
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(word_take && (word_index == 9'd0) && (end_delay[0] || end_delay[1])));
 
   // Take the peak of the finished line
   always_ff @(posedge gclk) begin

@@ -44,8 +44,8 @@ module reg_file
   localparam logic [7:0] ADDR_LINE_ERRORS    = 8'h24;
   localparam logic [7:0] ADDR_SATURATED      = 8'h25;
 
-  // Release 4.0: revision 8'h40, 7:4 the all-layer release and 3:0 the change in metal
-  localparam logic [7:0]  REVISION = 8'h40;
+  // Release 5.0: revision 8'h50, 7:4 the all-layer release and 3:0 the change in metal
+  localparam logic [7:0]  REVISION = 8'h50;
 
   logic [7:0]   revision;
 
