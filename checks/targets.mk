@@ -6,6 +6,7 @@ include checks/spares/spares.mk
 include tests/faults/faults.mk
 
 .PHONY: ci signoff signoff-ci early model-check reset-check equiv-placed equiv-final power-sources-check bench-checks
+.PHONY: bench-two-lanes
 .PHONY: check-clock check-clock-selftest check-parasitics check-parasitics-selftest check-margins check-margins-selftest
 
 # The committed supply feed points against the power grid of the flow
@@ -19,8 +20,14 @@ signoff-ci:
 
 # Every bench run with the checks bound inside the design: reads past an array, the
 # scan-start neighbour rule, stopped clocks while idle and kept bits under a visited mark
+BENCH_CHECKS_OUT ?= build/bench-checks
 bench-checks:
-	python3 tb/run_checks.py --out build/bench-checks --jobs 4
+	python3 tb/run_checks.py --out $(BENCH_CHECKS_OUT) --jobs 4
+
+# The two-lane runs, on a copy of the RTL whose top takes LANES = 2
+BENCH_TWO_LANES_OUT ?= build/bench-two-lanes
+bench-two-lanes:
+	python3 tb/run_checks.py --lanes 2 --out $(BENCH_TWO_LANES_OUT) --jobs 4
 
 # Constraints and taps of the placed design
 early: $(FLOW)/5_place.odb
@@ -79,6 +86,7 @@ ci:
 ci-rtl:
 	$(MAKE) signoff-ci
 	$(MAKE) bench-checks
+	$(MAKE) bench-two-lanes
 	$(MAKE) reset-check
 	$(MAKE) test-faults
 	$(MAKE) known-misses

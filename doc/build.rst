@@ -114,6 +114,8 @@ Target                      Check
 ``power-sources-check``     the committed supply feed points against the power
                             grid
 ``bench-checks``            every bench run with checks bound inside the design
+``bench-two-lanes``         the bench's two-lane runs, with the same checks, on
+                            a copy of the RTL built at ``LANES`` = 2
 ``known-misses``            each listed miss of ``tests/cases`` still fails the
                             bench with the errors that
                             ``tests/misses/misses.mk`` lists, and
@@ -121,8 +123,8 @@ Target                      Check
 ==========================  ====================================================
 
 ``make signoff`` runs ``power-sources-check`` before the sign-off and the other checks
-of the table after it, except ``bench-checks`` and ``known-misses``, which ``make ci``
-runs.
+of the table after it, except ``bench-checks``, ``bench-two-lanes`` and ``known-misses``,
+which ``make ci`` runs.
 
 ``make idle-sweep`` measures, at four and at two lanes, the idle gap after a line's
 last beat that ends a scan, against the figures of the specification. It runs outside
@@ -144,7 +146,7 @@ The test command, which CI runs on a clean checkout through ``.ci/run``, is::
 It regenerates the test cases and compares them with the committed ones. Then
 two sequences run side by side. The first runs sign-off's bench, coverage and
 mutant checks on the RTL, every bench run with the checks bound inside the design,
-the four-state reset check, the test faults (``make test-faults``: each fault
+the two-lane runs, the four-state reset check, the test faults (``make test-faults``: each fault
 of ``tests/faults`` applied to a copy of the RTL, and the test that must catch it
 seen to fail) and the listed misses with their self-test, into ``build/ci-rtl.log``, which is printed when
 both have ended. The second runs the flow at full size, through detailed routing

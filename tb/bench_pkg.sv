@@ -68,6 +68,7 @@ package bench_pkg;
     bit           allow_cuts;
     bit           prefix_only;
     int           scan_lines [int];
+    int           scan_reasons [int];
     int           crack_rows [$];
     bit           scan_ended [int];
     int           after_scan_end;
@@ -93,6 +94,7 @@ package bench_pkg;
     // smallest CRACK_MIN_LENGTH that the case commits, 0 where unknown
     int           crack_min_length;
     int           crack_parts_received;
+    int           notches_before_wrong_line;
 
     // line of expect.hex of each record by source and place, and the cycle of its arrival
     int           expect_line [int];
@@ -153,6 +155,7 @@ package bench_pkg;
       allow_cuts = 0;
       prefix_only = 0;
       scan_lines.delete();
+      scan_reasons.delete();
       crack_rows.delete();
       scan_ended.delete();
       after_scan_end = 0;
@@ -176,6 +179,7 @@ package bench_pkg;
       crack_range_last = 0;
       crack_min_length = 0;
       crack_parts_received = 0;
+      notches_before_wrong_line = 0;
       expect_line.delete();
       arrival.delete();
       expected_lines = 0;
@@ -221,6 +225,7 @@ package bench_pkg;
       end
       if (record[63:60] == 4'd7) begin
         scan_lines[int'(record[59:48])] = int'(record[47:28]);
+        scan_reasons[int'(record[59:48])] = int'(record[27:26]);
         scan_ends++;
       end
       if (record[63:60] == 4'd4)
@@ -432,6 +437,8 @@ package bench_pkg;
       end
       if (record[63:60] == 4'd2)
         crack_rows.push_back(record_row(record));
+      if (record[63:60] == 4'd3)
+        note_notch(record);
       if (record[63:60] == 4'd7)
         scan_ended[int'(record[59:48])] = 1;
       if (source == STRIP && scan_ended.exists(int'(record[59:48])))
@@ -439,6 +446,15 @@ package bench_pkg;
       if (source == STRIP)
         strip_since_lost++;
       matched++;
+    endfunction
+
+    // count notch runs that the last good line of a scan ended by a wrong length ends
+    function void note_notch(logic [127:0] record);
+      int scan;
+      scan = int'(record[59:48]);
+      if (scan_reasons.exists(scan) && scan_reasons[scan] == 3
+          && int'(record[47:28]) + int'(record[27:18]) + 1 == scan_lines[scan])
+        notches_before_wrong_line++;
     endfunction
 
     function void final_check();
@@ -462,6 +478,8 @@ package bench_pkg;
       $display("bench: expected crack parts %0d with a first-line reach, %0d with a last-line range", crack_reach_first,
                crack_range_last);
       $display("bench: %0d crack parts received", crack_parts_received);
+      $display("bench: %0d notch records of a run ended by the last line before a wrong-length line",
+               notches_before_wrong_line);
       if (prefix_only)
         return;
       tail = 0;

@@ -13,7 +13,7 @@ module edc_tb;
   localparam logic [7:0] ADDR_RIDGE       = 8'h18;
   localparam logic [7:0] ADDR_LINES       = 8'h20;
   localparam logic [7:0] ADDR_SATURATED   = 8'h25;
-  localparam logic [31:0] ID_VALUE        = 32'h4544_4340;
+  localparam logic [31:0] ID_VALUE        = 32'h4544_4350;
 
   // status bits
   localparam int COMMIT_PENDING   = 0;
@@ -108,9 +108,11 @@ module edc_tb;
   string walk_case = "long_walk";
   string held_case = "many_parts";
   string commit_case = "";
+  string scans_case = "";
   string case_root = "tests/cases";
   int    seed = 1;
   real   clk_period = 9.52;
+  int    lanes = 4;
   real   reg_period = 40.0;
   longint cycle = 0;
   longint cycle_limit = 900_000;
@@ -400,6 +402,7 @@ module edc_tb;
   longint      first_line_cycle = -1;
   longint      last_line_cycle = -1;
   longint      last_beat_cycle = 0;
+  longint      case_line_starts [$];
   longint      stalled_cycles = 0;
   int          source_index = 0;
 
@@ -420,6 +423,7 @@ module edc_tb;
 
   task automatic queue_case();
     source_index = 0;
+    case_line_starts.delete();
     for (int i = 0; i < beat_count; i++)
       source_queue.push_back(case_beats[i]);
   endtask
@@ -463,6 +467,7 @@ module edc_tb;
           first_line_cycle = cycle - 1;
         last_line_cycle = cycle - 1;
         line_start_cycle = cycle - 1;
+        case_line_starts.push_back(cycle - 1);
         line_beats_taken = 0;
         if (deadline_armed) begin
           deadline_armed = 0;
@@ -579,13 +584,29 @@ module edc_tb;
 
   // Input back-pressure
 
-  // Besides the width conversion, at most one cycle a beat, pix_tready stays low
-  // only after a line of the wrong length until its slot is over, and from rst_n
-  // until the reloaded settings are in place. The slot of a line starts when its
-  // first word reaches the line store, three cycles after its first beat is taken.
-  localparam int LINE_STALLS = 256;
-  localparam int STALL_RUN   = 1;
+  // Besides the width conversion, at most one cycle a beat at four lanes and three
+  // at two, pix_tready stays low only after a line of the wrong length until its
+  // slot is over, and from rst_n until the reloaded settings are in place. The slot
+  // of a line starts when its first word reaches the line store, three cycles after
+  // its first beat is taken. At two lanes the words of the short line are paced, so
+  // its slot takes two more cycles for each of its beats.
   localparam int HOLD_SLACK  = 3;
+
+  int beat_cycles = 2;
+  int line_time = 512;
+  int stall_run_most = 1;
+  int line_stalls_most = 256;
+
+  task automatic set_lanes();
+    if (lanes != 4 && lanes != 2) begin
+      bench_log::error($sformatf("+lanes=%0d, the design takes 4 or 2", lanes));
+      finish_run();
+    end
+    beat_cycles = 8 / lanes;
+    line_time = 256 * beat_cycles;
+    stall_run_most = beat_cycles - 1;
+    line_stalls_most = 256 * (beat_cycles - 1);
+  endtask
 
   task automatic watch_input();
     if (core_in_reset())
@@ -597,7 +618,7 @@ module edc_tb;
       stall_run++;
       if (stall_run > longest_stall_run)
         longest_stall_run = stall_run;
-      if (stall_run == STALL_RUN + 1)
+      if (stall_run == stall_run_most + 1)
         bench_log::error($sformatf("pix_tready low for %0d cycles in a row with a beat offered, line %0d",
                                    stall_run, lines_accepted));
     end else begin
@@ -608,10 +629,10 @@ module edc_tb;
   // judge the stalls of a line at its last beat
   task automatic end_line_stalls();
     if (line_beats_taken != 256) begin
-      input_hold_end = line_start_cycle + 512 + HOLD_SLACK;
-    end else if (line_stalls > LINE_STALLS) begin
-      bench_log::error($sformatf("line %0d stalled %0d cycles, more than the %0d of a line in 512 cycles",
-                                 lines_accepted, line_stalls, LINE_STALLS));
+      input_hold_end = line_start_cycle + 512 + (beat_cycles - 2) * line_beats_taken + HOLD_SLACK;
+    end else if (line_stalls > line_stalls_most) begin
+      bench_log::error($sformatf("line %0d stalled %0d cycles, more than the %0d of a line in %0d cycles",
+                                 lines_accepted, line_stalls, line_stalls_most, line_time));
     end
     if (line_beats_taken == 256 && line_stalls > most_line_stalls)
       most_line_stalls = line_stalls;
@@ -640,7 +661,7 @@ module edc_tb;
     end
     if (deadline_slots.size() <= deadlines_met || sink_mode == READY_HOLD)
       return;
-    limit = deadline_slots[deadlines_met] + 512 + ROW_LATENCY + 128 * 100 / sink_ready_percent;
+    limit = deadline_slots[deadlines_met] + line_time + ROW_LATENCY + 128 * 100 / sink_ready_percent;
     if (cycle > limit) begin
       bench_log::error($sformatf("no saturated record by cycle %0d, the slot that needs the strip's buffer started at %0d",
                                  limit, deadline_slots[deadlines_met]));
@@ -1099,9 +1120,10 @@ module edc_tb;
     $display("bench: %0d lines from cycle %0d to %0d", case_lines, first_line_cycle, last_line_cycle);
     $display("FIGURE line_cycles %0.2f", line_cycles);
 
-    // check that back-to-back lines take 512 cycles each
-    if (last_line_cycle - first_line_cycle != 512 * (case_lines - 1))
-      bench_log::error($sformatf("back-to-back lines took %0.2f cycles each, expected 512", line_cycles));
+    // check that back-to-back lines take a line time each
+    if (last_line_cycle - first_line_cycle != line_time * (case_lines - 1))
+      bench_log::error($sformatf("back-to-back lines took %0.2f cycles each, expected %0d", line_cycles,
+                                 line_time));
   endtask
 
   task automatic test_idle();
@@ -1338,18 +1360,68 @@ module edc_tb;
     require_content(records.chips_to_line_end > 0, "chip after a search that reaches radial index 2047");
   endtask
 
+  // A short line taken right behind the last good line of a scan, which ends a
+  // notch run there. Every line of the case from line 2 up to the short one must
+  // start a line time after the one before it, so that no beat slot was missed.
+  // Line 1 can start a few cycles early at two lanes, because the input registers
+  // take the first beats of line 0 ahead of the pacing.
+  task automatic check_short_behind();
+    int line;
+    int beats;
+    int short_line;
+    line = 0;
+    beats = 0;
+    short_line = -1;
+    for (int i = 0; i < beat_count && short_line < 0; i++)
+      if (!case_beats[i][69] && !case_beats[i][70]) begin
+        beats++;
+        if (case_beats[i][64]) begin
+          if (beats < 256)
+            short_line = line;
+          line++;
+          beats = 0;
+        end
+      end
+    require_content(short_line > 0, "short line after a good line");
+    require_content(records.notches_before_wrong_line > 0,
+                    "notch record of a run ended by the last good line before a short line");
+    if (short_line <= 0)
+      return;
+    if (case_line_starts.size() <= short_line) begin
+      bench_log::error($sformatf("%0d lines of %s taken, the short line is line %0d", case_line_starts.size(),
+                                 case_name, short_line));
+      return;
+    end
+    $display("bench: short line %0d of %s started %0d cycles after the line before it", short_line, case_name,
+             case_line_starts[short_line] - case_line_starts[short_line - 1]);
+    for (int i = 2; i <= short_line; i++)
+      if (case_line_starts[i] - case_line_starts[i - 1] != line_time) begin
+        bench_log::error($sformatf("line %0d of %s started %0d cycles after the line before it, not %0d", i,
+                                   case_name, case_line_starts[i] - case_line_starts[i - 1], line_time));
+        break;
+      end
+  endtask
+
   task automatic test_scans();
     string names [$];
     int late;
-    names.push_back("scans");
-    names.push_back("predict");
-    names.push_back("short");
-    names.push_back("hold");
-    names.push_back("shifted_lines");
-    names.push_back("eccentric_parts");
-    names.push_back("corner_tail");
-    names.push_back("corner_tail_above");
-    names.push_back("rounding");
+    if (scans_case != "") begin
+      split_names(scans_case, names);
+    end else begin
+      names.push_back("scans");
+      names.push_back("predict");
+      names.push_back("short");
+      names.push_back("hold");
+      names.push_back("shifted_lines");
+      names.push_back("eccentric_parts");
+      names.push_back("corner_tail");
+      names.push_back("corner_tail_above");
+      names.push_back("rounding");
+      names.push_back("short_behind_1");
+      names.push_back("short_behind_2");
+      names.push_back("short_behind_3");
+      names.push_back("short_behind_pair");
+    end
     late = 0;
     for (int i = 0; i < names.size(); i++) begin
       if (i > 0) begin
@@ -1361,11 +1433,13 @@ module edc_tb;
         require_content(records.chip_parts_first > 0 && records.chip_parts_last > 0, "chip parts of the long chip");
       if (names[i] == "corner_tail" || names[i] == "corner_tail_above")
         require_content(records.chips_overflowed > 0, "chip after a skipped push and a search");
+      if (names[i].substr(0, 11) == "short_behind")
+        check_short_behind();
       late += records.after_scan_end;
     end
 
     // the processor must have worked on a last strip after its scan ended
-    if (late == 0)
+    if (scans_case == "" && late == 0)
       bench_log::error("no strip record left after the end of its scan");
   endtask
 
@@ -2192,8 +2266,12 @@ module edc_tb;
     void'($value$plusargs("walk_case=%s", walk_case));
     void'($value$plusargs("held_case=%s", held_case));
     void'($value$plusargs("commit_case=%s", commit_case));
+    void'($value$plusargs("scans_case=%s", scans_case));
+    void'($value$plusargs("lanes=%d", lanes));
     void'($urandom(seed));
-    $display("bench: test %s, seed %0d, clk %0.2f ns, cases in %s", test_name, seed, clk_period, case_root);
+    set_lanes();
+    $display("bench: test %s, seed %0d, clk %0.2f ns, %0d lanes, cases in %s", test_name, seed, clk_period, lanes,
+             case_root);
 
     // both resets from time 0, as at power-on
     if (test_name != "both_reset") begin
@@ -2216,7 +2294,7 @@ module edc_tb;
       "workload", "idle", "commits":           cycle_limit = 300_000;
       "stress", "saturate", "reg_reset":       cycle_limit = 600_000;
       "queue":                                 cycle_limit = 700_000;
-      "scans":                                 cycle_limit = 1_700_000;
+      "scans":                                 cycle_limit = 2_900_000;
       default:                                 cycle_limit = 900_000;
     endcase
 

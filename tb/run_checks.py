@@ -42,9 +42,40 @@ FAULTS = [
      "+test=stress +stress_case=strips,split_crack,cross_cracks", "below CRACK_MIN_LENGTH"),
 ]
 
+# Runs of the bench built at two lanes
+TWO_LANE_RUNS = ["+test=scans +scans_case=short_behind_1"]
+LANES_DEFAULT = "parameter int LANES = 4"
+
 
 def report(text):
     print("checks: " + text, flush=True)
+
+
+def lanes_tree(design, rtl_root, folder, lanes):
+    """Copy the RTL with the top's LANES default changed, and return the copy.
+
+    The bench instantiates the design without parameters, so that it also runs on a
+    netlist, and the lane count therefore has to be the default of the copy.
+    """
+    tree = os.path.join(folder, "rtl_lanes%d" % lanes)
+    shutil.rmtree(tree, ignore_errors=True)
+    for source in design["files"]:
+        os.makedirs(os.path.dirname(os.path.join(tree, source)), exist_ok=True)
+        shutil.copy(os.path.join(rtl_root, source), os.path.join(tree, source))
+    top = [os.path.join(tree, source) for source in design["files"]
+           if os.path.basename(source) == design["top"] + ".sv"]
+    if len(top) != 1:
+        report("error: no file of the top %s in design.json" % design["top"])
+        return None
+    with open(top[0]) as handle:
+        code = handle.read()
+    if code.count(LANES_DEFAULT) != 1:
+        report("error: '%s' is not in %s once" % (LANES_DEFAULT, os.path.basename(top[0])))
+        return None
+    with open(top[0], "w") as handle:
+        handle.write(code.replace(LANES_DEFAULT, "parameter int LANES = %d" % lanes))
+    report("RTL copied to %s with LANES = %d" % (tree, lanes))
+    return tree
 
 
 def build(design, rtl_root, folder, jobs):
@@ -67,14 +98,15 @@ def build(design, rtl_root, folder, jobs):
     return os.path.join(folder, "obj", bench["top"])
 
 
-def run(executable, plusargs, period, folder, seconds):
+def run(executable, plusargs, period, folder, seconds, lanes=4):
     """Run one set of plusargs from the repository root and judge its log."""
     name = plusargs.replace("+", "").replace(" ", ",")
     log = os.path.join(folder, name.replace("=", "_").replace(",", "_") + ".log")
+    extra = ["+lanes=%d" % lanes] if lanes != 4 else []
     start = time.time()
     with open(log, "w") as handle:
         try:
-            result = subprocess.run([executable] + plusargs.split() + ["+period_ns=%g" % period],
+            result = subprocess.run([executable] + plusargs.split() + extra + ["+period_ns=%g" % period],
                                     cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=seconds)
             code = result.returncode
         except subprocess.TimeoutExpired:
@@ -143,6 +175,8 @@ def main():
     parser.add_argument("--seconds", type=int, default=120, help="time limit of one run")
     parser.add_argument("--only", nargs="*", help="plusargs strings to run instead of the bench list")
     parser.add_argument("--selftest", action="store_true", help="see each check fail on a design fault")
+    parser.add_argument("--lanes", type=int, choices=(4, 2), default=4,
+                        help="lanes of the build; at 2 the two-lane runs are made (default 4)")
     arguments = parser.parse_args()
 
     with open(os.path.join(ROOT, "design.json")) as handle:
@@ -156,15 +190,21 @@ def main():
             return 1
         report("self-test: every fault caught")
         return 0
-    executable = build(design, os.path.abspath(arguments.rtl), out, arguments.jobs)
+    rtl_root = os.path.abspath(arguments.rtl)
+    if arguments.lanes != 4:
+        rtl_root = lanes_tree(design, rtl_root, out, arguments.lanes)
+        if rtl_root is None:
+            report("failed: no RTL at %d lanes" % arguments.lanes)
+            return 1
+    executable = build(design, rtl_root, out, arguments.jobs)
     if executable is None:
         return 1
     period = design["clocks"][0]["period_ns"]
-    runs = arguments.only or design["bench"]["plusargs"]
+    runs = arguments.only or (design["bench"]["plusargs"] if arguments.lanes == 4 else TWO_LANE_RUNS)
 
     outcomes = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = [pool.submit(run, executable, plusargs, period, out, arguments.seconds)
+        futures = [pool.submit(run, executable, plusargs, period, out, arguments.seconds, arguments.lanes)
                    for plusargs in runs]
         for future in futures:
             outcome = future.result()
@@ -198,6 +238,13 @@ def main():
                        % (outcome["name"], kind, values[1], values[3]))
 
     failures = [outcome["name"] for outcome in outcomes if outcome["problems"]]
+    if arguments.lanes != 4:
+        report("the totals of the bound checks are judged on the four-lane runs")
+        if failures:
+            report("failed at %d lanes: %s" % (arguments.lanes, ", ".join(failures)))
+            return 1
+        report("all %d runs pass at %d lanes" % (len(outcomes), arguments.lanes))
+        return 0
     if steps == 0 or words == 0:
         report("error: no run had a step and a search beside a scan start, so the neighbour check never ran")
         failures.append("scan start")

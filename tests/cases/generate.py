@@ -1007,6 +1007,55 @@ def case_one_row():
     return case
 
 
+# Cases of a short line right behind the last good line of a scan: the beats of the
+# short line, and the edges of the gated run before the last good line
+SHORT_BEHIND = {
+    "short_behind_1": (1, (4100,)),
+    "short_behind_2": (2, (4100,)),
+    "short_behind_3": (3, (4100,)),
+    "short_behind_pair": (1, (4100, 4120)),
+}
+SHORT_BEHIND_EDGE = 4000
+SHORT_BEHIND_LAST = 4002
+SHORT_BEHIND_RUN = 14
+
+
+def quarter_edge_line(edge):
+    """Line without noise whose edge the locator places at edge quarter pixels, on a
+    whole pixel or half a pixel outside one."""
+    pixel, quarter = divmod(edge, 4)
+    if quarter == 0:
+        return edge_line(pixel)
+
+    # Raise the middle of the ramp, so that the vertex moves half a pixel out.
+    if quarter == 2:
+        return edge_line(pixel, [(pixel, EDGE_RAMP[3] + 4)])
+    raise ValueError("edge %d is not on a whole or a half pixel" % edge)
+
+
+def case_short_behind(name):
+    beats, run = SHORT_BEHIND[name]
+    case = Case(name)
+    case.settings(scan_length=1024, idle_cycles=60000, search_lo=960, search_hi=1300, edge_threshold=30,
+                  predict_k=1, gate_width=12, notch_min_length=1, notch_max_length=20, notch_min_depth=0,
+                  notch_max_depth=16383, reacquire_length=0)
+
+    # Track a still edge, leave the gate for the run, and end the run with the
+    # scan's last good line, whose result is still in the edge locator when the
+    # short line right behind it ends.
+    case.idle(2000)
+    edges = [SHORT_BEHIND_EDGE] * SHORT_BEHIND_RUN + list(run) + [SHORT_BEHIND_LAST]
+    for line, edge in enumerate(edges):
+        case.line(quarter_edge_line(edge), tuser=line == 0)
+    case.line(edge_line(SHORT_BEHIND_EDGE // 4), beats=beats)
+
+    # one line of the next scan, and an idle gap that closes its strip
+    case.idle(3000)
+    case.line(edge_line(SHORT_BEHIND_EDGE // 4), tuser=True)
+    case.idle(62000)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -1035,6 +1084,8 @@ CASES = {
     "corner_tail_above": case_corner_tail_above,
     "one_row": case_one_row,
 }
+for short_behind in SHORT_BEHIND:
+    CASES[short_behind] = lambda name=short_behind: case_short_behind(name)
 
 
 # strips that each case is meant to lose to the deadline
@@ -1656,13 +1707,50 @@ def check_one_row(folder, result):
     return None
 
 
+def check_short_behind(folder, result):
+    """A notch run ended by the scan's last good line, a short line right behind that
+    line, and the records of the scan end and of the notch."""
+    name = os.path.basename(folder)
+    beats, run = SHORT_BEHIND[name]
+    count = SHORT_BEHIND_RUN + len(run) + 1
+    lines = result["line_list"]
+    if len(lines) <= count or any(not line.good or line.scan.number != 0 for line in lines[:count]):
+        return "scan 0 does not start with %d good lines" % count
+    last, short = lines[count - 1], lines[count]
+    if last.edge != SHORT_BEHIND_LAST or last.gated or not last.tracked:
+        return "line %d is not tracked in the gate at edge %d" % (count - 1, SHORT_BEHIND_LAST)
+    if short.good or len(short.beats) != beats or short.start != last.start + edc_model.SLOT_CYCLES:
+        return "no short line of %d beats right behind line %d" % (beats, count - 1)
+
+    # records of the scan end and the notch of the run
+    found = {}
+    for record in result["records"]:
+        fields = dict(record.fields)
+        fields.pop("first_tracked", None)
+        found.setdefault(record.kind, []).append((record.scan, fields))
+    ends = [item for item in found.get(edc_model.REC_SCAN_END, []) if item[0] == 0]
+    if ends != [(0, dict(lines=count, reason=edc_model.END_WRONG))]:
+        return "scan end records of scan 0 %s, expected %d lines ended by a wrong length" % (ends, count)
+    errors = found.get(edc_model.REC_LINE_ERROR, [])
+    if errors != [(0, dict(line=count, beats=beats, long=0))]:
+        return "line error records %s, expected line %d of scan 0 with %d beats" % (errors, count, beats)
+    notch = dict(line=SHORT_BEHIND_RUN, length=len(run), depth=max(run) - SHORT_BEHIND_EDGE,
+                 forecast=SHORT_BEHIND_EDGE)
+    if found.get(edc_model.REC_NOTCH, []) != [(0, notch)]:
+        return "notch records %s, expected one of scan 0 with %s" % (found.get(edc_model.REC_NOTCH, []), notch)
+    report("%s: short line of %d beat%s right behind line %d, notch of scan 0 %s" % (
+        name, beats, "" if beats == 1 else "s", count - 1, notch))
+    return None
+
+
 # checks of the cases for the neighbourhood, the scan number, the rounding, the
-# search to the line's end and the listed misses
+# search to the line's end, the listed misses and the short line behind a notch
 CASE_CHECKS = {"shifted_lines": check_shifted, "short_first": check_short_first,
                "lost_between": check_lost_between, "eccentric_parts": check_eccentric,
                "rounding": check_rounding, "last_index": check_last_index,
                "corner_tail": check_corner_tail, "corner_tail_above": check_corner_tail_above,
                "one_row": check_one_row}
+CASE_CHECKS.update({name: check_short_behind for name in SHORT_BEHIND})
 
 
 def main():
