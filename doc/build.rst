@@ -2,7 +2,7 @@ Building and checking Chimborazo-EDC
 ====================================
 
 The block is built from its own checkout with the installed tools. ``make``
-builds release 4.0 into ``build/flow``, and ``make signoff`` builds it and signs
+builds release 5.0 into ``build/flow``, and ``make signoff`` builds it and signs
 it off. Earlier releases are built from their own commits (see the README). A
 stage is redone when the content of its inputs changes, not its date.
 Make ``build`` a link to a folder outside the checkout if you want results to
@@ -25,7 +25,7 @@ Folders
 ==================  ==========================================================
 Folder              Contents
 ==================  ==========================================================
-``rtl/``            SystemVerilog of release 4.0, one module per file, top
+``rtl/``            SystemVerilog of release 5.0, one module per file, top
                     ``edc_top``
 ``tb/``             self-checking testbench ``edc_tb``, four-state reset check
                     ``reset_x_tb``, simulation models of the SRAMs and the clock
@@ -80,7 +80,7 @@ Release 3.1's change stage ``flow/bound_eco.tcl`` and ``eco/release30.patch``, w
 takes its sources back to release 3.0's RTL, run at commit eafd91f, where ``make``
 builds release 3.0's layout in ``build/base/flow`` and the change on it, and
 ``make eco-untouched`` and ``make eco-spare-paths`` run ``checks/eco/untouched.py`` and
-``checks/eco/spare_paths.tcl`` on the result. Release 4.0's sources hold release 3.1's
+``checks/eco/spare_paths.tcl`` on the result. Releases 4.0 and 5.0 hold release 3.1's
 function, so the build and CI no longer use these files.
 
 Sign-off and own checks
