@@ -47,7 +47,13 @@ global_route -allow_congestion -guide_file $flow_dir/route.guide -congestion_rep
 source $::env(ESTIMATE_HOOK)
 estimate_parasitics -global_routing
 global_route -start_incremental
-buffer_ports -inputs -outputs
+buffer_ports -inputs
+
+# Drive the outputs with buf_4, which keeps the block's timing model closer to flat timing.
+# On commit 4e2d7b4's layout, with buf_1 at the ports, the model read pix_tready's early
+# clock-to-output 101 ps later than flat timing at ss, and 71 ps with buf_4 swapped in.
+set port_output_buffer sky130_fd_sc_hd__buf_4
+buffer_ports -outputs -buffer_cell $port_output_buffer
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin [expr {$setup_margin_global_route * $core_period}]
 set hold_cells [lmap cell $kit_dont_use_repair { if {$cell in $kit_dont_use_hold} continue; set cell }]
