@@ -1028,3 +1028,36 @@ pass on release 4.0's.
        tail above, region seeded far from it), run ``scans``; fault
        ``corner_context`` (``make test-faults``). No case reaches the right end,
        since column 255 is classified only where the base is held at 1792.
+
+Fault found after release 4.0
+-----------------------------
+
+One fault of every release up to 4.0 loses notch records on legal input. It was found
+with inputs at the block's ports, and is mended in the sources of release 5.0, which is
+laid out anew (``runs/release50-1.rst``). Its cases fail on release 4.0's RTL and pass on
+release 5.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F5
+     - The edge locator took the good flag and context of each line into one register
+       at its end and read them seven cycles later, when the line's result left. A
+       short line sent right behind a scan's last good line, ending within those
+       seven cycles (1 to 3 beats at four lanes, 1 beat at two), overwrote them, so
+       the good line never reached the predictor or the notch detector, and a notch
+       run that it ended was not reported.
+     - Serious
+     - Only the end of a good line enters the edge locator's delay line and its
+       context register (:doc:`plan`, "Edge locator"). The other units that hold a
+       line's, row's or strip's context from one event to a later stage were read
+       for the same cause, and none has it.
+     - Cases ``short_behind_1``, ``short_behind_2``, ``short_behind_3`` and
+       ``short_behind_pair`` (run ``scans``), ``short_behind_1`` at two lanes
+       (``make bench-two-lanes``); fault ``short_behind`` (``make test-faults``)

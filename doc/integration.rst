@@ -11,8 +11,29 @@ register map are given in :doc:`interface`.
 The tables of the outline, pins, clocks, port timing, supply straps and scan
 chains are written into this page by ``make handoff-doc``
 (``flow/integration_tables.py``) from the hand-off views, so that they follow
-the layout. They were last written from release 4.0's layout of release run release-10.
+the layout. They were last written from release 5.0's layout of release run release-11.
 The figures in the text name the run that they come from.
+
+Release 5.0
+-----------
+
+Release 5.0 is laid out anew from synthesis, with release 4.0's function and one mend
+in the RTL, so every hand-off view is new and comes from ``build/flow/handoff``
+(``make handoff``). For the chip it changes this:
+
+* The ID register reads ``32'h4544_4350`` (all-layer release 5, no change in metal).
+* A line of the wrong length that follows a scan's last good line at once no longer
+  drops that good line's edge. Release 4.0 and every earlier release lost the good
+  line in the predictor and the notch detector wherever the short line ended within
+  seven cycles of it (1 to 3 beats at four lanes, 1 beat at two lanes), so a notch
+  run that the good line ended was never reported. On every other case of the
+  testbench, the records are as in release 4.0.
+* Every output leaves the block through a buf_4, where release 4.0 had mostly buf_1,
+  which brings the timing model's early clock-to-output closer to flat timing (see
+  "Clocks and timing" below).
+* The outline, the supply straps and each pin's edge and layer are those of release
+  4.0. The pins' places along their edges and the scan chains come from the new
+  placement (the tables below).
 
 Release 4.0
 -----------
@@ -30,8 +51,8 @@ in the RTL, so every hand-off view is new and comes from ``build/flow/handoff``
   word 0 takes one cycle more, so a strip that only just meets its deadline can be
   cut where release 3.1 finished it.
 * The outline, the supply straps and each pin's edge and layer are those of release
-  3.0 and 3.1. The pins' places along their edges and the scan chains come from the
-  new placement (the tables below).
+  3.0 and 3.1. The pins' places along their edges and the scan chains came from its
+  placement.
 
 Release 3.1
 -----------
@@ -185,29 +206,29 @@ from the south-west corner of the block in orientation R0.
 =====  =====  ===================  =====  ====================  ==================
 Edge   Layer  Pins                 Count  Centres (um)          Width x depth (um)
 =====  =====  ===================  =====  ====================  ==================
-west   met3   ``pix_tdata[63:0]``  64     y 1102.62 to 1220.26  0.3 x 0.8
-west   met3   ``pix_tlast``        1      y 1146.82             0.3 x 0.8
-west   met3   ``pix_tready``       1      y 1185.58             0.3 x 0.8
-west   met3   ``pix_tvalid``       1      y 1187.62             0.3 x 0.8
-west   met3   ``pix_tuser``        1      y 1188.98             0.3 x 0.8
-north  met2   ``reg_addr[7:0]``    8      x 1481.89 to 1518.23  0.14 x 0.485
-north  met2   ``reg_rdata[31:0]``  32     x 1483.73 to 1524.21  0.14 x 0.485
-north  met2   ``reg_wdata[31:0]``  32     x 1486.03 to 1539.85  0.14 x 0.485
+west   met3   ``pix_tdata[63:0]``  64     y 1161.10 to 1244.74  0.3 x 0.8
+west   met3   ``pix_tuser``        1      y 1182.18             0.3 x 0.8
+west   met3   ``pix_tvalid``       1      y 1204.62             0.3 x 0.8
+west   met3   ``pix_tready``       1      y 1207.34             0.3 x 0.8
+west   met3   ``pix_tlast``        1      y 1208.02             0.3 x 0.8
+north  met2   ``reg_addr[7:0]``    8      x 1481.89 to 1540.31  0.14 x 0.485
+north  met2   ``reg_rdata[31:0]``  32     x 1483.73 to 1515.93  0.14 x 0.485
+north  met2   ``reg_wdata[31:0]``  32     x 1489.25 to 1539.85  0.14 x 0.485
 north  met2   ``reg_clk``          1      x 1495.23             0.14 x 0.485
-north  met2   ``reg_rst_n``        1      x 1496.15             0.14 x 0.485
-north  met2   ``reg_we``           1      x 1509.49             0.14 x 0.485
-north  met2   ``reg_req``          1      x 1537.55             0.14 x 0.485
-north  met2   ``reg_ack``          1      x 1541.23             0.14 x 0.485
-east   met3   ``rec_tdata[63:0]``  64     y 951.66 to 1059.10   0.3 x 0.8
-east   met3   ``rec_tvalid``       1      y 953.70              0.3 x 0.8
-east   met3   ``rec_tready``       1      y 954.38              0.3 x 0.8
-east   met3   ``rec_tlast``        1      y 974.78              0.3 x 0.8
+north  met2   ``reg_we``           1      x 1514.55             0.14 x 0.485
+north  met2   ``reg_req``          1      x 1526.51             0.14 x 0.485
+north  met2   ``reg_ack``          1      x 1534.33             0.14 x 0.485
+north  met2   ``reg_rst_n``        1      x 1536.17             0.14 x 0.485
+east   met3   ``rec_tdata[63:0]``  64     y 951.66 to 1056.38   0.3 x 0.8
+east   met3   ``rec_tready``       1      y 955.06              0.3 x 0.8
+east   met3   ``rec_tvalid``       1      y 971.38              0.3 x 0.8
+east   met3   ``rec_tlast``        1      y 983.62              0.3 x 0.8
 south  met2   ``scan_in[15:0]``    16     x 703.57 to 2389.47   0.14 x 0.485
-south  met2   ``scan_out[15:0]``   16     x 1048.57 to 1066.51  0.14 x 0.485
+south  met2   ``scan_out[15:0]``   16     x 968.99 to 984.63    0.14 x 0.485
 south  met2   ``clk``              1      x 1506.73             0.14 x 0.485
-south  met2   ``test_mode``        1      x 1519.15             0.14 x 0.485
-south  met2   ``rst_n``            1      x 1548.13             0.14 x 0.485
-south  met2   ``scan_en``          1      x 2267.11             0.14 x 0.485
+south  met2   ``rst_n``            1      x 1524.21             0.14 x 0.485
+south  met2   ``test_mode``        1      x 1532.95             0.14 x 0.485
+south  met2   ``scan_en``          1      x 2340.71             0.14 x 0.485
 =====  =====  ===================  =====  ====================  ==================
 
 .. End of the generated table
@@ -262,12 +283,12 @@ pins and clock gates included) and the mean over the registers.
 ===========  ============  =========  =========  ========  ======  =============
 Clock        Corner        Model min  Model max  Earliest  Latest  Register mean
 ===========  ============  =========  =========  ========  ======  =============
-``clk``      ss_100C_1v60  3.026      3.548      2.871     3.721   3.245
-``clk``      tt_025C_1v80  1.727      1.993      1.638     2.089   1.821
-``clk``      ff_n40C_1v95  1.175      1.351      1.114     1.416   1.239
-``reg_clk``  ss_100C_1v60  1.457      1.636      1.363     1.694   1.586
-``reg_clk``  tt_025C_1v80  0.837      0.908      0.782     0.939   0.879
-``reg_clk``  ff_n40C_1v95  0.577      0.618      0.540     0.639   0.598
+``clk``      ss_100C_1v60  2.990      3.486      2.783     3.597   3.132
+``clk``      tt_025C_1v80  1.669      1.956      1.548     2.014   1.750
+``clk``      ff_n40C_1v95  1.122      1.302      1.041     1.340   1.181
+``reg_clk``  ss_100C_1v60  1.344      1.661      1.260     1.725   1.598
+``reg_clk``  tt_025C_1v80  0.776      0.921      0.726     0.954   0.886
+``reg_clk``  ff_n40C_1v95  0.542      0.622      0.508     0.645   0.600
 ===========  ============  =========  =========  ========  ======  =============
 
 .. End of the generated table
@@ -290,36 +311,36 @@ stand beside those of flat timing of the block.
 ==============  ======================  ========  =======  ========  =======  ========  =======
 Port            Figure                  ss model  ss flat  tt model  tt flat  ff model  ff flat
 ==============  ======================  ========  =======  ========  =======  ========  =======
-``pix_tdata``   setup                   -1.213    -1.209   -0.779    -0.777   -0.614    -0.612
-``pix_tdata``   hold                    2.251     2.245    1.380     1.377    0.982     0.979
-``pix_tvalid``  setup                   0.277     0.281    -0.017    -0.014   -0.156    -0.154
-``pix_tvalid``  hold                    1.608     1.574    1.033     1.015    0.763     0.752
-``pix_tlast``   setup                   -1.322    -1.318   -0.888    -0.885   -0.688    -0.686
-``pix_tlast``   hold                    2.069     2.063    1.292     1.288    0.931     0.928
-``pix_tuser``   setup                   -1.457    -1.453   -0.957    -0.954   -0.733    -0.731
-``pix_tuser``   hold                    2.196     2.190    1.352     1.349    0.969     0.966
-``pix_tready``  clock to output, late   5.997     5.954    3.260     3.237    2.184     2.159
-``pix_tready``  clock to output, early  5.327     5.271    2.944     2.917    1.955     1.946
-``rec_tdata``   clock to output, late   5.244     5.151    2.867     2.811    1.918     1.877
-``rec_tdata``   clock to output, early  4.300     4.262    2.356     2.336    1.579     1.565
-``rec_tvalid``  clock to output, late   5.133     5.073    2.803     2.771    1.872     1.849
-``rec_tvalid``  clock to output, early  4.506     4.476    2.442     2.428    1.635     1.624
-``rec_tlast``   clock to output, late   4.974     4.910    2.720     2.686    1.822     1.798
-``rec_tlast``   clock to output, early  4.438     4.404    2.398     2.383    1.604     1.594
-``rec_tready``  setup                   -0.038    -0.034   -0.169    -0.167   -0.216    -0.215
-``rec_tready``  hold                    1.944     1.938    1.173     1.171    0.827     0.825
-``reg_req``     setup                   -0.605    -0.609   -0.423    -0.427   -0.333    -0.336
-``reg_req``     hold                    1.228     1.227    0.731     0.731    0.517     0.517
-``reg_we``      setup                   -0.286    -0.265   -0.205    -0.192   -0.173    -0.164
-``reg_we``      hold                    0.713     0.690    0.409     0.395    0.301     0.292
-``reg_addr``    setup                   -0.274    -0.253   -0.199    -0.186   -0.169    -0.161
-``reg_addr``    hold                    1.050     1.030    0.652     0.640    0.467     0.459
-``reg_wdata``   setup                   -0.026    -0.005   -0.122    -0.109   -0.127    -0.118
-``reg_wdata``   hold                    1.285     1.278    0.762     0.758    0.537     0.534
-``reg_ack``     clock to output, late   3.254     3.220    1.754     1.733    1.167     1.153
-``reg_ack``     clock to output, early  2.855     2.820    1.565     1.545    1.054     1.040
-``reg_rdata``   clock to output, late   4.460     4.405    2.356     2.325    1.526     1.504
-``reg_rdata``   clock to output, early  2.899     2.867    1.543     1.525    1.024     1.012
+``pix_tdata``   setup                   -0.312    -0.256   -0.397    -0.361   -0.353    -0.329
+``pix_tdata``   hold                    1.661     1.598    1.059     1.019    0.734     0.707
+``pix_tvalid``  setup                   1.095     1.148    0.362     0.396    0.161     0.184
+``pix_tvalid``  hold                    1.304     1.242    0.824     0.769    0.602     0.575
+``pix_tlast``   setup                   -0.524    -0.467   -0.500    -0.464   -0.416    -0.392
+``pix_tlast``   hold                    1.420     1.356    0.938     0.897    0.662     0.635
+``pix_tuser``   setup                   -0.517    -0.460   -0.499    -0.463   -0.415    -0.391
+``pix_tuser``   hold                    1.432     1.367    0.944     0.904    0.666     0.639
+``pix_tready``  clock to output, late   4.736     4.650    2.587     2.536    1.720     1.687
+``pix_tready``  clock to output, early  4.269     4.198    2.337     2.293    1.551     1.520
+``rec_tdata``   clock to output, late   4.596     4.513    2.525     2.477    1.678     1.646
+``rec_tdata``   clock to output, early  4.029     3.963    2.217     2.173    1.477     1.448
+``rec_tvalid``  clock to output, late   4.683     4.604    2.557     2.509    1.702     1.668
+``rec_tvalid``  clock to output, early  4.160     4.088    2.284     2.240    1.516     1.485
+``rec_tlast``   clock to output, late   4.702     4.617    2.568     2.517    1.708     1.673
+``rec_tlast``   clock to output, early  4.190     4.104    2.299     2.248    1.525     1.490
+``rec_tready``  setup                   0.397     0.454    -0.013    0.024    -0.093    -0.068
+``rec_tready``  hold                    1.736     1.674    1.058     1.017    0.743     0.715
+``reg_req``     setup                   -0.176    -0.159   -0.215    -0.204   -0.199    -0.192
+``reg_req``     hold                    0.732     0.712    0.453     0.441    0.349     0.341
+``reg_we``      setup                   -0.276    -0.260   -0.202    -0.192   -0.174    -0.167
+``reg_we``      hold                    0.703     0.685    0.407     0.395    0.303     0.295
+``reg_addr``    setup                   -0.267    -0.252   -0.198    -0.188   -0.172    -0.165
+``reg_addr``    hold                    0.747     0.728    0.431     0.420    0.319     0.311
+``reg_wdata``   setup                   -0.234    -0.219   -0.184    -0.174   -0.163    -0.157
+``reg_wdata``   hold                    1.286     1.278    0.761     0.757    0.538     0.535
+``reg_ack``     clock to output, late   3.103     3.079    1.679     1.665    1.120     1.110
+``reg_ack``     clock to output, early  2.616     2.594    1.425     1.412    0.957     0.948
+``reg_rdata``   clock to output, late   4.253     4.215    2.228     2.208    1.439     1.425
+``reg_rdata``   clock to output, early  2.950     2.928    1.571     1.558    1.042     1.031
 ==============  ======================  ========  =======  ========  =======  ========  =======
 
 .. End of the generated table
@@ -327,10 +348,10 @@ Port            Figure                  ss model  ss flat  tt model  tt flat  ff
 The model holds the derates of the block in its setup and hold checks, but not
 in its clock-to-output and clock tree arcs. Time it with the same 5% cell derate
 (0.95 early, 1.05 late) as the other cells of the chip, as the table above was
-timed, and those arcs match flat timing. The largest difference in favour of the
-model in release run release-10 was 88.2 ps, on the early clock-to-output of
-``rec_tdata[11]`` at ss, so keep that much hold margin at the flip-flops that
-capture the block's outputs.
+timed, and those arcs come close to flat timing. The largest difference in favour of
+the model in release run release-11 was 86.0 ps, on the early clock-to-output of
+``rec_tlast`` at ss, so keep that much hold margin at the flip-flops that capture the
+block's outputs.
 
 The large hold figures at the inputs follow from the insertion delay, which
 delays the capture edge inside the block. They are met once the launching
@@ -407,17 +428,17 @@ Chain  Input            Output            Clock        Flip-flops
 =====  ===============  ================  ===========  ==========
 0      ``scan_in[0]``   ``scan_out[0]``   ``clk``      830
 1      ``scan_in[1]``   ``scan_out[1]``   ``clk``      830
-2      ``scan_in[2]``   ``scan_out[2]``   ``clk``      831
-3      ``scan_in[3]``   ``scan_out[3]``   ``clk``      830
+2      ``scan_in[2]``   ``scan_out[2]``   ``clk``      830
+3      ``scan_in[3]``   ``scan_out[3]``   ``clk``      831
 4      ``scan_in[4]``   ``scan_out[4]``   ``clk``      830
 5      ``scan_in[5]``   ``scan_out[5]``   ``clk``      830
 6      ``scan_in[6]``   ``scan_out[6]``   ``clk``      830
-7      ``scan_in[7]``   ``scan_out[7]``   ``clk``      831
+7      ``scan_in[7]``   ``scan_out[7]``   ``clk``      830
 8      ``scan_in[8]``   ``scan_out[8]``   ``clk``      830
 9      ``scan_in[9]``   ``scan_out[9]``   ``clk``      830
 10     ``scan_in[10]``  ``scan_out[10]``  ``clk``      830
-11     ``scan_in[11]``  ``scan_out[11]``  ``clk``      830
-12     ``scan_in[12]``  ``scan_out[12]``  ``clk``      831
+11     ``scan_in[11]``  ``scan_out[11]``  ``clk``      831
+12     ``scan_in[12]``  ``scan_out[12]``  ``clk``      830
 13     ``scan_in[13]``  ``scan_out[13]``  ``clk``      830
 14     ``scan_in[14]``  ``scan_out[14]``  ``clk``      830
 15     ``scan_in[15]``  ``scan_out[15]``  ``reg_clk``  704

@@ -5,7 +5,7 @@ Each row is one run of the flow on the full design at the specification's
 9.52 ns. Slacks are at ss_100C_1v60 with OCV derates and uncertainty, from the
 flow's own checkpoint reports, before any sign-off run. A run that decided
 something has a record of its own, linked in the last column. Mutant draws are
-recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4), :doc:`route-5` (signoff-5), :doc:`signoff-6`, :doc:`release-2`, :doc:`release-3`, :doc:`release-4`, :doc:`release-5`, :doc:`release-6`, :doc:`release-7`, :doc:`release-8`, :doc:`release-9` and :doc:`release-10`. The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
+recorded in :doc:`mutants-1`, and the whole sign-off runs in :doc:`signoff-2`, :doc:`signoff-3`, :doc:`release-1`, :doc:`route-4` (signoff-4), :doc:`route-5` (signoff-5), :doc:`signoff-6`, :doc:`release-2`, :doc:`release-3`, :doc:`release-4`, :doc:`release-5`, :doc:`release-6`, :doc:`release-7`, :doc:`release-8`, :doc:`release-9`, :doc:`release-10` and :doc:`release-11`. The clock-tree trials clk-0 to clk-11 ran the tree stage alone and are in :doc:`clock-1`.
 Rows named fp-NAME are the floorplan trials of :doc:`floorplan-1`, on 4 threads, and rows
 named fc-N those of the compact grid in :doc:`floorplan-2`, on 8 threads unless the row says
 otherwise, each with the slack of the last checkpoint that the trial reached (estimates,
@@ -17,8 +17,8 @@ release 3.0's layout trials of :doc:`release30-1`, with the ECO checkpoint's sla
 trial reached it; a commit given as an earlier trial and a change is a working tree that
 no commit holds. Rows named t31-N are release 3.1's change-stage trials of
 :doc:`release31-1`, on release 3.0's final database, with the change stage's extracted
-slack. Rows named l40-N are release 4.0's layout runs of :doc:`release40-1`, with
-the ECO checkpoint's slack.
+slack. Rows named l40-N are release 4.0's layout runs of :doc:`release40-1`, and l50-N
+release 5.0's of :doc:`release50-1`, with the ECO checkpoint's slack.
 
 .. list-table::
    :header-rows: 1
@@ -1211,3 +1211,37 @@ the ECO checkpoint's slack.
      - 66,011
      - 0.739
      - :doc:`release-10`
+   * - l50-1
+     - 9d939b1
+     - ECO; sign-off slack, electrical, clocks, parasitics, routing, antenna and
+       placement pass (setup +0.511)
+     - +0.286
+     - 0.00
+     - +0.108
+     - 0
+     - 0
+     - 66,492
+     - 0.731
+     - :doc:`release50-1`
+   * - l50-2
+     - 2bfb071
+     - ECO; hand-off model within 86.0 ps of flat timing
+     - +0.417
+     - 0.00
+     - +0.106
+     - 0
+     - 0
+     - 66,377
+     - 0.733
+     - :doc:`release50-1`
+   * - release-11
+     - 2bfb071
+     - sign-off OPEN (goals only), every own check passes
+     - +0.417 (sign-off +0.530)
+     - 0.00
+     - +0.102 (sign-off, ff)
+     - 0
+     - 0
+     - 66,377
+     - 0.733
+     - :doc:`release-11`

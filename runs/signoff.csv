@@ -3,19 +3,19 @@ edc,bench_cycles,90605
 edc,bench_idle_end_ns,617977
 edc,bench_idle_start_ns,296795
 edc,bench_line_cycles,512
-edc,cell_area_um2,738713
+edc,cell_area_um2,733134
 edc,core_area_um2,6.68389e+06
 edc,die_area_um2,6.80617e+06
 edc,excepted_endpoints,1664
 edc,exceptions,14
-edc,hold_slack_ns,0.086244
+edc,hold_slack_ns,0.101991
 edc,max_delays_ns,49.52
 edc,period_ns,9.52
-edc,power_mw,256.729
-edc,setup_slack_ns,0.652628
-edc,synth_cells,48961
-edc,timed_endpoints,58347
-edc,wire_length_um,4.40444e+06
+edc,power_mw,257.508
+edc,setup_slack_ns,0.530347
+edc,synth_cells,48893
+edc,timed_endpoints,58341
+edc,wire_length_um,4.44851e+06
 edc_eco,bench_cycles,90630
 edc_eco,bench_idle_end_ns,617977
 edc_eco,bench_idle_start_ns,296795
