@@ -80,7 +80,7 @@ Release 3.1's change stage ``flow/bound_eco.tcl`` and ``eco/release30.patch``, w
 takes its sources back to release 3.0's RTL, run at commit eafd91f, where ``make``
 builds release 3.0's layout in ``build/base/flow`` and the change on it, and
 ``make eco-untouched`` and ``make eco-spare-paths`` run ``checks/eco/untouched.py`` and
-``checks/eco/spare_paths.tcl`` on the result. Releases 4.0 and 5.0 hold release 3.1's
+``checks/eco/spare_paths.tcl`` on the result. Releases 4.0 and 5.0 build on release 3.1's
 function, so the build and CI no longer use these files.
 
 Sign-off and own checks

@@ -28,8 +28,10 @@ in the RTL, so every hand-off view is new and comes from ``build/flow/handoff``
   seven cycles of it (1 to 3 beats at four lanes, 1 beat at two lanes), so a notch
   run that the good line ended was never reported. On every other case of the
   testbench, the records are as in release 4.0.
-* Every output leaves the block through a buf_4, where release 4.0 had mostly buf_1,
-  which brings the timing model's early clock-to-output closer to flat timing (see
+* Every functional output leaves the block through a buf_4, where the port buffering
+  of release 4.0 put in buf_1. On the first layout of release 5.0, buf_4 took the
+  timing model's early clock-to-output at ``pix_tready`` from 101.3 to 71.4 ps later
+  than flat timing at ss. The largest such difference of release 5.0 is 86.0 ps (see
   "Clocks and timing" below).
 * The outline, the supply straps and each pin's edge and layer are those of release
   4.0. The pins' places along their edges and the scan chains come from the new

@@ -668,8 +668,8 @@ east edge and 5.44 um inside the south and north edges. The width is the four
 the 0.46 um site grid), the west margin of 20.24 um and an east margin of
 40.48 um. The height is the four rows of 416.54 um and the five bands. The flow
 grows the street until the core less the SRAMs and their 5 um halos holds the
-cells after the scan swap (617,791 um2 in release 4.0) and the taps at 28.1%, which
-gives 2,353,943 um2 for 2,335,064 needed. The specification's 55% starting
+cells after the scan swap (618,409 um2 in release 5.0) and the taps at 28.1%, which
+gives 2,353,943 um2 for 2,337,400 needed. The specification's 55% starting
 utilization is not met (see the last part of this section).
 
 Bands
@@ -930,8 +930,8 @@ Spare cells and the revision field
 
 Release 2.0 is built from synthesis with release 1.2's function in the RTL, and
 its layout carries what a later change in the metal layers alone needs. Releases
-3.0 and 4.0 are laid out anew by the same flow and carry a pool of the same kinds,
-placed anew (65 groups of 1,973 cells in release 4.0), whose join groups then serve
+3.0, 4.0 and 5.0 are laid out anew by the same flow and carry a pool of the same kinds,
+placed anew (64 groups of 1,942 cells in release 5.0), whose join groups then serve
 any small fix. Such a
 change keeps every cell, tap and fill cell where it is and alters only the
 contacts from li1 up (mcon, met1 to met4 and their vias), so its gates must
@@ -1099,8 +1099,9 @@ Revision field
 The ID register's bits 7:0 are the revision: bits 7:4 give the all-layer release
 and bits 3:0 the change in metal on it. Release 2.0 reads 32'h4544_4320 and its
 change in metal, release 2.1, 32'h4544_4321; release 3.0 reads 32'h4544_4330 and
-release 3.1 32'h4544_4331, release 4.0 reads 32'h4544_4340 and release 5.0 32'h4544_4350. Releases 1.1 and 1.2, built
-before this split, read 32'h4544_4301 and 32'h4544_4302. Each bit comes from a
+release 3.1 32'h4544_4331, release 4.0 reads 32'h4544_4340 and release 5.0
+32'h4544_4350. Releases 1.1 and 1.2, built before this split, read 32'h4544_4301 and
+32'h4544_4302. Each bit comes from a
 tie cell of its own in the register file (``u_reg_file.u_revision.u_bit[i].u_tie``),
 whose HI or LO output drives the read multiplexer and whose other output is
 open. A change in metal gives a bit the other value by moving its wire from one

@@ -1,7 +1,7 @@
 Release run release-11
 ======================
 
-Release 5.0 built and signed off once as a new user would: a clean clone of commit
+Release 5.0 built and run through sign-off once as a new user would: a clean clone of commit
 2bfb071 with an empty ``build`` folder, and ``make signoff SIGNOFF_ARGS=--record`` with
 HOME set to an empty folder and PATH alone, on 8 layout threads. It took 101 minutes, 48
 of them in sign-off's DRC, and ended with exit 0. The final DEF has the SHA-256
@@ -58,3 +58,10 @@ estimate, the nets that the ECO stage made after the global-route checkpoint. Th
 hand-off views were written and read back, the block's port models came within 86.0 ps
 of flat timing where they read kinder, and the tables of ``doc/integration.rst`` were
 written from them.
+
+The release run does not run the project's own equivalence proof, the two-lane bench
+run, the bound checks of every bench run, the test faults or the listed misses. ``make
+ci`` runs them: on a clean clone of 8fc7adb, whose build is that of 2bfb071, with HOME
+empty, ``.ci/run`` passed in 32 minutes, with the final DEF a67a1829..., the proof
+EQUIVALENT, 12 of 12 bench runs and 1 of 1 two-lane run passing with the bound checks,
+and every test fault caught.

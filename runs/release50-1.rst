@@ -2,10 +2,8 @@ Release 5.0: the edge locator behind a short line, laid out anew
 ================================================================
 
 Release 5.0 mends one fault of every release up to 4.0 in the sources and lays the block
-out anew. This record gives the fault as the testbench showed it, the units read for the
-same cause, why the mend was not made in metal, the layout run l50-1 and its partial
-sign-off, a first release attempt that stopped in the hand-off check of the block's
-timing model, the stronger output buffers that mended that, and the release run
+out anew. A first release attempt stopped in the hand-off check of the block's timing
+model, and the outputs were given stronger buffers before the release run
 :doc:`release-11`.
 
 Fault and cases
@@ -43,7 +41,7 @@ before, is not formed. Good lines are a whole slot apart, so the context stays u
 its result leaves, and an assertion holds that no good line ends while one is in the
 pipeline. A second assertion holds the zero-cycle margin between the next line's word
 0 at the peak tracker and the snapshot of the line before. Synthesis gives 48,908
-cells, against 48,961 in release run release-10.
+cells, against 48,976 in run l40-1.
 
 Units read for the same cause
 -----------------------------
@@ -128,10 +126,14 @@ read one port more kindly than flat timing by more than the check's 100 ps::
 Release 4.0's model came within 88.2 ps (release-10, at ``rec_tdata[11]``). The model
 gives each output's clock-to-output as a table over the output's load, and at ss it reads
 the early arc at the wrapper's 20 fF between points at 6 fF and 96 fF. Every output had
-a buf_1 as its port buffer, from the global-route stage. In a scratch session on the
-attempt's final database, with the attempt's extraction, swapping the 116 output buffers
-for buf_4 and writing the model again took ``pix_tready`` to 71.4 ps at ss, and buf_8 to
-63.4 ps. The rest of the gap was not traced. The global-route stage now buffers the
+a buf_1 as its port buffer from the global-route stage, and 110 were still buf_1 in the
+final database. In a scratch session on the attempt's final database, swapping the 116
+output buffers for buf_4 and writing the model again took ``pix_tready`` to 71.4 ps at
+ss, and buf_8 to 63.4 ps. A fresh extraction of the swapped layout stopped on two wiring
+faults that the swap made (an open on ``scan_out[9]`` and a touch on ``rec_tdata[62]``),
+so both trials reused the attempt's extraction, and the buf_2 trial gave no figure. The
+rest of the gap was not traced. In release-11, the repairs after the port buffering
+resized ten scan outputs, and every functional output keeps its buf_4. The global-route stage now buffers the
 outputs with buf_4 (commit 2bfb071), and the run after it is l50-2.
 
 Release run
